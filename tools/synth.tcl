@@ -1,5 +1,10 @@
 set root [file normalize [file join [file dirname [info script]] ..]]
-set out [file join $root build syn]
+# the output folder follows the Makefile's build folder
+if {[info exists env(SYN_BUILD)]} {
+  set out [file normalize $env(SYN_BUILD)]
+} else {
+  set out [file join $root build syn]
+}
 set kit [file join $env(PDK_ROOT) ihp-sg13g2 libs.ref]
 set platform [file join $env(FLOW_HOME) platforms ihp-sg13g2]
 set macros {
