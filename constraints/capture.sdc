@@ -12,7 +12,6 @@ set_case_analysis 0 [get_ports scan_en]
 set_disable_timing -from CLK -to GCLK [get_cells u_core.u_clk_mux_*.u_gate_core.u_cell]
 
 source [file join $constraints board.sdc]
-source /opt/signoff/sdc.tcl
 source [file join $constraints test_ports.sdc]
 source [file join $constraints tap_ports.sdc]
 source [file join $constraints tap_crossings.sdc]

@@ -15,7 +15,6 @@ set_case_analysis 0 [get_pins u_core.u_clk_mux_*.u_gate_io.u_cell/GATE]
 set_disable_timing -from CLK -to GCLK [get_cells u_core.u_clk_mux_*.u_gate_io.u_cell]
 
 source [file join $constraints board.sdc]
-source /opt/signoff/sdc.tcl
 source [file join $constraints ports.sdc]
 source [file join $constraints tap_ports.sdc]
 source [file join $constraints resets.sdc]

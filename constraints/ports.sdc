@@ -1,4 +1,6 @@
-set io_outside [at_mean_arrival io_clk]
+# budgets at the pins: they count from the clock's edge at its own pad, so the pads and the clock tree count
+# against them, as the board sees the chip
+set io_outside [list -clock io_clk]
 
 # port A
 set_input_delay {*}$io_outside -max 9.0 [get_ports {pa_data[*] pa_valid}]

@@ -1,4 +1,6 @@
-set tck_outside [at_mean_arrival jtag_tck]
+# budgets at the pins: they count from the clock's edge at its own pad, so the pads and the clock tree count
+# against them, as the board sees the chip
+set tck_outside [list -clock jtag_tck]
 set tck_budget [expr {0.4 * [get_property [get_clocks jtag_tck] period]}]
 
 # tap inputs, jtag_trst_n too for recovery and removal

@@ -1,5 +1,7 @@
-set io_outside [at_mean_arrival io_clk]
-set core_outside [at_mean_arrival core_clk]
+# budgets at the pins: they count from the clock's edge at its own pad, so the pads and the clock tree count
+# against them, as the board sees the chip
+set io_outside [list -clock io_clk]
+set core_outside [list -clock core_clk]
 
 # functional pins on the tester, scan in and out among them
 set_input_delay {*}$io_outside -max 10.0 [get_ports {pa_data[*] pa_valid pb_ready pc_data[*] pc_par pc_valid pd_ready}]

@@ -50,7 +50,7 @@ proc save_stage {name} {
   write_def $::build/$name.def
 }
 
-# after the tree the constraints' port budgets count from its registers
+# after the tree the constraints propagate every clock through it
 proc load_stage {name} {
   read_db $::build/$name.odb
   set ::clock_tree_built [expr {$name != "place_detail"}]
@@ -58,7 +58,10 @@ proc load_stage {name} {
   source $::platform/setRC.tcl
 }
 
-# midway between early and late, as the port budgets count it
+# the registers' mean clock arrival (mean_clock_arrival), as sign-off's helper computes it, for the clock reports
+source /opt/signoff/sdc.tcl
+
+# midway between early and late, as the sign-off helper counts it
 proc pin_arrival {name {scene slow}} {
   with_output_to_variable text {report_arrival -scene $scene -digits 6 [get_pins $name]}
   if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {

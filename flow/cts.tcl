@@ -73,7 +73,8 @@ repair_tie_fanout -dont_touch_loads
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size 8 -distance_between_buffers 160 -no_gate_clones
 
-# port budgets follow the tree once it stands
+# the constraints are read again on the propagated tree: port budgets count from each clock's edge at its
+# pad, so the pads and the tree's insertion delay count against them
 set ::clock_tree_built 1
 read_sdc $sdc
 estimate_parasitics -placement
