@@ -12,9 +12,12 @@ SDC ?= constraints/func.sdc
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 RTL := $(sort $(wildcard rtl/*.sv))
 
-# the core height is computed from the netlist until it is frozen here
-CORE_HEIGHT ?=
+# the core height, frozen at RTL freeze: rounded up to 245 rows of 3.78 um (926.10 um), of which the
+# floorplan fills 244 with rows; the routed standard cells (fill and decap aside) and macros then fill 52%
+# of the core (runs/README.rst); empty, it is computed from the netlist for 52% before routing
+CORE_HEIGHT ?= 925.0
 
+export SYN_BUILD := $(SYN)
 export PNR_BUILD := $(PNR)
 export PNR_NETLIST := $(NETLIST)
 export PNR_SDC := $(SDC)
@@ -33,7 +36,7 @@ all: pnr check-floorplan
 
 # what CI runs on every landing
 ci: model-check function synth pnr check-logs check-floorplan check-floorplan-bad equiv-placed early \
-    xcheck xcheck-bad scan-flush scan-flush-bad
+    xcheck xcheck-bad scan-flush scan-flush-bad gls-bist-placed gls-bist-bad layout-metrics-bad
 
 # tables up to date, model self-tests, vectors agree with the model
 model-check:
@@ -107,6 +110,32 @@ check-floorplan-bad:
 	  status=$$?; grep -E "^(PASS|FAIL) |^check_floorplan:" $(PNR)/check_floorplan_bad.log; \
 	  test $$status -ne 0 && grep -q "^check_floorplan: [1-9][0-9]* failed" $(PNR)/check_floorplan_bad.log
 
+# hold-buffer area, utilization, chain balance, clock insertion and skew, macro clock lead on the routed design
+.PHONY: layout-metrics layout-metrics-bad
+METRICS := $(BUILD)/metrics
+layout-metrics: $$(ROUTE)/route.odb
+	@mkdir -p $(METRICS)
+	METRICS_DEF=$(ROUTE)/route.def METRICS_CHAINS=$(PNR)/scan_chains.txt METRICS_SDC=$(SDC) METRICS_OUT=$(METRICS) \
+	  $(VIEWER_RUN) scripts/layout_metrics.tcl > $(METRICS)/layout_metrics.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL) |^layout_metrics:" $(METRICS)/layout_metrics.log; exit $$status
+
+# the metrics must fail on a made-up layout that breaks each target, and on a missing input
+layout-metrics-bad:
+	@mkdir -p $(METRICS)
+	METRICS_DEF=tests/cases/layout_metrics_bad/layout.def METRICS_CHAINS=tests/cases/layout_metrics_bad/scan_chains.txt \
+	  METRICS_SDC=tests/cases/layout_metrics_bad/clocks.sdc METRICS_OUT=$(METRICS) \
+	  $(VIEWER_RUN) scripts/layout_metrics.tcl > $(METRICS)/layout_metrics_bad.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL) |^layout_metrics:" $(METRICS)/layout_metrics_bad.log; test $$status -ne 0 || exit 1; \
+	  for check in "hold-buffer area" "utilization" "8 scan chains balanced" "clock jtag_tck not measured: no clock tree" \
+	    "macro clock lead on core_clk"; do \
+	    grep -q "^FAIL $$check" $(METRICS)/layout_metrics_bad.log || { echo "no FAIL line for $$check"; exit 1; }; \
+	  done
+	METRICS_DEF=tests/cases/layout_metrics_bad/layout.def METRICS_CHAINS=tests/cases/layout_metrics_bad/no_such_list.txt \
+	  METRICS_SDC=tests/cases/layout_metrics_bad/clocks.sdc METRICS_OUT=$(METRICS) \
+	  $(VIEWER_RUN) scripts/layout_metrics.tcl > $(METRICS)/layout_metrics_missing.log 2>&1; \
+	  status=$$?; grep -E "^FAIL (input|scan)|^layout_metrics: [0-9]+ failed" $(METRICS)/layout_metrics_missing.log; \
+	  test $$status -ne 0 && grep -q "^FAIL input scan chain list is missing" $(METRICS)/layout_metrics_missing.log
+
 # every chain of the placed netlist shifts, and a chain with a cut link is caught
 scan-flush: $(PNR)/place_detail.odb
 	SIMULATOR="$(SIMULATOR_RUN)" python3 tests/scan_flush/flush.py --netlist $(PNR)/place_detail.v \
@@ -135,6 +164,25 @@ xcheck-bad:
 	  > $(BUILD)/gls/xcheck_bad.log 2>&1; \
 	  status=$$?; grep -E "^FAIL |^xcheck:" $(BUILD)/gls/xcheck_bad.log; \
 	  test $$status -ne 0 && grep -q "^FAIL pa_ready" $(BUILD)/gls/xcheck_bad.log
+
+# memory BIST through the JTAG port: good macro models, then a stuck bit in each macro in turn
+# (ROUTE is set further down, so its prerequisite is expanded in the second phase)
+.PHONY: gls-bist gls-bist-placed gls-bist-bad
+gls-bist: $$(ROUTE)/route.odb
+	SIMULATOR="$(SIMULATOR_RUN) -nospecify" python3 tests/gls_bist/gls_bist.py --netlist $(ROUTE)/route.v --out $(BUILD)/gls_bist/route
+
+gls-bist-placed: $(PNR)/place_detail.odb
+	SIMULATOR="$(SIMULATOR_RUN) -nospecify" python3 tests/gls_bist/gls_bist.py --netlist $(PNR)/place_detail.v --out $(BUILD)/gls_bist/placed
+
+# the run must fail on a stuck bit when good memories are expected, and on disturbed BIST_EN and clock pins
+gls-bist-bad: $(PNR)/place_detail.odb
+	@mkdir -p $(BUILD)/gls_bist
+	SIMULATOR="$(SIMULATOR_RUN) -nospecify" python3 tests/gls_bist/gls_bist.py --netlist $(PNR)/place_detail.v \
+	  --out $(BUILD)/gls_bist/bad --self-test > $(BUILD)/gls_bist/bad.log 2>&1; \
+	  status=$$?; grep -E "^FAIL |^gls_bist: .* (passed|failed) " $(BUILD)/gls_bist/bad.log; \
+	  test $$status -ne 0 && grep -q "^FAIL seg_in: BIST_STATUS 0x001a, expected 0x0006" $(BUILD)/gls_bist/bad.log && \
+	  grep -q "^FAIL seg_in A: BIST_EN changed next to MEN or BIST_MEN high" $(BUILD)/gls_bist/bad.log && \
+	  grep -q "^FAIL seg_in A: macro clock pulse of 1.000 ns" $(BUILD)/gls_bist/bad.log
 
 # placed slack of every mode at the slow corner
 report-modes: $(PNR)/place_detail.odb
@@ -199,3 +247,22 @@ $(ROUTE)/dvt_chip.gds: $(ROUTE)/route.odb flow/finish.py
 
 clean-pnr:
 	rm -rf $(PNR)/*.odb $(PNR)/*.def $(PNR)/*.sig $(PNR)/*.log
+
+# the final netlist: every chain shifts, and no control output is unknown after reset
+scan-flush-routed: $(ROUTE)/route.odb
+	SIMULATOR="$(SIMULATOR_RUN)" python3 tests/scan_flush/flush.py --netlist $(ROUTE)/route.v \
+	  --chains $(PNR)/scan_chains.txt --out $(ROUTE)/flush
+
+xcheck-routed: $(ROUTE)/route.odb
+	SIMULATOR="$(SIMULATOR_RUN) -nospecify" python3 tests/xcheck/xcheck.py --out $(BUILD)/gls/xcheck --netlist $(ROUTE)/route.v
+
+# every stage from the netlist to the GDS, the project's own scripts on the final layout, then the whole sign-off
+OWN_FINAL := scan-flush-routed xcheck-routed gls-bist gls-bist-bad layout-metrics layout-metrics-bad \
+  check-floorplan check-floorplan-bad
+SIGNOFF_OUT := $(BUILD)/signoff/dvt_chip
+
+.PHONY: signoff scan-flush-routed xcheck-routed
+signoff: gds
+	$(MAKE) -k $(OWN_FINAL); own=$$?; \
+	  $(SIGNOFF) run signoff/dvt_chip.toml --out $(SIGNOFF_OUT); verdict=$$?; \
+	  echo "signoff: own scripts exit $$own, sign-off exit $$verdict"; test $$own -eq 0 -a $$verdict -eq 0
