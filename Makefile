@@ -102,6 +102,12 @@ check-floorplan: $(PNR)/place_detail.odb
 	CHECK_DEF=$(PNR)/place_detail.def CHECK_CHAINS=$(PNR)/scan_chains.txt \
 	  $(VIEWER_RUN) scripts/check_floorplan.tcl
 
+# the same check on the routed layout: chains through the tree and hold cells, signal wires up to Metal5
+check-floorplan-routed: $$(ROUTE)/route.odb
+	CHECK_DEF=$(ROUTE)/route.def CHECK_CHAINS=$(PNR)/scan_chains.txt \
+	  $(VIEWER_RUN) scripts/check_floorplan.tcl > $(ROUTE)/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E "^FAIL |^check_floorplan:" $(ROUTE)/check_floorplan.log; exit $$status
+
 # the check must run to its end on a layout that breaks the targets, and fail there
 check-floorplan-bad:
 	@mkdir -p $(PNR)
@@ -258,10 +264,10 @@ xcheck-routed: $(ROUTE)/route.odb
 
 # every stage from the netlist to the GDS, the project's own scripts on the final layout, then the whole sign-off
 OWN_FINAL := scan-flush-routed xcheck-routed gls-bist gls-bist-bad layout-metrics layout-metrics-bad \
-  check-floorplan check-floorplan-bad
+  check-floorplan check-floorplan-routed check-floorplan-bad
 SIGNOFF_OUT := $(BUILD)/signoff/dvt_chip
 
-.PHONY: signoff scan-flush-routed xcheck-routed
+.PHONY: signoff scan-flush-routed xcheck-routed check-floorplan-routed
 signoff: gds
 	$(MAKE) -k $(OWN_FINAL); own=$$?; \
 	  $(SIGNOFF) run signoff/dvt_chip.toml --out $(SIGNOFF_OUT); verdict=$$?; \

@@ -339,7 +339,8 @@ proc buffered {net} {
       if {[$iterm getIoType] != "INPUT"} {
         continue
       }
-      if {[string match "sg13g2_buf_*" $master]} {
+      # buffers and the delay cells of hold repair pass the signal on as it is
+      if {[string match "sg13g2_buf_*" $master] || [string match "sg13g2_dlygate*" $master]} {
         lappend frontier [list [net_of $inst X] $inverted]
       } elseif {[string match "sg13g2_inv_*" $master]} {
         lappend frontier [list [net_of $inst Y] [expr {!$inverted}]]
@@ -347,6 +348,32 @@ proc buffered {net} {
     }
   }
   return $nets
+}
+
+# the net at the head of a clock tree, through its buffers and inverters, and whether it arrives inverted
+proc tree_root {net} {
+  set inverted 0
+  for {set depth 0} {$net != "NULL" && $depth < 100} {incr depth} {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] == "OUTPUT"} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver == "NULL"} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match "sg13g2_buf_*" $master]} {
+      set net [net_of $driver A]
+    } elseif {[string match "sg13g2_inv_*" $master]} {
+      set net [net_of $driver A]
+      set inverted [expr {!$inverted}]
+    } else {
+      break
+    }
+  }
+  return [list $net $inverted]
 }
 
 proc reaches {from to} {
@@ -398,7 +425,7 @@ foreach chain $chains {
       break
     }
     if {$kind == "lockup"} {
-      if {![reaches $previous_net [net_of $inst D]] || $previous_flop == "NULL" || [net_of $inst GATE_N] != [net_of $previous_flop CLK]} {
+      if {![reaches $previous_net [net_of $inst D]] || $previous_flop == "NULL" || [tree_root [net_of $inst GATE_N]] != [tree_root [net_of $previous_flop CLK]]} {
         set ok 0
         set problem "lockup $name is not wired from [expr {$previous_flop == {NULL} ? {the entry} : [$previous_flop getName]}]"
         break
@@ -500,8 +527,8 @@ if {$scan_enable_pad != "NULL"} {
       set master [[$inst getMaster] getName]
       if {$master == "sg13g2_sdfrbp_1" && [[$iterm getMTerm] getName] == "SCE"} {
         incr reached
-      } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
-        lappend frontier [net_of $inst [expr {[string match *buf* $master] ? "X" : "Y"}]]
+      } elseif {[regexp {^sg13g2_(buf_|inv_|dlygate)} $master]} {
+        lappend frontier [net_of $inst [expr {[string match *inv* $master] ? "Y" : "X"}]]
       } else {
         incr foreign
       }
