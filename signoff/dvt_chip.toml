@@ -3,7 +3,13 @@ design = "design.json"
 
 [files]
 synth = "build/syn/dvt_chip.v"
-def = "build/pnr/place_detail.def"
+def = "build/route/route.def"
+gds = "build/route/dvt_chip.gds"
+
+# the kit's main rules and density after fill; the extra rules are left out over 10,000 cells, as at a release
+[decks]
+density = true
+extra_rules = false
 
 # the pad ring's cells and the kit's two-port memories come from the platform's views
 [platform]
