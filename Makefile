@@ -46,7 +46,7 @@ model-check:
 
 # the sign-off command's function checks on the RTL and the bench
 function:
-	$(SIGNOFF) run signoff/dvt_chip.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	$(SIGNOFF) run signoff/dvt_chip.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 # the placed netlist, scan stitched, against the RTL
 equiv-placed: $(PNR)/place_detail.odb
@@ -94,8 +94,9 @@ check-logs: $(PNR)/place_detail.odb
 # layout picture for the readme
 picture: doc/layout.png
 
-doc/layout.png: $(PNR)/place_detail.odb flow/picture.tcl
-	PICTURE_DEF=$(PNR)/place_detail.def PICTURE_PNG=$@ $(VIEWER_RUN) flow/picture.tcl > $(PNR)/picture.log 2>&1
+# the routed layout: pads, macros, cells and signal wires, supplies hidden
+doc/layout.png: $$(ROUTE)/route.odb flow/picture.tcl
+	PICTURE_DEF=$(ROUTE)/route.def PICTURE_PNG=$@ $(VIEWER_RUN) flow/picture.tcl > $(ROUTE)/picture.log 2>&1
 
 # floorplan and scan targets on the placed design
 check-floorplan: $(PNR)/place_detail.odb

@@ -225,14 +225,28 @@ flags a macro whose simulation model has been corrupted, in that macro's fail bi
 
    * - Simulation
      - State
-   * - Chain flush through all eight chains (``make scan-flush``)
-     - Written. Passes on the placed netlist of commit d7e78fb (chains of 923 and 924 flops), and fails on
-       a copy with one link of chain 3 cut (``make scan-flush-bad``). Not run on a routed netlist.
-   * - No control output unknown after reset (``make xcheck``, ``xcheck-netlist``, ``xcheck-placed``)
-     - Passes on the RTL, the synthesized and the placed netlist. Fails when io_rst_n is never asserted
-       (``make xcheck-bad``).
-   * - BIST pass on the final netlist
-     - Not run. There is no routed netlist in the committed flow yet. The RTL unit bench
-       ``tests/unit/infra_bist_tb.sv`` passes BIST and flags a stuck bit in each of the seven macros.
-   * - BIST with a corrupted macro model on the final netlist
-     - Not written for the netlist yet.
+   * - Chain flush through all eight chains (``make scan-flush``, ``scan-flush-routed``)
+     - Passes on the placed netlist and on the routed netlist (``build/route/route.v``; chains of 923 and
+       924 flops, both domain resets held high and the four memory clock muxes passing io_clk through
+       1,872 shifts). Fails on a copy of the placed netlist with one link of chain 3 cut
+       (``make scan-flush-bad``).
+   * - No control output unknown after reset (``make xcheck``, ``xcheck-netlist``, ``xcheck-placed``,
+       ``xcheck-routed``)
+     - Passes on the RTL, the synthesized, the placed and the routed netlist. Fails when io_rst_n is never
+       asserted (``make xcheck-bad``).
+   * - BIST pass on the final netlist (``make gls-bist``; ``gls-bist-placed`` in CI)
+     - The bench drives only the JTAG port with the sequences above (IDCODE, bypass, start, polls) on the
+       routed netlist with the kit's cell and macro models, zero delay. Good models read BIST_STATUS
+       0x0006 after 1,890 TCK cycles. The bench also watches the twelve macro ports: BIST_EN changes only
+       with MEN and BIST_MEN low, exactly twice, no pin is unknown, no clock pulse is shorter than 4.2 ns
+       and every period with BIST_EN high is core_clk's, which shows the four io-side ports on core_clk.
+   * - BIST with a corrupted macro model on the final netlist (same runs)
+     - A stuck data bit in each of the seven macros in turn sets exactly that macro's fail bits (0x001a,
+       0x0062, 0x0182, 0x0602, 0x1802, 0x2002, 0x4002). ``make gls-bist-bad`` expects the good word from a
+       corrupted model, and disturbs BIST_EN and a clock pin of one macro; it must fail, and does.
+
+What the gate-level BIST run leaves out: cell and wire delays (no SDF; the macro clock timing is the
+mbist mode's static timing), faults other than one data bit a macro, Stop BIST, a second run and the
+error counters, and traffic or the datapath resets around the run, which the RTL bench covers. The
+disturbed-pin self-test shows that the port watch fails, not that March C- finds a lost BIST_EN cycle: the
+status still read 0x0006 in that case.
