@@ -25,17 +25,19 @@ First review
      - Each BIST clock pin shares its functional clock net. The four io-side ports and their pin
        registers take their clock through a glitch-free mux that selects core_clk while BIST is on. The
        compare runs on core_clk.
-     - ``test=bist``; mbist-mode timing of the DOUT paths; gate-level BIST on the final netlist (not
-       built yet).
+     - ``test=bist``; mbist-mode timing of the DOUT paths (sign-off, every corner); gate-level BIST on
+       the routed netlist through the JTAG port (``make gds`` and ``make gls-bist`` at commit 8a7a6b7),
+       which passes on good macro models, flags a stuck bit in each macro in its own fail bits, and sees
+       every io-side port clocked at the core_clk period while BIST_EN is high.
    * - DR-2
      - The reset synchronizers are scan flops. Shifting a 0 into the second stage resets a whole domain
        in the middle of a shift.
      - high
      - In test_mode the synchronizers are bypassed and the reset comes from its pad. The reset crossing
        has its own entry for the test modes.
-     - Chain flush on the placed netlist (``make scan-flush``, which also checks that both domain resets
-       stay high through the shift); ``crossings`` in sign-off (passes on the placed DEF). Not yet run on a
-       routed netlist.
+     - Chain flush on the placed and the routed netlist (``make scan-flush``, ``scan-flush-routed``,
+       which also check that both domain resets stay high through the shift); ``crossings`` in sign-off
+       (19 of 19 on the routed layout of commit 8a7a6b7).
    * - DR-3
      - A reset of one domain in mid-traffic loses the framing of ports A, B and C, and an asynchronous
        copy of core_rst_n drops pa_ready in the middle of a cycle.
@@ -101,14 +103,16 @@ First review
        cells.
      - medium
      - The macros' clock pins are balanced about 0.5 ns ahead of the register tree.
-     - Hold at both corners in every mode; the hold-buffer area script (not written yet, since the clock
-       tree is not built yet).
+     - Hold at both corners in every mode (sign-off on the routed layout of commit 8a7a6b7: +0.059 ns
+       fast, +0.171 ns slow); ``make layout-metrics``: macro clock pins 0.478 ns ahead of the core_clk
+       registers on average, 443 hold cells, 0.52% of the cell area.
    * - DR-12
      - The planned grid had TopMetal1 horizontal and TopMetal2 vertical, against the kit's preferred
        directions.
      - medium
      - TopMetal1 vertical, TopMetal2 horizontal, horizontal Metal5 straps over the macros.
-     - ``grid`` and ``ir`` in sign-off (not run yet); the floorplan check holds the layer directions.
+     - ``grid`` (11 of 11) and ``ir`` (0.431% static drop, fed at the ten core supply pads) in sign-off on
+       the layout of commit 8a7a6b7; the floorplan check holds the layer directions.
 
 Second review
 -------------
@@ -164,6 +168,6 @@ A later reading of the plan found the cases below. Each is entered here as it he
      - medium
      - In test_mode the mux is forced to pass io_clk by static gating after its select flops, and the
        shift and capture case analysis sets it.
-     - Chain flush on the placed netlist checks that the four memory clock muxes pass io_clk through every
-       shift; shift and capture case analysis in the SDC; the mux unit bench
+     - Chain flush on the placed and the routed netlist checks that the four memory clock muxes pass
+       io_clk through every shift; shift and capture case analysis in the SDC; the mux unit bench
        (``tests/unit/infra_clk_mux_tb.sv``).

@@ -70,6 +70,32 @@ The floorplan stage computes the height from the synthesized netlist with every 
 size of the scan flip-flop that replaces it, since the swap happens after the floorplan. At RTL freeze the
 height is fixed by setting ``PNR_CORE_HEIGHT``, so later netlists keep the frozen die.
 
+Frozen height
+~~~~~~~~~~~~~
+
+The height computed from the netlist gave 873.18 um of rows, and after the clock trees, hold repair, the
+macros' pin buffers and the antenna diodes the routed cells and macros filled 54.75% of that core (first
+whole sign-off run, layout of commit ab54e33). At RTL freeze the height was set for 52% after routing:
+``CORE_HEIGHT = 925.0`` in the Makefile, which the floorplan rounds up to 926.10 um and fills with 244
+rows, 922.32 um. The routed layout of commit 8a7a6b7 then reads, in sign-off:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Die
+     - 4,205.00 x 1,666.10 um, 7,005,950 um2
+   * - Core (rows)
+     - 3,464.64 x 922.32 um, 3,195,507 um2
+   * - Standard cells without fill and decap
+     - 969,635 um2 (57,490 cells)
+   * - Macros
+     - 688,476 um2
+   * - Utilization
+     - 51.89%
+
 Pads
 ----
 

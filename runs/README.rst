@@ -45,6 +45,24 @@ capacity. Area is the standard cells and macros over the core.
      - 0 router violations after detailed routing; kit DRC and LVS not run
      - as d7e78fb
      - none yet; macros clocked 0.50 to 0.60 ns ahead of the register tree
+   * - ab54e33
+     - first whole sign-off run (``runs/signoff_first.rst``)
+     - +0.041 (sign-off, slow, func, mbist, jtag)
+     - 0
+     - +0.038 (sign-off, fast, mbist)
+     - 0
+     - 31 markers, density rules only
+     - 967,966 um2 cells, 54.75% (core height from the netlist, 873.18 um of rows)
+     - SIGNOFF FAIL: sdc (port budgets counted from the registers, not the pins); stale pending rows
+   * - 8a7a6b7
+     - GDS, whole sign-off run (``runs/signoff.rst``)
+     - +0.221 (sign-off, slow, func, mbist, jtag)
+     - 0
+     - +0.059 (sign-off, fast); +0.171 slow
+     - 0
+     - 0 router violations; 31 kit DRC markers, density rules only; LVS clean
+     - 969,635 um2 cells, 51.89% (core height frozen, 922.32 um of rows)
+     - SIGNOFF OPEN: routing:top_layer (tool), drc density
 
 Placed slack per mode at commit d7e78fb (``make report-modes``, ideal clocks, slow corner):
 

@@ -6,55 +6,85 @@ IHP SG13G2: a 118 MHz core, seven SRAM macros and a ring of 90 pads. Port A take
 run/level words to the deck's format processor, port C brings back each output macroblock's words, and port
 D sends the repacked 77-byte blocks. The specification is in `doc/` (start at `doc/index.rst`).
 
-![placed layout](doc/layout.png)
+![routed layout](doc/layout.png)
 
-The picture is the detailed placement of commit d7e78fb: pad ring, the two macro strips and the placed
-cells. Routing and the GDS are not part of this state.
+The picture is the routed layout of commit 8a7a6b7 (`make picture`): pad ring, the two macro strips, the
+cells and the signal wires, with the supply nets hidden.
+
+## RTL freeze
+
+The RTL is frozen at commit f36bbd6, the last change to `rtl/`. From then on an RTL change needs a reason
+from a report, a review or a failing test, named in its commit message. The core height was frozen with
+it (`CORE_HEIGHT` in the Makefile): 244 rows, 922.32 um, for 52% utilization after routing.
 
 ## Targets and measured results
 
+Figures are from the whole sign-off run on the layout built by `make gds` at commit 8a7a6b7, with the
+sign-off configuration of commit 27b4a60 (run record in `runs/signoff.rst`), unless the row says otherwise.
+
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Output segment rate, sustained workload | at most 2,400 core cycles | 2,078 | bench run test=workload, 526fcb7 |
-| Dense output segment (port C bound) | reported only | 2,705 | bench run test=dense, 526fcb7 |
-| core_clk setup, slow corner, every mode | 8.474 ns met | +0.477 ns placed, +0.252 ns at global route estimate | make report-modes, route-estimate, d7e78fb |
-| io_clk and jtag_tck setup | met | +3.468 ns, +19.861 ns placed | make report-modes, d7e78fb |
-| Hold, fast corner | met | not measured (no clock tree yet); -0.396 ns with ideal clocks into the SRAM inputs | d7e78fb |
-| Cells | about 31,000 planned, 62,000 locked ceiling | 48,221 at LANES = 6 | synthesis, 526fcb7 |
-| Utilization | 52% | 53% (core 3,464.64 x 876.96 um, die 4,205.00 x 1,616.96 um) | placement, d7e78fb |
-| Scan chains balanced within 1% | 1% | 923 to 924 flops, eight chains | scan stitch, d7e78fb |
-| Global route overflow | none | none | route-estimate, d7e78fb |
-| Crossings and structure on the placed netlist | pass | 19 of 19, 7 of 7 | sign-off, d7e78fb |
-| Equivalence, synthesized and placed netlists against the RTL | proved | proved | equivalence job, 9ef7c64 |
-| Static IR drop | 1.6% at the workload's power | not measured | |
-| Output delay 8 ns into 10 pF, input delays 9 and 10 ns | met | met with ideal clocks | sign-off early run, d7e78fb |
-| Hold buffers under 8% of cell area | 8% | not measured | |
-| DRC and LVS clean | clean | not run | |
+| Output segment rate, sustained workload | at most 2,400 core cycles | 2,078 | sign-off bench, 8a7a6b7 |
+| Dense output segment (port C bound) | reported only | 2,705 | sign-off bench, 8a7a6b7 |
+| Setup, every mode, slow corner | met | +0.221 ns (func, mbist, jtag); +16.168 ns (shift, capture) | sign-off, 8a7a6b7 |
+| Hold, every mode, fast corner | met | +0.059 ns; +0.171 ns at the slow corner | sign-off, 8a7a6b7 |
+| Port budgets at the pins (input 9 and 10 ns, output 8 ns into 10 pF, JTAG 40%) | met | met (sdc 49 of 49, slack in every mode) | sign-off, 8a7a6b7 |
+| Cells | about 31,000 planned, 62,000 locked ceiling | 48,194 synthesized; 57,490 placed after scan, tree and repair (fill aside) | sign-off, 8a7a6b7 |
+| Utilization (cells without fill and decap, and macros, over the core) | 52% | 51.89% | sign-off, 8a7a6b7 |
+| Die | | 4,205.00 x 1,666.10 um, 7,005,950 um2; core 3,464.64 x 922.32 um of rows | sign-off, 8a7a6b7 |
+| Hold buffers under 8% of cell area | 8% | 0.52% (443 cells, 5,035 um2) | make layout-metrics, 8a7a6b7 |
+| Scan chains balanced within 1% | 1% | 923 to 924 flops, eight chains, 0.11% | make layout-metrics, 8a7a6b7 |
+| Macro clock pins ahead of the register tree (core_clk, slow corner) | about 0.5 ns | 0.478 ns mean (0.393 to 0.561 by pin) | make layout-metrics, 8a7a6b7 |
+| Router violations, global route overflow | none | 0, none | make gds, 8a7a6b7 |
+| Antenna | none | none | sign-off, 8a7a6b7 |
+| Static IR drop | 1.6% at the workload's power | 0.431% (5.18 mV) | sign-off, 8a7a6b7 |
+| Power, sustained workload | reported | 65.47 mW | sign-off, 8a7a6b7 |
+| DRC | clean | 31 markers, all on the kit's density rules (fill) | sign-off, 8a7a6b7 |
+| LVS | clean | clean | sign-off, 8a7a6b7 |
+| Coverage of the bench | 90% of lines and branches | 98.9% of lines, 97.1% of branches | sign-off, 8a7a6b7 |
+| Mutants caught | 85% and 70% | 93.3% (28 of 30), 95.0% (19 of 20) | sign-off, 8a7a6b7 |
 
 ## State
 
-Closed: the specification and review table, the reference model and its vectors, the full RTL, the chip
-bench (eleven runs, all passing), constraints for the five modes, synthesis, the floorplan, power grid, scan
-swap and stitch, placement, the floorplan check, equivalence of the placed netlist, the chain flush and the
-four-state reset check.
+Sign-off verdict: `SIGNOFF OPEN` (27 checks passed; open: routing, drc; the chip is not signed off).
 
-Open (listed in `signoff/pending` where sign-off judges them): clock trees, routing, fill, seal ring and the
-GDS; hold repair; the full sign-off run in every mode; power and IR drop; the gate-level BIST run on the
-final netlist; coverage. The chip is not signed off. The cell count is about 17,000 over the plan (see
-`runs/trial_netlist.rst`). The decode half's port B limits back-to-back dense input segments to about 2,530
-core cycles a segment, since port B at one word an io_clk cycle needs about 2,160 core cycles for 919 words
-and FIFO B covers only part of the VLD's first scan of the next segment.
+Closed: the specification and review table, the reference model and its vectors, the full RTL (frozen),
+the chip bench (eleven runs), constraints for the five modes, synthesis, floorplan, power grid, scan,
+placement, clock trees, timing repair at both corners, routing, antenna repair, fill cells, seal ring and
+the merged GDS; the whole sign-off run in every mode at every corner; the project's own scripts on the
+final layout and netlist: chain flush, four-state reset check, gate-level memory BIST with corrupted
+macro models, layout metrics and the floorplan check, each with a case that must fail.
+
+Open, in `signoff/pending`:
+- `routing:top_layer` (tool): the check counts the 70 signal ports, whose pins are the bond pads on
+  TopMetal2, as nets above Metal5. No signal wire is above Metal5; `make check-floorplan-routed` holds
+  that in its place.
+- `drc`, the kit's density rules only: the kit's fill script runs without its Activ and GatPoly step, and
+  its metal fill leaves the windows over the core's middle under 25%.
+
+Weaknesses: the cell count is about 17,000 over the plan (`runs/trial_netlist.rst`). The decode half's
+port B limits back-to-back dense input segments to about 2,530 core cycles a segment. The io-side macro
+clock pins lead their io_clk registers by 0.06 to 0.51 ns, not 0.5 ns (io_clk has 20 ns). The sign-off
+rtl check rests 181 of 24,164 compare points (the chroma multipliers) on random cycles, not a proof.
+Mutant survivors are in `runs/mutants.rst`.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's self-tests, the sign-off
-command's function checks (`signoff run signoff/dvt_chip.toml --only lock,design,bench,mutants`),
+command's function checks (`signoff run signoff/dvt_chip.toml --only lock,design,bench,coverage,mutants`),
 synthesis, the layout stages through detailed placement, the floorplan and scan check and its failing case,
-equivalence of the placed netlist, `signoff run --early` on the placed DEF, the four-state reset check and
-the chain flush, each with a case that must fail.
+equivalence of the placed netlist, `signoff run --early` on the placed DEF, the four-state reset check,
+the chain flush and the gate-level memory BIST on the placed netlist, and the failing cases of these and
+of the layout metrics.
+
+`make signoff` rebuilds every stage from synthesis to the GDS, runs the project's own scripts on the
+final netlist and layout (chain flush, four-state reset check, memory BIST, layout metrics, floorplan
+check, and their failing cases) and then the whole sign-off, `signoff run signoff/dvt_chip.toml`. It takes
+about 45 minutes on 15 cores, most of it sign-off's decks.
 
 Other targets: `make synth`, `make pnr` or one stage (`make place_global`), `make route-estimate`,
-`make report-modes`, `make picture`. Results go to `build/`, which is never committed.
+`make report-modes`, `make cts`, `make route`, `make gds`, `make picture`. Results go to `build/`, which is
+never committed.
 
 The project needs the installed sign-off command `signoff`, the IHP SG13G2 kit at `$PDK_ROOT` and the
 OpenROAD flow's platform files at `$FLOW_HOME`. The programs that run synthesis, layout, simulation and
@@ -67,9 +97,10 @@ equivalence, and their versions, are listed in `tools/README.rst`.
 | `rtl/` | SystemVerilog, one module per file; `dv_tables_pkg.sv` is generated by `scripts/gen_tables.py` |
 | `tb/` | chip testbench and its port drivers and monitors |
 | `model/` | Python reference model and its self-tests |
-| `tests/` | vectors (`tests/cases/`, written by `scripts/make_cases.py` and `scripts/make_tb_cases.py`), unit benches, the chain flush and the four-state check |
+| `tests/` | vectors (`tests/cases/`, written by `scripts/make_cases.py` and `scripts/make_tb_cases.py`), unit benches, the chain flush, the four-state check and the gate-level BIST |
 | `constraints/` | SDC by mode and interface |
 | `flow/` | layout stages |
+| `scripts/` | table generator, vector writers, the floorplan check, the layout metrics, the run-record tables |
 | `signoff/` | sign-off configuration, locked limits, pending list |
 | `doc/` | specification, interface, clocking, floorplan, test, integration notes, review table |
 | `runs/` | run table and records |
