@@ -5,7 +5,12 @@ The die width is set by the north edge, which carries ports B and C in the board
 core height by the cell area at 52% utilization. The seven macros sit in two strips along the north and
 south edges of the core with their pin edges facing the middle, and the standard cells fill the rows
 between them. ``flow/floorplan.tcl``, ``flow/macros.tcl`` and ``flow/pdn.tcl`` build this floorplan, and
-``make check-floorplan`` holds the placed design to it.
+``make check-floorplan`` holds the placed design to it, and ``make check-floorplan-routed`` the routed
+one. On the routed layout a chain link or the scan enable may pass through the delay cells of hold
+repair, and a lockup latch and the flop before it through different leaves of one clock tree; the check
+follows both. Its failing case (``make check-floorplan-bad``) breaks the utilization, the macros, the
+pads, the chains, the scan enable and the grid, but has no lockup latch, so the lockup test is not seen
+to fail there.
 
 Die width
 ---------
