@@ -39,5 +39,27 @@ Survivors, listed as weaknesses of the bench:
 * ``u_seg_in_xfer.take`` with ``!cons_xrst`` stuck at 1. The decoder would take a slot inside the few
   cycles of a crossing reset's round trip, which no run hits exactly.
 
+The chip bench has since gained a phase for each of the last two, and the figures above come from the
+sign-off run before them, which has not been repeated:
+
+* ``test=backpressure`` starts with two stops of io_clk for 50 us each. Port C first sends one output
+  segment and port D sends it; port C then sends the next two segments at full rate and io_clk stops, so
+  the core finishes both before port D can take either. Port D then finds both output slots ready, once
+  with slot 1 the older (segments 1 and 2) and once with slot 0 (segments 4 and 5), and the scoreboard
+  allows no skip there, so the segments must come out in order.
+* ``test=core_reset`` ends with a phase in which port B is held until the decoder holds the second
+  segment of a new stream, a configuration packet turns decoding off, and a core reset follows; a
+  second packet then turns decoding on for two more segments. The registers reach the core at the next
+  segment boundary, so the segment that the decoder restarts after the reset must not appear on port B.
+
+On copies of the RTL with the mutation applied by hand (the first stage of that one synchronizer tied
+to 0, and ``!cons_xrst`` read as 1 in ``u_seg_in_xfer`` alone and in both instances), these runs fail
+with the simulator on all three copies and with Verilator on the two single-instance copies, and pass on
+the RTL with both. With the simulator the other ten runs pass on the two single-instance copies; on the
+copy with both instances mutated only ``test=core_reset`` (fails), ``test=io_reset`` and
+``test=backpressure`` (pass) were run. The option ``+bad_xfer`` swaps the expected segments 1 and 2 in the
+first and leaves decoding on in the second, and both runs then fail. The two phases add about 170 us of
+simulated time (``test=backpressure`` 845 to 945 us, ``test=core_reset`` 461 to 528 us).
+
 Uncovered code includes the test_mode side of the scan muxes in ``dvt_chip``, the TAP's PAUSE and EXIT2
 states, saturation in ``mac_unit``, and unreachable ``default`` arms of state machines.
