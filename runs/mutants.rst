@@ -61,5 +61,14 @@ copy with both instances mutated only ``test=core_reset`` (fails), ``test=io_res
 first and leaves decoding on in the second, and both runs then fail. The two phases add about 170 us of
 simulated time (``test=backpressure`` 845 to 945 us, ``test=core_reset`` 461 to 528 us).
 
+A sign-off function run after those phases (``make function`` at commit 834d240) caught both and left a
+new control survivor: ``rtl/deframer.sv:159``, ``byte_valid & ~odd_byte`` stuck at 1 as the load condition
+of ``even_byte``. The even byte of a word is then overwritten while no byte is offered, which no run showed,
+since the port A driver held the last byte on ``pa_data`` through its gaps. With ``pa_valid`` low the
+data lines carry no byte (interface, port A), so the driver now drives noise there. On a copy of the RTL
+with the mutation ``test=backpressure`` (port A gaps of up to 40 cycles) fails with
+``BENCH FAIL port B: segment 3 item 1 ... expected 0000a9d0, got 0001a840``; the RTL passes all eleven
+runs, and the workload still takes 2,078 cycles a segment.
+
 Uncovered code includes the test_mode side of the scan muxes in ``dvt_chip``, the TAP's PAUSE and EXIT2
 states, saturation in ``mac_unit``, and unreachable ``default`` arms of state machines.
