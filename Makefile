@@ -229,7 +229,7 @@ route-stages: $(ROUTE)/route.odb
 
 $(ROUTE_STAGES): %: $(ROUTE)/%.odb
 
-# cells from their GDS, then the kit's seal ring at the die's edge, then the kit's metal fill inside it
+# cells from their GDS, then the kit's seal ring at the die's edge, then the density fill of flow/fill.py inside it
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 ROUTE_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
@@ -243,14 +243,15 @@ ROUTE_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_i
 gds: $(ROUTE)/dvt_chip.gds
 
 # the seal ring's PCell takes the die's height as its width
-$(ROUTE)/dvt_chip.gds: $(ROUTE)/route.odb flow/finish.py
+$(ROUTE)/dvt_chip.gds: $(ROUTE)/route.odb flow/finish.py flow/fill.py
 	$(PYTHON_EXE) flow/finish.py --def $(ROUTE)/route.def --tech $(PLATFORM_DIR)/sg13g2.lyt --lef $(ROUTE_LEF) \
 	  --gds $(ROUTE_GDS) --out $(ROUTE)/merged.gds --die $(ROUTE)/die.txt > $(ROUTE)/finish.log 2>&1 || (tail -20 $(ROUTE)/finish.log; exit 1)
 	read width height < $(ROUTE)/die.txt; \
 	  $(KIT_RUN) -r $(KIT_KLAYOUT)/tech/scripts/sealring.py -rd width=$$height -rd height=$$width \
 	  -rd input=$(ROUTE)/merged.gds -rd output=$(ROUTE)/sealed.gds >> $(ROUTE)/finish.log 2>&1
-	$(KIT_RUN) -r $(KIT_KLAYOUT)/tech/scripts/filler.py -rd output_file=$@ -rd no_activ $(ROUTE)/sealed.gds >> $(ROUTE)/finish.log 2>&1
-	@grep -h "^finish:" $(ROUTE)/finish.log
+	$(KIT_RUN) -r flow/fill.py -rd input=$(ROUTE)/sealed.gds -rd output=$@ >> $(ROUTE)/finish.log 2>&1 || \
+	  (grep -h "^fill:" $(ROUTE)/finish.log | tail -30; exit 1)
+	@grep -h "^finish:\|^fill:" $(ROUTE)/finish.log
 
 clean-pnr:
 	rm -rf $(PNR)/*.odb $(PNR)/*.def $(PNR)/*.sig $(PNR)/*.log
