@@ -63,6 +63,15 @@ capacity. Area is the standard cells and macros over the core.
      - 0 router violations; 31 kit DRC markers, density rules only; LVS clean
      - 969,635 um2 cells, 51.89% (core height frozen, 922.32 um of rows)
      - SIGNOFF OPEN: routing:top_layer (tool), drc density
+   * - 0860a66
+     - ``make signoff``: GDS with the own fill (8fdb367), own scripts, whole sign-off (``runs/signoff.rst``)
+     - +0.221 (sign-off, slow, func, mbist, jtag)
+     - 0
+     - +0.059 (sign-off, fast); +0.171 slow
+     - 0
+     - 0 router violations; sign-off drc clean (extra rules not run); LVS clean
+     - 969,635 um2 cells, 51.89%
+     - SIGNOFF OPEN: routing:top_layer (tool) only; density fill (``runs/fill.rst``)
 
 Placed slack per mode at commit d7e78fb (``make report-modes``, ideal clocks, slow corner):
 

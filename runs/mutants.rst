@@ -72,3 +72,13 @@ runs, and the workload still takes 2,078 cycles a segment.
 
 Uncovered code includes the test_mode side of the scan muxes in ``dvt_chip``, the TAP's PAUSE and EXIT2
 states, saturation in ``mac_unit``, and unreachable ``default`` arms of state machines.
+
+Latest result
+-------------
+
+The whole sign-off run of ``make signoff`` at commit 0860a66 (``runs/signoff.rst``), with the bench phases
+and the port A driver above: 29 of 30 mutants caught over all modules (96.7%), 20 of 20 in control logic;
+coverage 98.93% of lines and 97.13% of branches. The one survivor is ``trial_lane.sv`` line 212, the
+excess saturation value 4095 read as 4094, which no port can show (both lie beyond every later
+comparison); it stays listed. No coverage exclusion is listed in the configuration; sign-off itself leaves
+out 21 points in constant functions or in code that constants switch off.

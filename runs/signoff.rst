@@ -1,14 +1,16 @@
-Whole sign-off run on the frozen layout
-=======================================
+Whole sign-off run
+==================
 
-``signoff run signoff/dvt_chip.toml --record`` in full: every check, the five modes (func, shift,
-capture, mbist, jtag) at the slow (1.08 V, 125 C, maximum RC), typical and fast (1.32 V, -40 C, minimum
-RC) corners. Layout: ``make gds`` at commit 8a7a6b7 (core height frozen, port budgets at the pins, clocks
-propagated after the tree); configuration of commit 27b4a60 (the pending list's reason for the routing item was reworded after the run). The run took 29 minutes on
-nine cores and wrote ``runs/signoff.csv``.
+``make signoff`` at commit 0860a66: every stage from synthesis to the GDS (all up to date from the
+frozen layout of commit 8a7a6b7 but the GDS, whose fill is ``flow/fill.py`` of commit 8fdb367), the
+project's own scripts on the final netlist and layout, all passing with their failing cases failing,
+then ``signoff run signoff/dvt_chip.toml`` in full: every check, the five modes (func, shift, capture,
+mbist, jtag) at the slow (1.08 V, 125 C, maximum RC), typical and fast (1.32 V, -40 C, minimum RC)
+corners. The whole target took 30 minutes. The record check compared the run with ``runs/signoff.csv``
+(written by the run on the frozen layout before the fill) and passed all 19 figures.
 
-The tables below were printed by ``python3 scripts/report_table.py REPORT`` from that run's
-``report.json``, and are copied here unchanged.
+The tables below were printed by ``python3 scripts/report_table.py build/signoff/dvt_chip/report.json``
+from that run's report, and are copied here unchanged.
 
 Verdict: OPEN
 
@@ -144,8 +146,8 @@ Verdict: OPEN
      - pass
      - 2 of 2 items passed
    * - drc
-     - open
-     - 3 of 10 items passed; not passed: rule/AFil.g, rule/GFil.g, rule/M1Fil.h, rule/M2Fil.h, rule/M3Fil.h, rule/M4Fil.h and more
+     - pass
+     - 3 of 3 items passed
    * - lvs
      - pass
      - 27 of 27 items passed
@@ -186,8 +188,8 @@ Verdict: OPEN
      - n/a
      - 0 of 0 items passed
    * - record
-     - n/a
-     - 0 of 0 items passed
+     - pass
+     - 19 of 19 items passed
 
 .. list-table::
    :header-rows: 1
@@ -219,7 +221,7 @@ Verdict: OPEN
    * - Router violations
      - 0
    * - DRC markers counted
-     - 31
+     - 0
    * - Power, workload (mW)
      - 65.47
    * - Static IR drop (%)
@@ -237,32 +239,45 @@ Verdict: OPEN
    * - Branch coverage (%)
      - 97.1
    * - Mutants caught (%)
-     - 93.3
+     - 96.7
    * - Control mutants caught (%)
-     - 95.0
+     - 100.0
 
 Excerpts
 --------
 
-Open items, as the run printed them (cut at the first place)::
+The run's open item and verdict, as printed (cut at the first place)::
 
-    OPEN  routing      5 of 6 items passed, 522 s
+    OPEN  routing      5 of 6 items passed, 645 s
             fail top_layer: 70 nets above Metal5: core_clk on TopMetal2 at 1886.000 105.000 um,
             core_rst_n on TopMetal2 at 105.000 406.000 um, io_clk on TopMetal2 at 1994.000 105.000 um ...
-    OPEN  drc          3 of 10 items passed
-            fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.'
-            fail rule/GFil.g: 1 of '5.9. GFil.g: Min. global GatPoly density [%]: 15.00.'
-            fail rule/M1Fil.h: 1 of '5.18. M1Fil.h: Min. Metal1 and Metal1:filler coverage ratio for any
-              800.0 x 800.0 um2 chip area [%]: 25.00' at (800.00, 800.00)
-            fail rule/M2Fil.h (7), M3Fil.h (7), M4Fil.h (7), M5Fil.h (7), the same rule on Metal2 to Metal5
+            [open: tool: the check counts each of the 70 signal ports, whose pin is the bond pad's ...]
+    PASS  drc          3 of 3 items passed
             note: the kit's extra rules were not run: decks.extra_rules is false in a design of over
               10,000 cells
             note: not counted: 1156 markers inside black boxes, where a bond pad meets its I/O cell
-    SIGNOFF OPEN dvt_chip (not signed off): 27 passed; open: routing, drc; not applicable: frozen,
-      rebuilt, levels, faults, record
+    PASS  mutants      2 of 2 items passed
+            note: survivor 5 (all): rtl/trial_lane.sv:212: bit 0 of a constant inverted in
+              'excess_sum > 14'sd4095 ? 13'sd4095 : 13'(excess_sum)'
+    SIGNOFF OPEN dvt_chip (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt,
+      levels, faults
 
 Notes of the run worth keeping: the rtl check proved 23,983 of 24,164 compare points and rests 181 (the
-products of the chroma multipliers) on 20,000 random cycles; activity for power comes from a run without
-cell delays, so glitch power is left out; the IR drop is static, fed at the five VDD and five VSS pads on
-TopMetal2, and leaves out IOVDD and IOVSS, which feed no core cell; IHP's extraction rules are nominal
-only, and sign-off takes maximum and minimum RC as their capacitance times 1.12 and 0.88.
+products of the chroma multipliers) on 20,000 random cycles; equiv and rtl compare with scan_en and
+test_mode at 0; activity for power comes from a run without cell delays, so glitch power is left out;
+the IR drop is static, fed at the five VDD and five VSS pads on TopMetal2, and leaves out IOVDD and IOVSS,
+which feed no core cell; IHP's extraction rules are nominal only, and sign-off takes maximum and minimum
+RC as their capacitance times 1.12 and 0.88; parasitics are extracted from the routed DEF, which has no
+fill (``runs/fill.rst``).
+
+The own scripts of the same target: chain flush of the routed netlist (8 chains, 923 and 924 flops),
+four-state reset check of the routed netlist, memory BIST through the JTAG port on the routed netlist
+(good models and a stuck bit in each of the seven macros), layout metrics (443 hold cells, 0.52% of the
+cell area; 51.9% utilization; chains within 0.11%; core_clk insertion 2.384 to 2.783 ns at the slow
+corner, skew 0.399 ns; io_clk 1.677 to 2.185 ns, skew 0.508 ns; jtag_tck 1.483 to 1.492 ns; macro clock
+pins 0.478 ns ahead of the core_clk registers), the floorplan check on the placed and the routed layout,
+and the failing cases of each.
+
+The run before this one, on the frozen layout with the kit's fill script, was OPEN with 27 checks passed
+and drc open on the density rules alone (``runs/fill.rst``); the first whole run is in
+``runs/signoff_first.rst``.
