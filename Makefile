@@ -240,10 +240,11 @@ ROUTE_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_i
   $(KIT)/sg13g2_sram/gds/RM_IHPSG13_2P_512x16_c2_bm_bist.gds $(KIT)/sg13g2_sram/gds/RM_IHPSG13_2P_256x16_c2_bm_bist.gds \
   $(KIT)/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
 
-gds: $(ROUTE)/dvt_chip.gds
+gds: $(ROUTE)/dvt_chip.gds $(ROUTE)/final.def
 
-# the seal ring's PCell takes the die's height as its width
-$(ROUTE)/dvt_chip.gds: $(ROUTE)/route.odb flow/finish.py flow/fill.py
+# the seal ring's PCell takes the die's height as its width; redone when the routed database or a script changes
+gds_inputs := $(ROUTE)/route.odb flow/finish.py flow/fill.py
+$(ROUTE)/dvt_chip.gds: $(ROUTE)/gds.sig
 	$(PYTHON_EXE) flow/finish.py --def $(ROUTE)/route.def --tech $(PLATFORM_DIR)/sg13g2.lyt --lef $(ROUTE_LEF) \
 	  --gds $(ROUTE_GDS) --out $(ROUTE)/merged.gds --die $(ROUTE)/die.txt > $(ROUTE)/finish.log 2>&1 || (tail -20 $(ROUTE)/finish.log; exit 1)
 	read width height < $(ROUTE)/die.txt; \
@@ -252,6 +253,39 @@ $(ROUTE)/dvt_chip.gds: $(ROUTE)/route.odb flow/finish.py flow/fill.py
 	$(KIT_RUN) -r flow/fill.py -rd input=$(ROUTE)/sealed.gds -rd output=$@ >> $(ROUTE)/finish.log 2>&1 || \
 	  (grep -h "^fill:" $(ROUTE)/finish.log | tail -30; exit 1)
 	@grep -h "^finish:\|^fill:" $(ROUTE)/finish.log
+
+# the routed DEF with the GDS's metal fill as its FILLS, the database that sign-off reads
+$(ROUTE)/final.def: $(ROUTE)/dvt_chip.gds $(ROUTE)/route.def flow/fill_def.py
+	$(PYTHON_EXE) flow/fill_def.py --gds $(ROUTE)/dvt_chip.gds --def $(ROUTE)/route.def --out $@ > $(ROUTE)/fill_def.log 2>&1 || \
+	  (cat $(ROUTE)/fill_def.log; rm -f $@; exit 1)
+	@grep -h "^fill_def:" $(ROUTE)/fill_def.log
+
+# the DEF's fill check must fail when a layer's fill is left out
+.PHONY: fill-def-bad fill-timing fill-timing-bad fill-margin
+fill-def-bad: $(ROUTE)/dvt_chip.gds
+	$(PYTHON_EXE) flow/fill_def.py --gds $(ROUTE)/dvt_chip.gds --def $(ROUTE)/route.def --out $(ROUTE)/final_bad.def --bad \
+	  > $(ROUTE)/fill_def_bad.log 2>&1; status=$$?; rm -f $(ROUTE)/final_bad.def; grep "FAIL" $(ROUTE)/fill_def_bad.log; \
+	  test $$status -ne 0 && grep -q "^fill_def: FAIL no Metal3 fill" $(ROUTE)/fill_def_bad.log
+
+# setup and hold of every mode at the slow and fast corners without the fill, with it, and with it grounded
+FILL_TIMING := $(BUILD)/fill_timing
+fill-timing: $(ROUTE)/final.def
+	FILL_TOOL="$(ROUTE_RUN)" python3 scripts/fill_timing.py --def $(ROUTE)/final.def --out $(FILL_TIMING) --jobs 4
+
+# after sign-off: its slack must hold the loss to the grounded fill as margin
+fill-margin:
+	python3 scripts/fill_timing.py --out $(FILL_TIMING) --summary --signoff $(SIGNOFF_OUT)/report.json
+
+# the summary must fail on made-up results with a missing, an unparsed, a negative and an unheld figure
+fill-timing-bad:
+	python3 scripts/fill_timing.py --out tests/cases/fill_timing_bad --summary \
+	  --signoff tests/cases/fill_timing_bad/report.json > $(BUILD)/fill_timing_bad.log 2>&1; \
+	  status=$$?; grep "FAIL" $(BUILD)/fill_timing_bad.log; test $$status -ne 0 || exit 1; \
+	  for check in "no slack line for ground mbist slow" "no result of ground jtag fast" \
+	    "func slow: sign-off's setup slack 0.020 ns does not hold" "func fast: hold slack with the fill is negative" \
+	    "sign-off has no figure hold_slack_shift_slow"; do \
+	    grep -q "^fill_timing: FAIL $$check" $(BUILD)/fill_timing_bad.log || { echo "no FAIL line for $$check"; exit 1; }; \
+	  done
 
 clean-pnr:
 	rm -rf $(PNR)/*.odb $(PNR)/*.def $(PNR)/*.sig $(PNR)/*.log
@@ -266,11 +300,16 @@ xcheck-routed: $(ROUTE)/route.odb
 
 # every stage from the netlist to the GDS, the project's own scripts on the final layout, then the whole sign-off
 OWN_FINAL := scan-flush-routed xcheck-routed gls-bist gls-bist-bad layout-metrics layout-metrics-bad \
-  check-floorplan check-floorplan-routed check-floorplan-bad
+  check-floorplan check-floorplan-routed check-floorplan-bad fill-def-bad fill-timing fill-timing-bad
 SIGNOFF_OUT := $(BUILD)/signoff/dvt_chip
 
 .PHONY: signoff scan-flush-routed xcheck-routed check-floorplan-routed
 signoff: gds
 	$(MAKE) -k $(OWN_FINAL); own=$$?; \
 	  $(SIGNOFF) run signoff/dvt_chip.toml --out $(SIGNOFF_OUT); verdict=$$?; \
-	  echo "signoff: own scripts exit $$own, sign-off exit $$verdict"; test $$own -eq 0 -a $$verdict -eq 0
+	  $(MAKE) fill-margin; margin=$$?; \
+	  echo "signoff: own scripts exit $$own, sign-off exit $$verdict, fill margin exit $$margin"; \
+	  test $$own -eq 0 -a $$verdict -eq 0 -a $$margin -eq 0
+
+# hand-off views, pin list, TAP sequences and further checks, one include a subject
+include $(sort $(wildcard mk/*.mk))

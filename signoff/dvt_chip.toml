@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/syn/dvt_chip.v"
-def = "build/route/route.def"
+def = "build/route/final.def"
 gds = "build/route/dvt_chip.gds"
 
 # the kit's main rules and density after fill; the extra rules are left out over 10,000 cells, as at a release
