@@ -82,3 +82,58 @@ coverage 98.93% of lines and 97.13% of branches. The one survivor is ``trial_lan
 excess saturation value 4095 read as 4094, which no port can show (both lie beyond every later
 comparison); it stays listed. No coverage exclusion is listed in the configuration; sign-off itself leaves
 out 21 points in constant functions or in code that constants switch off.
+
+The survivor in trial_lane is equivalent
+----------------------------------------
+
+The mutant changes ``13'sd4095`` to ``13'sd4094`` in
+
+.. code-block:: systemverilog
+
+   assign excess_sum = (s2_block == 3'd0 && s2_mb == 3'd0 ? 14'sd0 : 14'(excess)) + 14'(block_excess);
+   assign excess_next = excess_sum > 14'sd4095 ? 13'sd4095 : 13'(excess_sum);
+
+The argument below was made by reading ``rtl/trial_lane.sv`` and ``rtl/dv_tables_pkg.sv``; no run was made
+for it. The lane's only outputs are ``fit_valid`` and ``fit``.
+
+Ranges. ``block_bits`` is a 10-bit register, so ``block_excess`` = ``block_bits`` less the block's area
+(100 bits luma, 68 chroma) lies in [-100, 955]. A segment has 5 macroblocks of 4 luma and 2 chroma blocks,
+so its 30 blocks can take at most 5 x (4 x 100 + 2 x 68) = 2,680 bits off the sum. ``excess`` restarts at
+the first block of each segment (the ``14'sd0`` arm), so ``excess_sum`` lies in [-2,680, 4,095 + 955] =
+[-2,680, 5,050], inside the 14-bit signed range, and the saturation is reached only from above.
+
+Boundary values of ``excess_next``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``excess_sum``
+     - RTL
+     - mutant
+   * - 4,094
+     - 4,094
+     - 4,094
+   * - 4,095
+     - 4,095
+     - 4,095
+   * - 4,096
+     - 4,095
+     - 4,094
+   * - 5,050 (largest)
+     - 4,095
+     - 4,094
+
+So from the first block in a segment at which ``excess_sum`` passes 4,095, the mutant's ``excess`` is the
+RTL's or one less, until the segment ends. With at most 29 blocks left, ``excess`` stays at or above
+4,094 - 2,680 = 1,414 in both versions up to the segment's close. ``excess`` reaches the outputs in two ways:
+
+* ``fit`` at the segment's close requires ``excess <= 0``. Both versions hold at least 1,414 there, so
+  ``fit`` is 0 in both.
+* ``balance`` (``excess`` at each macroblock close) sets ``pending`` and so ``occupancy`` and
+  ``spill_over_seen``, which can differ by one at an occupancy of exactly 2,017 bits. ``spill_over_seen``
+  only enters ``fit``, which is already 0 in that segment, and it restarts at the next segment's first
+  block, as ``pending`` does (it is 0 while ``s2_mb`` is 0).
+
+Neither ``excess`` nor ``balance`` is carried into the next segment, so ``fit_valid`` and ``fit`` are the
+same in both versions for every input: the mutant is equivalent, and no bench test can kill it. It stays in
+the mutants check's count as a survivor; the design is not changed.
