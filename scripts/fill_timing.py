@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Setup and hold with the metal fill as grounded neighbours, against the same layout without it.
 
-    FILL_TOOL="laypnr -exit" python3 scripts/fill_timing.py --def final.def --out DIR [--jobs N]
+    FILL_TOOL="LAYOUT_COMMAND" python3 scripts/fill_timing.py --def final.def --out DIR [--jobs N]
     python3 scripts/fill_timing.py --out DIR --summary [--signoff report.json]
     python3 scripts/fill_timing.py --out tests/cases/fill_timing_bad --summary --signoff tests/cases/fill_timing_bad/report.json
 
