@@ -36,7 +36,8 @@ all: pnr check-floorplan
 
 # what CI runs on every landing
 ci: model-check function synth pnr check-logs check-floorplan check-floorplan-bad equiv-placed early \
-    xcheck xcheck-bad scan-flush scan-flush-bad gls-bist-placed gls-bist-bad layout-metrics-bad
+    xcheck xcheck-bad scan-flush scan-flush-bad gls-bist-placed gls-bist-bad layout-metrics-bad \
+    tap tap-bad svf-player-bad pins-bad fill-timing-bad worst-paths-bad
 
 # tables up to date, model self-tests, vectors agree with the model
 model-check:
@@ -181,13 +182,15 @@ gls-bist: $$(ROUTE)/route.odb
 gls-bist-placed: $(PNR)/place_detail.odb
 	SIMULATOR="$(SIMULATOR_RUN) -nospecify" python3 tests/gls_bist/gls_bist.py --netlist $(PNR)/place_detail.v --out $(BUILD)/gls_bist/placed
 
-# the run must fail on a stuck bit when good memories are expected, and on disturbed BIST_EN and clock pins
+# the run must fail on a stuck bit when good memories are expected, on disturbed BIST_EN and clock pins, and on
+# a TAP sequence with a wrong instruction code or a statement that the player does not take
 gls-bist-bad: $(PNR)/place_detail.odb
 	@mkdir -p $(BUILD)/gls_bist
 	SIMULATOR="$(SIMULATOR_RUN) -nospecify" python3 tests/gls_bist/gls_bist.py --netlist $(PNR)/place_detail.v \
 	  --out $(BUILD)/gls_bist/bad --self-test > $(BUILD)/gls_bist/bad.log 2>&1; \
 	  status=$$?; grep -E "^FAIL |^gls_bist: .* (passed|failed) " $(BUILD)/gls_bist/bad.log; \
-	  test $$status -ne 0 && grep -q "^FAIL seg_in: BIST_STATUS 0x001a, expected 0x0006" $(BUILD)/gls_bist/bad.log && \
+	  test $$status -ne 0 && grep -q "^gls_bist: self-test: 4 of 4 bad cases failed as they must" $(BUILD)/gls_bist/bad.log && \
+	  grep -q "^FAIL seg_in: BIST_STATUS 0x001a, expected 0x0006" $(BUILD)/gls_bist/bad.log && \
 	  grep -q "^FAIL seg_in A: BIST_EN changed next to MEN or BIST_MEN high" $(BUILD)/gls_bist/bad.log && \
 	  grep -q "^FAIL seg_in A: macro clock pulse of 1.000 ns" $(BUILD)/gls_bist/bad.log
 
@@ -287,6 +290,16 @@ fill-timing-bad:
 	    grep -q "^fill_timing: FAIL $$check" $(BUILD)/fill_timing_bad.log || { echo "no FAIL line for $$check"; exit 1; }; \
 	  done
 
+# the worst setup path (slow corner) and hold path (fast corner) of each mode, from sign-off's reports
+.PHONY: worst-paths worst-paths-bad
+worst-paths:
+	python3 scripts/worst_paths.py $(SIGNOFF_OUT)/timing > runs/worst_paths.rst.new && mv runs/worst_paths.rst.new runs/worst_paths.rst
+
+# it must fail on a folder without the reports
+worst-paths-bad:
+	python3 scripts/worst_paths.py tests/cases/fill_timing_bad > /dev/null 2> $(BUILD)/worst_paths_bad.log; \
+	  status=$$?; cat $(BUILD)/worst_paths_bad.log; test $$status -ne 0 && grep -q "^worst_paths: FAIL .* is missing" $(BUILD)/worst_paths_bad.log
+
 clean-pnr:
 	rm -rf $(PNR)/*.odb $(PNR)/*.def $(PNR)/*.sig $(PNR)/*.log
 
@@ -300,14 +313,15 @@ xcheck-routed: $(ROUTE)/route.odb
 
 # every stage from the netlist to the GDS, the project's own scripts on the final layout, then the whole sign-off
 OWN_FINAL := scan-flush-routed xcheck-routed gls-bist gls-bist-bad layout-metrics layout-metrics-bad \
-  check-floorplan check-floorplan-routed check-floorplan-bad fill-def-bad fill-timing fill-timing-bad
+  check-floorplan check-floorplan-routed check-floorplan-bad fill-def-bad fill-timing fill-timing-bad \
+  tap tap-bad svf-player-bad pins pins-bad views views-bad
 SIGNOFF_OUT := $(BUILD)/signoff/dvt_chip
 
 .PHONY: signoff scan-flush-routed xcheck-routed check-floorplan-routed
 signoff: gds
 	$(MAKE) -k $(OWN_FINAL); own=$$?; \
 	  $(SIGNOFF) run signoff/dvt_chip.toml --out $(SIGNOFF_OUT); verdict=$$?; \
-	  $(MAKE) fill-margin; margin=$$?; \
+	  $(MAKE) fill-margin worst-paths; margin=$$?; \
 	  echo "signoff: own scripts exit $$own, sign-off exit $$verdict, fill margin exit $$margin"; \
 	  test $$own -eq 0 -a $$verdict -eq 0 -a $$margin -eq 0
 

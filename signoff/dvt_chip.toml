@@ -137,3 +137,12 @@ to_ns = "steady_end_ns"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches (sg13g2_dllrq_1) where a scan chain passes from one clock tree to the other"
+
+# hand-off files committed with their generators: the TAP sequences (make tap) and the pin list (make pins)
+[[rebuilt]]
+committed = "tap/*.svf"
+built = "build/views/tap/*.svf"
+
+[[rebuilt]]
+committed = "doc/pins.csv"
+built = "build/views/pins.csv"

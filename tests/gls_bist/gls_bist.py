@@ -1,5 +1,11 @@
 #!/usr/bin/env python3
-"""Memory BIST on the chip netlist through the JTAG port: good macro models and one stuck bit per case."""
+"""Memory BIST on the chip netlist through the JTAG port: good macro models and one stuck bit per case.
+
+The bench plays the committed TAP sequences in Serial Vector Format (tap/*.svf, written by scripts/gen_svf.py)
+with its SVF player: reset and IDCODE, BIST start, poll, result and error counters, then a second start and a
+stop. The result file's BIST_STATUS compare carries the good word; with a stuck bit that compare must fail and
+read exactly the case's word.
+"""
 import argparse
 import os
 import re
@@ -10,9 +16,20 @@ import time
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.normpath(os.path.join(HERE, "..", ".."))
-BENCH = [os.path.join(ROOT, "tb", "jtag_driver.sv"), os.path.join(HERE, "gls_bist_tb.sv")]
+BENCH = [os.path.join(HERE, "svf_player.sv"), os.path.join(HERE, "gls_bist_tb.sv")]
 MODELS = os.path.join(ROOT, "tests", "xcheck", "models.f")
 BONDPAD = os.path.join(ROOT, "tests", "scan_flush", "bondpad_70x70.v")
+SVF_DIR = os.path.join(ROOT, "tap")
+BAD_SVF_DIR = os.path.join(ROOT, "tests", "cases", "svf_bad")
+
+# the instruction codes come from the generator of the SVF files
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.join(ROOT, "scripts"))
+import gen_svf  # noqa: E402
+
+# the bench's plusarg of each file, and the file
+SVF_FILES = {"reset": "reset_idcode.svf", "start": "bist_start.svf", "poll": "bist_poll.svf",
+             "result": "bist_result.svf", "stop": "bist_stop.svf"}
 
 # macro instance u_core.u_NAME.u_macro, its kit model and its fail bits: BIST_STATUS bits 14:3, one per macro
 # port, as the "Fail bits" table of the test access port description lists them
@@ -25,11 +42,25 @@ MACROS = {
     "coef0": ("RM_IHPSG13_1P_512x64_c2_bm_bist", 0b010000000000),
     "coef1": ("RM_IHPSG13_1P_512x64_c2_bm_bist", 0b100000000000),
 }
-DONE = 0b010
-PASS = 0b100
-GOOD = DONE | PASS
+DONE = gen_svf.DONE
+PASS = gen_svf.PASS
+GOOD = gen_svf.GOOD_STATUS
 DEFAULT_CASES = ["good"] + list(MACROS)
 SELF_TEST = "seg_in"
+
+# the bad cases: name, macro with a stuck bit, expected status, pins disturbed, files replaced, and the
+# failure lines that each must print
+SELF_TESTS = [
+    (SELF_TEST + "_expect_good", SELF_TEST, GOOD, False, {},
+     [r"FAIL seg_in: BIST_STATUS 0x001a, expected 0x0006"]),
+    ("good_disturbed", "good", GOOD, True, {},
+     [r"FAIL seg_in A: BIST_EN changed next to MEN or BIST_MEN high", r"FAIL seg_in A: macro clock pulse of 1\.000 ns"]),
+    ("svf_wrong_code", "good", GOOD, False, {"start": os.path.join(BAD_SVF_DIR, "bist_start.svf")},
+     [r"FAIL svf \S*svf_bad/bist_start\.svf line \d+: SDR 15 read 0x0, expected 0x1 mask 0x7",
+      r"FAIL svf \S*svf_bad/bist_start\.svf: no BIST_CTRL scan"]),
+    ("svf_not_played", "good", GOOD, False, {"poll": os.path.join(BAD_SVF_DIR, "bist_poll.svf")},
+     [r"FAIL svf \S*svf_bad/bist_poll\.svf line \d+: statement LOOP is not played"]),
+]
 
 
 def expected_status(case):
@@ -47,9 +78,18 @@ def check_macros(netlist):
         sys.exit("gls_bist: the netlist lacks " + ", ".join(missing))
 
 
-def run_case(simulator, netlist, out, name, case, expect, disturb, timeout):
+def svf_arguments(svf_dir, replaced):
+    arguments = []
+    for key, name in SVF_FILES.items():
+        arguments.append(f"+svf_{key}={os.path.relpath(replaced.get(key, os.path.join(svf_dir, name)))}")
+    for key, instruction in (("bist_ctrl", "BIST_CTRL"), ("bist_status", "BIST_STATUS"), ("err_count", "ERR_COUNT")):
+        arguments.append(f"+ir_{key}={gen_svf.INSTRUCTIONS[instruction][0]:x}")
+    return arguments
+
+
+def run_case(simulator, netlist, out, name, case, expect, disturb, svf, timeout):
     command = shlex.split(simulator) + ["-f", MODELS, BONDPAD, netlist] + BENCH + [
-        "--top", "gls_bist_tb", f"+expect={expect:04x}"]
+        "--top", "gls_bist_tb", f"+expect={expect:04x}"] + svf
     if case != "good":
         command.append(f"+corrupt={case}")
     if disturb:
@@ -80,7 +120,7 @@ def run_case(simulator, netlist, out, name, case, expect, disturb, timeout):
     passed = status == 0 and f"PASS {'good' if case == 'good' else case}: BIST_STATUS 0x{expect:04x}" in lines \
         and not any(line.startswith("FAIL ") for line in lines)
     print(f"gls_bist: {name} {'passed' if passed else 'failed'} in {seconds:.0f} s, log {log_path}")
-    return passed
+    return passed, lines
 
 
 def main():
@@ -89,32 +129,55 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--cases", nargs="+", choices=["good"] + list(MACROS), default=DEFAULT_CASES,
                         help="good macro models, or the macro that holds a stuck bit")
+    parser.add_argument("--svf-dir", default=SVF_DIR, help="the folder of the five SVF files (default: tap/)")
     parser.add_argument("--self-test", action="store_true",
                         help=f"the bad cases, which must fail: {SELF_TEST} holds a stuck bit but the good status is "
-                        "expected; and good memories with the BIST_EN and clock pins of u_seg_in disturbed in mid-run")
+                        "expected; good memories with the BIST_EN and clock pins of u_seg_in disturbed in mid-run; "
+                        "a start file with a wrong instruction code; a poll file with a statement that the player "
+                        "does not play. The exit status is 1 when every bad case failed with its own failure lines, "
+                        "and 0 when one did not, which the -bad target then reports")
     parser.add_argument("--timeout", type=float, default=900.0, help="seconds per case")
     args = parser.parse_args()
 
     simulator = os.environ.get("SIMULATOR", "")
     if not simulator:
         sys.exit("gls_bist: SIMULATOR names no simulator command")
-    for path in [MODELS, BONDPAD, args.netlist] + BENCH:
+    needed = [MODELS, BONDPAD, args.netlist] + BENCH + [os.path.join(args.svf_dir, name) for name in SVF_FILES.values()]
+    if args.self_test:
+        needed += [path for run in SELF_TESTS for path in run[4].values()]
+    for path in needed:
         if not os.path.exists(path):
             sys.exit(f"gls_bist: {path} is missing")
     check_macros(args.netlist)
     os.makedirs(args.out, exist_ok=True)
 
-    # name, macro with a stuck bit, expected status, pins disturbed
+    # name, macro with a stuck bit, expected status, pins disturbed, files replaced
     if args.self_test:
-        runs = [(SELF_TEST + "_expect_good", SELF_TEST, GOOD, False), ("good_disturbed", "good", GOOD, True)]
+        runs = [run[:5] for run in SELF_TESTS]
     else:
-        runs = [(case, case, expected_status(case), False) for case in args.cases]
-    results = [run_case(simulator, args.netlist, args.out, *run, args.timeout) for run in runs]
-    failed = results.count(False)
+        runs = [(case, case, expected_status(case), False, {}) for case in args.cases]
+    results = []
+    for name, case, expect, disturb, replaced in runs:
+        results.append(run_case(simulator, args.netlist, args.out, name, case, expect, disturb,
+                                svf_arguments(args.svf_dir, replaced), args.timeout))
+    failed = [passed for passed, _ in results].count(False)
     print(f"gls_bist: {len(results) - failed} of {len(results)} cases passed on {args.netlist}")
     if failed:
         print(f"FAIL gls_bist: {failed} of {len(results)} cases failed")
-    return 1 if failed else 0
+    if not args.self_test:
+        return 1 if failed else 0
+
+    # every bad case must fail, and with its own failure lines
+    missed = 0
+    for (name, *_, patterns), (passed, lines) in zip(SELF_TESTS, results):
+        absent = [pattern for pattern in patterns if not any(re.match(pattern, line) for line in lines)]
+        if passed or absent:
+            missed += 1
+            print(f"gls_bist: self-test {name} was not caught: " + ("it passed" if passed else "no line " + ", ".join(absent)))
+        else:
+            print(f"gls_bist: self-test {name} failed as it must")
+    print(f"gls_bist: self-test: {len(SELF_TESTS) - missed} of {len(SELF_TESTS)} bad cases failed as they must")
+    return 0 if missed else 1
 
 
 if __name__ == "__main__":

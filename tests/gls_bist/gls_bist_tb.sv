@@ -1,13 +1,19 @@
 `timescale 1ns/1ps
 
-// Memory BIST of the chip netlist, driven only through the JTAG port with the hand-off sequences of the
-// test access port description (sections "Sequences" and "Memory BIST"). One run per simulation:
+// Memory BIST of the chip netlist, driven only through the JTAG port by the TAP sequences in Serial Vector
+// Format (the files that the TAP sequence generator writes for testers and boards), played by svf_player:
+// reset and IDCODE, BIST start, poll, result and error counters; then a second start and a stop. One run per
+// simulation:
 //   +corrupt=NAME  holds one data bit of macro NAME stuck (seg_in, seg_out, fifo_b, fifo_c, chroma, coef0,
 //                  coef1); without it every macro model is good
 //   +expect=HEX    the BIST_STATUS word that the run must read when done (0006 on good memories)
+//   +svf_reset=, +svf_start=, +svf_poll=, +svf_result=, +svf_stop=  the five files
+//   +ir_bist_ctrl=, +ir_bist_status=, +ir_err_count=  the instruction codes (hex) that mark their scans
+// Every compare of the files must hold, with one exception: when the expected word differs from the result
+// file's good word, its BIST_STATUS compare must fail and read exactly the expected word.
 // At every macro port, inside the kit's macro model, it also checks that BIST_EN moves only with MEN and
 // BIST_MEN low for a cycle on each side, that the memory's clock never pulses shorter than half a core_clk
-// period, and that the port runs on core_clk while BIST_EN is high.
+// period, and that the port runs on core_clk while BIST_EN is high (first run only).
 //   +disturb       the bad case of these checks: in mid-run, the BIST_EN pin of u_seg_in is unknown for
 //                  a core_clk cycle while BIST_MEN is high, and its port A clock pin pulses for 1 ns
 module gls_bist_tb;
@@ -15,15 +21,6 @@ module gls_bist_tb;
   localparam real CORE_PERIOD = 8.474;
   localparam real IO_PERIOD = 20.0;
   localparam real TCK_PERIOD = 50.0;
-  localparam logic [3:0] IR_IDCODE = 4'h1;
-  localparam logic [3:0] IR_BIST_CTRL = 4'h8;
-  localparam logic [3:0] IR_BIST_STATUS = 4'h9;
-  localparam logic [3:0] IR_BYPASS = 4'hF;
-  localparam logic [31:0] IDCODE = 32'h1D7C_2001;
-  // a run takes about 1,750 TCK cycles; polling stops with a failure after this many
-  localparam int POLL_FIRST = 1600;
-  localparam int POLL_EVERY = 100;
-  localparam int POLL_LIMIT = 4000;
 
   // clocks; sample rises 1 ns before each rising edge of jtag_tck, where the host reads jtag_tdo
   logic core_clk;
@@ -66,7 +63,6 @@ module gls_bist_tb;
   // chip: datapath ports idle, test_mode and scan_en held low
   logic core_rst_n = 1'b0;
   logic io_rst_n = 1'b0;
-  logic jtag_trst_n = 1'b0;
   wire pa_ready;
   wire [15:0] pb_data;
   wire pb_par;
@@ -75,6 +71,7 @@ module gls_bist_tb;
   wire [7:0] pd_data;
   wire pd_valid;
   wire pd_sob;
+  wire jtag_trst_n;
   wire jtag_tms;
   wire jtag_tdi;
   wire jtag_tdo;
@@ -108,12 +105,13 @@ module gls_bist_tb;
     .jtag_tdo(jtag_tdo)
   );
 
-  jtag_driver u_jtag (
+  svf_player #(.TCK_PERIOD(TCK_PERIOD)) u_svf (
     .tck(jtag_tck),
     .sample(tck_sample),
+    .tdo(jtag_tdo),
     .tms(jtag_tms),
     .tdi(jtag_tdi),
-    .tdo(jtag_tdo)
+    .trst_n(jtag_trst_n)
   );
 
   // the memory models, two levels inside the flat netlist's macro instances, which have escaped names
@@ -208,35 +206,68 @@ module gls_bist_tb;
   end
 
   int errors;
-  int tck_count;
-
-  always @(posedge jtag_tck) tck_count++;
 
   function automatic void fail(string what);
     $display("FAIL %s", what);
     errors++;
   endfunction
 
-  task automatic load_instruction(logic [3:0] instruction);
-    logic [63:0] captured;
-    u_jtag.shift_ir(64'(instruction), 4, captured);
-    if (captured[3:0] !== 4'b0001) fail($sformatf("instruction 0x%h: Capture-IR gave %b", instruction, captured[3:0]));
-  endtask
-
-  task automatic read_status(output logic [14:0] status);
-    logic [63:0] value;
-    load_instruction(IR_BIST_STATUS);
-    u_jtag.shift_dr('0, 15, value);
-    status = value[14:0];
-  endtask
-
-  logic [63:0] value;
-  logic [14:0] status;
-  logic [14:0] expected;
-  int start_tck;
-  int polls;
+  // the TCK cycles at which BIST_EN of u_seg_in port A rises and falls, for the log
+  int bist_en_rise_tck;
+  int bist_en_fall_tck;
 
   initial begin
+    bist_en_rise_tck = -1;
+    bist_en_fall_tck = -1;
+  end
+
+  always @(`SEG_IN.A_BIST_EN) begin
+    if (watch && `SEG_IN.A_BIST_EN === 1'b1 && bist_en_rise_tck < 0) bist_en_rise_tck = u_svf.tck_count;
+    if (watch && `SEG_IN.A_BIST_EN === 1'b0 && bist_en_rise_tck >= 0 && bist_en_fall_tck < 0) bist_en_fall_tck = u_svf.tck_count;
+  end
+
+  string svf_reset;
+  string svf_start;
+  string svf_poll;
+  string svf_result;
+  string svf_stop;
+  logic [63:0] ir_bist_ctrl;
+  logic [63:0] ir_bist_status;
+  logic [63:0] ir_err_count;
+  logic [14:0] expected;
+  string label;
+
+  // play one file; statements not understood are failures, already printed
+  task automatic play(input string path, output int index);
+    int found;
+    u_svf.play(path, found);
+    index = u_svf.plays;
+    errors += found;
+  endtask
+
+  // the first scan of a play that reads the data register of an instruction; -1 if none
+  function automatic int find_scan(int play_index, logic [63:0] code);
+    foreach (u_svf.scans[i]) begin
+      if (u_svf.scans[i].play == play_index && !u_svf.scans[i].ir && u_svf.scans[i].instruction === code) return i;
+    end
+    return -1;
+  endfunction
+
+  initial begin
+    int reset_play;
+    int start_play;
+    int poll_play;
+    int result_play;
+    int restart_play;
+    int stop_play;
+    int start_scan;
+    int status_scan;
+    int count_scan;
+    int start_tck;
+    int compares;
+    logic [14:0] status;
+    logic [14:0] file_word;
+    logic [14:0] file_mask;
     errors = 0;
     stuck = 1'b0;
     if (!$value$plusargs("corrupt=%s", corrupt)) corrupt = "";
@@ -244,15 +275,27 @@ module gls_bist_tb;
       $display("FAIL no +expect= status word given");
       $finish;
     end
+    if (!$value$plusargs("svf_reset=%s", svf_reset) || !$value$plusargs("svf_start=%s", svf_start) ||
+        !$value$plusargs("svf_poll=%s", svf_poll) || !$value$plusargs("svf_result=%s", svf_result) ||
+        !$value$plusargs("svf_stop=%s", svf_stop)) begin
+      $display("FAIL the five SVF files are not all given (+svf_reset=, +svf_start=, +svf_poll=, +svf_result=, +svf_stop=)");
+      $finish;
+    end
+    if (!$value$plusargs("ir_bist_ctrl=%h", ir_bist_ctrl) || !$value$plusargs("ir_bist_status=%h", ir_bist_status) ||
+        !$value$plusargs("ir_err_count=%h", ir_err_count)) begin
+      $display("FAIL the instruction codes are not all given (+ir_bist_ctrl=, +ir_bist_status=, +ir_err_count=)");
+      $finish;
+    end
     if (!(corrupt inside {"", "seg_in", "seg_out", "fifo_b", "fifo_c", "chroma", "coef0", "coef1"})) begin
       $display("FAIL unknown macro %s", corrupt);
       $finish;
     end
+    label = corrupt == "" ? "good" : corrupt;
     $display("gls_bist: macro models %s, expected BIST_STATUS 0x%04h",
              corrupt == "" ? "all good" : {corrupt, " with a stuck bit"}, expected);
     stuck = corrupt != "";
 
-    // power-on: resets low with the clocks running, released apart
+    // power-on: resets low with the clocks running, released apart; jtag_trst_n held low by the player
     repeat (4) @(posedge io_clk);
     #(4.7);
     io_rst_n = 1'b1;
@@ -261,60 +304,70 @@ module gls_bist_tb;
     repeat (20) @(posedge io_clk);
     watch = 1'b1;
 
-    // Reset to Run-Test/Idle, Read IDCODE, Bypass check
-    jtag_trst_n = 1'b1;
-    u_jtag.reset_by_tms();
-    u_jtag.shift_dr('0, 32, value);
-    $display("gls_bist: IDCODE 0x%08h", value[31:0]);
-    if (value[31:0] !== IDCODE) fail($sformatf("IDCODE reads 0x%08h, not 0x%08h", value[31:0], IDCODE));
-    load_instruction(IR_BYPASS);
-    u_jtag.shift_dr(64'hA5, 8, value);
-    if (value[7:0] !== 8'h4A) fail($sformatf("bypass returns 0x%02h, not 0x4a", value[7:0]));
-
-    read_status(status);
-    $display("gls_bist: BIST_STATUS after reset 0x%04h", status);
-    if (status !== 15'h0000) fail($sformatf("BIST_STATUS after reset 0x%04h, not 0x0000", status));
-
-    // Start BIST: d = 1, 0
-    load_instruction(IR_BIST_CTRL);
-    u_jtag.shift_dr(64'b01, 2, value);
-    start_tck = tck_count;
-    $display("gls_bist: BIST_CTRL captured %b at the start", value[1:0]);
-    if (value[1:0] !== 2'b00) fail($sformatf("BIST_CTRL captured %b after reset, not 00", value[1:0]));
-
-    // Poll BIST: the first poll, 20 TCK cycles after the start, finds it busy
-    u_jtag.idle(20);
-    read_status(status);
-    $display("gls_bist: BIST_STATUS while running 0x%04h", status);
-    if (status[2:0] !== 3'b001) fail($sformatf("BIST_STATUS 0x%04h 20 TCK cycles after the start, not busy", status));
-    u_jtag.idle(POLL_FIRST - (tck_count - start_tck));
-    polls = 1;
-    forever begin
-      read_status(status);
-      polls++;
-      if ($isunknown(status)) fail($sformatf("BIST_STATUS reads %b", status));
-      if (status[1] === 1'b1 && status[0] === 1'b0) break;
-      if (tck_count - start_tck > POLL_LIMIT) begin
-        fail($sformatf("BIST not done %0d TCK cycles after the start, BIST_STATUS 0x%04h", tck_count - start_tck, status));
-        break;
-      end
-      u_jtag.idle(POLL_EVERY);
-    end
-    $display("gls_bist: BIST_STATUS 0x%04h after %0d TCK cycles, %0d polls (done %b, pass %b, fail bits %03h)",
-             status, tck_count - start_tck, polls, status[1], status[2], status[14:3]);
-
-    // the result holds: a second read gives the same word
-    read_status(value[14:0]);
-    if (value[14:0] !== status) fail($sformatf("BIST_STATUS reads 0x%04h, then 0x%04h", status, value[14:0]));
+    // the first run: reset and IDCODE, start, poll, result and error counters
+    play(svf_reset, reset_play);
+    play(svf_start, start_play);
+    play(svf_poll, poll_play);
+    play(svf_result, result_play);
 
     // the port checks end here
     watch = 1'b0;
     errors += port_summary();
 
-    if (status !== expected) begin
-      fail($sformatf("%s: BIST_STATUS 0x%04h, expected 0x%04h", corrupt == "" ? "good" : corrupt, status, expected));
+    // a second run, stopped: start, then stop at once
+    play(svf_start, restart_play);
+    play(svf_stop, stop_play);
+
+    // the scans that the checks below need
+    start_scan = find_scan(start_play, ir_bist_ctrl);
+    status_scan = find_scan(result_play, ir_bist_status);
+    count_scan = find_scan(result_play, ir_err_count);
+    if (start_scan < 0) fail($sformatf("svf %s: no BIST_CTRL scan (instruction 0x%0h)", svf_start, ir_bist_ctrl));
+    if (status_scan < 0) fail($sformatf("svf %s: no BIST_STATUS scan (instruction 0x%0h)", svf_result, ir_bist_status));
+    if (count_scan < 0) fail($sformatf("svf %s: no ERR_COUNT scan (instruction 0x%0h)", svf_result, ir_err_count));
+    status = status_scan >= 0 ? u_svf.scans[status_scan].captured[14:0] : 'x;
+    file_word = status_scan >= 0 ? u_svf.scans[status_scan].tdo[14:0] : 'x;
+    file_mask = status_scan >= 0 ? u_svf.scans[status_scan].mask[14:0] : 'x;
+
+    // every compare holds, except the result's BIST_STATUS compare where the case expects another word
+    compares = 0;
+    foreach (u_svf.scans[i]) begin
+      if (u_svf.scans[i].unknown) begin
+        fail($sformatf("svf %s line %0d: %s %0d read 0x%0h, unknown bits", u_svf.scans[i].file, u_svf.scans[i].line,
+                       u_svf.scans[i].ir ? "SIR" : "SDR", u_svf.scans[i].length, u_svf.scans[i].captured));
+      end
+      if (u_svf.scans[i].compared) compares++;
+      if (!u_svf.scans[i].mismatch) continue;
+      if (i == status_scan && (expected & file_mask) !== (file_word & file_mask) && status === expected) begin
+        $display("gls_bist: svf %s line %0d: BIST_STATUS 0x%04h fails the file's good word 0x%04h (mask 0x%04h), as %s must",
+                 u_svf.scans[i].file, u_svf.scans[i].line, status, file_word, file_mask, label);
+        continue;
+      end
+      fail($sformatf("svf %s line %0d: %s %0d read 0x%0h, expected 0x%0h mask 0x%0h", u_svf.scans[i].file,
+                     u_svf.scans[i].line, u_svf.scans[i].ir ? "SIR" : "SDR", u_svf.scans[i].length,
+                     u_svf.scans[i].captured, u_svf.scans[i].tdo, u_svf.scans[i].mask));
     end
-    if (errors == 0) $display("PASS %s: BIST_STATUS 0x%04h", corrupt == "" ? "good" : corrupt, status);
+    if (compares == 0) fail("no TDO compare was made");
+
+    start_tck = start_scan >= 0 ? u_svf.scans[start_scan].update_tck : 0;
+    $display("gls_bist: %0d scans, %0d compares in %0d plays of 5 files, %0d TCK cycles", u_svf.scans.size(), compares,
+             u_svf.plays, u_svf.tck_count);
+    if (start_scan >= 0 && bist_en_fall_tck >= 0 && status_scan >= 0) begin
+      $display("gls_bist: BIST_EN of u_seg_in A high from TCK %0d to %0d after the start's Update-DR; BIST_STATUS read %0d after it",
+               bist_en_rise_tck - start_tck, bist_en_fall_tck - start_tck, u_svf.scans[status_scan].update_tck - start_tck);
+    end else begin
+      $display("gls_bist: no whole BIST run seen at u_seg_in A");
+    end
+    $display("gls_bist: BIST_STATUS 0x%04h (done %b, pass %b, fail bits %03h)", status, status[1], status[2], status[14:3]);
+    if (count_scan >= 0) begin
+      $display("gls_bist: ERR_COUNT 0x%08h", u_svf.scans[count_scan].captured[31:0]);
+      if (u_svf.scans[count_scan].captured[31:0] !== 32'd0) begin
+        fail($sformatf("ERR_COUNT 0x%08h without traffic since reset, not 0", u_svf.scans[count_scan].captured[31:0]));
+      end
+    end
+
+    if (status !== expected) fail($sformatf("%s: BIST_STATUS 0x%04h, expected 0x%04h", label, status, expected));
+    if (errors == 0) $display("PASS %s: BIST_STATUS 0x%04h", label, status);
     else $display("gls_bist: %0d checks failed", errors);
     $finish;
   end

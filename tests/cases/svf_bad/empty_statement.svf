@@ -1,0 +1,3 @@
+! Bad case of the bench SVF player: an empty statement.
+STATE RESET;
+;
