@@ -235,18 +235,22 @@ flags a macro whose simulation model has been corrupted, in that macro's fail bi
      - Passes on the RTL, the synthesized, the placed and the routed netlist. Fails when io_rst_n is never
        asserted (``make xcheck-bad``).
    * - BIST pass on the final netlist (``make gls-bist``; ``gls-bist-placed`` in CI)
-     - The bench drives only the JTAG port with the sequences above (IDCODE, bypass, start, polls) on the
-       routed netlist with the kit's cell and macro models, zero delay. Good models read BIST_STATUS
-       0x0006 after 1,890 TCK cycles. The bench also watches the twelve macro ports: BIST_EN changes only
+     - The bench plays the hand-off SVF files of ``tap/`` through its SVF player on the JTAG port alone
+       (reset and IDCODE, start, poll, result and error counters, then a second start and a stop during
+       that run) on the routed netlist with the kit's cell and macro models, zero delay. Good models read
+       BIST_STATUS 0x0006 when the result file is played, 2,110 TCK cycles after the start, and the error
+       counters read 0. The bench also watches the twelve macro ports: BIST_EN changes only
        with MEN and BIST_MEN low, exactly twice, no pin is unknown, no clock pulse is shorter than 4.2 ns
        and every period with BIST_EN high is core_clk's, which shows the four io-side ports on core_clk.
    * - BIST with a corrupted macro model on the final netlist (same runs)
      - A stuck data bit in each of the seven macros in turn sets exactly that macro's fail bits (0x001a,
-       0x0062, 0x0182, 0x0602, 0x1802, 0x2002, 0x4002). ``make gls-bist-bad`` expects the good word from a
-       corrupted model, and disturbs BIST_EN and a clock pin of one macro; it must fail, and does.
+       0x0062, 0x0182, 0x0602, 0x1802, 0x2002, 0x4002); the result file's compare of the good word then fails
+       once, as a tester's would. ``make gls-bist-bad`` expects the good word from a corrupted model,
+       disturbs BIST_EN and a clock pin of one macro, and plays an SVF file with a wrong instruction code
+       and one with a statement that the player does not take; each must fail, and does.
 
 What the gate-level BIST run leaves out: cell and wire delays (no SDF; the macro clock timing is the
-mbist mode's static timing), faults other than one data bit a macro, Stop BIST, a second run and the
-error counters, and traffic or the datapath resets around the run, which the RTL bench covers. The
+mbist mode's static timing), faults other than one data bit a macro, a stop after a completed run, and
+traffic or the datapath resets around the run, which the RTL bench covers. The
 disturbed-pin self-test shows that the port watch fails, not that March C- finds a lost BIST_EN cycle: the
 status still read 0x0006 in that case.
