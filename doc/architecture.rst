@@ -258,3 +258,57 @@ them, for the held vertical result of source A, the sum and difference registers
 the merge chain, with test_mode on the test enable. Each ``clk_mux`` has two. Its io_clk gate takes test_mode on the test enable, while its
 core_clk gate has the test enable tied low and its enable forced low in test_mode, so the mux passes io_clk
 alone during shift and capture. Synthesis infers no clock gates of its own.
+
+Size
+----
+
+The requirements plan about 31,000 standard cells, and 29,000 to 35,000 for lane counts of 6 to 12. The
+measured size is larger. With LANES = 6, the count nearest the plan, the chip synthesizes to about 48,000
+cells (48,194 in the sign-off run of commit 0860a66), and about 57,500 cells are placed after scan, the
+clock trees and timing repair (57,490, fill and decap aside). Synthesis of each unit alone gives the cause,
+as recorded in the trial netlist run record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells synthesized alone
+     - Plan
+     - Cause
+   * - ``chroma_conv``
+     - 14,162
+     - 5,000
+     - A 29-bit running sum for each of the 56 nonzero outputs of the vertical pass, since each source
+       block is read once
+   * - ``vlc_enc``
+     - 9,746
+     - 4,000
+     - Not broken down further (its stages are listed under Units)
+   * - ``vld``
+     - 7,978
+     - 4,000
+     - Not broken down further (its stages are listed under Units)
+   * - ``trial_lane``
+     - about 1,250 each, six lanes
+     - in the plan's range
+     - The lane count sets the refit time (480 x (16 / K + 1) cycles)
+
+Layout adds about 9,300 cells to the synthesized netlist: the clock trees, 443 hold buffers and the buffers
+of timing and slew repair. Scan replaces each flop by a scan flop one for one.
+
+Departures from the requirements
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requirement
+     - Design
+     - Reason
+   * - About 31,000 standard cells
+     - About 48,000 synthesized and 57,500 placed at LANES = 6
+     - The three units above; no lane count in the accepted range reaches the plan
+   * - Eight multiply-accumulate units in the chroma converter
+     - Seven ``mac_unit`` instances
+     - Row 4 of every vertical matrix is zero for the chosen line selection, so its unit would only
+       produce zeros (Units, ``chroma_conv``)
