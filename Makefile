@@ -110,22 +110,41 @@ check-floorplan-routed: $$(ROUTE)/route.odb
 	  $(VIEWER_RUN) scripts/check_floorplan.tcl > $(ROUTE)/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E "^FAIL |^check_floorplan:" $(ROUTE)/check_floorplan.log; exit $$status
 
-# the check must run to its end on a layout that breaks the targets, and fail there
+# the check must run to its end on a layout that breaks the targets, and fail there, with a FAIL line for each
+# lockup latch fault, the chain without one, each broken chain link and exit, and the signal wire above Metal5
 check-floorplan-bad:
 	@mkdir -p $(PNR)
 	CHECK_DEF=tests/cases/floorplan_bad/layout.def CHECK_CHAINS=tests/cases/floorplan_bad/scan_chains.txt \
 	  $(VIEWER_RUN) scripts/check_floorplan.tcl > $(PNR)/check_floorplan_bad.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL) |^check_floorplan:" $(PNR)/check_floorplan_bad.log; \
-	  test $$status -ne 0 && grep -q "^check_floorplan: [1-9][0-9]* failed" $(PNR)/check_floorplan_bad.log
+	  test $$status -ne 0 && grep -q "^check_floorplan: [1-9][0-9]* failed" $(PNR)/check_floorplan_bad.log || exit 1; \
+	  for check in "chain 0 .* breaks: clock tree change at u_core.second without lockup latch" \
+	    "chain 1 .* breaks: lockup scan_lockup_1_0 is open while the clock of u_core.third is high" \
+	    "chain 2 .* breaks: lockup scan_lockup_2_0 is sg13g2_dlhq_1, not a latch open while its gate is low" \
+	    "chain 3 .* breaks: lockup scan_lockup_3_0 is gated by another clock tree than u_core.seventh" \
+	    "chain 4 .* breaks: scan input of u_core.tenth is not wired from the element before it" \
+	    "chain 5 .* breaks: lockup scan_lockup_5_0 is not wired from u_core.eleventh" \
+	    "chain 6 .* breaks: the last flop does not reach pb_data.6. through a test_mode mux" \
+	    "signal wires stay at or below Metal5 .*second_q on TopMetal1"; do \
+	    grep -q "^FAIL $$check" $(PNR)/check_floorplan_bad.log || { echo "no FAIL line for $$check"; exit 1; }; \
+	  done
 
-# hold-buffer area, utilization, chain balance, clock insertion and skew, macro clock lead on the routed design
+# hold-buffer area, utilization, chain balance, clock insertion and skew, macro clock lead on the routed design;
+# then the macro clock lead once more in the mbist mode, where core_clk reaches the io-side ports through their
+# clock muxes (the parasitics that the first run extracted are read again)
 .PHONY: layout-metrics layout-metrics-bad
 METRICS := $(BUILD)/metrics
 layout-metrics: $$(ROUTE)/route.odb
 	@mkdir -p $(METRICS)
 	METRICS_DEF=$(ROUTE)/route.def METRICS_CHAINS=$(PNR)/scan_chains.txt METRICS_SDC=$(SDC) METRICS_OUT=$(METRICS) \
 	  $(VIEWER_RUN) scripts/layout_metrics.tcl > $(METRICS)/layout_metrics.log 2>&1; \
-	  status=$$?; grep -E "^(PASS|FAIL) |^layout_metrics:" $(METRICS)/layout_metrics.log; exit $$status
+	  status=$$?; grep -E "^(PASS|FAIL) |^layout_metrics:" $(METRICS)/layout_metrics.log; \
+	  METRICS_DEF=$(ROUTE)/route.def METRICS_CHAINS=$(PNR)/scan_chains.txt METRICS_SDC=constraints/mbist.sdc \
+	  METRICS_SPEF=$(METRICS)/route.spef METRICS_LEAD_CLOCKS=core_clk METRICS_OUT=$(METRICS) \
+	  $(VIEWER_RUN) scripts/layout_metrics.tcl > $(METRICS)/layout_metrics_mbist.log 2>&1; \
+	  mbist=$$?; echo "layout_metrics: mbist mode"; \
+	  grep -E "^(PASS|FAIL) macro clock lead |^layout_metrics: (macro clock pins? |[0-9]+ failed)" $(METRICS)/layout_metrics_mbist.log; \
+	  test $$status -eq 0 -a $$mbist -eq 0
 
 # the metrics must fail on a made-up layout that breaks each target, and on a missing input
 layout-metrics-bad:
@@ -135,7 +154,8 @@ layout-metrics-bad:
 	  $(VIEWER_RUN) scripts/layout_metrics.tcl > $(METRICS)/layout_metrics_bad.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL) |^layout_metrics:" $(METRICS)/layout_metrics_bad.log; test $$status -ne 0 || exit 1; \
 	  for check in "hold-buffer area" "utilization" "8 scan chains balanced" "clock jtag_tck not measured: no clock tree" \
-	    "macro clock lead on core_clk"; do \
+	    "macro clock lead on core_clk at the slow corner .* 1 below" \
+	    "macro clock lead on io_clk at the fast corner .* 1 above" "macro clock lead on io_clk at the slow corner .* 1 above"; do \
 	    grep -q "^FAIL $$check" $(METRICS)/layout_metrics_bad.log || { echo "no FAIL line for $$check"; exit 1; }; \
 	  done
 	METRICS_DEF=tests/cases/layout_metrics_bad/layout.def METRICS_CHAINS=tests/cases/layout_metrics_bad/no_such_list.txt \

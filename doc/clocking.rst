@@ -116,3 +116,231 @@ TDO edge
 the input pad, the register and the output pad (4.3 ns alone into 10 pF) would share 5 ns of the 40%
 budget. On the rising edge the budget is 29.4 ns. The next device in the chain samples on its rising edge,
 so its hold margin is the chip's fast-corner clock-to-output at ``jtag_tdo``, given in the timing results.
+
+Macro clock lead
+----------------
+
+The clock pins of the seven SRAM macros are clocked ahead of the registers around them. The lead of a macro
+clock pin is the mean clock arrival of its clock's registers minus the arrival at the pin, each taken midway
+between the early and the late arrival, at one corner. The tree stage aims each macro clock pin 0.5 ns ahead of
+that mean at the slow corner, on core_clk and on io_clk alike. ``make layout-metrics`` measures the lead of every
+macro clock pin at the fast and at the slow corner and holds it to the range below: the func mode's core_clk and
+io_clk pins, then the mbist mode's core_clk pins, which include the four io-side ports behind their ``clk_mux``.
+
+A lead L moves the macro's clock edge L earlier than the registers' edge. Four checks bound it:
+
+- Input hold. The registers that drive the address, data, mask and enable pins launch L after the macro
+  captures, so hold needs L >= macro hold time + hold uncertainty - register clock-to-Q + clock branch
+  variation, taken for a register wired straight to the pin. Each cell or wire in the path lowers the need by
+  its delay.
+- Read setup. The read data leave the macro L early, so the path into the pin register has the period plus L:
+  L >= macro clock-to-output + pin register setup + setup uncertainty - period.
+- Read hold. The same early data must not overrun the pin register's hold at the same edge:
+  L <= macro clock-to-output (shortest) - pin register hold - hold uncertainty - clock branch variation.
+- Input setup. The macro captures L early, so every path into its inputs loses L: L <= that path's setup slack
+  at zero lead.
+
+Shortest delays carry the early derate of the board constraints (0.95), longest delays the late derate (1.05).
+The hold checks apply at the fast and at the slow corner, since sign-off times hold at both; the setup checks
+apply at the slow corner. Delays shrink at the fast corner, and with them the lead (to about half on most pins),
+so each corner's lead is held to its own bounds.
+
+Figures
+~~~~~~~
+
+Liberty figures are the kit's views: the SRAM macros at 1.32 V, -55 C (fast) and 1.08 V, 125 C (slow), the
+standard cells at 1.32 V, -40 C and 1.08 V, 125 C. The macros' constraint tables are read at a clock slew of
+0.040 ns (fast) and 0.10 ns (slow), just above the largest slews at the macro clock pins in sign-off's hold
+reports of the func mode (0.027 to 0.038 ns fast, 0.091 ns slow), and at the tables' smallest data slew,
+0.008 ns, since the hold time grows as the data edge gets faster. The shortest delays are read at the tables'
+smallest slew and load, the longest at 0.107 ns of clock slew and 64 fF, the largest load that the macros' outputs
+allow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 14 28
+
+   * - Figure
+     - Fast (ns)
+     - Slow (ns)
+     - Source
+   * - Macro input hold, largest on a core_clk macro (RM_IHPSG13_1P_512x64_c2_bm_bist, A_DIN and A_BM)
+     - 0.415
+     - 1.079
+     - Liberty, hold_rising
+   * - Macro input hold, largest on an io_clk macro (RM_IHPSG13_2P_512x16_c2_bm_bist and
+       RM_IHPSG13_2P_256x16_c2_bm_bist, A_ADDR and B_ADDR; data and mask 0.322 and 0.84, enables 0.216 and 0.50)
+     - 0.368
+     - 0.936
+     - Liberty, hold_rising
+   * - sg13g2_sdfrbp_1 clock to Q, shortest (falling Q, 0.0186 ns clock slew, 1 fF)
+     - 0.119
+     - 0.270
+     - Liberty
+   * - Macro clock to data out, shortest (RM_IHPSG13_2P_256x16_c2_bm_bist, on both clocks)
+     - 1.820
+     - 4.965
+     - Liberty, rising_edge
+   * - Macro clock to data out, longest on core_clk (RM_IHPSG13_1P_512x64_c2_bm_bist) and on io_clk
+       (RM_IHPSG13_2P_512x16_c2_bm_bist)
+     -
+     - 6.592, 6.533
+     - Liberty, rising_edge
+   * - sg13g2_sdfrbp_1 D hold, largest, and D setup, largest (data slew 0.0186 to 0.25 ns, clock slew 0.0186
+       to 0.1 ns)
+     - -0.077
+     - -0.194, 0.429
+     - Liberty
+   * - Early and late derate of cell and net delays
+     - 0.95, 1.05
+     - 0.95, 1.05
+     - board constraints
+   * - Hold uncertainty; setup uncertainty of core_clk and io_clk
+     - 0.05
+     - 0.05; 0.25, 0.6
+     - clock constraints
+   * - Clock branch variation: 5% of the launching and of the capturing clock branch below their common
+       buffer (0.43 and 0.24 ns fast, 1.03 and 0.66 ns slow)
+     - 0.033
+     - 0.084
+     - sign-off hold reports, func mode, path into ``u_chroma`` B_ADDR[3]
+
+Sign-off's timing results (the sign-off run of commit 0860a66 on the routed layout of commit 8a7a6b7) give the
+setup slack of the paths as built. The leads of the pins they end on are from ``make layout-metrics`` on the same
+layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 10 10 10
+
+   * - Path (mode, slow corner)
+     - Worst
+     - Slack
+     - Lead
+     - Zero-lead slack
+   * - Read, core_clk (func)
+     - ``u_seg_out`` A_DOUT[1] to its pin register, through the macro output buffers
+     - 1.071
+     - 0.467
+     - 0.604
+   * - Read, core_clk through the clock muxes (mbist)
+     - ``u_seg_out`` B_DOUT[14] to its pin register
+     - 1.149
+     - 0.270
+     - 0.879
+   * - Read, io_clk (func)
+     - ``u_seg_in`` A_DOUT[0] to its pin register
+     - 12.404
+     - 0.463
+     - 11.941
+   * - Input, core_clk (func)
+     - ``u_coef_store`` bank_full[0] to ``u_coef0`` A_DIN[38]
+     - 2.760
+     - 0.393
+     - 3.153
+   * - Input, core_clk through the clock muxes (mbist)
+     - ``u_mbist`` bist_addr[1] to ``u_seg_out`` B_BIST_ADDR[1]
+     - 3.194
+     - 0.270
+     - 3.464
+   * - Input, io_clk (func)
+     - ``u_rst_ctrl`` io_xrst to ``u_fifo_c`` A_MEN
+     - 13.449
+     - 0.414
+     - 13.863
+
+Paths between core_clk and io_clk are left out: their delay limit ignores clock latency, so the lead does not
+move them.
+
+Bounds
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Bound
+     - core_clk (func, and mbist through the clock muxes)
+     - io_clk (func)
+   * - Input hold, fast
+     - 0.415 + 0.05 - 0.95 x 0.119 + 0.033 = 0.385, so at least 0.39
+     - 0.368 + 0.05 - 0.95 x 0.119 + 0.033 = 0.338, so at least 0.34
+   * - Input hold, slow
+     - 1.079 + 0.05 - 0.95 x 0.270 + 0.084 = 0.957, so at least 0.96
+     - 0.936 + 0.05 - 0.95 x 0.270 + 0.084 = 0.814, so at least 0.82
+   * - Read setup, slow
+     - A pin register beside the macro: 1.05 x 6.592 + 0.429 + 0.25 - 8.474 = -0.87. As built: -0.604 (func),
+       -0.879 (mbist). At least -0.60
+     - 1.05 x 6.533 + 0.429 + 0.6 - 20 = -12.11. As built: -11.941. At least -11.94
+   * - Read hold, fast
+     - 0.95 x 1.820 + 0.077 - 0.05 - 0.033 = 1.723, so at most 1.72
+     - the same, at most 1.72
+   * - Read hold, slow
+     - 0.95 x 4.965 + 0.194 - 0.05 - 0.084 = 4.777, so at most 4.77
+     - the same, at most 4.77
+   * - Input setup, slow
+     - As built: 3.153 (func), 3.464 (mbist). At most 3.15
+     - As built: 13.863. At most 13.86
+
+The input hold bound is the lead at which a register wired straight to a macro input meets hold without a
+hold cell. It sets no floor of its own: where the lead is smaller, hold repair delays the path into the macro,
+at the cost of hold cells and of the same delay, about 2.3 times larger, taken from the input's setup slack at
+the slow corner, which is 3.15 ns or more. The floor is the read setup: a macro clocked later than that starves
+its read path. The ceiling is the read hold at the fast corner, and at the slow corner the input setup
+(core_clk) or the read hold (io_clk). The setup floor of the slow corner is held at the fast corner too, where
+every lead is about half as large, which errs on the safe side. The tree stage aims at 0.5 ns on both clocks,
+inside the range and well clear of both ends: the read path of core_clk keeps 1.071 ns of slack.
+
+.. list-table:: Lead range
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - Clock
+     - Fast corner (ns)
+     - Slow corner (ns)
+   * - core_clk, every macro clock pin in func and in mbist
+     - -0.60 (read setup) to 1.72 (read hold)
+     - -0.60 (read setup) to 3.15 (input setup)
+   * - io_clk, the macro clock pins on io_clk in func
+     - -11.94 (read setup) to 1.72 (read hold)
+     - -11.94 (read setup) to 4.77 (read hold)
+   * - Lead for input hold without a hold cell (not held)
+     - 0.39 (core_clk), 0.34 (io_clk)
+     - 0.96 (core_clk), 0.82 (io_clk)
+
+Measured
+~~~~~~~~
+
+``make layout-metrics`` on the routed layout of commit 8a7a6b7, with the parasitics that it extracts from the
+routed wires, gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Pins
+     - Fast corner (ns)
+     - Slow corner (ns)
+     - Against the range
+   * - core_clk, func, 16 pins
+     - 0.158 to 0.229
+     - 0.393 to 0.561
+     - inside
+   * - core_clk, mbist, 24 pins (``u_seg_out`` port B the least)
+     - 0.136 to 0.233
+     - 0.270 to 0.565
+     - inside
+   * - io_clk, func, 8 pins (``u_seg_out`` port B the least)
+     - 0.051 to 0.221
+     - 0.057 to 0.510
+     - inside
+
+Every pin is below the lead for hold without a hold cell, so the short paths into the macros carry hold cells
+(the worst, into ``u_chroma`` B_ADDR[3], runs through hold9468 in sign-off's hold report). They are counted in
+the hold-buffer figure of the layout metrics. No pin comes near an upper bound. The failing case of the
+metrics (``make layout-metrics-bad``) holds a core_clk pin 0.86 ns behind its registers at the slow corner and an
+io_clk pin 5.09 ns ahead, and both fail.
+
+What the check does not see: it takes each pin's lead on the mean of all its clock's registers, not on the
+registers that drive that macro, and the bounds assume those registers at the mean. The setup bounds from the
+built paths hold for this netlist and layout; a new one needs them read again from its sign-off results.

@@ -105,7 +105,8 @@ First review
      - The macros' clock pins are balanced about 0.5 ns ahead of the register tree.
      - Hold at both corners in every mode (sign-off on the routed layout of commit 8a7a6b7: +0.059 ns
        fast, +0.171 ns slow); ``make layout-metrics``: macro clock pins 0.478 ns ahead of the core_clk
-       registers on average, 443 hold cells, 0.52% of the cell area.
+       registers on average, 443 hold cells, 0.52% of the cell area. Each macro clock pin on core_clk and
+       io_clk is held to the lead range derived in Clocks, resets and modes, section Macro clock lead.
    * - DR-12
      - The planned grid had TopMetal1 horizontal and TopMetal2 vertical, against the kit's preferred
        directions.

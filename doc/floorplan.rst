@@ -9,8 +9,9 @@ between them. ``flow/floorplan.tcl``, ``flow/macros.tcl`` and ``flow/pdn.tcl`` b
 one. On the routed layout a chain link or the scan enable may pass through the delay cells of hold
 repair, and a lockup latch and the flop before it through different leaves of one clock tree; the check
 follows both. Its failing case (``make check-floorplan-bad``) breaks the utilization, the macros, the
-pads, the chains, the scan enable and the grid, but has no lockup latch, so the lockup test is not seen
-to fail there.
+pads, the chains, the scan enable and the grid. It also has a chain that changes clock tree without a
+lockup latch, a latch on the wrong phase, one of the wrong kind, one gated from the wrong tree, and a
+signal wire on TopMetal1, and each fails.
 
 Die width
 ---------

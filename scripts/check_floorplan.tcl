@@ -425,9 +425,29 @@ foreach chain $chains {
       break
     }
     if {$kind == "lockup"} {
-      if {![reaches $previous_net [net_of $inst D]] || $previous_flop == "NULL" || [tree_root [net_of $inst GATE_N]] != [tree_root [net_of $previous_flop CLK]]} {
+      # a latch open while its gate is low, gated by the launching flop's clock tree in the same phase, holds the
+      # launched bit through the high phase
+      set latch_master [[$inst getMaster] getName]
+      if {![reaches $previous_net [net_of $inst D]] || $previous_flop == "NULL"} {
         set ok 0
         set problem "lockup $name is not wired from [expr {$previous_flop == {NULL} ? {the entry} : [$previous_flop getName]}]"
+        break
+      }
+      if {![regexp {^sg13g2_dllrq?_} $latch_master] || [$inst findITerm GATE_N] == "NULL"} {
+        set ok 0
+        set problem "lockup $name is $latch_master, not a latch open while its gate is low"
+        break
+      }
+      lassign [tree_root [net_of $inst GATE_N]] gate_root gate_inverted
+      lassign [tree_root [net_of $previous_flop CLK]] clock_root clock_inverted
+      if {$gate_root == "NULL" || $gate_root != $clock_root} {
+        set ok 0
+        set problem "lockup $name is gated by another clock tree than [$previous_flop getName]"
+        break
+      }
+      if {$gate_inverted != $clock_inverted} {
+        set ok 0
+        set problem "lockup $name is open while the clock of [$previous_flop getName] is high"
         break
       }
       set pending_latch $inst
@@ -561,6 +581,8 @@ foreach high $layer_settings {
 result $settings_ok "the flow routes signals up to $top_layer at most ([join [lsort -unique $layer_settings] {, }])"
 
 set wrong_signal 0
+set routed_nets 0
+set high_nets {}
 set wrong_supply 0
 set vertical_top1 0
 set horizontal_top1 0
@@ -591,18 +613,24 @@ foreach net [$block getNets] {
     }
   }
   if {![$net isSpecial] && [$net getWire] != "NULL"} {
+    incr routed_nets
     set decoder [odb::dbWireDecoder]
     $decoder begin [$net getWire]
+    set high ""
     while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
       set layer [$decoder getLayer]
       if {$layer != "NULL" && [$layer getRoutingLevel] > $top_level} {
         incr wrong_signal
+        set high [$layer getName]
       }
+    }
+    if {$high ne ""} {
+      lappend high_nets "[$net getName] on $high"
     }
   }
 }
 result [expr {$wrong_supply == 0}] "supply wires stay at or below $top_supply_layer"
-result [expr {$wrong_signal == 0}] "signal wires stay at or below $top_layer"
+result [expr {$wrong_signal == 0}] "signal wires stay at or below $top_layer ([llength $high_nets] of $routed_nets routed signal nets above[expr {[llength $high_nets] ? {, such as } : {}}][lindex $high_nets 0])"
 result [expr {$vertical_top1 > $horizontal_top1 && $horizontal_top2 > $vertical_top2}] \
   "grid stripes run vertical on TopMetal1 ($vertical_top1 to $horizontal_top1) and horizontal on TopMetal2 ($horizontal_top2 to $vertical_top2)"
 

@@ -3,7 +3,9 @@
 #   2. utilization: standard cells and macros over the core (the rows' bounding box)
 #   3. scan chain balance: spread of the eight chains' lengths
 #   4. clocks at the slow corner with propagated clocks: insertion delay and skew at the register sinks of
-#      core_clk, io_clk and jtag_tck, and the lead of the SRAM macros' clock pins on core_clk
+#      core_clk, io_clk and jtag_tck
+#   5. the lead of the SRAM macros' clock pins on the mean clock arrival of their clock's registers, pin by pin,
+#      at the fast and at the slow corner, against the range of each clock in METRICS_LEAD_CLOCKS
 # Inputs by environment variable (defaults from the repository's root):
 #   METRICS_DEF          placed or routed DEF (build/route/route.def)
 #   METRICS_CHAINS       scan chain list of the scan stitch stage (build/pnr/scan_chains.txt)
@@ -12,6 +14,8 @@
 #   METRICS_OUT          directory for the extracted SPEF (build/metrics)
 #   METRICS_UTILIZATION  target band of the utilization ("0.45 0.60")
 #   METRICS_LIBS_SLOW, METRICS_LIBS_FAST  optional Liberty lists that replace the platform's files
+#   METRICS_LEAD_CLOCKS  clocks whose macro clock pins are held to their lead range ("core_clk io_clk"); in the
+#                        mbist mode only core_clk reaches the macros
 # One PASS or FAIL line per check, a figure line for each, and a count of failures at the end; the exit
 # status is non-zero when a check fails or an input is missing or unreadable.
 
@@ -40,9 +44,16 @@ set utilization_plan 0.52
 set chain_count 8
 set balance_limit 0.01
 set clocks {core_clk io_clk jtag_tck}
-set lead_clock core_clk
-set lead_range {0.3 0.7}
 set check_scene slow
+# the lead of each macro clock pin on the mean clock arrival of its clock's registers, in ns, by corner: the least
+# lead and what sets it, the most lead and what sets it; derived in Clocks, resets and modes, section Macro clock
+# lead. Input hold sets no floor, since hold repair delays the paths into the macros; the slow corner's read
+# setup floor is held at the fast corner too, where every lead is about half as large
+set lead_clocks [setting METRICS_LEAD_CLOCKS {core_clk io_clk}]
+set lead_ranges {
+  core_clk {fast {-0.60 {read setup} 1.72 {read hold}} slow {-0.60 {read setup} 3.15 {input setup}}}
+  io_clk {fast {-11.94 {read setup} 1.72 {read hold}} slow {-11.94 {read setup} 4.77 {read hold}}}
+}
 
 proc result {ok message} {
   if {$ok} {
@@ -153,6 +164,9 @@ if {!$layout_ok} {
   result 0 "utilization not measured: no layout"
   result 0 "scan chain balance not measured: no layout"
   result 0 "clocks not measured: no layout"
+  foreach clock $lead_clocks {
+    result 0 "macro clock lead on $clock not measured: no layout"
+  }
   finish
 }
 
@@ -341,7 +355,9 @@ if {!$timing_ok} {
   foreach clock $clocks {
     result 0 "clock $clock not measured: timing inputs missing"
   }
-  result 0 "macro clock lead on $lead_clock not measured: timing inputs missing"
+  foreach clock $lead_clocks {
+    result 0 "macro clock lead on $clock not measured: timing inputs missing"
+  }
   finish
 }
 
@@ -352,7 +368,9 @@ if {![attempt SDC [list read_sdc $sdc_file]]} {
   foreach clock $clocks {
     result 0 "clock $clock not measured: the constraints could not be read"
   }
-  result 0 "macro clock lead on $lead_clock not measured: the constraints could not be read"
+  foreach clock $lead_clocks {
+    result 0 "macro clock lead on $clock not measured: the constraints could not be read"
+  }
   finish
 }
 foreach clock [all_clocks] {
@@ -388,7 +406,9 @@ if {!$parasitics_ok} {
   foreach clock $clocks {
     result 0 "clock $clock not measured: no parasitics"
   }
-  result 0 "macro clock lead on $lead_clock not measured: no parasitics"
+  foreach clock $lead_clocks {
+    result 0 "macro clock lead on $clock not measured: no parasitics"
+  }
   finish
 }
 # the late and early searches of every scene, which the arrivals below are read from
@@ -485,6 +505,7 @@ proc drives_clock {inst} {
 }
 
 set register_mean [dict create]
+set register_means [dict create]
 foreach clock $clocks {
   set ::current_clock $clock
   dict set tree_cells $clock {}
@@ -530,6 +551,7 @@ foreach clock $clocks {
     if {[dict exists $times $scene]} {
       lassign [stats [dict get $times $scene]] first last mean
       append text [format "; %s insertion %.3f to %.3f ns, mean %.3f ns, skew %.3f ns" $scene $first $last $mean [expr {$last - $first}]]
+      dict set register_means $clock $scene $mean
       if {$scene eq $check_scene} {
         dict set register_mean $clock $mean
         set skew [expr {$last - $first}]
@@ -551,6 +573,7 @@ foreach clock $clocks {
   } elseif {$buffers == 0} {
     result 0 "clock $clock not measured: no clock tree in this layout (no buffer or inverter drives its register sinks), only ideal-clock figures would apply"
     dict unset register_mean $clock
+    dict unset register_means $clock
   } elseif {$unmeasured > 0} {
     result 0 "clock $clock reaches all its register sinks at the $check_scene corner ($unmeasured without an arrival)"
   } else {
@@ -558,7 +581,7 @@ foreach clock $clocks {
   }
 }
 
-# the macros' clock pins, by the clock that reaches them
+# the macros' clock pins, by the clock that reaches them, with their insertion by corner
 set macro_times [dict create]
 set macro_pins [dict create]
 set macro_kinds [dict create]
@@ -573,45 +596,97 @@ foreach inst [$block getInsts] {
     foreach clock [get_property $pin clocks] {
       set clock [get_name $clock]
       lassign [insertion $pin $clock] found pin_ideal
+      dict lappend macro_pins $clock [list [get_full_name $pin] $found]
+      dict set macro_kinds $clock [get_property $pin lib_pin_name] 1
       if {[dict exists $found $check_scene]} {
         dict lappend macro_times $clock [dict get $found $check_scene]
-        dict lappend macro_pins $clock [list [get_full_name $pin] [dict get $found $check_scene]]
-        dict set macro_kinds $clock [get_property $pin lib_pin_name] 1
       }
     }
   }
 }
+
+# the lead of a pin on its clock's registers at a corner, empty where either arrival is missing
+proc lead_at {clock item scene} {
+  lassign $item name found
+  if {![dict exists $::register_means $clock $scene] || ![dict exists $found $scene]} {
+    return ""
+  }
+  return [expr {[dict get $::register_means $clock $scene] - [dict get $found $scene]}]
+}
+
 foreach clock [lsort [dict keys $macro_pins]] {
   set text [format "macro clock pins on %s: %d (%s)" $clock [llength [dict get $macro_pins $clock]] \
     [join [lsort [dict keys [dict get $macro_kinds $clock]]] {, }]]
-  lassign [stats [dict get $macro_times $clock]] first last mean
-  append text [format ", %s insertion %.3f to %.3f ns, mean %.3f ns" $check_scene $first $last $mean]
-  if {[dict exists $register_mean $clock]} {
-    set leads {}
-    foreach item [dict get $macro_pins $clock] {
-      lappend leads [expr {[dict get $register_mean $clock] - [lindex $item 1]}]
+  if {[dict exists $macro_times $clock]} {
+    lassign [stats [dict get $macro_times $clock]] first last mean
+    append text [format ", %s insertion %.3f to %.3f ns, mean %.3f ns" $check_scene $first $last $mean]
+    if {[dict exists $register_mean $clock]} {
+      append text [format ", mean lead on the registers %.3f ns" [expr {[dict get $register_mean $clock] - $mean}]]
     }
-    lassign [stats $leads] least most
-    append text [format ", lead on the registers %.3f ns (%.3f to %.3f ns by pin)" [expr {[dict get $register_mean $clock] - $mean}] $least $most]
   }
-  if {$clock ne $lead_clock} {
+  if {$clock ni $lead_clocks} {
     append text " (not checked)"
   }
   figure $text
-}
-lassign $lead_range least most
-if {![dict exists $macro_pins $lead_clock]} {
-  result 0 "macro clock lead on $lead_clock not measured: no macro clock pin on $lead_clock"
-} elseif {![dict exists $register_mean $lead_clock]} {
-  result 0 "macro clock lead on $lead_clock not measured: its registers were not measured"
-} else {
-  lassign [stats [dict get $macro_times $lead_clock]] first last mean
-  set lead [expr {[dict get $register_mean $lead_clock] - $mean}]
-  result [expr {$lead >= $least && $lead <= $most}] [format "macro clock lead on %s %.3f ns within %.1f to %.1f ns (%d pins)" \
-    $lead_clock $lead $least $most [llength [dict get $macro_pins $lead_clock]]]
+  foreach item [lsort -index 0 [dict get $macro_pins $clock]] {
+    set text "macro clock pin [lindex $item 0] on $clock: lead"
+    foreach scene {slow fast} {
+      set lead [lead_at $clock $item $scene]
+      append text [expr {$lead eq "" ? " not measured $scene" : [format " %.3f ns %s" $lead $scene]}]
+      if {$scene eq "slow"} {
+        append text ","
+      }
+    }
+    figure $text
+  }
 }
 
-if {$hold_count > 0 && [dict size [dict get $tree_cells $lead_clock]] == 0} {
+# every pin within its clock's range at each corner
+foreach clock $lead_clocks {
+  if {![dict exists $lead_ranges $clock]} {
+    result 0 "macro clock lead on $clock not checked: no range derived for $clock"
+    continue
+  }
+  if {![dict exists $macro_pins $clock]} {
+    result 0 "macro clock lead on $clock not measured: no macro clock pin on $clock"
+    continue
+  }
+  set pins [dict get $macro_pins $clock]
+  foreach scene {fast slow} {
+    lassign [dict get $lead_ranges $clock $scene] least low_bound most high_bound
+    if {![dict exists $register_means $clock $scene]} {
+      result 0 "macro clock lead on $clock at the $scene corner not measured: its registers were not measured"
+      continue
+    }
+    set leads {}
+    set unmeasured {}
+    foreach item $pins {
+      set lead [lead_at $clock $item $scene]
+      if {$lead eq ""} {
+        lappend unmeasured [lindex $item 0]
+      } else {
+        lappend leads $lead
+      }
+    }
+    if {[llength $unmeasured] > 0} {
+      result 0 "macro clock lead on $clock at the $scene corner not measured at [llength $unmeasured] of [llength $pins] pins, such as [lindex $unmeasured 0]"
+      continue
+    }
+    lassign [stats $leads] first last
+    set below 0
+    set above 0
+    foreach lead $leads {
+      incr below [expr {$lead < $least}]
+      incr above [expr {$lead > $most}]
+    }
+    set outside [expr {$below || $above ? ", $below below and $above above" : ""}]
+    set count [expr {[llength $pins] == 1 ? "1 pin" : "[llength $pins] pins"}]
+    result [expr {$below == 0 && $above == 0}] [format "macro clock lead on %s at the %s corner %.3f to %.3f ns by pin within %.2f (%s) to %.2f ns (%s) (%s%s)" \
+      $clock $scene $first $last $least $low_bound $most $high_bound $count $outside]
+  }
+}
+
+if {$hold_count > 0 && [dict exists $tree_cells core_clk] && [dict size [dict get $tree_cells core_clk]] == 0} {
   figure "no clock tree in this layout: the hold repair of the tree and routing stages has not run, and the hold-buffer figure covers only the $hold_count hold<N> cells inserted before"
 }
 

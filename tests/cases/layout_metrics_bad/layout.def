@@ -1,6 +1,8 @@
 # A made-up layout for the failing case of the layout metrics check (make layout-metrics-bad): hold cells
 # above 8% of the standard-cell area, a core of about three times the area of its cells and macro, a clock
-# without a tree (jtag_tck), and a macro clock pin six buffers behind the registers of its clock (core_clk).
+# without a tree (jtag_tck), a macro clock pin six buffers behind the registers of its clock (core_clk), and on
+# the other port (io_clk) one clock pin three buffers behind the registers and one on the clock's root, ahead of
+# the eight delay cells in front of the registers.
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
@@ -12,7 +14,7 @@ ROW ROW_1 CoreSite 50000 53780 FS DO 1250 BY 1 STEP 480 0 ;
 ROW ROW_2 CoreSite 50000 57560 N DO 1250 BY 1 STEP 480 0 ;
 ROW ROW_3 CoreSite 50000 61340 FS DO 1250 BY 1 STEP 480 0 ;
 ROW ROW_78 CoreSite 50000 344840 N DO 1250 BY 1 STEP 480 0 ;
-COMPONENTS 32 ;
+COMPONENTS 43 ;
     - u_core.u_coef0.u_macro RM_IHPSG13_2P_256x16_c2_bm_bist + FIXED ( 100000 150000 ) N ;
     - u_core.f0 sg13g2_sdfrbp_1 + PLACED ( 60000 50000 ) N ;
     - u_core.f1 sg13g2_sdfrbp_1 + PLACED ( 80000 50000 ) N ;
@@ -37,6 +39,17 @@ COMPONENTS 32 ;
     - macro_clock_buffer_3 sg13g2_buf_1 + PLACED ( 100000 53780 ) FS ;
     - macro_clock_buffer_4 sg13g2_buf_1 + PLACED ( 108000 53780 ) FS ;
     - macro_clock_buffer_5 sg13g2_buf_1 + PLACED ( 116000 53780 ) FS ;
+    - io_macro_clock_buffer_0 sg13g2_buf_1 + PLACED ( 188000 53780 ) FS ;
+    - io_macro_clock_buffer_1 sg13g2_buf_1 + PLACED ( 196000 53780 ) FS ;
+    - io_macro_clock_buffer_2 sg13g2_buf_1 + PLACED ( 204000 53780 ) FS ;
+    - io_tree_delay_0 sg13g2_dlygate4sd3_1 + PLACED ( 212000 53780 ) FS ;
+    - io_tree_delay_1 sg13g2_dlygate4sd3_1 + PLACED ( 220000 53780 ) FS ;
+    - io_tree_delay_2 sg13g2_dlygate4sd3_1 + PLACED ( 228000 53780 ) FS ;
+    - io_tree_delay_3 sg13g2_dlygate4sd3_1 + PLACED ( 236000 53780 ) FS ;
+    - io_tree_delay_4 sg13g2_dlygate4sd3_1 + PLACED ( 244000 53780 ) FS ;
+    - io_tree_delay_5 sg13g2_dlygate4sd3_1 + PLACED ( 252000 53780 ) FS ;
+    - io_tree_delay_6 sg13g2_dlygate4sd3_1 + PLACED ( 260000 53780 ) FS ;
+    - io_tree_delay_7 sg13g2_dlygate4sd3_1 + PLACED ( 268000 53780 ) FS ;
     - hold1 sg13g2_dlygate4sd3_1 + PLACED ( 124000 53780 ) FS ;
     - hold2 sg13g2_dlygate4sd3_1 + PLACED ( 132000 53780 ) FS ;
     - hold3 sg13g2_dlygate4sd3_1 + PLACED ( 140000 53780 ) FS ;
@@ -57,7 +70,7 @@ PINS 3 ;
       + LAYER Metal2 ( -200 0 ) ( 200 400 )
       + PLACED ( 400000 0 ) N ;
 END PINS
-NETS 11 ;
+NETS 21 ;
     - core_clk ( PIN core_clk ) ( clkbuf_core A ) ;
     - core_clk_tree ( clkbuf_core X ) ( u_core.f0 CLK ) ( u_core.f1 CLK ) ( u_core.f2 CLK ) ( u_core.f3 CLK ) ( u_core.f4 CLK ) ( u_core.f5 CLK ) ( u_core.f6 CLK ) ( u_core.f7 CLK ) ( u_core.f8 CLK ) ( u_core.f9 CLK ) ( u_core.f10 CLK ) ( macro_clock_buffer_0 A ) ;
     - macro_clock_0 ( macro_clock_buffer_0 X ) ( macro_clock_buffer_1 A ) ;
@@ -66,8 +79,19 @@ NETS 11 ;
     - macro_clock_3 ( macro_clock_buffer_3 X ) ( macro_clock_buffer_4 A ) ;
     - macro_clock_4 ( macro_clock_buffer_4 X ) ( macro_clock_buffer_5 A ) ;
     - macro_clock_5 ( macro_clock_buffer_5 X ) ( u_core.u_coef0.u_macro A_CLK ) ;
-    - io_clk ( PIN io_clk ) ( clkbuf_io A ) ;
-    - io_clk_tree ( clkbuf_io X ) ( u_core.f11 CLK ) ( u_core.f12 CLK ) ;
+    - io_clk ( PIN io_clk ) ( io_tree_delay_0 A ) ( u_core.u_coef0.u_macro B_BIST_CLK ) ;
+    - io_clk_delay_0 ( io_tree_delay_0 X ) ( io_tree_delay_1 A ) ;
+    - io_clk_delay_1 ( io_tree_delay_1 X ) ( io_tree_delay_2 A ) ;
+    - io_clk_delay_2 ( io_tree_delay_2 X ) ( io_tree_delay_3 A ) ;
+    - io_clk_delay_3 ( io_tree_delay_3 X ) ( io_tree_delay_4 A ) ;
+    - io_clk_delay_4 ( io_tree_delay_4 X ) ( io_tree_delay_5 A ) ;
+    - io_clk_delay_5 ( io_tree_delay_5 X ) ( io_tree_delay_6 A ) ;
+    - io_clk_delay_6 ( io_tree_delay_6 X ) ( io_tree_delay_7 A ) ;
+    - io_clk_delay_7 ( io_tree_delay_7 X ) ( clkbuf_io A ) ;
+    - io_clk_tree ( clkbuf_io X ) ( u_core.f11 CLK ) ( u_core.f12 CLK ) ( io_macro_clock_buffer_0 A ) ;
+    - io_macro_clock_0 ( io_macro_clock_buffer_0 X ) ( io_macro_clock_buffer_1 A ) ;
+    - io_macro_clock_1 ( io_macro_clock_buffer_1 X ) ( io_macro_clock_buffer_2 A ) ;
+    - io_macro_clock_2 ( io_macro_clock_buffer_2 X ) ( u_core.u_coef0.u_macro B_CLK ) ;
     - jtag_tck ( PIN jtag_tck ) ( u_core.f13 CLK ) ( u_core.f14 CLK ) ;
 END NETS
 END DESIGN
