@@ -101,7 +101,8 @@
       "+test=backpressure",
       "+test=spill",
       "+test=bist",
-      "+test=chroma"
+      "+test=chroma",
+      "+test=iface"
     ]
   },
   "spec": "doc/spec.rst",

@@ -138,13 +138,12 @@ A packet with N above 38 is ignored whole and raises the error pulse.
      - 0x00
      - bits [3:0], STA written into every output macroblock
 
-Other addresses are ignored. A segment is decoded with the decode enable
-that is in force when its first video block arrives, and a segment that is
-not decoded produces nothing on port B. An output segment on port C is
-encoded with the values in force when its segment header word is taken, and
-a segment that is not encoded produces nothing on port D. The registers
-cross into core_clk at a segment boundary, so a test must leave the
-pipeline empty around a change (the vectors in ``tests/cases/`` do this).
+Other addresses are ignored. A segment that is not decoded produces nothing
+on port B, and a segment that is not encoded produces nothing on port D. When
+a changed value takes effect is given in Interface, section Where requests
+meet, under Configuration. A test that needs a change to fall between two
+given segments leaves the pipeline empty around it (the vectors in
+``tests/cases/`` do this).
 
 Compressed macroblock
 ---------------------

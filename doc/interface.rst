@@ -56,7 +56,8 @@ Pins
    * - ``io_clk``
      - in
      -
-     - Port clock, 50 MHz, system-synchronous with the format processor, asynchronous to core_clk.
+     - Port clock, 50 MHz, system-synchronous with the format processor, asynchronous to core_clk. Runs
+       continuously while either datapath reset is high (see Where requests meet).
    * - ``core_rst_n``, ``io_rst_n``
      - in
      - async
@@ -189,3 +190,486 @@ Memories
      - One segment each. Block k (k = 6 x macroblock + block) at words 16k to 16k + 15, four coefficients a
        word in zigzag order. The DC slot holds the DCT mode in bit 11, the class in bits 10:9 and the DC
        value in bits 8:0.
+
+Where requests meet
+-------------------
+
+This section gives, for every place where two requests meet on one address, port or resource, what the
+chip does, or says that the order of the two events is free. The outcomes are those of the frozen RTL.
+Where the RTL does something that an interface would not choose, the outcome is given as it is and listed
+again under Known limitations. Where a sentence of another chapter reads differently, this section
+names it and takes its place. The last column names the bench run or the bench check that holds the
+rule: a check named "every run" is built into the port drivers, the port monitors or the bench top and
+acts in all runs of the chip bench. The bench sees only the pins, so a rule about a macro word inside the
+chip is held by the exact output of the runs, not by a check of its own.
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 56 22
+
+   * - Where
+     - Outcome
+     - Bench
+   * - io_clk or core_clk stopped in functional use
+     - io_clk and core_clk run continuously, at their periods, while either ``core_rst_n`` or ``io_rst_n``
+       is high. A stopped or slowed io_clk or core_clk is outside this specification: the port handshakes,
+       the slot and FIFO crossings, the reset handshake and the TAP handshakes all assume that both run.
+       jtag_tck may stop at any point (see Test access port and BIST below).
+     - every run: the bench's io_clk edges are one period apart (``+bad_ioclk`` stops io_clk once)
+
+Handshakes
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 56 22
+
+   * - Where
+     - Outcome
+     - Bench
+   * - Port A, ``pa_valid`` and ``pa_ready`` changing in the same cycle
+     - Defined under Pins: a byte moves on a rising io_clk edge with both high.
+     - every run
+   * - Port A sender: ``pa_valid`` low inside a DIF block, an offer withdrawn
+     - ``pa_valid`` may be low in any cycle, also inside a DIF block, and no byte moves then. While
+       ``pa_ready`` is low the deck may lower ``pa_valid`` and change ``pa_data``: the byte offered is not
+       taken. The 80-byte framing counts only the bytes taken.
+     - ``test=iface`` (the deck withdraws 30% of the offers that wait), ``test=backpressure`` (gaps)
+   * - Port C transfer
+     - A word moves only on a rising io_clk edge at which ``pc_valid`` and ``pc_ready`` are both high. A
+       word offered while ``pc_ready`` is low is not taken; the format processor may hold it or withdraw
+       it. The three-word queue ahead of FIFO C takes the words that the chip itself has let in after its
+       decision to lower ``pc_ready``; the sender needs no room for words in flight.
+     - ``test=iface`` (30% of the waiting offers withdrawn); ``+bad_withdraw`` drops a withdrawn word
+   * - Ports B and D, valid and ready changing in the same cycle
+     - Defined under Pins and in Integration notes, section Board timing.
+     - every run
+   * - Ports B and D, what the pins hold while ready is low
+     - Once ``pb_valid`` is high it stays high, and ``pb_data`` and ``pb_par`` stay unchanged, until the
+       io_clk edge at which ``pb_ready`` is high. The same holds for ``pd_valid``, ``pd_data`` and
+       ``pd_sob``. Only ``io_rst_n`` withdraws an offer: ``pb_valid`` and ``pd_valid`` fall with it.
+       ``core_rst_n`` leaves the word on port B's pins until it is taken.
+     - every run (port B and D monitors); ``+bad_hold``
+   * - Gaps inside a segment on ports B and D
+     - Port B: ``pb_valid`` may be low between any two words, also inside a segment (FIFO B running empty),
+       and the format processor takes the words that follow as usual. Port D: from byte 0 to byte 384 of a
+       segment, ``pd_valid`` is high in every cycle, whatever ``pd_ready`` does; between two segments it is
+       low for at least one cycle.
+     - every run (port D monitor); ``+bad_pd_gap``
+
+Slots and FIFOs
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 56 22
+
+   * - Where
+     - Outcome
+     - Bench
+   * - Port A data while both input slots are full
+     - Defined in Architecture, section Data flow, and Integration notes, section Port loads: port A
+       stops at the next block boundary, for every block type.
+     - ``test=workload``, ``test=backpressure``
+   * - When port A pauses at a segment boundary
+     - ``pa_ready`` is low only while the next byte to be taken is byte 0 or byte 79 of a DIF block, with
+       one exception: a stop that arrives in the cycle in which byte 0 is taken leaves ``pa_ready`` low for
+       that one cycle before byte 1, and the block goes on. From the block number of the fifth video block
+       of a segment, ``pa_ready`` is low for one cycle before byte 79 and again from the next byte 0 until
+       a cycle after the commit; with the other input slot free that is at most 8 io_clk cycles (5 in the
+       RTL). No byte is lost or taken twice. This is how the pause of Integration notes, section Port loads,
+       falls on the pins.
+     - every run (``+bad_boundary``); ``test=iface`` (at most 8 cycles with a free slot)
+   * - Both input slots empty
+     - Defined (Architecture, section Data flow): the decoder waits and port B has nothing to send.
+     - every run
+   * - Input slot handed from io_clk to core_clk
+     - Defined in Architecture, section Crossings: the slot is stable while the decoder holds it.
+     - every run
+   * - When the decoder releases an input slot
+     - The decoder releases a slot once the segment's last word is written into FIFO B, not when it is
+       taken on port B. After ``core_rst_n`` the slot that the decoder held is decoded again from its
+       start; segments that were wholly in FIFO B, in port B's buffers or on its pins are lost (see Known
+       limitations).
+     - ``test=core_reset`` (losses bounded by the words that FIFO B holds)
+   * - FIFO B full, ``pb_ready`` held low
+     - For any pattern of ``pb_ready``, also low for any time, no port B word is lost, repeated or
+       reordered. With FIFO B full the decoder waits and keeps its slot; once both input slots are held,
+       port A stops at its next block boundary. Traffic resumes with the next word when ``pb_ready`` rises.
+     - ``test=backpressure`` (``pb_ready`` low for 4,000 and 5,000 cycles, and 60% at random)
+   * - FIFO B empty
+     - Port B sends only words written into FIFO B; with FIFO B empty ``pb_valid`` is low (gaps above).
+     - every run
+   * - FIFO C full
+     - Defined under Pins: ``pc_ready`` is low while FIFO C is full.
+     - ``test=dense``
+   * - FIFO C empty
+     - The expansion reads only words written into FIFO C and waits otherwise.
+     - every run
+   * - Port C words while the core still reads the previous segment
+     - Defined in Architecture, section Units (coef_store): the next segment fills the other bank. With no
+       empty bank the expansion waits, FIFO C fills and ``pc_ready`` falls.
+     - ``test=dense``, ``test=backpressure``
+   * - Both fill writers of the coefficient store in one cycle
+     - Defined in Architecture, section Units: the two writers take turns.
+     - every run with port C traffic
+   * - Both chroma pair slots occupied
+     - The expansion writes a pair slot only after the converter has read the whole pair held there. Until
+       then it waits at the DC word of the next chroma block, and the wait reaches ``pc_ready`` through
+       FIFO C. No coefficient is lost.
+     - ``test=dense``, ``test=chroma`` (exact output)
+   * - Both output slots held (port D stalled)
+     - While one output slot is being sent or offered on port D and the other is committed, the encoder
+       starts no segment, the refit side waits with a full bank, the expansion waits, FIFO C fills and
+       ``pc_ready`` falls. For any pattern of ``pd_ready``, no output segment is lost, repeated or
+       reordered. A ``pd_ready`` held low is the way to reach this state: io_clk keeps running.
+     - ``test=backpressure`` (``pd_ready`` low for 50 us with both slots held, twice; ``+bad_xfer``)
+   * - Both output slots empty
+     - Port D is idle (Architecture, section Units, port_d_tx).
+     - every run
+   * - Output slot handed from core_clk to io_clk
+     - Defined in Architecture, sections Units and Crossings: the slot is released after its last byte.
+     - every run
+   * - Spill space shared by consecutive output segments
+     - The encoder starts the encode pass of segment n + 1 only once segment n's slot is committed, so it
+       writes no word of ``u_seg_out`` for n + 1, spill words included, before then. The trial passes of
+       n + 1, which read only the coefficient store, may run while the spill of n is placed.
+     - ``test=spill``, ``test=workload`` (exact output)
+   * - ``u_seg_out`` port A: encoder writes against spill reads
+     - Defined in Architecture, section Units (vlc_enc): one access a cycle.
+     - ``test=spill``
+   * - Encode-pass store reads against the encoder's input buffer
+     - Defined in Architecture, section Data flow (enc_hold).
+     - every run with port C traffic
+   * - One word of a two-port macro addressed by both ports
+     - Outside BIST a unit reads a macro word only while it owns it: a slot word while it holds the slot,
+       a FIFO entry between its write and the pointer update that frees it, a chroma pair while its pair
+       slot is full, a coefficient bank while it is full (refit side) or empty (fill side). The two ports
+       of a macro therefore never write and read one word in overlapping cycles outside BIST.
+     - not seen directly (the bench sees only the pins); exact output of every run
+   * - Clock mux handover on the io-side macro ports
+     - Defined in Architecture, section Crossings. For traffic during the handover see BIST below.
+     - ``test=bist``
+
+Segment order
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 56 22
+
+   * - Where
+     - Outcome
+     - Bench
+   * - Order from port A to port B and from port C to port D
+     - Port B sends decoded segments in the order in which their slots were committed on port A (the
+       decoder takes the older of two committed slots). Port D sends output segments in the order of their
+       segment headers on port C. No segment is sent twice, except the segment that the decoder decodes
+       again after ``core_rst_n``.
+     - every run (the scoreboards of ports B and D allow neither reordering nor, outside a reset, a
+       skip); ``test=backpressure +bad_xfer``
+
+Configuration
+~~~~~~~~~~~~~
+
+The registers cross into core_clk by a free-running handshake: a value reaches the core at most 20
+io_clk cycles after the last byte of its packet is taken (a figure from the RTL's synchronizer depths, not
+from a run).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 56 22
+
+   * - Where
+     - Outcome
+     - Bench
+   * - Packet between the video blocks of one segment
+     - The segment is built as without the packet (DV bitstream format, section DIF blocks). For the decode
+       enable that applies, see the next row.
+     - ``test=iface`` (two packets inside a segment)
+   * - Decode enable changed while a segment is in flight
+     - A segment is decoded with the decode enable that has reached core_clk when the decoder takes its
+       slot, which is after the slot is committed. A packet taken on port A before the first byte of the
+       segment's fifth video block therefore applies to the segment, also a packet between its video
+       blocks. A packet taken later applies to this segment or to a later one; which one is free. After
+       ``core_rst_n`` the slot that the decoder takes again is decoded with the value in force then.
+     - ``test=iface`` (a packet between the second and third video blocks turns the segment off),
+       ``test=config``, ``test=core_reset``
+   * - Encode settings changed while an output segment is in flight
+     - An output segment is encoded with the encode enable, ``qno_min`` and ``sta_out`` that have reached
+       core_clk when the expansion takes its segment header word from FIFO C. That is at or after the edge
+       at which port C takes the header, later by as long as the words ahead of it wait in FIFO C. A packet
+       whose last byte is taken on port A at least 32 io_clk cycles before the header word is taken on port
+       C applies to the segment. A packet taken later applies to this segment or to a later one; which one
+       is free. It never applies to a segment whose first byte has appeared on port D.
+     - ``test=config`` (packets well before the header)
+   * - Whether a packet takes effect as a whole
+     - The pairs of a packet take effect one by one, in io_clk order. A packet that lies wholly before the
+       points of the two rows above applies as a whole; a segment whose point falls inside a packet may use
+       some of its pairs and not the others.
+     - ``test=config``
+   * - One register written twice
+     - Defined under Configuration: the later write wins.
+     - ``test=config``
+   * - Encode half disabled while port C carries a segment
+     - Port C takes the segment's words as for any segment, and the expansion fills a bank that the refit
+       side then frees without encoding; nothing appears on port D. ``pc_ready`` is held low only as for an
+       encoded segment, and errors in the segment's words are counted as usual.
+     - ``test=config`` (one segment with encoding off)
+   * - Configuration after ``core_rst_n`` alone
+     - The core copy returns to the reset values and then takes the io-side values again. The two
+       handshakes start together when the reset is released, and the copy is in place before the crossing
+       reset ends (in the closest case on the same core_clk edge), so before the decoder can take a slot or
+       the expansion read a word. No packet needs to be sent again.
+     - ``test=core_reset`` (decoding turned off before a core reset stays off)
+   * - Packet partly received when ``io_rst_n`` arrives
+     - Defined in Clocks, resets and modes, section Resets: the registers restart.
+     - ``test=io_reset``
+
+Port C words
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 56 22
+
+   * - Where
+     - Outcome
+     - Bench
+   * - Segment header or abort word while an output segment is open; abort word with none open
+     - A segment header inside an open output segment voids that segment, which produces nothing on port
+       D, opens the new one and counts one malformed word. An abort word voids the open segment and counts
+       nothing. An abort word with no segment open has no effect and counts nothing. A reserved word counts
+       one malformed word, inside or outside a segment, and voids a segment that is open.
+     - ``test=errors`` (counts given with the vector)
+   * - Parity error on port C
+     - Defined in Integration notes, section After a reset. It counts one in bits 7:0 of ERR_COUNT only;
+       the abort word that replaces it is not counted as malformed.
+     - ``test=errors``
+   * - On port A, a segment opening or an unexpected video block while a segment is open
+     - Defined in DV bitstream format, section DIF blocks.
+     - ``test=errors``
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 56 22
+
+   * - Where
+     - Outcome
+     - Bench
+   * - ``core_rst_n`` during a port A transfer
+     - No byte is lost at the pins. Until the crossing reset is over, port A stops at its next block
+       boundary (rows on port A above). A video block whose block number arrives in that time and would
+       open a segment is dropped, and a segment whose last byte is taken in the two io_clk cycles before
+       the crossing reset reaches io_clk is dropped (see Known limitations).
+     - ``test=core_reset``; every run (block boundary check)
+   * - ``core_rst_n`` during a port B transfer
+     - The word on port B's pins is not withdrawn and stays until taken. Port B may send further words of
+       the voided segment from its io-side buffers until the crossing reset reaches io_clk, about four
+       io_clk cycles after ``core_rst_n`` falls. Then comes the abort word, and no word of the voided
+       segment follows it.
+     - ``test=core_reset``, ``test=iface`` (port B monitor)
+   * - ``core_rst_n`` during a port C transfer
+     - Defined in Clocks, resets and modes, section Resets, and Integration notes, section After a reset.
+     - ``test=core_reset``
+   * - ``core_rst_n`` while port D sends a segment
+     - Defined in Clocks, resets and modes, section Resets: the segment is completed.
+     - ``test=core_reset``
+   * - ``core_rst_n`` with an output slot committed and not yet started
+     - The slot is dropped whole, unless port D takes it in the io_clk cycles before the crossing reset
+       reaches io_clk; it is then sent whole. No partial segment appears on port D.
+     - ``test=core_reset``
+   * - ``io_rst_n`` during a port A transfer
+     - Defined in Clocks, resets and modes, section Resets.
+     - ``test=io_reset``
+   * - ``io_rst_n`` with input slots committed or held by the decoder
+     - Committed slots that the decoder has not taken are dropped, unless the decoder takes one in the
+       core_clk cycles before the crossing reset reaches it; that segment is then decoded and sent whole.
+       The slot that the decoder holds stays its own until it releases it, and the deframer writes no slot
+       that the decoder holds.
+     - ``test=io_reset``
+   * - ``io_rst_n`` during a port B transfer
+     - The segment that the decoder was decoding does not appear again. After the abort word the first
+       segment is the next one whose header the decoder writes after the crossing reset.
+     - ``test=io_reset``
+   * - ``io_rst_n`` during a port C transfer, with output segments complete in the core
+     - Output segments whose words were all taken on port C before the reset are encoded and sent on port
+       D, except one whose slot commit falls inside the crossing reset, which is lost (see Known
+       limitations). The segment that was open on port C is dropped.
+     - ``test=io_reset``
+   * - ``io_rst_n`` during a port D transfer
+     - Port D sends no remainder of the interrupted segment, whose slot returns to the encoder. Its next
+       byte is byte 0, with ``pd_sob`` high, of the next committed slot.
+     - ``test=io_reset``
+   * - Reset taking effect at the io_clk edge of a transfer
+     - The resets are asserted asynchronously, so a transfer at the io_clk edge nearest the assertion may or
+       may not happen. One that happens belongs to the stream before the reset: on port A it is lost with
+       the partly written segment, on ports B and D it is part of the voided segment, on port C it is
+       discarded up to the next segment header. No transfer follows until the ports reopen.
+     - ``test=io_reset``, ``test=core_reset`` (pulses at odd offsets)
+   * - Overlapping resets
+     - Any overlap of ``core_rst_n`` and ``io_rst_n`` pulses, a new pulse during a crossing reset included,
+       has the outcome of both rows of the reset table together. Each crossing reset ends only after both
+       pins are high and both handshakes have completed, and no port reopens earlier.
+     - ``test=iface`` (two overlapping pairs), ``test=bist``
+   * - Shortest reset pulse
+     - A low pulse of at least 5 ns on ``core_rst_n`` or ``io_rst_n`` has the full outcome of the reset
+       table; shorter pulses are outside this specification. The RTL bench applies 3 ns and 4 ns pulses;
+       the minimum reset pulse of the kit's flip-flops behind the pads was not checked here.
+     - ``test=core_reset`` (3 ns), ``test=io_reset`` (4 ns)
+   * - First cycle after ``io_rst_n``, the deck already driving ``pa_valid``
+     - Defined in Clocks, resets and modes, section Resets, and Integration notes, section After a reset.
+     - ``test=io_reset``
+   * - First cycle after ``core_rst_n``
+     - Defined in Clocks, resets and modes, section Resets, and Test access port, section Data registers.
+     - ``test=core_reset``
+   * - First jtag_tck edge after ``jtag_trst_n``
+     - Defined in Clocks, resets and modes, section Resets.
+     - ``test=jtag_reset``
+   * - Both resets at power-up
+     - Defined in Integration notes, section After a reset.
+     - every run
+
+Test access port and BIST
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 56 22
+
+   * - Where
+     - Outcome
+     - Bench
+   * - Status read during traffic
+     - All 47 bits captured in Capture-DR (the four counters and BIST_STATUS) come from one core_clk edge,
+       at most 12 TCK periods before the Capture-DR edge: one round trip of the free-running copy.
+     - ``test=iface`` (an event about 40 TCK before a capture is in it), ``test=errors``
+   * - Error counters read while they count
+     - A read changes no counter. Outside a crossing reset each event adds exactly one, up to 255, also
+       events on consecutive io_clk cycles. ``io_rst_n`` alone does not clear the counters. An event in
+       the cycle of the snapshot lands in this read or the next.
+     - ``test=iface`` (two reads agree; two bad blocks add two), ``test=errors``
+   * - What counts as one event
+     - Bits 7:0: one for each port C word with a parity error. Bits 15:8: one for each output segment voided
+       by a word other than an abort word (a segment header, a reserved word, a word out of place, a
+       coefficient beyond position 63), and one for each reserved word outside a segment; words that port
+       C discards after a reset or a parity error count nothing. Bits 31:24: one for each dropped video
+       block and one for a packet with N above 38; a block that ends the open segment and is itself dropped
+       counts two. Bits 23:16: errors found by the decoder, as it counts them; the count for a given
+       input is not specified (the errors vector leaves it out).
+     - ``test=errors`` (bits 23:16 masked), ``test=iface``
+   * - Other TAP activity during traffic
+     - No TAP activity other than a BIST_CTRL command that starts a run changes a data port, FIFO, slot or
+       counter. jtag_tck may stop at any point.
+     - ``test=jtag_reset`` (a TAP reset inside a scan), ``test=iface`` (empty command and stop during
+       traffic)
+   * - BIST start during traffic
+     - The start is carried out; the chip does not close the data ports. The run's result is that of the
+       macros, and the words and bytes on the ports from the start until both datapath resets are void.
+       After ``core_rst_n`` and ``io_rst_n`` the chip behaves as after power-up. The rule of Test access
+       port, section Memory BIST, stays: start BIST only with traffic stopped (see Known limitations).
+     - ``test=iface`` (start with ports A and C busy; exact traffic after both resets)
+   * - Data ports during a run and until the two resets
+     - The ports are not closed. With traffic stopped as required, ``pb_valid`` and ``pd_valid`` stay low
+       from the start until the next datapath reset; ``pa_ready`` and ``pc_ready`` may be high, and a byte
+       or word taken then is lost. After a reset port B sends its abort word as usual.
+     - ``test=bist``, ``test=iface``; ``test=bist +bad_bist_quiet``
+   * - BIST stop during a run; stop with no run
+     - A stop ends a run in progress within a few core_clk cycles, leaves done and pass clear and keeps the
+       fail bits found so far. A stopped run needs ``core_rst_n`` and ``io_rst_n`` before traffic, as a
+       completed one. A stop with no run in progress changes nothing: not done, pass, the fail bits or the
+       data ports. The result 000 of the Stop BIST sequence (Test access port, section Sequences) holds
+       for a stop during a run. A stop that reaches core_clk in the two cycles in which BIST_EN is switched
+       on, or after the march has ended, is ignored (see Known limitations).
+     - ``test=bist``, ``test=iface``
+   * - BIST start while BIST runs
+     - Ignored. The running march continues and ends once, with one clock handover each way, and done and
+       pass are set as for a single start.
+     - ``test=iface`` (second start 800 TCK into a run; the run ends within 110 us)
+   * - BIST_CTRL values 11 and 00; capture after a dropped update
+     - 11 starts a run when none is in progress and stops a run in progress. 00 is sent and takes the
+       handshake like any command, so the ten-cycle spacing applies, and does nothing in the core. The
+       capture shows the last command accepted into the handshake since ``jtag_trst_n`` (00 after a TAP
+       reset); a dropped update is not captured.
+     - ``test=iface``
+   * - Two BIST_CTRL updates close together
+     - Order free inside the window of Test access port, section Crossings to core_clk; defined outside
+       it.
+     - ``test=bist``
+   * - Status read during a run; a poll soon after a start
+     - A start, when it reaches core_clk, clears done, pass and the twelve fail bits and sets busy. The
+       fail bits are sticky and may be read during the run. Pass is 1 only together with done. A capture
+       20 TCK cycles or more after the Update-DR of a start shows busy, or the end of the run.
+     - ``test=bist``, ``test=iface``
+   * - ``jtag_trst_n`` or Test-Logic-Reset during a run
+     - Neither stops nor changes the run. BIST_STATUS read afterwards shows the run's own result.
+     - ``test=iface``
+   * - ``jtag_trst_n`` with a command or status handshake in flight
+     - A command whose Update-DR came before ``jtag_trst_n`` is delivered once or not at all, never twice.
+       Both handshakes recover by themselves: a command sent ten TCK cycles or more after the release is
+       delivered, and a capture 12 TCK cycles or more after the release shows current status; an earlier
+       capture may show zeros or the status from before the reset.
+     - ``test=iface`` (TAP reset just after the Update-DR of a start), ``test=jtag_reset``
+   * - ``core_rst_n`` during the TAP handshakes; the BIST result after ``core_rst_n``
+     - ``core_rst_n`` clears the error counters and the BIST result (busy, done, pass and the fail bits).
+       A capture during the reset or within 12 TCK cycles after it may show the old values or zeros; later
+       captures show the values after the reset. A BIST_CTRL command in flight when ``core_rst_n`` is
+       asserted is delivered after the reset, and may then be delivered a second time (see Known
+       limitations).
+     - ``test=bist``, ``test=iface`` (status all clear after a core reset)
+   * - ``core_rst_n`` or ``io_rst_n`` during a run
+     - ``core_rst_n`` ends the run at once: BIST_EN and the memory enables fall together, the core_clk
+       gates of the clock muxes close and their io_clk gates open again about three io_clk cycles later,
+       so no macro clock pulse is shortened; done, pass and the fail bits are clear. ``io_rst_n`` during a
+       run is outside this specification (see Known limitations).
+     - ``test=iface`` (core reset during a run; exact traffic after both resets)
+
+Test mode
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 56 22
+
+   * - Where
+     - Outcome
+     - Bench
+   * - ``test_mode`` and ``scan_en`` with the format processor connected; leaving ``test_mode``
+     - While ``test_mode`` is high, ports A to D carry scan data and no transfers, and the board ignores
+       them. After ``test_mode`` falls, ``core_rst_n`` and ``io_rst_n`` are applied before traffic, as
+       after BIST.
+     - not in the chip bench (the scan chains are checked by the chain flush, Test, section Scan)
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+The RTL is frozen, and these outcomes are recorded as they are:
+
+* A core reset loses input segments beyond the one that the decoder restarts: those already wholly in
+  FIFO B, in port B's buffers or on its pins, a segment whose commit falls in the two io_clk cycles
+  before the crossing reset reaches io_clk, and one whose opening video block arrives during the crossing
+  reset. A core reset is a recovery step, and the deck sends again what it still needs.
+* An io reset loses the output segment whose slot commit falls inside the crossing reset, besides the
+  segment that port D was sending.
+* The configuration registers have no atomic update and no fixed sampling edge: the decode enable is
+  taken when the decoder takes a slot and the encode settings when the expansion takes a segment header
+  from FIFO C. The rules above give the lead that makes a change definite; inside the window the order is
+  free.
+* BIST does not close the data ports. A start during traffic is carried out and voids the traffic until
+  both datapath resets; starting BIST only with traffic stopped remains a rule for the tester.
+* A stop that reaches core_clk in the two core_clk cycles in which BIST_EN is switched on is ignored, and
+  the run completes; the tester sees done and may stop or reset again.
+* ``io_rst_n`` during a BIST run gives the io-side macro ports both clocks for up to three io_clk cycles
+  (the io_clk gate leaves reset enabled), so the run's result is void. Apply ``io_rst_n`` only with no run
+  in progress, or apply ``core_rst_n`` and ``io_rst_n`` again and repeat the run.
+* A BIST_CTRL command can be delivered a second time when ``core_rst_n`` is asserted inside its
+  handshake. Leave ten TCK cycles between the Update-DR of a command and ``core_rst_n``.
+* A stopped io_clk is outside this specification, so the case in which port D finds both output slots
+  committed and chooses the older one cannot arise: with io_clk running, port D takes each slot as it is
+  committed. The bench therefore no longer reaches that choice on the output side.

@@ -202,7 +202,7 @@ In the data scan, bit i of the captured register is on ``jtag_tdo`` at the risin
      - 0x0006 on good memories (done and pass). Any bit of 14:3 names a failing port.
    * - Stop BIST
      - Load 0x8, scan 2 bits with d = 0, 1.
-     - BIST_STATUS bits 2:0 read 000 afterwards.
+     - BIST_STATUS bits 2:0 read 000 afterwards, for a stop during a run.
    * - Read error counters
      - Load 0xA, scan 32 bits.
      - The four counters.
