@@ -172,3 +172,63 @@ A later reading of the plan found the cases below. Each is entered here as it he
      - Chain flush on the placed and the routed netlist checks that the four memory clock muxes pass
        io_clk through every shift; shift and capture case analysis in the SDC; the mux unit bench
        (``tests/unit/infra_clk_mux_tb.sv``).
+
+Review of the first full pass
+-----------------------------
+
+The first full pass (``make signoff`` at commit 0860a66, SIGNOFF OPEN with one 'tool:' row) was read
+against the layout picture, the constraints, the flow scripts, the run records and this repository's
+documents. No flow was run for the review. Each finding below names its change and the run or test that
+holds it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Id
+     - Finding
+     - Change
+     - Covered by
+   * - FP-1
+     - The metal fill is in the GDS only, so sign-off's timing has no fill beside the wires.
+     - The routed DEF carries the GDS's metal fill as FILLS (``flow/fill_def.py``, commit 62316ef), and
+       sign-off reads it. Sign-off's extraction was seen to leave it out, so a 'tool:' row stands, and the
+       layout tool's extraction with the fill, and with the fill grounded, is timed in every mode.
+     - ``make fill-timing`` and ``make fill-margin`` (sign-off's slack must hold the loss to the grounded
+       fill); failing cases ``fill-def-bad``, ``fill-timing-bad``; run record Density fill.
+   * - FP-2
+     - The kit's extra DRC rules were never run on the GDS.
+     - One sign-off run with the extra rules (run record Sign-off).
+     - The run named in the run record Sign-off.
+   * - FP-3
+     - The run records name no path.
+     - ``scripts/worst_paths.py`` writes the worst setup and hold path of each mode from sign-off's reports.
+     - ``make worst-paths`` after sign-off; ``worst-paths-bad``; run record Sign-off.
+   * - FP-4
+     - ``test=backpressure`` stopped io_clk, which the interface did not define.
+     - The interface requires both system clocks to run, and the run reaches two output slots by holding
+       ``pd_ready`` low (commit df40e93).
+     - Every bench run checks the io_clk period (``+bad_ioclk`` fails it); ``make bench-rules-bad``.
+   * - FP-5
+     - The floorplan check's lockup-latch test and the stand-in for ``routing:top_layer`` were never seen
+       to fail.
+     - The failing case has four lockup faults and a TopMetal1 wire (commit 3a59201).
+     - ``make check-floorplan-bad`` greps a FAIL line for each.
+   * - FP-6
+     - A mutant survivor in ``trial_lane``.
+     - None: the mutant is equivalent (the argument is in the run record Mutants and coverage).
+     - Run record Mutants and coverage.
+   * - FP-7
+     - The macro clock lead on io_clk was held to nothing.
+     - The lead range of each clock is derived in Clocks, resets and modes, section Macro clock lead, and
+       every macro clock pin is held to it (commit 3a59201).
+     - ``make layout-metrics`` (func and mbist), ``layout-metrics-bad``.
+   * - FP-8
+     - The plan's size and the seven multiply-accumulate units were not stated as departures.
+     - Architecture, sections Size and Departures from the requirements (commit 66b9012); the README's
+       targets table.
+     - Documents only.
+   * - FP-9
+     - ``routing:top_layer`` must stay a 'tool:' row; pins stay on TopMetal2.
+     - No change.
+     - ``make check-floorplan-routed`` and its failing case.
