@@ -331,18 +331,19 @@ scan-flush-routed: $(ROUTE)/route.odb
 xcheck-routed: $(ROUTE)/route.odb
 	SIMULATOR="$(SIMULATOR_RUN) -nospecify" python3 tests/xcheck/xcheck.py --out $(BUILD)/gls/xcheck --netlist $(ROUTE)/route.v
 
-# every stage from the netlist to the GDS, the project's own scripts on the final layout, then the whole sign-off
+# every stage from the netlist to the GDS, the project's own scripts and the hand-off views on the final layout,
+# then the whole sign-off; then the checks that read sign-off's results (fill margin, the views' timing models)
 OWN_FINAL := scan-flush-routed xcheck-routed gls-bist gls-bist-bad layout-metrics layout-metrics-bad \
   check-floorplan check-floorplan-routed check-floorplan-bad fill-def-bad fill-timing fill-timing-bad \
-  tap tap-bad svf-player-bad pins pins-bad views views-bad
+  tap tap-bad svf-player-bad pins pins-bad views-files
 SIGNOFF_OUT := $(BUILD)/signoff/dvt_chip
 
 .PHONY: signoff scan-flush-routed xcheck-routed check-floorplan-routed
 signoff: gds
 	$(MAKE) -k $(OWN_FINAL); own=$$?; \
 	  $(SIGNOFF) run signoff/dvt_chip.toml --out $(SIGNOFF_OUT); verdict=$$?; \
-	  $(MAKE) fill-margin worst-paths; margin=$$?; \
-	  echo "signoff: own scripts exit $$own, sign-off exit $$verdict, fill margin exit $$margin"; \
+	  $(MAKE) -k fill-margin worst-paths views-check views-bad; margin=$$?; \
+	  echo "signoff: own scripts exit $$own, sign-off exit $$verdict, fill margin, worst paths and views exit $$margin"; \
 	  test $$own -eq 0 -a $$verdict -eq 0 -a $$margin -eq 0
 
 # hand-off views, pin list, TAP sequences and further checks, one include a subject
