@@ -6,10 +6,9 @@ synth = "build/syn/dvt_chip.v"
 def = "build/route/final.def"
 gds = "build/route/dvt_chip.gds"
 
-# the kit's main rules and density after fill; the extra rules are left out over 10,000 cells, as at a release
+# the kit's main rules, its extra rules and density after fill
 [decks]
 density = true
-extra_rules = false
 
 # the pad ring's cells and the kit's two-port memories come from the platform's views
 [platform]
