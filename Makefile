@@ -335,7 +335,7 @@ xcheck-routed: $(ROUTE)/route.odb
 # then the whole sign-off; then the checks that read sign-off's results (fill margin, the views' timing models)
 OWN_FINAL := scan-flush-routed xcheck-routed gls-bist gls-bist-bad layout-metrics layout-metrics-bad \
   check-floorplan check-floorplan-routed check-floorplan-bad fill-def-bad fill-timing fill-timing-bad \
-  tap tap-bad svf-player-bad pins pins-bad views-files
+  tap tap-bad svf-player-bad pins pins-bad views-files integration-timing integration-timing-bad
 SIGNOFF_OUT := $(BUILD)/signoff/dvt_chip
 
 .PHONY: signoff scan-flush-routed xcheck-routed check-floorplan-routed

@@ -17,5 +17,6 @@ SG13G2 with a 118 MHz core clock, seven SRAM macros and a ring of 90 pads.
    architecture
    floorplan
    test
+   tap
    integration
    design_review

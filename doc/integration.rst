@@ -1,18 +1,492 @@
 Integration notes
 =================
 
-The chip sits between the deck's DIF stream and its format processor. Port A takes DIF blocks from the
-deck and port D returns DVCPRO25 segments to it. Port B sends run/level words to the format
-processor and port C takes them back. All four ports run on io_clk at 50 MHz, system-synchronous with the
-format processor. The pins and their functions are listed in the Pins section of the Interface chapter,
-and the pad order on each edge in the Pads section of the Floorplan and power chapter.
+What the board and the chip integration need, in one place: die and pads, supplies, power, clocks,
+resets, timing at the pads, port loads, test and the known limits. The functions of the pins are in the
+Interface chapter (section Pins); the rules of every handshake and reset are in its section Where requests
+meet.
+
+Sources
+-------
+
+Every figure below names one of these runs. Figures that rest on the typical corner alone or on an
+abstract model are marked *estimate*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 46 36
+
+   * - Run
+     - What was run
+     - Figures taken from it
+   * - Sign-off
+     - The sign-off run of ``make signoff`` at commit 0860a66 (run record Whole sign-off run): the routed
+       layout of commit 8a7a6b7, five modes at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
+       (1.32 V, -40 C) corners, its bench, power and IR drop.
+     - Die, power, IR drop, slack at the pins, bench rates, the gate-level BIST
+   * - Views
+     - ``make views`` (run record Hand-off views): timing models at the pads for each corner, written from
+       the routed layout with its metal fill, and the scan chain list.
+     - Port timing at the pads, chain list
+   * - Pin list
+     - ``make pins``: ``scripts/pin_list.py`` reads the routed layout and writes ``doc/pins.csv``.
+     - Pads, bond pad positions
+   * - TAP sequences
+     - ``make tap``: ``scripts/gen_svf.py`` writes the SVF files in ``tap/``.
+     - BIST sequences and expected values
+
+Die, seal ring and bond pads
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Item
+     - Value
+     - Run
+   * - Die
+     - 4,205.00 x 1,666.10 um (7,005,950 um2)
+     - Sign-off; the LEF abstract of Views gives the same
+   * - Core (rows)
+     - 3,464.64 x 922.32 um
+     - Sign-off
+   * - Bond pads
+     - 90, 70 x 70 um on TopMetal2 (the kit's ``bondpad_70x70``), one in front of each pad cell, centres
+       105 um from the die edge
+     - Pin list
+   * - Seal ring
+     - The kit's seal ring around the die edge, added by ``make gds``, in the outer 140 um band that it
+       shares with the bond pads (Floorplan and power, section Die width)
+     - Sign-off (DRC and LVS clean on the sealed, filled GDS)
+
+The LEF abstract has the 90 bond pads as its pins on TopMetal2 and blocks every other layer and the rest of
+TopMetal2. Bond pad centres are in ``doc/pins.csv`` in um from the die's lower-left corner.
+
+Pads
+----
+
+The pad list is ``doc/pins.csv``: one row for each of the 90 pads with edge, position in the board's
+order, bond pad centre, pad cell, instance, signal, direction and role. ``make pins`` writes it from the
+routed layout with ``scripts/pin_list.py``, which fails if a pad's bond pad, net, port or direction does
+not match, or if an edge's order differs from the Pads table of the Floorplan and power chapter. The file
+is generated; do not edit it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 8 8 40 26
+
+   * - Edge
+     - Pads
+     - Signal
+     - Supply
+     - Signals (board order)
+     - Bond pad centres (um)
+   * - North
+     - 44
+     - 38
+     - 6
+     - Port B (``pb_ready``, ``pb_valid``, ``pb_par``, ``pb_data[0:15]``), then port C
+       (``pc_data[15:0]``, ``pc_par``, ``pc_valid``, ``pc_ready``), west to east
+     - y 1,561.0; x 365.0 to 3,840.0, 80 um pitch
+   * - South
+     - 33
+     - 25
+     - 8
+     - Port A, ``core_clk``, ``io_clk``, ``test_mode``, ``scan_en``, port D, west to east
+     - y 105.0; x 374.0 to 3,831.0, 108 um pitch
+   * - East
+     - 7
+     - 5
+     - 2
+     - ``jtag_tck``, ``jtag_tms``, ``jtag_tdi``, ``jtag_tdo``, ``jtag_trst_n``, south to north
+     - x 4,100.0; y 393.0 to 1,273.0
+   * - West
+     - 6
+     - 2
+     - 4
+     - ``core_rst_n``, ``io_rst_n``, south to north
+     - x 105.0; y 406.0 to 1,261.0
+   * - All
+     - 90
+     - 70
+     - 20
+     - 39 inputs (``sg13g2_IOPadIn``), 31 outputs (``sg13g2_IOPadOut30mA``)
+     -
+
+The supply pads' places in each edge are in the Pads table of the Floorplan and power chapter and in the
+pin list.
+
+Supplies
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 18 10 11 11 11 11
+
+   * - Supply
+     - Nominal
+     - Slow to fast corner
+     - Pads
+     - North
+     - South
+     - East
+     - West
+   * - VDD (core)
+     - 1.20 V
+     - 1.08 to 1.32 V
+     - 5
+     - 0
+     - 3
+     - 1
+     - 1
+   * - VSS (core)
+     - 0 V
+     -
+     - 5
+     - 0
+     - 3
+     - 1
+     - 1
+   * - IOVDD (pads)
+     - 3.3 V
+     - 3.0 to 3.6 V
+     - 5
+     - 3
+     - 1
+     - 0
+     - 1
+   * - IOVSS (pads)
+     - 0 V
+     -
+     - 5
+     - 3
+     - 1
+     - 0
+     - 1
+
+Pad counts are from the pin list; voltages are the corners of the kit's standard cell and I/O libraries
+that sign-off uses. VDD feeds the core cells and the seven macros (their VDDARRAY! pins join VDD) through
+the core ring and the TopMetal1 and TopMetal2 grid (Floorplan and power, section Power grid). IOVDD and
+IOVSS feed only the pad ring. These documents set no order for powering VDD and IOVDD. The timing models of
+Views map IOVDD to the core voltage of their corner, not to 3.0 to 3.6 V; the board uses 3.3 V.
+
+Power and IR drop
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 24 32
+
+   * - Figure
+     - Value
+     - Run, conditions
+   * - Power, sustained workload (estimate)
+     - 65.47 mW
+     - Sign-off: ``test=workload``, func mode, typical corner only, activity from a simulation without
+       cell delays (no glitch power)
+   * - Of which: internal, switching, leakage
+     - 45.78, 19.68, 0.01 mW
+     - Sign-off, as above
+   * - Of which: clock, registers, logic, macros, pad cells
+     - 11.67, 28.89, 4.90, 7.00, 13.02 mW
+     - Sign-off, as above
+   * - VDD current, if all but the pad cells' share is drawn at 1.20 V (estimate)
+     - about 44 mA
+     - (65.47 - 13.02) mW / 1.20 V; sign-off does not split power by supply
+   * - Static IR drop, VDD (estimate)
+     - 0.431% (5.18 mV), limit 1.6%
+     - Sign-off: at the workload's typical power, ideal supplies at the five VDD pads, the pads' own
+       current left out
+   * - Static IR drop, VSS (estimate)
+     - 0.313% (3.75 mV), limit 1.6%
+     - Sign-off, as above, at the five VSS pads
+
+The IR drop limit is 2% at 1.25 times the workload's power, so 1.6% at the workload's own power (Floorplan
+and power, section Power grid). IOVDD and IOVSS were not analysed.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 26 36
+
+   * - Clock
+     - Functional use
+     - Scan (shift, capture)
+     - Relation
+   * - ``core_clk``
+     - 118 MHz (8.474 ns)
+     - 25 MHz from the tester
+     - Asynchronous to io_clk and jtag_tck
+   * - ``io_clk``
+     - 50 MHz (20 ns)
+     - 25 MHz, in phase with core_clk
+     - System-synchronous with the format processor: ports A to D launch and sample on its rising edge at
+       the pads
+   * - ``jtag_tck``
+     - 20 MHz at most (50 ns)
+     - 20 MHz at most
+     - Asynchronous to both; may stop at any point
+
+The three clocks are asynchronous in the functional modes, and the chip has no generated clocks (Clocks,
+resets and modes, section Clocks). core_clk and io_clk must run continuously, at their periods, while
+``core_rst_n`` or ``io_rst_n`` is high: a stopped or slowed system clock is outside the specification
+(Interface, section Where requests meet, Clocks). The reset release and the TAP handshakes also need them
+running. The SVF poll waits a fixed time that holds for core_clk at 104 MHz or more.
+
+After a reset
+-------------
+
+``core_rst_n`` and ``io_rst_n`` are asserted asynchronously, released through a two-stage synchronizer in
+their own domain, and each is held until the other domain has seen it (Clocks, resets and modes, section
+Resets). A low pulse of at least 5 ns has the full effect; shorter pulses are outside the specification.
+``pc_ready`` is low while either datapath domain is in reset, and ``pa_ready``, ``pb_valid`` and
+``pd_valid`` are low while io_clk's domain is in reset.
+
+Power-up sequence:
+
+#. Hold ``core_rst_n``, ``io_rst_n`` and ``jtag_trst_n`` low and ``test_mode`` and ``scan_en`` low.
+#. Start core_clk and io_clk, and keep them running from then on.
+#. Release ``core_rst_n`` and ``io_rst_n``, in either order. The ports open once both crossing resets
+   have completed their handshakes. The first port B word is an abort word.
+#. Send a configuration packet on port A if registers other than their reset values are needed
+   (Interface, section Configuration).
+#. Keep ``jtag_trst_n`` low in functional use; release it only for TAP access.
+
+After BIST and after ``test_mode``, apply ``core_rst_n`` and ``io_rst_n`` again before traffic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - What the board and the format processor must do
+   * - ``core_rst_n`` alone
+     - Port C discards every word up to the next segment header, so the format processor starts again
+       with a segment header and sends the output segment that was open again in full if it is still
+       wanted. Port B sends an abort word before its next segment header, and the format processor drops
+       the segment that it was receiving. The word on port B's pins stays until taken. The error counters
+       and the BIST result are cleared.
+   * - ``io_rst_n`` alone
+     - As for a core reset on ports B and C. The deck starts port A with the first byte of a DIF
+       block. Port D starts a whole segment with its next byte. The configuration registers return to
+       their reset values, so a configuration packet that set other values must be sent again on port A.
+   * - Both, at power-up or after BIST
+     - As for ``io_rst_n``. The first port B word is an abort word.
+   * - ``jtag_trst_n``
+     - No effect on the data ports or a BIST run. Clears the TAP at once to Test-Logic-Reset with IDCODE
+       selected; the first rising jtag_tck edge after release moves the state machine. The board holds it
+       low in functional use.
+
+A parity error on port C also makes the receiver write an abort word and discard up to the next segment
+header, so the output segment in progress produces nothing on port D. The count of such errors can be
+read through the TAP (ERR_COUNT, Test access port, section Data registers).
+
+Board timing
+------------
+
+The specification's budgets at the pads, counted from the clock's edge at its own pad and met in every
+mode and corner in sign-off. Every output drives 10 pF, and board inputs reach the pads with a 1.5 ns
+transition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Pins
+     - Input delay (max, min)
+     - Output delay (max, min)
+     - Clock
+   * - ``pa_data``, ``pa_valid``
+     - 9 ns, 2 ns
+     -
+     - io_clk
+   * - ``pc_data``, ``pc_par``, ``pc_valid``, ``pb_ready``, ``pd_ready``
+     - 10 ns, 2 ns
+     -
+     - io_clk
+   * - ``pb_*``, ``pd_*``, ``pa_ready``, ``pc_ready`` outputs
+     -
+     - 8 ns, 0 ns
+     - io_clk
+   * - ``jtag_tms``, ``jtag_tdi``; ``jtag_tdo``
+     - 20 ns, 2 ns
+     - 20 ns, 0 ns
+     - jtag_tck
+   * - Every pin in shift and capture
+     - 10 ns, 2 ns
+     - 10 ns, 0 ns
+     - core_clk, io_clk
+
+``pb_ready`` and ``pd_ready`` act in the same cycle. A word or byte moves on the rising io_clk edge at
+which valid and ready are both high, and none is sent while ready is low, so the receiver needs no room
+for words in flight.
+
+Port timing at the pads
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The table is printed by ``python3 scripts/integration_timing.py`` from the three timing models of Views
+(``build/views/dvt_chip_*.lib``), as built from the routed layout with its metal fill at commit 7bdbfae
+with uncommitted files; it is copied here unchanged. Each row is the worst pin of its group at 1.5 ns input
+transition and 10 pF. Setup and hold are the chip's requirements at its pads; clock-to-out is from the
+clock's edge at its pad, longest and shortest, with the 5% derates of the board constraints. The budget is
+the Board timing table less the clock uncertainty. The slow model was checked by ``make views`` against
+flat timing of the same parasitics within 0.02 ns (run record Hand-off views); the typical and fast models
+were not checked against flat timing, so their columns are *estimates*.
+
+.. Generated by scripts/integration_timing.py; do not edit. Models:
+   dvt_chip_slow_1p08V_125C.lib sha256 939749b626ef, built at 7bdbfae-dirty
+   dvt_chip_typ_1p20V_25C.lib sha256 e88868242aac, built at 7bdbfae-dirty
+   dvt_chip_fast_1p32V_m40C.lib sha256 7b6c06035da8, built at 7bdbfae-dirty
+   layout: build/route/route.odb sha256 d3cee29feda1, build/route/final.def sha256 a41f6ceda67c, build/route/dvt_chip.gds sha256 3788cb3aab0b
+   conditions: 1.5 ns input transition, 10 pF load, clock-to-out derated 1.05 (longest) and 0.95 (shortest)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 9 9 9 21 10
+
+   * - Pins
+     - Figure (clock)
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+     - Budget (ns)
+     - Least margin (ns)
+   * - Port A: ``pa_data[7:0]``, ``pa_valid``
+     - setup (io_clk)
+     - 1.28
+     - 1.19
+     - 1.09
+     - at most 10.40 (20 - 9 - 0.6)
+     - +9.12
+   * - Port A: ``pa_data[7:0]``, ``pa_valid``
+     - hold (io_clk)
+     - 1.12
+     - 0.74
+     - 0.54
+     - at most 1.95 (2 - 0.05)
+     - +0.83
+   * - Port C: ``pc_data[15:0]``, ``pc_par``, ``pc_valid``
+     - setup (io_clk)
+     - 1.32
+     - 1.24
+     - 1.14
+     - at most 9.40 (20 - 10 - 0.6)
+     - +8.08
+   * - Port C: ``pc_data[15:0]``, ``pc_par``, ``pc_valid``
+     - hold (io_clk)
+     - 1.12
+     - 0.72
+     - 0.51
+     - at most 1.95 (2 - 0.05)
+     - +0.83
+   * - ``pb_ready``, ``pd_ready``
+     - setup (io_clk)
+     - 2.94
+     - 2.20
+     - 1.73
+     - at most 9.40 (20 - 10 - 0.6)
+     - +6.46
+   * - ``pb_ready``, ``pd_ready``
+     - hold (io_clk)
+     - 1.05
+     - 0.69
+     - 0.49
+     - at most 1.95 (2 - 0.05)
+     - +0.90
+   * - Port B: ``pb_data[15:0]``, ``pb_par``, ``pb_valid``
+     - clock-to-out, longest (io_clk)
+     - 8.71
+     - 5.38
+     - 3.68
+     - at most 11.40 (20 - 8 - 0.6)
+     - +2.69
+   * - Port B: ``pb_data[15:0]``, ``pb_par``, ``pb_valid``
+     - clock-to-out, shortest (io_clk)
+     - 6.49
+     - 3.84
+     - 2.58
+     - at least 0.05 (0.05 - 0)
+     - +2.53
+   * - Port D: ``pd_data[7:0]``, ``pd_valid``, ``pd_sob``
+     - clock-to-out, longest (io_clk)
+     - 8.40
+     - 5.20
+     - 3.58
+     - at most 11.40 (20 - 8 - 0.6)
+     - +3.00
+   * - Port D: ``pd_data[7:0]``, ``pd_valid``, ``pd_sob``
+     - clock-to-out, shortest (io_clk)
+     - 6.43
+     - 3.80
+     - 2.54
+     - at least 0.05 (0.05 - 0)
+     - +2.49
+   * - ``pa_ready``, ``pc_ready``
+     - clock-to-out, longest (io_clk)
+     - 8.29
+     - 5.16
+     - 3.57
+     - at most 11.40 (20 - 8 - 0.6)
+     - +3.11
+   * - ``pa_ready``, ``pc_ready``
+     - clock-to-out, shortest (io_clk)
+     - 6.50
+     - 3.84
+     - 2.57
+     - at least 0.05 (0.05 - 0)
+     - +2.52
+   * - ``jtag_tms``, ``jtag_tdi``
+     - setup (jtag_tck)
+     - 2.13
+     - 1.73
+     - 1.47
+     - at most 29.40 (50 - 20 - 0.6)
+     - +27.27
+   * - ``jtag_tms``, ``jtag_tdi``
+     - hold (jtag_tck)
+     - 0.38
+     - 0.26
+     - 0.20
+     - at most 1.95 (2 - 0.05)
+     - +1.57
+   * - ``jtag_tdo``
+     - clock-to-out, longest (jtag_tck)
+     - 9.64
+     - 5.89
+     - 3.99
+     - at most 29.40 (50 - 20 - 0.6)
+     - +19.76
+   * - ``jtag_tdo``
+     - clock-to-out, shortest (jtag_tck)
+     - 7.28
+     - 4.24
+     - 2.78
+     - at least 0.05 (0.05 - 0)
+     - +2.73
+
+Sign-off's own timing at the pins (the sign-off run, func and jtag modes, parasitics without the fill),
+read once from its timing results for comparison: least slack +9.09 ns (port A setup, slow), +8.03 ns
+(port C setup, slow), +0.88 ns (input hold, slow), +2.84 ns (port B clock-to-out, slow), +3.18 ns (port D,
+slow), +2.46 ns (output hold, fast). The models agree with these within 0.06 ns on the inputs and on the
+shortest clock-to-out, within 0.09 ns at ``jtag_tdo``; their longest clock-to-out is 0.15 to 0.38 ns
+longer (``jtag_tdo`` the most), mostly from the fill's capacitance, which sign-off does not extract.
+
+``jtag_tdo`` changes on the rising edge of jtag_tck, against the falling edge of IEEE 1149.1 (Clocks,
+resets and modes, section TDO edge). The next device in the chain samples it on its own rising edge, so its
+hold margin is the shortest clock-to-out at ``jtag_tdo`` less the jtag_tck skew between the two devices on
+the board: 2.69 ns at the fast corner in sign-off (jtag mode, hold slack +2.64 ns against 0 ns with
+0.05 ns uncertainty), 2.78 ns in the fast model with the fill. A device that needs more hold must take TDO
+on a falling edge or from a delayed TCK.
 
 Port loads
 ----------
 
-At one output segment every 2,400 core cycles each port has 1,017 io_clk cycles a segment (Throughput
-in the Specification). A DIF sequence of 150 blocks carries 27 video segments, so port A moves
-150 x 80 / 27 = 444 bytes a segment on average. Port D moves the 385 bytes of one output segment.
+At one output segment every 2,400 core cycles each port has 1,017 io_clk cycles a segment (Specification,
+section Throughput). A DIF sequence of 150 blocks carries 27 video segments, so port A moves
+150 x 80 / 27 = 444 bytes a segment on average; port D moves the 385 bytes of one output segment.
 
 .. list-table::
    :header-rows: 1
@@ -29,112 +503,156 @@ in the Specification). A DIF sequence of 150 blocks carries 27 video segments, s
    * - B
      - at most 919 words
      - 90%
-     - Throughput
+     - Specification, Throughput
    * - C
-     - at most about 1,000 words (the bound below)
+     - at most about 1,000 words (content bound below)
      - 98%
-     - Throughput
+     - Specification, Throughput
    * - D
      - 385 bytes
      - 38%
      - this section
 
 Port A also pauses at each segment boundary, from the first byte of the fifth video block until a cycle
-after the segment's slot is committed, and whenever both input slots are full.
+after the segment's slot is committed, and whenever both input slots are full (Interface, section Where
+requests meet, Slots and FIFOs). In the sign-off bench the sustained workload took 2,078 core cycles an
+output segment, against 2,400.
 
 Port C content bound
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 Port C carries each source chroma block twice, once for each output macroblock that overlaps it, so its
-load depends on the content. The format processor must keep each output segment to about 1,000 words,
-headers included, and send them back to back while ``pc_ready`` is high, for the chip to hold 2,400
-cycles a segment. A denser segment is still converted exactly, at the rate of port C. The dense case of
-1,150 words takes 1,150 io_clk cycles, or 1,150 x 118 / 50 = 2,714 core cycles, which is 5.37 times real
-time. The testbench's dense run reports its own rate, and it has not been run on the complete RTL.
+load depends on the content. For the chip to hold 2,400 core cycles a segment, the format processor keeps
+each output segment to about 1,000 words, headers included, and sends them back to back while
+``pc_ready`` is high. A denser segment is still converted exactly, at the rate of port C: the dense case of
+1,146 words takes 1,146 x 118 / 50 = 2,705 core cycles, and the sign-off bench (``test=dense``) measured
+2,705, or 5.39 times real time.
 
-After a reset
--------------
+Port B with dense input
+~~~~~~~~~~~~~~~~~~~~~~~
 
-``pc_ready`` is low while either datapath domain is in reset, and ``pa_ready``, ``pb_valid`` and
-``pd_valid`` are low while io_clk's domain is in reset. The outcome of each reset inside the chip is given
-in the Resets section of Clocks, resets and modes.
+Back-to-back dense input segments are limited by port B to about 2,530 core cycles a segment (estimate):
+919 words at one an io_clk cycle take about 2,170 core cycles, and FIFO B covers only part of the
+decoder's first scan of the next segment. No bench run measures the input-side rate.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 80
-
-   * - Reset
-     - What the board and the format processor must do
-   * - ``core_rst_n`` alone
-     - Port C discards every word up to the next segment header, so the format processor starts again
-       with a segment header and sends the output segment that was open again in full if it is still
-       wanted. Port B sends an abort word before its next segment header, and the format processor drops
-       the segment that it was receiving.
-   * - ``io_rst_n`` alone
-     - As for a core reset on ports B and C. The deck starts port A with the first byte of a DIF
-       block. Port D starts a whole segment with its next byte. The configuration registers return to
-       their reset values, so a configuration packet that set other values must be sent again on port A.
-   * - Both, at power-up or after BIST
-     - As for ``io_rst_n``. The first port B word is an abort word.
-   * - ``jtag_trst_n``
-     - No effect on the data ports. The board holds it low in functional use.
-
-A parity error on port C also makes the receiver write an abort word and discard up to the next segment
-header, so the output segment in progress produces nothing on port D. The count of such errors can be
-read through the TAP (ERR_COUNT in the TAP section of Test).
-
-JTAG
+Test
 ----
 
-``jtag_tdo`` changes on the rising edge of jtag_tck, against the falling edge of IEEE 1149.1. The next
-device in the chain samples it on its own rising edge, so its hold margin is the chip's minimum
-clock-to-output at ``jtag_tdo`` less the jtag_tck skew between the two devices on the board. The output
-pad alone takes at least 1.4 ns into 10 pF at the fast corner (Liberty of sg13g2_IOPadOut30mA, estimate).
-The signed-off figure comes from the fast-corner timing of the jtag mode, which has not been run. A device
-that needs more hold than this must take TDO on a falling edge or from a delayed TCK. Setup is not at risk,
-since the chip's output settles within 20 ns (40% of the period) and the next edge comes 50 ns later.
-
-Board timing
-------------
-
-These are the specification's budgets at the pads. Every output drives 10 pF, and board inputs reach the
-pads with a 1.5 ns transition.
+Scan
+~~~~
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 30 20 20 30
 
-   * - Pins
-     - Input delay (max, min)
-     - Output delay (max)
-     - Clock
-   * - ``pa_data``, ``pa_valid``
-     - 9 ns, 2 ns
-     -
-     - io_clk
-   * - ``pc_data``, ``pc_par``, ``pc_valid``, ``pb_ready``, ``pd_ready``
-     - 10 ns, 2 ns
-     -
-     - io_clk
-   * - ``pb_*``, ``pd_*``, ``pa_ready``, ``pc_ready`` outputs
-     -
-     - 8 ns
-     - io_clk
-   * - ``jtag_tms``, ``jtag_tdi``, ``jtag_tdo``
-     - 20 ns, 2 ns
-     - 20 ns
-     - jtag_tck
-   * - Every pin in shift and capture
-     - 10 ns, 2 ns
-     - 10 ns
-     - core_clk, io_clk
+   * - Pin
+     - Shift
+     - Capture
+     - Note
+   * - ``test_mode``
+     - 1
+     - 1
+     - Low in functional use
+   * - ``scan_en``
+     - 1
+     - 0
+     - Timed tester input in shift
+   * - ``core_clk``, ``io_clk``
+     - 25 MHz
+     - 25 MHz
+     - Both from the tester, in phase
+   * - ``core_rst_n``, ``io_rst_n``
+     - 1
+     - 1
+     - Act directly on their domains in test_mode
+   * - ``pc_data[7:0]``
+     - scan in
+     - scan in
+     - Chain i on bit i
+   * - ``pb_data[7:0]``
+     - scan out
+     - scan out
+     - Chain i on bit i
+   * - ``jtag_trst_n``
+     - 0
+     - 0
+     - Holds the unscanned TAP constant
 
-``pb_ready`` and ``pd_ready`` act in the same cycle. A word or byte moves on the rising io_clk edge at
-which valid and ready are both high, and none is sent while ready is low, so the receiver needs no room
-for words in flight.
+The chain list is ``build/views/dvt_chip_scan.txt`` (Views): the eight chains in shift order, traced on the
+hand-off netlist, with each element's clock and the setup above, and equal to the stitch's own list. The
+chains hold 923 or 924 flip-flops (7,388 in all) and 17 lockup latches, so one load takes 924 shift cycles,
+37 us at 25 MHz. Sign-off timed shift and capture at 40 ns with 10 ns tester budgets: setup +16.168 ns
+(slow), hold +0.059 ns (fast). The chain flush on the routed netlist shifts all eight chains (Test, section
+Gate-level simulations). No test patterns are generated here. While ``test_mode`` is high, ports A to D
+carry scan data and no transfers; after it, apply both datapath resets.
+
+Memory BIST
+~~~~~~~~~~~
+
+The TAP starts a March C- run on all seven macros and reads its result (Test access port, sections Memory
+BIST and Sequences). The hand-off sequences are the SVF files in ``tap/``, played in this order at up to
+20 MHz, with the chip alone on the scan path:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 46 34
+
+   * - File
+     - Steps
+     - Expected
+   * - ``reset_idcode.svf``
+     - ``jtag_trst_n`` released, Test-Logic-Reset, Run-Test/Idle, IDCODE read, bypass check
+     - IDCODE 0x1D7C2001; 0xA5 through BYPASS returns 0x4A
+   * - ``bist_start.svf``
+     - Read BIST_STATUS, send start (BIST_CTRL d = 1, 0), 20 TCK
+     - Busy clear before the start
+   * - ``bist_poll.svf``
+     - Wait 2,000 TCK and at least 100 us, read BIST_STATUS
+     - Done set, busy clear (0x0002 under mask 0x0003)
+   * - ``bist_result.svf``
+     - Read BIST_STATUS, then ERR_COUNT
+     - 0x0006 (done and pass); any of bits 14:3 names a failing macro port. ERR_COUNT is not compared
+   * - ``bist_stop.svf``
+     - Send stop (BIST_CTRL d = 0, 1), 20 TCK, read BIST_STATUS; only during a run
+     - Bits 2:0 clear
+
+Before the start: ports A and C idle, ports B and D drained, core_clk and io_clk running. A run takes
+about 10,300 core cycles, 87 us at 118 MHz; the poll's fixed wait needs core_clk at 104 MHz or more. After
+the run: ``jtag_trst_n`` low again, then ``core_rst_n`` and ``io_rst_n`` before traffic. In the sign-off
+target the gate-level BIST played these files on the routed netlist without delays and read 0x0006, 2,110
+TCK cycles after the start, and a stuck bit in each macro's model set that macro's fail bits (Test,
+section Gate-level simulations).
+
+Known limits
+------------
+
+* Port C content bound: about 1,000 words an output segment for 2,400 core cycles; a dense segment of
+  1,146 words takes 2,705 (section Port loads).
+* Port B with back-to-back dense input segments: about 2,530 core cycles a segment (estimate).
+* io_clk and core_clk must run while either datapath reset is high; ``pd_ready`` held low, not a stopped
+  io_clk, is the way to stall port D.
+* Reset pulses of at least 5 ns. Leave ten TCK cycles between the Update-DR of a BIST command and
+  ``core_rst_n``, or the command may be delivered twice. Apply ``io_rst_n`` only with no BIST run in
+  progress, or repeat the run after both resets.
+* BIST does not close the data ports: start it only with traffic stopped. A stop in the two core cycles
+  in which the run switches on is ignored.
+* A core reset loses input segments beyond the one the decoder restarts; an io reset loses the output
+  segment whose slot commit falls inside the crossing reset. The deck sends again what it still needs.
+* The configuration registers have no atomic update; a change is definite only with the lead given in
+  the Interface chapter.
+* ``jtag_tdo`` changes on the rising edge of jtag_tck (section Board timing).
+* Sign-off's timing has no metal fill; the Views models with the fill give up to 0.38 ns more
+  clock-to-out at the slow corner (run record Hand-off views).
+
+The full list, with the outcome of every case where two requests meet, is in the Interface chapter,
+section Where requests meet, Known limitations.
 
 Hand-off views
 --------------
+
+``make views`` builds the views into ``build/views/`` from the routed layout as it stands, and
+``build/views/MANIFEST`` lists each file with its size, sha256 and the commit it was built at (run record
+Hand-off views).
 
 .. list-table::
    :header-rows: 1
@@ -142,30 +660,28 @@ Hand-off views
 
    * - View
      - Content
-     - State
+     - Checked
    * - GDS
      - The chip with pads, seal ring and fill.
-     - Not built yet.
+     - DRC and LVS clean in sign-off
    * - LEF
-     - Abstract of ``dvt_chip`` with its pad openings.
-     - Not built yet.
+     - Die, 90 bond pads as pins on TopMetal2, blockages.
+     - Size, pins and blockages by ``make views``
    * - Liberty
-     - Timing of ``dvt_chip`` at its pins, at the slow and fast corners.
-     - Not built yet.
-   * - Netlist
-     - Final netlist with pads, scan chains, lockup latches and buffers.
-     - Not built yet.
+     - Timing at the pads, slow, typical and fast corners, func mode.
+     - Slow model against flat timing; typical and fast not checked
+   * - Netlists
+     - Without physical-only cells, and with supply connections.
+     - No LVS run with the supply netlist
    * - SPEF
-     - Extracted parasitics of the final layout.
-     - Not built yet.
+     - Maximum, nominal and minimum RC, with the fill.
+     - As sign-off extracts, with the fill added
    * - SDC
-     - One constraint set a mode (func, shift, capture, mbist, jtag), from ``constraints/``.
-     - In the repository.
-   * - Pin list
-     - The Pins section of the Interface chapter and the pad order of the Floorplan and power chapter.
-     - In the documents.
-   * - TAP sequences
-     - The BIST sequence and register map in the TAP section of Test.
-     - In the documents.
-
-The Makefile has no target for the views yet.
+     - One constraint set a mode (func, shift, capture, mbist, jtag).
+     - Not compared with sign-off's constraints
+   * - Scan chains
+     - Chain list and test-mode setup.
+     - Equal to the stitch's list
+   * - Pin list, TAP sequences
+     - ``doc/pins.csv`` and ``tap/*.svf``, listed in the manifest.
+     - Their generators' checks

@@ -267,3 +267,11 @@ views-bad: $(VIEWS)/dvt_chip_slow_1p08V_125C.lib $(VIEWS_WORK)/model_signoff_rc.
 	  'tap/no_such*.svf' > $(VIEWS_WORK)/bad_manifest.log 2>&1; status=$$?; cat $(VIEWS_WORK)/bad_manifest.log; \
 	  test $$status -ne 0 -a ! -e $(VIEWS_WORK)/bad_manifest && grep -q "^FAIL tap/no_such\*.svf: expected, none found" $(VIEWS_WORK)/bad_manifest.log
 	@echo "views-bad: every check failed on its bad input, as it must"
+
+# the port timing table of the integration notes, from the timing models; it must fail on each bad model
+.PHONY: integration-timing integration-timing-bad
+integration-timing:
+	python3 scripts/integration_timing.py --views $(VIEWS)
+
+integration-timing-bad:
+	python3 scripts/integration_timing.py --views $(VIEWS) --bad
