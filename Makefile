@@ -37,7 +37,7 @@ all: pnr check-floorplan
 # what CI runs on every landing
 ci: model-check function synth pnr check-logs check-floorplan check-floorplan-bad equiv-placed early \
     xcheck xcheck-bad scan-flush scan-flush-bad gls-bist-placed gls-bist-bad layout-metrics-bad \
-    tap tap-bad svf-player-bad pins-bad fill-timing-bad worst-paths-bad
+    tap tap-bad svf-player-bad pins-bad fill-timing-bad worst-paths-bad slot-order slot-order-bad bench-rules bench-rules-bad
 
 # tables up to date, model self-tests, vectors agree with the model
 model-check:

@@ -507,6 +507,14 @@ Resets
      - Port D sends no remainder of the interrupted segment, whose slot returns to the encoder. Its next
        byte is byte 0, with ``pd_sob`` high, of the next committed slot.
      - ``test=io_reset``
+   * - ``io_rst_n`` pulses while both output slots are committed
+     - Port D takes the older first: when the crossing reset ends with both output slots committed and
+       neither taken, port D sends the segment committed first, then the other, so the order of the
+       segment headers on port C holds. A train of ``io_rst_n`` pulses that keeps the crossing reset up
+       while the encoder commits into the slot that the first pulse freed reaches this state; the pulse
+       that frees the slot drops the segment that port D was offering, as in the row above.
+     - slot order test, outside the chip bench (``make slot-order``, slot 1 the older; ``make
+       slot-order-bad``)
    * - Reset taking effect at the io_clk edge of a transfer
      - The resets are asserted asynchronously, so a transfer at the io_clk edge nearest the assertion may or
        may not happen. One that happens belongs to the stream before the reset: on port A it is lost with
@@ -670,6 +678,9 @@ The RTL is frozen, and these outcomes are recorded as they are:
   in progress, or apply ``core_rst_n`` and ``io_rst_n`` again and repeat the run.
 * A BIST_CTRL command can be delivered a second time when ``core_rst_n`` is asserted inside its
   handshake. Leave ten TCK cycles between the Update-DR of a command and ``core_rst_n``.
-* A stopped io_clk is outside this specification, so the case in which port D finds both output slots
-  committed and chooses the older one cannot arise: with io_clk running, port D takes each slot as it is
-  committed. The bench therefore no longer reaches that choice on the output side.
+* With io_clk running (a stopped io_clk is outside this specification), port D takes a committed output
+  slot as soon as it holds no other, so it finds both output slots committed only when the crossing reset
+  or ``io_rst_n`` keeps it from taking one across the second commit (from reading ``slot_xfer``). A train of
+  ``io_rst_n`` pulses does so, and port D then takes the older slot first (reset table above). The chip
+  bench does not reach that choice on the output side; the slot order test outside it does, and the
+  mutants check, which runs only the chip bench, does not count that test.

@@ -83,6 +83,26 @@ excess saturation value 4095 read as 4094, which no port can show (both lie beyo
 comparison); it stays listed. No coverage exclusion is listed in the configuration; sign-off itself leaves
 out 21 points in constant functions or in code that constants switch off.
 
+The survivor ``rtl/cdc_sync.sv:14``, ``u_core.u_seg_out_xfer.u_sync_older.sync_stage1`` stuck at 0, is
+now met by a test outside the sign-off bench, ``tests/slot_order`` (``make slot-order``, its own bench top
+with the chip bench's drivers, monitors and scoreboard), so the mutants check, which runs only the chip
+bench, still counts it. With ``pd_ready`` held low from power-on, port D holds segment 0 of ``tb_short``
+in slot 0 and the encoder commits segment 1 into slot 1, the older; a train of 40 ``io_rst_n`` pulses of
+5 ns (intervals of 8, five times 7, then 8 io_clk cycles) frees slot 0 and keeps the output crossing reset
+up while the encoder commits segment 2 into slot 0 in a gap of ``core_xrst``, so that port D finds both
+slots committed with slot 1 the older. After the train the port D scoreboard allows no skip and the
+bench demands segments 1, 2 and 3 in that order; two read-only probes of ``u_seg_out_xfer`` demand that
+the commit fell inside the train with a pulse after it and that port D's first take saw both slots with
+slot 1 the older, so that a drift of the timing fails. Runs with ``taskset -c 11-12``: on the RTL it
+passes (``port D after the train: 1 2 3``, ``BENCH PASS``; also with 4 or 6 short intervals and with 37
+pulses, while 3 or 7 short intervals lose segment 2 and fail on port D). ``make slot-order-bad`` makes a
+copy of ``slot_xfer`` whose output instance takes slot 0 of two committed slots in place of the older one,
+which fails with ``BENCH FAIL port D: segment 1 item 0 at 122283142: expected 0000010b, got 00000108``,
+and runs the RTL with a train six pulses shorter, which fails with ``BENCH FAIL slot_order: state not
+reached: segment 2 was not committed while the train ran``. A copy with the first synchronizer stage of
+``u_sync_older`` itself tied to 0 (in both ``slot_xfer`` instances; port A carries no traffic in this
+test) failed with the same port D line; that copy is not a make target.
+
 The survivor in trial_lane is equivalent
 ----------------------------------------
 
