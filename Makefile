@@ -278,7 +278,7 @@ $(ROUTE)/dvt_chip.gds: $(ROUTE)/gds.sig
 	@grep -h "^finish:\|^fill:" $(ROUTE)/finish.log
 
 # the routed DEF with the GDS's metal fill as its FILLS, the database that sign-off reads
-$(ROUTE)/final.def: $(ROUTE)/dvt_chip.gds $(ROUTE)/route.def flow/fill_def.py
+$(ROUTE)/final.def: $(ROUTE)/dvt_chip.gds $(ROUTE)/route.odb flow/fill_def.py
 	$(PYTHON_EXE) flow/fill_def.py --gds $(ROUTE)/dvt_chip.gds --def $(ROUTE)/route.def --out $@ > $(ROUTE)/fill_def.log 2>&1 || \
 	  (cat $(ROUTE)/fill_def.log; rm -f $@; exit 1)
 	@grep -h "^fill_def:" $(ROUTE)/fill_def.log
