@@ -55,7 +55,7 @@ capacity. Area is the standard cells and macros over the core.
      - 967,966 um2 cells, 54.75% (core height from the netlist, 873.18 um of rows)
      - SIGNOFF FAIL: sdc (port budgets counted from the registers, not the pins); stale pending rows
    * - 8a7a6b7
-     - GDS, whole sign-off run (``runs/signoff.rst``)
+     - GDS, whole sign-off run (``runs/signoff_0860a66.rst``)
      - +0.221 (sign-off, slow, func, mbist, jtag)
      - 0
      - +0.059 (sign-off, fast); +0.171 slow
@@ -64,7 +64,7 @@ capacity. Area is the standard cells and macros over the core.
      - 969,635 um2 cells, 51.89% (core height frozen, 922.32 um of rows)
      - SIGNOFF OPEN: routing:top_layer (tool), drc density
    * - 0860a66
-     - ``make signoff``: GDS with the own fill (8fdb367), own scripts, whole sign-off (``runs/signoff.rst``)
+     - ``make signoff``: GDS with the own fill (8fdb367), own scripts, whole sign-off (``runs/signoff_0860a66.rst``)
      - +0.221 (sign-off, slow, func, mbist, jtag)
      - 0
      - +0.059 (sign-off, fast); +0.171 slow
@@ -72,6 +72,17 @@ capacity. Area is the standard cells and macros over the core.
      - 0 router violations; sign-off drc clean (extra rules not run); LVS clean
      - 969,635 um2 cells, 51.89%
      - SIGNOFF OPEN: routing:top_layer (tool) only; density fill (``runs/fill.rst``)
+   * - 15f6db2
+     - ``make signoff`` from a clean checkout: every stage, final DEF with the fill, own scripts, views,
+       whole sign-off with the extra DRC rules (``runs/signoff.rst``); release 1.0, and
+       ``signoff run --release`` (``runs/release.rst``)
+     - +0.221 (sign-off, slow, func, mbist, jtag); loss to the grounded fill -0.001
+     - 0
+     - +0.059 (sign-off, fast); +0.171 slow; 0.052 left after the fill's loss
+     - 0
+     - 0 router violations; sign-off drc clean with the main, extra and density rules; LVS clean
+     - 969,635 um2 cells, 51.89%
+     - SIGNOFF OPEN: routing:top_layer (tool) only; parasitics:fill (tool) noted
 
 Placed slack per mode at commit d7e78fb (``make report-modes``, ideal clocks, slow corner):
 

@@ -1,7 +1,7 @@
 Density fill
 ============
 
-Failing run: the whole sign-off run on the frozen layout (``runs/signoff.rst`` before this record; layout
+Failing run: the whole sign-off run on the frozen layout (``runs/signoff_0860a66.rst`` before this record; layout
 of commit 8a7a6b7). The kit's deck found nothing but its density rules, with the kit's fill script run
 without its Activ and GatPoly step:
 

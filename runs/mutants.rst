@@ -76,7 +76,7 @@ states, saturation in ``mac_unit``, and unreachable ``default`` arms of state ma
 Latest result
 -------------
 
-The whole sign-off run of ``make signoff`` at commit 0860a66 (``runs/signoff.rst``), with the bench phases
+The whole sign-off run of ``make signoff`` at commit 0860a66 (``runs/signoff_0860a66.rst``), with the bench phases
 and the port A driver above: 29 of 30 mutants caught over all modules (96.7%), 20 of 20 in control logic;
 coverage 98.93% of lines and 97.13% of branches. The one survivor is ``trial_lane.sv`` line 212, the
 excess saturation value 4095 read as 4094, which no port can show (both lie beyond every later

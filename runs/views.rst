@@ -25,6 +25,17 @@ sequences are written anew, and stamped, on every run.
 Run
 ---
 
+The release run (``make signoff`` from a clean checkout at commit 15f6db2, run record Whole sign-off run)
+built every view anew from its own layout, then ran the timing-model checks on its own sign-off results:
+(a) and (b) passed 13 of 13 port figures, and ``make views-bad`` failed on each bad input. Its three timing
+models have the same sha256 as those of the run below (939749b6..., e8886824..., 7b6c0603...), and so do the
+final DEF and the SPEF sizes; only the GDS's checksum differs, by the time stamps that a GDS carries. Its
+MANIFEST lists 23 files: the GDS (136,935,262 bytes), the two netlists (7,845,395 and 9,694,534), the LEF
+(25,057), three timing models (slow 181,144, typical 175,870, fast 179,127), three SPEF (about 95.3 MB
+each, maximum, nominal and minimum RC), five mode constraints and the models' constraints, the chain list
+(516,413), the pin list and the five TAP files. The figures below are from the earlier run.
+
+
 ``make views`` from an empty ``build/views/`` at commit 7bdbfae with the views' files not yet committed (the
 manifest says ``7bdbfae-dirty`` for every file), on the ``route.odb``, ``final.def`` and ``dvt_chip.gds``
 whose sha256 the manifest gives (``final.def`` a41f6ced..., made by ``make gds`` at 20:47 UTC from
