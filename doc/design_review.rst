@@ -198,12 +198,13 @@ holds it.
        fill); failing cases ``fill-def-bad``, ``fill-timing-bad``; run record Density fill.
    * - FP-2
      - The kit's extra DRC rules were never run on the GDS.
-     - One sign-off run with the extra rules (run record Sign-off).
-     - The run named in the run record Sign-off.
+     - One sign-off run with the extra rules (run record Whole sign-off run).
+     - The closing run at commit 15f6db2 (run record Whole sign-off run): 0 markers with the main, extra
+       and density rules.
    * - FP-3
      - The run records name no path.
      - ``scripts/worst_paths.py`` writes the worst setup and hold path of each mode from sign-off's reports.
-     - ``make worst-paths`` after sign-off; ``worst-paths-bad``; run record Sign-off.
+     - ``make worst-paths`` after sign-off; ``worst-paths-bad``; run record Whole sign-off run.
    * - FP-4
      - ``test=backpressure`` stopped io_clk, which the interface did not define.
      - The interface requires both system clocks to run, and the run reaches two output slots by holding
