@@ -104,6 +104,11 @@ the ones just built by sign-off's `rebuilt` check. Integration notes are in `doc
   104 MHz needs a longer wait. The stop file's compare holds only for a stop during a run.
 - The typical and fast timing models are not checked against flat timing (estimates); the models give the
   pads' IOVDD the core voltage; the single-port memory Liberty is used as shipped.
+- Synthesis warns that `vld` reads `space_failed[mb]` where the index can pass its five entries. In
+  pass 2 the macroblock index stays at 0 to 4. In pass 3 it reaches 5 for one cycle, in which
+  `failing_block` takes an undefined bit, but every way to the one state that reads `failing_block`
+  passes through pass 3 with the index at 0 to 4, which writes it again (read from the RTL; no assertion
+  holds it).
 - The views' chain list is traced from the final netlist and compared element by element with the
   stitch's list, which the chain flush reads; the flush does not read the views' file itself.
 
