@@ -27,7 +27,8 @@ VIEWS_SIGNOFF := $(SIGNOFF_OUT)/timing/func/slow_1p08V_125C
 # abstraction alone is left: 0.02 ns (the run record Hand-off views gives the reasons)
 VIEWS_MODEL_TOLERANCE ?= 0.02
 VIEWS_FLAT_TOLERANCE ?= $(VIEWS_MODEL_TOLERANCE)
-VIEWS_FLAT := $(VIEWS_WORK)/flat_filled
+views_flat = $(VIEWS_WORK)/flat_filled/$(1)
+VIEWS_FLAT := $(call views_flat,slow_1p08V_125C)
 VIEWS_SIGNOFF_FILES = $(VIEWS_SIGNOFF)/sta.tsv $(SIGNOFF_OUT)/report.json $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
 VIEWS_ENV = VIEWS_OUT=$(VIEWS) VIEWS_WORK=$(VIEWS_WORK) VIEWS_DB=$(VIEWS_DB) VIEWS_THREADS=$(VIEWS_THREADS)
 VIEWS_STAMP = $(PYTHON_EXE) scripts/views_manifest.py --views $(VIEWS) --stamp
@@ -36,6 +37,13 @@ VIEWS_STAMP = $(PYTHON_EXE) scripts/views_manifest.py --views $(VIEWS) --stamp
 views_rc_slow_1p08V_125C := max
 views_rc_typ_1p20V_25C := nom
 views_rc_fast_1p32V_m40C := min
+
+# the pads' Liberty of each corner, as flow/views/views_common.tcl reads it, for the supply voltages
+views_io_slow_1p08V_125C := slow_1p08V_3p0V_125C
+views_io_typ_1p20V_25C := typ_1p2V_3p3V_25C
+views_io_fast_1p32V_m40C := fast_1p32V_3p6V_m40C
+views_pads = $(firstword $(wildcard $(PLATFORM_DIR)/lib/sg13g2_io_$(views_io_$(1)).lib \
+  $(KIT)/sg13g2_io/lib/sg13g2_io_$(views_io_$(1)).lib) $(PLATFORM_DIR)/lib/sg13g2_io_$(views_io_$(1)).lib)
 
 VIEWS_FILES := $(VIEWS)/dvt_chip.gds $(VIEWS)/dvt_chip.v $(VIEWS)/dvt_chip.pg.v $(VIEWS)/dvt_chip.lef \
   $(foreach rc,max nom min,$(VIEWS)/dvt_chip_$(rc).spef) $(VIEWS)/func_models.sdc \
@@ -83,18 +91,19 @@ views_gds_inputs = mk/views.mk $(VIEWS_GDS)
 views_netlist_inputs = $(views_common) flow/views/views_netlist.tcl $(VIEWS_DB) $(VIEWS_CDL)
 views_lef_inputs = $(views_common) flow/views/views_lef.tcl scripts/views_lef.py $(VIEWS_DB) $(VIEWS_DEF)
 views_spef_inputs = $(views_common) flow/views/views_spef.tcl scripts/views_spef.py $(VIEWS_DEF) $(ROUTE_LEF) $(VIEWS_RULES)
-views_flat_inputs = $(views_common) flow/views/views_flat.tcl $(VIEWS_DB) $(VIEWS)/dvt_chip_max.spef $(VIEWS)/func_models.sdc
 views_models_sdc_inputs = mk/views.mk scripts/views_sdc_strip.py $(CONSTRAINTS)
 views_scan_inputs = mk/views.mk scripts/views_scan.py $(VIEWS)/dvt_chip.v $(VIEWS_WORK)/clocks_shift.txt \
   $(VIEWS)/dvt_chip_shift.sdc $(PNR)/scan_chains.txt doc/test.rst $(VIEWS_CELL_LEF)
 $(foreach corner,$(VIEWS_CORNERS),$(eval views_lib_$(corner)_inputs = $(views_common) flow/views/views_lib.tcl $(VIEWS_DB) \
+  $(VIEWS)/dvt_chip_$(views_rc_$(corner)).spef $(VIEWS)/func_models.sdc))
+$(foreach corner,$(VIEWS_CORNERS),$(eval views_flat_$(corner)_inputs = $(views_common) flow/views/views_flat.tcl $(VIEWS_DB) \
   $(VIEWS)/dvt_chip_$(views_rc_$(corner)).spef $(VIEWS)/func_models.sdc))
 $(foreach mode,$(VIEWS_MODES),$(eval views_sdc_$(mode)_inputs = $(views_common) flow/views/views_sdc.tcl $(VIEWS_DB) $(CONSTRAINTS)))
 
 # views that other views are made from must be up to date before their signature is taken
 $(foreach corner,$(VIEWS_CORNERS),$(eval $(VIEWS_WORK)/views_lib_$(corner).sig: $(VIEWS)/dvt_chip_$(views_rc_$(corner)).spef $(VIEWS)/func_models.sdc))
 $(VIEWS_WORK)/views_scan.sig: $(VIEWS)/dvt_chip.v $(VIEWS)/dvt_chip_shift.sdc $(VIEWS_WORK)/clocks_shift.txt
-$(VIEWS_WORK)/views_flat.sig: $(VIEWS)/dvt_chip_max.spef $(VIEWS)/func_models.sdc
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(VIEWS_WORK)/views_flat_$(corner).sig: $(VIEWS)/dvt_chip_$(views_rc_$(corner)).spef $(VIEWS)/func_models.sdc))
 
 # a missing input stops the build
 $(VIEWS_WORK)/%.sig: FORCE views-inputs
@@ -162,28 +171,31 @@ $(VIEWS)/dvt_chip_scan.txt: $(VIEWS_WORK)/views_scan.sig
 	mv $(VIEWS_WORK)/scan.txt $@
 	$(VIEWS_STAMP) $@
 
-# Liberty checks of the slow model, func mode, at the pins (scripts/views_check_lib.py), each a model against
+# Liberty checks of the models, func mode, at the pins (scripts/views_check_lib.py), each a model against
 # flat timing of the same parasitics, where only the model's abstraction differs:
-#  (a) binding: a model written the same way from sign-off's own slow parasitics, which leave out the fill and
-#      the 70 nets from bond pad to pad cell as sign-off's timing does, against sign-off's flat timing of its
-#      last run;
-#  (b) binding: the delivered slow model (the filled maximum RC SPEF) against flat timing of that SPEF in the
-#      layout tool, in a session of its own (flow/views/views_flat.tcl);
-#  (c) reported, not judged: the delivered model against sign-off's figures, the difference split into the
-#      model's part (b) and the part between the two flat runs: the fill, which sign-off's extraction leaves
-#      out, and the two extractors' difference.
-# All three run; the target fails where (a) or (b) fails or a figure of any is missing.
-views-check: $(VIEWS)/dvt_chip_slow_1p08V_125C.lib $(VIEWS_WORK)/model_signoff_rc.lib $(VIEWS_FLAT)/sta.tsv views-signoff-inputs
+#  (a) binding: a slow model written the same way from sign-off's own slow parasitics, which leave out the
+#      fill and the 70 nets from bond pad to pad cell as sign-off's timing does, against sign-off's flat
+#      timing of its last run;
+#  (b) binding, each corner: the delivered model (that corner's filled SPEF) against flat timing of the same
+#      SPEF in the layout tool, one corner a session (flow/views/views_flat.tcl), and the model's supply
+#      voltages against the corner's pad Liberty;
+#  (c) reported, not judged: the delivered slow model against sign-off's figures, the difference split into
+#      the model's part (b) and the part between the two flat runs: the fill, which sign-off's extraction
+#      leaves out, and the two extractors' difference.
+# All run; the target fails where (a) or (b) fails or a figure of any is missing.
+views_check_corner = echo "views-check (b) $(1): the delivered model against flat timing of the filled parasitics in the layout tool"; \
+  $(PYTHON_EXE) scripts/views_check_lib.py --lib $(VIEWS)/dvt_chip_$(1).lib --facts $(call views_flat,$(1)) \
+    --name "the layout tool's flat timing, filled SPEF" --label "Filled flat" --pads $(call views_pads,$(1)) \
+    --tolerance $(VIEWS_FLAT_TOLERANCE) --tolerance-pct 0 --table $(VIEWS_WORK)/liberty_check_flat_$(1).rst || status=1;
+views-check: $(VIEWS)/dvt_chip_slow_1p08V_125C.lib $(VIEWS_WORK)/model_signoff_rc.lib \
+  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/dvt_chip_$(corner).lib $(call views_flat,$(corner))/sta.tsv) views-signoff-inputs
 	@status=0; \
 	echo "views-check (a): the model from sign-off's parasitics against sign-off's flat timing"; \
 	$(PYTHON_EXE) scripts/views_check_lib.py --lib $(VIEWS_WORK)/model_signoff_rc.lib --facts $(VIEWS_SIGNOFF) \
 	  --name "sign-off's flat timing" --label "Sign-off flat" --report $(SIGNOFF_OUT)/report.json \
 	  --tolerance $(VIEWS_MODEL_TOLERANCE) --tolerance-pct 0 \
 	  --table $(VIEWS_WORK)/liberty_check_signoff_rc.rst || status=1; \
-	echo "views-check (b): the delivered model against flat timing of the filled parasitics in the layout tool"; \
-	$(PYTHON_EXE) scripts/views_check_lib.py --lib $< --facts $(VIEWS_FLAT) --name "the layout tool's flat timing, filled SPEF" \
-	  --label "Filled flat" \
-	  --tolerance $(VIEWS_FLAT_TOLERANCE) --tolerance-pct 0 --table $(VIEWS_WORK)/liberty_check_flat.rst || status=1; \
+	$(foreach corner,$(VIEWS_CORNERS),$(call views_check_corner,$(corner))) \
 	echo "views-check (c), reported: the delivered model against sign-off's flat timing, which has no fill"; \
 	$(PYTHON_EXE) scripts/views_check_lib.py --lib $< --facts $(VIEWS_SIGNOFF) --name "sign-off's flat timing" \
 	  --label "Sign-off flat" --report $(SIGNOFF_OUT)/report.json --report-only --split $(VIEWS_FLAT) \
@@ -199,22 +211,45 @@ $(VIEWS_WORK)/model_signoff_rc.lib: $(VIEWS_WORK)/views_model_rc.sig
 	  VIEWS_LIB=$@ VIEWS_PORT_NETS_BARE=1 $(VIEWS_RUN) flow/views/views_lib.tcl > $(VIEWS_WORK)/model_signoff_rc.log 2>&1 || \
 	  (tail -20 $(VIEWS_WORK)/model_signoff_rc.log; exit 1)
 
-# flat timing of the delivered slow model's own inputs
-$(VIEWS_FLAT)/sta.tsv: $(VIEWS_WORK)/views_flat.sig
-	$(VIEWS_ENV) VIEWS_CORNER=slow_1p08V_125C VIEWS_SPEF=$(VIEWS)/dvt_chip_max.spef VIEWS_SDC=$(VIEWS)/func_models.sdc \
-	  VIEWS_FACTS=$@ $(VIEWS_RUN) flow/views/views_flat.tcl > $(VIEWS_WORK)/flat.log 2>&1 || (tail -20 $(VIEWS_WORK)/flat.log; exit 1)
-	@grep -h "^views_flat:" $(VIEWS_WORK)/flat.log
+# flat timing of each delivered model's own inputs
+$(call views_flat,%)/sta.tsv: $(VIEWS_WORK)/views_flat_%.sig
+	$(VIEWS_ENV) VIEWS_CORNER=$* VIEWS_SPEF=$(VIEWS)/dvt_chip_$(views_rc_$*).spef VIEWS_SDC=$(VIEWS)/func_models.sdc \
+	  VIEWS_FACTS=$@ $(VIEWS_RUN) flow/views/views_flat.tcl > $(VIEWS_WORK)/flat_$*.log 2>&1 || (tail -20 $(VIEWS_WORK)/flat_$*.log; exit 1)
+	@grep -h "^views_flat:" $(VIEWS_WORK)/flat_$*.log
 
 # the checks must fail. Liberty checks (a) and (b): a copy of each check's model with a lost arc, a word in a
 # table and an arc 1 ns late; (a) on sign-off figures with a hold slack cut out (tests/cases/views_bad); (b) on
 # the flat run's facts with a hold slack cut out, with the last line cut off, and in pF; (c) on the cut sign-off
-# figures. Then a chain list with two flops swapped; a pad count that is not the layout's; the extraction of a
-# DEF without fill where fill is expected; a missing and an outdated final DEF; a manifest missing a file.
+# figures. (b) at the typical and fast corners: each model with the three faults, the fast run's facts without
+# pc_valid's hold slack and jtag_tdo's output hold slack, the typical model against the fast run; the supplies
+# of each model with IOVDD at the core voltage, of the fast model without IOVDD's voltage and against a pad
+# Liberty that does not exist. Then a chain list with two flops swapped; a pad count that is not the layout's;
+# the extraction of a DEF without fill where fill is expected; a missing and an outdated final DEF; a manifest
+# missing a file.
 VIEWS_BAD_LIB = $(PYTHON_EXE) scripts/views_check_lib.py --tolerance $(VIEWS_MODEL_TOLERANCE) --tolerance-pct 0
+define views_bad_corner
+$(PYTHON_EXE) scripts/views_check_lib.py --lib $(VIEWS)/dvt_chip_$(1).lib --make-bad $(VIEWS_WORK)/bad_$(1).lib
+$(VIEWS_BAD_LIB) --lib $(VIEWS_WORK)/bad_$(1).lib --facts $(call views_flat,$(1)) --name "flat, layout tool" \
+  > $(VIEWS_WORK)/bad_b_lib_$(1).log 2>&1; status=$$?; grep -E "^FAIL |^views_check_lib:" $(VIEWS_WORK)/bad_b_lib_$(1).log; \
+  test $$status -ne 0 && $(call views_bad_three,$(VIEWS_WORK)/bad_b_lib_$(1).log)
+
+endef
+
+define views_bad_supply
+core=$$(sed -n 's/^ *nom_voltage : \([0-9.]*\);$$/\1/p' $(VIEWS)/dvt_chip_$(1).lib); test -n "$$core" && \
+  sed "s/voltage_map(\"IOVDD\", [0-9.]*)/voltage_map(\"IOVDD\", $$core)/" $(VIEWS)/dvt_chip_$(1).lib > $(VIEWS_WORK)/bad_core_$(1).lib
+$(VIEWS_BAD_LIB) --lib $(VIEWS_WORK)/bad_core_$(1).lib --facts $(call views_flat,$(1)) --name "flat, layout tool" \
+  --pads $(call views_pads,$(1)) > $(VIEWS_WORK)/bad_core_$(1).log 2>&1; status=$$?; grep -E "^FAIL |supplies against" \
+  $(VIEWS_WORK)/bad_core_$(1).log; test $$status -ne 0 && grep -q "^FAIL supply IOVDD: the model maps 1\.[0-9]* V, " \
+  $(VIEWS_WORK)/bad_core_$(1).log
+
+endef
+
 views_bad_three = grep -q "^FAIL pa_valid setup (io_clk): the model has 0 setup_rising arcs" $(1) && \
   grep -q "^FAIL pc_data\[0\] hold .*not a number" $(1) && \
   grep -q "^FAIL jtag_tdo clock-to-out .*difference +1\.[0-9]* ns, allowed 0\.020" $(1)
-views-bad: $(VIEWS)/dvt_chip_slow_1p08V_125C.lib $(VIEWS_WORK)/model_signoff_rc.lib $(VIEWS_FLAT)/sta.tsv \
+views-bad: $(VIEWS)/dvt_chip_slow_1p08V_125C.lib $(VIEWS_WORK)/model_signoff_rc.lib \
+  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/dvt_chip_$(corner).lib $(call views_flat,$(corner))/sta.tsv) \
   $(VIEWS)/dvt_chip_scan.txt $(VIEWS)/dvt_chip.lef views-signoff-inputs
 	$(PYTHON_EXE) scripts/views_check_lib.py --lib $(VIEWS_WORK)/model_signoff_rc.lib --make-bad $(VIEWS_WORK)/bad_signoff_rc.lib
 	$(VIEWS_BAD_LIB) --lib $(VIEWS_WORK)/bad_signoff_rc.lib --facts $(VIEWS_SIGNOFF) --name sign-off \
@@ -243,6 +278,28 @@ views-bad: $(VIEWS)/dvt_chip_slow_1p08V_125C.lib $(VIEWS_WORK)/model_signoff_rc.
 	$(PYTHON_EXE) scripts/views_check_lib.py --lib $< --facts tests/cases/views_bad --name sign-off --report-only \
 	  --split $(VIEWS_FLAT) > $(VIEWS_WORK)/bad_c.log 2>&1; status=$$?; grep -E "^FAIL |^views_check_lib:" $(VIEWS_WORK)/bad_c.log; \
 	  test $$status -ne 0 && grep -q "^FAIL pc_valid hold (?): the flat run holds no hold slack of pc_valid" $(VIEWS_WORK)/bad_c.log
+	$(foreach corner,$(filter-out slow_1p08V_125C,$(VIEWS_CORNERS)),$(call views_bad_corner,$(corner)))
+	@mkdir -p $(VIEWS_WORK)/bad_fast
+	grep -v -P '^slack\tmin\t(hold\t.*\tpc_valid|output hold\t.*\tjtag_tdo\t.*)$$' \
+	  $(call views_flat,fast_1p32V_m40C)/sta.tsv > $(VIEWS_WORK)/bad_fast/cut.tsv
+	$(VIEWS_BAD_LIB) --lib $(VIEWS)/dvt_chip_fast_1p32V_m40C.lib --facts $(VIEWS_WORK)/bad_fast/cut.tsv --name "flat, layout tool" \
+	  > $(VIEWS_WORK)/bad_fast_cut.log 2>&1; status=$$?; grep -E "^FAIL |^views_check_lib:" $(VIEWS_WORK)/bad_fast_cut.log; \
+	  test $$status -ne 0 && grep -q "^FAIL pc_valid hold (?): the flat run holds no hold slack of pc_valid" $(VIEWS_WORK)/bad_fast_cut.log && \
+	  grep -q "^FAIL jtag_tdo clock-to-out, shortest (?): the flat run holds no output hold slack of jtag_tdo" $(VIEWS_WORK)/bad_fast_cut.log
+	$(VIEWS_BAD_LIB) --lib $(VIEWS)/dvt_chip_typ_1p20V_25C.lib --facts $(call views_flat,fast_1p32V_m40C) --name "flat, layout tool" \
+	  > $(VIEWS_WORK)/bad_fast_corner.log 2>&1; status=$$?; grep -E "^FAIL .*(hold|shortest)|^views_check_lib:" $(VIEWS_WORK)/bad_fast_corner.log; \
+	  test $$status -ne 0 && grep -q "^FAIL pc_valid hold (io_clk): .*difference +0\.[0-9]* ns, allowed 0\.020" $(VIEWS_WORK)/bad_fast_corner.log && \
+	  grep -q "^FAIL jtag_tdo clock-to-out, shortest (jtag_tck): .*difference +1\.[0-9]* ns, allowed 0\.020" $(VIEWS_WORK)/bad_fast_corner.log
+	$(foreach corner,$(VIEWS_CORNERS),$(call views_bad_supply,$(corner)))
+	grep -v 'voltage_map("IOVDD"' $(VIEWS)/dvt_chip_fast_1p32V_m40C.lib > $(VIEWS_WORK)/bad_unmapped.lib
+	$(VIEWS_BAD_LIB) --lib $(VIEWS_WORK)/bad_unmapped.lib --facts $(call views_flat,fast_1p32V_m40C) --name "flat, layout tool" \
+	  --pads $(call views_pads,fast_1p32V_m40C) > $(VIEWS_WORK)/bad_unmapped.log 2>&1; status=$$?; \
+	  grep -E "^FAIL |supplies against" $(VIEWS_WORK)/bad_unmapped.log; \
+	  test $$status -ne 0 && grep -q "^FAIL supply IOVDD: the model maps no voltage to IOVDD" $(VIEWS_WORK)/bad_unmapped.log
+	$(VIEWS_BAD_LIB) --lib $(VIEWS)/dvt_chip_fast_1p32V_m40C.lib --facts $(call views_flat,fast_1p32V_m40C) --name "flat, layout tool" \
+	  --pads $(VIEWS_WORK)/bad_fast/no_such_pads.lib > $(VIEWS_WORK)/bad_no_pads.log 2>&1; status=$$?; \
+	  grep -E "^FAIL |supplies against" $(VIEWS_WORK)/bad_no_pads.log; \
+	  test $$status -ne 0 && grep -q "^FAIL supplies: the pad Liberty .*no_such_pads.lib cannot be read" $(VIEWS_WORK)/bad_no_pads.log
 	sed '5{h;d};6{G}' $(PNR)/scan_chains.txt > $(VIEWS_WORK)/bad_chains.txt
 	$(PYTHON_EXE) scripts/views_scan.py --netlist $(VIEWS)/dvt_chip.v --lef $(VIEWS_CELL_LEF) --clocks $(VIEWS_WORK)/clocks_shift.txt \
 	  --listed $(VIEWS_WORK)/bad_chains.txt --spec doc/test.rst --sdc $(VIEWS)/dvt_chip_shift.sdc --out $(VIEWS_WORK)/bad_scan.txt \

@@ -25,6 +25,16 @@ sequences are written anew, and stamped, on every run.
 Run
 ---
 
+The corner checks were run on the release 1.0 layout: ``make views`` from an empty ``build/views/`` at commit
+343671d with the corner checks and the pads' supply voltage not yet committed (``343671d-dirty`` in the
+manifest), on the release run's ``route.odb`` (d3cee29f...) and ``final.def`` (a41f6ced...), a GDS of the same
+layout (3788cb3a...; no model reads it) and sign-off's results of the release layout (signoff 1.6d, verdict
+OPEN). It took 28.9 s wall, made every view, and (a) and (b) passed at all three corners, 18 figures each,
+with the supply voltages as the pad Liberty's. A second ``make views`` took 4.1 s and started no layout
+session; ``make views-bad`` took 7.1 s and every check failed on its bad input. The three models have the
+release run's sizes and differ from its models only in IOVDD's ``voltage_map`` line (sha256 10bf0d64...,
+7b02839a..., b5216737...). The (b) table and the supply voltages below are from this run.
+
 The release run (``make signoff`` from a clean checkout at commit 15f6db2, run record Whole sign-off run)
 built every view anew from its own layout, then ran the timing-model checks on its own sign-off results:
 (a) and (b) passed 13 of 13 port figures, and ``make views-bad`` failed on each bad input. Its three timing
@@ -70,7 +80,8 @@ as it must (below).
      - all
      - 25,057
    * - ``dvt_chip_slow_1p08V_125C.lib``, ``_typ_1p20V_25C.lib``, ``_fast_1p32V_m40C.lib``
-     - timing model at the pads, one session a corner, from the parasitics with the fill
+     - timing model at the pads, one session a corner, from the parasitics with the fill, IOVDD at the
+       pads' supply voltage
      - each corner
      - 181,144; 175,870; 179,127
    * - ``dvt_chip_max.spef``, ``_nom.spef``, ``_min.spef``
@@ -139,7 +150,10 @@ How each view is made
   ``func_models.sdc``, which ``scripts/views_sdc_strip.py`` writes by inlining ``constraints/func.sdc`` and
   the files it sources and leaving out ``set_driving_cell``: the committed constraints hold none (0 left
   out); the ports' 1.5 ns input transition and 10 pF load stay. The tool warns that the model leaves out
-  path exceptions with ``-through`` or ``-to`` and may be too tight there.
+  path exceptions with ``-through`` or ``-to`` and may be too tight there. The writer maps every supply
+  to the corner's core voltage, and ``set_voltage`` on the IOVDD net does not change that; the session
+  therefore sets IOVDD's ``voltage_map`` to the ``iovdd`` voltage of the corner's pad Liberty (3.0 V slow,
+  3.3 V typical, 3.6 V fast) before it moves the model into place. No delay depends on it.
 - SDC: one session a mode: the routed database, the slow corner's Liberty, ``constraints/MODE.sdc`` read as
   above, ``write_sdc``. The same session lists each register clock pin's clocks in that mode.
 - Scan chains: ``scripts/views_scan.py`` follows each chain on ``dvt_chip.v`` from its scan-in pad through
@@ -154,19 +168,23 @@ How each view is made
 Liberty checks
 --------------
 
-``scripts/views_check_lib.py`` compares a slow model with flat timing at the pins, func mode, slow corner,
-for one path of each port group: setup and hold of ``pa_data[0]``, ``pa_valid``, ``pc_data[0]``,
-``pc_valid``; clock-to-out of ``pb_data[0]``, ``pb_valid``, ``pd_data[0]``, ``pd_valid`` and ``jtag_tdo`` into
-10 pF. The flat figures are worked out from the slacks, delays, periods and uncertainties of the flat run's
-timing facts; the model's figure is its table looked up at 1.5 ns on data and clock pins and at 10 pF. The
-model's setup and hold tables hold the 5% derates of the constraints; its clock-to-out tables do not, since
-a top that reads the model derates its arcs as any cell's, so the check multiplies the model's clock-to-out
-by the run's late derate, 1.05. That this is how a top times the model was seen once in a session of the
+``scripts/views_check_lib.py`` compares a model with flat timing at the pins, func mode, at the model's
+corner, for one path of each port group: setup and hold of ``pa_data[0]``, ``pa_valid``, ``pc_data[0]``,
+``pc_valid``; the longest and the shortest clock-to-out of ``pb_data[0]``, ``pb_valid``, ``pd_data[0]``,
+``pd_valid`` and ``jtag_tdo`` into 10 pF. That is 18 figures; the five shortest, the output hold figures that
+matter most at the fast corner, came with the corner checks, and the (a) and (c) tables below, from the
+earlier run, hold the other 13. The flat figures are worked out from the slacks, delays, periods and
+uncertainties of the flat run's timing facts; the model's figure is its table looked up at 1.5 ns on data and
+clock pins and at 10 pF. The model's setup and hold tables hold the 5% derates of the constraints; its
+clock-to-out tables do not, since a top that reads the model derates its arcs as any cell's, so the check
+multiplies the model's clock-to-out by the run's late derate, 1.05, and its shortest clock-to-out (the early
+arcs) by the early derate, 0.95. That this is how a top times the model was seen once in a session of the
 layout tool with the model as the one cell of a small top (``pb_valid``, without fill: 7.404 ns without
 derate, 7.775 ns with it, against 7.768 ns flat); that session is not part of ``make views``.
 
-``make views-check`` runs three comparisons, each of a model against flat timing, and prints each per port;
-the target fails where (a) or (b) fails or where any figure of the three is missing or does not parse:
+``make views-check`` runs three comparisons, each of a model against flat timing, (b) once for each corner,
+and prints each per port; the target fails where (a) or (b) fails, where any figure of the three is missing
+or does not parse, or where a model's supplies are not its pad Liberty's:
 
 (a) Binding, against sign-off: a slow model written the same way from sign-off's own slow parasitics
     (``build/views/work/model_signoff_rc.lib``; those parasitics leave out the fill and the 70 nets from bond
@@ -174,13 +192,18 @@ the target fails where (a) or (b) fails or where any figure of the three is miss
     (``build/signoff/dvt_chip/``, signoff 1.6d, verdict OPEN; its report gives for ``route.def`` the same
     sha256, d245e5f6..., as the file from which ``final.def`` was made, so it timed the same routing,
     without fill). Tolerance 0.02 ns.
-(b) Binding, the delivered model against flat timing of its own parasitics: ``dvt_chip_slow_1p08V_125C.lib``
-    (written from the filled ``dvt_chip_max.spef``) against a flat session of the layout tool
-    (``flow/views/views_flat.tcl``) that reads the same Liberty, database, filled maximum RC SPEF and
-    ``func_models.sdc`` as the model, and writes its figures in the lines in which sign-off writes its timing
-    facts (``build/views/work/flat_filled/sta.tsv``: the clocks, the constraints as the session holds them,
-    the worst slack at each endpoint from each input port and to each output port, then an ``end`` line),
-    which the same script reads. Tolerance 0.02 ns.
+(b) Binding, at each corner, the delivered model against flat timing of its own parasitics:
+    ``dvt_chip_CORNER.lib`` (written from the filled SPEF of the corner: maximum RC slow, nominal typical,
+    minimum RC fast) against a flat session of the layout tool (``flow/views/views_flat.tcl``) that reads the
+    same Liberty, database, SPEF and ``func_models.sdc`` as the model, and writes its figures in the lines in
+    which sign-off writes its timing facts (``build/views/work/flat_filled/CORNER/sta.tsv``: the clocks, the
+    constraints as the session holds them, the worst slack at each endpoint from each input port and to each
+    output port, then an ``end`` line), which the same script reads. Each session loads the one corner's
+    Liberty, as the model's own session does; with several corners loaded the timer takes the slow corner's
+    delays, and a hold miss at the fast corner would not show. The same run checks the model's supplies
+    against the corner's pad Liberty: IOVDD, IOVSS, VDD and VSS mapped to that file's ``iovdd``, ``iovss``,
+    ``vdd`` and ``vss`` voltages, each ``pg_pin`` naming its own map, nominal voltage and temperature as the
+    file's. Tolerance 0.02 ns.
 (c) Reported, not judged: the delivered model against sign-off's figures. Sign-off's timing has no fill, so
     the difference is mostly the fill's effect; the check splits it into the model's part (b) and the part
     between the layout tool's flat timing of the filled SPEF and sign-off's flat timing.
@@ -188,7 +211,8 @@ the target fails where (a) or (b) fails or where any figure of the three is miss
 Tolerance of (a) and (b): in both, the model and the flat timing read the same parasitics and constraints, so
 the difference is the model's abstraction alone: its tables are interpolated between index points (1.5 ns lies
 between points at 1.2 and 2.33 ns), and it holds one arc where flat timing follows each path. Both checks
-found at most 0.011 ns (``jtag_tdo``) in this run, as the model-only check of the earlier version of this
+found at most 0.011 ns (``jtag_tdo``) in this run, (b) at the typical and fast corners at most 0.003 and
+0.004 ns in the run on the release 1.0 layout, as the model-only check of the earlier version of this
 record did; 0.02 ns allows about twice that and is less than the fill's effect on any figure compared (0.019
 ns at least, below), so a model written without its fill, or that misread its parasitics, fails. It is not a
 bound proved for every port. (a)'s flat timing is sign-off's open timer, (b)'s the layout tool's; the model is
@@ -315,8 +339,10 @@ the fill that sign-off leaves out.
      - 0.020
      - yes
 
-(b) The delivered slow model against the layout tool's flat timing of the filled SPEF (same run,
-``build/views/work/liberty_check_flat.rst``):
+(b) Each delivered model against the layout tool's flat timing of its own filled SPEF (the run on the release
+1.0 layout, ``build/views/work/liberty_check_flat_CORNER.rst``); every difference is within 0.02 ns, the
+largest +0.011 ns at the slow corner (``jtag_tdo``), +0.003 ns at the typical (``pb_data[0]``) and -0.004 ns at
+the fast (the input setup figures):
 
 .. list-table::
    :header-rows: 1
@@ -324,115 +350,203 @@ the fill that sign-off leaves out.
    * - Port
      - Figure
      - Clock
-     - Model (ns)
-     - Filled flat (ns)
-     - Model - filled flat (ns)
-     - Allowed (ns)
-     - Within
+     - Slow model (ns)
+     - Slow model - flat (ns)
+     - Typical model (ns)
+     - Typical model - flat (ns)
+     - Fast model (ns)
+     - Fast model - flat (ns)
    * - pa_data[0]
      - setup
      - io_clk
      - 1.024
-     - 1.027
      - -0.003
-     - 0.020
-     - yes
+     - 1.034
+     - +0.001
+     - 0.984
+     - -0.004
    * - pa_data[0]
      - hold
      - io_clk
      - 1.078
-     - 1.078
      - +0.000
-     - 0.020
-     - yes
+     - 0.719
+     - +0.000
+     - 0.523
+     - +0.000
    * - pa_valid
      - setup
      - io_clk
      - 1.016
-     - 1.019
      - -0.003
-     - 0.020
-     - yes
+     - 1.023
+     - +0.001
+     - 0.971
+     - -0.004
    * - pa_valid
      - hold
      - io_clk
      - 1.088
-     - 1.088
      - -0.000
-     - 0.020
-     - yes
+     - 0.734
+     - -0.000
+     - 0.538
+     - +0.000
    * - pc_data[0]
      - setup
      - io_clk
      - 0.956
-     - 0.959
      - -0.003
-     - 0.020
-     - yes
+     - 1.010
+     - +0.001
+     - 0.989
+     - -0.004
    * - pc_data[0]
      - hold
      - io_clk
      - 1.087
-     - 1.087
      - -0.000
-     - 0.020
-     - yes
+     - 0.705
+     - +0.000
+     - 0.492
+     - +0.000
    * - pc_valid
      - setup
      - io_clk
      - 0.923
-     - 0.926
      - -0.003
-     - 0.020
-     - yes
+     - 0.986
+     - +0.001
+     - 0.971
+     - -0.004
    * - pc_valid
      - hold
      - io_clk
      - 1.111
-     - 1.111
      - -0.000
-     - 0.020
-     - yes
+     - 0.723
+     - +0.000
+     - 0.506
+     - +0.000
    * - pb_data[0]
      - clock-to-out
      - io_clk
      - 8.525
-     - 8.522
      - +0.003
-     - 0.020
-     - yes
+     - 5.276
+     - +0.003
+     - 3.622
+     - -0.001
    * - pb_valid
      - clock-to-out
      - io_clk
      - 7.929
-     - 7.926
      - +0.003
-     - 0.020
-     - yes
+     - 4.930
+     - -0.001
+     - 3.418
+     - -0.001
    * - pd_data[0]
      - clock-to-out
      - io_clk
      - 8.401
-     - 8.398
      - +0.003
-     - 0.020
-     - yes
+     - 5.203
+     - -0.001
+     - 3.578
+     - -0.001
    * - pd_valid
      - clock-to-out
      - io_clk
      - 7.668
-     - 7.665
      - +0.003
-     - 0.020
-     - yes
+     - 4.773
+     - -0.001
+     - 3.313
+     - -0.001
    * - jtag_tdo
      - clock-to-out
      - jtag_tck
      - 9.641
-     - 9.630
      - +0.011
-     - 0.020
-     - yes
+     - 5.894
+     - -0.001
+     - 3.985
+     - -0.001
+   * - pb_data[0]
+     - clock-to-out, shortest
+     - io_clk
+     - 7.148
+     - -0.002
+     - 4.220
+     - -0.001
+     - 2.817
+     - -0.001
+   * - pb_valid
+     - clock-to-out, shortest
+     - io_clk
+     - 6.636
+     - -0.002
+     - 3.931
+     - -0.001
+     - 2.642
+     - -0.001
+   * - pd_data[0]
+     - clock-to-out, shortest
+     - io_clk
+     - 7.174
+     - -0.002
+     - 4.216
+     - -0.001
+     - 2.806
+     - -0.001
+   * - pd_valid
+     - clock-to-out, shortest
+     - io_clk
+     - 6.437
+     - -0.002
+     - 3.803
+     - -0.001
+     - 2.550
+     - -0.001
+   * - jtag_tdo
+     - clock-to-out, shortest
+     - jtag_tck
+     - 7.280
+     - -0.002
+     - 4.244
+     - -0.002
+     - 2.778
+     - -0.001
+
+Supplies of the same models, each as the corner's pad Liberty (``sg13g2_io_slow_1p08V_3p0V_125C.lib``,
+``_typ_1p2V_3p3V_25C.lib``, ``_fast_1p32V_m40C.lib``) maps them; IOVSS and VSS 0 V at each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - IOVDD (V)
+     - VDD (V)
+     - Nominal temperature (C)
+   * - slow_1p08V_125C
+     - 3.00
+     - 1.08
+     - 125
+   * - typ_1p20V_25C
+     - 3.30
+     - 1.20
+     - 25
+   * - fast_1p32V_m40C
+     - 3.60
+     - 1.32
+     - -40
+
+In the same run (a) gave the 13 figures of its table below to the digit, and the five shortest clock-to-out
+figures within -0.002 to +0.002 ns of sign-off's (7.022 to 7.039 ns at ``pb_data[0]``, ``pd_data[0]`` and
+``jtag_tdo``, 6.528 and 6.350 ns at ``pb_valid`` and ``pd_valid``). (c) reported the delivered model's
+shortest clock-to-out 0.088 to 0.257 ns later than sign-off's (``jtag_tdo`` the most): -0.002 ns the model's
+part, the rest between the two flat runs.
 
 (c) Reported: the delivered slow model against sign-off's flat timing, which has no fill (same run,
 ``build/views/work/liberty_fill_effect.rst``). "Filled flat" is the flat timing of (b):
@@ -684,6 +798,16 @@ Failing cases
   slack cut out: FAIL, figure missing; without their ``end`` line: FAIL, the file is cut short; with the
   capacitance unit given as pF: FAIL, the line is not understood;
 - (c): the delivered model against the cut sign-off figures: FAIL ``pc_valid hold``, figure missing;
+- (b) at the typical and fast corners: the three faults in a copy of each model against its corner's flat
+  run: FAIL for all three (+1.049 ns against 0.020 at both), and the shortest ``jtag_tdo`` (+0.948 and
+  +0.949 ns); the
+  fast model against the fast run's facts with ``pc_valid``'s hold slack and ``jtag_tdo``'s output hold slack
+  cut out: FAIL for both, figure missing; the typical model against the fast run: FAIL for 16 of 18, the four
+  input hold figures +0.196 to +0.217 ns;
+- the supplies: each model with IOVDD mapped to its core voltage, as the writer leaves it: FAIL ``supply
+  IOVDD: the model maps 1.08 V, sg13g2_io_slow_1p08V_3p0V_125C.lib 3 V`` (1.20 against 3.3 V, 1.32 against
+  3.6 V at the others); the fast model without IOVDD's ``voltage_map``: FAIL, no voltage; a pad Liberty that
+  does not exist: FAIL, it cannot be read;
 - the stitch's chain list with two flops of chain 0 swapped: FAIL for chain 0;
 - the LEF check asked for 91 pads: FAIL, 90 found;
 - the extraction session on ``route.def`` with fill expected: FAIL, the DEF holds no fill;
@@ -695,17 +819,18 @@ Not done
 --------
 
 - No layout-versus-schematic run with ``dvt_chip.pg.v``, no read of the LEF or the models in another tool,
-  no check of the typical and fast models against flat timing, no check of the written SDC against sign-off's
-  effective constraints.
+  no check of the written SDC against sign-off's effective constraints.
+- The typical and fast models are held to the layout tool's flat timing of the filled SPEF (b) alone; no
+  model from sign-off's typical or fast parasitics is compared with sign-off's timing at those corners.
 - Sign-off's timing does not hold the fill (pending row ``dvt_chip:parasitics:fill``), so the delivered
   model, which holds it, is held only to the layout tool's flat timing (b), not to sign-off's.
-- The comparisons use one path of each port group at one corner and mode; the other ports and arcs of the
-  models are not compared.
+- The comparisons use one path of each port group in one mode; the other ports and arcs of the models are
+  not compared.
 - The checks compare with sign-off's last run in ``build/signoff/dvt_chip/`` as it stands; ``make views`` does
   not check that this run read the same layout (for this record its ``route.def`` sha256 was compared once
   with the file that ``final.def`` was made from).
-- The models' ``voltage_map`` gives the pads' IOVDD the core voltage of the corner (1.08, 1.20, 1.32 V), not
-  the pads' 3.0 to 3.6 V.
+- The release run's models map IOVDD to the core voltage of the corner (1.08, 1.20, 1.32 V); models made
+  since map it to the pads' 3.0, 3.3 and 3.6 V, with the same tables.
 - The models rest on the memories' Liberty as the kit and the platform give it; sign-off mends a unit in the
   platform's single-port memory view (a read-data capacitance limit), which the models do not.
 - ``make views`` does not remake the layout; it reads ``build/route`` as it is.

@@ -1,14 +1,15 @@
 #!/usr/bin/env python3
-"""Compare the slow corner's timing model of the chip with flat timing at the same pins.
+"""Compare a timing model of the chip with flat timing at the same pins, at the model's corner.
 
 For one path of each port group the model's figure is looked up in its Liberty tables at the conditions
 of the functional constraints (the ports' input transition, 1.5 ns, on data and clock pins, and the
 board's 10 pF load), and the flat figure is worked out from the slack that the flat run recorded for the
-same pin at the slow corner in the func mode, with that run's own delays, periods and uncertainties:
+same pin at the same corner in the func mode, with that run's own delays, periods and uncertainties:
 
   input setup   = period - setup uncertainty - input delay (max) - setup slack
   input hold    = input delay (min) - hold slack - hold uncertainty
   clock-to-out  = period - setup uncertainty - output delay (max) - output setup slack
+  shortest      = output hold slack + hold uncertainty - output delay (min)
 
 The flat run's facts are read from a file of sign-off's timing facts (sta.tsv), or from one that
 flow/views/views_flat.tcl writes in the same lines: 'clock', 'sdc' and 'slack' lines, ended by an 'end'
@@ -17,7 +18,8 @@ and fF fail.
 
 The model's setup and hold tables hold the constraints' derates already; its clock-to-out tables do not, as
 a top that reads the model derates them as any cell's delay. The model's clock-to-out is therefore taken
-times the late derate of the same run (1.05), as such a top times it.
+times the late derate of the same run (1.05), and its shortest clock-to-out (the early arcs, which carry an
+sdf_cond) times the early derate (0.95), as such a top times them.
 
 A model is not flat timing: its tables are interpolated between index points (the transition of 1.5 ns
 lies between points at 1.2 and 2.33 ns). Each difference must stay within the tolerance: --tolerance ns
@@ -26,6 +28,10 @@ views). A figure that is missing or cannot be parsed on either side fails, as do
 tolerance. With --report-only the differences are printed and not judged; a missing figure still fails.
 --split names a second flat run (the same model's own reference) to divide each difference into the
 model's part and the part between the two flat runs.
+
+--pads names the corner's pad Liberty: the model must map IOVDD, IOVSS, VDD and VSS to that file's iovdd,
+iovss, vdd and vss voltages, each supply pin must take its own map, and nominal voltage and temperature
+must be the file's. A supply that is missing or not a number fails.
 """
 
 import argparse
@@ -35,10 +41,13 @@ import re
 import sys
 
 # (port, figure, clock) for one path of each port group
+SHORTEST = "clock-to-out, shortest"
 ROWS = [("pa_data[0]", "setup"), ("pa_data[0]", "hold"), ("pa_valid", "setup"), ("pa_valid", "hold"),
         ("pc_data[0]", "setup"), ("pc_data[0]", "hold"), ("pc_valid", "setup"), ("pc_valid", "hold"),
         ("pb_data[0]", "clock-to-out"), ("pb_valid", "clock-to-out"), ("pd_data[0]", "clock-to-out"),
-        ("pd_valid", "clock-to-out"), ("jtag_tdo", "clock-to-out")]
+        ("pd_valid", "clock-to-out"), ("jtag_tdo", "clock-to-out"),
+        ("pb_data[0]", SHORTEST), ("pb_valid", SHORTEST), ("pd_data[0]", SHORTEST), ("pd_valid", SHORTEST),
+        ("jtag_tdo", SHORTEST)]
 
 LIB_TOKEN = re.compile(r'"((?:[^"\\]|\\.)*)"|([^\s(){}:;,"]+)|([(){}:;,])')
 
@@ -168,10 +177,10 @@ def model_figure(cell, templates, port, figure, clock, conditions):
     if len(pins) != 1:
         raise Missing(f"the model has {len(pins)} pins {port}")
     arcs = [g for g in pins[0].find("timing") if g.attrs.get("related_pin", [None])[0] == clock]
-    kind = {"setup": "setup_rising", "hold": "hold_rising", "clock-to-out": "rising_edge"}[figure]
+    kind = {"setup": "setup_rising", "hold": "hold_rising", "clock-to-out": "rising_edge", SHORTEST: "rising_edge"}[figure]
     arcs = [g for g in arcs if g.attrs.get("timing_type", [None])[0] == kind]
-    if figure == "clock-to-out":
-        arcs = [g for g in arcs if "sdf_cond" not in g.attrs]  # the early arcs carry an sdf_cond
+    if figure in ("clock-to-out", SHORTEST):
+        arcs = [g for g in arcs if ("sdf_cond" in g.attrs) == (figure == SHORTEST)]  # the early arcs carry an sdf_cond
         tables = ("cell_rise", "cell_fall")
     else:
         tables = ("rise_constraint", "fall_constraint")
@@ -180,7 +189,7 @@ def model_figure(cell, templates, port, figure, clock, conditions):
     found = [lookup(table, templates, conditions, f"{port} {figure}") for name in tables for table in arcs[0].find(name)]
     if not found:
         raise Missing(f"the {kind} arc of {port} has no table")
-    return max(found)
+    return min(found) if figure == SHORTEST else max(found)
 
 
 def read_facts(path):
@@ -227,19 +236,71 @@ def read_facts(path):
 
 def flat_figure(facts, port, figure):
     slacks, delays, periods, uncertainty = facts[:4]
-    side = "min" if figure == "hold" else "max"
+    side = "min" if figure in ("hold", SHORTEST) else "max"
     if (port, side) not in delays:
         raise Missing(f"the flat run holds no {side} delay of {port}")
     delay, clock = delays[(port, side)]
-    kind = {"setup": "setup", "hold": "hold", "clock-to-out": "output setup"}[figure]
+    kind = {"setup": "setup", "hold": "hold", "clock-to-out": "output setup", SHORTEST: "output hold"}[figure]
     if (port, kind) not in slacks:
         raise Missing(f"the flat run holds no {kind} slack of {port}")
-    if clock not in periods or (clock, "setup" if figure != "hold" else "hold") not in uncertainty:
+    if clock not in periods or (clock, "setup" if side == "max" else "hold") not in uncertainty:
         raise Missing(f"the flat run holds no period or uncertainty of {clock}")
     slack = slacks[(port, kind)]
     if figure == "hold":
         return delay - slack - uncertainty[(clock, "hold")], clock
+    if figure == SHORTEST:
+        return slack + uncertainty[(clock, "hold")] - delay, clock
     return periods[clock] - uncertainty[(clock, "setup")] - delay - slack, clock
+
+
+def supply_rows(library, pads_path):
+    """(verdict, what, note) for each supply of the model against the pad Liberty of its corner."""
+    try:
+        pads = parse_liberty(pads_path.read_text())
+    except (OSError, SyntaxError, IndexError) as problem:
+        return [("FAIL", "supplies", f"the pad Liberty {pads_path} cannot be read: {problem}")]
+
+    def voltages(group, where):
+        found = {}
+        for args in group.attrs.get("voltage_map", []):
+            if len(args) != 2:
+                raise Missing(f"{where}: voltage_map {args} not understood")
+            name = args[0].lower()
+            if name in found:
+                raise Missing(f"{where}: {args[0]} mapped twice")
+            found[name] = numbers(args[1], f"{where}: voltage_map of {args[0]}")[0]
+        return found
+
+    rows = []
+    try:
+        model, kit = voltages(library, "the model"), voltages(pads, pads_path.name)
+    except Missing as problem:
+        return [("FAIL", "supplies", str(problem))]
+    cell = library.find("cell")[0]
+    for name in ("IOVDD", "IOVSS", "VDD", "VSS"):
+        what = f"supply {name}"
+        pins = [g for g in cell.find("pg_pin") if g.args and g.args[0] == name]
+        if name.lower() not in kit:
+            rows.append(("FAIL", what, f"{pads_path.name} maps no {name.lower()}"))
+        elif name.lower() not in model:
+            rows.append(("FAIL", what, f"the model maps no voltage to {name}"))
+        elif len(pins) != 1 or pins[0].attrs.get("voltage_name", [None])[0] != name:
+            rows.append(("FAIL", what, f"the model's pg_pin {name} does not take the voltage_name {name}"))
+        elif abs(model[name.lower()] - kit[name.lower()]) > 0.005:
+            rows.append(("FAIL", what, f"the model maps {model[name.lower()]:.2f} V, {pads_path.name} "
+                                       f"{kit[name.lower()]:g} V"))
+        else:
+            rows.append(("PASS", what, f"{model[name.lower()]:.2f} V, as {pads_path.name}"))
+    for attribute, unit in (("nom_voltage", "V"), ("nom_temperature", "C")):
+        what = attribute.replace("_", " ")
+        try:
+            values = [numbers(group.attrs[attribute][0], f"{attribute}")[0] for group in (library, pads)]
+        except (KeyError, Missing) as problem:
+            rows.append(("FAIL", what, f"not given or not a number ({problem})"))
+            continue
+        verdict = "PASS" if abs(values[0] - values[1]) <= 0.005 else "FAIL"
+        rows.append((verdict, what, f"model {values[0]:g} {unit}, {pads_path.name} {values[1]:g} {unit}"))
+    return rows
 
 
 def make_bad(source, target):
@@ -295,7 +356,7 @@ def model_of(facts, library, templates, port, figure, clock):
     if clock not in transitions:
         raise Missing(f"the flat run holds no input transition of {clock}")
     conditions = {"related_pin_transition": transitions[clock], "input_net_transition": transitions[clock]}
-    if figure == "clock-to-out":
+    if figure in ("clock-to-out", SHORTEST):
         if port not in loads:
             raise Missing(f"the flat run holds no load on {port}")
         conditions["total_output_net_capacitance"] = loads[port]
@@ -304,12 +365,13 @@ def model_of(facts, library, templates, port, figure, clock):
             raise Missing(f"the flat run holds no input transition of {port}")
         conditions["constrained_pin_transition"] = transitions[port]
     model = model_figure(library, templates, port, figure, clock, conditions)
-    if figure == "clock-to-out":
+    if figure in ("clock-to-out", SHORTEST):
         # the model's delay arcs are written without derates, which the top applies to them as to any
         # cell's; its setup and hold checks hold the derates already
-        if "late" not in derates:
-            raise Missing("the flat run holds no late derate")
-        model *= derates["late"]
+        side = "early" if figure == SHORTEST else "late"
+        if side not in derates:
+            raise Missing(f"the flat run holds no {side} derate")
+        model *= derates[side]
     return (model,)
 
 
@@ -335,6 +397,7 @@ def main():
     parser.add_argument("--split", type=pathlib.Path, help="with --report-only: facts of the model's own flat run")
     parser.add_argument("--split-name", default="the model's flat run")
     parser.add_argument("--split-label", default="Own flat", help="the second flat run in the table's head")
+    parser.add_argument("--pads", type=pathlib.Path, help="the corner's pad Liberty, for the supply voltages")
     parser.add_argument("--make-bad", type=pathlib.Path, help="write a corrupted copy of --lib here and stop")
     parser.add_argument("--table", type=pathlib.Path, help="also write the table here, as reStructuredText")
     args = parser.parse_args()
@@ -404,6 +467,10 @@ def main():
         print(f"{verdict} {port} {figure} ({clock or '?'}): {note}")
         rows.append((port, figure, clock or "?", model, flat, difference, allowed, other, verdict))
 
+    supplies = supply_rows(library, args.pads) if args.pads else []
+    for verdict, what, note in supplies:
+        print(f"{verdict} {what}: {note}")
+    failed_supplies = sum(verdict == "FAIL" for verdict, what, note in supplies)
     print()
 
     def cell(value, form="{:.3f}"):
@@ -435,9 +502,12 @@ def main():
     else:
         print(f"\nviews_check_lib: {args.lib} against {run}: {len(rows) - failed} of {len(rows)} within "
               f"{args.tolerance:.3f} ns or {args.tolerance_pct:g}% of the flat figure, {failed} failed")
+    if args.pads:
+        print(f"views_check_lib: {args.lib} supplies against {args.pads}: {len(supplies) - failed_supplies} of "
+              f"{len(supplies)} agree, {failed_supplies} failed")
     if args.table:
         args.table.write_text(rst_table(table))
-    return 1 if failed else 0
+    return 1 if failed or failed_supplies else 0
 
 
 if __name__ == "__main__":
