@@ -4,6 +4,7 @@ export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
 BUILD := build
+SIGNOFF_CONFIG ?= signoff/dvt_chip.toml
 SYN := $(BUILD)/syn
 PNR := $(BUILD)/pnr
 
@@ -28,14 +29,14 @@ SETTINGS := $(NETLIST) $(SDC) $(CORE_HEIGHT)
 
 STAGES := floorplan macros scan_swap pdn place_global scan_stitch place_detail
 
-.PHONY: all ci report-modes model-check function equiv-placed synth pnr $(STAGES) route-estimate check-logs picture check-floorplan check-floorplan-bad scan-flush scan-flush-bad xcheck xcheck-netlist xcheck-placed xcheck-bad early clean-pnr FORCE
+.PHONY: all ci-level report-modes model-check function equiv-placed synth pnr $(STAGES) route-estimate check-logs picture check-floorplan check-floorplan-bad scan-flush scan-flush-bad xcheck xcheck-netlist xcheck-placed xcheck-bad early clean-pnr FORCE
 .SECONDEXPANSION:
 .SECONDARY:
 
 all: pnr check-floorplan
 
-# what CI runs on every landing
-ci: model-check function synth pnr check-logs check-floorplan check-floorplan-bad equiv-placed early \
+# what CI runs on every landing, in the tree that it is given (make ci, in mk/eco.mk, runs it in the ECO's tree)
+ci-level: model-check function synth pnr check-logs check-floorplan check-floorplan-bad equiv-placed early \
     xcheck xcheck-bad scan-flush scan-flush-bad gls-bist-placed gls-bist-bad layout-metrics-bad \
     tap tap-bad svf-player-bad pins-bad fill-timing-bad worst-paths-bad slot-order slot-order-bad bench-rules bench-rules-bad
 
@@ -47,7 +48,7 @@ model-check:
 
 # the sign-off command's function checks on the RTL and the bench
 function:
-	$(SIGNOFF) run signoff/dvt_chip.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 # the placed netlist, scan stitched, against the RTL
 equiv-placed: $(PNR)/place_detail.odb
@@ -223,7 +224,7 @@ report-modes: $(PNR)/place_detail.odb
 
 # constraints and taps on the placed design
 early: $(PNR)/place_detail.odb
-	$(SIGNOFF) run signoff/dvt_chip.toml --early $(PNR)/place_detail.def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PNR)/place_detail.def
 
 # clock trees, routing and the GDS
 ROUTE := $(BUILD)/route
@@ -336,12 +337,12 @@ xcheck-routed: $(ROUTE)/route.odb
 OWN_FINAL := scan-flush-routed xcheck-routed gls-bist gls-bist-bad layout-metrics layout-metrics-bad \
   check-floorplan check-floorplan-routed check-floorplan-bad fill-def-bad fill-timing fill-timing-bad \
   tap tap-bad svf-player-bad pins pins-bad views-files integration-timing integration-timing-bad
-SIGNOFF_OUT := $(BUILD)/signoff/dvt_chip
+SIGNOFF_OUT ?= $(BUILD)/signoff/dvt_chip
 
-.PHONY: signoff scan-flush-routed xcheck-routed check-floorplan-routed
-signoff: gds
+.PHONY: signoff-level scan-flush-routed xcheck-routed check-floorplan-routed
+signoff-level: gds
 	$(MAKE) -k $(OWN_FINAL); own=$$?; \
-	  $(SIGNOFF) run signoff/dvt_chip.toml --out $(SIGNOFF_OUT); verdict=$$?; \
+	  $(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT); verdict=$$?; \
 	  $(MAKE) -k fill-margin worst-paths views-check views-bad; margin=$$?; \
 	  echo "signoff: own scripts exit $$own, sign-off exit $$verdict, fill margin, worst paths and views exit $$margin"; \
 	  test $$own -eq 0 -a $$verdict -eq 0 -a $$margin -eq 0
