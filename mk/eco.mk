@@ -24,7 +24,8 @@ eco-frozen: $(PNR)/place_detail.odb
 # lock against the top folder, then the landing checks of the ECO's tree
 ci: eco-tree
 	$(SIGNOFF) run signoff/dvt_chip.toml --only lock --out $(BUILD)/signoff/lock
-	$(ECO_MAKE) ci-level
+	$(ECO_MAKE) ci-level bench-probes bench-probes-bad
+	$(MAKE) eco-bench-base
 
 # the frozen design to placement, then the ECO from its netlist to the GDS and its whole sign-off;
 # the worst-path table is copied back to runs/

@@ -122,15 +122,24 @@ reason = "outside the mbist mode the io-side memory ports run on io_clk, their B
 
 [[crossing]]
 scheme = "static"
-from = ["u_core.u_port_d_tx.*", "u_core.u_fifo_b_ctrl.*", "u_core.u_port_c_rx.*", "u_core.u_deframer.*", "u_core.u_fifo_c_ctrl.*", "u_core.u_port_a_rx.*", "u_core.u_rst_ctrl.io_xrst", "u_core.u_rst_ctrl.u_io_datapath_rst_sync.*", "u_core.u_seg_out.b_rdata", "u_core.u_fifo_b.b_rdata"]
+from = ["u_core.u_port_d_tx.*", "u_core.u_fifo_b_ctrl.*", "u_core.u_port_c_rx.*", "u_core.u_deframer.*", "u_core.u_fifo_c_ctrl.*", "u_core.u_rst_ctrl.io_xrst", "u_core.u_seg_out.b_rdata", "u_core.u_fifo_b.b_rdata"]
 modes = ["mbist"]
 reason = "BIST holds the io datapath in reset, every functional memory enable low, from an io_clk cycle before the muxes leave io_clk until after they are back"
+
+# in mbist the case analysis shuts the io gates of the clock muxes, so the io datapath reset is held on
+[[crossing]]
+scheme = "static"
+from = ["io_rst_n"]
+to = ["u_core.u_rst_ctrl.u_io_datapath_rst_sync.release_stage1", "u_core.u_rst_ctrl.u_io_datapath_rst_sync.release_stage2"]
+modes = ["mbist"]
+reason = "while BIST runs the io datapath reset is held on until every memory clock mux is back on io_clk; io_rst_n only adds to that hold"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "io_rst_n"]
 modes = ["func", "mbist", "jtag"]
-reason = "asserted at once, released through two stages in the own domain"
+gated_by = ["u_core.u_mbist.busy", "u_core.u_rst_ctrl.u_sync_bist_hold.data_out", "u_core.u_clk_mux_*.io_enable"]
+reason = "asserted at once, released through two stages in the own domain; the datapath resets are also held by BIST's busy flag, on io_clk through its synchronizer and until every memory clock mux is back on io_clk"
 
 
 [power]
