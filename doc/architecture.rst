@@ -118,7 +118,8 @@ Units
      - Ping-pong of ``u_coef0`` and ``u_coef1``. The fill side writes only an empty bank, the refit side
        reads only a full one.
      - Bank full flags, fill and refit bank pointers, alternating priority between the two fill writers,
-       two-stage bank select for the read data.
+       two-stage bank select for the read data, its second stage in six copies of about eleven read
+       multiplexer bits each, so that no flop drives the whole 64-bit read word of the six lanes.
    * - ``refit_ctrl``
      - core_clk
      - Reads the store once for each of the ceil(16/``LANES``) trial passes, drains the lanes, starts the
@@ -154,13 +155,14 @@ Units
        two-stage synchronizer.
    * - ``rst_ctrl``, ``rst_sync``
      - both
-     - Reset release, crossing resets and their acknowledge.
-     - Two release stages a domain, bypassed in test_mode. Request, acknowledge and ``xrst`` registers on
-       each side.
+     - Reset release, the BIST hold of the datapath, crossing resets and their acknowledge.
+     - Two release stages for each pad reset and each datapath reset, bypassed in test_mode; a synchronizer
+       for the hold into io_clk. Request, acknowledge and ``xrst`` registers on each side.
    * - ``clk_mux``
      - both
      - Clock of the io-side macro ports and their pin registers. Selects core_clk while BIST runs.
-     - Select synchronizers on each side, two ``clk_gate`` cells whose outputs are combined by an OR.
+     - Select and gate-state synchronizers on each side, two ``clk_gate`` cells whose outputs are combined
+       by an OR. Each gate opens only after the other is seen off.
    * - ``tap``
      - jtag_tck
      - IEEE 1149.1 controller with IDCODE, BYPASS and the BIST and status instructions.
@@ -173,7 +175,7 @@ Units
        errors.
    * - ``mbist``
      - core_clk
-     - March C- on every macro port through the BIST pins.
+     - March C- on every macro port through the BIST pins. Its busy flag holds the datapath in reset.
      - State machine, 9-bit address, element and operation registers, two-stage read pipeline, 12
        sticky fail bits.
 

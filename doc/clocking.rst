@@ -35,8 +35,15 @@ clocks. Clock gates (``clk_gate``, a sg13g2_slgcp_1 with test_mode on its test e
 
 The io-side ports of ``u_seg_in``, ``u_fifo_c``, ``u_seg_out`` and ``u_fifo_b`` and their pin registers
 take their clock through ``clk_mux``, a glitch-free mux that selects core_clk while BIST runs, so BIST
-reads are timed at core speed and compared on core_clk. In test_mode the mux passes io_clk by static gating
-after its select flip-flops, so shifting new values through those flip-flops never stops the clock.
+reads are timed at core speed and compared on core_clk. Each half turns its clock gate on only after it has
+seen, through a two-stage synchronizer, that the other half's gate is off, so the two gates are never open
+together and a switch leaves at least one whole low phase of the new clock. The io half's synchronizers
+leave ``io_rst_n`` as if core_clk were selected, so an io reset during a run never opens the io_clk gate,
+and the io half lets go of io_clk only once the io datapath has been held in reset for a cycle (BIST
+holds it, section Resets). ``test_mode`` asks for io_clk through the same handshake. While shifting, the
+io_clk gate's test enable (``test_mode`` and ``scan_en``) passes io_clk whatever the flip-flops hold,
+and the core half is held off; in capture the io_clk gate follows its enable flip-flop. ``test_mode``
+must change with ``scan_en`` low, which the board holds outside shift.
 
 Modes
 -----
@@ -76,6 +83,14 @@ Resets
 ``core_rst_n`` and ``io_rst_n`` are asserted asynchronously and released through a two-stage synchronizer
 in their own domain. In test_mode the synchronizers are bypassed and the tester drives the resets from the
 pads, so a shift never resets a domain.
+
+Each domain has two resets. The pad reset goes to the TAP's status and command logic, the BIST controller,
+the clock muxes and the configuration registers. The datapath reset goes to every other unit and to the
+crossing-reset handshake; it is the pad reset, and also a hold that BIST keeps on from the start of a run to
+its end. On core_clk the hold is the BIST controller's busy flag, taken at the next edge. On io_clk it
+crosses through a synchronizer, and the io datapath stays in reset until every clock mux is back on io_clk.
+The hold's release goes through the crossing-reset handshake like a pad reset, so a run ends with both
+datapaths as after both pad resets. In test_mode the hold reaches no reset.
 
 A reset of one domain alone is captured and held until the other domain has seen it. While it is held,
 both sides of each FIFO crossing are reset and the crossing's ports are closed on both sides. The reset

@@ -233,3 +233,89 @@ holds it.
      - ``routing:top_layer`` must stay a 'tool:' row; pins stay on TopMetal2.
      - No change.
      - ``make check-floorplan-routed`` and its failing case.
+
+Review of the release 1.1 change
+--------------------------------
+
+The changed plan for release 1.1 (the memory clock muxes, the BIST command, BIST and the data ports, the
+BIST stop, ``io_rst_n`` during a run, and the bank select of the coefficient store) was reviewed against the
+requirements and the plan alone, without the RTL, by working cases through it. The plan was then changed as
+the Fix column gives, before the RTL's second round.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - EC-1
+     - With the ports closed only until the first ``io_rst_n`` after a run, a start during traffic leaves
+       slot ownership and a committed output slot in place. With ``io_rst_n`` first and ``core_rst_n`` 5 us
+       later, port D sends a segment encoded from BIST's data and the decoder decodes its held slot, now
+       holding BIST's zeros, again.
+     - high
+     - BIST holds both datapaths in reset from the start to the end of the run, as both pad resets together
+       would, so every slot and FIFO is emptied and no reset is needed after a run.
+     - ``test=bist_rules`` (three starts in full traffic, then no reset or both resets in either order: no
+       port B header and no ``pd_valid`` before new traffic, then exact traffic); ``+bad_quiet``
+   * - EC-2
+     - A port C word taken at the edge before the close is written into FIFO C after the io_clk gate has
+       closed, with an enable launched on io_clk and sampled by core_clk edges; likewise the deframer's
+       writes and the port B and D prefetch reads.
+     - medium
+     - The io datapath is in reset, with every io-side memory enable low, for at least one io_clk cycle
+       before the io side closes its gate, and the gate is open again before the io datapath leaves reset.
+     - ``test=bist_rules`` with probes (ten starts with port C offers at io_clk phases of 1 to 19 ns; every
+       io-side memory enable low at each clock switch and BIST_EN change); ``+bad_men_check``
+   * - EC-3
+     - With release 1.0's static bypass, ``test_mode`` rising mid-run while core_clk is high and io_clk
+       is low opens the io_clk gate while the core_clk gate still holds 1; ``test_mode`` falling after a
+       scan load can leave both select flops open.
+     - medium
+     - ``test_mode`` enters the mux handshake: the select is ``select_core && !test_mode``, the core half is
+       cleared while ``test_mode`` is high and ``scan_en`` low, and the io_clk gate's test enable is
+       ``test_mode && scan_en``. ``test_mode`` must change with ``scan_en`` low, which the board holds
+       outside shift.
+     - The mux unit bench (``test_mode`` rising mid-run in both clock phases, and falling after a scan
+       load); the chain flush on the final netlist
+   * - EC-4
+     - A poll during or just after ``core_rst_n`` can read the BIST result from before the reset, so a start
+       lost to the reset reads as a pass.
+     - medium
+     - A capture counts only 12 TCK cycles or more after the release of ``core_rst_n`` (Interface, Test
+       access port and BIST). A cut start leaves busy and done clear, so the poll shows it was lost.
+     - ``test=bist_rules`` (a start cut at each of 26 core_clk cycles of its handshake, read 12 TCK and
+       more after the release); ``+bad_handshake_reset``
+   * - EC-5
+     - "A stop ends a run within a few cycles" has no bound, and the handover back could wait for an io side
+       held in reset by ``io_rst_n``.
+     - medium
+     - The bound is given in cycles, and the handover back does not wait for the io side.
+     - ``test=bist`` (a stop and a run's end with ``io_rst_n`` held low; ``+bad_io_low_wait``); forced stops
+       with probes, bound 8 cycles (``+stop_bound=7``)
+   * - EC-6
+     - Whether an ``io_rst_n`` that spans the end of a run counts as the reset after it was not defined.
+     - medium
+     - No reset is needed after a run. The io datapath leaves reset at the later of the hold's end and the
+       release of ``io_rst_n``.
+     - ``test=bist`` (reset pairs in both orders around the end of a run and around a stop, then exact
+       traffic)
+   * - EC-7
+     - Closing the ports breaks rules that every run checks: ``pa_ready`` low mid DIF block, ``pd_valid``
+       low mid segment; the Pins table and the Integration notes keep withdrawn rules.
+     - medium
+     - The BIST hold is a reset for the port rules, and the Pins table, Integration notes, Test and TAP
+       chapters say so.
+     - ``test=bist_rules`` (starts mid DIF block and mid segment pass); ``+bad_boundary`` and
+       ``+bad_pd_gap`` still fail outside a run
+   * - EC-8
+     - Copies of the bank select register with the same input can be merged back by synthesis, and the
+       change has no acceptance figure.
+     - medium
+     - Synthesis keeps registers one to one with the RTL. The worst setup path must no longer start at the
+       bank select, with at least release 1.0's +0.221 ns at the slow corner.
+     - Six ``refit_bank_q2`` registers in the final netlist; the worst paths of the closing run (run record
+       Whole sign-off run)

@@ -245,7 +245,8 @@ After a reset
 their own domain, and each is held until the other domain has seen it (Clocks, resets and modes, section
 Resets). A low pulse of at least 5 ns has the full effect; shorter pulses are outside the specification.
 ``pc_ready`` is low while either datapath domain is in reset, and ``pa_ready``, ``pb_valid`` and
-``pd_valid`` are low while io_clk's domain is in reset.
+``pd_valid`` are low while io_clk's domain is in reset. A BIST run holds both datapath domains in reset
+from its start to its end, with the same effect at the ports.
 
 Power-up sequence:
 
@@ -257,7 +258,8 @@ Power-up sequence:
    (Interface, section Configuration).
 #. Keep ``jtag_trst_n`` low in functional use; release it only for TAP access.
 
-After BIST and after ``test_mode``, apply ``core_rst_n`` and ``io_rst_n`` again before traffic.
+After ``test_mode``, apply ``core_rst_n`` and ``io_rst_n`` again before traffic. After a BIST run no reset
+is needed: the run ends with the datapath as after power-up, the configuration and the error counters kept.
 
 .. list-table::
    :header-rows: 1
@@ -275,8 +277,11 @@ After BIST and after ``test_mode``, apply ``core_rst_n`` and ``io_rst_n`` again 
      - As for a core reset on ports B and C. The deck starts port A with the first byte of a DIF
        block. Port D starts a whole segment with its next byte. The configuration registers return to
        their reset values, so a configuration packet that set other values must be sent again on port A.
-   * - Both, at power-up or after BIST
+   * - Both, at power-up
      - As for ``io_rst_n``. The first port B word is an abort word.
+   * - The end of a BIST run
+     - As for both resets, except that the configuration registers, the error counters and the BIST result
+       are kept. The first port B word is an abort word.
    * - ``jtag_trst_n``
      - No effect on the data ports or a BIST run. Clears the TAP at once to Test-Logic-Reset with IDCODE
        selected; the first rising jtag_tck edge after release moves the state machine. The board holds it
@@ -635,11 +640,10 @@ Known limits
 * Port B with back-to-back dense input segments: about 2,530 core cycles a segment (estimate).
 * io_clk and core_clk must run while either datapath reset is high; ``pd_ready`` held low, not a stopped
   io_clk, is the way to stall port D.
-* Reset pulses of at least 5 ns. Leave ten TCK cycles between the Update-DR of a BIST command and
-  ``core_rst_n``, or the command may be delivered twice. Apply ``io_rst_n`` only with no BIST run in
-  progress, or repeat the run after both resets.
-* BIST does not close the data ports: start it only with traffic stopped. A stop in the two core cycles
-  in which the run switches on is ignored.
+* Reset pulses of at least 5 ns. A BIST command cut by ``core_rst_n`` is lost, not delivered twice; read
+  BIST_STATUS 12 TCK cycles or more after the release to see whether a start took effect.
+* A BIST start during traffic voids the traffic in flight (the run holds the datapath in reset).
+* ``test_mode`` must rise and fall with ``scan_en`` low, which the board holds outside shift.
 * A core reset loses input segments beyond the one the decoder restarts; an io reset loses the output
   segment whose slot commit falls inside the crossing reset. The deck sends again what it still needs.
 * The configuration registers have no atomic update; a change is definite only with the lead given in

@@ -24,7 +24,8 @@ Pins
    * - ``pa_ready``
      - out
      - io_clk
-     - Port A is able to take a byte. Low while io_clk's domain is in reset.
+     - Port A is able to take a byte. Low while io_clk's domain is in reset, and while BIST holds the
+       datapath.
    * - ``pb_data[15:0]``, ``pb_par``, ``pb_valid``
      - out
      - io_clk
@@ -40,7 +41,8 @@ Pins
    * - ``pc_ready``
      - out
      - io_clk
-     - Port C is able to take a word. Low while either datapath domain is in reset or FIFO C is full.
+     - Port C is able to take a word. Low while either datapath domain is in reset, while BIST holds the
+       datapath, or while FIFO C is full.
    * - ``pd_data[7:0]``, ``pd_valid``, ``pd_sob``
      - out
      - io_clk
@@ -195,9 +197,9 @@ Where requests meet
 -------------------
 
 This section gives, for every place where two requests meet on one address, port or resource, what the
-chip does, or says that the order of the two events is free. The outcomes are those of the frozen RTL.
-Where the RTL does something that an interface would not choose, the outcome is given as it is and listed
-again under Known limitations. Where a sentence of another chapter reads differently, this section
+chip does, or says that the order of the two events is free. The outcomes are those of release 1.1's
+RTL. Where the RTL does something that an interface would not choose, the outcome is given as it is and
+listed again under Known limitations. Where a sentence of another chapter reads differently, this section
 names it and takes its place. The last column names the bench run or the bench check that holds the
 rule: a check named "every run" is built into the port drivers, the port monitors or the bench top and
 acts in all runs of the chip bench. The bench sees only the pins, so a rule about a macro word inside the
@@ -250,7 +252,8 @@ Handshakes
    * - Ports B and D, what the pins hold while ready is low
      - Once ``pb_valid`` is high it stays high, and ``pb_data`` and ``pb_par`` stay unchanged, until the
        io_clk edge at which ``pb_ready`` is high. The same holds for ``pd_valid``, ``pd_data`` and
-       ``pd_sob``. Only ``io_rst_n`` withdraws an offer: ``pb_valid`` and ``pd_valid`` fall with it.
+       ``pd_sob``. Only ``io_rst_n`` and the BIST hold withdraw an offer: ``pb_valid`` and ``pd_valid`` fall
+       with them.
        ``core_rst_n`` leaves the word on port B's pins until it is taken.
      - every run (port B and D monitors); ``+bad_hold``
    * - Gaps inside a segment on ports B and D
@@ -275,8 +278,8 @@ Slots and FIFOs
        stops at the next block boundary, for every block type.
      - ``test=workload``, ``test=backpressure``
    * - When port A pauses at a segment boundary
-     - ``pa_ready`` is low only while the next byte to be taken is byte 0 or byte 79 of a DIF block, with
-       one exception: a stop that arrives in the cycle in which byte 0 is taken leaves ``pa_ready`` low for
+     - Outside a reset and the BIST hold, ``pa_ready`` is low only while the next byte to be taken is byte
+       0 or byte 79 of a DIF block, with one exception: a stop that arrives in the cycle in which byte 0 is taken leaves ``pa_ready`` low for
        that one cycle before byte 1, and the block goes on. From the block number of the fifth video block
        of a segment, ``pa_ready`` is low for one cycle before byte 79 and again from the next byte 0 until
        a cycle after the commit; with the other input slot free that is at most 8 io_clk cycles (5 in the
@@ -578,24 +581,34 @@ Test access port and BIST
      - ``test=jtag_reset`` (a TAP reset inside a scan), ``test=iface`` (empty command and stop during
        traffic)
    * - BIST start during traffic
-     - The start is carried out; the chip does not close the data ports. The run's result is that of the
-       macros, and the words and bytes on the ports from the start until both datapath resets are void.
-       After ``core_rst_n`` and ``io_rst_n`` the chip behaves as after power-up. The rule of Test access
-       port, section Memory BIST, stays: start BIST only with traffic stopped (see Known limitations).
-     - ``test=iface`` (start with ports A and C busy; exact traffic after both resets)
-   * - Data ports during a run and until the two resets
-     - The ports are not closed. With traffic stopped as required, ``pb_valid`` and ``pd_valid`` stay low
-       from the start until the next datapath reset; ``pa_ready`` and ``pc_ready`` may be high, and a byte
-       or word taken then is lost. After a reset port B sends its abort word as usual.
-     - ``test=bist``, ``test=iface``; ``test=bist +bad_bist_quiet``
+     - The start is carried out. From its acceptance until the end of the run BIST holds both datapaths in
+       reset, as ``core_rst_n`` and ``io_rst_n`` together would (Test access port, section Memory BIST).
+       The bytes and words taken between the Update-DR and the hold, and the segments in flight, are void;
+       every slot and FIFO is emptied, so no segment made from BIST's data appears afterwards. When the
+       hold ends the chip behaves as after power-up, with the configuration registers and the error counters
+       as they were. No reset is needed after a run; applying both resets is allowed.
+     - ``test=bist_rules`` (three starts in full traffic, then no reset, or both resets in either order: no
+       segment from BIST's data, then exact traffic); ``+bad_quiet``
+   * - Data ports during the BIST hold
+     - As in a reset: ``pa_ready`` and ``pc_ready`` are low, and ``pb_valid`` and ``pd_valid`` fall, which
+       withdraws an offer on port B or D, from no later than 20 TCK cycles after the Update-DR of the start
+       until the run has ended and the crossing reset after it is over. A DIF block on port A and a segment
+       on port D are cut where the hold finds them. No word taken on a data port is written into a macro
+       after its clock mux has switched to core_clk.
+     - ``test=bist``, ``test=bist_rules`` (every port as in a reset from 20 TCK after the Update-DR until
+       the run ends; starts mid DIF block and mid segment); ``+bad_bist_quiet``. With probes (``make
+       bench-probes``): no port A or C transfer while the io_clk gate is closed,
+       and every io-side memory enable low at each clock switch (``+bad_men_check``)
    * - BIST stop during a run; stop with no run
-     - A stop ends a run in progress within a few core_clk cycles, leaves done and pass clear and keeps the
-       fail bits found so far. A stopped run needs ``core_rst_n`` and ``io_rst_n`` before traffic, as a
-       completed one. A stop with no run in progress changes nothing: not done, pass, the fail bits or the
-       data ports. The result 000 of the Stop BIST sequence (Test access port, section Sequences) holds
-       for a stop during a run. A stop that reaches core_clk in the two cycles in which BIST_EN is switched
-       on, or after the march has ended, is ignored (see Known limitations).
-     - ``test=bist``, ``test=iface``
+     - A stop that reaches core_clk while busy is high ends the run: busy falls within 8 core_clk
+       cycles, done and pass are clear and the fail bits found so far are kept. This holds in every cycle of
+       the run, the switch-on of BIST_EN and the cycles after the last march operation included, and also
+       while ``io_rst_n`` is held low, since the handover back does not wait for the io side. A stop with no
+       run in progress changes nothing: not done, pass, the fail bits or the data ports. The result 000 of
+       the Stop BIST sequence (Test access port, section Sequences) holds for a stop during a run.
+     - ``test=bist_rules`` (stops through the TAP early in a run, ended within 11 TCK; ``+bad_tap_stop``);
+       ``test=bist`` (a stop with ``io_rst_n`` held low; ``+bad_io_low_wait``). With probes: a stop forced in
+       each of the first 24 and the last 14 cycles of a run, ended within 8 cycles (``+stop_bound=7``)
    * - BIST start while BIST runs
      - Ignored. The running march continues and ends once, with one clock handover each way, and done and
        pass are set as for a single start.
@@ -627,16 +640,32 @@ Test access port and BIST
    * - ``core_rst_n`` during the TAP handshakes; the BIST result after ``core_rst_n``
      - ``core_rst_n`` clears the error counters and the BIST result (busy, done, pass and the fail bits).
        A capture during the reset or within 12 TCK cycles after it may show the old values or zeros; later
-       captures show the values after the reset. A BIST_CTRL command in flight when ``core_rst_n`` is
-       asserted is delivered after the reset, and may then be delivered a second time (see Known
-       limitations).
-     - ``test=bist``, ``test=iface`` (status all clear after a core reset)
+       captures show the values after the reset, so a capture counts only 12 TCK cycles or more after the
+       release. A BIST_CTRL command is acted on at most once, in whatever core_clk cycle of its handshake
+       ``core_rst_n`` is asserted or released. A command that the reset cuts before the core has acted on it
+       is lost; the handshake completes by itself, and a command whose Update-DR comes 10 TCK cycles or more
+       after the release is delivered. BIST_STATUS shows whether a start took effect.
+     - ``test=bist_rules`` (``core_rst_n`` in each of 26 core_clk cycles of a start's handshake, then a
+       command 10 TCK after the release; ``+bad_handshake_reset``), ``test=iface``
    * - ``core_rst_n`` or ``io_rst_n`` during a run
      - ``core_rst_n`` ends the run at once: BIST_EN and the memory enables fall together, the core_clk
        gates of the clock muxes close and their io_clk gates open again about three io_clk cycles later,
        so no macro clock pulse is shortened; done, pass and the fail bits are clear. ``io_rst_n`` during a
-       run is outside this specification (see Known limitations).
-     - ``test=iface`` (core reset during a run; exact traffic after both resets)
+       run, any number of times and also held low across its end, neither ends nor disturbs it: the io-side
+       macro ports stay on core_clk, the march completes with the macros' own result, and the io datapath
+       leaves reset at the later of the hold's end and the release of ``io_rst_n``.
+     - ``test=bist`` (``io_rst_n`` pulses in the handover, the march and near the end, held low across the
+       end, and reset pairs in both orders around the end and around a stop), ``test=iface``; the
+       gate-level BIST on the final netlist (``make gls-bist``, case io_reset)
+   * - The two clock gates of a memory clock mux
+     - The io_clk gate and the core_clk gate are never enabled together, under either reset asserted or
+       released in any order and at any phase, any change of the BIST clock select, and ``test_mode``
+       changing while ``scan_en`` is low. After the last pulse of one clock the mux output stays low for at
+       least one whole low phase of the other before its first pulse, and no pulse is shorter than the high
+       phase of its clock.
+     - with probes, every run (``make bench-probes``); ``+bad_mux_gap``, ``+bad_mux_pulse``; the gate-level BIST
+       watches both gates of every mux on the final netlist; ``test_mode`` in the mux unit bench
+       (``tests/unit/infra_clk_mux_tb.sv``)
 
 Test mode
 ~~~~~~~~~
@@ -657,7 +686,8 @@ Test mode
 Known limitations
 ~~~~~~~~~~~~~~~~~
 
-The RTL is frozen, and these outcomes are recorded as they are:
+The release 1.0 RTL is frozen and release 1.1 changes only what Test access port and BIST above gives, so
+these outcomes are recorded as they are:
 
 * A core reset loses input segments beyond the one that the decoder restarts: those already wholly in
   FIFO B, in port B's buffers or on its pins, a segment whose commit falls in the two io_clk cycles
@@ -669,18 +699,8 @@ The RTL is frozen, and these outcomes are recorded as they are:
   taken when the decoder takes a slot and the encode settings when the expansion takes a segment header
   from FIFO C. The rules above give the lead that makes a change definite; inside the window the order is
   free.
-* BIST does not close the data ports. A start during traffic is carried out and voids the traffic until
-  both datapath resets; starting BIST only with traffic stopped remains a rule for the tester.
-* A stop that reaches core_clk in the two core_clk cycles in which BIST_EN is switched on is ignored, and
-  the run completes; the tester sees done and may stop or reset again.
-* ``io_rst_n`` during a BIST run gives the io-side macro ports both clocks for up to three io_clk cycles
-  (the io_clk gate leaves reset enabled), so the run's result is void. Apply ``io_rst_n`` only with no run
-  in progress, or apply ``core_rst_n`` and ``io_rst_n`` again and repeat the run.
-* A BIST_CTRL command can be delivered a second time when ``core_rst_n`` is asserted inside its
-  handshake. Leave ten TCK cycles between the Update-DR of a command and ``core_rst_n``.
 * With io_clk running (a stopped io_clk is outside this specification), port D takes a committed output
   slot as soon as it holds no other, so it finds both output slots committed only when the crossing reset
   or ``io_rst_n`` keeps it from taking one across the second commit (from reading ``slot_xfer``). A train of
   ``io_rst_n`` pulses does so, and port D then takes the older slot first (reset table above). The chip
-  bench does not reach that choice on the output side; the slot order test outside it does, and the
-  mutants check, which runs only the chip bench, does not count that test.
+  bench reaches that choice in ``test=io_reset``, which starts with such a train.

@@ -145,11 +145,17 @@ A start runs March C- on all seven macros through their BIST pins on core_clk, b
 two-port macro. The four io-side ports are first moved to core_clk by their clock multiplexers. The march
 runs on every A port (and the single port of each coefficient store) together, then on every B port. A
 data word is all zeros or all ones. A run takes about 10,300 core_clk cycles, 87 us at 118 MHz or
-about 1,750 TCK cycles at 20 MHz. A stop ends a run within a few cycles and leaves done and pass clear. A stop
-after a run has completed has no effect: done, pass and the fail bits stay until the next start.
+about 1,750 TCK cycles at 20 MHz. A stop while busy is high ends the run within 8 core_clk cycles
+and leaves done and pass clear. A stop after a run has completed has no effect: done, pass and the fail bits
+stay until the next start.
 
-BIST may be started only with traffic stopped: port A and port C idle and ports B and D drained. After it
-the datapath needs ``core_rst_n`` and ``io_rst_n`` before traffic resumes.
+From the start until the end of the run BIST holds both datapaths in reset, as ``core_rst_n`` and
+``io_rst_n`` together would. The ports behave as in a reset (Interface, section Where requests meet), and
+the io datapath is in reset, with every io-side memory enable low, before the clock muxes hand the io-side
+ports to core_clk. The TAP, the error counters, the BIST result, the configuration registers and the clock
+muxes are not held. When the run ends the chip behaves as after power-up, with the configuration and the
+counters kept, and traffic may resume without a reset. A start during traffic voids the traffic in flight,
+so a tester stops traffic first where it needs it.
 
 Sequences
 ---------

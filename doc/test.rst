@@ -104,7 +104,9 @@ compare is made on core_clk from the pin registers, two cycles after the read.
    * - State
      - Action
    * - ``CLOCK_ON``
-     - Selects core_clk in the four ``clk_mux`` instances and waits until all four report it.
+     - Sets busy, which holds both datapaths in reset, selects core_clk in the four ``clk_mux`` instances
+       and waits until all four report it. The io halves let go of io_clk only once the io datapath is in
+       reset.
    * - ``ENABLE``
      - Raises BIST_EN and waits two cycles with every memory enable low.
    * - ``MARCH``
@@ -115,13 +117,14 @@ compare is made on core_clk from the pin registers, two cycles after the read.
    * - ``DISABLE``
      - Lowers BIST_EN and waits two cycles with every memory enable low.
    * - ``CLOCK_OFF``
-     - Returns the four ports to io_clk and sets done and pass.
+     - Returns the four ports to io_clk, clears busy and sets done and pass. The datapaths leave reset
+       through the crossing-reset handshake.
 
 The elements are: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0. Every operation takes one
 cycle, so a sweep of 512 addresses takes 10 x 512 = 5,120 cycles, and the two sweeps 10,240 cycles, or
 about 87 us at 118 MHz with the clock handovers. The 256-word macros are enabled for addresses 0 to 255
 of the same sweep. The data background is solid, every bit of a word written with the same value. A stop
-command ends the march early and leaves done low.
+taken in any state of a run ends it within 8 core_clk cycles and leaves done and pass low.
 
 .. list-table:: Fail bits
    :header-rows: 1
@@ -200,8 +203,7 @@ Capture-DR is a few TCK cycles old.
    * - Step
      - Action
    * - 1
-     - Stop port A and port C traffic and wait until ports B and D are idle. core_clk and io_clk keep
-       running.
+     - Stop port A and port C traffic if it must not be voided. core_clk and io_clk keep running.
    * - 2
      - Release ``jtag_trst_n`` and move the TAP to Run-Test/Idle.
    * - 3
@@ -211,7 +213,7 @@ Capture-DR is a few TCK cycles old.
    * - 5
      - Pass is bit 2. Bits 14:3 name the failing macro ports.
    * - 6
-     - Hold ``jtag_trst_n`` low again and apply ``core_rst_n`` and ``io_rst_n`` before traffic resumes.
+     - Hold ``jtag_trst_n`` low again. Traffic may resume without a reset.
 
 Gate-level simulations
 ----------------------

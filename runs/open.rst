@@ -1,0 +1,63 @@
+Open items and known weaknesses
+===============================
+
+These hold for release 1.1 unless a line says otherwise. Each names the record or chapter with the detail.
+
+Open in sign-off
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Row
+     - State
+   * - ``routing:top_layer`` (tool)
+     - The check counts the 70 signal ports, whose pins are the bond pads on TopMetal2 as every bond pad's
+       must be, as nets above Metal5. No signal wire is above Metal5, which ``make check-floorplan-routed``
+       holds in its place; its failing case has a wire on TopMetal1 and fails. The chip is not signed off
+       while this row is open.
+   * - ``parasitics:fill`` (tool)
+     - Sign-off's extraction leaves out the metal fill of the DEF it reads. ``make fill-timing`` times every
+       mode at both corners with the fill grounded in the layout tool's extraction, and ``make fill-margin``
+       holds sign-off's slack to that loss (run record Density fill). Nothing fails under the row, so
+       sign-off prints it as a note.
+
+Weaknesses
+----------
+
+* The cell count misses the plan of about 31,000 by about 17,000 (Architecture, section Size), and the
+  chroma converter has seven multiply-accumulate units, not eight (Departures from the requirements).
+* Port B limits back-to-back dense input segments to about 2,530 core cycles a segment, a derived figure
+  that no bench run measures. Port C with dense content runs at port C's rate (2,705 cycles measured).
+* The interface chapter lists the outcomes of the frozen RTL that an interface would not choose (section
+  Where requests meet, Known limitations): a core reset can lose input segments beyond the one it
+  restarts, an io reset loses an output segment whose commit falls inside the crossing reset, and the
+  configuration has no atomic update. Rules stated from the RTL and not tested by the bench: the 12-TCK
+  capture age, the 32-cycle configuration lead, macro word ownership, ``test_mode`` at the ports and the
+  5 ns shortest reset pulse.
+* The memory clock muxes keep their two gates apart under a change of ``test_mode`` only with ``scan_en``
+  low, which the board holds outside shift; the chip bench does not drive ``test_mode``, and the mux unit
+  bench holds it.
+* A stop that reaches the BIST controller in the same core_clk edge at which busy rises is not judged by
+  the bench (either outcome is accepted). The bench's stop through the TAP is held to 11 TCK; only the
+  probes hold the 8-cycle bound.
+* The probes at the clock muxes, the memory enables and the forced stops run on the RTL only, in ``make
+  bench-probes``, since sign-off's bench may not reach inside the chip; on netlists the gate-level BIST watches the mux gates instead.
+* A held port D byte was seen to change after port C resumed in the middle of a segment after a BIST
+  hold, an input outside the specification; it was not diagnosed further.
+* The sign-off rtl check rests 181 of about 24,000 compare points (the chroma multipliers) on random
+  cycles, not a proof.
+* Every macro clock pin leads its registers by less than the lead for input hold without a hold cell, so
+  the short paths into the macros carry hold cells (Clocks, resets and modes, section Macro clock lead).
+* The SVF poll file waits a fixed 2,000 TCK cycles, since SVF has no loop; a core_clk below about
+  104 MHz needs a longer wait. The stop file's compare holds only for a stop during a run.
+* The typical and fast timing models are checked against the layout tool's flat timing at their corner,
+  not against sign-off's (run record Hand-off views).
+* Synthesis warns that ``vld`` reads ``space_failed[mb]`` where the index can pass its five entries. In
+  pass 2 the macroblock index stays at 0 to 4. In pass 3 it reaches 5 for one cycle, in which
+  ``failing_block`` takes an undefined bit, but every way to the one state that reads ``failing_block``
+  passes through pass 3 with the index at 0 to 4, which writes it again (read from the RTL; no assertion
+  holds it).
+* The views' chain list is traced from the final netlist and compared element by element with the
+  stitch's list, which the chain flush reads; the flush does not read the views' file itself.
