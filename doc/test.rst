@@ -250,9 +250,22 @@ flags a macro whose simulation model has been corrupted, in that macro's fail bi
        once, as a tester's would. ``make gls-bist-bad`` expects the good word from a corrupted model,
        disturbs BIST_EN and a clock pin of one macro, and plays an SVF file with a wrong instruction code
        and one with a statement that the player does not take; each must fail, and does.
+   * - io_rst_n during a BIST run on the final netlist (``make gls-bist``, case ``io_reset``)
+     - Good models; io_rst_n pulses (7 to 40 ns) as the io_clk gate of u_clk_mux_seg_in closes at the start,
+       20 and 60 us into the march, 86 us in, just before its end, and two core_clk cycles after BIST_EN falls.
+       The run must still read 0x0006 with the port watch clean; then core_rst_n and io_rst_n overlap, the BIST
+       runs again and must read 0x0006, and both resets overlap the other way round before the stopped run. In
+       every case the bench watches the GCLK pins of the two sg13g2_slgcp_1 gates of each of the four memory
+       clock muxes and the macro clock pin that they drive: never both gates high, a switch leaves the pin low
+       for a whole low phase of the incoming clock, and no high or low phase on the pin is shorter than the
+       high phase of the clock that drives it (10 ns for io_clk, 4.237 ns for core_clk). Fails on the release
+       1.0 netlist: each io_rst_n pulse in the march opens the io_clk gates beside the core_clk gates, the
+       four pins see runt low phases down to 0.657 ns, and BIST_STATUS reads 0x014a; the run after both resets
+       passes. ``make gls-bist-bad`` forces two 1 ns pulses and an unknown onto the io_clk gate of
+       u_clk_mux_fifo_c, and each gate check fails.
 
 What the gate-level BIST run leaves out: cell and wire delays (no SDF; the macro clock timing is the
-mbist mode's static timing), faults other than one data bit a macro, a stop after a completed run, and
-traffic or the datapath resets around the run, which the RTL bench covers. The
+mbist mode's static timing), faults other than one data bit a macro, a stop after a completed run,
+core_rst_n during a run, and traffic around the run, which the RTL bench covers. The
 disturbed-pin self-test shows that the port watch fails, not that March C- finds a lost BIST_EN cycle: the
 status still read 0x0006 in that case.

@@ -6,7 +6,10 @@ ECO := $(BUILD)/eco
 ECO_TREE := $(ECO)/tree
 ECO_RTL_PATCH := eco/rtl.patch
 ECO_BENCH_PATCH := eco/bench.patch
-ECO_MAKE = $(MAKE) -C $(ECO_TREE) SIGNOFF_CONFIG=signoff/dvt_chip_eco.toml SIGNOFF_OUT=build/signoff/dvt_chip_eco
+ECO_COMMIT = $(shell git rev-parse HEAD)$(if $(shell git status --porcelain),-dirty)
+ECO_MAKE = $(MAKE) -C $(ECO_TREE) SIGNOFF_CONFIG=signoff/dvt_chip_eco.toml SIGNOFF_OUT=build/signoff/dvt_chip_eco \
+  VIEWS_COMMIT=$(ECO_COMMIT)
+export VIEWS_COMMIT
 
 .PHONY: ci signoff eco-tree eco-frozen
 eco-tree:
@@ -24,7 +27,7 @@ eco-frozen: $(PNR)/place_detail.odb
 # lock against the top folder, then the landing checks of the ECO's tree
 ci: eco-tree
 	$(SIGNOFF) run signoff/dvt_chip.toml --only lock --out $(BUILD)/signoff/lock
-	$(ECO_MAKE) ci-level bench-probes bench-probes-bad
+	$(ECO_MAKE) ci-level bench-probes bench-probes-bad bench-probes-hold-mutant
 	$(MAKE) eco-bench-base
 
 # the frozen design to placement, then the ECO from its netlist to the GDS and its whole sign-off;

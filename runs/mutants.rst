@@ -157,3 +157,30 @@ RTL's or one less, until the segment ends. With at most 29 blocks left, ``excess
 Neither ``excess`` nor ``balance`` is carried into the next segment, so ``fit_valid`` and ``fit`` are the
 same in both versions for every input: the mutant is equivalent, and no bench test can kill it. It stays in
 the mutants check's count as a survivor; the design is not changed.
+
+Release 1.1
+-----------
+
+Sign-off's mutants check on the release 1.1 tree (``signoff run signoff/dvt_chip_eco.toml --only mutants``
+in ``build/eco/tree``, RTL of ``eco/rtl.patch`` and bench of ``eco/bench.patch`` at commit 2c93525) caught
+27 of 30 (90%) and 20 of 20 in control logic. The output slot-order mutant is no longer drawn as a survivor
+since ``test=io_reset`` starts with the ``io_rst_n`` train that reaches the choice, and ``make slot-order-bad``
+now also requires that run to fail on the mutant. The draw moved with the changed RTL text, and three
+survivors remain:
+
+* ``rtl/trial_lane.sv:212``, the constant of ``excess_sum``'s saturation, equivalent as argued above.
+* ``rtl/cfg_regs.sv:23``, ``cfg_wr_en`` stuck at 1 as the condition of the write to ``qno_min``. The deframer
+  changes ``cfg_wr_addr`` and ``cfg_wr_data`` only in the cycle in which it raises ``cfg_wr_en`` and holds them
+  between writes, so with the address at 0x01 the mutant writes ``qno_min`` again with the value it already
+  holds. ``cfg_regs`` is cleared by the pad reset and the deframer by the datapath reset of the same pad,
+  which never leaves reset before the pad reset does, so the address is 0x00 whenever ``qno_min`` is
+  cleared. The mutant is equivalent, read from the RTL. A bench check of "no write pending and address 0x01
+  means ``qno_min`` equals the data", and a copy of the RTL with the mutation, passed all twelve runs (not
+  committed).
+* ``rtl/rst_sync.sv:19``, ``!hold`` stuck at 1 in the second release stage of the io datapath reset. The io
+  datapath then enters reset one io_clk cycle later at a start, in the cycle in which the clock muxes let go
+  of io_clk. The pins cannot show it: the cycle falls inside the 20 TCK that the rules leave for the close,
+  and what it writes into a macro is overwritten by the march and never read. The probe bench shows it:
+  ``make bench-probes-hold-mutant`` applies exactly this mutation to a copy and requires the probe runs to
+  fail, which they do (``BENCH FAIL enable of u_fifo_b: MEN 0 at the first core_clk pulse at 106530891, 1 at
+  the last io_clk pulse before it``). Sign-off's check, which runs only the main bench, still counts it.

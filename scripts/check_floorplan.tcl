@@ -527,10 +527,41 @@ foreach chain $chains {
 }
 result $clear "no chain starts or ends on one of the $first_stages synchronizer first stages"
 
-# scan enable reaches every scan flop through buffers of its own
+# scan enable reaches every scan flop through buffers of its own; the memory clock muxes also take it in
+# their test logic, a gate or two whose every load within three levels is a pin of a clock mux cell
+proc mux_test_logic {inst} {
+  set frontier [list $inst]
+  for {set level 0} {$level < 3 && [llength $frontier] > 0} {incr level} {
+    set next {}
+    foreach cell $frontier {
+      foreach iterm [$cell getITerms] {
+        if {[$iterm getIoType] != "OUTPUT" || [$iterm getNet] == "NULL"} {
+          continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+          if {[$load getIoType] != "INPUT"} {
+            continue
+          }
+          set sink [$load getInst]
+          if {[string match {u_core.u_clk_mux_*} [$sink getName]]} {
+            continue
+          }
+          if {[[$sink getMaster] getType] != "CORE" || [$sink isBlock]} {
+            return 0
+          }
+          lappend next $sink
+        }
+      }
+    }
+    set frontier $next
+  }
+  return [expr {[llength $frontier] == 0}]
+}
+
 set scan_enable_pad [pad_of_port scan_en]
 set reached 0
 set foreign 0
+set mux_loads 0
 if {$scan_enable_pad != "NULL"} {
   set frontier [list [net_of $scan_enable_pad p2c]]
   while {[llength $frontier] > 0} {
@@ -549,14 +580,17 @@ if {$scan_enable_pad != "NULL"} {
         incr reached
       } elseif {[regexp {^sg13g2_(buf_|inv_|dlygate)} $master]} {
         lappend frontier [net_of $inst [expr {[string match *inv* $master] ? "Y" : "X"}]]
+      } elseif {[mux_test_logic $inst]} {
+        incr mux_loads
       } else {
         incr foreign
+        puts "scan_en: other load [$inst getName] ($master)"
       }
     }
   }
 }
 result [expr {$reached == [llength $scan_flops] && $foreign == 0 && $reached > 0}] \
-  "scan_en reaches all [llength $scan_flops] scan enables through its own buffers ($reached reached, $foreign other loads)"
+  "scan_en reaches all [llength $scan_flops] scan enables through its own buffers ($reached reached, $mux_loads gates of the memory clock muxes' test logic, $foreign other loads)"
 
 # the flow's signal layers and the grid's layers against the limits
 set limits [read [open $limits_file]]

@@ -12,6 +12,7 @@ file fail, and then no manifest is written.
 
 import argparse
 import hashlib
+import os
 import pathlib
 import re
 import subprocess
@@ -35,6 +36,9 @@ FOLDERS = {"tap"}  # listed with their files; work/ holds the views' work files 
 
 
 def commit():
+    # a tree built from patches is no checkout; its make passes the checkout's commit
+    if os.environ.get("VIEWS_COMMIT"):
+        return os.environ["VIEWS_COMMIT"]
     head = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
     status = subprocess.run(["git", "status", "--porcelain"], capture_output=True, text=True, check=True).stdout
     return head + ("-dirty" if status.strip() else "")
