@@ -16,3 +16,20 @@ dvt_chip,setup_slack_ns,0.22143
 dvt_chip,synth_cells,48194
 dvt_chip,timed_endpoints,120225
 dvt_chip,wire_length_um,2.67036e+06
+dvt_chip-eco,bench_cycles_per_segment,2078
+dvt_chip-eco,bench_dense_cycles_per_segment,2704
+dvt_chip-eco,bench_steady_end_ns,441003
+dvt_chip-eco,bench_steady_start_ns,106383
+dvt_chip-eco,cell_area_um2,974832
+dvt_chip-eco,core_area_um2,3.19551e+06
+dvt_chip-eco,die_area_um2,7.00595e+06
+dvt_chip-eco,excepted_endpoints,2142
+dvt_chip-eco,exceptions,28
+dvt_chip-eco,hold_slack_ns,0.052833
+dvt_chip-eco,max_delays_ns,48.474
+dvt_chip-eco,period_ns,8.474
+dvt_chip-eco,power_mw,65.5549
+dvt_chip-eco,setup_slack_ns,0.322525
+dvt_chip-eco,synth_cells,48294
+dvt_chip-eco,timed_endpoints,120419
+dvt_chip-eco,wire_length_um,2.68051e+06
