@@ -161,3 +161,17 @@ built = "build/views/tap/*.svf"
 [[rebuilt]]
 committed = "doc/pins.csv"
 built = "build/views/pins.csv"
+
+# the changed rules' outcomes of release 1.0 and the output slot-order mutant, each planted in a copy; the
+# chip bench must fail on each
+[[fault]]
+patch = "tests/faults/io_enable_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/cmd_ack_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/slot_order_older.patch"
+fails = "bench"
