@@ -192,12 +192,12 @@ views-check: $(VIEWS)/dvt_chip_slow_1p08V_125C.lib $(VIEWS_WORK)/model_signoff_r
 	@status=0; \
 	echo "views-check (a): the model from sign-off's parasitics against sign-off's flat timing"; \
 	$(PYTHON_EXE) scripts/views_check_lib.py --lib $(VIEWS_WORK)/model_signoff_rc.lib --facts $(VIEWS_SIGNOFF) \
-	  --name "sign-off's flat timing" --label "Sign-off flat" --report $(SIGNOFF_OUT)/report.json \
+	  --per-endpoint --name "sign-off's flat timing" --label "Sign-off flat" --report $(SIGNOFF_OUT)/report.json \
 	  --tolerance $(VIEWS_MODEL_TOLERANCE) --tolerance-pct 0 \
 	  --table $(VIEWS_WORK)/liberty_check_signoff_rc.rst || status=1; \
 	$(foreach corner,$(VIEWS_CORNERS),$(call views_check_corner,$(corner))) \
 	echo "views-check (c), reported: the delivered model against sign-off's flat timing, which has no fill"; \
-	$(PYTHON_EXE) scripts/views_check_lib.py --lib $< --facts $(VIEWS_SIGNOFF) --name "sign-off's flat timing" \
+	$(PYTHON_EXE) scripts/views_check_lib.py --lib $< --facts $(VIEWS_SIGNOFF) --per-endpoint --name "sign-off's flat timing" \
 	  --label "Sign-off flat" --report $(SIGNOFF_OUT)/report.json --report-only --split $(VIEWS_FLAT) \
 	  --split-name "the layout tool's flat timing of the filled SPEF" --split-label "Filled flat" \
 	  --table $(VIEWS_WORK)/liberty_fill_effect.rst || status=1; \
@@ -258,6 +258,11 @@ views-bad: $(VIEWS)/dvt_chip_slow_1p08V_125C.lib $(VIEWS_WORK)/model_signoff_rc.
 	$(VIEWS_BAD_LIB) --lib $(VIEWS_WORK)/model_signoff_rc.lib --facts tests/cases/views_bad --name sign-off \
 	  > $(VIEWS_WORK)/bad_a_facts.log 2>&1; status=$$?; grep -E "^FAIL |^views_check_lib:" $(VIEWS_WORK)/bad_a_facts.log; \
 	  test $$status -ne 0 && grep -q "^FAIL pc_valid hold (?): the flat run holds no hold slack of pc_valid" $(VIEWS_WORK)/bad_a_facts.log
+	@mkdir -p $(VIEWS_WORK)/bad_signoff
+	grep -v -P '^slack\t.*\tpc_valid$$' $(VIEWS_SIGNOFF)/sta.tsv > $(VIEWS_WORK)/bad_signoff/cut.tsv
+	$(VIEWS_BAD_LIB) --lib $(VIEWS_WORK)/model_signoff_rc.lib --facts $(VIEWS_WORK)/bad_signoff/cut.tsv --per-endpoint \
+	  --name sign-off > $(VIEWS_WORK)/bad_a_cut.log 2>&1; status=$$?; grep -E "^FAIL |^views_check_lib:" $(VIEWS_WORK)/bad_a_cut.log; \
+	  test $$status -ne 0 && grep -q "^FAIL pc_valid hold (?): the flat run holds no hold slack of pc_valid" $(VIEWS_WORK)/bad_a_cut.log
 	$(PYTHON_EXE) scripts/views_check_lib.py --lib $< --make-bad $(VIEWS_WORK)/bad.lib
 	$(VIEWS_BAD_LIB) --lib $(VIEWS_WORK)/bad.lib --facts $(VIEWS_FLAT) --name "flat, layout tool" \
 	  > $(VIEWS_WORK)/bad_b_lib.log 2>&1; status=$$?; grep -E "^FAIL |^views_check_lib:" $(VIEWS_WORK)/bad_b_lib.log; \

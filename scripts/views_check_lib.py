@@ -195,6 +195,7 @@ def model_figure(cell, templates, port, figure, clock, conditions):
 def read_facts(path):
     """The flat run's facts; Missing where the file is cut short or a line that is read does not parse."""
     slacks, delays, periods, uncertainty, transitions, loads, derates = {}, {}, {}, {}, {}, {}, {}
+    endpoints, worst_at = {}, {}
     ended = False
     for number, line in enumerate(path.read_text().splitlines(), 1):
         words = line.split("\t")
@@ -206,6 +207,9 @@ def read_facts(path):
                 pin = start if kind in ("setup", "hold") else end
                 key = (pin, kind)
                 slacks[key] = min(slacks.get(key, value), value)
+                endpoints[key] = end
+                if (end, kind) not in worst_at or value < worst_at[(end, kind)][0]:
+                    worst_at[(end, kind)] = (value, start)
             elif words[0] == "slack":
                 raise ValueError("too few words")
             elif words[0] == "clock" and len(words) >= 3:
@@ -231,10 +235,14 @@ def read_facts(path):
             raise Missing(f"{path}, line {number}, not understood ({problem}): {line[:80]}")
     if not ended:
         raise Missing(f"{path} has no 'end' line: the run that wrote it did not finish")
-    return slacks, delays, periods, uncertainty, transitions, loads, derates
+    return slacks, delays, periods, uncertainty, transitions, loads, derates, endpoints, worst_at
 
 
-def flat_figure(facts, port, figure):
+class NotReported(Exception):
+    """A port's input hold path that a report of the worst path at each endpoint does not hold."""
+
+
+def flat_figure(facts, port, figure, per_endpoint=False):
     slacks, delays, periods, uncertainty = facts[:4]
     side = "min" if figure in ("hold", SHORTEST) else "max"
     if (port, side) not in delays:
@@ -242,6 +250,12 @@ def flat_figure(facts, port, figure):
     delay, clock = delays[(port, side)]
     kind = {"setup": "setup", "hold": "hold", "clock-to-out": "output setup", SHORTEST: "output hold"}[figure]
     if (port, kind) not in slacks:
+        endpoints, worst_at = facts[7], facts[8]
+        end = endpoints.get((port, "setup"))
+        if per_endpoint and kind == "hold" and end and (end, "hold") in worst_at and worst_at[(end, "hold")][1] != port:
+            value, start = worst_at[(end, "hold")]
+            raise NotReported(f"the report holds the worst hold path at each endpoint, and at {end}, where {port}'s "
+                              f"setup path ends, that path starts at {start} ({value:.3f} ns), so {port}'s own is not in it")
         raise Missing(f"the flat run holds no {kind} slack of {port}")
     if clock not in periods or (clock, "setup" if side == "max" else "hold") not in uncertainty:
         raise Missing(f"the flat run holds no period or uncertainty of {clock}")
@@ -341,9 +355,9 @@ def facts_file(path):
     return path / "sta.tsv" if path.is_dir() else path
 
 
-def flat_figures(facts, library, templates, port, figure):
+def flat_figures(facts, library, templates, port, figure, per_endpoint=False):
     """(model, flat, clock) for one row; Missing where a figure cannot be had."""
-    flat, clock = flat_figure(facts, port, figure)
+    flat, clock = flat_figure(facts, port, figure, per_endpoint)
     try:
         return model_of(facts, library, templates, port, figure, clock) + (flat, clock)
     except Missing as problem:
@@ -397,6 +411,8 @@ def main():
     parser.add_argument("--split", type=pathlib.Path, help="with --report-only: facts of the model's own flat run")
     parser.add_argument("--split-name", default="the model's flat run")
     parser.add_argument("--split-label", default="Own flat", help="the second flat run in the table's head")
+    parser.add_argument("--per-endpoint", action="store_true",
+                        help="the facts hold only the worst path at each endpoint, as sign-off's report does")
     parser.add_argument("--pads", type=pathlib.Path, help="the corner's pad Liberty, for the supply voltages")
     parser.add_argument("--make-bad", type=pathlib.Path, help="write a corrupted copy of --lib here and stop")
     parser.add_argument("--table", type=pathlib.Path, help="also write the table here, as reStructuredText")
@@ -440,11 +456,12 @@ def main():
               f"(verdict {report.get('verdict')}), {sources[0][1]}"
 
     failed = 0
+    skipped = 0
     rows = []
     for port, figure in ROWS:
         model = flat = clock = difference = allowed = other = None
         try:
-            model, flat, clock = flat_figures(runs[0], cells[0], templates, port, figure)
+            model, flat, clock = flat_figures(runs[0], cells[0], templates, port, figure, args.per_endpoint)
             difference = model - flat
             if args.split:
                 split_model, other, split_clock = flat_figures(runs[1], cells[0], templates, port, figure)
@@ -461,9 +478,12 @@ def main():
                 allowed = max(args.tolerance, args.tolerance_pct / 100.0 * abs(flat))
                 verdict = "PASS" if abs(difference) <= allowed else "FAIL"
                 note = f"model {model:.3f} ns, {args.name} {flat:.3f} ns, difference {difference:+.3f} ns, allowed {allowed:.3f} ns"
+        except NotReported as problem:
+            verdict, note = "SKIP", str(problem)
         except Missing as problem:
             verdict, note, clock = "FAIL", str(problem), clock or getattr(problem, "clock", None)
         failed += verdict == "FAIL"
+        skipped += verdict == "SKIP"
         print(f"{verdict} {port} {figure} ({clock or '?'}): {note}")
         rows.append((port, figure, clock or "?", model, flat, difference, allowed, other, verdict))
 
@@ -487,21 +507,22 @@ def main():
             if args.split:
                 line += [cell(o), cell(None if m is None or o is None else m - o, "{:+.3f}"),
                          cell(None if o is None or s is None else o - s, "{:+.3f}")]
-            table.append(line if v != "FAIL" else line[:3] + ["missing"] * (len(head) - 3))
+            table.append(line if v not in ("FAIL", "SKIP") else line[:3] + [{"FAIL": "missing", "SKIP": "not in report"}[v]] * (len(head) - 3))
     else:
         head = ["Port", "Figure", "Clock", "Model (ns)", f"{args.label} (ns)", f"Model - {args.label.lower()} (ns)",
                 "Allowed (ns)", "Within"]
-        table = [head] + [[p, f, c, cell(m), cell(s), cell(d, "{:+.3f}"), cell(a), "yes" if v == "PASS" else "no"]
+        table = [head] + [[p, f, c, cell(m), cell(s), cell(d, "{:+.3f}"), cell(a), {"PASS": "yes", "SKIP": "not in report"}.get(v, "no")]
                           for p, f, c, m, s, d, a, o, v in rows]
     widths = [max(len(row[n]) for row in table) for n in range(len(head))]
     for row in table:
         print("  ".join(text.ljust(width) for text, width in zip(row, widths)))
     if args.report_only:
-        print(f"\nviews_check_lib: {args.lib} against {run}: {len(rows) - failed} of {len(rows)} figures reported, "
-              f"not judged; {failed} missing")
+        print(f"\nviews_check_lib: {args.lib} against {run}: {len(rows) - failed - skipped} of {len(rows)} figures "
+              f"reported, not judged; {skipped} not in the report; {failed} missing")
     else:
-        print(f"\nviews_check_lib: {args.lib} against {run}: {len(rows) - failed} of {len(rows)} within "
-              f"{args.tolerance:.3f} ns or {args.tolerance_pct:g}% of the flat figure, {failed} failed")
+        print(f"\nviews_check_lib: {args.lib} against {run}: {len(rows) - failed - skipped} of {len(rows)} within "
+              f"{args.tolerance:.3f} ns or {args.tolerance_pct:g}% of the flat figure, {skipped} not in the report, "
+              f"{failed} failed")
     if args.pads:
         print(f"views_check_lib: {args.lib} supplies against {args.pads}: {len(supplies) - failed_supplies} of "
               f"{len(supplies)} agree, {failed_supplies} failed")
