@@ -83,6 +83,25 @@ capacity. Area is the standard cells and macros over the core.
      - 0 router violations; sign-off drc clean with the main, extra and density rules; LVS clean
      - 969,635 um2 cells, 51.89%
      - SIGNOFF OPEN: routing:top_layer (tool) only; parasitics:fill (tool) noted
+   * - 2c93525 (release 1.1 tree, working copy)
+     - ``make eco-gds``, then sign-off's layout and timing checks alone (``runs/eco_1_1.rst``)
+     - +0.401 (global route estimate); +0.505 (layout tool after routing); +0.323 (sign-off)
+     - 0
+     - +0.043 (layout tool, fast); +0.053 (sign-off, fast)
+     - 0
+     - 0 router violations
+     - 974,832 um2 cells, 52.05%
+     - crossings 20 of 20 and frozen 4 of 4 after the configuration's fixes
+   * - adf4d63, 9df6167
+     - ``make signoff`` from a clean checkout: release 1.0 to placement, release 1.1 from synthesis to the
+       GDS, own scripts, views, whole sign-off with the extra DRC rules (``runs/signoff_1_1.rst``)
+     - +0.323 (sign-off, slow, func, mbist, jtag); less the grounded fill's loss +0.190
+     - 0
+     - +0.053 (sign-off, fast); +0.144 slow; +0.022 left after the fill's loss
+     - 0
+     - 0 router violations; sign-off drc clean with the main, extra and density rules; LVS clean
+     - 974,832 um2 cells, 52.05%
+     - SIGNOFF OPEN: routing:top_layer (tool) only; target exit 2 on one views-check figure, mended at 6f282cc
 
 Placed slack per mode at commit d7e78fb (``make report-modes``, ideal clocks, slow corner):
 

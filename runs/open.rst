@@ -15,13 +15,14 @@ Open in sign-off
    * - ``routing:top_layer`` (tool)
      - The check counts the 70 signal ports, whose pins are the bond pads on TopMetal2 as every bond pad's
        must be, as nets above Metal5. No signal wire is above Metal5, which ``make check-floorplan-routed``
-       holds in its place; its failing case has a wire on TopMetal1 and fails. The chip is not signed off
-       while this row is open.
+       holds in its place; its failing case has a wire on TopMetal1 and fails. The row was tried again
+       with signoff 1.6d and fails as before. The chip is not signed off while this row is open.
    * - ``parasitics:fill`` (tool)
      - Sign-off's extraction leaves out the metal fill of the DEF it reads. ``make fill-timing`` times every
        mode at both corners with the fill grounded in the layout tool's extraction, and ``make fill-margin``
        holds sign-off's slack to that loss (run record Density fill). Nothing fails under the row, so
-       sign-off prints it as a note.
+       sign-off prints it as a note. Tried again with signoff 1.6d on the release 1.0 layout: the SPEF from the DEF with the fill
+       equals, but for its date line, the one from the routed DEF without it, at the slow and fast corners.
 
 Weaknesses
 ----------
@@ -46,6 +47,10 @@ Weaknesses
   bench-probes``, since sign-off's bench may not reach inside the chip; on netlists the gate-level BIST watches the mux gates instead.
 * A held port D byte was seen to change after port C resumed in the middle of a segment after a BIST
   hold, an input outside the specification; it was not diagnosed further.
+* Sign-off's default mutant draw passes (27 of 30, 20 of 20), but other draws of the release 1.1 tree
+  (``--only mutants --seed N``, not part of any make target) found weaker spots: seed 2 passed with five
+  survivors, seeds 3 and 4 missed the bar of 85% (survivors in ``slot_xfer``, ``clk_mux``, ``mbist``,
+  ``vlc_enc``, ``vld``, ``trial_lane`` and others). These survivors have no better test yet.
 * The sign-off rtl check rests 181 of about 24,000 compare points (the chroma multipliers) on random
   cycles, not a proof.
 * Every macro clock pin leads its registers by less than the lead for input hold without a hold cell, so
