@@ -317,5 +317,5 @@ the Fix column gives, before the RTL's second round.
      - medium
      - Synthesis keeps registers one to one with the RTL. The worst setup path must no longer start at the
        bank select, with at least release 1.0's +0.221 ns at the slow corner.
-     - Six ``refit_bank_q2`` registers in the final netlist; the worst paths of the closing run (run record
-       Whole sign-off run)
+     - Six ``refit_bank_q2`` registers in the final netlist; the worst paths of the release 1.1 run (run record
+       Release 1.1 sign-off run)

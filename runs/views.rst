@@ -25,6 +25,12 @@ sequences are written anew, and stamped, on every run.
 Run
 ---
 
+The release 1.1 sign-off run (``make signoff`` at commit adf4d63, run record Release 1.1 sign-off run) built
+every view from the release 1.1 layout. Check (b) passed 18 of 18 figures at each corner and the supply
+voltages 6 of 6. Check (a) failed on ``pc_valid`` hold, which sign-off's facts do not hold (the worst hold
+path at its endpoint starts at ``pc_ready``); with the check of commit 6f282cc it passed 17 of 18 with that
+figure not in the report, and ``make views-bad`` failed on every bad input.
+
 The corner checks were run on the release 1.0 layout: ``make views`` from an empty ``build/views/`` at commit
 343671d with the corner checks and the pads' supply voltage not yet committed (``343671d-dirty`` in the
 manifest), on the release run's ``route.odb`` (d3cee29f...) and ``final.def`` (a41f6ced...), a GDS of the same
