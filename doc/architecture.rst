@@ -295,8 +295,8 @@ as recorded in the trial netlist run record.
      - in the plan's range
      - The lane count sets the refit time (480 x (16 / K + 1) cycles)
 
-Release 1.1 synthesizes to 48,294 cells and places 57,983 (sign-off run of commit 9df6167). Layout adds about
-9,300 cells to the synthesized netlist: the clock trees, 443 hold buffers and the buffers
+Release 1.1 synthesizes to 48,294 cells and places 57,983 (sign-off run from a clean checkout of commit 5f1fcbe). Layout adds about
+9,300 cells to the synthesized netlist: the clock trees, 519 hold buffers and the buffers
 of timing and slew repair. Scan replaces each flop by a scan flop one for one.
 
 Departures from the requirements

@@ -92,7 +92,7 @@ capacity. Area is the standard cells and macros over the core.
      - 0 router violations
      - 974,832 um2 cells, 52.05%
      - crossings 20 of 20 and frozen 4 of 4 after the configuration's fixes
-   * - adf4d63, 9df6167
+   * - adf4d63
      - ``make signoff`` from a clean checkout: release 1.0 to placement, release 1.1 from synthesis to the
        GDS, own scripts, views, whole sign-off with the extra DRC rules (``runs/signoff_1_1.rst``)
      - +0.323 (sign-off, slow, func, mbist, jtag); less the grounded fill's loss +0.190
@@ -102,6 +102,15 @@ capacity. Area is the standard cells and macros over the core.
      - 0 router violations; sign-off drc clean with the main, extra and density rules; LVS clean
      - 974,832 um2 cells, 52.05%
      - SIGNOFF OPEN: routing:top_layer (tool) only; target exit 2 on one views-check figure, mended at 6f282cc
+   * - 5f1fcbe (the design of 6f282cc)
+     - ``make signoff`` from a clean checkout, as above, faults included (``runs/signoff_1_1.rst``)
+     - +0.323 (sign-off, slow, func, mbist, jtag); less the grounded fill's loss +0.190
+     - 0
+     - +0.053 (sign-off, fast); +0.144 slow; +0.022 left after the fill's loss
+     - 0
+     - 0 router violations; sign-off drc clean with the main, extra and density rules; LVS clean
+     - 974,832 um2 cells, 52.05%
+     - SIGNOFF OPEN: routing:top_layer (tool) only, 31 passed, faults 3 of 3; target exit 0
 
 Placed slack per mode at commit d7e78fb (``make report-modes``, ideal clocks, slow corner):
 

@@ -34,7 +34,8 @@ Tests on release 1.0
 --------------------
 
 ``make eco-bench-base`` applies the bench patch alone and runs the twelve runs on the release 1.0 RTL.
-Lines from the run of the bench at commit 2c93525 (ten runs passed, the two that must fail failed; the same at 9df6167)::
+Lines from the run of the bench at commit 2c93525 (ten runs passed, the two that must fail failed; the same lines in the run of ``.ci/run`` on a clean clone
+of 5f1fcbe)::
 
   eco_base_bench: test=bist fails on the release 1.0 RTL, as it must: BENCH FAIL bist: pa_ready 1 pc_ready 1
     pb_valid 0 pd_valid 0 at 107323142 during the BIST hold
@@ -69,7 +70,7 @@ Before and after
 
    * - Figure
      - Release 1.0 (closing run)
-     - Release 1.1 (sign-off run at 9df6167)
+     - Release 1.1 (sign-off run from a clean checkout of 5f1fcbe)
    * - Cells synthesized
      - 48,194
      - 48,294

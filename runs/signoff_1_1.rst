@@ -1,37 +1,50 @@
 Release 1.1 sign-off run
 ========================
 
-``make signoff`` was run from clean checkouts of commit adf4d63 and of commit 9df6167, which differ only in
-the slot-order train of the bench patch. Each built release 1.0 to placement (the frozen layout that the
-``[frozen]`` table compares with), then the release 1.1 tree from synthesis to the GDS and the final DEF
-with the fill, the project's own scripts and the views, the whole sign-off with the kit's extra DRC rules
-(``signoff run signoff/dvt_chip_eco.toml``), and the checks on sign-off's results. The layout of the two
-runs is the same (same RTL, scripts and thread count). The run at adf4d63 took 94 minutes, 80 of them the
-DRC.
+The closing run is ``make signoff`` from a clean checkout of commit 5f1fcbe, whose design, scripts and
+sign-off configuration are those of the release commit 6f282cc (the commits after it change documents and
+run records only). It built release 1.0 to placement (the frozen layout that the ``[frozen]`` table
+compares with), then the release 1.1 tree from synthesis to the GDS and the final DEF with the fill, the
+project's own scripts and the views, the whole sign-off with the kit's extra DRC rules (``signoff run
+signoff/dvt_chip_eco.toml``, signoff 1.6d), and the checks on sign-off's results. It took 116 minutes, 94
+of them the DRC, with the landing checks of ``make ci`` running beside it on other cores; the target
+exited 0.
 
-Sign-off gave **SIGNOFF OPEN** in both: 30 checks passed, ``routing:top_layer`` is open on its
-'tool:' row, and lock, levels and faults had nothing to judge (the tree lies outside the folder with the
-locked limits; faults were added to the configuration later, at c337e8f). From the report::
+Sign-off gave **SIGNOFF OPEN**: 31 checks passed, ``routing:top_layer`` is open on its 'tool:' row, and
+lock and levels had nothing to judge (the tree lies outside the folder with the locked limits; no macro is
+a hardened block). From the report::
 
-  PASS  frozen       4 of 4 items passed
-  PASS  crossings    20 of 20 items passed
-  PASS  drc          3 of 3 items passed, 4804 s
-  PASS  lvs          27 of 27 items passed, 1756 s
-  PASS  record       ...
-  OPEN  routing      5 of 6 items passed
-  SIGNOFF OPEN dvt_chip-eco (not signed off): 30 passed; open: routing; not applicable: lock, levels, faults
+  PASS  frozen       4 of 4 items passed, 249 s
+  PASS  crossings    20 of 20 items passed, 400 s
+  PASS  bench        17 of 17 items passed, 630 s
+  PASS  gatesim      24 of 24 items passed, 842 s
+  OPEN  routing      5 of 6 items passed, 860 s
+          fail top_layer: 70 nets above Metal5: core_clk on TopMetal2 at 1886.000 105.000 um, ...
+  PASS  mutants      2 of 2 items passed, 950 s
+  PASS  lvs          27 of 27 items passed, 1919 s
+  PASS  drc          3 of 3 items passed, 5626 s
+  PASS  faults       3 of 3 items passed, 343 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF OPEN dvt_chip-eco (not signed off): 31 passed; open: routing; not applicable: lock, levels
 
-The target's exit was 2 in both runs: after sign-off, ``make views-check`` failed on one figure. Check (a)
-compares a model built from sign-off's parasitics with sign-off's own timing facts, which hold the worst
-path at each endpoint. On this layout the worst hold path at ``u_port_c_rx.in_taken`` starts at
-``pc_ready`` (0.634 ns), so the hold path from ``pc_valid`` is not in the report::
+The record check passed on ``runs/signoff.csv`` as committed, whose dvt_chip-eco figures equal this run's
+(setup 0.322525 ns, hold 0.052833 ns, 48,294 cells, 65.555 mW), so the file was not renewed again. The
+three faults (release 1.0's io gate reset and command acknowledge, and the slot-order mutant) ran inside
+the whole run and were each caught.
 
-  FAIL pc_valid hold (?): the flat run holds no hold slack of pc_valid
+The views check passed: the model from sign-off's parasitics against sign-off's flat timing, 17 of 18
+within 0.020 ns and 1 not in the report (the hold figure of ``pc_valid``, hidden at its endpoint by the
+path from ``pc_ready``); each delivered model (slow, typical, fast) against the layout tool's flat timing
+of the filled parasitics at its own corner, 18 of 18 within 0.020 ns, with IOVDD at 3.00, 3.30 and 3.60 V.
+Each model is written in a session of its own with only its corner's Liberty loaded: the fast model's
+clock-to-output of ``pb_valid`` reads 2.43 to 3.95 ns over its load table, the slow one's 5.78 to
+8.98 ns. ``views-bad`` failed each of its bad inputs, as it must.
 
-Commit 6f282cc makes such a figure a skip where the report shows the path that hides it, and a failure
-otherwise (a new failing case). ``views-check`` and ``views-bad`` then passed on the views and sign-off
-results of the run at adf4d63: 17 of 18 within 0.020 ns and 1 not in the report; the figure stays checked
-against the layout tool's flat timing at all three corners.
+Earlier runs: ``make signoff`` from a clean checkout of adf4d63 (94 minutes, 80 of them the DRC) gave the
+same figures and SIGNOFF OPEN with 30 passed (faults not yet in the configuration); its target exited 2 on
+the views check's ``pc_valid`` hold figure, which 6f282cc turned into a 'not in the report' line where
+sign-off's report shows the path that hides it. A run from a clean checkout of 9df6167 was cut off by the
+machine's shutdown during its DRC; no figure here comes from it.
 
 Figures
 -------
@@ -88,11 +101,10 @@ layout tool's extraction with the fill grounded, a path from one of the six bank
 (``refit_bank_q2[1]`` to lane 3) is still the worst, at +0.357 ns. The worst hold path is the seg_in address
 from the deframer.
 
-Other scripts on the final layout, in the same runs: the chain flush (eight chains of 925, all pass), the
+Other scripts on the final layout, in the closing run: the chain flush (eight chains of 925, all pass), the
 four-state reset check, the gate-level BIST with its nine cases including io_reset (all pass, and
 ``gls-bist-bad`` fails its four bad cases), layout metrics (every macro clock pin inside its lead range),
 the floorplan check on the placed and the routed layout, fill timing and fill margin, the TAP files, the pin
 list, the views and the port timing table.
 
-Not run in these runs: the faults check (run alone in the release 1.1 tree at c337e8f: 3 of 3 caught) and
-``signoff run --release``.
+Not run: ``signoff run --release``, which allows nothing open.

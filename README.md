@@ -14,7 +14,8 @@ signal wires, with the supply nets and the fill hidden.
 ## Targets and measured results
 
 Release 1.1. Unless a row says otherwise, figures come from the closing run, `make signoff` from a clean
-checkout at commit 9df6167, and the same figures at adf4d63 (run record `runs/signoff_1_1.rst`).
+checkout at commit 5f1fcbe, which builds the release commit 6f282cc's design (run record
+`runs/signoff_1_1.rst`).
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -31,7 +32,7 @@ checkout at commit 9df6167, and the same figures at adf4d63 (run record `runs/si
 | Router violations, antenna | none | 0 violations; none | sign-off |
 | Static IR drop | 1.6% | 0.435% (5.22 mV) | sign-off |
 | Power, sustained workload | reported | 65.55 mW | sign-off |
-| DRC (main, extra and density rules) | clean | clean: 0 markers (4,804 s) | sign-off |
+| DRC (main, extra and density rules) | clean | clean: 0 markers (5,626 s) | sign-off |
 | LVS | clean | clean, 27 of 27 | sign-off |
 | Coverage | 90% of lines and branches | 98.6% of lines, 96.8% of branches | sign-off |
 | Mutants caught | 85% and 70% | 90% (27 of 30), 100% (20 of 20) (`runs/mutants.rst`) | sign-off |
@@ -40,13 +41,11 @@ checkout at commit 9df6167, and the same figures at adf4d63 (run record `runs/si
 
 ## Release 1.1
 
-Release 1.1 is commit 6f282cc; later commits change documents and run records only. `make signoff` from
-clean checkouts of 9df6167 and adf4d63 gave **SIGNOFF OPEN**: 30 checks passed, `routing:top_layer` is
-open on its 'tool:' row, and lock, levels and faults had nothing to judge. The target then exited 2 on one
-figure of the views check that sign-off's report cannot hold; 6f282cc mends the check, which then passed on
-the same results. The faults (release 1.0's io gate reset and command acknowledge, and the slot-order
-mutant) came in at c337e8f and were run alone: 3 of 3 caught. The chip is not signed off while the
-'tool:' row is open.
+Release 1.1 is commit 6f282cc; later commits change documents and run records only. `make signoff` from a
+clean checkout of 5f1fcbe gave **SIGNOFF OPEN**: 31 checks passed, the three faults among them (release
+1.0's io gate reset and command acknowledge, and the slot-order mutant, each caught), `routing:top_layer`
+is open on its 'tool:' row, and lock and levels had nothing to judge. The target exited 0. The chip is not
+signed off while the 'tool:' rows are open.
 
 It is a functional ECO on release 1.0 (`eco/README.rst`, run record `runs/eco_1_1.rst`): the RTL and bench
 changes are patches in `eco/`, applied to a copy of the tree and laid out again on the same floorplan.
