@@ -1,0 +1,44 @@
+# unit benches and mutant kills, run in the release 1.1 tree (make eco-unit, make eco-mutant-kills)
+UNIT_OUT := $(BUILD)/unit
+UNIT_CPUS ?= 12-14
+UNIT_RUN = python3 scripts/unit_runs.py --sim "$(SIMULATOR_RUN)" --cpus $(UNIT_CPUS)
+UNIT_BAD := tests/cases/unit_bad
+MUTANT_KILLS := $(sort $(wildcard tests/mutants/*/kill.txt))
+UNIT_CASES ?= tests/cases
+
+.PHONY: unit unit-cases mutant-kills unit-bad
+
+# the committed case files equal what their generators write now
+unit-cases:
+	rm -rf $(UNIT_OUT)/cases && mkdir -p $(UNIT_OUT)/cases
+	cp $(UNIT_CASES)/*_pc.hex $(UNIT_OUT)/cases/
+	python3 tests/unit/encfront_cases.py $(UNIT_OUT)/cases > $(UNIT_OUT)/encfront_cases.log
+	python3 tests/unit/refit_cases.py $(UNIT_OUT)/cases > $(UNIT_OUT)/refit_cases.log
+	diff -rq $(UNIT_CASES)/encfront $(UNIT_OUT)/cases/encfront
+	for set in typical dense mixed limits; do diff -rq $(UNIT_CASES)/refit_$$set $(UNIT_OUT)/cases/refit_$$set || exit 1; done
+	@echo "unit-cases: the port C and refit case files match their generators"
+
+unit: unit-cases
+	$(UNIT_RUN) --runs tests/unit/runs.txt --out $(UNIT_OUT)/runs
+
+mutant-kills:
+	$(UNIT_RUN) --kills 'tests/mutants/*/kill.txt' --expect-kills $(words $(MUTANT_KILLS)) --out $(UNIT_OUT)/kills
+
+# each check fails on its bad input
+unit-bad:
+	rm -rf $(UNIT_OUT)/bad && mkdir -p $(UNIT_OUT)/bad/cases
+	! $(UNIT_RUN) --runs $(UNIT_BAD)/runs.txt --out $(UNIT_OUT)/bad/runs > $(UNIT_OUT)/bad/runs.log 2>&1
+	grep "^FAIL encfront_wrong_events: ERROR" $(UNIT_OUT)/bad/runs.log
+	grep "^FAIL infra_cfg_marked: passes, but the list marks it a miss" $(UNIT_OUT)/bad/runs.log
+	! $(UNIT_RUN) --kills '$(UNIT_BAD)/comment_only/kill.txt' --out $(UNIT_OUT)/bad/kills > $(UNIT_OUT)/bad/kills.log 2>&1
+	grep "^FAIL comment_only: mutant not killed" $(UNIT_OUT)/bad/kills.log
+	! $(UNIT_RUN) --kills '$(UNIT_BAD)/unknown_key/kill.txt' --out $(UNIT_OUT)/bad/keys > $(UNIT_OUT)/bad/keys.log 2>&1
+	grep "^FAIL .*unknown_key/kill.txt line 3: not understood" $(UNIT_OUT)/bad/keys.log
+	! $(UNIT_RUN) --kills '$(UNIT_BAD)/no_such/kill.txt' --out $(UNIT_OUT)/bad/none > $(UNIT_OUT)/bad/none.log 2>&1
+	grep "^FAIL no kill entries match" $(UNIT_OUT)/bad/none.log
+	cp -r tests/cases/. $(UNIT_OUT)/bad/cases/
+	echo 0 > $(UNIT_OUT)/bad/cases/encfront/tb_errors_events.hex
+	! $(MAKE) --no-print-directory unit-cases UNIT_CASES=$(UNIT_OUT)/bad/cases UNIT_OUT=$(UNIT_OUT)/bad/stale \
+	  > $(UNIT_OUT)/bad/stale.log 2>&1
+	grep "tb_errors_events.hex .*differ" $(UNIT_OUT)/bad/stale.log
+	@echo "unit-bad: every check failed on its bad input, as it must"
