@@ -27,7 +27,7 @@ eco-frozen: $(PNR)/place_detail.odb
 # lock against the top folder, then the landing checks of the ECO's tree
 ci: eco-tree
 	$(SIGNOFF) run signoff/dvt_chip.toml --only lock --out $(BUILD)/signoff/lock
-	$(ECO_MAKE) ci-level bench-probes bench-probes-bad bench-probes-hold-mutant unit unit-bad
+	$(ECO_MAKE) ci-level bench-probes bench-probes-bad bench-probes-hold-mutant unit unit-bad mutant-kills
 	$(MAKE) eco-bench-base
 
 # the frozen design to placement, then the ECO from its netlist to the GDS and its whole sign-off;

@@ -5,6 +5,7 @@ UNIT_RUN = python3 scripts/unit_runs.py --sim "$(SIMULATOR_RUN)" --cpus $(UNIT_C
 UNIT_BAD := tests/cases/unit_bad
 MUTANT_KILLS := $(sort $(wildcard tests/mutants/*/kill.txt))
 UNIT_CASES ?= tests/cases
+UNIT_GENERATORS := $(sort $(wildcard tests/mutants/*/make_*.py tests/cases/*/make_*.py))
 
 .PHONY: unit unit-cases mutant-kills unit-bad
 
@@ -16,7 +17,16 @@ unit-cases:
 	python3 tests/unit/refit_cases.py $(UNIT_OUT)/cases > $(UNIT_OUT)/refit_cases.log
 	diff -rq $(UNIT_CASES)/encfront $(UNIT_OUT)/cases/encfront
 	for set in typical dense mixed limits; do diff -rq $(UNIT_CASES)/refit_$$set $(UNIT_OUT)/cases/refit_$$set || exit 1; done
-	@echo "unit-cases: the port C and refit case files match their generators"
+	python3 tests/unit/decode_cases.py $(UNIT_OUT)/cases > $(UNIT_OUT)/decode_cases.log
+	for file in decode_dense.mem decode_dense.exp decode_stress.mem decode_stress.exp; do \
+	  cmp $(UNIT_CASES)/$$file $(UNIT_OUT)/cases/$$file || exit 1; done
+	rm -rf $(UNIT_OUT)/gen && mkdir -p $(UNIT_OUT)/gen/tests && ln -s $(CURDIR)/model $(UNIT_OUT)/gen/model \
+	  && ln -s $(CURDIR)/tests/unit $(UNIT_OUT)/gen/tests/unit
+	for generator in $(UNIT_GENERATORS); do folder=$$(dirname $$generator); \
+	  mkdir -p $(UNIT_OUT)/gen/$$folder && cp -r $$folder/. $(UNIT_OUT)/gen/$$folder/ && \
+	  python3 $(UNIT_OUT)/gen/$$generator > /dev/null && diff -rq $$folder $(UNIT_OUT)/gen/$$folder || exit 1; \
+	done
+	@echo "unit-cases: the port C, refit and decoder case files and the $(words $(UNIT_GENERATORS)) generated case folders match their generators"
 
 unit: unit-cases
 	$(UNIT_RUN) --runs tests/unit/runs.txt --out $(UNIT_OUT)/runs
