@@ -704,3 +704,11 @@ these outcomes are recorded as they are:
   or ``io_rst_n`` keeps it from taking one across the second commit (from reading ``slot_xfer``). A train of
   ``io_rst_n`` pulses does so, and port D then takes the older slot first (reset table above). The chip
   bench reaches that choice in ``test=io_reset``, which starts with such a train.
+* A DIF block whose code would place a coefficient past scan position 63 is not ended there when the code
+  is read in the second or third pass of the segment, so the rest of that segment's run/level words on
+  port B are misaligned. Within the block's own area the block is ended as the DV format requires. Such a
+  code appears only in a corrupt segment; the unit run ``decode_vld_overrun`` shows it.
+* A core reset a few core_clk cycles after the decoder releases an input slot can hand the released slot
+  to the decoder again, since the release has not yet reached the io_clk side. This was seen in the slot
+  hand-over unit bench, about once in 40 resets placed at random; its effect at the chip's ports was not
+  traced.

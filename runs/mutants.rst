@@ -184,3 +184,121 @@ survivors remain:
   ``make bench-probes-hold-mutant`` applies exactly this mutation to a copy and requires the probe runs to
   fail, which they do (``BENCH FAIL enable of u_fifo_b: MEN 0 at the first core_clk pulse at 106530891, 1 at
   the last io_clk pulse before it``). Sign-off's check, which runs only the main bench, still counts it.
+
+Release 1.1, other draws
+------------------------
+
+Sign-off's mutants check was run on the release 1.1 tree of the closing run with two other draws
+(``signoff run signoff/dvt_chip_eco.toml --only mutants --seed 3`` and ``--seed 4``, signoff 1.6d). Both
+miss the bar, since the chip bench alone decides them::
+
+  FAIL  mutants      1 of 2 items passed, 497 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+  FAIL  mutants      1 of 2 items passed, 508 s
+          fail all: 76.667 % (at least 85), 23 of 30 caught (5 others proved equivalent)
+
+Each of their 22 survivors was answered by a unit bench that kills it or by an argument that it is
+equivalent. A kill is a folder of ``tests/mutants/`` with the bench, the mutation as a patch on the release
+1.1 RTL and the failure line that the mutant must give. ``make eco-mutant-kills`` (in ``make ci``) runs
+each bench on the release 1.1 RTL, where it must pass, and on a copy with the patch, where it must fail
+with that line. It killed 16 of 16 in 6 seconds. The benches check rules of the specification at the
+module's pins (the BIST fail bits at the TAP, the slot hand-over rules, the refit's fits and port D bytes
+against the model), not the mutated signal. Case files are written by a generator in each folder, which
+``make eco-unit`` holds to them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 22 28
+
+   * - Draw
+     - Survivor
+     - Answer
+     - Mutant run
+   * - 3, 94
+     - ``mbist.sv:214``, ``!port_b`` inverted in the port A memory enable
+     - ``bist_port_a_fail_bits``
+     - ``FAIL port A of u_seg_in stuck: status 0006, expected 000a``
+   * - 3, 110
+     - ``mbist.sv:216``, ``!stop`` stuck at 1 in the port B memory enable
+     - ``bist_port_b_fail_bits``
+     - ``FAIL port B of u_seg_in stuck: status 0006, expected 0012``
+   * - 4, 30
+     - ``A_BIST_WEN`` of ``u_coef1`` stuck at 1
+     - ``bist_stuck_cells``
+     - ``FAIL cell of u_coef1 stuck: status 0006, expected 4002``
+   * - 4, 90
+     - ``status_regs.sv:107``, ``!status_ack`` inverted in the snapshot enable
+     - ``status_snapshot_held``
+     - ``FAIL status_data changed ... while status_ack was high``
+   * - 3, 5
+     - ``dvt_chip.sv:124``, the ``test_mode`` pad stuck at 0
+     - ``pad_test_mode``
+     - ``FAIL test_mode pad: release took 18 edges in test mode and 18 in functional mode``
+   * - 4, 27
+     - ``rst_sync.sv:25``, the core reset bypass input inverted
+     - ``reset_test_mode_bypass``
+     - ``FAIL test mode entry: core reset 0, core pad 1``
+   * - 4, 29
+     - ``clk_gate.sv:8``, the clock of a MAC's ``p``/``q`` gate inverted
+     - ``mac_gated_registers``
+     - ``FAIL functional cycle 15: result[7] 8024, expected 5e64``
+   * - 3, 21
+     - ``mac_unit.sv:103``, ``p`` never reset
+     - ``mac_reset_clears``
+     - ``FAIL after power-on reset cycle 3: result[7] xxxx, expected 0000``
+   * - 3, 8
+     - ``slot_xfer.sv:133``, the held term stuck at 0 (output hand-over)
+     - ``slot_xfer_held``
+     - ``FAIL ... slot 0 offered to the producer while the consumer holds it``
+   * - 4, 9
+     - ``slot_xfer.sv:137``, the release term stuck at 1 (input hand-over)
+     - ``slot_xfer_redo``
+     - ``FAIL ... token 6 cut by a consumer reset was not taken again``
+   * - 3, 3; 3, 101; 4, 0
+     - ``trial_lane.sv:204``, ``:169`` and ``:192`` (block excess bit, zero-group run constant, saturation
+       flag)
+     - ``lane_block_over_bit``, ``lane_zero_group_run``, ``lane_saturation_reset``
+     - ``FAIL segment 0 qno 15: lane 0 fit 0, expected 1`` and the like
+   * - 4, 16
+     - ``level_select.sv:29``, a bit of ``block_shift`` stuck at 0
+     - ``level_area3_shift``
+     - ``FAIL segment 0 qno 12: lane 3 fit 0, expected 1``
+   * - 3, 22
+     - ``requant_levels.sv:20``, a bit of ``scaled`` stuck at 1
+     - ``requant_step5_nonzero``
+     - ``FAIL port D segment 0 byte 4: 7f, expected ff``
+   * - 4, 100
+     - ``vld.sv:1206``, the coefficient load condition stuck at 0
+     - ``decoder_coefficient_limit``
+     - ``FAIL segment 0 word 4: got 0101 expected 9000``
+
+The mutations of ``trial_lane`` and ``level_select`` are in one lane of the netlist, and their patches change
+the module, so every lane. The patch of draw 4, 30 ties the pin at the ``u_coef1`` instance of
+``dvt_core.sv`` only.
+
+Six survivors are equivalent, as read from the RTL:
+
+* Draw 3, 92 (``clk_mux.sv:77``, the ``test_mode`` term of ``test_mode && scan_en`` stuck at 1 at one gate).
+  The gate then follows ``scan_en`` alone, which differs only with ``scan_en`` high and ``test_mode`` low,
+  a state the specification excludes (Test, section Scan).
+* Draw 4, 97 (``mbist.sv:123``, the ``if (stop)`` match inverted for ``second_op``). ``second_op`` stays set
+  only after a stopped run, and each march starts in its first element, where ``second_op`` is unused and
+  cleared in one cycle. Outside the march only ``bist_data`` differs, which the memories read only in write
+  cycles of the march.
+* Draw 4, 33 (``dvt_core.sv:239``, the port A read enable of ``u_seg_out`` stuck at 1). In the kit's memory
+  model it only changes the output register after a write, and the encoder and the BIST take each word two
+  cycles after the read that loads it. It costs read power in write cycles.
+* Draw 3, 106 (``rl_expand.sv:394``, ``~op_valid`` stuck at 0 in ``op_ready``). With ``op_valid`` low the
+  other term is already 1.
+* Draw 3, 107 (``vlc_enc.sv:737``, the ``enc_start`` match stuck at 1 for ``spill_pending``). The refit
+  controller raises ``enc_start`` only while the encoder is idle, and both share a reset, so the match is
+  only taken in the idle state, where both versions agree. The encoder alone is not equivalent.
+* Draw 4, 92 (``vld.sv:591``, the ``S_BLOCK`` match inverted for ``space_room``). The register is read
+  only when a block is issued, which never happens in the first cycle after ``S_BLOCK``, and in that cycle
+  the mutant loads it from the same unchanged values.
+
+For the first five, formal runs on the module alone (or on the refit controller with the encoder) agreed,
+each failing on a deliberately broken copy. They were made in a scratch folder and are not committed, so
+they are not repeatable from the repository; the arguments above stand in their place. For the sixth the
+formal run was undecided, and the argument rests on the RTL and on simulations of a mutated copy that
+matched the design word for word on every decoder case.

@@ -48,10 +48,29 @@ Weaknesses
   bench-probes``, since sign-off's bench may not reach inside the chip; on netlists the gate-level BIST watches the mux gates instead.
 * A held port D byte was seen to change after port C resumed in the middle of a segment after a BIST
   hold, an input outside the specification; it was not diagnosed further.
-* Sign-off's default mutant draw passes (27 of 30, 20 of 20), but other draws of the release 1.1 tree
-  (``--only mutants --seed N``, not part of any make target) found weaker spots: seed 2 passed with five
-  survivors, seeds 3 and 4 missed the bar of 85% (survivors in ``slot_xfer``, ``clk_mux``, ``mbist``,
-  ``vlc_enc``, ``vld``, ``trial_lane`` and others). These survivors have no better test yet.
+* Sign-off's default mutant draw passes (27 of 30, 20 of 20), but its draws 3 and 4 miss the bar of 85%
+  (83% and 77%), since sign-off runs only the chip bench. Each of their 22 survivors has a unit bench that
+  kills it (16, ``make eco-mutant-kills``) or an argument that it is equivalent (6); the formal runs behind
+  five of the arguments are not committed (Mutants, section Release 1.1, other draws).
+* The decoder does not end a block at a code that would go past scan position 63 when the code is read in
+  the second or third pass, against the DV format chapter's three-pass decoding rule; the rest of that
+  segment's output is then misaligned. The unit run ``decode_vld_overrun`` (vectors of
+  ``tests/cases/decode_overrun``) fails on it and is kept in ``make eco-unit`` as a listed miss. The cause
+  was read from the RTL (the position count starts again at each item of those passes), not traced. Such a
+  code appears only in a corrupt input segment. The interface chapter lists it (section Where requests
+  meet, Known limitations).
+* A core reset a few cycles after the decoder releases an input slot can hand the released slot over
+  again, since its done level has not yet reached the producer's side. A probe of the slot hand-over unit
+  bench saw it once in about 40 resets. The interface chapter now lists it (Known limitations), and the
+  unit bench ``slot_xfer_redo`` keeps its resets out of that window.
+* With no decode traffic in test mode, port B sends only the abort word, so the scan-out wiring of
+  ``pb_data`` in the chip top is not reached by ``pad_test_mode``.
+* The unit benches of ``tests/unit`` were run by hand during development, and ``make ci`` runs them only
+  since release 1.1's closing run (``make eco-unit``, 42 runs and one listed miss). The decoder unit
+  vectors had no committed generator: ``tests/unit/decode_cases.py`` now writes ``decode_dense`` exactly
+  as committed, but the recipe of the old ``decode_stress`` set was not found, so that set was replaced by
+  a generated one of the same kind. The VLD unit bench passes on an empty expectation file; ``make
+  eco-unit`` holds the files to their generator, which covers the committed cases only.
 * The sign-off rtl check rests 181 of about 24,000 compare points (the chroma multipliers) on random
   cycles, not a proof.
 * Every macro clock pin leads its registers by less than the lead for input hold without a hold cell, so

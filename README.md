@@ -41,7 +41,7 @@ checkout at commit 5f1fcbe, which builds the release commit 6f282cc's design (ru
 
 ## Release 1.1
 
-Release 1.1 is commit 6f282cc; later commits change documents and run records only. `make signoff` from a
+Release 1.1 is commit 6f282cc; later commits change documents, run records and unit benches only. `make signoff` from a
 clean checkout of 5f1fcbe gave **SIGNOFF OPEN**: 31 checks passed, the three faults among them (release
 1.0's io gate reset and command acknowledge, and the slot-order mutant, each caught), `routing:top_layer`
 is open on its 'tool:' row, and lock and levels had nothing to judge. The target exited 0. The chip is not
@@ -73,13 +73,15 @@ scripts as they were.
 ## Open
 
 `routing:top_layer` and `parasitics:fill` ('tool:' rows, so the chip is not signed off); three mutant
-survivors of the default draw, two equivalent and one killed only by the probe bench, and weaker spots in
-other draws; the cell count; the other weaknesses in `runs/open.rst`.
+survivors of the default draw, two equivalent and one killed only by the probe bench; sign-off's draws 3
+and 4 below the bar, with their survivors answered by unit benches (`runs/mutants.rst`); the decoder's
+pass-2 and pass-3 overrun on a corrupt segment, a listed miss; the cell count; the other weaknesses in
+`runs/open.rst`.
 
 ## Building
 
-The test command is `make ci` (`.ci/run` calls it): the landing checks of the release 1.1 tree, the lock,
-and the new bench on the release 1.0 RTL. `make signoff` builds release 1.0 to placement, then release 1.1
+The test command is `make ci` (`.ci/run` calls it): the landing checks of the release 1.1 tree with its
+unit benches and mutant kills, the lock, and the new bench on the release 1.0 RTL. `make signoff` builds release 1.0 to placement, then release 1.1
 from synthesis to the GDS, its own scripts, the hand-off views and the whole sign-off
 (`signoff run signoff/dvt_chip_eco.toml`). It needs the installed sign-off command `signoff`, the IHP SG13G2
 kit at `$PDK_ROOT` and the OpenROAD flow's platform at `$FLOW_HOME`; `tools/README.rst` lists the programs
