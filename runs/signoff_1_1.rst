@@ -108,3 +108,7 @@ the floorplan check on the placed and the routed layout, fill timing and fill ma
 list, the views and the port timing table.
 
 Not run: ``signoff run --release``, which allows nothing open.
+
+Landing checks: ``.ci/run`` on a clean clone of commit 30c8961, with an empty HOME and only PATH set,
+passed in 18 minutes (exit 0), the unit benches (42 runs passed, one listed miss) and the mutant kills
+(16 of 16) included.
