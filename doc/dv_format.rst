@@ -515,13 +515,24 @@ Decoding:
    macroblock's pool, in macroblock order. The blocks that have not ended
    resume in macroblock order and block order.
 
-A block ends at its EOB code or at a code that would place a coefficient
-beyond scan position 63 (that coefficient is dropped). A block that has not
-ended when the segment's pool runs out ends after its last complete code:
-the decoder emits what it has decoded and an EOB word. The bits of an
-incomplete code are dropped. Zero coefficients that no later coefficient
-follows are not emitted, and the run of an emitted coefficient counts every
-zero position before it, including those of amplitude-0 codes.
+A block ends at its EOB code or at the first code that would move it
+beyond scan position 63, in whichever pass that code is read. Every code
+moves the position by its run + 1, counted from 0 before the first AC code,
+so a code of amplitude 0 can end a block too. A code of rule 3 is two codes
+to the decoder, and the first of them ends the block when it alone takes
+the position past 63. The ending code places no coefficient, and its bits count as
+read. In pass 1 the bits after it are the block's free bits. In passes 2
+and 3 the next block that has not ended reads on from the bit after it.
+These rules apply to corrupt segments as they stand: a bit string that no
+encoder wrote is decoded like any other, and what it gives on port B is
+listed in Interface, section Run/level words.
+
+A block that has not ended when the segment's pool runs out ends after its
+last complete code: the decoder emits what it has decoded and an EOB word.
+The bits of an incomplete code are dropped. Zero coefficients that no
+later coefficient follows are not emitted, and the run of an emitted
+coefficient counts every zero position before it, including those of
+amplitude-0 codes.
 
 Fallback placement
 ~~~~~~~~~~~~~~~~~~

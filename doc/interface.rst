@@ -129,6 +129,40 @@ macroblocks, each a header, Y0 to Y3, then Cr and Cb of source A and Cr and Cb o
 from source A and Y2 and Y3 from source B. A square edge macroblock has one source, so all four luma
 blocks come from A and only Cr and Cb of A follow.
 
+Every segment that the deframer completes is decoded and sent, also one whose payload is corrupt, as
+after a tape dropout. Such a segment has the words of any other segment: its header, then five
+macroblocks with STA and QNO as received, each with six blocks of a DC word, AC words and an EOB word. No
+abort word is sent for it and nothing is concealed. The AC words follow from the decoding rules of DV
+bitstream format, section Three-pass distribution, applied to the bits as they stand. No AC word places
+a coefficient beyond scan position 63, so port C words made from them are never void for that reason.
+The decoder counts what it finds in bits 23:16 of ERR_COUNT and nowhere else. Port D carries nothing of
+a corrupt input segment itself, only the encoding of what the format processor returns on port C.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Corrupt bits
+     - Port B words
+   * - A code that would move a block beyond scan position 63, read in pass 1
+     - The block ends at that code, which gives no word, and its EOB word follows. The bits after the
+       code are free bits of the block and go to its macroblock's pool.
+   * - Such a code read in pass 2 or pass 3
+     - The block ends at that code as in pass 1. The next block that has not ended, in the order of that
+       pass, reads on from the bit after the code, so it takes the rest of the ended block's bits as its
+       own.
+   * - A block that has not ended when the segment's pool runs out
+     - The words of its complete codes, then its EOB word. An incomplete last code and zeros that no
+       coefficient follows give no word. A block that had no bits left to read in pass 3 ends with the
+       words it had.
+   * - A code word that the encoder never writes (the 13-bit code for a run of 0 to 5, the 16-bit
+       escape for an amplitude of 1 to 22, the 15-bit escape of amplitude 0, a code of amplitude 0 that
+       no code of run 0 and amplitude 1 or more follows)
+     - Decoded by its table entry like any other code. The code is complete, so every bit string
+       decodes and there is no invalid code word.
+   * - DC, DCT mode, class, STA or QNO bits
+     - Sent as received.
+
 Port C can carry at most about 1,000 words an output segment, headers included, while the chip keeps one
 segment every 2,400 core cycles. A denser segment is still converted exactly, at a lower rate.
 
@@ -455,6 +489,11 @@ Port C words
    * - On port A, a segment opening or an unexpected video block while a segment is open
      - Defined in DV bitstream format, section DIF blocks.
      - ``test=errors``
+   * - On port A, a complete video segment whose payload is corrupt
+     - Decoded and sent whole on port B, as given under Run/level words. Nothing is voided or counted
+       outside bits 23:16, and the segments after it are decoded as usual.
+     - ``test=errors`` (codes past position 63 read in each pass, a block cut by the segment's end,
+       codes that the encoder never writes)
 
 Resets
 ~~~~~~
@@ -488,6 +527,13 @@ Resets
      - The slot is dropped whole, unless port D takes it in the io_clk cycles before the crossing reset
        reaches io_clk; it is then sent whole. No partial segment appears on port D.
      - ``test=core_reset``
+   * - ``core_rst_n`` or the BIST hold just after the decoder releases an input slot
+     - A slot that the decoder has released is never handed to it again, whatever core_clk cycle the reset
+       is asserted in, also before the release has reached io_clk. The release is acted on at the core_clk
+       edge at which the hand-over samples it. Only a slot that the decoder still held at that edge is
+       decoded again from its start. The released slot returns to the deframer once the crossing reset is
+       over.
+     - ``test=core_reset``; slot hand-over unit bench
    * - ``io_rst_n`` during a port A transfer
      - Defined in Clocks, resets and modes, section Resets.
      - ``test=io_reset``
@@ -506,6 +552,15 @@ Resets
        D, except one whose slot commit falls inside the crossing reset, which is lost (see Known
        limitations). The segment that was open on port C is dropped.
      - ``test=io_reset``
+   * - Port C resumed in the middle of a segment after a reset or the BIST hold
+     - A segment cut on port C by ``core_rst_n``, ``io_rst_n`` or the BIST hold is outside this
+       specification if the format processor sends the rest of it after port C reopens. The chip takes
+       those words and discards every one of them up to the next segment header, which opens a segment as
+       usual. The discarded words produce nothing on port D and count nothing, except a word with a parity
+       error, which counts one in bits 7:0 of ERR_COUNT. An offer on port D is not affected: once
+       ``pd_valid`` is high after the hold, ``pd_valid``, ``pd_data`` and ``pd_sob`` stay unchanged until
+       the byte is taken, whatever port C carries.
+     - ``test=bist_rules``
    * - ``io_rst_n`` during a port D transfer
      - Port D sends no remainder of the interrupted segment, whose slot returns to the encoder. Its next
        byte is byte 0, with ``pd_sob`` high, of the next committed slot.
@@ -602,7 +657,7 @@ Test access port and BIST
    * - BIST stop during a run; stop with no run
      - A stop that reaches core_clk while busy is high ends the run: busy falls within 8 core_clk
        cycles, done and pass are clear and the fail bits found so far are kept. This holds in every cycle of
-       the run, the switch-on of BIST_EN and the cycles after the last march operation included, and also
+       the run, the edge at which busy rises, the switch-on of BIST_EN and the cycles after the last march operation included, and also
        while ``io_rst_n`` is held low, since the handover back does not wait for the io side. A stop with no
        run in progress changes nothing: not done, pass, the fail bits or the data ports. The result 000 of
        the Stop BIST sequence (Test access port, section Sequences) holds for a stop during a run.

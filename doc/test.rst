@@ -124,7 +124,11 @@ The elements are: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0. Ever
 cycle, so a sweep of 512 addresses takes 10 x 512 = 5,120 cycles, and the two sweeps 10,240 cycles, or
 about 87 us at 118 MHz with the clock handovers. The 256-word macros are enabled for addresses 0 to 255
 of the same sweep. The data background is solid, every bit of a word written with the same value. A stop
-taken in any state of a run ends it within 8 core_clk cycles and leaves done and pass low.
+taken in any state of a run ends it within 8 core_clk cycles and leaves done and pass low. This includes
+a stop that reaches the controller at the edge at which it takes the start and busy rises: the run goes
+straight to ``CLOCK_OFF`` without switching a clock, busy falls at the next edge, and the status is that of
+any stopped run (done and pass low, fail bits clear). A BIST_CTRL command 11 with no run in progress
+reaches the controller as a start alone, so it still starts a run.
 
 .. list-table:: Fail bits
    :header-rows: 1

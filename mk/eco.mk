@@ -11,7 +11,7 @@ ECO_MAKE = $(MAKE) -C $(ECO_TREE) SIGNOFF_CONFIG=signoff/dvt_chip_eco.toml SIGNO
   VIEWS_COMMIT=$(ECO_COMMIT)
 export VIEWS_COMMIT
 
-.PHONY: ci signoff eco-tree eco-frozen
+.PHONY: ci-1.1 signoff-1.1 eco-tree eco-frozen
 eco-tree:
 	scripts/eco_tree.sh $(ECO_TREE) $(ECO_RTL_PATCH) $(ECO_BENCH_PATCH)
 
@@ -24,15 +24,15 @@ eco-frozen: $(PNR)/place_detail.odb
 	@mkdir -p $(ECO)/build/frozen
 	cp $(PNR)/place_detail.def $(ECO)/build/frozen/place_detail.def
 
-# lock against the top folder, then the landing checks of the ECO's tree
-ci: eco-tree
+# lock against the top folder, then the landing checks of the release 1.1 tree
+ci-1.1: eco-tree
 	$(SIGNOFF) run signoff/dvt_chip.toml --only lock --out $(BUILD)/signoff/lock
 	$(ECO_MAKE) ci-level bench-probes bench-probes-bad bench-probes-hold-mutant unit unit-bad mutant-kills
 	$(MAKE) eco-bench-base
 
-# the frozen design to placement, then the ECO from its netlist to the GDS and its whole sign-off;
+# the frozen design to placement, then release 1.1 from its netlist to the GDS and its whole sign-off;
 # the worst-path table is copied back to runs/
-signoff: eco-tree eco-frozen
+signoff-1.1: eco-tree eco-frozen
 	$(ECO_MAKE) signoff-level; status=$$?; \
 	  cp $(ECO_TREE)/runs/worst_paths.rst runs/worst_paths.rst; exit $$status
 

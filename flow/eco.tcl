@@ -1,0 +1,266 @@
+source [file dirname [info script]]/corners.tcl
+
+# the routed database of the frozen release
+read_db $::env(ECO_START_DB)
+if {[info exists ::env(ROUTE_TOOL_SETTINGS)]} {
+  source $::env(ROUTE_TOOL_SETTINGS)
+}
+set ::clock_tree_built 1
+read_sdc $sdc
+source $platform/setRC.tcl
+add_test_modes
+set_dont_use $dont_use
+set_routing_layers -signal Metal2-Metal5
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_slack eco_start
+
+proc is_fill {inst} {
+  return [string match "sg13g2_fill_*" [[$inst getMaster] getName]]
+}
+
+# places and pins of the start, to count what the change moves and which wires it touches
+proc net_key {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]:[[$inst getMaster] getName]:[$inst getLocation]:[$inst getOrient]"
+  }
+  return [lsort $pins]
+}
+set start_place [dict create]
+foreach inst [$block getInsts] {
+  if {![is_fill $inst]} {
+    dict set start_place [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+}
+set start_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] == "SIGNAL" || [$net getSigType] == "CLOCK"} {
+    dict set start_nets [$net getName] [net_key $net]
+  }
+}
+
+# the patch as database edits
+proc find_inst {name} {
+  set inst [$::block findInst $name]
+  if {$inst == "NULL"} {
+    error "eco: no instance $name"
+  }
+  $inst setDoNotTouch 0
+  return $inst
+}
+proc find_net {name} {
+  set net [$::block findNet $name]
+  if {$net == "NULL"} {
+    error "eco: no net $name"
+  }
+  $net setDoNotTouch 0
+  return $net
+}
+proc eco_net {name} {
+  odb::dbNet_create $::block $name
+}
+proc eco_remove {name} {
+  odb::dbInst_destroy [find_inst $name]
+}
+set new_cells {}
+proc eco_cell {name master} {
+  set cell [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  lappend ::new_cells $cell
+}
+proc eco_connect {name pin net} {
+  set iterm [[find_inst $name] findITerm $pin]
+  if {$iterm == "NULL"} {
+    error "eco: $name has no pin $pin"
+  }
+  if {[$iterm getNet] != "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect [find_net $net]
+}
+proc eco_drop_net {name} {
+  set net [find_net $name]
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+
+# fillers come back once the new cells have their places
+remove_fillers
+global_route -start_incremental
+source $::env(ECO_EDITS)
+puts "eco: [llength $new_cells] cells added by the patch"
+
+# each new cell starts at the middle of the cells it is wired to, over nets of up to 20 pins, those
+# between new cells last
+proc middle {inst} {
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net == "NULL" || [$net getSigType] != "SIGNAL" || [llength [$net getITerms]] > 20} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell != $inst && [$cell isPlaced]} {
+        lassign [$cell getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+  }
+  if {[llength $xs] == 0} {
+    return {}
+  }
+  return [list [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
+}
+for {set round 0} {$round < 4} {incr round} {
+  foreach cell $new_cells {
+    set place [middle $cell]
+    if {$place != {}} {
+      $cell setLocation {*}$place
+      $cell setPlacementStatus PLACED
+    }
+  }
+}
+foreach cell $new_cells {
+  if {![$cell isPlaced]} {
+    error "eco: [$cell getName] has no placed neighbour"
+  }
+}
+
+# only cells that are new or changed in size move
+proc hold_start_cells {} {
+  set held {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] == "PLACED" && [dict exists $::start_place $name]
+        && [lindex [dict get $::start_place $name] 0] == [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  return $held
+}
+proc release {held} {
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+proc legalise {} {
+  set held [hold_start_cells]
+  detailed_placement
+  release $held
+}
+
+# the new cells are spread over the free sites around their neighbours, so that they do not pile up in the
+# gaps next to the logic they replace
+set held [hold_start_cells]
+global_placement -incremental -density 0.6 -keep_resize_below_overflow 0
+detailed_placement
+release $held
+
+# wires of nets whose pins changed or moved are routed again
+proc clear_changed_wires {} {
+  set count 0
+  foreach net [$::block getNets] {
+    if {[$net getSigType] != "SIGNAL" && [$net getSigType] != "CLOCK"} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $::start_nets $name] || [dict get $::start_nets $name] != [net_key $net]} {
+      set wire [$net getWire]
+      if {$wire != "NULL"} {
+        odb::dbWire_destroy $wire
+        incr count
+      }
+    }
+  }
+  return $count
+}
+puts "eco: [clear_changed_wires] wires cleared after the patch"
+global_route -end_incremental -congestion_report_file $build/route_congestion.rpt
+
+# timing and hold on the global routes of the changed nets, with every other cell in its place
+estimate_parasitics -global_routing
+report_slack eco_global
+# the start's cells keep their size and place: repair sizes the new cells and adds buffers
+set kept {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_place [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend kept $inst
+  }
+}
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_cell_moves
+repair_timing -hold -hold_margin 0.1 -skip_cell_moves
+foreach inst $kept {
+  $inst setDoNotTouch 0
+}
+legalise
+puts "eco: [clear_changed_wires] wires cleared after repair"
+global_route -end_incremental -congestion_report_file $build/route_congestion.rpt
+estimate_parasitics -global_routing
+report_slack eco_repaired
+
+detailed_route -output_drc $build/route_drc.rpt -verbose 1
+for {set round 0} {$round < 3 && [check_antennas -report_file $build/route_antennas.rpt] > 0} {incr round} {
+  set held [hold_start_cells]
+  repair_antennas sg13g2_antennanp
+  detailed_placement
+  release $held
+  detailed_route -output_drc $build/route_drc.rpt -verbose 1
+}
+
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+
+save_stage route
+write_verilog -remove_cells [get_lib_cells {sg13g2_fill_*}] $build/route.v
+
+# what the change did to the start's cells
+set added 0
+set moved 0
+set resized 0
+set present [dict create]
+foreach inst [$block getInsts] {
+  if {[is_fill $inst]} {
+    continue
+  }
+  set name [$inst getName]
+  dict set present $name 1
+  if {![dict exists $start_place $name]} {
+    incr added
+    continue
+  }
+  lassign [dict get $start_place $name] master location orient
+  if {$master != [[$inst getMaster] getName]} {
+    incr resized
+  }
+  if {$location != [$inst getLocation] || $orient != [$inst getOrient]} {
+    incr moved
+    puts "eco: moved $name from $location to [$inst getLocation]"
+  }
+}
+set removed 0
+foreach name [dict keys $start_place] {
+  if {![dict exists $present $name]} {
+    incr removed
+  }
+}
+puts "eco: $added cells added, $removed removed, $resized resized, $moved moved"
+
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_clocks route
+report_slack route

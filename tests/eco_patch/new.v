@@ -1,0 +1,24 @@
+module top(clk, rst_n, a, b, y);
+  input clk;
+  input rst_n;
+  input a;
+  input b;
+  output y;
+  wire a_in;
+  wire b_in;
+  wire m1;
+  wire m3;
+  wire m4;
+  wire q1;
+  wire q2;
+  wire q3;
+  sg13g2_buf_1 u_a (.A(a), .X(a_in));
+  sg13g2_buf_1 u_b (.A(b), .X(b_in));
+  sg13g2_and2_1 h1 (.A(b_in), .B(a_in), .X(m1));
+  sg13g2_xnor2_1 h3 (.A(q1), .B(a_in), .Y(m3));
+  sg13g2_inv_1 h4 (.A(q2), .Y(m4));
+  sg13g2_dfrbpq_1 \u.first$_DFF_PN0_  (.CLK(clk), .RESET_B(rst_n), .D(m1), .Q(q1));
+  sg13g2_dfrbpq_1 \u.second$_DFF_PN0_  (.CLK(clk), .RESET_B(rst_n), .D(m3), .Q(q2));
+  sg13g2_dfrbpq_1 \u.third$_DFF_PN0_  (.CLK(clk), .RESET_B(rst_n), .D(m4), .Q(q3));
+  sg13g2_buf_1 u_y (.A(q2), .X(y));
+endmodule

@@ -1,0 +1,22 @@
+module top(clk, rst_n, a, b, y);
+  input clk;
+  input rst_n;
+  input a;
+  input b;
+  output y;
+  wire a_in;
+  wire b_in;
+  wire n1;
+  wire n2;
+  wire n3;
+  wire q1;
+  wire q2;
+  sg13g2_buf_1 u_a (.A(a), .X(a_in));
+  sg13g2_buf_1 u_b (.A(b), .X(b_in));
+  sg13g2_nand2_1 g1 (.A(a_in), .B(b_in), .Y(n1));
+  sg13g2_inv_1 g2 (.A(n1), .Y(n2));
+  sg13g2_xor2_1 g3 (.A(q1), .B(a_in), .X(n3));
+  sg13g2_dfrbpq_1 \u.first$_DFF_PN0_  (.CLK(clk), .RESET_B(rst_n), .D(n2), .Q(q1));
+  sg13g2_dfrbpq_1 \u.second$_DFF_PN0_  (.CLK(clk), .RESET_B(rst_n), .D(n3), .Q(q2));
+  sg13g2_buf_1 u_y (.A(q2), .X(y));
+endmodule
