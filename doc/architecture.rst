@@ -24,7 +24,9 @@ is free it holds ``pa_ready`` low at the next block boundary.
 
 ``vld`` takes a committed slot and reads it twice. The first scan follows the three-pass distribution of
 the segment and records, in a table of the 30 blocks, the stream bits that each block uses and the free
-space that each macroblock leaves. The second scan walks the fragments of each block in order, gathers
+space that each macroblock leaves. A second table of the 30 blocks keeps the scan position at which each
+unfinished block stopped, after its last complete code, so that in passes 2 and 3 the block goes on from
+there and ends at a code that would pass position 63, as in pass 1. The second scan walks the fragments of each block in order, gathers
 them into whole words and decodes one code a cycle from a 16-bit window, so every block leaves whole. The
 words go into FIFO B through ``u_fifo_b_ctrl``, and ``port_b_tx`` sends them with odd parity.
 
@@ -81,7 +83,8 @@ Units
    * - ``vld``
      - core_clk
      - Segment scan, fragment walk, variable-length decoding, port B words.
-     - Block table (30 entries of 12 bits), five macroblock space entries, two-entry fragment queue,
+     - Block table (30 entries of 12 bits), scan position table (30 entries of 6 bits), five macroblock
+       space entries, two-entry fragment queue,
        six-word buffer with a 16-bit decode window, registered output word. Segment reads return two
        cycles after the request.
    * - ``async_fifo``

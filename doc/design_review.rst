@@ -319,3 +319,139 @@ the Fix column gives, before the RTL's second round.
        bank select, with at least release 1.0's +0.221 ns at the slow corner.
      - Six ``refit_bank_q2`` registers in the final netlist; the worst paths of the release 1.1 run (run record
        Release 1.1 sign-off run)
+
+Review of the release 1.2 change
+--------------------------------
+
+The changed plan for release 1.2 (corrupt segments in every decoding pass, no second hand-over of a released
+input slot, port C resumed after a hold, a held port D offer, and a BIST stop on the start edge) was reviewed
+against the requirements and the plan alone, without the RTL or the benches, by working cases through it. The
+plan was then changed as the Fix column gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R12-1
+     - An overrun in pass 2 and a core reset just after a release: Known limitations still described release
+       1.1's outcomes, against the new rows of the same section.
+     - high
+     - Both items leave Known limitations, whose opening now names what release 1.2 changes.
+     - ``test=errors`` (exact port B words for overruns in passes 1 to 3); slot hand-over unit bench (a core
+       reset in every cycle from 0 to 15 after a release)
+   * - R12-2
+     - A BIST hold while the decoder holds a slot: the new reset row named the hold and promised that a held
+       slot is decoded again, against the BIST row, which empties every slot.
+     - high
+     - The row covers ``core_rst_n`` only, and says that the BIST hold empties both input slots whatever the
+       cycle.
+     - ``test=bist_rules`` (starts in full traffic, no port B header before new traffic; ``+bad_quiet``)
+   * - R12-3
+     - A core reset near the release: the rule was stated at an internal edge, and at the pins a released
+       and a held segment look alike.
+     - medium
+     - The row gives what the pins show: a segment near the reset is sent once, or once more in full after
+       the abort word, never a third time and never in part after it.
+     - ``test=release_reset`` (probes bench: resets placed 0 to 7 cycles after a release, judged at port B)
+   * - R12-4
+     - ``io_rst_n`` held while the decoder decodes segment n, with a short ``core_rst_n`` inside it: the two
+       reset rows gave opposite outcomes for n.
+     - high
+     - The ``io_rst_n`` row gives the outcome: the segment is not sent at all, since the io reset has
+       already emptied the input slots, and the first segment after the abort word is the first whose
+       opening video block port A delivers after ``io_rst_n`` rises.
+     - ``test=io_reset`` (``io_rst_n`` over a segment in the decoder with a ``core_rst_n`` pulse inside;
+       ``+bad_overlap_first``)
+   * - R12-5
+     - BIST_CTRL 11 with no run: the stop row, extended to the start edge, would make it a stopped run,
+       against the BIST_CTRL row (a start alone).
+     - high
+     - The stop row excludes command 11 with no run in progress.
+     - ``test=iface`` (command 11 with no run runs to 0x0006, command 11 during a run reads 000;
+       ``+bad_full_eleven``, ``+bad_stop_eleven``)
+   * - R12-6
+     - A stop at the start edge: the controller table set done and pass unconditionally in ``CLOCK_OFF``.
+     - medium
+     - ``CLOCK_OFF`` sets done only after a run that was not stopped, and pass only with no fail bit.
+     - With probes: a stop forced at the start edge must read the stopped status; gate-level BIST with a
+       corrupted model keeps pass low
+   * - R12-7
+     - A stop at the start edge during traffic: busy is high for one cycle, which the io datapath's
+       synchronizer may miss, and the edge cannot be reached through the TAP.
+     - medium
+     - The Test chapter says that only a forced stop meets that edge, and that the ports then show the outcome
+       of ``core_rst_n`` alone or of both resets.
+     - Probes bench, forced stops (controller status only; the port outcome is not judged)
+   * - R12-8
+     - After a run, port D offers a byte and ``io_rst_n`` pulses: the new sentence kept the offer, against the
+       Handshakes row, which withdraws it.
+     - medium
+     - The sentence excepts ``io_rst_n`` and a new BIST hold.
+     - ``test=iface`` (withdrawals at a reset, ``+bad_withdraw``)
+   * - R12-9
+     - A port C segment cut by ``core_rst_n`` and resumed: the row called it outside the specification and
+       then gave an outcome, with only the BIST hold tested.
+     - medium
+     - The format processor must not send the rest of a cut segment; if it does, the chip behaves as given,
+       and after ``io_rst_n`` the next header also counts one malformed segment.
+     - ``test=core_reset`` and ``test=io_reset`` (a segment cut on port C by each reset and resumed: never
+       on port D, the next segment exact, ERR_COUNT; ``+bad_resume_again``, ``+bad_resume_count``,
+       ``+bad_resume_header``); ``test=bist_cut`` for the hold
+   * - R12-10
+     - A block that crosses both pass boundaries before its overrunning code: the plan's block table held no
+       scan position to resume from.
+     - medium
+     - Architecture names the scan position table of 30 entries of 6 bits.
+     - ``test=errors`` (overruns in passes 2 and 3); unit run ``decode_vld_overrun``
+   * - R12-11
+     - A segment of zeros, as after a dropout: port B carries more than the 919 words of the throughput
+       figures, and port C's answer more than 1,000 words.
+     - medium
+     - Specification and Integration notes give the corrupt-segment bound and the lower rate.
+     - ``test=errors`` (a segment of zeros, 946 port B words, exact)
+   * - R12-12
+     - The decoder's error count (ERR_COUNT bits 23:16) for corrupt segments is left unspecified, and the bench
+       masks it.
+     - low
+     - Not changed in release 1.2; listed as open.
+     - none
+   * - R12-13
+     - "Every segment is decoded" missed "while decoding is enabled", and the pass 2 and 3 row said that the
+       next block takes the ended block's bits.
+     - low
+     - Both sentences corrected.
+     - none (wording)
+   * - R12-14
+     - A stop at the edge at which busy falls: the stop row pointed both ways.
+     - low
+     - The Test chapter says that such a stop leaves done and pass low and a later one finds no run.
+     - Probes bench (the last-edge case still accepts either status; listed as open)
+
+The five changes of release 1.2 and the tests that hold them, each of which fails on release 1.1's RTL or on a
+bad input (run record Release 1.2 ECO):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Tests
+   * - A block ends at a code past scan position 63 in every pass; a segment of zeros is read as it stands
+     - ``test=errors`` (five corrupt segments and a segment of zeros); unit runs ``decode_vld_overrun`` and
+       ``decode_half_errors``; sign-off fault ``decoder_overrun_1_1``
+   * - A released input slot is never handed over again
+     - Slot hand-over unit bench (a core reset in each of 16 cycles after a release); ``test=release_reset``
+       with the probes
+   * - A held port D offer after a BIST hold (the changing byte was the bench's option matching by prefix)
+     - ``test=bist_cut`` (``make bench-rules``, ``+bad_cut_hold``)
+   * - One outcome for a BIST stop on the start edge
+     - ``test=bist_rules`` with the probes (forced stops, ``+stop_bound=7``)
+   * - Tests that cannot fail
+     - ``make unit-bad`` (empty and short expectations of every unit bench that reads one); ``make formal`` and
+       ``make formal-bad`` (six proofs of mutant equivalence, each failing on a broken copy)
+

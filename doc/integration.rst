@@ -541,7 +541,11 @@ Port B with dense input
 
 Back-to-back dense input segments are limited by port B to about 2,530 core cycles a segment (estimate):
 919 words at one an io_clk cycle take about 2,170 core cycles, and FIFO B covers only part of the
-decoder's first scan of the next segment. No bench run measures the input-side rate.
+decoder's first scan of the next segment. No bench run measures the input-side rate. A corrupt segment can carry up
+to about 960 words on port B (Specification, Throughput), which takes about 2,270 core cycles, and the
+format processor's answer to it can pass the 1,000 words of port C, so a run of dropouts is transcoded at a
+lower rate (about 2,800 core cycles a segment, 5.2 times real time, for a segment of zeros, an estimate
+from the word counts).
 
 Test
 ----

@@ -129,8 +129,8 @@ macroblocks, each a header, Y0 to Y3, then Cr and Cb of source A and Cr and Cb o
 from source A and Y2 and Y3 from source B. A square edge macroblock has one source, so all four luma
 blocks come from A and only Cr and Cb of A follow.
 
-Every segment that the deframer completes is decoded and sent, also one whose payload is corrupt, as
-after a tape dropout. Such a segment has the words of any other segment: its header, then five
+While decoding is enabled, every segment that the deframer completes is decoded and sent, also one whose
+payload is corrupt, as after a tape dropout. Such a segment has the words of any other segment: its header, then five
 macroblocks with STA and QNO as received, each with six blocks of a DC word, AC words and an EOB word. No
 abort word is sent for it and nothing is concealed. The AC words follow from the decoding rules of DV
 bitstream format, section Three-pass distribution, applied to the bits as they stand. No AC word places
@@ -149,8 +149,7 @@ a corrupt input segment itself, only the encoding of what the format processor r
        code are free bits of the block and go to its macroblock's pool.
    * - Such a code read in pass 2 or pass 3
      - The block ends at that code as in pass 1. The next block that has not ended, in the order of that
-       pass, reads on from the bit after the code, so it takes the rest of the ended block's bits as its
-       own.
+       pass, reads on from the bit after the code.
    * - A block that has not ended when the segment's pool runs out
      - The words of its complete codes, then its EOB word. An incomplete last code and zeros that no
        coefficient follows give no word. A block that had no bits left to read in pass 3 ends with the
@@ -527,13 +526,17 @@ Resets
      - The slot is dropped whole, unless port D takes it in the io_clk cycles before the crossing reset
        reaches io_clk; it is then sent whole. No partial segment appears on port D.
      - ``test=core_reset``
-   * - ``core_rst_n`` or the BIST hold just after the decoder releases an input slot
+   * - ``core_rst_n`` just after the decoder releases an input slot
      - A slot that the decoder has released is never handed to it again, whatever core_clk cycle the reset
        is asserted in, also before the release has reached io_clk. The release is acted on at the core_clk
        edge at which the hand-over samples it. Only a slot that the decoder still held at that edge is
        decoded again from its start. The released slot returns to the deframer once the crossing reset is
-       over.
-     - ``test=core_reset``; slot hand-over unit bench
+       over. At the pins this edge is not seen, so a segment whose last words are near the reset may be sent
+       once or, if it was still held, once more in full after the abort word, but never a third time and
+       never in part after it. The BIST hold is not such a reset: it empties both input slots, whatever the
+       cycle, as both pad resets do.
+     - ``test=release_reset`` (probes bench, a core reset 0 to 7 core_clk cycles after a release);
+       slot hand-over unit bench (every cycle from 0 to 15 after a release)
    * - ``io_rst_n`` during a port A transfer
      - Defined in Clocks, resets and modes, section Resets.
      - ``test=io_reset``
@@ -544,23 +547,28 @@ Resets
        that the decoder holds.
      - ``test=io_reset``
    * - ``io_rst_n`` during a port B transfer
-     - The segment that the decoder was decoding does not appear again. After the abort word the first
-       segment is the next one whose header the decoder writes after the crossing reset.
-     - ``test=io_reset``
+     - The segment that the decoder was decoding does not appear again, also when ``core_rst_n`` pulses
+       while ``io_rst_n`` is held, since the io reset has already emptied the input slots. After the abort
+       word the first segment is the next one whose header the decoder writes after the crossing reset, the
+       first whose opening video block port A delivers after ``io_rst_n`` rises.
+     - ``test=io_reset`` (also ``io_rst_n`` over a segment in the decoder with a ``core_rst_n`` pulse inside)
    * - ``io_rst_n`` during a port C transfer, with output segments complete in the core
      - Output segments whose words were all taken on port C before the reset are encoded and sent on port
        D, except one whose slot commit falls inside the crossing reset, which is lost (see Known
        limitations). The segment that was open on port C is dropped.
      - ``test=io_reset``
    * - Port C resumed in the middle of a segment after a reset or the BIST hold
-     - A segment cut on port C by ``core_rst_n``, ``io_rst_n`` or the BIST hold is outside this
-       specification if the format processor sends the rest of it after port C reopens. The chip takes
-       those words and discards every one of them up to the next segment header, which opens a segment as
-       usual. The discarded words produce nothing on port D and count nothing, except a word with a parity
-       error, which counts one in bits 7:0 of ERR_COUNT. An offer on port D is not affected: once
-       ``pd_valid`` is high after the hold, ``pd_valid``, ``pd_data`` and ``pd_sob`` stay unchanged until
-       the byte is taken, whatever port C carries.
-     - ``test=bist_rules``
+     - The format processor must not send the rest of a segment that ``core_rst_n``, ``io_rst_n`` or the
+       BIST hold cut on port C. If it does, the chip takes those words and discards every one of them up to
+       the next segment header, which opens a segment as usual. The discarded words produce nothing on port
+       D and count nothing, except a word with a parity error, which counts one in bits 7:0 of ERR_COUNT.
+       After ``io_rst_n`` the core still holds the cut segment open, so the next header also voids it and
+       counts one malformed segment in bits 15:8, as a header inside an open segment does (Port C words).
+       What port C carries does not change an offer on port D: once ``pd_valid`` is high after the hold,
+       ``pd_valid``, ``pd_data`` and ``pd_sob`` stay unchanged until the byte is taken, unless ``io_rst_n``
+       or a new BIST hold withdraws the offer (Handshakes).
+     - ``test=bist_cut`` (three holds that cut port C in the middle of a segment, port D stalled; ``make
+       bench-rules``); ``test=core_reset`` and ``test=io_reset`` (a segment cut by each reset and resumed)
    * - ``io_rst_n`` during a port D transfer
      - Port D sends no remainder of the interrupted segment, whose slot returns to the encoder. Its next
        byte is byte 0, with ``pd_sob`` high, of the next committed slot.
@@ -657,8 +665,10 @@ Test access port and BIST
    * - BIST stop during a run; stop with no run
      - A stop that reaches core_clk while busy is high ends the run: busy falls within 8 core_clk
        cycles, done and pass are clear and the fail bits found so far are kept. This holds in every cycle of
-       the run, the edge at which busy rises, the switch-on of BIST_EN and the cycles after the last march operation included, and also
-       while ``io_rst_n`` is held low, since the handover back does not wait for the io side. A stop with no
+       the run, the switch-on of BIST_EN and the cycles after the last march operation included, and also
+       while ``io_rst_n`` is held low, since the handover back does not wait for the io side. A stop that
+       reaches the controller at the edge at which it takes a start ends that run as well (Test, section
+       Memory BIST), except for BIST_CTRL command 11 with no run in progress, which is a start alone. A stop with no
        run in progress changes nothing: not done, pass, the fail bits or the data ports. The result 000 of
        the Stop BIST sequence (Test access port, section Sequences) holds for a stop during a run.
      - ``test=bist_rules`` (stops through the TAP early in a run, ended within 11 TCK; ``+bad_tap_stop``);
@@ -741,8 +751,9 @@ Test mode
 Known limitations
 ~~~~~~~~~~~~~~~~~
 
-The release 1.0 RTL is frozen and release 1.1 changes only what Test access port and BIST above gives, so
-these outcomes are recorded as they are:
+The release 1.0 RTL is frozen. Release 1.1 changes only what Test access port and BIST above gives, and
+release 1.2 only the decoding of corrupt segments, the input slot hand-over after a core reset and a BIST
+stop on the start edge, so these outcomes are recorded as they are:
 
 * A core reset loses input segments beyond the one that the decoder restarts: those already wholly in
   FIFO B, in port B's buffers or on its pins, a segment whose commit falls in the two io_clk cycles
@@ -759,11 +770,3 @@ these outcomes are recorded as they are:
   or ``io_rst_n`` keeps it from taking one across the second commit (from reading ``slot_xfer``). A train of
   ``io_rst_n`` pulses does so, and port D then takes the older slot first (reset table above). The chip
   bench reaches that choice in ``test=io_reset``, which starts with such a train.
-* A DIF block whose code would place a coefficient past scan position 63 is not ended there when the code
-  is read in the second or third pass of the segment, so the rest of that segment's run/level words on
-  port B are misaligned. Within the block's own area the block is ended as the DV format requires. Such a
-  code appears only in a corrupt segment; the unit run ``decode_vld_overrun`` shows it.
-* A core reset a few core_clk cycles after the decoder releases an input slot can hand the released slot
-  to the decoder again, since the release has not yet reached the io_clk side. This was seen in the slot
-  hand-over unit bench, about once in 40 resets placed at random; its effect at the chip's ports was not
-  traced.

@@ -162,7 +162,10 @@ At 2,400 core cycles a segment, an io_clk port has 2,400 x 50 / 118 = 1,017
 cycles a segment, and ports B and C move one word a cycle. Port B carries at
 most 919 words: 2,680 AC bits less 30 EOB codes leave 2,560 bits, or 853
 codes of 3 bits, plus 30 DC words, 30 EOB words, 5 macroblock headers and
-the segment header. Port C repeats each source chroma block for both output
+the segment header. A corrupt segment can carry more, since its blocks need
+not end in an EOB code: a payload of zeros, as after a dropout, decodes as
+3-bit codes of run 0 in every area and gives 946 words, and the bound is
+about 960. Port C repeats each source chroma block for both output
 macroblocks that overlap it, so it carries up to 1,150 words for a dense
 segment (every block packed with 3-bit codes: 34 words a luma block and 23 a
 chroma block). The chip holds 2,400 cycles only while the format processor
@@ -248,10 +251,13 @@ segment arrives.
        one segment and on again, with an unknown address; one output
        segment at QNO 15 and one taking the fallback because of qno_min
    * - errors
-     - ``errors_pa.hex`` (2,400), ``errors_pb_expected.hex`` (525),
+     - ``errors_pa.hex`` (4,400), ``errors_pb_expected.hex`` (1,943),
        ``errors_pc.hex`` (2,826), ``errors_pd_expected.hex`` (1,540)
      - port A with a missing block, a missing first block, swapped blocks,
-       a packet with N = 39, an audio block inside a segment and Dseq 12;
+       a packet with N = 39, an audio block inside a segment and Dseq 12,
+       and five corrupt segments: codes past position 63 read in passes 1,
+       2 and 3, a block cut by the segment's end, and code words that the
+       encoder never writes;
        port C with words before the first header, a parity error, a
        reserved word, a coefficient beyond position 63, a segment cut by the
        next header and an abort word; four segments survive

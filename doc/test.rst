@@ -117,8 +117,9 @@ compare is made on core_clk from the pin registers, two cycles after the read.
    * - ``DISABLE``
      - Lowers BIST_EN and waits two cycles with every memory enable low.
    * - ``CLOCK_OFF``
-     - Returns the four ports to io_clk, clears busy and sets done and pass. The datapaths leave reset
-       through the crossing-reset handshake.
+     - Returns the four ports to io_clk and clears busy. After a run that was not stopped it sets done, and
+       pass if no fail bit is set; after a stop both stay low. The datapaths leave reset through the
+       crossing-reset handshake.
 
 The elements are: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0. Every operation takes one
 cycle, so a sweep of 512 addresses takes 10 x 512 = 5,120 cycles, and the two sweeps 10,240 cycles, or
@@ -128,7 +129,12 @@ taken in any state of a run ends it within 8 core_clk cycles and leaves done and
 a stop that reaches the controller at the edge at which it takes the start and busy rises: the run goes
 straight to ``CLOCK_OFF`` without switching a clock, busy falls at the next edge, and the status is that of
 any stopped run (done and pass low, fail bits clear). A BIST_CTRL command 11 with no run in progress
-reaches the controller as a start alone, so it still starts a run.
+reaches the controller as a start alone, so it still starts a run. That edge cannot be reached through the
+TAP, since commands cross one at a time at least ten TCK cycles apart, so only a stop forced inside the chip
+meets it. Busy is then high for one core_clk cycle, which the core datapath hold follows but the io
+datapath's synchronizer may miss, so the data ports show either the outcome of ``core_rst_n`` alone or
+that of both resets. A stop that reaches the controller at the edge at which busy falls also leaves done
+and pass low; one that arrives after it finds no run.
 
 .. list-table:: Fail bits
    :header-rows: 1

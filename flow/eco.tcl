@@ -169,6 +169,99 @@ global_placement -incremental -density 0.6 -keep_resize_below_overflow 0
 detailed_placement
 release $held
 
+# a leaf of the tree keeps at most 8 sinks. New flops on a full leaf go, 8 at most to a group of neighbours
+# within 60 um, to a new leaf buffer, fed by the nearest net with room that feeds leaves of the same tree, so
+# that the new flops sit as deep in the tree as the old ones. The new leaves are buf_8, one size up from most
+# of the tree's, since their sinks lie further apart than the tree builder's clusters.
+proc inst_xy {inst} {
+  return [$inst getLocation]
+}
+proc manhattan {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+proc leaf_feeds {root} {
+  set feeds {}
+  foreach inst [$::block getInsts] {
+    if {[string match "clkbuf_leaf_*__$root" [$inst getName]]} {
+      set net [[$inst findITerm A] getNet]
+      if {$net != "NULL" && $net ni $feeds} {
+        lappend feeds $net
+      }
+    }
+  }
+  return $feeds
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+proc sink_count {net} {
+  return [expr {[llength [$net getITerms]] - 1}]
+}
+set clock_buffers 0
+set group_reach [expr {60 * [$block getDbUnitsPerMicron]}]
+set leaf_master [$db findMaster sg13g2_buf_8]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![regexp {^clknet_leaf_\d+__(.+)$} $name -> root] || [sink_count $net] <= 8} {
+    continue
+  }
+  set new_sinks {}
+  foreach iterm [$net getITerms] {
+    if {![dict exists $start_place [[$iterm getInst] getName]]} {
+      lappend new_sinks $iterm
+    }
+  }
+  set feeds [leaf_feeds $root]
+  while {[llength $new_sinks] > 0} {
+    set first [lindex [lsort -integer -index 1 [lmap iterm $new_sinks {list $iterm [lindex [inst_xy [$iterm getInst]] 0]}]] 0 0]
+    set origin [inst_xy [$first getInst]]
+    set group {}
+    foreach item [lsort -integer -index 1 [lmap iterm $new_sinks {list $iterm [manhattan $origin [inst_xy [$iterm getInst]]]}]] {
+      if {[llength $group] < 8 && [lindex $item 1] <= $group_reach} {
+        lappend group [lindex $item 0]
+      }
+    }
+    set xs [lmap iterm $group {lindex [inst_xy [$iterm getInst]] 0}]
+    set ys [lmap iterm $group {lindex [inst_xy [$iterm getInst]] 1}]
+    set middle [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    set best "NULL"
+    foreach feed $feeds {
+      if {[sink_count $feed] >= 8} {
+        continue
+      }
+      set distance [manhattan $middle [inst_xy [net_driver $feed]]]
+      if {$best == "NULL" || $distance < $best_distance} {
+        set best $feed
+        set best_distance $distance
+      }
+    }
+    if {$best == "NULL"} {
+      error "eco: no net with room feeds the leaves of $root"
+    }
+    set buffer [odb::dbInst_create $block $leaf_master eco_clkbuf_$clock_buffers]
+    set out [odb::dbNet_create $block eco_clknet_$clock_buffers]
+    $out setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm X] connect $out
+    $buffer setLocation {*}$middle
+    $buffer setPlacementStatus PLACED
+    lappend new_cells $buffer
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $out
+      set new_sinks [lsearch -all -inline -not -exact $new_sinks $iterm]
+    }
+    incr clock_buffers
+  }
+}
+puts "eco: $clock_buffers leaf buffers for new flops"
+legalise
+
 # wires of nets whose pins changed or moved are routed again
 proc clear_changed_wires {} {
   set count 0
@@ -203,7 +296,8 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_cell_moves
+# the layout tool's slack on extracted wires reads about 0.2 ns better than sign-off's at the slow corner
+repair_timing -setup -setup_margin 0.25 -skip_cell_moves
 repair_timing -hold -hold_margin 0.1 -skip_cell_moves
 foreach inst $kept {
   $inst setDoNotTouch 0

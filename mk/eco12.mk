@@ -71,7 +71,7 @@ OWN12 := scan-flush-routed xcheck-routed gls-bist gls-bist-bad-routed layout-met
 .PHONY: eco12-signoff-level gls-bist-bad-routed
 eco12-signoff-level: gds
 	$(MAKE) -k $(ECO12_KEEP) $(OWN12); own=$$?; \
-	  $(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT); verdict=$$?; \
+	  $(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); verdict=$$?; \
 	  $(MAKE) -k $(ECO12_KEEP) fill-margin worst-paths views-check views-bad; margin=$$?; \
 	  echo "signoff: own scripts exit $$own, sign-off exit $$verdict, fill margin, worst paths and views exit $$margin"; \
 	  test $$own -eq 0 -a $$verdict -eq 0 -a $$margin -eq 0
@@ -91,18 +91,19 @@ gls-bist-bad-routed: $$(ROUTE)/route.odb
 .PHONY: ci signoff eco12-bench-base eco-patch-check
 ci: eco12-tree
 	$(SIGNOFF) run signoff/dvt_chip.toml --only lock --out $(BUILD)/signoff/lock
-	$(ECO12_MAKE) ci-level bench-probes bench-probes-bad bench-probes-hold-mutant unit unit-bad mutant-kills formal
+	$(ECO12_MAKE) ci-level bench-probes bench-probes-bad bench-probes-hold-mutant unit unit-bad mutant-kills formal formal-bad
 	$(MAKE) eco-patch-check
 	$(MAKE) eco-bench-base
 	$(MAKE) eco12-bench-base
 
 # release 1.1 to its routed database, the ECO on it, and the whole sign-off of the result; the worst-path table
-# is copied back to runs/
+# and the recorded figures are copied back to runs/ (SIGNOFF_FLAGS=--record renews the figures)
 signoff: eco12-tree eco12-frozen eco12-route
 	python3 scripts/eco_frozen.py --check --start $(ECO)/build/route/route.def --final $(ECO12_ROUTE)/route.def \
 	  --out signoff/dvt_chip_eco12_frozen.toml; frozen=$$?; \
 	  $(ECO12_MAKE) $(ECO12_KEEP) eco12-signoff-level; status=$$?; \
-	  cp $(ECO12_TREE)/runs/worst_paths.rst runs/worst_paths.rst; test $$frozen -eq 0 -a $$status -eq 0
+	  cp $(ECO12_TREE)/runs/worst_paths.rst runs/worst_paths.rst; cp $(ECO12_TREE)/runs/signoff.csv runs/signoff.csv; \
+	  test $$frozen -eq 0 -a $$status -eq 0
 
 # the release 1.2 bench on the release 1.1 RTL: the runs that hold the changed rules must fail there
 ECO12_BASE := $(ECO12)/base

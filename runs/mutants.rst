@@ -292,13 +292,55 @@ Six survivors are equivalent, as read from the RTL:
   other term is already 1.
 * Draw 3, 107 (``vlc_enc.sv:737``, the ``enc_start`` match stuck at 1 for ``spill_pending``). The refit
   controller raises ``enc_start`` only while the encoder is idle, and both share a reset, so the match is
-  only taken in the idle state, where both versions agree. The encoder alone is not equivalent.
+  only taken in the idle state, where both versions agree. With the lemma that ``spill_pending`` agrees
+  outside the idle state, the encoder alone proves equivalent.
 * Draw 4, 92 (``vld.sv:591``, the ``S_BLOCK`` match inverted for ``space_room``). The register is read
   only when a block is issued, which never happens in the first cycle after ``S_BLOCK``, and in that cycle
-  the mutant loads it from the same unchanged values.
+  the mutant loads it from the same unchanged values. That no block is issued then rests on the decoder
+  being idle or flushing between passes; an induction without those facts starts from unreachable states and
+  stays undecided. The committed proof adds four lemmas on the sequencer and the items in flight, each
+  asserted in the unmutated copy and needed (the proof fails with any one of them left out).
 
-For the first five, formal runs on the module alone (or on the refit controller with the encoder) agreed,
-each failing on a deliberately broken copy. They were made in a scratch folder and are not committed, so
-they are not repeatable from the repository; the arguments above stand in their place. For the sixth the
-formal run was undecided, and the argument rests on the RTL and on simulations of a mutated copy that
-matched the design word for word on every decoder case.
+Release 1.2 commits a formal run for each of them in ``tests/formal/`` (``make formal``, part of ``make ci``):
+a Yosys script that reads the tree's RTL and a copy with the mutation, matches the two and proves them equal
+by induction (``equiv_simple`` and ``equiv_induct`` over 5 cycles, ``equiv_status -assert``). Where the mutant
+differs in a signal that nothing reads in the cycles where it differs, a wrapper compares that signal only in
+the cycles where it is used and adds the lemmas that the induction needs, and the signal is listed as
+unmatched. Each proof ends decided within its 600 s time-out, and each fails on a copy with a mutation that is
+not equivalent (``make formal-bad``). Lines of the runs, on the release 1.2 tree:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Proof
+     - Result
+     - Broken copy
+   * - ``clk_mux_scan_enable``
+     - ``Of those cells 52 are proven and 0 are unproven.``
+     - 2 unproven cells
+   * - ``mbist_second_op``
+     - ``Of those cells 437 are proven and 0 are unproven.``
+     - 2 unproven cells
+   * - ``seg_out_read_enable``
+     - ``Of those cells 6541 are proven and 0 are unproven.``
+     - 16 unproven cells
+   * - ``rl_expand_op_ready``
+     - ``Of those cells 538 are proven and 0 are unproven.``
+     - 1 unproven cell
+   * - ``vlc_enc_spill_pending``
+     - ``Of those cells 2346 are proven and 0 are unproven.`` (105 s)
+     - 12 unproven cells
+   * - ``vld_space_room``
+     - ``Of those cells 1805 are proven and 0 are unproven.`` (32 s)
+     - 20 unproven cells
+
+The proofs start both copies from the same reset state and pair registers by name, which holds because each
+mutation keeps the register set. The induction proves the step only. That each lemma holds from reset is read
+from the RTL (the sequencer starts in ``S_IDLE``, where every lemma holds, and cannot reach the states they
+constrain within five cycles), not proved. ``clk_mux_scan_enable`` assumes ``scan_en`` high only with ``test_mode`` high,
+as the specification requires (Test, section Scan), and replaces the kit's clock gate by a logic stand-in with
+its ports. ``seg_out_read_enable`` holds only with ``bist_en`` low: with BIST free, a BIST write without read
+enable keeps the old output word, which in the mutant can be a written-through word, so the proof does not
+cover a BIST start while an encoder spill read is in flight. It uses a stand-in for the macro with the kit
+model's port A output register, and the other units as free inputs.

@@ -1,7 +1,7 @@
 Open items and known weaknesses
 ===============================
 
-These hold for release 1.1 unless a line says otherwise. Each names the record or chapter with the detail.
+These hold for release 1.2 unless a line says otherwise. Each names the record or chapter with the detail.
 
 Open in sign-off
 ----------------
@@ -41,36 +41,26 @@ Weaknesses
 * The memory clock muxes keep their two gates apart under a change of ``test_mode`` only with ``scan_en``
   low, which the board holds outside shift; the chip bench does not drive ``test_mode``, and the mux unit
   bench holds it.
-* A stop that reaches the BIST controller in the same core_clk edge at which busy rises is not judged by
-  the bench (either outcome is accepted). The bench's stop through the TAP is held to 11 TCK; only the
-  probes hold the 8-cycle bound.
+* A stop that reaches the BIST controller at the edge at which busy falls is accepted by the probes bench
+  with either status, although the Test chapter gives one (done and pass low). A stop at the start edge is
+  held to one outcome, but only the controller's status is judged, not the ports, which the specification
+  leaves to either of two outcomes there (design review R12-7). Both edges are reached only by forcing the
+  stop inside the chip; the bench's stop through the TAP is held to 11 TCK; only the probes hold the 8-cycle
+  bound.
 * The probes at the clock muxes, the memory enables and the forced stops run on the RTL only, in ``make
   bench-probes``, since sign-off's bench may not reach inside the chip; on netlists the gate-level BIST watches the mux gates instead.
-* A held port D byte was seen to change after port C resumed in the middle of a segment after a BIST
-  hold, an input outside the specification; it was not diagnosed further.
-* Sign-off's default mutant draw passes (27 of 30, 20 of 20), but its draws 3 and 4 miss the bar of 85%
-  (83% and 77%), since sign-off runs only the chip bench. Each of their 22 survivors has a unit bench that
-  kills it (16, ``make eco-mutant-kills``) or an argument that it is equivalent (6); the formal runs behind
-  five of the arguments are not committed (Mutants, section Release 1.1, other draws).
-* The decoder does not end a block at a code that would go past scan position 63 when the code is read in
-  the second or third pass, against the DV format chapter's three-pass decoding rule; the rest of that
-  segment's output is then misaligned. The unit run ``decode_vld_overrun`` (vectors of
-  ``tests/cases/decode_overrun``) fails on it and is kept in ``make eco-unit`` as a listed miss. The cause
-  was read from the RTL (the position count starts again at each item of those passes), not traced. Such a
-  code appears only in a corrupt input segment. The interface chapter lists it (section Where requests
-  meet, Known limitations).
-* A core reset a few cycles after the decoder releases an input slot can hand the released slot over
-  again, since its done level has not yet reached the producer's side. A probe of the slot hand-over unit
-  bench saw it once in about 40 resets. The interface chapter now lists it (Known limitations), and the
-  unit bench ``slot_xfer_redo`` keeps its resets out of that window.
+* Sign-off's mutant draws 3 and 4 on release 1.1 missed the bar of 85% (83% and 77%), since sign-off runs only
+  the chip bench. Of their 22 survivors, 16 are killed by unit benches (``make mutant-kills``) and 6 are proved
+  equivalent by committed formal runs (``make formal``, Mutants, section Release 1.1, other draws). The
+  proofs prove the induction step from equal states; that their lemmas hold from reset is read from the RTL.
+  ``seg_out_read_enable`` holds only with BIST off. The draws were not repeated on release 1.2.
 * With no decode traffic in test mode, port B sends only the abort word, so the scan-out wiring of
   ``pb_data`` in the chip top is not reached by ``pad_test_mode``.
 * The unit benches of ``tests/unit`` were run by hand during development, and ``make ci`` runs them only
-  since release 1.1's closing run (``make eco-unit``, 42 runs and one listed miss). The decoder unit
-  vectors had no committed generator: ``tests/unit/decode_cases.py`` now writes ``decode_dense`` exactly
-  as committed, but the recipe of the old ``decode_stress`` set was not found, so that set was replaced by
-  a generated one of the same kind. The VLD unit bench passes on an empty expectation file; ``make
-  eco-unit`` holds the files to their generator, which covers the committed cases only.
+  since release 1.1's closing run. The decoder unit vectors had no committed generator: ``tests/unit/decode_cases.py``
+  now writes ``decode_dense`` exactly as committed, but the recipe of the old ``decode_stress`` set was not
+  found, so that set was replaced by a generated one of the same kind. Since release 1.2 each unit bench that
+  reads an expectation fails on an empty or a short one (``make unit-bad``).
 * The sign-off rtl check rests 181 of about 24,000 compare points (the chroma multipliers) on random
   cycles, not a proof.
 * Every macro clock pin leads its registers by less than the lead for input hold without a hold cell, so
@@ -86,3 +76,14 @@ Weaknesses
   holds it).
 * The views' chain list is traced from the final netlist and compared element by element with the
   stitch's list, which the chain flush reads; the flush does not read the views' file itself.
+* The decoder's error count (ERR_COUNT bits 23:16) is not specified for corrupt segments, and the chip bench
+  masks it (design review R12-12).
+* The tests of the slot hand-over after a core reset (``test=release_reset``) and of the BIST stop on the start
+  edge need the probes, so they run in ``make bench-probes`` and not in sign-off's bench; sign-off's faults check
+  has no fault for them. ``test=bist_cut`` is not one of sign-off's twelve runs either (``make bench-rules``).
+  The chip-level test of the slot hand-over judges port B, where a repeated segment would appear; port D carries
+  only what port C brings back, which the bench supplies.
+* The overlapping resets of design review R12-4 and the resumed port C segments of R12-9 are each tested at one
+  offset, found from the pins.
+* The release 1.2 ECO moves four cells of the start by one to four sites in legalisation; the [frozen] table
+  names them with the removed cells (``signoff/dvt_chip_eco12_frozen.toml``, written by ``scripts/eco_frozen.py``).

@@ -2,8 +2,8 @@
 """Writes the [frozen] table of the release 1.2 sign-off from the start and final layouts of the ECO.
 
 The placement of every start cell is kept, but for the cells that the ECO removes (the old cones of changed
-pins, and the diodes on their nets), the few that legalisation moves aside, and the fillers, which are laid
-again around the new cells. Each of these is named, so that the check holds every other cell. With --check the
+pins) and the few that legalisation moves aside. Each of these is named, so that the check holds every other
+cell; fillers, and the diodes named like them, are not held by the check. With --check the
 committed table must equal the one written now.
 """
 import argparse
@@ -34,16 +34,20 @@ def main():
 
     start = components(args.start)
     final = components(args.final)
-    removed = sorted(name for name, (master, _) in start.items() if not master.startswith(FILL) and name not in final)
+    # fillers and the diodes that the router names like them are not held by the check
+    def held(name, master):
+        return not master.startswith(FILL) and not name.startswith("FILLER")
+    removed = sorted(name for name, (master, _) in start.items() if held(name, master) and name not in final)
     moved = sorted(name for name, (master, place) in start.items()
-                   if not master.startswith(FILL) and name in final and final[name][1] != place)
-    names = ", ".join(f'"{name}"' for name in removed + moved)
+                   if held(name, master) and name in final and final[name][1] != place)
+    # sign-off names cells as the netlist does, without the DEF's escapes
+    names = ", ".join(f'"{name.replace(chr(92), "")}"' for name in removed + moved)
     table = f"""# written by scripts/eco_frozen.py from the start and final layouts of the release 1.2 ECO
 [frozen]
 start = "build/frozen/route.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*", {names}]
-reason = "release 1.2 is an ECO on release 1.1's routed database: it removes the {len(removed)} cells of the old cones of the changed pins and the diodes on their nets, legalisation moves {len(moved)} cells by a few sites to make room, and the fillers are laid again around the new cells"
+except = [{names}]
+reason = "release 1.2 is an ECO on release 1.1's routed database: it removes the {len(removed)} cells of the old cones of the changed pins, and legalisation moves {len(moved)} cells by a few sites to make room"
 """
     if args.check:
         committed = open(args.out).read()

@@ -121,7 +121,7 @@ def mutant_copy(args, entry):
         shutil.rmtree(root)
     shutil.copytree("rtl", root / "rtl")
     with open(entry["patch"]) as handle:
-        applied = subprocess.run(["patch", "-p1", "-s", "-N", "-r", "-", "-d", str(root)], stdin=handle,
+        applied = subprocess.run(["patch", "-p1", "-s", "-N", "--no-backup-if-mismatch", "-r", "-", "-d", str(root)], stdin=handle,
                                  capture_output=True, text=True)
     if applied.returncode != 0:
         return None, f"{entry['patch']} does not apply: {applied.stdout.strip()} {applied.stderr.strip()}"

@@ -85,8 +85,8 @@ reason = "FIFO pointers in Gray code, one bit changes at a time"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_seg_in_xfer.filled", "u_core.u_seg_in_xfer.held", "u_core.u_seg_in_xfer.older", "u_core.u_seg_out_xfer.filled", "u_core.u_seg_out_xfer.held", "u_core.u_seg_out_xfer.older", "u_core.u_seg_in_xfer.done", "u_core.u_seg_out_xfer.done", "u_core.u_seg_in_xfer.done_kept", "u_core.u_seg_out_xfer.done_kept"]
-reason = "segment slot hand-over flags, each held until the other side answers"
+from = ["u_core.u_seg_in_xfer.filled", "u_core.u_seg_in_xfer.held", "u_core.u_seg_in_xfer.older", "u_core.u_seg_out_xfer.filled", "u_core.u_seg_out_xfer.held", "u_core.u_seg_out_xfer.older", "u_core.u_seg_in_xfer.done_kept", "u_core.u_seg_out_xfer.done"]
+reason = "segment slot hand-over flags, each held until the other side answers; the input slots send their kept release flags, which cover done"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -127,6 +127,20 @@ from = ["io_rst_n"]
 to = ["u_core.u_rst_ctrl.u_io_datapath_rst_sync.release_stage1", "u_core.u_rst_ctrl.u_io_datapath_rst_sync.release_stage2"]
 modes = ["mbist"]
 reason = "while BIST runs the io datapath reset is held on until every memory clock mux is back on io_clk; io_rst_n only adds to that hold"
+
+# in test mode the synchronizer of the io datapath reset on core_clk is bypassed, as every reset synchronizer is
+[[crossing]]
+scheme = "other"
+from = ["io_rst_n"]
+to = ["u_core.u_io_datapath_core_rst_sync.release_stage1", "u_core.u_io_datapath_core_rst_sync.release_stage2", "u_core.u_seg_in_xfer.done_kept"]
+modes = ["shift", "capture"]
+reason = "in test mode the pad reset drives the kept release flags through the synchronizer's bypass mux, and the tester holds it during shift and capture"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_rst_ctrl.u_io_datapath_rst_sync.release_stage2"]
+modes = ["func", "mbist", "jtag"]
+reason = "the io datapath reset reaches core_clk only through the two stages of its own synchronizer there, which reset the input slots' kept release flags"
 
 [[crossing]]
 scheme = "reset"

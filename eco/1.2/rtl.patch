@@ -1,8 +1,48 @@
 diff --git a/rtl/dvt_core.sv b/rtl/dvt_core.sv
-index 32ca03d..3486845 100644
+index 32ca03d..fd88dc7 100644
 --- a/rtl/dvt_core.sv
 +++ b/rtl/dvt_core.sv
-@@ -876,6 +876,7 @@ module dvt_core #(
+@@ -46,6 +46,7 @@ module dvt_core #(
+   wire io_xrst;
+   wire core_datapath_rst_n;
+   wire io_datapath_rst_n;
++  wire io_datapath_core_rst_n;
+   wire io_held;
+   wire [3:0] mux_io_enable;
+   wire bist_busy;
+@@ -486,6 +487,15 @@ module dvt_core #(
+   wire seg_in_cons_slot;
+   wire seg_in_cons_release;
+ 
++  // the io datapath reset on core_clk, for the input slots' release flags, which a core reset leaves alone
++  rst_sync u_io_datapath_core_rst_sync (
++    .clk(core_clk),
++    .rst_in_n(io_datapath_rst_n),
++    .hold(1'b0),
++    .test_mode(test_mode),
++    .rst_out_n(io_datapath_core_rst_n)
++  );
++
+   slot_xfer #(.REDO_AFTER_CONSUMER_RESET(1'b1)) u_seg_in_xfer (
+     .prod_clk(io_clk),
+     .prod_rst_n(io_datapath_rst_n),
+@@ -496,6 +506,7 @@ module dvt_core #(
+     .cons_clk(core_clk),
+     .cons_rst_n(core_datapath_rst_n),
+     .cons_xrst(core_xrst),
++    .cons_keep_rst_n(io_datapath_core_rst_n),
+     .cons_valid(seg_in_cons_valid),
+     .cons_slot(seg_in_cons_slot),
+     .cons_release(seg_in_cons_release)
+@@ -846,6 +857,7 @@ module dvt_core #(
+     .cons_clk(io_clk),
+     .cons_rst_n(io_datapath_rst_n),
+     .cons_xrst(io_xrst),
++    .cons_keep_rst_n(io_datapath_rst_n),
+     .cons_valid(seg_out_cons_valid),
+     .cons_slot(seg_out_cons_slot),
+     .cons_release(seg_out_cons_release)
+@@ -876,6 +888,7 @@ module dvt_core #(
    wire        cmd_ack;
    wire        bist_start;
    wire        bist_stop;
@@ -10,7 +50,7 @@ index 32ca03d..3486845 100644
    wire        bist_done;
    wire        bist_pass;
    wire [11:0] bist_fail;
-@@ -920,11 +921,14 @@ module dvt_core #(
+@@ -920,11 +933,14 @@ module dvt_core #(
      .cmd_ack(cmd_ack)
    );
  
@@ -49,28 +89,41 @@ index 66da775..d17c2a4 100644
          end
  
 diff --git a/rtl/slot_xfer.sv b/rtl/slot_xfer.sv
-index 9f24182..35e75dd 100644
+index 9f24182..b6edb91 100644
 --- a/rtl/slot_xfer.sv
 +++ b/rtl/slot_xfer.sv
-@@ -31,6 +31,8 @@ module slot_xfer #(
+@@ -11,6 +11,7 @@ module slot_xfer #(
+   input  wire  cons_clk,
+   input  wire  cons_rst_n,
+   input  wire  cons_xrst,
++  input  wire  cons_keep_rst_n,
+   output logic cons_valid,
+   output logic cons_slot,
+   input  wire  cons_release
+@@ -31,6 +32,8 @@ module slot_xfer #(
    logic       older_cons;
    logic       take;
    logic       take_slot;
 +  logic [1:0] done_kept;
-+  wire        done_kept_rst_n;
++  wire  [1:0] done_crossing;
  
    // producer side
    assign slot_free = ~filled & ~held_prod & ~done_prod;
-@@ -85,7 +87,7 @@ module slot_xfer #(
+@@ -82,10 +85,12 @@ module slot_xfer #(
+     .data_out(held_prod)
+   );
+ 
++  assign done_crossing = REDO_AFTER_CONSUMER_RESET ? done_kept : done;
++
    cdc_sync #(.WIDTH(2)) u_sync_done (
      .clk(prod_clk),
      .rst_n(prod_rst_n),
 -    .data_in(done),
-+    .data_in(done | done_kept),
++    .data_in(done_crossing),
      .data_out(done_prod)
    );
  
-@@ -104,7 +106,7 @@ module slot_xfer #(
+@@ -104,7 +109,7 @@ module slot_xfer #(
      .data_out(older_cons)
    );
  
@@ -79,17 +132,16 @@ index 9f24182..35e75dd 100644
    assign take = !cons_valid && !cons_xrst && (slot_avail != 2'b00);
    assign take_slot = (slot_avail == 2'b11) ? older_cons : slot_avail[1];
  
-@@ -143,4 +145,23 @@ module slot_xfer #(
+@@ -143,4 +148,22 @@ module slot_xfer #(
      end
    end
  
-+  // with redo, a copy of done that a consumer reset leaves alone, so a release that the reset meets before
-+  // it has crossed still withdraws the slot instead of handing it over again; it is kept until the crossing
-+  // reset is over and the filled levels are current
-+  assign done_kept_rst_n = REDO_AFTER_CONSUMER_RESET ? prod_rst_n : cons_rst_n;
-+
-+  always_ff @(posedge cons_clk or negedge done_kept_rst_n) begin
-+    if (!done_kept_rst_n) begin
++  // with redo, a copy of done that a consumer reset leaves alone, so a release that the reset meets before it
++  // has crossed still withdraws the slot instead of handing it over again. It is reset with the producer only,
++  // through a synchronizer on the consumer clock, and kept through the crossing reset, while the filled levels
++  // are not yet current. It covers done, so it alone crosses.
++  always_ff @(posedge cons_clk or negedge cons_keep_rst_n) begin
++    if (!cons_keep_rst_n) begin
 +      done_kept <= 2'b00;
 +    end else begin
 +      for (int s = 0; s < 2; s++) begin
@@ -104,7 +156,7 @@ index 9f24182..35e75dd 100644
 +
  endmodule
 diff --git a/rtl/vld.sv b/rtl/vld.sv
-index 0ca6e31..135968d 100644
+index 0ca6e31..67f2406 100644
 --- a/rtl/vld.sv
 +++ b/rtl/vld.sv
 @@ -101,6 +101,7 @@ module vld (
@@ -179,7 +231,21 @@ index 0ca6e31..135968d 100644
            if (failing_block) begin
              if (over_positive) begin
                request_area_start <= block_start + 12'(block_length);
-@@ -1166,6 +1175,7 @@ module vld (
+@@ -551,7 +560,12 @@ module vld (
+           if (result_valid) begin
+             done[table_index] <= 1'b1;
+             total[table_index] <= table_total + result_bits;
+-            segment_cursor <= segment_space - request_length + result_bits;
++            // an unended block has used up the pool, and its unread bits can lie in its own area
++            if (result_eob) begin
++              segment_cursor <= segment_space - request_length + result_bits;
++            end else begin
++              segment_cursor <= segment_space;
++            end
+             sequencer_error <= ~result_eob;
+             block <= block + 3'd1;
+             state <= S_PASS3;
+@@ -1166,6 +1180,7 @@ module vld (
        result_valid <= 1'b0;
        result_eob <= 1'b0;
        result_bits <= 12'd0;
@@ -187,7 +253,7 @@ index 0ca6e31..135968d 100644
        result_flush <= 1'b0;
        decoder_error <= 1'b0;
        dif_sequence <= 4'd0;
-@@ -1215,6 +1225,8 @@ module vld (
+@@ -1215,6 +1230,8 @@ module vld (
            result_valid <= 1'b1;
            result_eob <= report_eob;
            result_bits <= item_used + 12'(step_bits);
@@ -196,7 +262,7 @@ index 0ca6e31..135968d 100644
            result_flush <= (item_kind == ITEM_CODES) | (item_kind == ITEM_INFO);
          end
          // an area item drains the rest of its area after its result
-@@ -1239,7 +1251,7 @@ module vld (
+@@ -1239,7 +1256,7 @@ module vld (
          item_used <= 12'd0;
          dc_pending <= next_kind[0] == ITEM_BLOCK;
          draining <= 1'b0;

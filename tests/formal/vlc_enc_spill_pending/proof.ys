@@ -1,0 +1,26 @@
+read_slang rtl/dv_tables_pkg.sv rtl/level_select.sv rtl/vlc_enc.sv proof/vlc_env.sv --top vlc_env
+hierarchy -top vlc_env
+proc
+flatten
+rename vlc_env gold
+design -stash gold
+
+read_slang rtl/dv_tables_pkg.sv rtl/level_select.sv mutant/rtl/vlc_enc.sv proof/vlc_env.sv --top vlc_env
+hierarchy -top vlc_env
+proc
+flatten
+rename vlc_env gate
+design -stash gate
+
+design -copy-from gold -as gold gold
+design -copy-from gate -as gate gate
+memory
+opt_clean
+
+# spill_pending differs only in the idle state
+equiv_make -blacklist proof/unmatched.txt gold gate equiv
+hierarchy -top equiv
+async2sync
+equiv_simple -seq 5
+equiv_induct -seq 5
+equiv_status -assert
