@@ -105,7 +105,8 @@ signoff: eco12-tree eco12-frozen eco12-route
 	  cp $(ECO12_TREE)/runs/worst_paths.rst runs/worst_paths.rst; cp $(ECO12_TREE)/runs/signoff.csv runs/signoff.csv; \
 	  test $$frozen -eq 0 -a $$status -eq 0
 
-# the release 1.2 bench on the release 1.1 RTL: the runs that hold the changed rules must fail there
+# the release 1.2 bench on the release 1.1 RTL: the runs that hold the changed rules must fail there, each with
+# the line of its rule; release 1.1's slot hand-over has no kept-reset port, so the unit bench leaves it out
 ECO12_BASE := $(ECO12)/base
 ECO12_BASE_SIM = taskset -c $(BENCH_RULES_CPUS) $(SIMULATOR_RUN) --seed 1
 eco12-bench-base:
@@ -113,15 +114,18 @@ eco12-bench-base:
 	cd $(ECO12_BASE)/tree && $(SIGNOFF) run signoff/dvt_chip_eco12.toml --only design,bench \
 	  --out build/signoff/bench > /dev/null; \
 	  python3 scripts/eco_base_bench.py build/signoff/bench/report.json --must-fail test=errors
+	cd $(ECO12_BASE)/tree && sed -i '/\.cons_keep_rst_n(/d' tests/unit/infra_slot_agent.sv
 	cd $(ECO12_BASE)/tree && mkdir -p build/base && status=0; \
-	  for run in "tb/probes.f dvt_tb +test=release_reset" "tb/probes.f dvt_tb +test=bist_rules" \
-	    "tests/unit/infra_slot_xfer.f infra_slot_xfer_tb" \
-	    "tests/unit/decode_vld.f decode_vld_tb +vectors=tests/cases/decode_overrun/vectors"; do \
-	    set -- $$run; log=build/base/$$2$${3:+_$${3##*=}}.log; \
-	    $(ECO12_BASE_SIM) -f $$1 --top $$2 $$3 > $$log 2>&1; result=$$?; \
-	    echo "$$2 $$3: exit $$result, $$(grep -m1 -E '^(BENCH )?FAIL|ERROR' $$log)"; \
-	    if [ $$result -eq 0 ] && ! grep -q -E "^BENCH FAIL|^FAIL|ERROR" $$log; then \
-	      echo "eco12-bench-base: $$2 $$3 passes on the release 1.1 RTL"; status=1; fi; \
+	  for run in "release_reset|tb/probes.f|dvt_tb|+test=release_reset|^BENCH FAIL release_reset: port B sends segment .* again" \
+	    "bist_rules|tb/probes.f|dvt_tb|+test=bist_rules|^BENCH FAIL bist_rules: busy still high .* at which busy rises" \
+	    "infra_slot_xfer|tests/unit/infra_slot_xfer.f|infra_slot_xfer_tb||handed over again" \
+	    "decode_vld_overrun|tests/unit/decode_vld.f|decode_vld_tb|+vectors=tests/cases/decode_overrun/vectors|mismatches"; do \
+	    IFS='|'; set -- $$run; IFS=' '; name=$$1; files=$$2; top=$$3; plusargs=$$4; text=$$5; \
+	    log=build/base/$$name.log; \
+	    $(ECO12_BASE_SIM) -f $$files --top $$top $$plusargs > $$log 2>&1; result=$$?; \
+	    line=$$(grep -m1 -E "$$text" $$log); \
+	    if [ -n "$$line" ]; then echo "eco12-bench-base: $$name fails on the release 1.1 RTL, as it must: $$line"; \
+	    else echo "eco12-bench-base: $$name did not fail as it must (exit $$result, $$log)"; status=1; fi; \
 	  done; exit $$status
 
 # the patch scripts find exactly the changed pins of a known edit, and refuse a netlist they cannot read
