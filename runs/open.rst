@@ -16,7 +16,8 @@ Open in sign-off
      - The check counts the 70 signal ports, whose pins are the bond pads on TopMetal2 as every bond pad's
        must be, as nets above Metal5. No signal wire is above Metal5, which ``make check-floorplan-routed``
        holds in its place; its failing case has a wire on TopMetal1 and fails. The row was tried again
-       with signoff 1.6d in the closing run of release 1.1 (clean checkout of 5f1fcbe) and fails as before. The chip is not signed off while this row is open.
+       with signoff 1.6d in the closing runs of release 1.1 (clean checkout of 5f1fcbe) and release 1.2 (clean
+       checkout of ec8c92b) and fails as before. The chip is not signed off while this row is open.
    * - ``parasitics:fill`` (tool)
      - Sign-off's extraction leaves out the metal fill of the DEF it reads. ``make fill-timing`` times every
        mode at both corners with the fill grounded in the layout tool's extraction, and ``make fill-margin``
@@ -24,6 +25,10 @@ Open in sign-off
        sign-off prints it as a note. Tried again with signoff 1.6d on the release 1.1 layout of the closing run (clean checkout of
        5f1fcbe): the SPEFs of its final DEF with 705,190 fill boxes equal, but for their date lines, those
        of ``--only parasitics`` on the routed DEF without the fill, at all three corners.
+
+   * - Setup with the metal fill grounded (project target)
+     - **Missed** on release 1.2 in func, mbist and jtag at the slow corner: ``make fill-margin`` finds the grounded
+       fill costing 0.210 ns against sign-off's +0.145 ns (run record Release 1.2 ECO, section Closing run).
 
 Weaknesses
 ----------

@@ -8,41 +8,76 @@ D sends the repacked 77-byte blocks. The specification is in `doc/` (start at `d
 
 ![routed layout](doc/layout.png)
 
-The routed layout of release 1.1 (`make eco-picture`): pad ring, the two macro strips, the cells and the
+The routed layout of release 1.2 (`make eco12-picture`): pad ring, the two macro strips, the cells and the
 signal wires, with the supply nets and the fill hidden.
 
 ## Targets and measured results
 
-Release 1.1. Unless a row says otherwise, figures come from the closing run, `make signoff` from a clean
-checkout at commit 5f1fcbe, which builds the release commit 6f282cc's design (run record
-`runs/signoff_1_1.rst`).
+Release 1.2. Unless a row says otherwise, figures come from the closing run, `make signoff SIGNOFF_FLAGS=--record`
+from a clean checkout of commit ec8c92b (run record `runs/eco_1_2.rst`).
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | Output segment rate, sustained workload | at most 2,400 core cycles | 2,078 | sign-off bench |
 | Dense output segment (port C bound) | reported only | 2,704 | sign-off bench |
-| Setup, every mode, slow corner | met | +0.323 ns (func, mbist, jtag); +15.686 ns (shift, capture) | sign-off |
-| Hold, every mode, fast corner | met | +0.053 ns; +0.144 ns at the slow corner | sign-off |
-| Slack with the metal fill grounded | met | sign-off's slack less the loss: setup +0.190 ns, hold +0.022 ns | make fill-timing, fill-margin |
-| Port budgets at the pins | met | met (sdc 49 of 49); least margin at the pads in the timing models +0.76 ns (hold of port C) | sign-off; make views |
-| Cells | about 31,000 planned | **missed**: 48,294 synthesized; 57,983 placed after scan, tree and repair (`doc/architecture.rst`, Size) | sign-off |
-| Utilization | 52% | 52.05% | sign-off |
-| Die | at most 7,005,951 um2 | 4,205.00 x 1,666.10 um, 7,005,950.5 um2, the release 1.0 outline (frozen 4 of 4) | sign-off |
-| Hold buffers, chain balance, macro clock lead | 8%, 1%, derived range | 0.63% (519 cells); eight chains of 925, 0.00%; every macro clock pin inside | make layout-metrics |
+| Setup, every mode, slow corner | met | +0.145 ns (func, mbist, jtag); +15.657 ns (shift, capture) | sign-off |
+| Hold, every mode, fast corner | met | +0.070 ns; +0.244 ns at the slow corner | sign-off |
+| Slack with the metal fill grounded | met | **missed** in func, mbist and jtag at the slow corner: the grounded fill costs 0.210 ns against sign-off's +0.145 ns (0.065 ns short); hold holds (+0.048 ns less the loss) | make fill-timing, fill-margin |
+| Port budgets at the pins | met | met (sdc 49 of 49) | sign-off |
+| Cells | about 31,000 planned | **missed**: 48,784 synthesized; 61,540 placed (`doc/architecture.rst`, Size) | sign-off |
+| Utilization | 52% | 53.4% | sign-off |
+| Die, pins, placement | release 1.1's | unchanged outline, ports, pins and pin order; every start cell in place but the 294 removed and 46 moved that `[frozen]` names (frozen 6 of 6) | sign-off |
+| ECO | reported | 3,849 cells added, 294 removed, 0 resized, 46 moved, 7,169 nets rerouted | sign-off |
+| Hold buffers, chain balance, macro clock lead | 8%, 1%, derived range | 0.93% (848 cells); eight chains of 948 to 951, 0.32%; every macro clock pin inside | make layout-metrics |
 | Router violations, antenna | none | 0 violations; none | sign-off |
-| Static IR drop | 1.6% | 0.435% (5.22 mV) | sign-off |
-| Power, sustained workload | reported | 65.55 mW | sign-off |
-| DRC (main, extra and density rules) | clean | clean: 0 markers (5,626 s) | sign-off |
+| Static IR drop | 1.6% | 0.448% (5.37 mV) | sign-off |
+| Power, sustained workload | reported | 67.37 mW | sign-off |
+| DRC (main, extra and density rules) | clean | clean: 0 markers, the kit's extra rules included (4,900 s) | sign-off |
 | LVS | clean | clean, 27 of 27 | sign-off |
 | Coverage | 90% of lines and branches | 98.6% of lines, 96.8% of branches | sign-off |
 | Mutants caught | 85% and 70% | 90% (27 of 30), 100% (20 of 20) (`runs/mutants.rst`) | sign-off |
-| Gate-level BIST, chain flush | pass, flags a bad macro | BIST 0x0006 on good models, each corrupted macro flagged, io_rst_n case passes; eight chains of 925 shift | make gls-bist, scan-flush-routed |
+| Gate-level BIST, chain flush | pass, flags a bad macro | BIST 0x0006 on good models, each corrupted macro flagged; eight chains of 948 to 951 shift | make gls-bist, scan-flush-routed |
 | Multiply-accumulate units | 8 | **departure**: 7 (`doc/architecture.rst`) | design |
+
+## Release 1.2
+
+Release 1.2 is commit ec8c92b; later commits change the base bench's must-fail check, documents and run records.
+`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of ec8c92b gave **SIGNOFF FAIL**: 30 checks passed, the
+four faults among them, and `routing:top_layer` failed because the pending list had its 'tool:' row only under
+release 1.1's configuration name. With the row added for release 1.2 (`signoff/pending`), `--only routing,parasitics`
+on the same tree reads OPEN for it. The make target exited 2, since `make fill-margin` fails (table above). The chip
+is not signed off, and release 1.2 is not closed. `signoff run --release` on the same layout (the development
+build, whose routed DEF is byte for byte the closing run's) gave SIGNOFF FAIL on `routing:top_layer` and on the
+record check, which then had no row for release 1.2.
+
+It is a functional ECO on release 1.1's routed database (`eco/README.rst`, run record `runs/eco_1_2.rst`). The RTL
+and bench changes are `eco/1.2/*.patch`, applied after release 1.1's patches. Release 1.1's database is rebuilt
+from its own flow, and `flow/eco.tcl` then removes the old cones of the changed pins, adds the new cones and flops,
+places them around their unit with every other cell held, stitches the new flops into the chains, hangs them on
+new leaf buffers of their clock tree, repairs timing and hold with the old cells kept, and routes what changed.
+No step fell back to release 1.1's flow. The layout tool's own netlist update was tried first and refused
+release 1.1's database (`tools/README.rst`, section Release 1.2 ECO).
+
+- A code that would place a coefficient past scan position 63 ends its block in every pass of the three-pass
+  decoding, and the next block reads on from the bit after it (it used to misalign the rest of the segment
+  when read in pass 2 or 3). A segment of zeros, as after a dropout, is decoded as it stands (the pool cursor
+  counted an unended block's bits after pass 3, in release 1.1 as well).
+- A core reset just after the decoder releases an input slot never hands that slot over again.
+- The held port D byte seen to change after a BIST hold was the bench's doing: an option that matched another
+  by prefix corrupted the monitor's copy. A new run holds every offer across three holds that cut port C.
+- A BIST stop on the edge at which busy rises ends the run as a stopped run, one outcome.
+- Every unit bench fails on an empty or short expectation, and the six mutant survivors argued equivalent have
+  committed formal runs (`make formal`).
+
+The changed plan was reviewed (`doc/design_review.rst`, R12-1 to R12-14). The new tests fail on release 1.1's
+RTL (`make eco12-bench-base`), and sign-off's faults check catches release 1.1's decoder. The setup slack fell
+from +0.323 ns to +0.145 ns: the worst path (`runs/worst_paths.rst`) is unchanged logic in the decoder whose
+early nets now also drive the new scan position table, while the ECO keeps the old cells at their size.
 
 ## Release 1.1
 
-Release 1.1 is commit 6f282cc; later commits change documents, run records and unit benches only. `make signoff` from a
-clean checkout of 5f1fcbe gave **SIGNOFF OPEN**: 31 checks passed, the three faults among them (release
+Release 1.1 is commit 6f282cc, built and signed off by `make signoff-1.1` (its figures are in
+`runs/signoff_1_1.rst`). `make signoff` from a clean checkout of 5f1fcbe gave **SIGNOFF OPEN**: 31 checks passed, the three faults among them (release
 1.0's io gate reset and command acknowledge, and the slot-order mutant, each caught), `routing:top_layer`
 is open on its 'tool:' row, and lock and levels had nothing to judge. The target exited 0. The chip is not
 signed off while the 'tool:' rows are open.
@@ -67,22 +102,27 @@ release 1.0 RTL (`make eco-bench-base`).
 ## Release 1.0
 
 Release 1.0 is commit 15f6db2, SIGNOFF OPEN on the `routing:top_layer` 'tool:' row (`runs/release.rst`).
-The top folder still builds it (`make gds`, `make signoff-level`), since release 1.1 leaves `rtl/` and the
-scripts as they were.
+The top folder still builds it (`make gds`, `make signoff-level`), since releases 1.1 and 1.2 leave `rtl/`
+and the scripts as they were.
 
 ## Open
 
-`routing:top_layer` and `parasitics:fill` ('tool:' rows, so the chip is not signed off); three mutant
-survivors of the default draw, two equivalent and one killed only by the probe bench; sign-off's draws 3
-and 4 below the bar, with their survivors answered by unit benches (`runs/mutants.rst`); the decoder's
-pass-2 and pass-3 overrun on a corrupt segment, a listed miss; the cell count; the other weaknesses in
+`routing:top_layer` and `parasitics:fill` ('tool:' rows, so the chip is not signed off); the setup slack with
+the metal fill grounded, 0.065 ns short after the ECO; a closing run whose verdict read FAIL for want of release
+1.2's pending row; the cell count; the
+decoder's error count for corrupt segments, unspecified and masked by the bench; tests of the slot hand-over and
+the BIST stop edge that need the probes and so stay out of sign-off's bench; the other weaknesses in
 `runs/open.rst`.
 
 ## Building
 
-The test command is `make ci` (`.ci/run` calls it): the landing checks of the release 1.1 tree with its
-unit benches and mutant kills, the lock, and the new bench on the release 1.0 RTL. `make signoff` builds release 1.0 to placement, then release 1.1
-from synthesis to the GDS, its own scripts, the hand-off views and the whole sign-off
-(`signoff run signoff/dvt_chip_eco.toml`). It needs the installed sign-off command `signoff`, the IHP SG13G2
-kit at `$PDK_ROOT` and the OpenROAD flow's platform at `$FLOW_HOME`; `tools/README.rst` lists the programs
-that run each step. Results go to `build/`, which is never committed.
+The test command is `make ci` (`.ci/run` calls it): the lock, the landing checks of the release 1.2 tree (model,
+bench, synthesis and placement of its RTL, gate-level checks, unit benches, mutant kills and the formal runs), the
+patch scripts on a known change (`make eco-patch-check`), and each release's new bench on the RTL before it
+(`make eco-bench-base`, `make eco12-bench-base`). `make signoff` builds release 1.1 to its routed database from
+synthesis, applies the release 1.2 ECO to it, takes the result to the GDS and runs the project's own checks, the
+hand-off views and the whole sign-off (`signoff run signoff/dvt_chip_eco12.toml`); `SIGNOFF_FLAGS=--record`
+renews `runs/signoff.csv`. `make signoff-1.1` signs off release 1.1 and `make signoff-level` release 1.0. They
+need the installed sign-off command `signoff`, the IHP SG13G2 kit at `$PDK_ROOT` and the OpenROAD flow's
+platform at `$FLOW_HOME`; `tools/README.rst` lists the programs that run each step. Results go to `build/`,
+which is never committed.
