@@ -214,3 +214,9 @@ Not run or weak
 * The 46 start cells that legalisation moved, although locked, are listed rather than held.
 
 
+
+Landing checks
+--------------
+
+``.ci/run`` on clean clones, with only ``PATH`` set and an empty ``HOME``: of ec8c92b, exit 0 in 35 minutes; of
+c44725b, which adds the base bench's line checks, exit 0 in 33 minutes.
