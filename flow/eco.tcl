@@ -296,8 +296,101 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_design
-# the layout tool's slack on extracted wires reads about 0.2 ns better than sign-off's at the slow corner
-repair_timing -setup -setup_margin 0.25 -skip_cell_moves
+# the layout tool's slack on extracted wires reads up to 0.17 ns better than sign-off's at the slow corner, and
+# the grounded metal fill costs the slowest paths up to 0.21 ns more (make fill-margin), so setup is repaired to
+# a margin of 0.5 ns: first on the new cells alone
+set setup_margin 0.5
+repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
+# a new leaf can reach its flops up to 0.3 ns before the old leaves reach the registers that launch into them,
+# and the new logic's long paths into them lose the most to the grounded fill. A new leaf whose flops end paths
+# under 1 ns of slack, while the paths that they start have over 1 ns more, gets two buffers at its input
+# (about 0.25 ns at the slow corner, 0.1 ns at the fast one), so that its flops capture later; hold repair
+# follows below.
+proc pin_slack {pin} {
+  set slack [get_property $pin slack_max]
+  if {$slack == "INF" || $slack == ""} {
+    return 1e9
+  }
+  return $slack
+}
+set delay_master [$db findMaster sg13g2_buf_1]
+set skewed 0
+foreach buffer [$block getInsts] {
+  if {![string match eco_clkbuf_* [$buffer getName]]} {
+    continue
+  }
+  set leaf [[$buffer findITerm X] getNet]
+  set ends {}
+  set starts {}
+  foreach clock_pin [get_pins -of_objects [get_nets [$leaf getName]]] {
+    if {[get_property $clock_pin direction] != "input"} {
+      continue
+    }
+    foreach pin [get_pins -of_objects [get_cells -of_objects $clock_pin]] {
+      switch [get_property $pin name] {
+        D {lappend ends [pin_slack $pin]}
+        Q {lappend starts [pin_slack $pin]}
+      }
+    }
+  }
+  if {[llength $ends] == 0 || [llength $starts] == 0} {
+    continue
+  }
+  set end [tcl::mathfunc::min {*}$ends]
+  set start [tcl::mathfunc::min {*}$starts]
+  if {$end >= 1.0 || $start - $end <= 1.0} {
+    continue
+  }
+  set feed [[$buffer findITerm A] getNet]
+  [$buffer findITerm A] disconnect
+  set net $feed
+  foreach stage {0 1} {
+    set delay [odb::dbInst_create $block $delay_master eco_clkdly_${skewed}_$stage]
+    set out [odb::dbNet_create $block eco_clkdlynet_${skewed}_$stage]
+    $out setSigType CLOCK
+    [$delay findITerm A] connect $net
+    [$delay findITerm X] connect $out
+    $delay setLocation {*}[$buffer getLocation]
+    $delay setPlacementStatus PLACED
+    set net $out
+  }
+  [$buffer findITerm A] connect $net
+  puts [format "eco: leaf %s (flops end at %.3f ns, start at %.3f ns) fed through two buffers" [$buffer getName] $end $start]
+  incr skewed
+}
+puts "eco: $skewed new leaves fed later"
+if {$skewed > 0} {
+  legalise
+  estimate_parasitics -global_routing
+}
+# then the start's logic cells on the paths still short of that margin may be sized and buffered as well;
+# registers, macros, pads and the clock tree keep their cells
+proc on_clock_net {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net != "NULL" && [$net getSigType] == "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+set opened {}
+foreach end [find_timing_paths -path_delay max -scenes slow -group_path_count 5000 -endpoint_path_count 1 \
+    -slack_max $setup_margin] {
+  foreach point [get_property $end points] {
+    set inst [sta::sta_to_db_inst [[get_property $point pin] instance]]
+    set master [$inst getMaster]
+    if {[$inst isDoNotTouch] && $inst ni $opened && [lsearch -exact $kept $inst] >= 0 && ![$master isSequential]
+        && ![$master isBlock] && [$master getType] == "CORE" && ![on_clock_net $inst]} {
+      $inst setDoNotTouch 0
+      lappend opened $inst
+    }
+  }
+}
+puts "eco: [llength $opened] cells of the start opened to sizing on paths under $setup_margin ns"
+if {[llength $opened] > 0} {
+  repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
+}
 repair_timing -hold -hold_margin 0.1 -skip_cell_moves
 foreach inst $kept {
   $inst setDoNotTouch 0
