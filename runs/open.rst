@@ -17,18 +17,16 @@ Open in sign-off
        must be, as nets above Metal5. No signal wire is above Metal5, which ``make check-floorplan-routed``
        holds in its place; its failing case has a wire on TopMetal1 and fails. The row was tried again
        with signoff 1.6d in the closing runs of release 1.1 (clean checkout of 5f1fcbe) and release 1.2 (clean
-       checkout of ec8c92b) and fails as before. The chip is not signed off while this row is open.
+       checkouts of ec8c92b and b258d58) and fails as before. The chip is not signed off while this row is open.
    * - ``parasitics:fill`` (tool)
      - Sign-off's extraction leaves out the metal fill of the DEF it reads. ``make fill-timing`` times every
        mode at both corners with the fill grounded in the layout tool's extraction, and ``make fill-margin``
        holds sign-off's slack to that loss (run record Density fill). Nothing fails under the row, so
        sign-off prints it as a note. Tried again with signoff 1.6d on the release 1.1 layout of the closing run (clean checkout of
        5f1fcbe): the SPEFs of its final DEF with 705,190 fill boxes equal, but for their date lines, those
-       of ``--only parasitics`` on the routed DEF without the fill, at all three corners.
-
-   * - Setup with the metal fill grounded (project target)
-     - **Missed** on release 1.2 in func, mbist and jtag at the slow corner: ``make fill-margin`` finds the grounded
-       fill costing 0.210 ns against sign-off's +0.145 ns (run record Release 1.2 ECO, section Closing run).
+       of ``--only parasitics`` on the routed DEF without the fill, at all three corners. Tried again on release 1.2's
+       closing layout (clean checkout of b258d58, 694,686 fill boxes) with the same result; sign-off notes that
+       nothing fails under the row, but the fault it names is not mended.
 
 Weaknesses
 ----------
@@ -90,5 +88,9 @@ Weaknesses
   only what port C brings back, which the bench supplies.
 * The overlapping resets of design review R12-4 and the resumed port C segments of R12-9 are each tested at one
   offset, found from the pins.
-* The release 1.2 ECO moves four cells of the start by one to four sites in legalisation; the [frozen] table
-  names them with the removed cells (``signoff/dvt_chip_eco12_frozen.toml``, written by ``scripts/eco_frozen.py``).
+* The release 1.2 ECO moves 87 cells of the start by one to five sites, 75 of them locked at the time, in
+  legalisation, and sizes 17 on the slowest paths; the [frozen] table names the moved ones with the removed cells
+  (``signoff/dvt_chip_eco12_frozen.toml``, written by ``scripts/eco_frozen.py``).
+* The release 1.2 ECO delays the clock of five new leaves by about 0.25 ns at the slow corner (run record Release
+  1.2 ECO, section Fill margin); sign-off's slack on the paths that their flops start was read only as each mode's
+  worst slack.

@@ -37,16 +37,16 @@ dvt_chip-eco12,bench_cycles_per_segment,2078
 dvt_chip-eco12,bench_dense_cycles_per_segment,2704
 dvt_chip-eco12,bench_steady_end_ns,441003
 dvt_chip-eco12,bench_steady_start_ns,106383
-dvt_chip-eco12,cell_area_um2,1.01756e+06
+dvt_chip-eco12,cell_area_um2,1.01868e+06
 dvt_chip-eco12,core_area_um2,3.19551e+06
 dvt_chip-eco12,die_area_um2,7.00595e+06
-dvt_chip-eco12,excepted_endpoints,2176
+dvt_chip-eco12,excepted_endpoints,2182
 dvt_chip-eco12,exceptions,28
-dvt_chip-eco12,hold_slack_ns,0.069868
+dvt_chip-eco12,hold_slack_ns,0.069866
 dvt_chip-eco12,max_delays_ns,48.474
 dvt_chip-eco12,period_ns,8.474
-dvt_chip-eco12,power_mw,67.3733
-dvt_chip-eco12,setup_slack_ns,0.144542
+dvt_chip-eco12,power_mw,67.4059
+dvt_chip-eco12,setup_slack_ns,0.233379
 dvt_chip-eco12,synth_cells,48784
-dvt_chip-eco12,timed_endpoints,123591
-dvt_chip-eco12,wire_length_um,2.89919e+06
+dvt_chip-eco12,timed_endpoints,123594
+dvt_chip-eco12,wire_length_um,2.90399e+06

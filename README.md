@@ -14,25 +14,25 @@ signal wires, with the supply nets and the fill hidden.
 ## Targets and measured results
 
 Release 1.2. Unless a row says otherwise, figures come from the closing run, `make signoff SIGNOFF_FLAGS=--record`
-from a clean checkout of commit ec8c92b (run record `runs/eco_1_2.rst`).
+from a clean checkout of commit b258d58 (run record `runs/eco_1_2.rst`).
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | Output segment rate, sustained workload | at most 2,400 core cycles | 2,078 | sign-off bench |
 | Dense output segment (port C bound) | reported only | 2,704 | sign-off bench |
-| Setup, every mode, slow corner | met | +0.145 ns (func, mbist, jtag); +15.657 ns (shift, capture) | sign-off |
+| Setup, every mode, slow corner | met | +0.233 ns (func, mbist, jtag); +15.658 ns (shift, capture) | sign-off |
 | Hold, every mode, fast corner | met | +0.070 ns; +0.244 ns at the slow corner | sign-off |
-| Slack with the metal fill grounded | met | **missed** in func, mbist and jtag at the slow corner: the grounded fill costs 0.210 ns against sign-off's +0.145 ns (0.065 ns short); hold holds (+0.048 ns less the loss) | make fill-timing, fill-margin |
+| Slack with the metal fill grounded | met | met: the grounded fill costs setup 0.074 ns at the slow corner against sign-off's +0.233 ns (0.159 ns left); hold keeps +0.048 ns less its loss at the fast corner | make fill-timing, fill-margin |
 | Port budgets at the pins | met | met (sdc 49 of 49) | sign-off |
-| Cells | about 31,000 planned | **missed**: 48,784 synthesized; 61,540 placed (`doc/architecture.rst`, Size) | sign-off |
+| Cells | about 31,000 planned | **missed**: 48,784 synthesized; 61,669 placed (`doc/architecture.rst`, Size) | sign-off |
 | Utilization | 52% | 53.4% | sign-off |
-| Die, pins, placement | release 1.1's | unchanged outline, ports, pins and pin order; every start cell in place but the 294 removed and 46 moved that `[frozen]` names (frozen 6 of 6) | sign-off |
-| ECO | reported | 3,849 cells added, 294 removed, 0 resized, 46 moved, 7,169 nets rerouted | sign-off |
-| Hold buffers, chain balance, macro clock lead | 8%, 1%, derived range | 0.93% (848 cells); eight chains of 948 to 951, 0.32%; every macro clock pin inside | make layout-metrics |
+| Die, pins, placement | release 1.1's | unchanged outline, ports, pins and pin order; every start cell in place but the 294 removed and 87 moved that `[frozen]` names (frozen 6 of 6) | sign-off |
+| ECO | reported | 3,977 cells added, 294 removed, 17 resized, 87 moved, 7,490 nets rerouted | sign-off |
+| Hold buffers, chain balance, macro clock lead | 8%, 1%, derived range | 0.93% (850 cells); eight chains of 948 to 951, 0.32%; every macro clock pin inside | make layout-metrics |
 | Router violations, antenna | none | 0 violations; none | sign-off |
 | Static IR drop | 1.6% | 0.448% (5.37 mV) | sign-off |
-| Power, sustained workload | reported | 67.37 mW | sign-off |
-| DRC (main, extra and density rules) | clean | clean: 0 markers, the kit's extra rules included (4,900 s) | sign-off |
+| Power, sustained workload | reported | 67.41 mW | sign-off |
+| DRC (main, extra and density rules) | clean | clean: 0 markers, the kit's extra rules included (5,309 s) | sign-off |
 | LVS | clean | clean, 27 of 27 | sign-off |
 | Coverage | 90% of lines and branches | 98.6% of lines, 96.8% of branches | sign-off |
 | Mutants caught | 85% and 70% | 90% (27 of 30), 100% (20 of 20) (`runs/mutants.rst`) | sign-off |
@@ -41,20 +41,19 @@ from a clean checkout of commit ec8c92b (run record `runs/eco_1_2.rst`).
 
 ## Release 1.2
 
-Release 1.2 is commit ec8c92b; later commits change the base bench's must-fail check, documents and run records.
-`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of ec8c92b gave **SIGNOFF FAIL**: 30 checks passed, the
-four faults among them, and `routing:top_layer` failed because the pending list had its 'tool:' row only under
-release 1.1's configuration name. With the row added for release 1.2 (`signoff/pending`), `--only routing,parasitics`
-on the same tree reads OPEN for it. The make target exited 2, since `make fill-margin` fails (table above). The chip
-is not signed off, and release 1.2 is not closed. `signoff run --release` on the same layout (the development
-build, whose routed DEF is byte for byte the closing run's) gave SIGNOFF FAIL on `routing:top_layer` and on the
-record check, which then had no row for release 1.2.
+Release 1.2 is commit b258d58; later commits change documents and run records only. `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of b258d58 gave **SIGNOFF OPEN**: 30 checks passed, the four faults
+among them, and only `routing:top_layer` is open, on its 'tool:' row. The make target exited 0, with the
+project's own checks, `make fill-margin` and the views. The chip is not signed off while the 'tool:' rows are
+open. `signoff run --release` on the same tree and layout gave SIGNOFF FAIL: 31 checks passed,
+the record check among them, and `routing:top_layer` failed, as the release bars allow no open row.
 
 It is a functional ECO on release 1.1's routed database (`eco/README.rst`, run record `runs/eco_1_2.rst`). The RTL
 and bench changes are `eco/1.2/*.patch`, applied after release 1.1's patches. Release 1.1's database is rebuilt
 from its own flow, and `flow/eco.tcl` then removes the old cones of the changed pins, adds the new cones and flops,
 places them around their unit with every other cell held, stitches the new flops into the chains, hangs them on
-new leaf buffers of their clock tree, repairs timing and hold with the old cells kept, and routes what changed.
+new leaf buffers of their clock tree, repairs timing and hold (sizing 17 old cells on the slowest paths), and
+routes what changed.
 No step fell back to release 1.1's flow. The layout tool's own netlist update was tried first and refused
 release 1.1's database (`tools/README.rst`, section Release 1.2 ECO).
 
@@ -71,8 +70,11 @@ release 1.1's database (`tools/README.rst`, section Release 1.2 ECO).
 
 The changed plan was reviewed (`doc/design_review.rst`, R12-1 to R12-14). The new tests fail on release 1.1's
 RTL (`make eco12-bench-base`), and sign-off's faults check catches release 1.1's decoder. The setup slack fell
-from +0.323 ns to +0.145 ns: the worst path (`runs/worst_paths.rst`) is unchanged logic in the decoder whose
-early nets now also drive the new scan position table, while the ECO keeps the old cells at their size.
+from +0.323 ns to +0.233 ns: the worst path (`runs/worst_paths.rst`) is the decoder's, whose early nets now also
+drive the new scan position table. A first closing run (commit ec8c92b) read +0.145 ns and missed the fill
+margin, as the grounded fill cost the new logic's long paths 0.210 ns; the ECO now delays the clock of five new
+leaves whose flops end those paths, and may size the old cells on paths still short of its 0.5 ns margin
+(run record, section Fill margin).
 
 ## Release 1.1
 
@@ -107,9 +109,7 @@ and the scripts as they were.
 
 ## Open
 
-`routing:top_layer` and `parasitics:fill` ('tool:' rows, so the chip is not signed off); the setup slack with
-the metal fill grounded, 0.065 ns short after the ECO; a closing run whose verdict read FAIL for want of release
-1.2's pending row; the cell count; the
+`routing:top_layer` and `parasitics:fill` ('tool:' rows, so the chip is not signed off); the cell count; the
 decoder's error count for corrupt segments, unspecified and masked by the bench; tests of the slot hand-over and
 the BIST stop edge that need the probes and so stay out of sign-off's bench; the other weaknesses in
 `runs/open.rst`.
