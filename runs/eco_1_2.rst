@@ -270,4 +270,5 @@ Landing checks
 --------------
 
 ``.ci/run`` on clean clones, with only ``PATH`` set and an empty ``HOME``: of ec8c92b, exit 0 in 35 minutes; of
-c44725b, which adds the base bench's line checks, exit 0 in 33 minutes.
+c44725b, which adds the base bench's line checks, exit 0 in 33 minutes; of c8cd615, which holds the ECO stage
+of b258d58 and its run record, exit 0 in 41 minutes.
