@@ -194,7 +194,8 @@ xcheck-bad:
 	  status=$$?; grep -E "^FAIL |^xcheck:" $(BUILD)/gls/xcheck_bad.log; \
 	  test $$status -ne 0 && grep -q "^FAIL pa_ready" $(BUILD)/gls/xcheck_bad.log
 
-# memory BIST through the JTAG port: good macro models, then a stuck bit in each macro in turn
+# memory BIST through the JTAG port: good macro models, then a stuck bit in each macro in turn, then io_rst_n
+# pulses in a run (case io_reset) with the two gates of each memory clock mux watched
 # (ROUTE is set further down, so its prerequisite is expanded in the second phase)
 .PHONY: gls-bist gls-bist-placed gls-bist-bad
 gls-bist: $$(ROUTE)/route.odb
@@ -203,8 +204,9 @@ gls-bist: $$(ROUTE)/route.odb
 gls-bist-placed: $(PNR)/place_detail.odb
 	SIMULATOR="$(SIMULATOR_RUN) -nospecify" python3 tests/gls_bist/gls_bist.py --netlist $(PNR)/place_detail.v --out $(BUILD)/gls_bist/placed
 
-# the run must fail on a stuck bit when good memories are expected, on disturbed BIST_EN and clock pins, and on
-# a TAP sequence with a wrong instruction code or a statement that the player does not take
+# the run must fail on a stuck bit when good memories are expected, on disturbed BIST_EN and clock pins, on an
+# io_clk gate that passes with core_clk's, and on a TAP sequence with a wrong instruction code or a statement that
+# the player does not take
 gls-bist-bad: $(PNR)/place_detail.odb
 	@mkdir -p $(BUILD)/gls_bist
 	SIMULATOR="$(SIMULATOR_RUN) -nospecify" python3 tests/gls_bist/gls_bist.py --netlist $(PNR)/place_detail.v \
@@ -213,7 +215,8 @@ gls-bist-bad: $(PNR)/place_detail.odb
 	  test $$status -ne 0 && grep -q "^gls_bist: self-test: 4 of 4 bad cases failed as they must" $(BUILD)/gls_bist/bad.log && \
 	  grep -q "^FAIL seg_in: BIST_STATUS 0x001a, expected 0x0006" $(BUILD)/gls_bist/bad.log && \
 	  grep -q "^FAIL seg_in A: BIST_EN changed next to MEN or BIST_MEN high" $(BUILD)/gls_bist/bad.log && \
-	  grep -q "^FAIL seg_in A: macro clock pulse of 1.000 ns" $(BUILD)/gls_bist/bad.log
+	  grep -q "^FAIL seg_in A: macro clock pulse of 1.000 ns" $(BUILD)/gls_bist/bad.log && \
+	  grep -q "^FAIL u_clk_mux_fifo_c: io_clk and core_clk gates both pass their clock" $(BUILD)/gls_bist/bad.log
 
 # placed slack of every mode at the slow corner
 report-modes: $(PNR)/place_detail.odb

@@ -99,10 +99,10 @@
       "+test=config",
       "+test=errors",
       "+test=backpressure",
-      "+test=spill",
+      "+test=exact",
       "+test=bist",
-      "+test=chroma",
-      "+test=iface"
+      "+test=iface",
+      "+test=bist_rules"
     ]
   },
   "spec": "doc/spec.rst",

@@ -36,6 +36,14 @@ slot-order-bad:
 	  line=$$(grep "^BENCH FAIL" $(SLOT_ORDER)/bad/mutant.log); echo "mutant: $${line:-no BENCH FAIL line}"; \
 	  echo "$$line" | grep -q "^BENCH FAIL port D: segment 1 item" || { echo "slot-order-bad: the mutant did not fail on port D"; exit 1; }; \
 	  ! grep -q "^BENCH PASS" $(SLOT_ORDER)/bad/mutant.log || { echo "slot-order-bad: the mutant passed"; exit 1; }
+	sed 's|^rtl/slot_xfer\.sv$$|$(SLOT_ORDER)/bad/slot_xfer.sv|' tb/files.f > $(SLOT_ORDER)/bad/chip_files.f
+	test "$$(grep -c '^$(SLOT_ORDER)/bad/slot_xfer\.sv$$' $(SLOT_ORDER)/bad/chip_files.f)" = 1 || \
+	  { echo "slot-order-bad: the chip file list does not name the mutated copy"; exit 1; }
+	taskset -c $(SLOT_ORDER_CPUS) $(SIMULATOR_RUN) -f $(SLOT_ORDER)/bad/chip_files.f --top dvt_tb --seed 1 +test=io_reset \
+	  > $(SLOT_ORDER)/bad/chip_io_reset.log 2>&1; \
+	  line=$$(grep "^BENCH FAIL" $(SLOT_ORDER)/bad/chip_io_reset.log); echo "chip bench io_reset: $${line:-no BENCH FAIL line}"; \
+	  echo "$$line" | grep -q "^BENCH FAIL port D: segment 1 item" || { echo "slot-order-bad: the chip bench's io_reset did not fail on port D"; exit 1; }; \
+	  ! grep -q "^BENCH PASS" $(SLOT_ORDER)/bad/chip_io_reset.log || { echo "slot-order-bad: the chip bench's io_reset passed"; exit 1; }
 	$(SLOT_ORDER_SIM) -f tests/slot_order/files.f +bad_train > $(SLOT_ORDER)/bad/short_train.log 2>&1; \
 	  line=$$(grep "^BENCH FAIL" $(SLOT_ORDER)/bad/short_train.log); echo "short train: $${line:-no BENCH FAIL line}"; \
 	  echo "$$line" | grep -q "^BENCH FAIL slot_order: state not reached" || { echo "slot-order-bad: the short train did not fail the state check"; exit 1; }; \

@@ -3,6 +3,8 @@ UNIT_OUT := $(BUILD)/unit
 UNIT_CPUS ?= 12-14
 UNIT_RUN = python3 scripts/unit_runs.py --sim "$(SIMULATOR_RUN)" --cpus $(UNIT_CPUS)
 UNIT_BAD := tests/cases/unit_bad
+UNIT_BAD_EXPECTATIONS := decode_vld_empty decode_vld_short decode_half_empty decode_half_short encfront_empty_events \
+  encfront_empty_coef encfront_short refit_empty_rows refit_empty_bytes refit_short_rows refit_short_bytes
 MUTANT_KILLS := $(sort $(wildcard tests/mutants/*/kill.txt))
 UNIT_CASES ?= tests/cases
 UNIT_GENERATORS := $(sort $(wildcard tests/mutants/*/make_*.py tests/cases/*/make_*.py))
@@ -40,6 +42,7 @@ unit-bad:
 	! $(UNIT_RUN) --runs $(UNIT_BAD)/runs.txt --out $(UNIT_OUT)/bad/runs > $(UNIT_OUT)/bad/runs.log 2>&1
 	grep "^FAIL encfront_wrong_events: ERROR" $(UNIT_OUT)/bad/runs.log
 	grep "^FAIL infra_cfg_marked: passes, but the list marks it a miss" $(UNIT_OUT)/bad/runs.log
+	for run in $(UNIT_BAD_EXPECTATIONS); do grep "^FAIL $$run: FAIL " $(UNIT_OUT)/bad/runs.log || exit 1; done
 	! $(UNIT_RUN) --kills '$(UNIT_BAD)/comment_only/kill.txt' --out $(UNIT_OUT)/bad/kills > $(UNIT_OUT)/bad/kills.log 2>&1
 	grep "^FAIL comment_only: mutant not killed" $(UNIT_OUT)/bad/kills.log
 	! $(UNIT_RUN) --kills '$(UNIT_BAD)/unknown_key/kill.txt' --out $(UNIT_OUT)/bad/keys > $(UNIT_OUT)/bad/keys.log 2>&1

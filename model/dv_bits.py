@@ -111,6 +111,17 @@ def dc_header(dc, mode, cls):
     return format(dc & 511, "09b") + str(mode) + format(cls, "02b")
 
 
+def fallback_string(codes, size):
+    """Codes that fit the area together with an EOB, then the EOB."""
+    kept = ""
+    for run, amp, sign in codes:
+        code = dv_vlc.encode(run, amp, sign)
+        if len(kept) + len(code) + len(EOB_CODE) > size:
+            break
+        kept += code
+    return kept + EOB_CODE
+
+
 def place_segment(macroblocks, fallback=False):
     """Place five macroblocks by the three passes.
 
@@ -118,25 +129,32 @@ def place_segment(macroblocks, fallback=False):
     codes). With fallback, pass 1 only and codes that do not fit are dropped.
     Returns 385 bytes. Raises OverflowError when the codes do not fit.
     """
+    strings = []
+    for sta, qno, blocks in macroblocks:
+        placed = []
+        for index, (dc, mode, cls, codes) in enumerate(blocks):
+            stream = fallback_string(codes, AREA_BITS[index]) if fallback else block_string(codes)
+            placed.append((dc, mode, cls, stream))
+        strings.append((sta, qno, placed))
+    return place_strings(strings)
+
+
+def place_strings(macroblocks):
+    """Place five macroblocks of block bit strings by the three passes.
+
+    macroblocks: five (sta, qno, blocks) with blocks six (dc, mode, cls,
+    bits). The bits need not decode to whole blocks, so corrupt segments can
+    be built. Returns 385 bytes. Raises OverflowError when the bits do not fit.
+    """
     areas = []
     overflow = []
     free = []
-    for mb, (sta, qno, blocks) in enumerate(macroblocks):
+    for sta, qno, blocks in macroblocks:
         mb_areas = []
         mb_overflow = []
         mb_free = []
-        for index, (dc, mode, cls, codes) in enumerate(blocks):
+        for index, (dc, mode, cls, stream) in enumerate(blocks):
             size = AREA_BITS[index]
-            if fallback:
-                kept = ""
-                for run, amp, sign in codes:
-                    code = dv_vlc.encode(run, amp, sign)
-                    if len(kept) + len(code) + len(EOB_CODE) > size:
-                        break
-                    kept += code
-                stream = kept + EOB_CODE
-            else:
-                stream = block_string(codes)
             area = list(stream[:size])
             mb_overflow.append(stream[size:])
             mb_free.extend((index, bit) for bit in range(len(area), size))
@@ -146,26 +164,25 @@ def place_segment(macroblocks, fallback=False):
         overflow.append("".join(mb_overflow))
         free.append(mb_free)
 
-    if not fallback:
-        rest_overflow = []
-        rest_free = []
-        for mb in range(5):
-            bits = overflow[mb]
-            slots = free[mb]
-            for bit, (index, position) in zip(bits, slots):
-                areas[mb][index][position] = bit
-            rest_overflow.append(bits[len(slots):])
-            rest_free.extend((mb, index, position) for index, position in slots[len(bits):])
-        bits = "".join(rest_overflow)
-        if len(bits) > len(rest_free):
-            raise OverflowError(f"{len(bits) - len(rest_free)} bits do not fit")
-        for bit, (mb, index, position) in zip(bits, rest_free):
+    rest_overflow = []
+    rest_free = []
+    for mb in range(5):
+        bits = overflow[mb]
+        slots = free[mb]
+        for bit, (index, position) in zip(bits, slots):
             areas[mb][index][position] = bit
+        rest_overflow.append(bits[len(slots):])
+        rest_free.extend((mb, index, position) for index, position in slots[len(bits):])
+    bits = "".join(rest_overflow)
+    if len(bits) > len(rest_free):
+        raise OverflowError(f"{len(bits) - len(rest_free)} bits do not fit")
+    for bit, (mb, index, position) in zip(bits, rest_free):
+        areas[mb][index][position] = bit
 
     output = bytearray()
     for mb, (sta, qno, blocks) in enumerate(macroblocks):
         bits = format(((sta & 15) << 4) | (qno & 15), "08b")
-        for index, (dc, mode, cls, codes) in enumerate(blocks):
+        for index, (dc, mode, cls, stream) in enumerate(blocks):
             bits += dc_header(dc, mode, cls) + "".join(areas[mb][index])
         output.extend(int(bits[i:i + 8], 2) for i in range(0, len(bits), 8))
     return bytes(output)

@@ -7,7 +7,9 @@ from pathlib import Path
 import check_cases
 import dv_bits
 import dv_codec
+import dv_vlc
 import dvt_model
+from dv_tables import AMP_ESCAPE, EOB_CODE, RUN_ESCAPE
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
@@ -75,6 +77,111 @@ class Distribution(unittest.TestCase):
         data = bytearray(dv_bits.place_segment(random_segment(rng)))
         data[1:15] = bytes([data[1], (data[2] & 0xF0) | 0x0F]) + bytes([0xFF] * 12)
         decoded = dv_bits.decode_segment(split(bytes(data)))
+        self.assertTrue(all(block.ended for mb in decoded for block in mb[2]))
+
+
+def code_bits(codes):
+    return "".join(dv_vlc.encode(run, amp, sign) for run, amp, sign in codes)
+
+
+def filling(bits):
+    """Codes of run 0 and amplitude 1 or 2 whose bits add up to exactly bits."""
+    fours = bits % 3
+    return [(0, 1, n % 2) for n in range((bits - 4 * fours) // 3)] + [(0, 2, 0)] * fours
+
+
+def full(index, tail=EOB_CODE):
+    """Codes that fill the area of block index exactly, then tail."""
+    size = dv_bits.AREA_BITS[index] - (len(EOB_CODE) if tail == EOB_CODE else 0)
+    return filling(size), code_bits(filling(size)) + tail
+
+
+class CorruptSegment(unittest.TestCase):
+    ONES = [(0, 1, n % 2) for n in range(63)]
+
+    def decode(self, strings, default="short"):
+        """strings maps (mb, block) to bits; other blocks hold one code or fill their area exactly."""
+        mbs = []
+        for mb in range(5):
+            blocks = []
+            for index in range(6):
+                bits = strings.get((mb, index))
+                if bits is None:
+                    bits = code_bits([(1, 1, 0)]) + EOB_CODE if default == "short" else full(index)[1]
+                blocks.append((8 * mb + index, 0, 1, bits))
+            mbs.append((0, 9, blocks))
+        data = dv_bits.place_strings(mbs)
+        return dv_bits.decode_segment(split(data)), split(data)
+
+    def test_overrun_in_pass_1(self):
+        codes, y1 = full(1, code_bits([(0, 3, 0)]) + EOB_CODE)
+        strings = {(2, 0): code_bits([(62, 1, 0), (0, 1, 1), (0, 7, 0)]) + EOB_CODE, (2, 1): y1}
+        decoded, payloads = self.decode(strings)
+        blocks = decoded[2][2]
+        self.assertEqual(blocks[0].codes, [(62, 1, 0)])
+        self.assertTrue(blocks[0].ended)
+        # the bits after the overrunning code are free bits, which Y1 reads first in pass 2
+        self.assertEqual(blocks[1].codes, codes + [(0, 7, 0)])
+        words = dvt_model.segment_words(3, 5, payloads)
+        start = words.index(dvt_model.dc_word(16, 0, 1))
+        self.assertEqual(words[start + 1:start + 3], [dvt_model.ac_word(62, 0, 1), dvt_model.WORD_EOB])
+
+    def test_overrun_in_pass_2(self):
+        codes, y1 = full(1, "")
+        strings = {(1, 0): code_bits(self.ONES + [(0, 2, 0), (0, 5, 1)]) + EOB_CODE, (1, 1): y1}
+        decoded, payloads = self.decode(strings)
+        blocks = decoded[1][2]
+        self.assertEqual(blocks[0].codes, self.ONES)
+        self.assertTrue(blocks[0].ended)
+        self.assertEqual(blocks[1].codes, codes + [(0, 5, 1)])
+        self.assertTrue(all(block.ended for mb in decoded for block in mb[2]))
+
+    def test_overrun_by_a_run_in_pass_2(self):
+        codes, y3 = full(3, "")
+        head = filling(dv_bits.AREA_BITS[2])
+        strings = {(0, 2): code_bits(head + [(64 - len(head), 1, 1), (0, 6, 0)]) + EOB_CODE, (0, 3): y3}
+        decoded, payloads = self.decode(strings)
+        self.assertEqual(decoded[0][2][2].codes, head)
+        # a code of rule 3 is two codes to the decoder: the zero run ends Y2 and Y3 takes the coefficient
+        self.assertEqual(decoded[0][2][3].codes, codes + [(0, 1, 1), (0, 6, 0)])
+
+    def test_overrun_in_pass_3(self):
+        strings = {(mb, index): full(index)[1] for mb in (0, 1) for index in range(6)}
+        y3_codes, strings[(0, 3)] = full(3, "")
+        y1_codes, strings[(1, 1)] = full(1, "")
+        strings[(0, 2)] = code_bits(self.ONES[:60]) + "111110101111" + code_bits([(0, 5, 1)]) + EOB_CODE
+        strings[(1, 0)] = code_bits(self.ONES + [(0, 2, 0), (0, 3, 1)]) + EOB_CODE
+        decoded, payloads = self.decode(strings)
+        self.assertEqual(decoded[0][2][2].codes, self.ONES[:60])
+        self.assertEqual(decoded[0][2][3].codes, y3_codes + [(0, 5, 1)])
+        self.assertEqual(decoded[1][2][0].codes, self.ONES)
+        self.assertEqual(decoded[1][2][1].codes, y1_codes + [(0, 3, 1)])
+
+    def test_block_cut_by_segment_end(self):
+        y0_codes, y0 = full(0, code_bits([(0, 3, 0)]) + "111110101101" + code_bits([(0, 9, 1)])[:3])
+        y1_codes, y1 = full(1, "")
+        cb = code_bits(filling(dv_bits.AREA_BITS[5] - 20 - len(EOB_CODE))) + EOB_CODE
+        decoded, payloads = self.decode({(0, 0): y0, (2, 1): y1, (4, 5): cb}, default="full")
+        # the zero run and the incomplete code at the end of the pool are dropped
+        self.assertEqual(decoded[0][2][0].codes, y0_codes + [(0, 3, 0)])
+        self.assertEqual(decoded[2][2][1].codes, y1_codes)
+        words = dvt_model.segment_words(3, 5, payloads)
+        start = words.index(dvt_model.dc_word(0, 0, 1))
+        end = start + 1 + len(y0_codes) + 1
+        self.assertEqual(words[end - 1:end + 2], [dvt_model.ac_word(0, 0, 3), dvt_model.WORD_EOB,
+                                                  dvt_model.dc_word(1, 0, 1)])
+
+    def test_codes_the_encoder_never_writes(self):
+        strings = {(0, 4): RUN_ESCAPE + "000011" + AMP_ESCAPE + "000001011" + AMP_ESCAPE + "00000000"
+                           + "11111001111" + "000" + EOB_CODE,
+                   (0, 5): "001" + RUN_ESCAPE + "000010" + EOB_CODE,
+                   (1, 3): RUN_ESCAPE + "111111" + EOB_CODE,
+                   (4, 0): RUN_ESCAPE + "111110" + EOB_CODE}
+        decoded, payloads = self.decode(strings)
+        self.assertEqual(decoded[0][2][4].codes, [(4, 5, 1), (3, 1, 0)])
+        self.assertEqual(decoded[0][2][5].codes, [(0, 1, 1)])
+        self.assertEqual(decoded[1][2][3].codes, [])
+        self.assertEqual(decoded[4][2][0].codes, [])
         self.assertTrue(all(block.ended for mb in decoded for block in mb[2]))
 
 

@@ -54,7 +54,7 @@ module coef_store (
   logic [8:0]  fill_config;
   logic [8:0]  bank_config [2];
   logic        refit_bank_q1;
-  logic        refit_bank_q2;
+  logic [5:0]  refit_bank_q2;
 
   // fill side arbitration
   assign fill_writable = fill_open && !bank_full[fill_bank];
@@ -138,13 +138,17 @@ module coef_store (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       refit_bank_q1 <= 1'b0;
-      refit_bank_q2 <= 1'b0;
+      refit_bank_q2 <= 6'd0;
     end else begin
       refit_bank_q1 <= refit_bank;
-      refit_bank_q2 <= refit_bank_q1;
+      refit_bank_q2 <= {6{refit_bank_q1}};
     end
   end
 
-  assign refit_rdata = refit_bank_q2 ? coef1_rdata : coef0_rdata;
+  // six copies of the select, one for each run of about eleven bits, so no single flop drives all 64 read
+  // multiplexers that feed the six trial lanes
+  for (genvar i = 0; i < 64; i++) begin : g_bit
+    assign refit_rdata[i] = refit_bank_q2[i * 6 / 64] ? coef1_rdata[i] : coef0_rdata[i];
+  end
 
 endmodule

@@ -8,9 +8,9 @@ module dvt_core #(
   input  wire        io_rst_n,
   input  wire        jtag_trst_n,
   input  wire        test_mode,
+  input  wire        scan_en,
   // the scan inputs are connected when the chains are stitched
   /* verilator lint_off UNUSEDSIGNAL */
-  input  wire        scan_en,
   input  wire [7:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output wire [7:0]  scan_out,
@@ -44,6 +44,12 @@ module dvt_core #(
   wire io_rst_sync_n;
   wire core_xrst;
   wire io_xrst;
+  wire core_datapath_rst_n;
+  wire io_datapath_rst_n;
+  wire io_datapath_core_rst_n;
+  wire io_held;
+  wire [3:0] mux_io_enable;
+  wire bist_busy;
 
   rst_ctrl u_rst_ctrl (
     .core_clk(core_clk),
@@ -51,8 +57,13 @@ module dvt_core #(
     .core_rst_in_n(core_rst_n),
     .io_rst_in_n(io_rst_n),
     .test_mode(test_mode),
+    .bist_hold(bist_busy),
+    .mux_io_enable(mux_io_enable),
     .core_rst_n(core_rst_sync_n),
     .io_rst_n(io_rst_sync_n),
+    .core_datapath_rst_n(core_datapath_rst_n),
+    .io_datapath_rst_n(io_datapath_rst_n),
+    .io_held(io_held),
     .core_xrst(core_xrst),
     .io_xrst(io_xrst)
   );
@@ -72,8 +83,11 @@ module dvt_core #(
     .core_rst_n(core_rst_sync_n),
     .select_core(bist_clock_select),
     .test_mode(test_mode),
+    .scan_en(scan_en),
     .clk_out(seg_in_a_clk),
-    .core_selected(bist_clock_ready[0])
+    .core_selected(bist_clock_ready[0]),
+    .io_held(io_held),
+    .io_enable(mux_io_enable[0])
   );
 
   clk_mux u_clk_mux_seg_out (
@@ -83,8 +97,11 @@ module dvt_core #(
     .core_rst_n(core_rst_sync_n),
     .select_core(bist_clock_select),
     .test_mode(test_mode),
+    .scan_en(scan_en),
     .clk_out(seg_out_b_clk),
-    .core_selected(bist_clock_ready[1])
+    .core_selected(bist_clock_ready[1]),
+    .io_held(io_held),
+    .io_enable(mux_io_enable[1])
   );
 
   clk_mux u_clk_mux_fifo_b (
@@ -94,8 +111,11 @@ module dvt_core #(
     .core_rst_n(core_rst_sync_n),
     .select_core(bist_clock_select),
     .test_mode(test_mode),
+    .scan_en(scan_en),
     .clk_out(fifo_b_b_clk),
-    .core_selected(bist_clock_ready[2])
+    .core_selected(bist_clock_ready[2]),
+    .io_held(io_held),
+    .io_enable(mux_io_enable[2])
   );
 
   clk_mux u_clk_mux_fifo_c (
@@ -105,8 +125,11 @@ module dvt_core #(
     .core_rst_n(core_rst_sync_n),
     .select_core(bist_clock_select),
     .test_mode(test_mode),
+    .scan_en(scan_en),
     .clk_out(fifo_c_a_clk),
-    .core_selected(bist_clock_ready[3])
+    .core_selected(bist_clock_ready[3]),
+    .io_held(io_held),
+    .io_enable(mux_io_enable[3])
   );
 
   // memory ports
@@ -392,7 +415,7 @@ module dvt_core #(
 
   port_a_rx u_port_a_rx (
     .clk(io_clk),
-    .rst_n(io_rst_sync_n),
+    .rst_n(io_datapath_rst_n),
     .pa_data(pa_data),
     .pa_valid(pa_valid),
     .pa_ready(pa_ready),
@@ -404,7 +427,7 @@ module dvt_core #(
 
   deframer u_deframer (
     .clk(io_clk),
-    .rst_n(io_rst_sync_n),
+    .rst_n(io_datapath_rst_n),
     .byte_valid(byte_valid),
     .byte_data(byte_data),
     .byte_index(byte_index),
@@ -445,13 +468,13 @@ module dvt_core #(
 
   cfg_sync u_cfg_sync (
     .io_clk(io_clk),
-    .io_rst_n(io_rst_sync_n),
+    .io_rst_n(io_datapath_rst_n),
     .io_decode_enable(io_decode_enable),
     .io_encode_enable(io_encode_enable),
     .io_qno_min(io_qno_min),
     .io_sta_out(io_sta_out),
     .core_clk(core_clk),
-    .core_rst_n(core_rst_sync_n),
+    .core_rst_n(core_datapath_rst_n),
     .decode_boundary(decode_boundary),
     .cfg_decode_en(cfg_decode_en),
     .cfg_encode_en(cfg_encode_en),
@@ -464,16 +487,26 @@ module dvt_core #(
   wire seg_in_cons_slot;
   wire seg_in_cons_release;
 
+  // the io datapath reset on core_clk, for the input slots' release flags, which a core reset leaves alone
+  rst_sync u_io_datapath_core_rst_sync (
+    .clk(core_clk),
+    .rst_in_n(io_datapath_rst_n),
+    .hold(1'b0),
+    .test_mode(test_mode),
+    .rst_out_n(io_datapath_core_rst_n)
+  );
+
   slot_xfer #(.REDO_AFTER_CONSUMER_RESET(1'b1)) u_seg_in_xfer (
     .prod_clk(io_clk),
-    .prod_rst_n(io_rst_sync_n),
+    .prod_rst_n(io_datapath_rst_n),
     .prod_xrst(io_xrst),
     .prod_ready(seg_in_prod_ready),
     .prod_slot(seg_in_prod_slot),
     .prod_commit(seg_in_prod_commit),
     .cons_clk(core_clk),
-    .cons_rst_n(core_rst_sync_n),
+    .cons_rst_n(core_datapath_rst_n),
     .cons_xrst(core_xrst),
+    .cons_keep_rst_n(io_datapath_core_rst_n),
     .cons_valid(seg_in_cons_valid),
     .cons_slot(seg_in_cons_slot),
     .cons_release(seg_in_cons_release)
@@ -493,7 +526,7 @@ module dvt_core #(
 
   vld u_vld (
     .clk(core_clk),
-    .rst_n(core_rst_sync_n),
+    .rst_n(core_datapath_rst_n),
     .cons_valid(seg_in_cons_valid),
     .cons_slot(seg_in_cons_slot),
     .cons_release(seg_in_cons_release),
@@ -509,13 +542,13 @@ module dvt_core #(
 
   async_fifo u_fifo_b_ctrl (
     .wr_clk(core_clk),
-    .wr_rst_n(core_rst_sync_n),
+    .wr_rst_n(core_datapath_rst_n),
     .wr_xrst(core_xrst),
     .wr_en(fifo_b_wr_en),
     .wr_data(fifo_b_wr_data),
     .wr_full(fifo_b_wr_full),
     .rd_clk(io_clk),
-    .rd_rst_n(io_rst_sync_n),
+    .rd_rst_n(io_datapath_rst_n),
     .rd_xrst(io_xrst),
     .rd_valid(fifo_b_rd_valid),
     .rd_data(fifo_b_rd_data),
@@ -530,7 +563,7 @@ module dvt_core #(
 
   port_b_tx u_port_b_tx (
     .clk(io_clk),
-    .rst_n(io_rst_sync_n),
+    .rst_n(io_datapath_rst_n),
     .xrst(io_xrst),
     .rd_valid(fifo_b_rd_valid),
     .rd_data(fifo_b_rd_data),
@@ -552,7 +585,7 @@ module dvt_core #(
 
   port_c_rx u_port_c_rx (
     .clk(io_clk),
-    .rst_n(io_rst_sync_n),
+    .rst_n(io_datapath_rst_n),
     .xrst(io_xrst),
     .pc_data(pc_data),
     .pc_par(pc_par),
@@ -566,13 +599,13 @@ module dvt_core #(
 
   async_fifo u_fifo_c_ctrl (
     .wr_clk(io_clk),
-    .wr_rst_n(io_rst_sync_n),
+    .wr_rst_n(io_datapath_rst_n),
     .wr_xrst(io_xrst),
     .wr_en(fifo_c_wr_en),
     .wr_data(fifo_c_wr_data),
     .wr_full(fifo_c_wr_full),
     .rd_clk(core_clk),
-    .rd_rst_n(core_rst_sync_n),
+    .rd_rst_n(core_datapath_rst_n),
     .rd_xrst(core_xrst),
     .rd_valid(fifo_c_rd_valid),
     .rd_data(fifo_c_rd_data),
@@ -605,7 +638,7 @@ module dvt_core #(
 
   rl_expand u_rl_expand (
     .clk(core_clk),
-    .rst_n(core_rst_sync_n),
+    .rst_n(core_datapath_rst_n),
     .rd_valid(fifo_c_rd_valid),
     .rd_data(fifo_c_rd_data),
     .rd_en(fifo_c_rd_en),
@@ -638,7 +671,7 @@ module dvt_core #(
 
   chroma_conv u_chroma_conv (
     .clk(core_clk),
-    .rst_n(core_rst_sync_n),
+    .rst_n(core_datapath_rst_n),
     .test_mode(test_mode),
     .pair_valid(pair_valid),
     .pair_slot(pair_slot),
@@ -670,7 +703,7 @@ module dvt_core #(
 
   coef_store u_coef_store (
     .clk(core_clk),
-    .rst_n(core_rst_sync_n),
+    .rst_n(core_datapath_rst_n),
     .expand_wr_req(expand_wr_req),
     .expand_wr_grant(expand_wr_grant),
     .expand_wr_addr(expand_wr_addr),
@@ -727,7 +760,7 @@ module dvt_core #(
 
   refit_ctrl #(.LANES(LANES)) u_refit_ctrl (
     .clk(core_clk),
-    .rst_n(core_rst_sync_n),
+    .rst_n(core_datapath_rst_n),
     .encode_enable(refit_encode_en),
     .refit_seg_valid(refit_seg_valid),
     .refit_seg_done(refit_seg_done),
@@ -755,7 +788,7 @@ module dvt_core #(
   for (genvar k = 0; k < LANES; k++) begin : g_lane
     trial_lane #(.LANES(LANES), .INDEX(k)) u_lane (
       .clk(core_clk),
-      .rst_n(core_rst_sync_n),
+      .rst_n(core_datapath_rst_n),
       .pass(word_pass),
       .in_valid(lane_valid),
       .in_class(refit_rdata[10:9]),
@@ -770,7 +803,7 @@ module dvt_core #(
 
   qdecide #(.LANES(LANES)) u_qdecide (
     .clk(core_clk),
-    .rst_n(core_rst_sync_n),
+    .rst_n(core_datapath_rst_n),
     .lane_fit_valid(lane_fit_valid),
     .lane_fit(lane_fit),
     .qno_min(refit_qno_min),
@@ -790,7 +823,7 @@ module dvt_core #(
 
   vlc_enc u_vlc_enc (
     .clk(core_clk),
-    .rst_n(core_rst_sync_n),
+    .rst_n(core_datapath_rst_n),
     .sta_out(refit_sta_out),
     .qno(qno),
     .fallback(fallback),
@@ -816,14 +849,15 @@ module dvt_core #(
 
   slot_xfer u_seg_out_xfer (
     .prod_clk(core_clk),
-    .prod_rst_n(core_rst_sync_n),
+    .prod_rst_n(core_datapath_rst_n),
     .prod_xrst(core_xrst),
     .prod_ready(seg_out_prod_ready),
     .prod_slot(seg_out_prod_slot),
     .prod_commit(seg_out_prod_commit),
     .cons_clk(io_clk),
-    .cons_rst_n(io_rst_sync_n),
+    .cons_rst_n(io_datapath_rst_n),
     .cons_xrst(io_xrst),
+    .cons_keep_rst_n(io_datapath_rst_n),
     .cons_valid(seg_out_cons_valid),
     .cons_slot(seg_out_cons_slot),
     .cons_release(seg_out_cons_release)
@@ -831,7 +865,7 @@ module dvt_core #(
 
   port_d_tx u_port_d_tx (
     .clk(io_clk),
-    .rst_n(io_rst_sync_n),
+    .rst_n(io_datapath_rst_n),
     .cons_valid(seg_out_cons_valid),
     .cons_slot(seg_out_cons_slot),
     .cons_release(seg_out_cons_release),
@@ -854,7 +888,7 @@ module dvt_core #(
   wire        cmd_ack;
   wire        bist_start;
   wire        bist_stop;
-  wire        bist_busy;
+  wire        bist_stop_run;
   wire        bist_done;
   wire        bist_pass;
   wire [11:0] bist_fail;
@@ -899,11 +933,14 @@ module dvt_core #(
     .cmd_ack(cmd_ack)
   );
 
+  // command 11 with no run in progress is a start alone
+  assign bist_stop_run = bist_stop && (bist_busy || !bist_start);
+
   mbist u_mbist (
     .clk(core_clk),
     .rst_n(core_rst_sync_n),
     .start(bist_start),
-    .stop(bist_stop),
+    .stop(bist_stop_run),
     .busy(bist_busy),
     .done(bist_done),
     .pass(bist_pass),

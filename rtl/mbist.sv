@@ -95,13 +95,14 @@ module mbist (
       wait_count <= wait_count + 2'd1;
       case (state)
         IDLE: begin
+          // a stop on the edge of the start ends the run at once, with the clocks never switched
           if (start) begin
-            state <= CLOCK_ON;
+            state <= stop ? CLOCK_OFF : CLOCK_ON;
             busy <= 1'b1;
             done <= 1'b0;
             pass <= 1'b0;
-            aborted <= 1'b0;
-            clock_select <= 1'b1;
+            aborted <= stop;
+            clock_select <= !stop;
           end
         end
 
@@ -120,7 +121,10 @@ module mbist (
 
         // memory enables stay low for a cycle on each side of a bist_en change
         ENABLE: begin
-          if (wait_count == 2'd1) begin
+          if (stop) begin
+            state <= DRAIN;
+            aborted <= 1'b1;
+          end else if (wait_count == 2'd1) begin
             state <= MARCH;
             port_b <= 1'b0;
             element <= 3'd0;
@@ -153,7 +157,11 @@ module mbist (
           end
         end
 
+        // from here a stop only marks the run as stopped; the handover back goes on as planned
         DRAIN: begin
+          if (stop) begin
+            aborted <= 1'b1;
+          end
           if (wait_count == 2'd3) begin
             state <= DISABLE;
             bist_en <= 1'b0;
@@ -161,6 +169,9 @@ module mbist (
         end
 
         DISABLE: begin
+          if (stop) begin
+            aborted <= 1'b1;
+          end
           if (wait_count == 2'd1) begin
             state <= CLOCK_OFF;
             clock_select <= 1'b0;
@@ -169,11 +180,14 @@ module mbist (
 
         CLOCK_OFF: begin
           wait_count <= 2'd0;
+          if (stop) begin
+            aborted <= 1'b1;
+          end
           if (clock_ready == 4'h0) begin
             state <= IDLE;
             busy <= 1'b0;
-            done <= !aborted;
-            pass <= !aborted && fail == 12'd0;
+            done <= !aborted && !stop;
+            pass <= !aborted && !stop && fail == 12'd0;
           end
         end
 

@@ -4,8 +4,13 @@ module rst_ctrl (
   input  wire  core_rst_in_n,
   input  wire  io_rst_in_n,
   input  wire  test_mode,
+  input  wire  bist_hold,
+  input  wire  [3:0] mux_io_enable,
   output wire  core_rst_n,
   output wire  io_rst_n,
+  output wire  core_datapath_rst_n,
+  output wire  io_datapath_rst_n,
+  output logic io_held,
   output logic core_xrst,
   output logic io_xrst
 );
@@ -18,11 +23,14 @@ module rst_ctrl (
   logic core_ack_io;
   logic io_request_core;
   logic io_ack_core;
+  logic bist_hold_io;
+  wire  io_hold;
 
-  // domain resets
+  // pad resets
   rst_sync u_core_rst_sync (
     .clk(core_clk),
     .rst_in_n(core_rst_in_n),
+    .hold(1'b0),
     .test_mode(test_mode),
     .rst_out_n(core_rst_n)
   );
@@ -30,21 +38,61 @@ module rst_ctrl (
   rst_sync u_io_rst_sync (
     .clk(io_clk),
     .rst_in_n(io_rst_in_n),
+    .hold(1'b0),
     .test_mode(test_mode),
     .rst_out_n(io_rst_n)
   );
 
+  // datapath resets, also held through a bist run
+  rst_sync u_core_datapath_rst_sync (
+    .clk(core_clk),
+    .rst_in_n(core_rst_in_n),
+    .hold(bist_hold),
+    .test_mode(test_mode),
+    .rst_out_n(core_datapath_rst_n)
+  );
+
+  // the hold is taken as on from an io reset until the synchronizer has seen it, so an io reset inside a
+  // run never lets the io datapath out early
+  cdc_sync #(.RESET_VALUE(1'b1)) u_sync_bist_hold (
+    .clk(io_clk),
+    .rst_n(io_rst_n),
+    .data_in(bist_hold),
+    .data_out(bist_hold_io)
+  );
+
+  // the io datapath leaves reset only once every memory clock mux is back on io_clk
+  assign io_hold = bist_hold_io || !(&mux_io_enable);
+
+  rst_sync u_io_datapath_rst_sync (
+    .clk(io_clk),
+    .rst_in_n(io_rst_in_n),
+    .hold(io_hold),
+    .test_mode(test_mode),
+    .rst_out_n(io_datapath_rst_n)
+  );
+
+  // the muxes leave io_clk a cycle after the io datapath reset is on, so no io-side memory enable is
+  // launched on io_clk and taken by core_clk
+  always_ff @(posedge io_clk or negedge io_rst_n) begin
+    if (!io_rst_n) begin
+      io_held <= 1'b1;
+    end else begin
+      io_held <= bist_hold_io;
+    end
+  end
+
   // a reset sets its own request, so even a short pulse is held until the other side acknowledges
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk or negedge core_datapath_rst_n) begin
+    if (!core_datapath_rst_n) begin
       core_request <= 1'b1;
     end else if (io_ack_core) begin
       core_request <= 1'b0;
     end
   end
 
-  always_ff @(posedge io_clk or negedge io_rst_n) begin
-    if (!io_rst_n) begin
+  always_ff @(posedge io_clk or negedge io_datapath_rst_n) begin
+    if (!io_datapath_rst_n) begin
       io_request <= 1'b1;
     end else if (core_ack_io) begin
       io_request <= 1'b0;
@@ -52,16 +100,16 @@ module rst_ctrl (
   end
 
   // acknowledges
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk or negedge core_datapath_rst_n) begin
+    if (!core_datapath_rst_n) begin
       core_ack <= 1'b0;
     end else begin
       core_ack <= io_request_core;
     end
   end
 
-  always_ff @(posedge io_clk or negedge io_rst_n) begin
-    if (!io_rst_n) begin
+  always_ff @(posedge io_clk or negedge io_datapath_rst_n) begin
+    if (!io_datapath_rst_n) begin
       io_ack <= 1'b0;
     end else begin
       io_ack <= core_request_io;
@@ -71,43 +119,43 @@ module rst_ctrl (
   // crossings
   cdc_sync u_sync_core_request (
     .clk(io_clk),
-    .rst_n(io_rst_n),
+    .rst_n(io_datapath_rst_n),
     .data_in(core_request),
     .data_out(core_request_io)
   );
 
   cdc_sync u_sync_io_ack (
     .clk(core_clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_datapath_rst_n),
     .data_in(io_ack),
     .data_out(io_ack_core)
   );
 
   cdc_sync u_sync_io_request (
     .clk(core_clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_datapath_rst_n),
     .data_in(io_request),
     .data_out(io_request_core)
   );
 
   cdc_sync u_sync_core_ack (
     .clk(io_clk),
-    .rst_n(io_rst_n),
+    .rst_n(io_datapath_rst_n),
     .data_in(core_ack),
     .data_out(core_ack_io)
   );
 
   // crossing resets, held until both handshakes are complete
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk or negedge core_datapath_rst_n) begin
+    if (!core_datapath_rst_n) begin
       core_xrst <= 1'b1;
     end else begin
       core_xrst <= core_request || io_ack_core || io_request_core || core_ack;
     end
   end
 
-  always_ff @(posedge io_clk or negedge io_rst_n) begin
-    if (!io_rst_n) begin
+  always_ff @(posedge io_clk or negedge io_datapath_rst_n) begin
+    if (!io_datapath_rst_n) begin
       io_xrst <= 1'b1;
     end else begin
       io_xrst <= io_request || core_ack_io || core_request_io || io_ack;

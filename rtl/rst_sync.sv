@@ -1,6 +1,7 @@
 module rst_sync (
   input  wire clk,
   input  wire rst_in_n,
+  input  wire hold,
   input  wire test_mode,
   output wire rst_out_n
 );
@@ -8,13 +9,14 @@ module rst_sync (
   logic release_stage1;
   logic release_stage2;
 
+  // hold is a flop on clk: it asserts the reset at the next edge and releases it through both stages
   always_ff @(posedge clk or negedge rst_in_n) begin
     if (!rst_in_n) begin
       release_stage1 <= 1'b0;
       release_stage2 <= 1'b0;
     end else begin
-      release_stage1 <= 1'b1;
-      release_stage2 <= release_stage1;
+      release_stage1 <= !hold;
+      release_stage2 <= release_stage1 && !hold;
     end
   end
 

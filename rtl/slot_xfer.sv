@@ -11,6 +11,7 @@ module slot_xfer #(
   input  wire  cons_clk,
   input  wire  cons_rst_n,
   input  wire  cons_xrst,
+  input  wire  cons_keep_rst_n,
   output logic cons_valid,
   output logic cons_slot,
   input  wire  cons_release
@@ -31,6 +32,8 @@ module slot_xfer #(
   logic       older_cons;
   logic       take;
   logic       take_slot;
+  logic [1:0] done_kept;
+  wire  [1:0] done_crossing;
 
   // producer side
   assign slot_free = ~filled & ~held_prod & ~done_prod;
@@ -82,10 +85,12 @@ module slot_xfer #(
     .data_out(held_prod)
   );
 
+  assign done_crossing = REDO_AFTER_CONSUMER_RESET ? done_kept : done;
+
   cdc_sync #(.WIDTH(2)) u_sync_done (
     .clk(prod_clk),
     .rst_n(prod_rst_n),
-    .data_in(done),
+    .data_in(done_crossing),
     .data_out(done_prod)
   );
 
@@ -104,7 +109,7 @@ module slot_xfer #(
     .data_out(older_cons)
   );
 
-  assign slot_avail = filled_cons & ~held & ~done;
+  assign slot_avail = filled_cons & ~held & ~done & ~done_kept;
   assign take = !cons_valid && !cons_xrst && (slot_avail != 2'b00);
   assign take_slot = (slot_avail == 2'b11) ? older_cons : slot_avail[1];
 
@@ -138,6 +143,24 @@ module slot_xfer #(
           done[s] <= 1'b1;
         end else if (!filled_cons[s]) begin
           done[s] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // with redo, a copy of done that a consumer reset leaves alone, so a release that the reset meets before it
+  // has crossed still withdraws the slot instead of handing it over again. It is reset with the producer only,
+  // through a synchronizer on the consumer clock, and kept through the crossing reset, while the filled levels
+  // are not yet current. It covers done, so it alone crosses.
+  always_ff @(posedge cons_clk or negedge cons_keep_rst_n) begin
+    if (!cons_keep_rst_n) begin
+      done_kept <= 2'b00;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        if (REDO_AFTER_CONSUMER_RESET && cons_valid && cons_release && cons_slot == s[0]) begin
+          done_kept[s] <= 1'b1;
+        end else if (!filled_cons[s] && !cons_xrst) begin
+          done_kept[s] <= 1'b0;
         end
       end
     end

@@ -112,7 +112,9 @@ module status_regs (
   end
 
   // commands from the test access port
-  cdc_sync u_sync_cmd_req (
+  // the request side and the acknowledge leave reset high, so a request already raised when core_rst_n
+  // fell or rose is acknowledged without being acted on, and only a request that rises afterwards counts
+  cdc_sync #(.RESET_VALUE(1'b1)) u_sync_cmd_req (
     .clk(clk),
     .rst_n(rst_n),
     .data_in(cmd_req),
@@ -121,7 +123,7 @@ module status_regs (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cmd_ack <= 1'b0;
+      cmd_ack <= 1'b1;
       bist_start <= 1'b0;
       bist_stop <= 1'b0;
     end else begin

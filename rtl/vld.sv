@@ -101,6 +101,7 @@ module vld (
   logic [9:0]  space_start [5];
   logic [4:0]  space_failed;
   logic [11:0] segment_space;
+  logic [5:0]  block_coefficient [30];
 
   // sequencer
   logic [4:0]  state;
@@ -130,6 +131,7 @@ module vld (
   logic [11:0] over_room;
   logic        over_fits;
   logic [9:0]  pass3_skip;
+  logic [5:0]  resume_coefficient;
 
   // requests to the walker and the decoder
   logic        request;
@@ -277,6 +279,7 @@ module vld (
   logic        result_valid;
   logic        result_eob;
   logic [11:0] result_bits;
+  logic [5:0]  result_coefficient;
   logic        flush;
   logic        result_flush;
   logic        segment_flush;
@@ -335,6 +338,7 @@ module vld (
       space_room <= 10'd0;
       over_room <= 12'd0;
       over_fits <= 1'b0;
+      resume_coefficient <= 6'd0;
       cons_release <= 1'b0;
       sequencer_error <= 1'b0;
       segment_flush <= 1'b0;
@@ -354,6 +358,7 @@ module vld (
       space_failed <= 5'd0;
       for (int i = 0; i < 30; i++) begin
         total[i] <= 12'd0;
+        block_coefficient[i] <= 6'd0;
       end
       for (int i = 0; i < 5; i++) begin
         space_length[i] <= 10'd0;
@@ -424,6 +429,7 @@ module vld (
           end
           if (result_valid) begin
             total[table_index] <= result_bits;
+            block_coefficient[table_index] <= result_coefficient;
             done[table_index] <= result_eob;
             if (result_eob) begin
               space_length[mb] <= mb_space + 10'(block_length) - result_bits[9:0];
@@ -457,6 +463,7 @@ module vld (
             item_request <= 1'b1;
             request_kind <= ITEM_CODES;
             request_length <= 12'(block_length - table_total[6:0]) + 12'(mb_space - mb_cursor);
+            resume_coefficient <= block_coefficient[table_index];
             state <= S_PASS2_WAIT;
           end
         end
@@ -471,6 +478,7 @@ module vld (
               block <= block + 3'd1;
               state <= S_PASS2;
             end else begin
+              block_coefficient[table_index] <= result_coefficient;
               space_start[mb] <= mb_cursor;
               space_failed[mb] <= 1'b1;
               state <= S_PASS2_END;
@@ -525,6 +533,7 @@ module vld (
           request_pad <= 1'b1;
           item_request <= 1'b1;
           request_kind <= ITEM_CODES;
+          resume_coefficient <= block_coefficient[table_index];
           if (failing_block) begin
             if (over_positive) begin
               request_area_start <= block_start + 12'(block_length);
@@ -551,7 +560,12 @@ module vld (
           if (result_valid) begin
             done[table_index] <= 1'b1;
             total[table_index] <= table_total + result_bits;
-            segment_cursor <= segment_space - request_length + result_bits;
+            // an unended block has used up the pool, and its unread bits can lie in its own area
+            if (result_eob) begin
+              segment_cursor <= segment_space - request_length + result_bits;
+            end else begin
+              segment_cursor <= segment_space;
+            end
             sequencer_error <= ~result_eob;
             block <= block + 3'd1;
             state <= S_PASS3;
@@ -1166,6 +1180,7 @@ module vld (
       result_valid <= 1'b0;
       result_eob <= 1'b0;
       result_bits <= 12'd0;
+      result_coefficient <= 6'd0;
       result_flush <= 1'b0;
       decoder_error <= 1'b0;
       dif_sequence <= 4'd0;
@@ -1215,6 +1230,8 @@ module vld (
           result_valid <= 1'b1;
           result_eob <= report_eob;
           result_bits <= item_used + 12'(step_bits);
+          // keep the count before this step, since an incomplete code also moves it
+          result_coefficient <= coefficient;
           result_flush <= (item_kind == ITEM_CODES) | (item_kind == ITEM_INFO);
         end
         // an area item drains the rest of its area after its result
@@ -1239,7 +1256,7 @@ module vld (
         item_used <= 12'd0;
         dc_pending <= next_kind[0] == ITEM_BLOCK;
         draining <= 1'b0;
-        coefficient <= 6'd0;
+        coefficient <= (next_kind[0] == ITEM_CODES) ? resume_coefficient : 6'd0;
         zero_run <= 6'd0;
       end
     end

@@ -16,6 +16,7 @@ import dv_bits  # noqa: E402
 import dv_codec  # noqa: E402
 import dv_vlc  # noqa: E402
 import dvt_model  # noqa: E402
+from dv_tables import AMP_ESCAPE, EOB_CODE, RUN_ESCAPE  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
 
@@ -123,6 +124,134 @@ def moderate_block(rng, mb, index):
 def dense_block(rng, mb, index):
     count = 32 if index < 4 else 21
     return (rng.randint(-200, 200), 0, 1, [(0, 1, rng.randint(0, 1)) for _ in range(count)])
+
+
+# corrupt segments, built from block bit strings
+def code_bits(codes):
+    return "".join(dv_vlc.encode(run, amp, sign) for run, amp, sign in codes)
+
+
+def filling_codes(rng, bits):
+    """Random codes whose bits add up to exactly bits, all within position 63."""
+    while True:
+        codes = []
+        remaining = bits
+        while remaining > 16:
+            code = (rng.choice((0, 0, 0, 1, 2)), rng.randint(1, 6), rng.randint(0, 1))
+            codes.append(code)
+            remaining -= dv_vlc.length(code[0], code[1])
+        codes += codes_for_bits(remaining) if remaining else []
+        if sum(run + 1 for run, amp, sign in codes) <= 63:
+            return codes
+
+
+def random_header(rng):
+    return (rng.randint(-256, 255), rng.randint(0, 1), rng.randint(0, 3))
+
+
+def short_string(rng):
+    codes = [(rng.randint(0, 3), rng.randint(1, 3), rng.randint(0, 1)) for _ in range(rng.randint(0, 3))]
+    return code_bits(codes) + EOB_CODE
+
+
+def full_string(rng, index, overflow=None):
+    """Codes that fill the block's area exactly, with its EOB, or without it and followed by overflow."""
+    if overflow is None:
+        return code_bits(filling_codes(rng, dv_bits.AREA_BITS[index] - len(EOB_CODE))) + EOB_CODE
+    return code_bits(filling_codes(rng, dv_bits.AREA_BITS[index])) + overflow
+
+
+def corrupt_segment(rng, kind, strings):
+    """Five macroblocks of strings: kind gives the default block, strings maps (mb, block) to bits."""
+    mbs = []
+    for mb in range(5):
+        blocks = []
+        for index in range(6):
+            bits = strings.get((mb, index))
+            if bits is None:
+                bits = short_string(rng) if kind == "short" else full_string(rng, index)
+            blocks.append(random_header(rng) + (bits,))
+        mbs.append((rng.randint(0, 15), rng.randint(0, 15), blocks))
+    return mbs
+
+
+def last_codes(payload, mb, index, count=1):
+    decoded = dv_bits.decode_segment([payload[77 * m:77 * m + 77] for m in range(5)])
+    return decoded[mb][2][index].codes[-count:]
+
+
+def corrupt_segments(rng):
+    """Segments with an overrunning code in each pass, a block cut by the segment's end, codes that
+    the encoder never writes and a dropout; the asserts check that each case lands where it is meant to."""
+    segments = []
+    ones = [(0, 1, rng.randint(0, 1)) for _ in range(63)]
+
+    # pass 1: MB0 Y0 and MB3 Cb overrun in their own areas, MB0 Y1 resumes after the overrunning code
+    strings = {(0, 0): code_bits([(62, 1, 0), (0, 1, 1), (0, 7, 0)]) + EOB_CODE,
+               (0, 1): full_string(rng, 1, code_bits([(0, 3, 0)]) + EOB_CODE),
+               (3, 5): code_bits([(40, 2, 0), (25, 1, 1), (0, 4, 0)]) + EOB_CODE}
+    segments.append(dv_bits.place_strings(corrupt_segment(rng, "short", strings)))
+    assert last_codes(segments[-1], 0, 1) == [(0, 7, 0)]
+
+    # pass 2: MB1 Y0 passes 63 by one coefficient and MB3 Y2 by a long run, both in their macroblock's pool
+    strings = {(1, 0): code_bits(ones + [(0, 2, 0), (0, 5, 1)]) + EOB_CODE,
+               (1, 1): full_string(rng, 1, code_bits([(0, 9, 0)]) + EOB_CODE)}
+    codes = filling_codes(rng, dv_bits.AREA_BITS[2])
+    position = sum(run + 1 for run, amp, sign in codes)
+    strings[(3, 2)] = code_bits(codes + [(64 - position, 1, 1), (0, 1, 0)]) + EOB_CODE
+    strings[(3, 3)] = full_string(rng, 3, code_bits([(0, 6, 1)]) + EOB_CODE)
+    segments.append(dv_bits.place_strings(corrupt_segment(rng, "short", strings)))
+    assert last_codes(segments[-1], 1, 1) == [(0, 5, 1)]
+    assert last_codes(segments[-1], 3, 3) == [(0, 1, 0)]
+
+    # pass 3: MB0 and MB1 have no free bits, so their overflow is read from the segment's pool; MB0 Y2
+    # passes 63 by a run of zeros, MB1 Y0 by a coefficient, and the block after each takes its tail
+    strings = {(0, 2): code_bits(ones[:60]) + "111110101111" + code_bits([(0, 5, 1)]) + EOB_CODE,
+               (0, 3): full_string(rng, 3, ""),
+               (1, 0): code_bits(ones + [(0, 2, 0), (0, 3, 1)]) + EOB_CODE,
+               (1, 1): full_string(rng, 1, "")}
+    for mb in (0, 1):
+        for index in range(6):
+            strings.setdefault((mb, index), full_string(rng, index))
+    segments.append(dv_bits.place_strings(corrupt_segment(rng, "short", strings)))
+    assert last_codes(segments[-1], 0, 3) == [(0, 5, 1)]
+    assert last_codes(segments[-1], 1, 1) == [(0, 3, 1)]
+
+    # cut by the segment's end: MB4 Cb leaves the only 20 free bits, which end inside a code of MB0 Y0
+    # after a run of zeros; MB2 Y1 gets nothing in pass 3
+    cut = code_bits([(0, 3, 0)]) + "111110101101" + code_bits([(0, 9, 1)])[:3]
+    strings = {(0, 0): full_string(rng, 0, cut),
+               (2, 1): full_string(rng, 1, ""),
+               (4, 5): code_bits(filling_codes(rng, dv_bits.AREA_BITS[5] - 24)) + EOB_CODE}
+    segments.append(dv_bits.place_strings(corrupt_segment(rng, "full", strings)))
+    assert last_codes(segments[-1], 0, 0) == [(0, 3, 0)]
+
+    # code words that the encoder never writes, read in pass 1 (MB0, MB1 Y3, MB4 Y0), pass 2 (MB2 Y0)
+    # and pass 3 (MB3 Y1)
+    strings = {(0, 4): RUN_ESCAPE + "000011" + AMP_ESCAPE + "000001011" + AMP_ESCAPE + "00000000"
+                       + "11111001111" + "000" + EOB_CODE,
+               (0, 5): "001" + RUN_ESCAPE + "000010" + EOB_CODE,
+               (1, 3): RUN_ESCAPE + "111111" + EOB_CODE,
+               (2, 0): full_string(rng, 0, AMP_ESCAPE + "000000010" + RUN_ESCAPE + "000000" + "11111001110"
+                                   + AMP_ESCAPE + "000101101" + EOB_CODE),
+               (4, 0): RUN_ESCAPE + "111110" + EOB_CODE}
+    strings[(3, 1)] = full_string(rng, 1, RUN_ESCAPE + "000001" + AMP_ESCAPE + "000000100" + EOB_CODE)
+    for index in range(6):
+        strings.setdefault((3, index), full_string(rng, index))
+    segments.append(dv_bits.place_strings(corrupt_segment(rng, "short", strings)))
+    assert last_codes(segments[-1], 0, 4, 2) == [(4, 5, 1), (3, 1, 0)]
+    assert last_codes(segments[-1], 2, 0, 2) == [(0, 1, 0), (2, 22, 1)]
+    assert last_codes(segments[-1], 3, 1) == [(2, 2, 0)]
+
+    # a dropout: every AC bit zero, the STA, QNO and DC fields as read
+    strings = {(mb, index): "0" * dv_bits.AREA_BITS[index] for mb in range(5) for index in range(6)}
+    segments.append(dv_bits.place_strings(corrupt_segment(random.Random(73), "short", strings)))
+    for mb in range(5):
+        bits = dv_bits.bits_of(segments[-1][77 * mb + 1:77 * mb + 77])
+        starts = [sum(dv_bits.BLOCK_BITS[:index]) for index in range(6)]
+        assert all("1" not in bits[start + dv_bits.HEADER_BITS:start + size]
+                   for start, size in zip(starts, dv_bits.BLOCK_BITS))
+    return segments
 
 
 # port C streams
@@ -372,6 +501,8 @@ def errors(written):
     stream += config_block([(0x02, 0x09)])[:3] + bytes([39]) + bytes([0xFF] * 76)
     stream += blocks[:80 * 2] + filler_block(3, 3, 0) + blocks[80 * 2:]
     stream += video_blocks(12, 4, segment)
+    for number, corrupt in enumerate(corrupt_segments(random.Random(71)), start=5):
+        stream += video_blocks(3, number, corrupt)
     decode_case("errors", stream, written)
 
     def good(number):

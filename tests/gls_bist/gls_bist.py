@@ -4,7 +4,8 @@
 The bench plays the committed TAP sequences in Serial Vector Format (tap/*.svf, written by scripts/gen_svf.py)
 with its SVF player: reset and IDCODE, BIST start, poll, result and error counters, then a second start and a
 stop. The result file's BIST_STATUS compare carries the good word; with a stuck bit that compare must fail and
-read exactly the case's word.
+read exactly the case's word. The io_reset case pulses io_rst_n during the first run on good memories, then
+resets both domains and runs the BIST again; both runs must read the good word.
 """
 import argparse
 import os
@@ -45,26 +46,37 @@ MACROS = {
 DONE = gen_svf.DONE
 PASS = gen_svf.PASS
 GOOD = gen_svf.GOOD_STATUS
-DEFAULT_CASES = ["good"] + list(MACROS)
+IO_RESET = "io_reset"
+DEFAULT_CASES = ["good"] + list(MACROS) + [IO_RESET]
 SELF_TEST = "seg_in"
 
-# the bad cases: name, macro with a stuck bit, expected status, pins disturbed, files replaced, and the
+# the bad cases: name, macro with a stuck bit, expected status, bench plusargs, files replaced, and the
 # failure lines that each must print
 SELF_TESTS = [
-    (SELF_TEST + "_expect_good", SELF_TEST, GOOD, False, {},
+    (SELF_TEST + "_expect_good", SELF_TEST, GOOD, [], {},
      [r"FAIL seg_in: BIST_STATUS 0x001a, expected 0x0006"]),
-    ("good_disturbed", "good", GOOD, True, {},
-     [r"FAIL seg_in A: BIST_EN changed next to MEN or BIST_MEN high", r"FAIL seg_in A: macro clock pulse of 1\.000 ns"]),
-    ("svf_wrong_code", "good", GOOD, False, {"start": os.path.join(BAD_SVF_DIR, "bist_start.svf")},
+    ("good_disturbed", "good", GOOD, ["+disturb"], {},
+     [r"FAIL seg_in A: BIST_EN changed next to MEN or BIST_MEN high", r"FAIL seg_in A: macro clock pulse of 1\.000 ns",
+      r"FAIL u_clk_mux_fifo_c: core_clk to io_clk with 1\.000 ns low", r"FAIL u_clk_mux_fifo_c: io_clk to core_clk with 2\.237 ns low",
+      r"FAIL u_clk_mux_fifo_c: macro clock pin high for 1\.000 ns", r"FAIL u_clk_mux_fifo_c: macro clock pin low for 1\.000 ns",
+      r"FAIL u_clk_mux_fifo_c: io_clk and core_clk gates both pass their clock",
+      r"FAIL u_clk_mux_fifo_c: gate output unknown", r"FAIL u_clk_mux_fifo_c: macro clock pin unknown"]),
+    ("svf_wrong_code", "good", GOOD, [], {"start": os.path.join(BAD_SVF_DIR, "bist_start.svf")},
      [r"FAIL svf \S*svf_bad/bist_start\.svf line \d+: SDR 15 read 0x0, expected 0x1 mask 0x7",
       r"FAIL svf \S*svf_bad/bist_start\.svf: no BIST_CTRL scan"]),
-    ("svf_not_played", "good", GOOD, False, {"poll": os.path.join(BAD_SVF_DIR, "bist_poll.svf")},
+    ("svf_not_played", "good", GOOD, [], {"poll": os.path.join(BAD_SVF_DIR, "bist_poll.svf")},
      [r"FAIL svf \S*svf_bad/bist_poll\.svf line \d+: statement LOOP is not played"]),
 ]
 
 
 def expected_status(case):
-    return GOOD if case == "good" else (MACROS[case][1] << 3) | DONE
+    return GOOD if case in ("good", IO_RESET) else (MACROS[case][1] << 3) | DONE
+
+
+def case_run(case):
+    if case == IO_RESET:
+        return (case, "good", GOOD, ["+io_reset"], {})
+    return (case, case, expected_status(case), [], {})
 
 
 def check_macros(netlist):
@@ -74,6 +86,11 @@ def check_macros(netlist):
     for name, (model, _) in MACROS.items():
         if not re.search(r"^\s*" + model + r"\s+\\u_core\.u_" + name + r"\.u_macro\s", text, re.M):
             missing.append(f"{model} \\u_core.u_{name}.u_macro")
+    for name in ("seg_in", "seg_out", "fifo_b", "fifo_c"):
+        for side in ("io", "core"):
+            if not re.search(r"^\s*sg13g2_slgcp_1\s+\\u_core\.u_clk_mux_" + name + r"\.u_gate_" + side + r"\.u_cell\s",
+                             text, re.M):
+                missing.append(f"sg13g2_slgcp_1 \\u_core.u_clk_mux_{name}.u_gate_{side}.u_cell")
     if missing:
         sys.exit("gls_bist: the netlist lacks " + ", ".join(missing))
 
@@ -87,13 +104,12 @@ def svf_arguments(svf_dir, replaced):
     return arguments
 
 
-def run_case(simulator, netlist, out, name, case, expect, disturb, svf, timeout):
+def run_case(simulator, netlist, out, name, case, expect, plusargs, svf, timeout):
     command = shlex.split(simulator) + ["-f", MODELS, BONDPAD, netlist] + BENCH + [
         "--top", "gls_bist_tb", f"+expect={expect:04x}"] + svf
     if case != "good":
         command.append(f"+corrupt={case}")
-    if disturb:
-        command.append("+disturb")
+    command += plusargs
     log_path = os.path.join(out, name + ".log")
     start = time.time()
     with open(log_path, "w") as log:
@@ -127,13 +143,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True, help="a netlist of dvt_chip")
     parser.add_argument("--out", required=True)
-    parser.add_argument("--cases", nargs="+", choices=["good"] + list(MACROS), default=DEFAULT_CASES,
-                        help="good macro models, or the macro that holds a stuck bit")
+    parser.add_argument("--cases", nargs="+", choices=DEFAULT_CASES, default=DEFAULT_CASES,
+                        help="good macro models, the macro that holds a stuck bit, or io_rst_n pulses in a run on "
+                        "good macro models")
     parser.add_argument("--svf-dir", default=SVF_DIR, help="the folder of the five SVF files (default: tap/)")
     parser.add_argument("--self-test", action="store_true",
                         help=f"the bad cases, which must fail: {SELF_TEST} holds a stuck bit but the good status is "
-                        "expected; good memories with the BIST_EN and clock pins of u_seg_in disturbed in mid-run; "
-                        "a start file with a wrong instruction code; a poll file with a statement that the player "
+                        "expected; good memories with the BIST_EN and clock pins of u_seg_in and the io_clk gate of "
+                        "u_clk_mux_fifo_c disturbed in mid-run; a start file with a wrong instruction code; a poll file with a statement that the player "
                         "does not play. The exit status is 1 when every bad case failed with its own failure lines, "
                         "and 0 when one did not, which the -bad target then reports")
     parser.add_argument("--timeout", type=float, default=900.0, help="seconds per case")
@@ -151,14 +168,14 @@ def main():
     check_macros(args.netlist)
     os.makedirs(args.out, exist_ok=True)
 
-    # name, macro with a stuck bit, expected status, pins disturbed, files replaced
+    # name, macro with a stuck bit, expected status, bench plusargs, files replaced
     if args.self_test:
         runs = [run[:5] for run in SELF_TESTS]
     else:
-        runs = [(case, case, expected_status(case), False, {}) for case in args.cases]
+        runs = [case_run(case) for case in args.cases]
     results = []
-    for name, case, expect, disturb, replaced in runs:
-        results.append(run_case(simulator, args.netlist, args.out, name, case, expect, disturb,
+    for name, case, expect, plusargs, replaced in runs:
+        results.append(run_case(simulator, args.netlist, args.out, name, case, expect, plusargs,
                                 svf_arguments(args.svf_dir, replaced), args.timeout))
     failed = [passed for passed, _ in results].count(False)
     print(f"gls_bist: {len(results) - failed} of {len(results)} cases passed on {args.netlist}")

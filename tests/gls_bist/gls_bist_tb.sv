@@ -15,7 +15,11 @@
 // BIST_MEN low for a cycle on each side, that the memory's clock never pulses shorter than half a core_clk
 // period, and that the port runs on core_clk while BIST_EN is high (first run only).
 //   +disturb       the bad case of these checks: in mid-run, the BIST_EN pin of u_seg_in is unknown for
-//                  a core_clk cycle while BIST_MEN is high, and its port A clock pin pulses for 1 ns
+//                  a core_clk cycle while BIST_MEN is high, and its port A clock pin pulses for 1 ns; the
+//                  io_clk gate of u_clk_mux_fifo_c passes two 1 ns pulses and an unknown
+//   +io_reset      io_rst_n pulses during the first run, which must still end with the expected word; then
+//                  core_rst_n and io_rst_n, and a whole run again
+// The two clock gates of each of the four memory clock multiplexers are watched in every run, resets included.
 module gls_bist_tb;
 
   localparam real CORE_PERIOD = 8.474;
@@ -171,6 +175,33 @@ module gls_bist_tb;
   gls_bist_port_watch #(.NAME("coef1")) w_coef1 (.core_clk(core_clk), .watch(watch),
     .bist_en(`COEF1.A_BIST_EN), .men(`COEF1.A_MEN), .bist_men(`COEF1.A_BIST_MEN), .macro_clk(`COEF1.CLK_MUX));
 
+  // the two clock gates of each io-side macro port and the clock pin that they drive
+  bit mux_watch;
+
+  gls_bist_mux_watch #(.NAME("u_clk_mux_seg_in")) w_mux_seg_in (.watch(mux_watch),
+    .io_gclk(dut.\u_core.u_clk_mux_seg_in.u_gate_io.u_cell .GCLK),
+    .core_gclk(dut.\u_core.u_clk_mux_seg_in.u_gate_core.u_cell .GCLK),
+    .macro_clk(dut.\u_core.u_seg_in.u_macro .A_CLK));
+  gls_bist_mux_watch #(.NAME("u_clk_mux_seg_out")) w_mux_seg_out (.watch(mux_watch),
+    .io_gclk(dut.\u_core.u_clk_mux_seg_out.u_gate_io.u_cell .GCLK),
+    .core_gclk(dut.\u_core.u_clk_mux_seg_out.u_gate_core.u_cell .GCLK),
+    .macro_clk(dut.\u_core.u_seg_out.u_macro .B_CLK));
+  gls_bist_mux_watch #(.NAME("u_clk_mux_fifo_b")) w_mux_fifo_b (.watch(mux_watch),
+    .io_gclk(dut.\u_core.u_clk_mux_fifo_b.u_gate_io.u_cell .GCLK),
+    .core_gclk(dut.\u_core.u_clk_mux_fifo_b.u_gate_core.u_cell .GCLK),
+    .macro_clk(dut.\u_core.u_fifo_b.u_macro .B_CLK));
+  gls_bist_mux_watch #(.NAME("u_clk_mux_fifo_c")) w_mux_fifo_c (.watch(mux_watch),
+    .io_gclk(dut.\u_core.u_clk_mux_fifo_c.u_gate_io.u_cell .GCLK),
+    .core_gclk(dut.\u_core.u_clk_mux_fifo_c.u_gate_core.u_cell .GCLK),
+    .macro_clk(dut.\u_core.u_fifo_c.u_macro .A_CLK));
+
+  function automatic int mux_summary();
+    int failures;
+    failures = w_mux_seg_in.summary() + w_mux_seg_out.summary() + w_mux_fifo_b.summary() + w_mux_fifo_c.summary();
+    $display("gls_bist: 4 clock multiplexers watched, %0d failures", failures);
+    return failures;
+  endfunction
+
   // the summary line of each port and of all twelve; returns the sum of their failures
   function automatic int port_summary();
     int failures;
@@ -202,6 +233,62 @@ module gls_bist_tb;
       force dut.\u_core.u_seg_in.u_macro .A_BIST_CLK = 1'b1;
       #1.0;
       release dut.\u_core.u_seg_in.u_macro .A_BIST_CLK;
+    end
+  end
+
+  // the bad case of the multiplexer checks, at the io_clk gate of u_clk_mux_fifo_c: a 1 ns pulse just after
+  // a core_clk pulse, one on top of a core_clk pulse, and an unknown
+  initial begin
+    if ($test$plusargs("disturb")) begin
+      wait (w_fifo_c_a.core_periods == 5000);
+      @(negedge core_clk);
+      #1.0;
+      force dut.\u_core.u_clk_mux_fifo_c.u_gate_io.u_cell .GCLK = 1'b1;
+      #1.0;
+      release dut.\u_core.u_clk_mux_fifo_c.u_gate_io.u_cell .GCLK;
+      repeat (10) @(posedge core_clk);
+      #1.0;
+      force dut.\u_core.u_clk_mux_fifo_c.u_gate_io.u_cell .GCLK = 1'b1;
+      #1.0;
+      release dut.\u_core.u_clk_mux_fifo_c.u_gate_io.u_cell .GCLK;
+      repeat (10) @(negedge core_clk);
+      #1.0;
+      force dut.\u_core.u_clk_mux_fifo_c.u_gate_io.u_cell .GCLK = 1'bx;
+      #1.0;
+      release dut.\u_core.u_clk_mux_fifo_c.u_gate_io.u_cell .GCLK;
+    end
+  end
+
+  // io_rst_n pulses in the first run: in the handover to core_clk, in the march of port A, in that of
+  // port B, shortly before the march ends, and in the handover back to io_clk
+  int io_pulses;
+
+  task automatic pulse_io_reset(input realtime width, input string where);
+    $display("gls_bist: io_rst_n low for %0.3f ns at %0.3f ns, %s", width, $realtime, where);
+    io_rst_n = 1'b0;
+    #(width);
+    io_rst_n = 1'b1;
+    io_pulses++;
+  endtask
+
+  initial begin
+    realtime bist_en_rise;
+    io_pulses = 0;
+    if ($test$plusargs("io_reset")) begin
+      wait (watch);
+      @(negedge dut.\u_core.u_clk_mux_seg_in.u_gate_io.u_cell .GATE);
+      pulse_io_reset(15.0, "io_clk gate of u_clk_mux_seg_in closing");
+      wait (`SEG_IN.A_BIST_EN === 1'b1);
+      bist_en_rise = $realtime;
+      #(20.0us);
+      pulse_io_reset(40.0, "march of port A");
+      #(bist_en_rise + 60.0us - $realtime);
+      pulse_io_reset(7.0, "march of port B");
+      #(bist_en_rise + 86.0us - $realtime);
+      pulse_io_reset(25.0, "end of the march");
+      @(negedge `SEG_IN.A_BIST_EN);
+      #(2.0 * CORE_PERIOD);
+      pulse_io_reset(30.0, "handover back to io_clk");
     end
   end
 
@@ -260,8 +347,13 @@ module gls_bist_tb;
     int result_play;
     int restart_play;
     int stop_play;
+    int repeat_start_play;
+    int repeat_poll_play;
+    int repeat_play;
     int start_scan;
     int status_scan;
+    int repeat_scan;
+    bit io_reset;
     int count_scan;
     int start_tck;
     int compares;
@@ -294,6 +386,8 @@ module gls_bist_tb;
     $display("gls_bist: macro models %s, expected BIST_STATUS 0x%04h",
              corrupt == "" ? "all good" : {corrupt, " with a stuck bit"}, expected);
     stuck = corrupt != "";
+    io_reset = $test$plusargs("io_reset");
+    repeat_play = -1;
 
     // power-on: resets low with the clocks running, released apart; jtag_trst_n held low by the player
     repeat (4) @(posedge io_clk);
@@ -314,6 +408,43 @@ module gls_bist_tb;
     watch = 1'b0;
     errors += port_summary();
 
+    if (io_reset) begin
+      if (io_pulses != 5) fail($sformatf("%0d of 5 io_rst_n pulses applied in the first run", io_pulses));
+
+      // core_rst_n first, then io_rst_n, overlapping; a whole run again
+      @(posedge core_clk);
+      #(2.1);
+      core_rst_n = 1'b0;
+      repeat (3) @(posedge io_clk);
+      #(3.3);
+      io_rst_n = 1'b0;
+      repeat (5) @(posedge core_clk);
+      #(1.7);
+      core_rst_n = 1'b1;
+      repeat (4) @(posedge io_clk);
+      #(5.9);
+      io_rst_n = 1'b1;
+      repeat (20) @(posedge io_clk);
+      play(svf_start, repeat_start_play);
+      play(svf_poll, repeat_poll_play);
+      play(svf_result, repeat_play);
+
+      // io_rst_n first, then core_rst_n, before the stopped run
+      @(posedge io_clk);
+      #(6.1);
+      io_rst_n = 1'b0;
+      repeat (7) @(posedge core_clk);
+      #(2.9);
+      core_rst_n = 1'b0;
+      repeat (2) @(posedge io_clk);
+      #(4.4);
+      io_rst_n = 1'b1;
+      repeat (3) @(posedge core_clk);
+      #(0.8);
+      core_rst_n = 1'b1;
+      repeat (20) @(posedge io_clk);
+    end
+
     // a second run, stopped: start, then stop at once
     play(svf_start, restart_play);
     play(svf_stop, stop_play);
@@ -322,9 +453,11 @@ module gls_bist_tb;
     start_scan = find_scan(start_play, ir_bist_ctrl);
     status_scan = find_scan(result_play, ir_bist_status);
     count_scan = find_scan(result_play, ir_err_count);
+    repeat_scan = io_reset ? find_scan(repeat_play, ir_bist_status) : -1;
     if (start_scan < 0) fail($sformatf("svf %s: no BIST_CTRL scan (instruction 0x%0h)", svf_start, ir_bist_ctrl));
     if (status_scan < 0) fail($sformatf("svf %s: no BIST_STATUS scan (instruction 0x%0h)", svf_result, ir_bist_status));
     if (count_scan < 0) fail($sformatf("svf %s: no ERR_COUNT scan (instruction 0x%0h)", svf_result, ir_err_count));
+    if (io_reset && repeat_scan < 0) fail($sformatf("svf %s: no BIST_STATUS scan in the run after the resets", svf_result));
     status = status_scan >= 0 ? u_svf.scans[status_scan].captured[14:0] : 'x;
     file_word = status_scan >= 0 ? u_svf.scans[status_scan].tdo[14:0] : 'x;
     file_mask = status_scan >= 0 ? u_svf.scans[status_scan].mask[14:0] : 'x;
@@ -338,9 +471,10 @@ module gls_bist_tb;
       end
       if (u_svf.scans[i].compared) compares++;
       if (!u_svf.scans[i].mismatch) continue;
-      if (i == status_scan && (expected & file_mask) !== (file_word & file_mask) && status === expected) begin
+      if ((i == status_scan || i == repeat_scan) && (expected & file_mask) !== (file_word & file_mask) &&
+          u_svf.scans[i].captured[14:0] === expected) begin
         $display("gls_bist: svf %s line %0d: BIST_STATUS 0x%04h fails the file's good word 0x%04h (mask 0x%04h), as %s must",
-                 u_svf.scans[i].file, u_svf.scans[i].line, status, file_word, file_mask, label);
+                 u_svf.scans[i].file, u_svf.scans[i].line, u_svf.scans[i].captured[14:0], file_word, file_mask, label);
         continue;
       end
       fail($sformatf("svf %s line %0d: %s %0d read 0x%0h, expected 0x%0h mask 0x%0h", u_svf.scans[i].file,
@@ -359,6 +493,13 @@ module gls_bist_tb;
       $display("gls_bist: no whole BIST run seen at u_seg_in A");
     end
     $display("gls_bist: BIST_STATUS 0x%04h (done %b, pass %b, fail bits %03h)", status, status[1], status[2], status[14:3]);
+    if (io_reset && repeat_scan >= 0) begin
+      $display("gls_bist: BIST_STATUS 0x%04h in the run after core_rst_n and io_rst_n", u_svf.scans[repeat_scan].captured[14:0]);
+      if (u_svf.scans[repeat_scan].captured[14:0] !== expected) begin
+        fail($sformatf("%s: BIST_STATUS 0x%04h in the run after core_rst_n and io_rst_n, expected 0x%04h", label,
+                       u_svf.scans[repeat_scan].captured[14:0], expected));
+      end
+    end
     if (count_scan >= 0) begin
       $display("gls_bist: ERR_COUNT 0x%08h", u_svf.scans[count_scan].captured[31:0]);
       if (u_svf.scans[count_scan].captured[31:0] !== 32'd0) begin
@@ -367,9 +508,15 @@ module gls_bist_tb;
     end
 
     if (status !== expected) fail($sformatf("%s: BIST_STATUS 0x%04h, expected 0x%04h", label, status, expected));
+    errors += mux_summary();
     if (errors == 0) $display("PASS %s: BIST_STATUS 0x%04h", label, status);
     else $display("gls_bist: %0d checks failed", errors);
     $finish;
+  end
+
+  initial begin
+    @(posedge io_clk);
+    mux_watch = 1'b1;
   end
 
   // a run that hangs fails
@@ -474,6 +621,103 @@ module gls_bist_port_watch #(parameter string NAME = "") (
       $display("FAIL %s: BIST_EN changed %0d times, not twice", NAME, bist_en_changes);
       failures++;
     end
+    return failures;
+  endfunction
+
+endmodule
+
+// one memory clock multiplexer: its io_clk and core_clk gates never pass at once, a switch between them leaves
+// the macro clock pin low for a whole low phase of the clock that comes in, and no pulse on the pin is
+// shorter than the high phase of the clock that drives it
+module gls_bist_mux_watch #(parameter string NAME = "") (
+  input logic watch,
+  input logic io_gclk,
+  input logic core_gclk,
+  input logic macro_clk
+);
+
+  localparam realtime CORE_HIGH = 4.237;
+  localparam realtime IO_HIGH = 10.0;
+  localparam realtime SLACK = 0.005;
+
+  int failures;
+  int printed [string];
+  int switches;
+  realtime io_fall;
+  realtime core_fall;
+  realtime pin_rise;
+  realtime pin_fall;
+  realtime pin_high;
+  bit last_io;
+  bit pulsed;
+
+  // a few lines of each kind
+  function automatic void fail(string kind, string what);
+    if (!printed.exists(kind)) printed[kind] = 0;
+    if (printed[kind] < 3) $display("FAIL %s: %s at %0.3f ns", NAME, what, $realtime);
+    printed[kind]++;
+    failures++;
+  endfunction
+
+  initial begin
+    failures = 0;
+    switches = 0;
+    io_fall = -1.0;
+    core_fall = -1.0;
+    pin_rise = -1.0;
+    pin_fall = -1.0;
+    pin_high = CORE_HIGH;
+    pulsed = 1'b0;
+  end
+
+  always @(io_gclk or core_gclk) begin
+    if (watch) begin
+      if ($isunknown({io_gclk, core_gclk})) fail("gate", $sformatf("gate output unknown: io_clk %b core_clk %b", io_gclk, core_gclk));
+      if (io_gclk === 1'b1 && core_gclk === 1'b1) fail("both", "io_clk and core_clk gates both pass their clock");
+    end
+  end
+
+  always @(negedge io_gclk) io_fall = $realtime;
+  always @(negedge core_gclk) core_fall = $realtime;
+
+  // a switch: the first pulse of one gate after a pulse of the other
+  always @(posedge io_gclk) begin
+    if (watch && pulsed && !last_io) begin
+      switches++;
+      if ($realtime - core_fall < IO_HIGH - SLACK) fail("switch", $sformatf("core_clk to io_clk with %0.3f ns low", $realtime - core_fall));
+    end
+    pulsed = 1'b1;
+    last_io = 1'b1;
+  end
+
+  always @(posedge core_gclk) begin
+    if (watch && pulsed && last_io) begin
+      switches++;
+      if ($realtime - io_fall < CORE_HIGH - SLACK) fail("switch", $sformatf("io_clk to core_clk with %0.3f ns low", $realtime - io_fall));
+    end
+    pulsed = 1'b1;
+    last_io = 1'b0;
+  end
+
+  // the pin's high phase against the gate that drives it, its low phase against the gate that ends it
+  always @(macro_clk) begin
+    if (watch) begin
+      if ($isunknown(macro_clk)) fail("pin", "macro clock pin unknown");
+      if (macro_clk === 1'b1) begin
+        pin_high = io_gclk === 1'b1 ? IO_HIGH : CORE_HIGH;
+        if (pin_fall >= 0.0 && $realtime - pin_fall < pin_high - SLACK) begin
+          fail("low", $sformatf("macro clock pin low for %0.3f ns", $realtime - pin_fall));
+        end
+      end else if (macro_clk === 1'b0 && pin_rise >= 0.0 && $realtime - pin_rise < pin_high - SLACK) begin
+        fail("high", $sformatf("macro clock pin high for %0.3f ns", $realtime - pin_rise));
+      end
+    end
+    if (macro_clk === 1'b1) pin_rise = $realtime;
+    if (macro_clk === 1'b0) pin_fall = $realtime;
+  end
+
+  function automatic int summary();
+    $display("gls_bist: %s: %0d switches between io_clk and core_clk, %0d failures", NAME, switches, failures);
     return failures;
   endfunction
 

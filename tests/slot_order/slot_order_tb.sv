@@ -13,9 +13,12 @@
 //      (port D drops segment 0 and its slot returns to the encoder) and the encoder starts segment 2.
 //      io_xrst stays high through the train, so port D takes no slot; core_xrst is low for part of each
 //      pulse interval, and the commit of segment 2 must fall in such a gap, or the slot commit is lost
-//      (interface, Known limitations). The intervals are 8 io_clk cycles, then TRAIN_SHORT intervals of
-//      7 cycles, then 8 cycles until TRAIN_PULSES pulses; that places the commit in a gap and ends the
-//      train a few pulses after it.
+//      (interface, Known limitations). The intervals are LONG_CYCLES io_clk cycles, then TRAIN_SHORT
+//      intervals of SHORT_CYCLES, then LONG_CYCLES until TRAIN_PULSES pulses; that places the commit in a
+//      gap and ends the train a few pulses after it. The io datapath leaves an io reset only once the
+//      memory clock muxes are back on io_clk, seven io_clk edges after io_rst_n rises, and core_xrst
+//      drops about four and a half cycles later: it is low only in intervals of 12 cycles or more, and
+//      io_xrst drops at the 13th edge, the one the next pulse follows.
 //   4. Once the train is over, port D must take slot 1 (the older) first: segment 1, then segment 2,
 //      then segment 3, and nothing else lost.
 //
@@ -26,8 +29,9 @@
 // that port D takes from the train's start on must be taken with both slots available and slot 1 the
 // older.
 //
-// Options: +train_short=N (default 5), +train_pulses=N (default 40); +bad_train ends the train six
-// pulses early, before the commit, so that the coverage check must fail on the RTL.
+// Options: +long_cycles=N (default 13), +short_cycles=N (default 12), +train_short=N (default 11),
+// +train_pulses=N (default 27); +bad_train ends the train six pulses early, before the commit, so that
+// the coverage check must fail on the RTL.
 module slot_order_tb;
   import segment_scoreboard_pkg::*;
 
@@ -340,9 +344,13 @@ module slot_order_tb;
   endtask
 
   task automatic run();
-    int train_short = 5;
-    int train_pulses = 40;
+    int long_cycles = 13;
+    int short_cycles = 12;
+    int train_short = 11;
+    int train_pulses = 27;
     string order;
+    void'($value$plusargs("long_cycles=%d", long_cycles));
+    void'($value$plusargs("short_cycles=%d", short_cycles));
     void'($value$plusargs("train_short=%d", train_short));
     void'($value$plusargs("train_pulses=%d", train_pulses));
     if ($test$plusargs("bad_train"))
@@ -365,14 +373,14 @@ module slot_order_tb;
       fail($sformatf("before the train the encoder shows committed slots %b, older %b; expected 10, older 1",
                      dut.u_core.u_seg_out_xfer.filled, dut.u_core.u_seg_out_xfer.older));
 
-    $display("%0t train of %0d io_rst_n pulses, intervals 8, %0d x 7, then 8 io_clk cycles", $realtime,
-             train_pulses, train_short);
+    $display("%0t train of %0d io_rst_n pulses, intervals %0d, %0d x %0d, then %0d io_clk cycles", $realtime,
+             train_pulses, long_cycles, train_short, short_cycles, long_cycles);
     train_started = 1'b1;
     train_on = 1'b1;
     for (int n = 1; n <= train_pulses; n++) begin
       io_reset_pulse();
       if (n < train_pulses)
-        repeat ((n >= 2 && n < 2 + train_short) ? 6 : 7)
+        repeat ((n >= 2 && n < 2 + train_short) ? short_cycles - 1 : long_cycles - 1)
           @(posedge io_clk);
     end
     train_on = 1'b0;

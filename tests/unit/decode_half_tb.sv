@@ -76,6 +76,9 @@ module decode_half_tb;
   int          segment_count;
   int          segment_max;
   string       case_path;
+  string       expected_path;
+  int          extra_words;
+  int          quiet_cycles;
   int          reset_at;
   int          io_reset_at;
   int          deframer_errors;
@@ -126,6 +129,7 @@ module decode_half_tb;
     .cons_clk(core_clk),
     .cons_rst_n(core_rst_n),
     .cons_xrst(core_xrst),
+    .cons_keep_rst_n(core_rst_n),
     .cons_valid(cons_valid),
     .cons_slot(cons_slot),
     .cons_release(cons_release)
@@ -268,8 +272,10 @@ module decode_half_tb;
         aborts <= aborts + 1;
       end else begin
         if (received >= expected_count) begin
-          errors <= errors + 1;
-          $display("extra word %05x", {pb_par, pb_data});
+          extra_words <= extra_words + 1;
+          if (extra_words < 10) begin
+            $display("extra word %05x", {pb_par, pb_data});
+          end
         end else if ({pb_par, pb_data} !== expected[received]) begin
           errors <= errors + 1;
           if (errors < 10) begin
@@ -324,6 +330,9 @@ module decode_half_tb;
     if (!$value$plusargs("deframer_errors=%d", expected_deframer_errors)) begin
       expected_deframer_errors = -1;
     end
+    if (!$value$plusargs("expected=%s", expected_path)) begin
+      expected_path = {case_path, "_pb_expected.hex"};
+    end
     deframer_errors = 0;
     resets = 0;
     aborts = 0;
@@ -340,9 +349,9 @@ module decode_half_tb;
     end
     $fclose(file);
     expected_count = 0;
-    file = $fopen({case_path, "_pb_expected.hex"}, "r");
+    file = $fopen(expected_path, "r");
     if (file == 0) begin
-      $error("missing %s_pb_expected.hex", case_path);
+      $display("FAIL decode_half_tb: missing %s", expected_path);
       $finish;
     end
     while ($fscanf(file, "%h", value) == 1) begin
@@ -350,9 +359,14 @@ module decode_half_tb;
       expected_count = expected_count + 1;
     end
     $fclose(file);
+    if (expected_count == 0) begin
+      $display("FAIL decode_half_tb: no port b words in %s", expected_path);
+      $finish;
+    end
 
     sent = 0;
     received = 0;
+    extra_words = 0;
     errors = 0;
     io_cycle = 0;
     core_cycle = 0;
@@ -371,7 +385,8 @@ module decode_half_tb;
     io_rst_n = 1'b1;
     core_rst_n = 1'b1;
 
-    while (received < expected_count && io_cycle < 40 * byte_count + 20000) begin
+    // send every byte whatever the expectation holds, so words past its end are seen
+    while ((received < expected_count || sent < byte_count) && io_cycle < 40 * byte_count + 20000) begin
       @(posedge io_clk);
       if (io_reset_at != 0 && io_cycle == io_reset_at) begin
         // io reset alone; the source starts over at its next DIF block
@@ -404,7 +419,13 @@ module decode_half_tb;
         resets++;
       end
     end
-    repeat (200) @(posedge io_clk);
+
+    // drain until port b has been idle for longer than a segment takes through the vld
+    quiet_cycles = 0;
+    while (quiet_cycles < 5000 && io_cycle < 40 * byte_count + 30000) begin
+      @(posedge io_clk);
+      quiet_cycles = pb_valid ? 0 : quiet_cycles + 1;
+    end
 
     if (segment_count > 0) begin
       $display("vld release to release: mean %0d max %0d core cycles over %0d segments", segment_cycles / segment_count, segment_max, segment_count);
@@ -414,7 +435,11 @@ module decode_half_tb;
       $display("segments from word %0d on were dropped by the reset", received);
       received = expected_count;
     end
-    if (received != expected_count) begin
+    if (extra_words != 0) begin
+      $display("FAIL decode_half_tb: %0d port b words past the %0d of %s", extra_words, expected_count, expected_path);
+    end else if (sent != byte_count) begin
+      $error("port a took %0d of %0d bytes", sent, byte_count);
+    end else if (received != expected_count) begin
       $error("%0d of %0d port b words", received, expected_count);
     end else if (errors != 0) begin
       $error("%0d mismatches", errors);

@@ -24,6 +24,8 @@ module decode_vld_tb;
   logic [15:0] read_data_0;
   logic [15:0] read_data_1;
   int          segments;
+  int          input_segments;
+  bit          truncated;
   int          segment;
   int          word_index;
   int          errors;
@@ -41,6 +43,7 @@ module decode_vld_tb;
   int          value;
   int          position;
   string       vector_path;
+  string       expected_path;
 
   vld u_vld (
     .clk(clk),
@@ -88,7 +91,9 @@ module decode_vld_tb;
         end
       end else begin
         errors <= errors + 1;
-        $display("segment %0d: extra word %04x", segment, fifo_wr_data);
+        if (errors < 10) begin
+          $display("segment %0d: extra word %04x", segment, fifo_wr_data);
+        end
       end
       word_index <= word_index + 1;
     end
@@ -126,27 +131,47 @@ module decode_vld_tb;
     if (!$value$plusargs("full_random=%d", full_random)) begin
       full_random = 0;
     end
+    if (!$value$plusargs("expected=%s", expected_path)) begin
+      expected_path = {vector_path, ".exp"};
+    end
     $readmemh({vector_path, ".mem"}, memory);
-    file = $fopen({vector_path, ".exp"}, "r");
+    input_segments = 0;
+    while (input_segments < 256 && !$isunknown(memory[input_segments * 256])) begin
+      input_segments = input_segments + 1;
+    end
+    file = $fopen(expected_path, "r");
     if (file == 0) begin
-      $error("no expected words at %s.exp", vector_path);
+      $display("FAIL decode_vld_tb: no expected words at %s", expected_path);
       $finish;
     end
     segments = 0;
     position = 0;
-    while ($fscanf(file, "%h", value) == 1) begin
+    truncated = 1'b0;
+    while (segments < 256 && $fscanf(file, "%h", value) == 1) begin
       expected_start[segments] = position;
       expected_count[segments] = value;
       for (int i = 0; i < value; i++) begin
-        void'($fscanf(file, "%h", expected[position]));
+        if ($fscanf(file, "%h", expected[position]) != 1) begin
+          truncated = 1'b1;
+        end
         position = position + 1;
       end
       segments = segments + 1;
     end
     $fclose(file);
 
+    // the segment count comes from the input, so a short expectation cannot shorten the run
+    if (input_segments == 0) begin
+      $display("FAIL decode_vld_tb: no segments in %s.mem", vector_path);
+      $finish;
+    end
+    if (truncated || segments != input_segments) begin
+      $display("FAIL decode_vld_tb: %s holds %0d segments%s, %s.mem holds %0d", expected_path, segments,
+               truncated ? " and ends inside the last" : "", vector_path, input_segments);
+      errors = 1;
+    end
+
     cycle = 0;
-    errors = 0;
     error_pulses = 0;
     fifo_level = 0;
     drain_credit = 0;
@@ -160,7 +185,7 @@ module decode_vld_tb;
     rst_n <= 1'b1;
     @(posedge clk);
 
-    for (int s = 0; s < segments; s++) begin
+    for (int s = 0; s < input_segments; s++) begin
       cons_valid <= 1'b1;
       cons_slot <= s[0];
       start_cycle = cycle;
@@ -180,15 +205,15 @@ module decode_vld_tb;
 
     max_cycles = 0;
     total_cycles = 0;
-    for (int s = 0; s < segments; s++) begin
+    for (int s = 0; s < input_segments; s++) begin
       total_cycles = total_cycles + cycles[s];
       if (cycles[s] > max_cycles) begin
         max_cycles = cycles[s];
       end
     end
-    $display("segments %0d cycles max %0d mean %0d err pulses %0d", segments, max_cycles, total_cycles / segments, error_pulses);
+    $display("segments %0d cycles max %0d mean %0d err pulses %0d", input_segments, max_cycles, total_cycles / input_segments, error_pulses);
     if (errors != 0) begin
-      $error("%0d mismatches", errors);
+      $display("FAIL decode_vld_tb: %0d mismatches", errors);
     end else begin
       $display("PASS");
     end
@@ -196,7 +221,7 @@ module decode_vld_tb;
   end
 
   always_ff @(posedge clk) begin
-    if (cycle > 20000 * (segments + 1)) begin
+    if (cycle > 20000 * (input_segments + 1)) begin
       $error("timeout in segment %0d", segment);
       $finish;
     end

@@ -25,6 +25,7 @@ module encfront_front_tb;
   logic [31:0] events [4];
   int          word_count;
   int          segment_count;
+  int          coef_count;
 
   // port C source
   logic [15:0] pc_data = 16'd0;
@@ -270,7 +271,11 @@ module encfront_front_tb;
       if (bad != 0) begin
         $error("segment %0d: %0d words never written", checked, bad);
       end
-      while (1) begin
+      if (checked >= segment_count) begin
+        $display("FAIL encfront_front_tb: segment %0d completed, the model completes %0d", checked, segment_count);
+        mismatches++;
+      end
+      while (checked < segment_count) begin
         bad = 0;
         for (int w = 0; w < 480; w++) begin
           if (bank[w] !== coef_words[480 * checked + w]) begin
@@ -285,7 +290,7 @@ module encfront_front_tb;
         end
         checked++;
       end
-      if (bad != 0) begin
+      if (bad != 0 && checked < segment_count) begin
         mismatches++;
         $error("segment %0d: %0d words differ from the model", checked, bad);
       end
@@ -327,6 +332,21 @@ module encfront_front_tb;
     segment_count = events[0];
     if (word_count == 0) begin
       $fatal(1, "no words in %s", pc_file);
+    end
+
+    // the model's counts and segments must be there in full
+    coef_count = 0;
+    while (coef_count < MAX_COEF && !$isunknown(coef_words[coef_count])) begin
+      coef_count++;
+    end
+    if ($isunknown({events[0], events[1], events[2], events[3]})) begin
+      $display("FAIL encfront_front_tb: %s does not hold the four event counts", events_file);
+      $finish;
+    end
+    if (coef_count != 480 * segment_count) begin
+      $display("FAIL encfront_front_tb: %s holds %0d words, %0d segments need %0d", coef_file, coef_count,
+               segment_count, 480 * segment_count);
+      $finish;
     end
 
     repeat (3) @(posedge io_clk);

@@ -68,15 +68,50 @@ module infra_bist_tb;
                            dut.u_core.seg_wr_en || dut.u_core.seg_rd_en || dut.u_core.slot_rd_en ||
                            dut.u_core.fifo_b_mem_wr_en || dut.u_core.fifo_b_mem_rd_en ||
                            dut.u_core.fifo_c_mem_wr_en || dut.u_core.fifo_c_mem_rd_en;
+  logic [2:0] reset_history = 3'b000;
   int         bist_en_changes = 0;
 
+  // a core reset drops bist_en and the enables at once
   always @(posedge core_clk) begin
     bist_en_history <= {bist_en_history[1:0], dut.u_core.bist_en};
     enable_history <= {enable_history[1:0], any_enable};
+    reset_history <= {reset_history[1:0], dut.u_core.core_rst_sync_n};
     if (bist_en_history[2] != bist_en_history[1]) begin
       bist_en_changes++;
-      if (enable_history != 3'b000) fail("bist_en changed next to an active memory enable");
+      if (enable_history != 3'b000 && reset_history == 3'b111) fail("bist_en changed next to an active memory enable");
     end
+  end
+
+  // the io-side memory ports see no functional enable on a core_clk pulse, and the io datapath is in reset
+  // before any mux lets go of io_clk and until every mux is back on it
+  wire [3:0] io_port_enable = {dut.u_core.fifo_c_mem_wr_en, dut.u_core.fifo_b_mem_rd_en, dut.u_core.slot_rd_en,
+                               dut.u_core.seg_wr_en};
+  wire [3:0] core_pulse = {dut.u_core.u_clk_mux_fifo_c.core_gated_clk, dut.u_core.u_clk_mux_fifo_b.core_gated_clk,
+                           dut.u_core.u_clk_mux_seg_out.core_gated_clk, dut.u_core.u_clk_mux_seg_in.core_gated_clk};
+  wire [3:0] mux_io_enable = dut.u_core.mux_io_enable;
+  wire       io_datapath_rst_n = dut.u_core.io_datapath_rst_n;
+  wire       core_datapath_rst_n = dut.u_core.core_datapath_rst_n;
+  wire       bist_busy = dut.u_core.bist_busy;
+  logic      io_datapath_held_before = 1'b0;
+  int        gate_closes = 0;
+
+  for (genvar i = 0; i < 4; i++) begin : g_port
+    always @(posedge core_pulse[i]) begin
+      if (io_port_enable[i] && !dut.u_core.bist_en) fail($sformatf("functional enable on a core_clk pulse of mux %0d", i));
+    end
+    always @(negedge mux_io_enable[i]) begin
+      if (dut.u_core.io_rst_sync_n && !io_datapath_held_before) fail($sformatf("mux %0d left io_clk with the io datapath out of reset", i));
+      gate_closes++;
+    end
+  end
+
+  always @(posedge io_clk) io_datapath_held_before <= !io_datapath_rst_n;
+  always @(posedge io_datapath_rst_n) if (mux_io_enable != 4'hf) fail("io datapath left reset with a mux off io_clk");
+  always @(posedge bist_busy) begin
+    #(1);
+    @(posedge core_clk);
+    #0.1;
+    if (core_datapath_rst_n) fail("core datapath out of reset during a run");
   end
 
   task automatic fail(input string what);
@@ -143,6 +178,52 @@ module infra_bist_tb;
   logic [31:0] value;
   logic [14:0] status;
   logic [3:0]  captured;
+  int          stop_cycles;
+  int          worst_stop = 0;
+  realtime     update_time;
+
+  logic [7:0] cfg_data;
+
+  task automatic write_qno_min(input logic [3:0] qno_min);
+    cfg_data = {4'd0, qno_min};
+    @(negedge io_clk);
+    force dut.u_core.cfg_wr_en = 1'b1;
+    force dut.u_core.cfg_wr_addr = 8'h01;
+    force dut.u_core.cfg_wr_data = cfg_data;
+    @(negedge io_clk);
+    release dut.u_core.cfg_wr_en;
+    release dut.u_core.cfg_wr_addr;
+    release dut.u_core.cfg_wr_data;
+    #(1us);
+    if (dut.u_core.cfg_qno_min != qno_min) fail("core copy of the configuration did not follow a write");
+  endtask
+
+  // a stop forced into the controller in the given state; counts core_clk edges until busy falls
+  task automatic stop_in_state(input int state, input int extra);
+    shift_ir(IR_BIST_CTRL, captured);
+    shift_dr(2, 32'd1, value);
+    wait (dut.u_core.u_mbist.state == state);
+    repeat (extra) @(posedge core_clk);
+    #0.1;
+    if (dut.u_core.u_mbist.state != state) begin
+      fail($sformatf("state %0d left before the stop", state));
+    end
+    force dut.u_core.u_mbist.stop = 1'b1;
+    @(posedge core_clk);
+    #0.1;
+    release dut.u_core.u_mbist.stop;
+    stop_cycles = 0;
+    while (bist_busy) begin
+      @(posedge core_clk);
+      #0.1;
+      stop_cycles++;
+    end
+    if (stop_cycles > worst_stop) worst_stop = stop_cycles;
+    $display("stop in state %0d (+%0d): busy fell %0d core_clk edges after", state, extra, stop_cycles);
+    #(2us);
+    read_dr(IR_BIST_STATUS, 15, value);
+    if (value[2:0] != 3'b000) fail($sformatf("stop in state %0d: status %b", state, value[14:0]));
+  endtask
 
   initial begin
     #40;
@@ -204,6 +285,117 @@ module infra_bist_tb;
     read_dr(IR_BIST_STATUS, 15, value);
     if (value[2:0] != 3'b000) fail($sformatf("stopped bist: %b", value[14:0]));
 
+    // a configuration write, followed by the core copy
+    write_qno_min(4'd9);
+
+    // a start puts both datapaths in reset and closes ports A and C within 20 tck
+    shift_ir(IR_BIST_CTRL, captured);
+    if (!pa_ready || !pc_ready) fail("ports A and C not ready before the start");
+    tms_steps(8'b001, 3);
+    tck_cycle(1'b0, 1'b1, captured[0]);
+    tck_cycle(1'b1, 1'b0, captured[0]);
+    tms_steps(8'b1, 1);
+    update_time = $realtime;
+    tms_steps(8'b0, 1);
+    fork
+      wait (!pa_ready && !pc_ready);
+      #(20 * 50ns);
+    join_any
+    disable fork;
+    if (pa_ready || pc_ready) fail("ports A and C still ready 20 tck after the start");
+    $display("ports closed %0.1f ns after the update-dr of the start", $realtime - update_time);
+    wait (dut.u_core.u_mbist.state == 3);
+    if (io_datapath_rst_n || core_datapath_rst_n) fail("a datapath out of reset in the march");
+    if (gate_closes < 4) fail("the muxes did not leave io_clk");
+    if (dut.u_core.cfg_qno_min != 4'd0) fail("core copy of the configuration not reset in the run");
+    if (dut.u_core.io_qno_min != 4'd9) fail("io configuration lost in the run");
+
+    // io_rst_n pulses in the run disturb nothing
+    repeat (3) begin
+      #(7us);
+      io_rst_n = 1'b0;
+      #(133);
+      io_rst_n = 1'b1;
+      #(500);
+      if (io_datapath_rst_n) fail("io datapath left reset in the run");
+    end
+    wait (!bist_busy);
+    #(5us);
+    read_dr(IR_BIST_STATUS, 15, value);
+    if (value[14:0] != 15'b000000000000_110) fail($sformatf("run with io resets: status %b", value[14:0]));
+    if (dut.u_core.cfg_qno_min != dut.u_core.io_qno_min) fail("core copy of the configuration differs after the run");
+    if (!io_datapath_rst_n || !core_datapath_rst_n || !pa_ready || !pc_ready) fail("datapaths not back after the run");
+
+    // io_rst_n held low across the end of the run
+    shift_ir(IR_BIST_CTRL, captured);
+    shift_dr(2, 32'd1, value);
+    #(20us);
+    io_rst_n = 1'b0;
+    wait (!bist_busy);
+    #(3us);
+    if (io_datapath_rst_n) fail("io datapath out of reset under io_rst_n");
+    if (!core_datapath_rst_n) fail("core datapath still in reset after the run");
+    read_dr(IR_BIST_STATUS, 15, value);
+    if (value[14:0] != 15'b000000000000_110) fail($sformatf("run with io reset held across its end: status %b", value[14:0]));
+    io_rst_n = 1'b1;
+    #(2us);
+    if (!io_datapath_rst_n || !pa_ready) fail("io datapath not back after io_rst_n");
+    run_bist(status);
+    if (status != 15'b000000000000_110) fail($sformatf("run after io reset held across the end: status %b", status));
+
+    // core_rst_n in a run ends it
+    shift_ir(IR_BIST_CTRL, captured);
+    shift_dr(2, 32'd1, value);
+    #(20us);
+    core_rst_n = 1'b0;
+    #(77);
+    core_rst_n = 1'b1;
+    #(3us);
+    if (bist_busy) fail("busy after core_rst_n in a run");
+    if (!io_datapath_rst_n || !core_datapath_rst_n || !pa_ready || !pc_ready) fail("datapaths not back after core_rst_n in a run");
+    run_bist(status);
+    if (status != 15'b000000000000_110) fail($sformatf("run after core reset in a run: status %b", status));
+
+    // a plain run keeps the configuration and the core copy takes it again
+    write_qno_min(4'd6);
+    run_bist(status);
+    if (status != 15'b000000000000_110) fail($sformatf("run with a configuration: status %b", status));
+    if (dut.u_core.io_qno_min != 4'd6 || dut.u_core.cfg_qno_min != 4'd6) fail("configuration not kept through a run");
+
+    // a stop in each busy state, within the bound
+    stop_in_state(1, 0);
+    stop_in_state(2, 0);
+    stop_in_state(2, 1);
+    stop_in_state(3, 0);
+    stop_in_state(3, 500);
+    stop_in_state(4, 0);
+    stop_in_state(4, 3);
+    stop_in_state(5, 0);
+    stop_in_state(5, 1);
+    stop_in_state(6, 0);
+    $display("worst stop: %0d core_clk edges", worst_stop);
+    if (worst_stop > 8) fail($sformatf("stop took %0d core_clk edges", worst_stop));
+
+    // a stop in mid-run with io_rst_n held low ends within the bound too
+    shift_ir(IR_BIST_CTRL, captured);
+    shift_dr(2, 32'd1, value);
+    #(20us);
+    io_rst_n = 1'b0;
+    #(1us);
+    force dut.u_core.u_mbist.stop = 1'b1;
+    @(posedge core_clk);
+    #0.1;
+    release dut.u_core.u_mbist.stop;
+    stop_cycles = 0;
+    while (bist_busy) begin
+      @(posedge core_clk);
+      #0.1;
+      stop_cycles++;
+    end
+    if (stop_cycles > 8) fail($sformatf("stop under io_rst_n took %0d core_clk edges", stop_cycles));
+    io_rst_n = 1'b1;
+    #(2us);
+
     // a stuck bit in each macro in turn shows in that macro's fail bits only
     for (int m = 0; m < 7; m++) begin
       corrupt = m;
@@ -225,7 +417,7 @@ module infra_bist_tb;
     if (pb_data[7:0] != dut.u_core.scan_out) fail($sformatf("pb_data %h, scan_out %h", pb_data[7:0], dut.u_core.scan_out));
     test_mode = 1'b0;
 
-    if (bist_en_changes != 20) fail($sformatf("bist_en changed %0d times", bist_en_changes));
+    if (bist_en_changes != 52) fail($sformatf("bist_en changed %0d times", bist_en_changes));
     if (errors == 0) $display("PASS infra_bist_tb");
     else $display("FAIL infra_bist_tb: %0d errors", errors);
     $finish;

@@ -7,8 +7,11 @@ module infra_clk_mux_tb;
   logic core_rst_n = 1'b0;
   logic select_core = 1'b0;
   logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic io_held = 1'b1;
   wire  clk_out;
   wire  core_selected;
+  wire  io_enable;
   int   errors = 0;
   int   io_edges;
   int   core_edges;
@@ -29,9 +32,20 @@ module infra_clk_mux_tb;
     .core_rst_n(core_rst_n),
     .select_core(select_core),
     .test_mode(test_mode),
+    .scan_en(scan_en),
+    .io_held(io_held),
     .clk_out(clk_out),
-    .core_selected(core_selected)
+    .core_selected(core_selected),
+    .io_enable(io_enable)
   );
+
+  // the two gates never hold their enables together
+  always @(dut.u_gate_io.u_cell.GCLK or dut.u_gate_core.u_cell.GCLK) begin
+    if (dut.u_gate_io.u_cell.GCLK === 1'b1 && dut.u_gate_core.u_cell.GCLK === 1'b1) begin
+      errors++;
+      $error("both gates pass a pulse at %0t", $realtime);
+    end
+  end
 
   always @(posedge io_clk) io_rise = $realtime;
   always @(posedge core_clk) core_rise = $realtime;
@@ -111,15 +125,93 @@ module infra_clk_mux_tb;
     count_edges(400);
     check(io_edges == 20 && core_edges == 0, $sformatf("io_clk expected after a core reset: io %0d core %0d", io_edges, core_edges));
 
-    // io_clk passes during an io reset and from the first edge after it
+    // an io reset closes the io gate, which opens again a few io_clk cycles after it
     io_rst_n = 1'b0;
+    #20;
     count_edges(200);
-    check(io_edges == 10 && core_edges == 0, $sformatf("io_clk expected in an io reset: io %0d core %0d", io_edges, core_edges));
+    check(io_edges == 0 && core_edges == 0, $sformatf("no clock expected in an io reset: io %0d core %0d", io_edges, core_edges));
     io_rst_n = 1'b1;
+    #100;
     count_edges(200);
     check(io_edges == 10 && core_edges == 0, $sformatf("io_clk expected after an io reset: io %0d core %0d", io_edges, core_edges));
 
-    // test mode passes io_clk even with core_clk selected
+    // an io reset with core_clk selected leaves core_clk on
+    select_core = 1'b1;
+    wait (core_selected);
+    #100;
+    io_rst_n = 1'b0;
+    #55;
+    io_rst_n = 1'b1;
+    #100;
+    count_edges(400);
+    check(core_edges >= 46 && io_edges == 0, $sformatf("core_clk expected through an io reset: io %0d core %0d", io_edges, core_edges));
+    select_core = 1'b0;
+    wait (!core_selected);
+    #200;
+    count_edges(400);
+    check(io_edges == 20 && core_edges == 0, $sformatf("io_clk expected after the run: io %0d core %0d", io_edges, core_edges));
+
+    // both resets in a run, io first and core first
+    select_core = 1'b1;
+    wait (core_selected);
+    #100;
+    io_rst_n = 1'b0;
+    #13.1;
+    core_rst_n = 1'b0;
+    select_core = 1'b0;
+    #40;
+    core_rst_n = 1'b1;
+    #30;
+    io_rst_n = 1'b1;
+    #200;
+    count_edges(400);
+    check(io_edges == 20 && core_edges == 0, $sformatf("io_clk expected after both resets: io %0d core %0d", io_edges, core_edges));
+    select_core = 1'b1;
+    wait (core_selected);
+    #100;
+    core_rst_n = 1'b0;
+    select_core = 1'b0;
+    #7.7;
+    io_rst_n = 1'b0;
+    #25;
+    io_rst_n = 1'b1;
+    #9;
+    core_rst_n = 1'b1;
+    #200;
+    count_edges(400);
+    check(io_edges == 20 && core_edges == 0, $sformatf("io_clk expected after both resets: io %0d core %0d", io_edges, core_edges));
+
+    // the io half keeps io_clk until the io datapath is held, and lets go a cycle after
+    io_held = 1'b0;
+    select_core = 1'b1;
+    #400;
+    count_edges(400);
+    check(io_edges == 20 && core_edges == 0 && !core_selected, $sformatf("io_clk expected until held: io %0d core %0d", io_edges, core_edges));
+    @(negedge io_clk);
+    io_held = 1'b1;
+    count_edges(50);
+    check(io_edges == 1, $sformatf("io gate must pass one edge after held: io %0d", io_edges));
+    wait (core_selected);
+    #100;
+    count_edges(400);
+    check(core_edges >= 46 && io_edges == 0, $sformatf("core_clk expected once held: io %0d core %0d", io_edges, core_edges));
+
+    // test mode rising with core_clk high and io_clk low in a run
+    @(posedge core_clk iff !io_clk);
+    #1;
+    test_mode = 1'b1;
+    #200;
+    count_edges(400);
+    check(io_edges == 20 && core_edges == 0, $sformatf("test mode mid-run must pass io_clk: io %0d core %0d", io_edges, core_edges));
+    test_mode = 1'b0;
+    #200;
+    count_edges(400);
+    check(core_edges >= 46 && io_edges == 0, $sformatf("core_clk expected after test mode mid-run: io %0d core %0d", io_edges, core_edges));
+    select_core = 1'b0;
+    wait (!core_selected);
+    #200;
+
+    // test mode hands over to io_clk even with core_clk selected, and shifting keeps it
     select_core = 1'b1;
     wait (core_selected);
     #100;
@@ -127,6 +219,22 @@ module infra_clk_mux_tb;
     #100;
     count_edges(400);
     check(io_edges == 20 && core_edges == 0, $sformatf("test mode must pass io_clk: io %0d core %0d", io_edges, core_edges));
+    scan_en = 1'b1;
+    force dut.io_enable = 1'b0;
+    force dut.core_selected = 1'b1;
+    #20;
+    count_edges(400);
+    check(io_edges == 20 && core_edges == 0, $sformatf("shift must pass io_clk: io %0d core %0d", io_edges, core_edges));
+    release dut.io_enable;
+    release dut.core_selected;
+    scan_en = 1'b0;
+    #3.3;
+    test_mode = 1'b0;
+    #100;
+    count_edges(400);
+    check(core_edges >= 46 && io_edges == 0, $sformatf("core_clk expected after test mode: io %0d core %0d", io_edges, core_edges));
+    test_mode = 1'b1;
+    #5.1;
     test_mode = 1'b0;
     select_core = 1'b0;
     #300;

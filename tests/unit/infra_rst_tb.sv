@@ -6,8 +6,13 @@ module infra_rst_tb;
   logic core_pad_n = 1'b0;
   logic io_pad_n = 1'b0;
   logic test_mode = 1'b0;
+  logic bist_hold = 1'b0;
+  logic [3:0] mux_io_enable = 4'h0;
   wire  core_rst_n;
   wire  io_rst_n;
+  wire  core_datapath_rst_n;
+  wire  io_datapath_rst_n;
+  wire  io_held;
   wire  core_xrst;
   wire  io_xrst;
   int   errors = 0;
@@ -21,11 +26,34 @@ module infra_rst_tb;
     .core_rst_in_n(core_pad_n),
     .io_rst_in_n(io_pad_n),
     .test_mode(test_mode),
+    .bist_hold(bist_hold),
+    .mux_io_enable(mux_io_enable),
     .core_rst_n(core_rst_n),
     .io_rst_n(io_rst_n),
+    .core_datapath_rst_n(core_datapath_rst_n),
+    .io_datapath_rst_n(io_datapath_rst_n),
+    .io_held(io_held),
     .core_xrst(core_xrst),
     .io_xrst(io_xrst)
   );
+
+  // clock mux io halves: off io_clk once held during a run, back on otherwise, as after an io reset
+  logic run_select = 1'b0;
+  logic [1:0] mux_delay;
+
+  always @(posedge io_clk or negedge io_rst_n) begin
+    if (!io_rst_n) begin
+      mux_io_enable <= 4'h0;
+      mux_delay <= 2'd0;
+    end else if (run_select && io_held) begin
+      mux_io_enable <= 4'h0;
+      mux_delay <= 2'd0;
+    end else if (mux_delay != 2'd3) begin
+      mux_delay <= mux_delay + 2'd1;
+    end else begin
+      mux_io_enable <= 4'hf;
+    end
+  end
 
   task automatic fail(input string what);
     errors++;
@@ -37,8 +65,15 @@ module infra_rst_tb;
   realtime io_edge;
   always @(posedge core_clk) core_edge = $realtime;
   always @(posedge io_clk) io_edge = $realtime;
-  always @(core_xrst) if (core_rst_n && $realtime - core_edge > 0.5) fail($sformatf("core_xrst moved off a core_clk edge at %0t", $realtime));
-  always @(io_xrst) if (io_rst_n && $realtime - io_edge > 0.5) fail($sformatf("io_xrst moved off an io_clk edge at %0t", $realtime));
+  always @(core_xrst) if (core_datapath_rst_n && $realtime - core_edge > 0.5) fail($sformatf("core_xrst moved off a core_clk edge at %0t", $realtime));
+  always @(io_xrst) if (io_datapath_rst_n && $realtime - io_edge > 0.5) fail($sformatf("io_xrst moved off an io_clk edge at %0t", $realtime));
+
+  // the io datapath is in reset a whole io_clk cycle before a mux may leave io_clk, and leaves reset only
+  // with every mux back on io_clk
+  always @(posedge io_clk) begin
+    if (mux_io_enable != 4'hf && io_datapath_rst_n && !test_mode) fail($sformatf("io datapath out of reset with a mux off io_clk at %0t", $realtime));
+    if (run_select && io_held && io_datapath_rst_n && !test_mode) fail($sformatf("io_held before the io datapath was in reset at %0t", $realtime));
+  end
 
   task automatic wait_quiet(input string which);
     fork
@@ -83,6 +118,7 @@ module infra_rst_tb;
     join_any
     wait (io_released > 0.0 && core_released > 0.0 || errors > 0);
     disable fork;
+    $display("%s: io %0t-%0t core %0t-%0t", which, io_asserted, io_released, core_asserted, core_released);
     if ((io_released < core_released ? io_released : core_released) -
         (io_asserted > core_asserted ? io_asserted : core_asserted) < 40.0) begin
       fail({which, ": crossing resets overlap by less than two io_clk cycles"});
@@ -139,6 +175,80 @@ module infra_rst_tb;
     if (!core_rst_n || !io_rst_n) fail("test mode releases do not follow the pads");
     test_mode = 1'b0;
     wait_quiet("test mode");
+
+    #500;
+
+    // a bist hold resets both datapaths and leaves the pad-level resets alone
+    @(posedge core_clk);
+    #0.5;
+    bist_hold = 1'b1;
+    run_select = 1'b1;
+    @(posedge core_clk);
+    #0.1;
+    if (core_datapath_rst_n) fail("hold: core datapath not in reset one core_clk edge after the hold");
+    repeat (4) @(posedge io_clk);
+    #0.1;
+    if (io_datapath_rst_n) fail("hold: io datapath not in reset four io_clk edges after the hold");
+    if (!core_rst_n || !io_rst_n) fail("hold: pad-level resets asserted");
+    if (!core_xrst || !io_xrst) fail("hold: crossing resets not on");
+    repeat (3) @(posedge io_clk);
+    #0.1;
+    if (mux_io_enable != 4'h0) fail("hold: muxes never left io_clk");
+
+    // io reset inside the hold, released while the hold is still on
+    io_pad_n = 1'b0;
+    #33;
+    io_pad_n = 1'b1;
+    repeat (10) @(posedge io_clk);
+    #0.1;
+    if (io_datapath_rst_n) fail("hold: io datapath left reset after an io reset inside the hold");
+    if (mux_io_enable != 4'h0) fail("hold: io reset put a mux back on io_clk");
+
+    // core reset inside the hold
+    core_pad_n = 1'b0;
+    #17;
+    core_pad_n = 1'b1;
+    repeat (10) @(posedge core_clk);
+    #0.1;
+    if (core_datapath_rst_n) fail("hold: core datapath left reset after a core reset inside the hold");
+
+    // the end of the hold goes through the crossing handshake like a pad reset
+    run_select = 1'b0;
+    @(posedge core_clk);
+    #0.5;
+    bist_hold = 1'b0;
+    watch_overlap("end of hold");
+    if (!core_datapath_rst_n || !io_datapath_rst_n) fail("end of hold: a datapath still in reset");
+    #500;
+
+    // io reset held low across the end of the hold
+    @(posedge core_clk);
+    #0.5;
+    bist_hold = 1'b1;
+    run_select = 1'b1;
+    #300;
+    io_pad_n = 1'b0;
+    #200;
+    run_select = 1'b0;
+    bist_hold = 1'b0;
+    #400;
+    if (!core_datapath_rst_n) fail("io held across the end: core datapath still in reset");
+    if (io_datapath_rst_n) fail("io held across the end: io datapath out of reset under io_rst_n");
+    io_pad_n = 1'b1;
+    wait_quiet("io held across the end");
+    if (!io_datapath_rst_n) fail("io held across the end: io datapath still in reset");
+    #500;
+
+    // in test mode the hold reaches no reset
+    test_mode = 1'b1;
+    #1;
+    bist_hold = 1'b1;
+    repeat (6) @(posedge io_clk);
+    #0.1;
+    if (!core_datapath_rst_n || !io_datapath_rst_n) fail("test mode: the hold reached a datapath reset");
+    bist_hold = 1'b0;
+    test_mode = 1'b0;
+    repeat (6) @(posedge io_clk);
 
     if (errors == 0) $display("PASS infra_rst_tb");
     else $display("FAIL infra_rst_tb: %0d errors", errors);

@@ -30,6 +30,7 @@ module infra_slot_agent #(
     .cons_clk(cons_clk),
     .cons_rst_n(cons_rst_n),
     .cons_xrst(cons_xrst),
+    .cons_keep_rst_n(REDO ? prod_rst_n : cons_rst_n),
     .cons_valid(cons_valid),
     .cons_slot(cons_slot),
     .cons_release(cons_release)
@@ -45,6 +46,7 @@ module infra_slot_agent #(
   int send_left = 0;
   int send_token = 0;
   int redo_token = 0;
+  int released_token = 0;
 
   initial begin
     errors = 0;
@@ -83,17 +85,23 @@ module infra_slot_agent #(
   // consumer reads the slot it owns and sees the same token throughout
   always @(posedge cons_clk or negedge cons_rst_n) begin
     if (!cons_rst_n) begin
-      if (send_left > 0) redo_token = send_token;
+      // a release still waiting for its edge is not taken, so the slot is owned again after the reset
+      if (send_left > 0 || cons_release) redo_token = send_token;
       send_left = 0;
       cons_release <= 1'b0;
       resend_allowed = 1'b1;
     end else begin
+      if (cons_valid && cons_release) released_token = send_token;
       cons_release <= 1'b0;
       if (cons_valid && !cons_release) begin
         if (send_left == 0) begin
           send_token = token[cons_slot];
           send_left = $urandom_range(16, 1);
           if (send_token <= 0) fail($sformatf("slot %0d handed over holding %0d", cons_slot, send_token));
+          if (REDO && send_token > 0 && send_token <= released_token) begin
+            fail($sformatf("slot %0d handed over again with token %0d, released up to token %0d", cons_slot, send_token,
+                           released_token));
+          end
           if (REDO && redo_token != 0 && send_token != redo_token) begin
             fail($sformatf("token %0d was cut by a consumer reset and not taken again (got %0d)", redo_token, send_token));
           end

@@ -14,6 +14,11 @@ module infra_slot_xfer_tb;
   int   errors_redo;
   int   delivered_redo;
   int   total;
+  int   sweep_errors;
+  int   sweep_resets;
+  int   sweep_token;
+
+  localparam int SWEEP_CYCLES = 16;
 
   always #4.237 core_clk = !core_clk;
   always #10.0 io_clk = !io_clk;
@@ -57,6 +62,28 @@ module infra_slot_xfer_tb;
     #31 io_pad_n = 1'b1;
     #13 core_pad_n = 1'b1;
     #5000;
+
+    // A core reset in every core_clk cycle after an input slot's release, until the release has reached
+    // io_clk (the first io_clk edge after it, at most three core_clk cycles) and well past it. The released
+    // slot must not be handed over again.
+    for (int round = 0; round < 4; round++) begin
+      for (int offset = 0; offset < SWEEP_CYCLES; offset++) begin
+        @(posedge core_clk iff (u_in_redo.cons_valid === 1'b1 && u_in_redo.cons_release === 1'b1));
+        sweep_errors = errors_redo;
+        sweep_token = u_in_redo.send_token;
+        repeat (offset)
+          @(posedge core_clk);
+        #(1.1 + 0.7 * round);
+        core_pad_n = 1'b0;
+        sweep_resets++;
+        #(5.0 + 2.0 * round);
+        core_pad_n = 1'b1;
+        #800;
+        if (errors_redo != sweep_errors)
+          $error("core reset %0d core_clk cycles after the release of token %0d", offset, sweep_token);
+      end
+    end
+    $display("%0d core resets swept over %0d core_clk cycles after a release", sweep_resets, SWEEP_CYCLES);
 
     // resets of either side at random points
     repeat (60) begin

@@ -242,6 +242,7 @@ module refit_path_tb #(
     .cons_clk(io_clk),
     .cons_rst_n(io_rst_n),
     .cons_xrst(1'b0),
+    .cons_keep_rst_n(io_rst_n),
     .cons_valid(cons_valid),
     .cons_slot(cons_slot),
     .cons_release(cons_release)
@@ -457,12 +458,33 @@ module refit_path_tb #(
 
   initial begin
     string folder;
+    string rows_file;
+    string bytes_file;
+    int rows_read;
+    int bytes_read;
     if (!$value$plusargs("cases=%s", folder)) folder = "tests/cases/refit_typical";
+    if (!$value$plusargs("rows=%s", rows_file)) rows_file = {folder, "/refit_expect.hex"};
+    if (!$value$plusargs("bytes=%s", bytes_file)) bytes_file = {folder, "/refit_bytes.hex"};
     resets_on = $value$plusargs("core_reset=%d", core_reset_at) | $value$plusargs("io_reset=%d", io_reset_at);
     void'($value$plusargs("skip_segment=%d", skip_segment));
     $readmemh({folder, "/refit_coef.hex"}, coef_words);
-    $readmemh({folder, "/refit_expect.hex"}, expect_rows);
-    $readmemh({folder, "/refit_bytes.hex"}, expect_bytes);
+    $readmemh(rows_file, expect_rows);
+    $readmemh(bytes_file, expect_bytes);
+
+    // every segment needs its decision row and its port D bytes
+    rows_read = 0;
+    while (rows_read < SEGMENTS && !$isunknown(expect_rows[rows_read])) rows_read++;
+    bytes_read = 0;
+    while (bytes_read < SEGMENTS * 385 && !$isunknown(expect_bytes[bytes_read])) bytes_read++;
+    if (rows_read != SEGMENTS) begin
+      $display("FAIL refit_path_tb: %s holds %0d rows, %0d segments need %0d", rows_file, rows_read, SEGMENTS, SEGMENTS);
+      $finish;
+    end
+    if (bytes_read != SEGMENTS * 385) begin
+      $display("FAIL refit_path_tb: %s holds %0d port D bytes, %0d segments need %0d", bytes_file, bytes_read, SEGMENTS,
+               SEGMENTS * 385);
+      $finish;
+    end
     repeat (4) @(posedge clk);
     rst_n = 1'b1;
     io_rst_n = 1'b1;

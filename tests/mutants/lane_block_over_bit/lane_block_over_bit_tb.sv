@@ -242,6 +242,7 @@ module lane_block_over_bit_tb #(
     .cons_clk(io_clk),
     .cons_rst_n(io_rst_n),
     .cons_xrst(1'b0),
+    .cons_keep_rst_n(io_rst_n),
     .cons_valid(cons_valid),
     .cons_slot(cons_slot),
     .cons_release(cons_release)

@@ -51,6 +51,7 @@ module slot_xfer_held_tb;
     .cons_clk(io_clk),
     .cons_rst_n(io_datapath_rst_n),
     .cons_xrst(io_xrst),
+    .cons_keep_rst_n(io_datapath_rst_n),
     .cons_valid(cons_valid),
     .cons_slot(cons_slot),
     .cons_release(cons_release)

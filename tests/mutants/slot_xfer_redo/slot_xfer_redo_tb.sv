@@ -51,6 +51,7 @@ module slot_xfer_redo_tb;
     .cons_clk(core_clk),
     .cons_rst_n(core_datapath_rst_n),
     .cons_xrst(core_xrst),
+    .cons_keep_rst_n(io_datapath_rst_n),
     .cons_valid(cons_valid),
     .cons_slot(cons_slot),
     .cons_release(cons_release)
@@ -138,6 +139,19 @@ module slot_xfer_redo_tb;
         hold_left--;
         if (hold_left == 0) cons_release <= 1'b1;
       end
+    end
+  end
+
+  // a hand-over that stops for good is a failure, not a hang
+  initial begin
+    int last = -1;
+    forever begin
+      #20us;
+      if (delivered == last) begin
+        fail($sformatf("no slot delivered for 20 us after %0d", delivered));
+        $fatal(1, "the hand-over stopped");
+      end
+      last = delivered;
     end
   end
 

@@ -1,0 +1,4 @@
++define+CHIP_PROBES
+-f tb/files.f
+tb/clock_mux_monitor.sv
+tb/chip_probes.sv
