@@ -35,7 +35,15 @@ STAGES := floorplan macros scan_swap pdn place_global scan_stitch place_detail
 
 all: pnr check-floorplan
 
-# what CI runs on every landing, in the tree that it is given (make ci, in mk/eco.mk, runs it in the ECO's tree)
+# what CI runs on every landing: the lock, the landing checks of the tree, the unit benches, the mutant kills,
+# the formal runs and the ECO scripts on a known change
+.PHONY: ci lock
+ci: lock ci-level bench-probes bench-probes-bad bench-probes-hold-mutant unit unit-bad mutant-kills formal formal-bad \
+    eco-patch-check
+
+lock:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock --out $(BUILD)/signoff/lock
+
 ci-level: model-check function synth pnr check-logs check-floorplan check-floorplan-bad equiv-placed early \
     xcheck xcheck-bad scan-flush scan-flush-bad gls-bist-placed gls-bist-bad layout-metrics-bad \
     tap tap-bad svf-player-bad pins-bad fill-timing-bad worst-paths-bad slot-order slot-order-bad bench-rules bench-rules-bad
@@ -336,16 +344,18 @@ xcheck-routed: $(ROUTE)/route.odb
 	SIMULATOR="$(SIMULATOR_RUN) -nospecify" python3 tests/xcheck/xcheck.py --out $(BUILD)/gls/xcheck --netlist $(ROUTE)/route.v
 
 # every stage from the netlist to the GDS, the project's own scripts and the hand-off views on the final layout,
-# then the whole sign-off; then the checks that read sign-off's results (fill margin, the views' timing models)
+# then the whole sign-off; then the checks that read sign-off's results (fill margin, the views' timing models);
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv
 OWN_FINAL := scan-flush-routed xcheck-routed gls-bist gls-bist-bad layout-metrics layout-metrics-bad \
   check-floorplan check-floorplan-routed check-floorplan-bad fill-def-bad fill-timing fill-timing-bad \
   tap tap-bad svf-player-bad pins pins-bad views-files integration-timing integration-timing-bad
 SIGNOFF_OUT ?= $(BUILD)/signoff/dvt_chip
+SIGNOFF_FLAGS ?=
 
-.PHONY: signoff-level scan-flush-routed xcheck-routed check-floorplan-routed
-signoff-level: gds
+.PHONY: signoff scan-flush-routed xcheck-routed check-floorplan-routed
+signoff: gds
 	$(MAKE) -k $(OWN_FINAL); own=$$?; \
-	  $(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT); verdict=$$?; \
+	  $(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); verdict=$$?; \
 	  $(MAKE) -k fill-margin worst-paths views-check views-bad; margin=$$?; \
 	  echo "signoff: own scripts exit $$own, sign-off exit $$verdict, fill margin, worst paths and views exit $$margin"; \
 	  test $$own -eq 0 -a $$verdict -eq 0 -a $$margin -eq 0

@@ -1,46 +1,46 @@
-# release 1.1, a functional ECO on the frozen release 1.0: eco/rtl.patch changes the RTL and eco/bench.patch the
-# benches. Both are applied to a copy of the tracked files in build/eco/tree, which builds into build/eco/build with
-# the same scripts and floorplan, and is signed off with signoff/dvt_chip_eco.toml. The release 1.0 database
-# still builds from the top folder (make gds, make signoff-level).
+# the ECO stage, for a functional change on a routed release: the release's routed database (route.odb,
+# route.v), its synthesized netlist and its scan chain list are copied into ECO_START, the changed RTL is
+# synthesized as usual into build/syn, scripts/eco_patch.py finds the register, macro and pad pins whose input
+# cones changed, scripts/eco_apply.py turns them into edits of the routed netlist and the chains, and
+# flow/eco.tcl makes the edits on a copy of the database, places and repairs the new cells and routes what
+# changed (eco/README.rst)
 ECO := $(BUILD)/eco
-ECO_TREE := $(ECO)/tree
-ECO_RTL_PATCH := eco/rtl.patch
-ECO_BENCH_PATCH := eco/bench.patch
-ECO_COMMIT = $(shell git rev-parse HEAD)$(if $(shell git status --porcelain),-dirty)
-ECO_MAKE = $(MAKE) -C $(ECO_TREE) SIGNOFF_CONFIG=signoff/dvt_chip_eco.toml SIGNOFF_OUT=build/signoff/dvt_chip_eco \
-  VIEWS_COMMIT=$(ECO_COMMIT)
-export VIEWS_COMMIT
+ECO_START ?= $(ECO)/start
+ECO_ROUTE := $(ECO)/route
+ECO_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+ECO_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+ECO_LEF := $(ECO_PLATFORM)/lef/sg13g2_stdcell.lef $(ECO_PLATFORM)/lef/sg13g2_io.lef \
+  $(ECO_PLATFORM)/lef/bondpad_70x70.lef $(ECO_SRAM)/RM_IHPSG13_2P_512x16_c2_bm_bist.lef \
+  $(ECO_SRAM)/RM_IHPSG13_2P_256x16_c2_bm_bist.lef $(ECO_SRAM)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+  $(ECO_PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+ECO_LIBERTY := $(ECO_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-.PHONY: ci-1.1 signoff-1.1 eco-tree eco-frozen
-eco-tree:
-	scripts/eco_tree.sh $(ECO_TREE) $(ECO_RTL_PATCH) $(ECO_BENCH_PATCH)
+.PHONY: eco-route eco-frozen eco-patch-check
 
-# any target of the ECO's tree, for example make eco-gds
-eco-%: eco-tree
-	$(ECO_MAKE) $*
+# the ECO, redone when a script, the start or the new netlist changes
+eco_inputs := flow/eco.tcl flow/corners.tcl tools/route_settings.tcl scripts/eco_patch.py scripts/eco_apply.py \
+  $(CONSTRAINTS) $(ECO_START)/dvt_chip.v $(NETLIST) $(ECO_START)/route.odb $(ECO_START)/scan_chains.txt
 
-# the frozen design's placed layout, which the ECO's outline, pins and pin order must keep
-eco-frozen: $(PNR)/place_detail.odb
-	@mkdir -p $(ECO)/build/frozen
-	cp $(PNR)/place_detail.def $(ECO)/build/frozen/place_detail.def
+eco-route: $(ECO_ROUTE)/route.odb
 
-# lock against the top folder, then the landing checks of the release 1.1 tree
-ci-1.1: eco-tree
-	$(SIGNOFF) run signoff/dvt_chip.toml --only lock --out $(BUILD)/signoff/lock
-	$(ECO_MAKE) ci-level bench-probes bench-probes-bad bench-probes-hold-mutant unit unit-bad mutant-kills
-	$(MAKE) eco-bench-base
+$(ECO_ROUTE)/route.odb: $(ECO)/eco.sig
+	mkdir -p $(ECO_ROUTE)
+	python3 scripts/eco_patch.py --old $(ECO_START)/dvt_chip.v --new $(NETLIST) \
+	  --lef $(ECO_LEF) --liberty $(ECO_LIBERTY) --out $(ECO_ROUTE)/eco_patch.json --report $(ECO_ROUTE)/eco_patch.txt
+	python3 scripts/eco_apply.py --patch $(ECO_ROUTE)/eco_patch.json --netlist $(ECO_START)/route.v \
+	  --chains $(ECO_START)/scan_chains.txt --lef $(ECO_LEF) --out $(ECO_ROUTE)/eco.v \
+	  --edits $(ECO_ROUTE)/eco_edits.tcl --chains-out $(ECO_ROUTE)/scan_chains.txt \
+	  --report $(ECO_ROUTE)/eco_apply.txt
+	ROUTE_BUILD=$(ECO_ROUTE) ROUTE_SDC=constraints/func.sdc ECO_START_DB=$(abspath $(ECO_START))/route.odb \
+	  ECO_EDITS=$(ECO_ROUTE)/eco_edits.tcl $(ROUTE_RUN) flow/eco.tcl > $(ECO_ROUTE)/eco.log 2>&1 || \
+	  (tail -20 $(ECO_ROUTE)/eco.log; exit 1)
+	@grep -h "^eco[a-z_]*:\|^route:.*wns" $(ECO_ROUTE)/eco.log
 
-# the frozen design to placement, then release 1.1 from its netlist to the GDS and its whole sign-off;
-# the worst-path table is copied back to runs/
-signoff-1.1: eco-tree eco-frozen
-	$(ECO_MAKE) signoff-level; status=$$?; \
-	  cp $(ECO_TREE)/runs/worst_paths.rst runs/worst_paths.rst; exit $$status
+# the [frozen] table that holds the ECO's layout to its start, for the ECO's own sign-off configuration
+eco-frozen: $(ECO_ROUTE)/route.odb
+	python3 scripts/eco_frozen.py --start $(ECO_START)/route.def --final $(ECO_ROUTE)/route.def \
+	  --out $(ECO)/frozen.toml
 
-# the release 1.1 bench on the release 1.0 RTL: each run that holds a changed rule must fail there, the rest pass
-.PHONY: eco-bench-base
-ECO_BASE := $(ECO)/base
-ECO_MUST_FAIL := test=bist test=bist_rules
-eco-bench-base:
-	scripts/eco_tree.sh $(ECO_BASE)/tree $(ECO_BENCH_PATCH)
-	cd $(ECO_BASE)/tree && $(SIGNOFF) run signoff/dvt_chip.toml --only design,bench --out build/signoff/bench > /dev/null; \
-	  python3 scripts/eco_base_bench.py build/signoff/bench/report.json --must-fail $(ECO_MUST_FAIL)
+# the patch scripts find exactly the changed pins of a known edit, and refuse a netlist they cannot read
+eco-patch-check:
+	python3 tests/eco_patch/check.py --lef $(ECO_LEF) --liberty $(ECO_LIBERTY) --out $(BUILD)/eco_patch_check

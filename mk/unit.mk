@@ -1,4 +1,4 @@
-# unit benches and mutant kills, run in the release 1.1 tree (make eco-unit, make eco-mutant-kills)
+# unit benches and mutant kills (make unit, make mutant-kills)
 UNIT_OUT := $(BUILD)/unit
 UNIT_CPUS ?= 12-14
 UNIT_RUN = python3 scripts/unit_runs.py --sim "$(SIMULATOR_RUN)" --cpus $(UNIT_CPUS)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the [frozen] table of the release 1.2 sign-off from the start and final layouts of the ECO.
+"""Writes the [frozen] table of an ECO's sign-off configuration from the start and final layouts of the ECO.
 
 The placement of every start cell is kept, but for the cells that the ECO removes (the old cones of changed
 pins) and the few that legalisation moves aside. Each of these is named, so that the check holds every other

@@ -84,8 +84,8 @@ reason = "FIFO pointers in Gray code, one bit changes at a time"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_seg_in_xfer.filled", "u_core.u_seg_in_xfer.held", "u_core.u_seg_in_xfer.older", "u_core.u_seg_out_xfer.filled", "u_core.u_seg_out_xfer.held", "u_core.u_seg_out_xfer.older", "u_core.u_seg_in_xfer.done", "u_core.u_seg_out_xfer.done"]
-reason = "segment slot hand-over flags, each held until the other side answers"
+from = ["u_core.u_seg_in_xfer.filled", "u_core.u_seg_in_xfer.held", "u_core.u_seg_in_xfer.older", "u_core.u_seg_out_xfer.filled", "u_core.u_seg_out_xfer.held", "u_core.u_seg_out_xfer.older", "u_core.u_seg_in_xfer.done_kept", "u_core.u_seg_out_xfer.done"]
+reason = "segment slot hand-over flags, each held until the other side answers; the input slots send their kept release flags, which cover done"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -94,8 +94,8 @@ reason = "request and acknowledge levels and event toggles of the TAP, status an
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_rst_ctrl.core_request", "u_core.u_rst_ctrl.core_ack", "u_core.u_rst_ctrl.io_request", "u_core.u_rst_ctrl.io_ack"]
-reason = "a reset of one domain is held until the other domain acknowledges it"
+from = ["u_core.u_rst_ctrl.core_request", "u_core.u_rst_ctrl.core_ack", "u_core.u_rst_ctrl.io_request", "u_core.u_rst_ctrl.io_ack", "u_core.u_mbist.busy"]
+reason = "a reset of one domain is held until the other domain acknowledges it, and the BIST hold stays on for a whole run"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -117,13 +117,36 @@ reason = "outside the mbist mode the io-side memory ports run on io_clk, their B
 scheme = "static"
 from = ["u_core.u_port_d_tx.*", "u_core.u_fifo_b_ctrl.*", "u_core.u_port_c_rx.*", "u_core.u_deframer.*", "u_core.u_fifo_c_ctrl.*", "u_core.u_rst_ctrl.io_xrst", "u_core.u_seg_out.b_rdata", "u_core.u_fifo_b.b_rdata"]
 modes = ["mbist"]
-reason = "BIST runs with traffic stopped and every functional memory port idle, and both datapath resets follow it"
+reason = "BIST holds the io datapath in reset, every functional memory enable low, from an io_clk cycle before the muxes leave io_clk until after they are back"
+
+# in mbist the case analysis shuts the io gates of the clock muxes, so the io datapath reset is held on
+[[crossing]]
+scheme = "static"
+from = ["io_rst_n"]
+to = ["u_core.u_rst_ctrl.u_io_datapath_rst_sync.release_stage1", "u_core.u_rst_ctrl.u_io_datapath_rst_sync.release_stage2"]
+modes = ["mbist"]
+reason = "while BIST runs the io datapath reset is held on until every memory clock mux is back on io_clk; io_rst_n only adds to that hold"
+
+# in test mode the synchronizer of the io datapath reset on core_clk is bypassed, as every reset synchronizer is
+[[crossing]]
+scheme = "other"
+from = ["io_rst_n"]
+to = ["u_core.u_io_datapath_core_rst_sync.release_stage1", "u_core.u_io_datapath_core_rst_sync.release_stage2", "u_core.u_seg_in_xfer.done_kept"]
+modes = ["shift", "capture"]
+reason = "in test mode the pad reset drives the kept release flags through the synchronizer's bypass mux, and the tester holds it during shift and capture"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_rst_ctrl.u_io_datapath_rst_sync.release_stage2"]
+modes = ["func", "mbist", "jtag"]
+reason = "the io datapath reset reaches core_clk only through the two stages of its own synchronizer there, which reset the input slots' kept release flags"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "io_rst_n"]
 modes = ["func", "mbist", "jtag"]
-reason = "asserted at once, released through two stages in the own domain"
+gated_by = ["u_core.u_mbist.busy", "u_core.u_rst_ctrl.u_sync_bist_hold.data_out", "u_core.u_clk_mux_*.io_enable"]
+reason = "asserted at once, released through two stages in the own domain; the datapath resets are also held by BIST's busy flag, on io_clk through its synchronizer and until every memory clock mux is back on io_clk"
 
 
 [power]
@@ -145,3 +168,21 @@ built = "build/views/tap/*.svf"
 [[rebuilt]]
 committed = "doc/pins.csv"
 built = "build/views/pins.csv"
+
+# the changed rules' outcomes of release 1.0, the output slot-order mutant and release 1.1's decoder, each planted
+# in a copy; the chip bench must fail on each
+[[fault]]
+patch = "tests/faults/io_enable_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/cmd_ack_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/slot_order_older.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/decoder_overrun_1_1.patch"
+fails = "bench"

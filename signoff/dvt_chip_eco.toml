@@ -1,177 +1,0 @@
-include = "signoff/dvt_chip.limits.toml"
-name = "dvt_chip-eco"
-design = "design.json"
-
-# the ECO keeps the frozen design's outline, ports and pins
-[frozen]
-start = "build/frozen/place_detail.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.1 is laid out again on the release 1.0 floorplan; die, core, pads and pins stay"
-
-[files]
-synth = "build/syn/dvt_chip.v"
-def = "build/route/final.def"
-gds = "build/route/dvt_chip.gds"
-
-# the kit's main rules, its extra rules and density after fill
-[decks]
-density = true
-
-# the pad ring's cells and the kit's two-port memories come from the platform's views
-[platform]
-lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
-       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
-gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds",
-       "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
-
-# pads need their Liberty at every corner
-[[corner]]
-name = "slow_1p08V_125C"
-role = "slow"
-extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
-
-[[corner]]
-name = "typ_1p20V_25C"
-role = "typical"
-extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
-
-[[corner]]
-name = "fast_1p32V_m40C"
-role = "fast"
-extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/capture.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc = ["constraints/mbist.sdc"]
-
-[[mode]]
-name = "jtag"
-sdc = ["constraints/jtag.sdc"]
-
-[[timing.macro_pin]]
-name = ["u_pad_pa_ready/pad", "u_pad_pb_data_*/pad", "u_pad_pb_par/pad", "u_pad_pb_valid/pad", "u_pad_pc_ready/pad",
-        "u_pad_pd_data_*/pad", "u_pad_pd_valid/pad", "u_pad_pd_sob/pad", "u_pad_jtag_tdo/pad"]
-reason = "the output pads' Liberty limits (2.6 pF) lie below the 10 pF board load of the specification, while their delay tables reach 30 pF"
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = []
-stage = "layout"
-reason = "scan flops, chains and lockup latches are added on the placed database; the chains reach pb_data[7:0] only in test_mode"
-
-# crossings; in shift and capture the pad resets are timed inputs, so the reset entry covers the functional modes
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core.u_fifo_b_ctrl.wr_gray", "u_core.u_fifo_b_ctrl.rd_gray", "u_core.u_fifo_c_ctrl.wr_gray", "u_core.u_fifo_c_ctrl.rd_gray"]
-reason = "FIFO pointers in Gray code, one bit changes at a time"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core.u_seg_in_xfer.filled", "u_core.u_seg_in_xfer.held", "u_core.u_seg_in_xfer.older", "u_core.u_seg_out_xfer.filled", "u_core.u_seg_out_xfer.held", "u_core.u_seg_out_xfer.older", "u_core.u_seg_in_xfer.done", "u_core.u_seg_out_xfer.done"]
-reason = "segment slot hand-over flags, each held until the other side answers"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core.u_tap.cmd_req", "u_core.u_tap.status_req", "u_core.u_status_regs.cmd_ack", "u_core.u_status_regs.status_ack", "u_core.u_status_regs.port_a_toggle", "u_core.u_status_regs.parity_toggle", "u_core.u_cfg_sync.request", "u_core.u_cfg_sync.ack"]
-reason = "request and acknowledge levels and event toggles of the TAP, status and configuration handshakes"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core.u_rst_ctrl.core_request", "u_core.u_rst_ctrl.core_ack", "u_core.u_rst_ctrl.io_request", "u_core.u_rst_ctrl.io_ack", "u_core.u_mbist.busy"]
-reason = "a reset of one domain is held until the other domain acknowledges it, and the BIST hold stays on for a whole run"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core.u_clk_mux_*.core_selected", "u_core.u_clk_mux_*.io_enable", "u_core.u_mbist.clock_select"]
-reason = "select and enables of the glitch-free memory clock muxes; each half waits for the other to be off"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_core.u_status_regs.status_data", "u_core.u_tap.cmd_start", "u_core.u_tap.cmd_stop", "u_core.u_cfg_sync.held"]
-reason = "words held stable from request to acknowledge of their handshake"
-
-[[crossing]]
-scheme = "static"
-from = ["u_core.u_mbist.bist_*", "u_core.u_seg_in.a_rdata", "u_core.u_seg_out.b_rdata", "u_core.u_fifo_b.b_rdata", "u_core.u_fifo_c.a_rdata"]
-modes = ["func", "jtag", "shift", "capture"]
-reason = "outside the mbist mode the io-side memory ports run on io_clk, their BIST pins are ignored while BIST_EN is low and the BIST compare is idle"
-
-[[crossing]]
-scheme = "static"
-from = ["u_core.u_port_d_tx.*", "u_core.u_fifo_b_ctrl.*", "u_core.u_port_c_rx.*", "u_core.u_deframer.*", "u_core.u_fifo_c_ctrl.*", "u_core.u_rst_ctrl.io_xrst", "u_core.u_seg_out.b_rdata", "u_core.u_fifo_b.b_rdata"]
-modes = ["mbist"]
-reason = "BIST holds the io datapath in reset, every functional memory enable low, from an io_clk cycle before the muxes leave io_clk until after they are back"
-
-# in mbist the case analysis shuts the io gates of the clock muxes, so the io datapath reset is held on
-[[crossing]]
-scheme = "static"
-from = ["io_rst_n"]
-to = ["u_core.u_rst_ctrl.u_io_datapath_rst_sync.release_stage1", "u_core.u_rst_ctrl.u_io_datapath_rst_sync.release_stage2"]
-modes = ["mbist"]
-reason = "while BIST runs the io datapath reset is held on until every memory clock mux is back on io_clk; io_rst_n only adds to that hold"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "io_rst_n"]
-modes = ["func", "mbist", "jtag"]
-gated_by = ["u_core.u_mbist.busy", "u_core.u_rst_ctrl.u_sync_bist_hold.data_out", "u_core.u_clk_mux_*.io_enable"]
-reason = "asserted at once, released through two stages in the own domain; the datapath resets are also held by BIST's busy flag, on io_clk through its synchronizer and until every memory clock mux is back on io_clk"
-
-
-[power]
-workload = "test=workload"
-from_ns = "steady_start_ns"
-to_ns = "steady_end_ns"
-
-# lockup latches of the scan stitch
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches (sg13g2_dllrq_1) where a scan chain passes from one clock tree to the other"
-
-# hand-off files committed with their generators: the TAP sequences (make tap) and the pin list (make pins)
-[[rebuilt]]
-committed = "tap/*.svf"
-built = "build/views/tap/*.svf"
-
-[[rebuilt]]
-committed = "doc/pins.csv"
-built = "build/views/pins.csv"
-
-# the changed rules' outcomes of release 1.0 and the output slot-order mutant, each planted in a copy; the
-# chip bench must fail on each
-[[fault]]
-patch = "tests/faults/io_enable_reset.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/cmd_ack_reset.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/slot_order_older.patch"
-fails = "bench"

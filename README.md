@@ -39,6 +39,22 @@ from a clean checkout of commit b258d58 (run record `runs/eco_1_2.rst`).
 | Gate-level BIST, chain flush | pass, flags a bad macro | BIST 0x0006 on good models, each corrupted macro flagged; eight chains of 948 to 951 shift | make gls-bist, scan-flush-routed |
 | Multiply-accumulate units | 8 | **departure**: 7 (`doc/architecture.rst`) | design |
 
+## Releases
+
+Each release is rebuilt from its own commit: `git worktree add ../dvt-REL COMMIT`, then `make signoff` in that
+folder. The verdicts below are those of each release's closing run.
+
+| Release | Commit | Command | Verdict |
+|---|---|---|---|
+| 1.0 | 15f6db2 | `make signoff` | SIGNOFF OPEN, 29 passed, only `routing:top_layer` ('tool:') open (`runs/signoff.rst`) |
+| 1.1 | 6f282cc | `make signoff` | SIGNOFF OPEN, 31 passed, only `routing:top_layer` ('tool:') open (`runs/signoff_1_1.rst`) |
+| 1.2 | b258d58 | `make signoff` | SIGNOFF OPEN, 30 passed, only `routing:top_layer` ('tool:') open (`runs/eco_1_2.rst`) |
+
+Release 1.1 was laid out again from patches on release 1.0's tree, and release 1.2 was an ECO on release 1.1's
+routed database. The tree now holds one design, revision 2, whose RTL and bench start as release 1.2's changes
+folded in as ordinary files. Revision 2 is laid out anew, and the ECO scripts stay as the flow's ECO stage for a
+later change (`eco/README.rst`).
+
 ## Release 1.2
 
 Release 1.2 is commit b258d58; later commits change documents and run records only. `make signoff
@@ -48,8 +64,8 @@ project's own checks, `make fill-margin` and the views. The chip is not signed o
 open. `signoff run --release` on the same tree and layout gave SIGNOFF FAIL: 31 checks passed,
 the record check among them, and `routing:top_layer` failed, as the release bars allow no open row.
 
-It is a functional ECO on release 1.1's routed database (`eco/README.rst`, run record `runs/eco_1_2.rst`). The RTL
-and bench changes are `eco/1.2/*.patch`, applied after release 1.1's patches. Release 1.1's database is rebuilt
+It is a functional ECO on release 1.1's routed database (`eco/README.rst`, run record `runs/eco_1_2.rst`). At b258d58 the RTL
+and bench changes were patches in `eco/1.2/`, applied after release 1.1's patches. Release 1.1's database is rebuilt
 from its own flow, and `flow/eco.tcl` then removes the old cones of the changed pins, adds the new cones and flops,
 places them around their unit with every other cell held, stitches the new flops into the chains, hangs them on
 new leaf buffers of their clock tree, repairs timing and hold (sizing 17 old cells on the slowest paths), and
@@ -69,7 +85,7 @@ release 1.1's database (`tools/README.rst`, section Release 1.2 ECO).
   committed formal runs (`make formal`).
 
 The changed plan was reviewed (`doc/design_review.rst`, R12-1 to R12-14). The new tests fail on release 1.1's
-RTL (`make eco12-bench-base`), and sign-off's faults check catches release 1.1's decoder. The setup slack fell
+RTL (`make eco12-bench-base` at b258d58), and sign-off's faults check catches release 1.1's decoder. The setup slack fell
 from +0.323 ns to +0.233 ns: the worst path (`runs/worst_paths.rst`) is the decoder's, whose early nets now also
 drive the new scan position table. A first closing run (commit ec8c92b) read +0.145 ns and missed the fill
 margin, as the grounded fill cost the new logic's long paths 0.210 ns; the ECO now delays the clock of five new
@@ -99,13 +115,12 @@ changes are patches in `eco/`, applied to a copy of the tree and laid out again 
   and fast timing models are checked against flat timing, with the pads' IOVDD at its own voltage.
 
 The changed plan was reviewed (`doc/design_review.rst`, EC-1 to EC-8). Each rule's test fails on the
-release 1.0 RTL (`make eco-bench-base`).
+release 1.0 RTL (`make eco-bench-base` at 6f282cc).
 
 ## Release 1.0
 
 Release 1.0 is commit 15f6db2, SIGNOFF OPEN on the `routing:top_layer` 'tool:' row (`runs/release.rst`).
-The top folder still builds it (`make gds`, `make signoff-level`), since releases 1.1 and 1.2 leave `rtl/`
-and the scripts as they were.
+
 
 ## Open
 
@@ -116,13 +131,11 @@ the BIST stop edge that need the probes and so stay out of sign-off's bench; the
 
 ## Building
 
-The test command is `make ci` (`.ci/run` calls it): the lock, the landing checks of the release 1.2 tree (model,
-bench, synthesis and placement of its RTL, gate-level checks, unit benches, mutant kills and the formal runs), the
-patch scripts on a known change (`make eco-patch-check`), and each release's new bench on the RTL before it
-(`make eco-bench-base`, `make eco12-bench-base`). `make signoff` builds release 1.1 to its routed database from
-synthesis, applies the release 1.2 ECO to it, takes the result to the GDS and runs the project's own checks, the
-hand-off views and the whole sign-off (`signoff run signoff/dvt_chip_eco12.toml`); `SIGNOFF_FLAGS=--record`
-renews `runs/signoff.csv`. `make signoff-1.1` signs off release 1.1 and `make signoff-level` release 1.0. They
-need the installed sign-off command `signoff`, the IHP SG13G2 kit at `$PDK_ROOT` and the OpenROAD flow's
-platform at `$FLOW_HOME`; `tools/README.rst` lists the programs that run each step. Results go to `build/`,
-which is never committed.
+The test command is `make ci` (`.ci/run` calls it): the lock, the landing checks of the tree (model, bench,
+coverage and mutants, synthesis and placement, equivalence of the placed netlist, gate-level checks, the TAP
+sequences, the bench's rule checks), the unit benches, the mutant kills, the formal runs and the ECO scripts on a
+known change (`make eco-patch-check`). `make signoff` builds the chip from synthesis to the GDS and runs the
+project's own checks, the hand-off views and the whole sign-off (`signoff run signoff/dvt_chip.toml`);
+`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. They need the installed sign-off command `signoff`, the IHP
+SG13G2 kit at `$PDK_ROOT` and the OpenROAD flow's platform at `$FLOW_HOME`; `tools/README.rst` lists the
+programs that run each step. Results go to `build/`, which is never committed.
