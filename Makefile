@@ -13,10 +13,12 @@ SDC ?= constraints/func.sdc
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 RTL := $(sort $(wildcard rtl/*.sv))
 
-# the core height, frozen at RTL freeze: rounded up to 245 rows of 3.78 um (926.10 um), of which the
-# floorplan fills 244 with rows; the routed standard cells (fill and decap aside) and macros then fill 52%
-# of the core (runs/README.rst); empty, it is computed from the netlist for 52% before routing
-CORE_HEIGHT ?= 925.0
+# the core height in um, set at RTL freeze; empty, the floorplan computes it from the netlist for 52%
+# utilization (release 2.0's outline, doc/floorplan.rst)
+CORE_HEIGHT ?=
+
+# development only: a cell area in um2, scan flops counted, that sizes the core in place of the netlist's
+CORE_CELL_AREA ?=
 
 export SYN_BUILD := $(SYN)
 export PNR_BUILD := $(PNR)
@@ -25,7 +27,10 @@ export PNR_SDC := $(SDC)
 ifneq ($(CORE_HEIGHT),)
 export PNR_CORE_HEIGHT := $(CORE_HEIGHT)
 endif
-SETTINGS := $(NETLIST) $(SDC) $(CORE_HEIGHT)
+ifneq ($(CORE_CELL_AREA),)
+export PNR_CELL_AREA := $(CORE_CELL_AREA)
+endif
+SETTINGS := $(NETLIST) $(SDC) $(CORE_HEIGHT) $(CORE_CELL_AREA)
 
 STAGES := floorplan macros scan_swap pdn place_global scan_stitch place_detail
 
@@ -73,7 +78,7 @@ place_detail_inputs := $(common_inputs) flow/place_detail.tcl $(PNR)/scan_stitch
 
 $(BUILD)/%.sig: $$($$(notdir $$*)_inputs) FORCE
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(filter-out FORCE,$^); echo "$(SETTINGS)"; } | sha256sum > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(if $(filter synth,$(notdir $*)),,$(SETTINGS))"; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(PNR)/%.odb: $(PNR)/%.sig

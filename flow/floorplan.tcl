@@ -134,14 +134,22 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
+puts [format "floorplan: cells %.0f um2 with scan flops, macros %.0f um2" $cell_area $macro_area]
+
+# a cell area given for development stands in for the netlist's, to try a shallower core on an older netlist
+if {[info exists ::env(PNR_CELL_AREA)]} {
+  set cell_area $::env(PNR_CELL_AREA)
+  puts [format "floorplan: core sized for a given cell area of %.0f um2" $cell_area]
+}
 if {[info exists ::env(PNR_CORE_HEIGHT)]} {
   set core_height $::env(PNR_CORE_HEIGHT)
+  puts [format "floorplan: core height frozen at %.2f um" $core_height]
 } else {
   set core_height [expr {($cell_area + $macro_area) / $core_util / $core_width}]
+  puts [format "floorplan: core height %.2f um for %.0f%% utilization" $core_height [expr {100 * $core_util}]]
 }
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "floorplan: cells %.0f um2 with scan flops, macros %.0f um2" $cell_area $macro_area]
 puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
 
 set core_x [expr {round(($die_width - $core_width) / 2.0 / $site_width) * $site_width}]
@@ -167,10 +175,16 @@ foreach name $north offset $north_offsets {
   place_pad -row IO_NORTH -location [expr {$io_depth + $offset}] $name
 }
 
-# other edges spread evenly, so that no two pads abut
+# other edges spread evenly, so that no two pads abut and the core supply pads keep their share of the ring;
+# an edge too short for its pads and a filler between each pair stops the floorplan
 proc spread_pads {row names length} {
   set count [llength $names]
   set pitch [expr {$length / double($count)}]
+  if {$pitch < $::pad_width + $::supply_filler} {
+    error [format "%s: %d pads need %.0f um, the edge has %.0f um" $row $count \
+      [expr {$count * ($::pad_width + $::supply_filler)}] $length]
+  }
+  puts [format "floorplan: %s %d pads at a pitch of %.1f um" $row $count $pitch]
   set i 0
   foreach name $names {
     set start [expr {$::io_depth + ($i + 0.5) * $pitch - $::pad_width / 2.0}]

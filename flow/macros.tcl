@@ -88,6 +88,21 @@ put $seg_out [expr {$core_ux - [width $seg_out]}] $core_ly MX
 set halo 20.0
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
+# rows between the strips: the macros block Metal1 to Metal4, so every wire between north and south crosses here
+set north_floor $core_uy
+foreach inst [list $fifo_b $fifo_c $chroma] {
+  set north_floor [expr {min($north_floor, [[$inst getBBox] yMin] / double($dbu))}]
+}
+set south_roof $core_ly
+foreach inst [list $seg_in $coef0 $coef1 $seg_out] {
+  set south_roof [expr {max($south_roof, [[$inst getBBox] yMax] / double($dbu))}]
+}
+set band [expr {$north_floor - $south_roof - 2 * $halo}]
+if {$band <= 0} {
+  error [format "the strips' halos meet: the core is %.1f um too shallow" [expr {-$band}]]
+}
+puts [format "macros: %.1f um of rows between the strips, %.0f%% of the core height" $band [expr {100 * $band / ($core_uy - $core_ly)}]]
+
 # channels between macros get no logic, their mouths get it thinly
 proc channel_blockage {left right} {
   set lbox [$left getBBox]
