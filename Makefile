@@ -257,7 +257,16 @@ $(ROUTE)/%.odb: $(ROUTE)/%.sig
 	$(ROUTE_RUN) flow/$*.tcl > $(ROUTE)/$*.log 2>&1 || (tail -20 $(ROUTE)/$*.log; exit 1)
 	@grep -h "^$*[a-z_]*:" $(ROUTE)/$*.log || true
 
-route-stages: $(ROUTE)/route.odb
+route-stages: $(ROUTE)/route.odb $(ROUTE)/route_timing.log
+
+# routed wires extracted in the open tool as sign-off extracts them, then every mode timed at both corners
+$(ROUTE)/route_rc.spef: $(ROUTE)/route.odb flow/route_rc.tcl
+	RC_DEF=$(ROUTE)/route.def RC_SPEF=$@ $(VIEWER_RUN) flow/route_rc.tcl > $(ROUTE)/route_rc.log 2>&1 || (tail -20 $(ROUTE)/route_rc.log; exit 1)
+
+$(ROUTE)/route_timing.log: $(ROUTE)/route_rc.spef flow/route_timing.tcl $(route_inputs_common)
+	$(ROUTE_RUN) flow/route_timing.tcl > $@.new 2>&1 || (tail -20 $@.new; exit 1)
+	mv $@.new $@
+	@grep -h "^route:" $@
 
 $(ROUTE_STAGES): %: $(ROUTE)/%.odb
 

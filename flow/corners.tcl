@@ -1,4 +1,4 @@
-set_thread_count 8
+set_thread_count [expr {[info exists ::env(LAYOUT_THREADS)] ? $::env(LAYOUT_THREADS) : 8}]
 
 set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -124,5 +124,32 @@ proc report_slack {stage} {
     puts [format "%s: %s setup wns %.3f ns, tns %.3f ns; hold wns %.3f ns, tns %.3f ns" $stage $name \
       [worst_slack -max -scene $name] [total_negative_slack -max -scene $name] \
       [worst_slack -min -scene $name] [total_negative_slack -min -scene $name]]
+  }
+}
+
+# Routed wires are timed on the open extractor's SPEF of the routed DEF (flow/route_rc.tcl), which is
+# sign-off's. The kit's rules hold one nominal model, and sign-off scales its capacitance by 1.12 at the
+# slow corner and 0.88 at the fast one through the file's unit line, which is done here the same way.
+set rc_scale {slow 1.12 fast 0.88}
+
+proc read_routed_parasitics {nominal} {
+  set handle [open $nominal]
+  set text [read $handle]
+  close $handle
+  if {[string first "*C_UNIT 1 PF" $text] < 0 || [string first "*D_NET" $text] < 0} {
+    error "$nominal holds no nominal parasitics"
+  }
+  dict for {corner scale} $::rc_scale {
+    set file [file rootname $nominal]_$corner.spef
+    set handle [open $file w]
+    puts -nonewline $handle [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+    close $handle
+    # each scene of a test mode takes its corner's file by its own name, or it keeps no wires at all
+    foreach scene [sta::scenes] {
+      set name [$scene name]
+      if {$name == $corner || [string match *_$corner $name]} {
+        read_spef -corner $name $file
+      }
+    }
   }
 }

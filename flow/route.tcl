@@ -76,8 +76,3 @@ global_connect
 
 save_stage route
 write_verilog -remove_cells [get_lib_cells {sg13g2_fill_*}] $build/route.v
-
-# routed wires, read after the database is written
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-report_clocks route
-report_slack route
