@@ -94,6 +94,31 @@ route-estimate: $(PNR)/place_detail.odb
 	$(LAYOUT_RUN) flow/route_estimate.tcl > $(PNR)/route_estimate.log 2>&1 || (tail -20 $(PNR)/route_estimate.log; exit 1)
 	@grep -h "^route_estimate:" $(PNR)/route_estimate.log
 
+# static drop on VDD and VSS of the placed design, fed where the grid's straps join the pad ring, at the
+# default activity scaled to the workload's power (release 1.2's sign-off figure)
+IR_WORKLOAD_MW ?= 67.4
+.PHONY: ir-estimate outline
+ir-estimate: $(PNR)/place_detail.odb
+	IR_WORKLOAD_MW=$(IR_WORKLOAD_MW) $(LAYOUT_RUN) flow/ir_estimate.tcl > $(PNR)/ir_estimate.log 2>&1 || (tail -20 $(PNR)/ir_estimate.log; exit 1)
+	@grep -h "^ir_estimate:" $(PNR)/ir_estimate.log
+
+# the placed layout and the global route's crowded gcells, drawn over the macros and pads
+$(PNR)/placed.png: $(PNR)/place_detail.odb flow/picture.tcl
+	PICTURE_DEF=$(PNR)/place_detail.def PICTURE_PNG=$@ PICTURE_WIDTH=2000 $(VIEWER_RUN) flow/picture.tcl > $(PNR)/placed_picture.log 2>&1
+
+$(PNR)/congestion.png: $(PNR)/place_detail.odb flow/picture.tcl
+	$(MAKE) route-estimate
+	PICTURE_DEF=$(PNR)/place_detail.def PICTURE_PNG=$@ PICTURE_WIDTH=2000 PICTURE_CONGESTION=$(PNR)/route_estimate_congestion.rpt \
+	  $(VIEWER_RUN) flow/picture.tcl > $(PNR)/congestion_picture.log 2>&1
+	@grep -h "^picture:" $(PNR)/congestion_picture.log
+
+# release 2.0's outline in one command, on the netlist of the frozen RTL: the core height computed for 52%,
+# the stages, global routes, the floorplan check, the IR estimate and both pictures
+outline:
+	$(MAKE) CORE_HEIGHT= synth pnr route-estimate check-floorplan ir-estimate $(PNR)/placed.png $(PNR)/congestion.png
+	@grep -h "^floorplan: \(core\|die\)\|^macros:\|^pdn:" $(PNR)/floorplan.log $(PNR)/macros.log $(PNR)/pdn.log
+	@grep -h "GRT-9010\|^route_estimate: core_clk" $(PNR)/route_estimate.log
+
 # every stage read the constraints without a miss
 check-logs: $(PNR)/place_detail.odb
 	tools/check_layout_log.sh $(foreach stage,$(STAGES),$(PNR)/$(stage).log)

@@ -17,10 +17,31 @@ foreach master {RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist 
   read_lef [view lef sg13g2_sram $master.lef]
 }
 read_def $::env(PICTURE_DEF)
+set options {}
+
+# gcells of a global route report over their adjusted capacity, drawn as blockages; a gcell is 7.2 um, so
+# each is drawn 30 um wide to show at the picture's scale
+if {[info exists ::env(PICTURE_CONGESTION)]} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {15 * $dbu}]
+  set handle [open $::env(PICTURE_CONGESTION)]
+  set marked 0
+  while {[gets $handle line] >= 0} {
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      set x [expr {round(($x0 + $x1) / 2.0 * $dbu)}]
+      set y [expr {round(($y0 + $y1) / 2.0 * $dbu)}]
+      odb::dbBlockage_create $block [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}]
+      incr marked
+    }
+  }
+  close $handle
+  puts "picture: $marked gcells over their adjusted capacity"
+  lappend options -display_option [list Instances/StdCells/* false]
+}
 
 # supply nets hidden, since they would cover the cells
-set options {}
 foreach control {Nets/Power Nets/Ground} {
   lappend options -display_option [list $control false]
 }
-save_image -width 1200 {*}$options $::env(PICTURE_PNG)
+save_image -width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1200}] {*}$options $::env(PICTURE_PNG)
