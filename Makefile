@@ -289,7 +289,7 @@ $(ROUTE)/route_rc.spef: $(ROUTE)/route.odb flow/route_rc.tcl
 	RC_DEF=$(ROUTE)/route.def RC_SPEF=$@ $(VIEWER_RUN) flow/route_rc.tcl > $(ROUTE)/route_rc.log 2>&1 || (tail -20 $(ROUTE)/route_rc.log; exit 1)
 
 $(ROUTE)/route_timing.log: $(ROUTE)/route_rc.spef flow/route_timing.tcl $(route_inputs_common)
-	$(ROUTE_RUN) flow/route_timing.tcl > $@.new 2>&1 || (tail -20 $@.new; exit 1)
+	ROUTE_TEST_SDC="$(ROUTE_TEST_SDC) constraints/mbist.sdc constraints/jtag.sdc" $(ROUTE_RUN) flow/route_timing.tcl > $@.new 2>&1 || (tail -20 $@.new; exit 1)
 	mv $@.new $@
 	@grep -h "^route:" $@
 
