@@ -16,8 +16,9 @@ set scale [expr {$workload_mw / ($estimate * 1000.0)}]
 puts [format "ir_estimate: %.1f mW at the default activity, drops scaled by %.3f to the workload's %.1f mW" \
   [expr {$estimate * 1000.0}] $scale $workload_mw]
 
-# The pads feed the pad ring's rails, which the grid's straps join between the pads, so each pad's source is
-# the strap end nearest to it in the pad ring, on the highest layer there.
+# The pads feed the pad ring's rails, which the grid's straps join on the east and west edges and near the
+# corners, so each pad's source is the strap end nearest to it in the pad ring, on the highest layer there.
+# No strap meets a south pad: its current runs along the pad ring's rails, whose resistance is left out.
 proc pad_sources {net_name master_name file} {
   set net [$::block findNet $net_name]
   set core [$::block getCoreArea]
@@ -43,8 +44,7 @@ proc pad_sources {net_name master_name file} {
       }
     }
   }
-  set handle [open $file w]
-  set count 0
+  set points {}
   foreach inst [$::block getInsts] {
     if {[[$inst getMaster] getName] != $master_name} {
       continue
@@ -64,13 +64,15 @@ proc pad_sources {net_name master_name file} {
       error "no $net_name strap reaches the pad ring"
     }
     lassign $best distance x y width
-    puts $handle [format "%.3f, %.3f, %.3f, %.3f" [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}] \
+    lappend points [format "%.3f, %.3f, %.3f, %.3f" [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}] \
       [expr {$width / double($::dbu)}] $::supply]
     puts [format "ir_estimate: %s %s fed %.1f um from its centre" $net_name [$inst getName] [expr {$distance / double($::dbu)}]]
-    incr count
   }
+  set points [lsort -unique $points]
+  set handle [open $file w]
+  puts $handle [join $points \n]
   close $handle
-  return $count
+  return [llength $points]
 }
 
 foreach {net master} {VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss} {
@@ -82,6 +84,6 @@ foreach {net master} {VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss} {
     error "no worst drop for $net"
   }
   set drop [expr {$worst * $scale}]
-  puts [format "ir_estimate: %s fed at %d pads, worst drop %.2f mV, %.3f%% of %.1f V" $net $count \
+  puts [format "ir_estimate: %s fed at %d strap ends, worst drop %.2f mV, %.3f%% of %.1f V" $net $count \
     [expr {1000 * $drop}] [expr {100 * $drop / $supply}] $supply]
 }
