@@ -14,7 +14,7 @@ CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 RTL := $(sort $(wildcard rtl/*.sv))
 
 # the core height in um, set at RTL freeze; empty, the floorplan computes it from the netlist for 52%
-# utilization (release 2.0's outline, doc/floorplan.rst)
+# utilization (Floorplan and power, Core height)
 CORE_HEIGHT ?=
 
 # development only: a cell area in um2, scan flops counted, that sizes the core in place of the netlist's

@@ -2,7 +2,7 @@ Floorplan and power
 ===================
 
 The die width is set by the north edge, which carries ports B and C in the board's pin order, and the
-core height by the cell area at 52% utilization. The seven macros sit in two strips along the north and
+core height by the cell area at 52% utilization, set again at each RTL freeze. The seven macros sit in two strips along the north and
 south edges of the core with their pin edges facing the middle, and the standard cells fill the rows
 between them. ``flow/floorplan.tcl``, ``flow/macros.tcl`` and ``flow/pdn.tcl`` build this floorplan, and
 ``make check-floorplan`` holds the placed design to it, and ``make check-floorplan-routed`` the routed
@@ -39,68 +39,55 @@ six supply pads stand in three adjacent pairs, and each pair takes three fillers
    * - Die width
      - 4,205
 
-The core keeps 40 um for the supply ring inside the pad ring on every side, so its edges lie
-140 + 180 + 40 = 360 um inside the die. The core is 4,205 - 720 = 3,485 um wide, or 3,484.8 um on the
-0.48 um site grid.
+The core keeps 50 um for the supply ring inside the pad ring on every side, so its edges lie
+140 + 180 + 50 = 370 um inside the die. The core is 4,205 - 740 = 3,465 um wide, or 3,464.64 um on the
+0.48 um site grid. Release 2.0 keeps this edge, and with it the die width.
 
 Core height
 -----------
 
 The core height is (standard cell area + macro area) / 0.52 / core width, rounded up to whole 3.78 um
-rows. Fill and decap cells are not counted. The seven macros take 688,476 um2 (two of 402.61 x 219.77 um,
-two of 419.95 x 136.97 um, one of 702.83 x 136.97 um and two of 784.48 x 191.34 um). The cell area is an
-estimate until RTL freeze, and the two assumptions below bound it.
+rows. Fill and decap cells are not counted, and every flip-flop outside the TAP counts at the size of the
+scan flip-flop (sg13g2_sdfrbp_1) that replaces it, since the swap happens after the floorplan. The seven
+macros take 688,476 um2 (two of 402.61 x 219.77 um, two of 419.95 x 136.97 um, one of 702.83 x 136.97 um
+and two of 784.48 x 191.34 um).
 
-.. list-table:: Core height estimates for 31,000 cells
+Release 1.2 froze the height at 925.0 um, for a die of 4,205.00 x 1,666.10 um. Release 2.0 cuts the cells
+toward 31,000, so its height is set again at RTL freeze: ``CORE_HEIGHT`` in the Makefile is empty, and the
+floorplan stage computes the height from the netlist for 52%. ``make outline`` runs synthesis of the
+frozen RTL and every stage to the global route estimate with the height computed, then the floorplan
+check, the IR estimate and two pictures, and prints the height and die. The height it prints is then
+written into ``CORE_HEIGHT``, so that later netlists keep the die.
+
+For development only, ``CORE_CELL_AREA`` gives a cell area in um2 that sizes the core in place of the
+netlist's, so that the shallow core can be laid out with an older netlist (``make outline
+PNR=build/pnr_area CORE_CELL_AREA=620000``). No layout of such a run is a release.
+
+.. list-table:: Outlines from release 1.2's netlist (48,811 cells), runs of the scripts of this release
    :header-rows: 1
-   :widths: 46 16 19 19
+   :widths: 30 17 17 18 18
 
-   * - Assumption
-     - Cells (um2)
+   * - Cell area that sizes the core
      - Core height (um)
-     - Die height (um)
-   * - Every cell 20 um2 on average
-     - 620,000
-     - 725.8
-     - 1,446
-   * - A fifth of the cells scan flip-flops of 69 um2 (sg13g2_sdfrbp_1), the rest 12 um2 on average,
-       10% added for clock tree, scan enable tree, hold buffers and repair
-     - 797,600
-     - 820.3
-     - 1,540
+     - Die (um)
+     - Die area (um2)
+     - Placed utilization
+   * - 912,634 um2, the netlist's
+     - 892.08 (236 rows)
+     - 4,205.00 x 1,632.08
+     - 6,862,896
+     - 53.3%
+   * - 620,000 um2, 31,000 cells of 20 um2 (``CORE_CELL_AREA``)
+     - 729.54 (193 rows)
+     - 4,205.00 x 1,469.54
+     - 6,179,416
+     - 65% (the larger netlist in the smaller core)
 
-The die is therefore about 4.2 x 1.45 to 1.54 mm (estimate). The east edge needs 7 x 80 = 560 um and the
-west edge 480 um, which fit the 806 um between the corners of the lower estimate.
-
-The floorplan stage computes the height from the synthesized netlist with every flip-flop counted at the
-size of the scan flip-flop that replaces it, since the swap happens after the floorplan. At RTL freeze the
-height is fixed by setting ``PNR_CORE_HEIGHT``, so later netlists keep the frozen die.
-
-Frozen height
-~~~~~~~~~~~~~
-
-The height computed from the netlist gave 873.18 um of rows, and after the clock trees, hold repair, the
-macros' pin buffers and the antenna diodes the routed cells and macros filled 54.75% of that core (first
-whole sign-off run, layout of commit ab54e33). At RTL freeze the height was set for 52% after routing:
-``CORE_HEIGHT = 925.0`` in the Makefile, which the floorplan rounds up to 926.10 um and fills with 244
-rows, 922.32 um. The routed layout of commit 8a7a6b7 then reads, in sign-off:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 50
-
-   * - Figure
-     - Value
-   * - Die
-     - 4,205.00 x 1,666.10 um, 7,005,950 um2
-   * - Core (rows)
-     - 3,464.64 x 922.32 um, 3,195,507 um2
-   * - Standard cells without fill and decap
-     - 969,635 um2 (57,490 cells)
-   * - Macros
-     - 688,476 um2
-   * - Utilization
-     - 51.89%
+The second row places 1.2's cells in a core sized for 31,000 cells of 20 um2 each, so its utilization is
+over the 60% that the floorplan check allows, and the check fails on it as it must. Its rows, pads, grid
+and routes are still those of the shallow core. The cell area of the redesigned netlist is an estimate
+until RTL freeze. At 20 um2 a cell the core is 729.54 um high. If a fifth of the cells are scan
+flip-flops of 69 um2 and the rest 12 um2 on average (725,400 um2), it is about 785 um.
 
 Pads
 ----
@@ -127,6 +114,27 @@ Pads
 
 The ten core supply pads (five VDD, five VSS) are on the south, east and west edges. The five I/O supply
 pairs are on the north (three), south (one) and west (one) edges.
+
+Each edge other than the north keeps its pads and their order at its new length, and spreads them evenly
+along it. The floorplan stops if an edge is shorter than its pads with a 5 um filler between each two, so
+the east edge's seven pads need 595 um between the corners, a core at least 495 um high.
+
+.. list-table:: Pad pitch of the spread edges (um)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Outline
+     - South (33 pads)
+     - East (7 pads)
+     - West (6 pads)
+   * - Release 1.2's netlist, core 892.08 um
+     - 108.0
+     - 141.7
+     - 165.3
+   * - 620,000 um2, core 729.54 um
+     - 108.0
+     - 118.5
+     - 138.3
 
 Macros
 ------
@@ -166,7 +174,28 @@ Macros
 
 Every macro has a 20 um halo without rows. The channels between ``u_coef0`` and ``u_coef1`` and between
 ``u_fifo_c`` and ``u_chroma`` are blocked for cells. A band 30 um high along the pin edge of the two
-coefficient stores is held to 60% density, because the first stage of every trial lane is placed there.
+coefficient stores is held to 85% density, because the first stage of every trial lane is placed there.
+
+The macros block Metal1 to Metal4, so every wire between the north and the south of the core runs in the
+rows between the strips. The macro stage finds the strips' edges from the placed macros, reports the
+height of these rows, and stops if the halos of the two strips meet. With the release 1.2 netlist the rows
+between the strips are 488.7 um high (55% of the core), and 326.1 um (45%) in the core for 620,000 um2.
+In both, the global route's crowded gcells lie in the trial lanes' rows above ``u_coef0``, about 1,600 to
+1,800 um from the die's west edge (pictures ``placed.png`` and ``congestion.png`` of ``make outline``).
+
+.. list-table:: Global route estimate (``make route-estimate``)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Outline
+     - Gcell edges over the adjusted capacity
+     - Overflow of real capacity
+   * - Release 1.2's netlist, core 892.08 um
+     - 77 (by 89 tracks)
+     - 0
+   * - 620,000 um2, core 729.54 um
+     - 128 (by 148 tracks)
+     - 0
 
 The placer has no region constraints. Connectivity to the macros and pads sets where the logic lands,
 and the decode half (port A,
@@ -188,13 +217,13 @@ Power grid
      - Pitch (um)
      - Use
    * - TopMetal1
-     - 10, 6
-     - 75.6
-     - Vertical half of the core ring (6 um from the core, 5 um spacing) and vertical stripes, joined to
+     - 15, 10
+     - 50.4
+     - Vertical half of the core ring (4 um from the core, 5 um spacing) and vertical stripes, joined to
        the supply pads.
    * - TopMetal2
-     - 10, 6
-     - 75.6
+     - 15, 10
+     - whole rows, about 20
      - Horizontal half of the core ring and horizontal stripes.
    * - Metal5
      - 3
@@ -206,12 +235,38 @@ Power grid
      - 3.78
      - Rails along the standard cell rows, joined to TopMetal1.
 
-TopMetal1 and TopMetal2 run in their preferred directions in the kit. The stripe pitch is 20 rows. The
-macros' VDDARRAY! pins join VDD.
+TopMetal1 and TopMetal2 run in their preferred directions in the kit. The horizontal stripes are spread
+over the core's height: their number is the core height over 20 rows, rounded, their pitch a whole number
+of rows, and the set is centred between the south and north rings. The core of 892.08 um gets 12 stripes
+at 71.82 um, the core of 729.54 um gets 10. The macros' VDDARRAY! pins join VDD.
 
 The static IR drop limit is 2% per rail at 1.25 times the peak power, and the peak is the sustained
 six-times workload's. Drop scales with current, so the limit at the workload's own power is 2% / 1.25 =
 1.6%, or 19.2 mV of the 1.2 V supply. The chip is one level, so the whole limit belongs to it.
+
+``make ir-estimate`` solves the static drop of VDD and VSS on the placed design at the default activity
+and scales it to the workload's power, 67.4 mW at release 1.2's sign-off. The grid's straps join the pad
+ring on the east and west edges and near the corners only, and no strap meets a south supply pad, so
+each pad is fed at the strap end nearest to it and the resistance of the pad ring's rails is left out.
+
+.. list-table:: Static IR drop estimate at 67.4 mW (``make ir-estimate``)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Outline
+     - VDD
+     - VSS
+   * - Release 1.2's netlist, core 892.08 um
+     - 8.49 mV, 0.71%
+     - 6.31 mV, 0.53%
+   * - 620,000 um2, core 729.54 um
+     - 7.86 mV, 0.66%
+     - 6.67 mV, 0.56%
+
+Both are under the 1.6% limit even though the south pads feed the grid only through the pad ring. A strap
+from the core ring to each south supply pad is still missing. In the pad cell's LEF the VSS rail lies
+between the core side and the VDD rail on both top layers, so a VDD strap from the ring would cross it,
+and how the south pads are to be joined is open.
 
 Signals use Metal1 to Metal5. Metal1 serves the cell pins and their access, and the router's signal
 layers are Metal2 to Metal5. TopMetal1 and TopMetal2 carry only supply.

@@ -1,6 +1,7 @@
 # The routed DEF extracted as sign-off extracts it, in the open tool: the layout tool's own extractor also
 # couples each wire to the pin and blockage metal of the cells and macros beside it, which gave short nets
-# 10% more capacitance and the slow corner's setup slack 0.11 ns less than sign-off (runs/outline_2_0.rst).
+# 10% more capacitance and the slow corner's setup slack 0.11 ns less than sign-off (run record Release 2.0
+# outline and routed parasitics).
 # Fresh LEF views keep the cuts' resistances that the platform's wire estimate lowers.
 set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2

@@ -111,6 +111,16 @@ capacity. Area is the standard cells and macros over the core.
      - 0 router violations; sign-off drc clean with the main, extra and density rules; LVS clean
      - 974,832 um2 cells, 52.05%
      - SIGNOFF OPEN: routing:top_layer (tool) only, 31 passed, faults 3 of 3; target exit 0
+   * - d92dfc6
+     - release 1.2's netlist on the release 2.0 outline (core height from the netlist): ``make outline``,
+       ``make route-stages``, sign-off's slack check alone on the routed DEF
+     - +0.311 (sign-off, slow, func, mbist, jtag); +0.312 in the flow's routed timing; +0.311 at global route
+     - 0
+     - +0.060 (sign-off, fast); +0.225 slow
+     - 0 (77 edges over the adjusted capacity)
+     - 0 router violations; no GDS or DRC run
+     - 53.3% placed; die 4,205.00 x 1,632.08 um
+     - Release 2.0 outline and routed parasitics
 
 Placed slack per mode at commit d7e78fb (``make report-modes``, ideal clocks, slow corner):
 
