@@ -44,6 +44,11 @@ floorplan check failed on utilization alone (``FAIL utilization 64.9% within 50%
 The crowded gcells of both runs lie in the trial lanes' rows above ``u_coef0``. The IR figures are the
 estimate of ``make ir-estimate`` at 67.4 mW, which feeds each pad at the strap end nearest to it.
 
+Placed slack of every mode on the first outline (``make report-modes``, slow corner, ideal clocks): core_clk
+setup +0.488 ns in func, mbist and jtag and +18.337 ns in shift and capture, io_clk +5.120 ns in func.
+Hold reads -0.428 ns on core_clk and -0.345 ns on io_clk with ideal clocks, at the SRAM inputs, which the
+tree's early macro clocks and hold repair cover (+0.058 ns after routing, below).
+
 The first outline was then taken through the clock tree and routing (``make route-stages``): 1,900 diodes
 at the macros, 0 router violations, 0 antenna violations, 167,857 components with fill.
 
