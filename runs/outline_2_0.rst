@@ -41,7 +41,9 @@ Slack is core_clk's at the slow corner, with scan flops, clock gates, the SDC's 
 uncertainty, on placement estimates and on the global routes of ``make route-estimate``. The second run
 put release 1.2's cells into a core sized for 31,000 cells of 20 um2, at 65% utilization, so its
 floorplan check failed on utilization alone (``FAIL utilization 64.9% within 50% to 60%``), as it must.
-The crowded gcells of both runs lie in the trial lanes' rows above ``u_coef0``. The IR figures are the
+The crowded gcells of both runs lie in the trial lanes' rows above ``u_coef0``, and most are crowded
+across north-south wires (56 of the 65 reported gcells in the first run, 86 of 99 in the second), which
+fits the known risk: the strips block Metal1 to Metal4, so those wires all cross in the rows between them. The IR figures are the
 estimate of ``make ir-estimate`` at 67.4 mW, which feeds each pad at the strap end nearest to it.
 
 Placed slack of every mode on the first outline (``make report-modes``, slow corner, ideal clocks): core_clk
