@@ -165,7 +165,45 @@ ccs`` in both logs).
      - +0.001, 0.000
 
 Hold is +0.225 ns at the slow corner and +0.058 ns at the fast one in every mode after the fix, against
-+0.225 and +0.060 in sign-off. Every mode now agrees with sign-off within 2 ps, so the 0.19 ns that the
++0.225 and +0.060 in sign-off.
+
+The second outline, release 1.2's cells in the core for 620,000 um2 at 65%, was routed the same way
+(``make PNR=build/pnr_area ROUTE=build/route_area CORE_CELL_AREA=620000 route-stages``, 0 router
+violations) and timed by sign-off's slack check with a configuration of its own
+(``--out build/signoff/outline_area_slack``: ``setup_slack_ns=0.32106 hold_slack_ns=0.057623``).
+
+.. list-table:: Worst slack (ns) of the second outline, the flow after the fix against sign-off
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Mode, corner
+     - Flow setup, hold
+     - Sign-off setup, hold
+     - Largest difference
+   * - func and jtag slow
+     - +0.320, +0.095
+     - +0.321, +0.095
+     - 0.001
+   * - func and jtag fast
+     - +4.764, +0.058
+     - +4.764, +0.058
+     - 0.000
+   * - shift and capture slow
+     - +16.189, +0.095
+     - +16.189, +0.095
+     - 0.000
+   * - shift and capture fast
+     - +17.492, +0.058
+     - +17.492, +0.058
+     - 0.000
+   * - mbist slow
+     - +0.320, +0.219
+     - +0.321, +0.219
+     - 0.001
+   * - mbist fast
+     - +2.330, +0.065
+     - +2.330, +0.065
+     - 0.000 Every mode now agrees with sign-off within 2 ps, so the 0.19 ns that the
 0.5 ns margin was to cover is gone from the flow's routed reading, and a repair on these parasitics aims
 at sign-off's figure.
 
