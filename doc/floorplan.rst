@@ -266,7 +266,9 @@ each pad is fed at the strap end nearest to it and the resistance of the pad rin
 Both are under the 1.6% limit even though the south pads feed the grid only through the pad ring. A strap
 from the core ring to each south supply pad is still missing. In the pad cell's LEF the VSS rail lies
 between the core side and the VDD rail on both top layers, so a VDD strap from the ring would cross it,
-and how the south pads are to be joined is open.
+and how the south pads are to be joined is open. A one-off estimate on the release 1.2 outline with
+each south pad fed at the ring right above it, as such straps would feed it, read 0.45% on VDD and
+0.41% on VSS.
 
 Signals use Metal1 to Metal5. Metal1 serves the cell pins and their access, and the router's signal
 layers are Metal2 to Metal5. TopMetal1 and TopMetal2 carry only supply.
