@@ -90,9 +90,12 @@ pnr: $(PNR)/place_detail.odb
 $(STAGES): %: $(PNR)/%.odb
 
 # global routes of the placed design, for overflow and slack on routed wires
-route-estimate: $(PNR)/place_detail.odb
-	$(LAYOUT_RUN) flow/route_estimate.tcl > $(PNR)/route_estimate.log 2>&1 || (tail -20 $(PNR)/route_estimate.log; exit 1)
-	@grep -h "^route_estimate:" $(PNR)/route_estimate.log
+route-estimate: $(PNR)/route_estimate.log
+	@grep -h "^route_estimate:" $<
+
+$(PNR)/route_estimate.log: $(PNR)/place_detail.odb flow/route_estimate.tcl
+	$(LAYOUT_RUN) flow/route_estimate.tcl > $@.new 2>&1 || (tail -20 $@.new; exit 1)
+	mv $@.new $@
 
 # static drop on VDD and VSS of the placed design, fed where the grid's straps join the pad ring, at the
 # default activity scaled to the workload's power (release 1.2's sign-off figure)
@@ -106,8 +109,7 @@ ir-estimate: $(PNR)/place_detail.odb
 $(PNR)/placed.png: $(PNR)/place_detail.odb flow/picture.tcl
 	PICTURE_DEF=$(PNR)/place_detail.def PICTURE_PNG=$@ PICTURE_WIDTH=2000 $(VIEWER_RUN) flow/picture.tcl > $(PNR)/placed_picture.log 2>&1
 
-$(PNR)/congestion.png: $(PNR)/place_detail.odb flow/picture.tcl
-	$(MAKE) route-estimate
+$(PNR)/congestion.png: $(PNR)/route_estimate.log flow/picture.tcl
 	PICTURE_DEF=$(PNR)/place_detail.def PICTURE_PNG=$@ PICTURE_WIDTH=2000 PICTURE_CONGESTION=$(PNR)/route_estimate_congestion.rpt \
 	  $(VIEWER_RUN) flow/picture.tcl > $(PNR)/congestion_picture.log 2>&1
 	@grep -h "^picture:" $(PNR)/congestion_picture.log
