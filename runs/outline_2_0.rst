@@ -55,6 +55,11 @@ setup +0.488 ns in func, mbist and jtag and +18.337 ns in shift and capture, io_
 Hold reads -0.428 ns on core_clk and -0.345 ns on io_clk with ideal clocks, at the SRAM inputs, which the
 tree's early macro clocks and hold repair cover (+0.058 ns after routing, below).
 
+The floorplan's new guard was seen to stop a core too shallow for the side pads:
+``make PNR=build/pnr_bad CORE_CELL_AREA=0 floorplan`` sized the core for the macros alone (385.56 um) and
+ended with ``IO_EAST: 7 pads need 595 um, the edge has 486 um``. With these pads the macro stage's guard
+against strips whose halos meet cannot be reached, since the pads stop the floorplan first.
+
 The first outline was then taken through the clock tree and routing (``make route-stages``): 1,900 diodes
 at the macros, 0 router violations, 0 antenna violations, 167,857 components with fill.
 
