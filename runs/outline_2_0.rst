@@ -43,10 +43,13 @@ put release 1.2's cells into a core sized for 31,000 cells of 20 um2, at 65% uti
 floorplan check failed on utilization alone (``FAIL utilization 64.9% within 50% to 60%``), as it must.
 The crowded gcells of both runs lie in the trial lanes' rows above ``u_coef0``, and most are crowded
 across north-south wires (56 of the 65 reported gcells in the first run, 86 of 99 in the second), which
-fits the known risk: the strips block Metal1 to Metal4, so those wires all cross in the rows between them. The IR figures are the
-estimate of ``make ir-estimate`` at 67.4 mW, which feeds each pad at the strap end nearest to it. No
-strap of the grid meets a south supply pad, so the three south VDD pads and three south VSS pads fall
-back on the straps at the east and west ends of the edge. A one-off session on the first outline with a
+fits the known risk: the strips block Metal1 to Metal4, so those wires all cross in the rows between
+them. Since the check stopped ``make outline`` in the second run, its IR estimate and pictures were made
+by their own targets with the same settings.
+
+The IR figures are the estimate of ``make ir-estimate`` at 67.4 mW, which feeds each pad at the strap end
+nearest to it. No strap of the grid meets a south supply pad, so the three south VDD pads and three south
+VSS pads fall back on the straps at the east and west ends of the edge. A one-off session on the first outline with a
 source added on the ring above each south pad, as straps there would give, read 5.35 mV (0.45%) on VDD
 and 4.96 mV (0.41%) on VSS.
 
