@@ -216,8 +216,9 @@ violations) and timed by sign-off's slack check with a configuration of its own
      - +2.330, +0.065
      - +2.330, +0.065
      - 0.000 Every mode now agrees with sign-off within 2 ps, so the 0.19 ns that the
-0.5 ns margin was to cover is gone from the flow's routed reading, and a repair on these parasitics aims
-at sign-off's figure.
+0.5 ns margin was to cover is gone from the flow's routed reading, and a repair that reads these
+parasitics aims at sign-off's figure. The one repair on routed wires, the ECO stage, still reads its own
+extraction (below).
 
 Not changed
 -----------
