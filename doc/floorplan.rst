@@ -264,9 +264,10 @@ each pad is fed at the strap end nearest to it and the resistance of the pad rin
      - 6.67 mV, 0.56%
 
 Both are under the 1.6% limit even though the south pads feed the grid only through the pad ring. A strap
-from the core ring to each south supply pad is still missing. In the pad cell's LEF the VSS rail lies
-between the core side and the VDD rail on both top layers, so a VDD strap from the ring would cross it,
-and how the south pads are to be joined is open. A one-off estimate on the release 1.2 outline with
+from the core ring to each south supply pad is still missing. In the pads' LEF the pad ring's VSS rail
+lies nearer the core than its VDD rail on TopMetal1, so the VDD pad's pin can be reached only by a
+vertical strap on TopMetal2, against that layer's preferred direction. The grid generator laid no strap
+there for either rail, and how the south pads are to be joined is open. A one-off estimate on the release 1.2 outline with
 each south pad fed at the ring right above it, as such straps would feed it, read 0.45% on VDD and
 0.41% on VSS.
 
