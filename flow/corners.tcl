@@ -127,9 +127,9 @@ proc report_slack {stage} {
   }
 }
 
-# Routed wires are timed on the open extractor's SPEF of the routed DEF (flow/route_rc.tcl), which is
-# sign-off's. The kit's rules hold one nominal model, and sign-off scales its capacitance by 1.12 at the
-# slow corner and 0.88 at the fast one through the file's unit line, which is done here the same way.
+# routed wires are timed on the open extractor's SPEF of the routed DEF, which is sign-off's; the kit's
+# rules hold one nominal model, and sign-off scales its capacitance by 1.12 at the slow corner and 0.88 at
+# the fast one through the file's unit line, which is done here the same way
 set rc_scale {slow 1.12 fast 0.88}
 
 proc read_routed_parasitics {nominal} {

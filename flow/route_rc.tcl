@@ -1,8 +1,3 @@
-# The routed DEF extracted as sign-off extracts it, in the open tool: the layout tool's own extractor also
-# couples each wire to the pin and blockage metal of the cells and macros beside it, which gave short nets
-# 10% more capacitance and the slow corner's setup slack 0.11 ns less than sign-off (run record Release 2.0
-# outline and routed parasitics).
-# Fresh LEF views keep the cuts' resistances that the platform's wire estimate lowers.
 set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
@@ -21,6 +16,8 @@ read_lef [view lef sg13g2_io bondpad_70x70.lef]
 foreach master {RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
   read_lef [view lef sg13g2_sram $master.lef]
 }
+
+# fresh views keep the cuts' resistances that the platform's wire estimate lowers tenfold
 read_def $::env(RC_DEF)
 
 foreach layer [[ord::get_db_tech] getLayers] {
@@ -29,7 +26,10 @@ foreach layer [[ord::get_db_tech] getLayers] {
   }
 }
 
-# the kit's reference rules hold a nominal model only
+# this runs in the open tool, as sign-off does, since the layout tool's own extractor also couples each
+# wire to the pin and blockage metal of the cells and macros beside it: short nets got 10% more
+# capacitance and the slow corner 0.11 ns less setup slack than sign-off (run record Release 2.0 outline
+# and routed parasitics). The kit's reference rules hold a nominal model only.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 write_spef $::env(RC_SPEF)
