@@ -11,7 +11,8 @@ first outline, and the correlation of the flow's routed timing with sign-off's.
 Runs
 ----
 
-All figures come from the scripts of commit d92dfc6, on two cores (``LAYOUT_THREADS=2``, pinned with
+All figures come from the scripts of commit d92dfc6 (the first outline's routed timing and IR estimate were
+repeated at 52923ef with the same figures), on two cores (``LAYOUT_THREADS=2``, pinned with
 ``taskset``).
 
 .. list-table::
