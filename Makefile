@@ -13,10 +13,12 @@ SDC ?= constraints/func.sdc
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 RTL := $(sort $(wildcard rtl/*.sv))
 
-# the core height, frozen at RTL freeze: rounded up to 245 rows of 3.78 um (926.10 um), of which the
-# floorplan fills 244 with rows; the routed standard cells (fill and decap aside) and macros then fill 52%
-# of the core (runs/README.rst); empty, it is computed from the netlist for 52% before routing
-CORE_HEIGHT ?= 925.0
+# the core height in um, set at RTL freeze; empty, the floorplan computes it from the netlist for 52%
+# utilization (Floorplan and power, Core height)
+CORE_HEIGHT ?=
+
+# development only: a cell area in um2, scan flops counted, that sizes the core in place of the netlist's
+CORE_CELL_AREA ?=
 
 export SYN_BUILD := $(SYN)
 export PNR_BUILD := $(PNR)
@@ -25,7 +27,10 @@ export PNR_SDC := $(SDC)
 ifneq ($(CORE_HEIGHT),)
 export PNR_CORE_HEIGHT := $(CORE_HEIGHT)
 endif
-SETTINGS := $(NETLIST) $(SDC) $(CORE_HEIGHT)
+ifneq ($(CORE_CELL_AREA),)
+export PNR_CELL_AREA := $(CORE_CELL_AREA)
+endif
+SETTINGS := $(NETLIST) $(SDC) $(CORE_HEIGHT) $(CORE_CELL_AREA)
 
 STAGES := floorplan macros scan_swap pdn place_global scan_stitch place_detail
 
@@ -81,7 +86,7 @@ place_detail_inputs := $(common_inputs) flow/place_detail.tcl $(PNR)/scan_stitch
 
 $(BUILD)/%.sig: $$($$(notdir $$*)_inputs) FORCE
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(filter-out FORCE,$^); echo "$(SETTINGS)"; } | sha256sum > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(if $(filter synth,$(notdir $*)),,$(SETTINGS))"; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(PNR)/%.odb: $(PNR)/%.sig
@@ -93,9 +98,36 @@ pnr: $(PNR)/place_detail.odb
 $(STAGES): %: $(PNR)/%.odb
 
 # global routes of the placed design, for overflow and slack on routed wires
-route-estimate: $(PNR)/place_detail.odb
-	$(LAYOUT_RUN) flow/route_estimate.tcl > $(PNR)/route_estimate.log 2>&1 || (tail -20 $(PNR)/route_estimate.log; exit 1)
-	@grep -h "^route_estimate:" $(PNR)/route_estimate.log
+route-estimate: $(PNR)/route_estimate.log
+	@grep -h "^route_estimate:" $<
+
+$(PNR)/route_estimate.log: $(PNR)/place_detail.odb flow/route_estimate.tcl
+	$(LAYOUT_RUN) flow/route_estimate.tcl > $@.new 2>&1 || (tail -20 $@.new; exit 1)
+	mv $@.new $@
+
+# static drop on VDD and VSS of the placed design, fed where the grid's straps join the pad ring, at the
+# default activity scaled to the workload's power (release 1.2's sign-off figure)
+IR_WORKLOAD_MW ?= 67.4
+.PHONY: ir-estimate outline
+ir-estimate: $(PNR)/place_detail.odb
+	IR_WORKLOAD_MW=$(IR_WORKLOAD_MW) $(LAYOUT_RUN) flow/ir_estimate.tcl > $(PNR)/ir_estimate.log 2>&1 || (tail -20 $(PNR)/ir_estimate.log; exit 1)
+	@grep -h "^ir_estimate:" $(PNR)/ir_estimate.log
+
+# the placed layout and the global route's crowded gcells, drawn over the macros and pads
+$(PNR)/placed.png: $(PNR)/place_detail.odb flow/picture.tcl
+	PICTURE_DEF=$(PNR)/place_detail.def PICTURE_PNG=$@ PICTURE_WIDTH=2000 $(VIEWER_RUN) flow/picture.tcl > $(PNR)/placed_picture.log 2>&1
+
+$(PNR)/congestion.png: $(PNR)/route_estimate.log flow/picture.tcl
+	PICTURE_DEF=$(PNR)/place_detail.def PICTURE_PNG=$@ PICTURE_WIDTH=2000 PICTURE_CONGESTION=$(PNR)/route_estimate_congestion.rpt \
+	  $(VIEWER_RUN) flow/picture.tcl > $(PNR)/congestion_picture.log 2>&1
+	@grep -h "^picture:" $(PNR)/congestion_picture.log
+
+# release 2.0's outline in one command, on the netlist of the frozen RTL: the core height computed for 52%,
+# the stages, global routes, the floorplan check, the IR estimate and both pictures
+outline:
+	$(MAKE) CORE_HEIGHT= synth pnr route-estimate check-floorplan ir-estimate $(PNR)/placed.png $(PNR)/congestion.png
+	@grep -h "^floorplan: \(core\|die\)\|^macros:\|^pdn:" $(PNR)/floorplan.log $(PNR)/macros.log $(PNR)/pdn.log
+	@grep -h "GRT-9010\|^route_estimate: core_clk" $(PNR)/route_estimate.log
 
 # every stage read the constraints without a miss
 check-logs: $(PNR)/place_detail.odb
@@ -260,7 +292,16 @@ $(ROUTE)/%.odb: $(ROUTE)/%.sig
 	$(ROUTE_RUN) flow/$*.tcl > $(ROUTE)/$*.log 2>&1 || (tail -20 $(ROUTE)/$*.log; exit 1)
 	@grep -h "^$*[a-z_]*:" $(ROUTE)/$*.log || true
 
-route-stages: $(ROUTE)/route.odb
+route-stages: $(ROUTE)/route.odb $(ROUTE)/route_timing.log
+
+# routed wires extracted in the open tool as sign-off extracts them, then every mode timed at both corners
+$(ROUTE)/route_rc.spef: $(ROUTE)/route.odb flow/route_rc.tcl
+	RC_DEF=$(ROUTE)/route.def RC_SPEF=$@ $(VIEWER_RUN) flow/route_rc.tcl > $(ROUTE)/route_rc.log 2>&1 || (tail -20 $(ROUTE)/route_rc.log; exit 1)
+
+$(ROUTE)/route_timing.log: $(ROUTE)/route_rc.spef flow/route_timing.tcl $(route_inputs_common)
+	ROUTE_TEST_SDC="$(ROUTE_TEST_SDC) constraints/mbist.sdc constraints/jtag.sdc" $(ROUTE_RUN) flow/route_timing.tcl > $@.new 2>&1 || (tail -20 $@.new; exit 1)
+	mv $@.new $@
+	@grep -h "^route:" $@
 
 $(ROUTE_STAGES): %: $(ROUTE)/%.odb
 
