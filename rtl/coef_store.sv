@@ -8,9 +8,11 @@ module coef_store (
   input  logic [63:0] expand_wr_data,
 
   input  logic        convert_wr_req,
+  input  logic        convert_rd,
   output logic        convert_wr_grant,
   input  logic [8:0]  convert_wr_addr,
   input  logic [63:0] convert_wr_data,
+  output logic [63:0] convert_rdata,
 
   input  logic        fill_seg_start,
   input  logic        fill_seg_done,
@@ -46,9 +48,12 @@ module coef_store (
   logic        fill_bank;
   logic        refit_bank;
   logic        fill_open;
-  logic        convert_first;
   logic        fill_writable;
   logic        write_en;
+  logic        fill_read;
+  logic        fill_access;
+  logic        fill_bank_q1;
+  logic        fill_bank_q2;
   logic [8:0]  write_addr;
   logic [63:0] write_data;
   logic [8:0]  fill_config;
@@ -56,21 +61,16 @@ module coef_store (
   logic        refit_bank_q1;
   logic [5:0]  refit_bank_q2;
 
-  // fill side arbitration
+  // fill side arbitration: the converter's accesses are paced by its multiply-accumulate pipeline, so they
+  // go first, and the expander's writes take the cycles between them
   assign fill_writable = fill_open && !bank_full[fill_bank];
-  assign expand_wr_grant = fill_writable && expand_wr_req && !(convert_wr_req && convert_first);
-  assign convert_wr_grant = fill_writable && convert_wr_req && !(expand_wr_req && !convert_first);
-  assign write_en = expand_wr_grant || convert_wr_grant;
+  assign expand_wr_grant = fill_writable && expand_wr_req && !convert_wr_req;
+  assign convert_wr_grant = fill_writable && convert_wr_req;
+  assign write_en = expand_wr_grant || (convert_wr_grant && !convert_rd);
+  assign fill_read = convert_wr_grant && convert_rd;
+  assign fill_access = write_en || fill_read;
   assign write_addr = convert_wr_grant ? convert_wr_addr : expand_wr_addr;
   assign write_data = convert_wr_grant ? convert_wr_data : expand_wr_data;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      convert_first <= 1'b0;
-    end else if (expand_wr_req && convert_wr_req && fill_writable) begin
-      convert_first <= !convert_first;
-    end
-  end
 
   // bank ownership
   always_ff @(posedge clk or negedge rst_n) begin
@@ -121,17 +121,18 @@ module coef_store (
   assign refit_qno_min = bank_config[refit_bank][7:4];
   assign refit_sta_out = bank_config[refit_bank][3:0];
 
-  // the refit side reads only a full bank and the fill side writes only an empty one
+  // the refit side reads only a full bank and the fill side writes and reads only an empty one; the
+  // converter's reads of its scratch words are fill side accesses
   assign coef0_wen = fill_bank == 1'b0 && write_en;
-  assign coef0_ren = refit_bank == 1'b0 && refit_rd_en;
+  assign coef0_ren = (refit_bank == 1'b0 && refit_rd_en) || (fill_bank == 1'b0 && fill_read);
   assign coef0_men = coef0_wen || coef0_ren;
-  assign coef0_addr = coef0_wen ? write_addr : refit_rd_addr;
+  assign coef0_addr = (fill_bank == 1'b0 && fill_access) ? write_addr : refit_rd_addr;
   assign coef0_wdata = write_data;
 
   assign coef1_wen = fill_bank == 1'b1 && write_en;
-  assign coef1_ren = refit_bank == 1'b1 && refit_rd_en;
+  assign coef1_ren = (refit_bank == 1'b1 && refit_rd_en) || (fill_bank == 1'b1 && fill_read);
   assign coef1_men = coef1_wen || coef1_ren;
-  assign coef1_addr = coef1_wen ? write_addr : refit_rd_addr;
+  assign coef1_addr = (fill_bank == 1'b1 && fill_access) ? write_addr : refit_rd_addr;
   assign coef1_wdata = write_data;
 
   // read data select follows the bank of the request
@@ -139,11 +140,17 @@ module coef_store (
     if (!rst_n) begin
       refit_bank_q1 <= 1'b0;
       refit_bank_q2 <= 6'd0;
+      fill_bank_q1 <= 1'b0;
+      fill_bank_q2 <= 1'b0;
     end else begin
       refit_bank_q1 <= refit_bank;
       refit_bank_q2 <= {6{refit_bank_q1}};
+      fill_bank_q1 <= fill_bank;
+      fill_bank_q2 <= fill_bank_q1;
     end
   end
+
+  assign convert_rdata = fill_bank_q2 ? coef1_rdata : coef0_rdata;
 
   // six copies of the select, one for each run of about eleven bits, so no single flop drives all 64 read
   // multiplexers that feed the six trial lanes

@@ -170,8 +170,17 @@ module dvt_core #(
   wire        chroma_wr_en;
   wire [7:0]  chroma_wr_addr;
   wire [31:0] chroma_wr_data;
-  wire        chroma_rd_en;
-  wire [7:0]  chroma_rd_addr;
+  wire        chroma_a_rd_en;
+  wire [7:0]  chroma_a_rd_addr;
+  wire        chroma_a_en;
+  wire        chroma_a_ren;
+  wire [7:0]  chroma_a_addr;
+  wire        chroma_b_en;
+  wire        chroma_b_wen;
+  wire [7:0]  chroma_b_addr;
+  wire [31:0] chroma_b_wdata;
+  wire [31:0] chroma_b_bm;
+  wire        chroma_b_ren;
   wire [31:0] chroma_a_rdata;
   wire [31:0] chroma_b_rdata;
 
@@ -332,12 +341,18 @@ module dvt_core #(
     .b_bist_bm({16{1'b1}})
   );
 
+  // port A: the expander's write wins, and the converter reads its own slot in the other cycles
+  assign chroma_a_en = chroma_wr_en | chroma_a_rd_en;
+  assign chroma_a_ren = chroma_a_rd_en & ~chroma_wr_en;
+  assign chroma_a_addr = chroma_wr_en ? chroma_wr_addr : chroma_a_rd_addr;
+  assign chroma_b_ren = chroma_b_en & ~chroma_b_wen;
+
   sram_2p_256x32 u_chroma (
     .a_clk(core_clk),
-    .a_men(chroma_wr_en),
+    .a_men(chroma_a_en),
     .a_wen(chroma_wr_en),
-    .a_ren(1'b0),
-    .a_addr(chroma_wr_addr),
+    .a_ren(chroma_a_ren),
+    .a_addr(chroma_a_addr),
     .a_wdata(chroma_wr_data),
     .a_bm({32{1'b1}}),
     .a_rdata(chroma_a_rdata),
@@ -349,12 +364,12 @@ module dvt_core #(
     .a_bist_wdata({32{bist_data}}),
     .a_bist_bm({32{1'b1}}),
     .b_clk(core_clk),
-    .b_men(chroma_rd_en),
-    .b_wen(1'b0),
-    .b_ren(chroma_rd_en),
-    .b_addr(chroma_rd_addr),
-    .b_wdata(32'd0),
-    .b_bm({32{1'b1}}),
+    .b_men(chroma_b_en),
+    .b_wen(chroma_b_wen),
+    .b_ren(chroma_b_ren),
+    .b_addr(chroma_b_addr),
+    .b_wdata(chroma_b_wdata),
+    .b_bm(chroma_b_bm),
     .b_rdata(chroma_b_rdata),
     .b_bist_en(bist_en),
     .b_bist_men(bist_men_b_short),
@@ -668,6 +683,8 @@ module dvt_core #(
   wire        convert_wr_grant;
   wire [8:0]  convert_wr_addr;
   wire [63:0] convert_wr_data;
+  wire        convert_rd;
+  wire [63:0] convert_rdata;
 
   chroma_conv u_chroma_conv (
     .clk(core_clk),
@@ -681,13 +698,22 @@ module dvt_core #(
     .pair_modes(pair_modes),
     .pair_classes(pair_classes),
     .pair_release(pair_release),
-    .chroma_rd_en(chroma_rd_en),
-    .chroma_rd_addr(chroma_rd_addr),
+    .chroma_en(chroma_b_en),
+    .chroma_wen(chroma_b_wen),
+    .chroma_addr(chroma_b_addr),
+    .chroma_wdata(chroma_b_wdata),
+    .chroma_bm(chroma_b_bm),
     .chroma_rdata(chroma_b_rdata),
+    .chroma_a_rd_en(chroma_a_rd_en),
+    .chroma_a_rd_addr(chroma_a_rd_addr),
+    .chroma_a_busy(chroma_wr_en),
+    .chroma_a_rdata(chroma_a_rdata),
     .fill_wr_req(convert_wr_req),
+    .fill_rd(convert_rd),
     .fill_wr_grant(convert_wr_grant),
     .fill_wr_addr(convert_wr_addr),
     .fill_wr_data(convert_wr_data),
+    .fill_rdata(convert_rdata),
     .chroma_done(chroma_done)
   );
 
@@ -709,9 +735,11 @@ module dvt_core #(
     .expand_wr_addr(expand_wr_addr),
     .expand_wr_data(expand_wr_data),
     .convert_wr_req(convert_wr_req),
+    .convert_rd(convert_rd),
     .convert_wr_grant(convert_wr_grant),
     .convert_wr_addr(convert_wr_addr),
     .convert_wr_data(convert_wr_data),
+    .convert_rdata(convert_rdata),
     .fill_seg_start(fill_seg_start),
     .fill_seg_done(fill_seg_done),
     .fill_encode_en(cfg_encode_en),

@@ -3,151 +3,126 @@ module mac_unit #(
   parameter int MW = 14,
   parameter int AW = 29,
   parameter int TW = 16,
-  parameter int OW = 16,
-  parameter int FRAC = 12
+  parameter int FRAC = 12,
+  parameter bit PAIR = 1'b1
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 test_mode,
 
-  input  logic                 merge,
-  input  logic                 odd,
-  input  logic signed [XW-1:0] source,
+  input  logic signed [XW-1:0] x,
   input  logic signed [MW-1:0] m,
-
-  input  logic                 vertical,
+  input  logic                 operand_en,
+  input  logic                 product_en,
+  input  logic                 accumulate_en,
   input  logic                 first,
-  input  logic                 ta_en,
-  input  logic                 pq_en,
-  input  logic                 h_en,
-  input  logic                 h_last,
+  input  logic                 hold_en,
+  input  logic                 pair_en,
 
-  output logic [OW-1:0]        result [8]
+  output logic [AW-FRAC-1:0]   held,
+  output logic [TW-1:0]        held_a,
+  output logic [TW-1:0]        held_b
 );
 
   localparam logic signed [AW-1:0] HALF = AW'(1) <<< (FRAC - 1);
-  localparam logic signed [AW-1:0] O_MAX = AW'((1 << (OW - 1)) - 1);
-  localparam logic signed [AW-1:0] O_MIN = -AW'(1 << (OW - 1));
 
-  logic signed [XW-1:0] x;
-  logic signed [XW-1:0] x_q;
   logic signed [MW-1:0] m_q;
   logic signed [AW-1:0] product;
-  logic signed [AW-1:0] v_acc;
-  logic signed [AW-1:0] base;
+  logic signed [AW-1:0] acc;
   logic signed [AW-1:0] sum;
-  logic signed [AW-1:0] scaled;
-  logic signed [AW-1:0] h_final;
-  logic signed [TW-1:0] t_round;
-  logic signed [TW-1:0] ta;
-  logic signed [TW:0]   p;
-  logic signed [TW:0]   q;
-  logic signed [AW-1:0] chain [8];
-  logic                 ta_clk;
-  logic                 pq_clk;
-  logic                 chain_clk;
+  logic                 operand_clk;
+  logic                 product_clk;
+  logic                 acc_clk;
+  logic                 hold_clk;
 
-  // the merge takes this unit's own row of the vertical results
-  assign x = merge ? (odd ? XW'(q) : XW'(p)) : source;
+  // the operand x is registered once for all units; each unit registers its own coefficient
+  clk_gate u_operand_gate (
+    .clk(clk),
+    .enable(operand_en),
+    .test_enable(test_mode),
+    .gated_clk(operand_clk)
+  );
 
-  // operands and product run every cycle; only valid steps are accumulated
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge operand_clk or negedge rst_n) begin
     if (!rst_n) begin
-      x_q <= '0;
       m_q <= '0;
+    end else begin
+      m_q <= m;
+    end
+  end
+
+  clk_gate u_product_gate (
+    .clk(clk),
+    .enable(product_en),
+    .test_enable(test_mode),
+    .gated_clk(product_clk)
+  );
+
+  always_ff @(posedge product_clk or negedge rst_n) begin
+    if (!rst_n) begin
       product <= '0;
     end else begin
-      x_q <= x;
-      m_q <= m;
-      product <= AW'(x_q * m_q);
+      product <= AW'(x * m_q);
     end
   end
 
-  // one adder for both passes, the rounding half enters with the first product
-  assign base = first ? HALF : (vertical ? v_acc : chain[0]);
-  assign sum = base + product;
-  assign scaled = sum >>> FRAC;
-  assign t_round = TW'(v_acc >>> FRAC);
+  // the rounding half enters with the first product of each sum
+  assign sum = (first ? HALF : acc) + product;
 
-  // the vertical sum is read only on the cycle after a pass ends
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      v_acc <= '0;
-    end else begin
-      v_acc <= sum;
-    end
-  end
-
-  clk_gate u_ta_gate (
+  clk_gate u_acc_gate (
     .clk(clk),
-    .enable(ta_en),
+    .enable(accumulate_en),
     .test_enable(test_mode),
-    .gated_clk(ta_clk)
+    .gated_clk(acc_clk)
   );
 
-  clk_gate u_pq_gate (
+  always_ff @(posedge acc_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc <= '0;
+    end else begin
+      acc <= sum;
+    end
+  end
+
+  // rounded sum of a vertical pass of source A, or of a merge row before saturation
+  clk_gate u_hold_gate (
     .clk(clk),
-    .enable(pq_en),
+    .enable(hold_en),
     .test_enable(test_mode),
-    .gated_clk(pq_clk)
+    .gated_clk(hold_clk)
   );
 
-  always_ff @(posedge ta_clk or negedge rst_n) begin
+  always_ff @(posedge hold_clk or negedge rst_n) begin
     if (!rst_n) begin
-      ta <= '0;
+      held <= '0;
     end else begin
-      ta <= t_round;
+      held <= sum[AW-1:FRAC];
     end
   end
 
-  always_ff @(posedge pq_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      p <= '0;
-      q <= '0;
-    end else begin
-      p <= (TW + 1)'(ta) + (TW + 1)'(t_round);
-      q <= (TW + 1)'(ta) - (TW + 1)'(t_round);
-    end
-  end
+  // both sources of one column, kept for the store writes while the next column runs
+  if (PAIR) begin : gen_pair
+    logic pair_clk;
 
-  // merge sums of the eight output columns rotate through the chain
-  always_comb begin
-    h_final = sum;
-    if (h_last) begin
-      if (scaled > O_MAX) begin
-        h_final = O_MAX;
-      end else if (scaled < O_MIN) begin
-        h_final = O_MIN;
+    clk_gate u_pair_gate (
+      .clk(clk),
+      .enable(pair_en),
+      .test_enable(test_mode),
+      .gated_clk(pair_clk)
+    );
+
+    always_ff @(posedge pair_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        held_a <= '0;
+        held_b <= '0;
       end else begin
-        h_final = scaled;
+        held_a <= held[TW-1:0];
+        held_b <= sum[TW+FRAC-1:FRAC];
       end
     end
-  end
-
-  clk_gate u_chain_gate (
-    .clk(clk),
-    .enable(h_en),
-    .test_enable(test_mode),
-    .gated_clk(chain_clk)
-  );
-
-  always_ff @(posedge chain_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < 8; i++) begin
-        chain[i] <= '0;
-      end
-    end else begin
-      for (int i = 0; i < 7; i++) begin
-        chain[i] <= chain[i + 1];
-      end
-      chain[7] <= h_final;
-    end
-  end
-
-  always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      result[i] = chain[i][OW-1:0];
-    end
+  end else begin : gen_no_pair
+    assign held_a = '0;
+    assign held_b = '0;
   end
 
 endmodule
