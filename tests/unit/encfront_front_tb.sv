@@ -101,12 +101,21 @@ module encfront_front_tb;
   logic        convert_grant;
   logic [8:0]  convert_addr;
   logic [63:0] convert_data;
+  logic        convert_rd;
+  logic [63:0] convert_rdata;
   logic        chroma_wr_en;
   logic [7:0]  chroma_wr_addr;
   logic [31:0] chroma_wr_data;
-  logic        chroma_rd_en;
-  logic [7:0]  chroma_rd_addr;
+  logic        chroma_b_en;
+  logic        chroma_b_wen;
+  logic [7:0]  chroma_b_addr;
+  logic [31:0] chroma_b_wdata;
+  logic [31:0] chroma_b_bm;
   logic [31:0] chroma_rdata;
+  logic        chroma_a_rd_en;
+  logic [7:0]  chroma_a_rd_addr;
+  logic [31:0] chroma_a_rdata;
+  logic [31:0] chroma_a_read;
   logic        pair_valid;
   logic        pair_slot;
   logic        pair_half;
@@ -159,42 +168,62 @@ module encfront_front_tb;
     .pair_modes(pair_modes),
     .pair_classes(pair_classes),
     .pair_release(pair_release),
-    .chroma_rd_en(chroma_rd_en),
-    .chroma_rd_addr(chroma_rd_addr),
+    .chroma_en(chroma_b_en),
+    .chroma_wen(chroma_b_wen),
+    .chroma_addr(chroma_b_addr),
+    .chroma_wdata(chroma_b_wdata),
+    .chroma_bm(chroma_b_bm),
     .chroma_rdata(chroma_rdata),
+    .chroma_a_rd_en(chroma_a_rd_en),
+    .chroma_a_rd_addr(chroma_a_rd_addr),
+    .chroma_a_busy(chroma_wr_en),
+    .chroma_a_rdata(chroma_a_rdata),
     .fill_wr_req(convert_req),
+    .fill_rd(convert_rd),
     .fill_wr_grant(convert_grant),
     .fill_wr_addr(convert_addr),
     .fill_wr_data(convert_data),
+    .fill_rdata(convert_rdata),
     .chroma_done(chroma_done)
   );
 
-  // chroma pair buffer stand-in, read data two cycles after the request
+  // chroma pair buffer stand-in: port A written by the expander and read by the converter when the expander
+  // leaves it free, port B read and written by the converter with a lane mask; read data two cycles after the
+  // request
   logic [31:0] chroma_mem [256];
   logic [31:0] chroma_read;
 
   always @(posedge core_clk) begin
-    if (chroma_rd_en) begin
-      if (chroma_wr_en && chroma_wr_addr == chroma_rd_addr) begin
-        $error("chroma buffer read and write of word %0d in one cycle", chroma_rd_addr);
-      end
-      chroma_read <= chroma_mem[chroma_rd_addr];
+    if (chroma_b_en && chroma_wr_en && chroma_wr_addr == chroma_b_addr) begin
+      $error("chroma buffer word %0d accessed on both ports in one cycle", chroma_b_addr);
+    end
+    if (chroma_b_en && !chroma_b_wen) begin
+      chroma_read <= chroma_mem[chroma_b_addr];
     end
     chroma_rdata <= chroma_read;
+    if (chroma_b_en && chroma_b_wen) begin
+      chroma_mem[chroma_b_addr] <= (chroma_mem[chroma_b_addr] & ~chroma_b_bm) | (chroma_b_wdata & chroma_b_bm);
+    end
     if (chroma_wr_en) begin
       chroma_mem[chroma_wr_addr] <= chroma_wr_data;
+    end else if (chroma_a_rd_en) begin
+      chroma_a_read <= chroma_mem[chroma_a_rd_addr];
+    end
+    chroma_a_rdata <= chroma_a_read;
+    if (chroma_a_rd_en && chroma_b_en && chroma_b_wen && chroma_a_rd_addr == chroma_b_addr) begin
+      $error("chroma buffer word %0d read on port A while port B writes it", chroma_b_addr);
     end
   end
 
-  // coefficient store stand-in: fill bank, grants withheld at random and on collisions
+  // coefficient store stand-in: fill bank, the converter first, grants withheld at random
   logic [63:0] bank [512];
   logic [15:0] written [32];
   logic        fill_open = 1'b0;
   logic        hold = 1'b0;
-  logic        turn = 1'b0;
+  logic [63:0] store_read;
 
-  assign expand_grant = fill_open & ~hold & expand_req & ~(convert_req & turn);
-  assign convert_grant = fill_open & ~hold & convert_req & ~(expand_req & ~turn);
+  assign expand_grant = fill_open & ~hold & expand_req & ~convert_req;
+  assign convert_grant = fill_open & ~hold & convert_req;
 
   int checked = 0;
   int mismatches = 0;
@@ -207,9 +236,6 @@ module encfront_front_tb;
   always @(posedge core_clk) begin
     cycle <= cycle + 1;
     hold <= $urandom_range(99) < stall_percent;
-    if (expand_req && convert_req) begin
-      turn <= ~turn;
-    end
     if (malformed) begin
       malformed_count <= malformed_count + 1;
     end
@@ -217,13 +243,18 @@ module encfront_front_tb;
       bank[expand_addr] <= expand_data;
       written[expand_addr[8:4]][expand_addr[3:0]] <= 1'b1;
     end
-    if (convert_grant) begin
-      if (convert_addr[3:0] == 4'd0 && written[convert_addr[8:4]][15:1] != 15'h7fff) begin
+    if (convert_grant && !convert_rd) begin
+      if (convert_addr < 9'd480 && convert_addr[3:0] == 4'd0 && written[convert_addr[8:4]][15:1] != 15'h7fff) begin
         $error("DC slot of block %0d written before its other words", convert_addr[8:4]);
       end
       bank[convert_addr] <= convert_data;
       written[convert_addr[8:4]][convert_addr[3:0]] <= 1'b1;
     end
+    if (convert_grant && convert_rd && convert_addr < 9'd480) begin
+      $error("converter read of word %0d outside its scratch words", convert_addr);
+    end
+    store_read <= bank[convert_addr];
+    convert_rdata <= store_read;
     if (fill_seg_start) begin
       if (fill_open) begin
         $display("segment restarted at cycle %0d", cycle);
@@ -241,7 +272,7 @@ module encfront_front_tb;
 
   // no control output is unknown once the resets are released
   always @(negedge core_clk) begin
-    if (core_rst_n && $isunknown({fifo_rd_en, expand_req, convert_req, chroma_wr_en, chroma_rd_en, pair_valid, pair_release, chroma_done, fill_seg_start, fill_seg_done, malformed})) begin
+    if (core_rst_n && $isunknown({fifo_rd_en, expand_req, convert_req, chroma_wr_en, chroma_b_en, pair_valid, pair_release, chroma_done, fill_seg_start, fill_seg_done, malformed})) begin
       $error("unknown control output of the expander or the converter");
     end
   end

@@ -5,117 +5,89 @@ module mac_reset_clears_tb;
   localparam int MW = 14;
   localparam int AW = 29;
   localparam int TW = 16;
-  localparam int OW = 16;
   localparam int FRAC = 12;
+  localparam int HW = AW - FRAC;
   localparam logic signed [AW-1:0] HALF = AW'(1) <<< (FRAC - 1);
-  localparam logic signed [AW-1:0] O_MAX = AW'((1 << (OW - 1)) - 1);
-  localparam logic signed [AW-1:0] O_MIN = -AW'(1 << (OW - 1));
 
   logic clk = 1'b0;
   logic rst_n = 1'b1;
   logic test_mode = 1'b0;
-  logic merge = 1'b0;
-  logic odd = 1'b0;
-  logic signed [XW-1:0] source = '0;
+  logic signed [XW-1:0] x = '0;
   logic signed [MW-1:0] m = '0;
-  logic vertical = 1'b0;
+  logic operand_en = 1'b0;
+  logic product_en = 1'b0;
+  logic accumulate_en = 1'b0;
   logic first = 1'b0;
-  logic ta_en = 1'b0;
-  logic pq_en = 1'b0;
-  logic h_en = 1'b0;
-  logic h_last = 1'b0;
-  wire  [OW-1:0] result [8];
+  logic hold_en = 1'b0;
+  logic pair_en = 1'b0;
+  wire  [HW-1:0] held;
+  wire  [TW-1:0] held_a;
+  wire  [TW-1:0] held_b;
   int   errors = 0;
   int   seed = 1;
   int   cycles = 4000;
 
   always #4.237 clk = !clk;
 
-  mac_unit #(.FRAC(FRAC)) dut (
+  mac_unit #(.MW(MW), .FRAC(FRAC)) dut (
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
-    .merge(merge),
-    .odd(odd),
-    .source(source),
+    .x(x),
     .m(m),
-    .vertical(vertical),
+    .operand_en(operand_en),
+    .product_en(product_en),
+    .accumulate_en(accumulate_en),
     .first(first),
-    .ta_en(ta_en),
-    .pq_en(pq_en),
-    .h_en(h_en),
-    .h_last(h_last),
-    .result(result)
+    .hold_en(hold_en),
+    .pair_en(pair_en),
+    .held(held),
+    .held_a(held_a),
+    .held_b(held_b)
   );
 
   // reference model
   // a gated register loads at a rising edge when its enable was high before it, and at every edge in test mode
-  logic signed [XW-1:0] x_q;
   logic signed [MW-1:0] m_q;
   logic signed [AW-1:0] product;
-  logic signed [AW-1:0] v_acc;
-  logic signed [TW-1:0] ta;
-  logic signed [TW:0]   p;
-  logic signed [TW:0]   q;
-  logic signed [AW-1:0] chain [8];
-
-  function automatic logic signed [AW-1:0] model_sum();
-    logic signed [AW-1:0] base;
-    base = first ? HALF : (vertical ? v_acc : chain[0]);
-    return base + product;
-  endfunction
+  logic signed [AW-1:0] acc;
+  logic [HW-1:0]        held_q;
+  logic [TW-1:0]        held_a_q;
+  logic [TW-1:0]        held_b_q;
 
   task automatic model_reset();
-    x_q = '0;
     m_q = '0;
     product = '0;
-    v_acc = '0;
-    ta = '0;
-    p = '0;
-    q = '0;
-    for (int i = 0; i < 8; i++) chain[i] = '0;
+    acc = '0;
+    held_q = '0;
+    held_a_q = '0;
+    held_b_q = '0;
   endtask
 
   task automatic model_edge();
-    logic signed [XW-1:0] x;
     logic signed [AW-1:0] sum;
-    logic signed [AW-1:0] scaled;
-    logic signed [AW-1:0] h_final;
-    logic signed [TW-1:0] t_round;
 
-    x = merge ? (odd ? XW'(q) : XW'(p)) : source;
-    sum = model_sum();
-    scaled = sum >>> FRAC;
-    t_round = TW'(v_acc >>> FRAC);
-    h_final = sum;
-    if (h_last) h_final = scaled > O_MAX ? O_MAX : (scaled < O_MIN ? O_MIN : scaled);
-
-    product = AW'(x_q * m_q);
-    x_q = x;
-    m_q = m;
-    v_acc = sum;
-    if (pq_en || test_mode) begin
-      p = (TW + 1)'(ta) + (TW + 1)'(t_round);
-      q = (TW + 1)'(ta) - (TW + 1)'(t_round);
+    sum = (first ? HALF : acc) + product;
+    if (pair_en || test_mode) begin
+      held_a_q = held_q[TW-1:0];
+      held_b_q = sum[TW+FRAC-1:FRAC];
     end
-    if (ta_en || test_mode) ta = t_round;
-    if (h_en || test_mode) begin
-      for (int i = 0; i < 7; i++) chain[i] = chain[i + 1];
-      chain[7] = h_final;
-    end
+    if (hold_en || test_mode) held_q = sum[AW-1:FRAC];
+    if (accumulate_en || test_mode) acc = sum;
+    if (product_en || test_mode) product = AW'(x * m_q);
+    if (operand_en || test_mode) m_q = m;
   endtask
 
   string failed_phase = "";
 
   task automatic compare(input string phase, input int cycle);
-    for (int i = 0; i < 8; i++) begin
-      if (result[i] !== chain[i][OW-1:0]) begin
-        errors++;
-        if (phase != failed_phase) begin
-          failed_phase = phase;
-          $display("FAIL %s cycle %0d: result[%0d] %h, expected %h", phase, cycle, i, result[i], chain[i][OW-1:0]);
-          $error("result mismatch");
-        end
+    if (held !== held_q || held_a !== held_a_q || held_b !== held_b_q) begin
+      errors++;
+      if (phase != failed_phase) begin
+        failed_phase = phase;
+        $display("FAIL %s cycle %0d: held %h %h %h, expected %h %h %h", phase, cycle, held, held_a, held_b,
+                 held_q, held_a_q, held_b_q);
+        $error("held mismatch");
       end
     end
   endtask
@@ -123,16 +95,14 @@ module mac_reset_clears_tb;
   // random inputs just after the edge
   task automatic drive(input bit test);
     test_mode = test;
-    merge = $urandom % 2;
-    odd = $urandom % 2;
-    source = $urandom;
+    x = $urandom;
     m = $urandom;
-    vertical = $urandom % 2;
+    operand_en = $urandom % 2;
+    product_en = $urandom % 2;
+    accumulate_en = $urandom % 2;
     first = $urandom % 4 == 0;
-    ta_en = $urandom % 3 == 0;
-    pq_en = $urandom % 3 == 0;
-    h_en = $urandom % 2;
-    h_last = $urandom % 2;
+    hold_en = $urandom % 3 == 0;
+    pair_en = $urandom % 3 == 0;
   endtask
 
   task automatic run(input string phase, input int count);
@@ -146,22 +116,20 @@ module mac_reset_clears_tb;
     end
   endtask
 
-  // the first cycles after a reset read p and q through the merge before anything loads them
+  // the first cycles after a reset load nothing, so the held registers show their reset value
   task automatic read_back(input string phase);
-    for (int c = 0; c < 6; c++) begin
+    for (int c = 0; c < 4; c++) begin
       @(posedge clk);
       model_edge();
       #0.5;
       compare(phase, c);
       #0.5;
       drive(1'b0);
-      merge = c < 2;
-      odd = c[0];
-      m = MW'(1 << FRAC);
-      first = 1'b1;
-      ta_en = 1'b0;
-      pq_en = 1'b0;
-      h_en = 1'b1;
+      operand_en = 1'b0;
+      product_en = 1'b0;
+      accumulate_en = 1'b0;
+      hold_en = 1'b0;
+      pair_en = 1'b0;
     end
   endtask
 
@@ -175,13 +143,11 @@ module mac_reset_clears_tb;
     #2;
     rst_n = 1'b1;
     drive(1'b0);
-    merge = 1'b1;
-    odd = 1'b0;
-    m = MW'(1 << FRAC);
-    first = 1'b1;
-    ta_en = 1'b0;
-    pq_en = 1'b0;
-    h_en = 1'b1;
+    operand_en = 1'b0;
+    product_en = 1'b0;
+    accumulate_en = 1'b0;
+    hold_en = 1'b0;
+    pair_en = 1'b0;
   endtask
 
   initial begin
