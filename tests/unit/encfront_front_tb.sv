@@ -419,6 +419,9 @@ module encfront_front_tb;
       $display("FIGURE core_cycles_per_segment %0d", (done_cycle[done_cycle.size() - 1] - done_cycle[1]) / (done_cycle.size() - 2));
     end
     $display("%0d words, %0d segments completed, %0d of the model passed, %0d differ, %0d malformed, %0d parity", word_count, done_cycle.size(), checked, mismatches, malformed_count, parity_count);
+    if (core_reset_at == 0 && checked == segment_count && mismatches == 0) begin
+      $display("PASS encfront_front_tb: %0d segments equal to the model", checked);
+    end
     $finish;
   end
 
