@@ -689,20 +689,23 @@ module chroma_conv
   end
 
   // pair slot port B: source reads, merge output writes and the Cb word reads
+  logic [15:0] write_value;
+  logic        write_high;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       chroma_en <= 1'b0;
       chroma_wen <= 1'b0;
       chroma_addr <= 8'd0;
-      chroma_wdata <= 32'd0;
-      chroma_bm <= 32'd0;
+      write_value <= 16'd0;
+      write_high <= 1'b0;
     end else begin
       chroma_en <= (issued.kind != NONE) | (output_left != 4'd0) | (emit_issue & emit_port_b);
       chroma_wen <= output_left != 4'd0;
       if (output_left != 4'd0) begin
         chroma_addr <= {slot, 1'b0, block_cb, output_scan[5:1]};
-        chroma_wdata <= {output_value, output_value};
-        chroma_bm <= output_scan[0] ? {{16{1'b1}}, 16'd0} : {16'd0, {16{1'b1}}};
+        write_value <= output_value;
+        write_high <= output_scan[0];
       end else if (emit_issue & emit_port_b) begin
         chroma_addr <= {emit_slot, 1'b0, emit_cb, emit_word, emit_high};
       end else begin
@@ -710,6 +713,9 @@ module chroma_conv
       end
     end
   end
+
+  assign chroma_wdata = {write_value, write_value};
+  assign chroma_bm = {{16{write_high}}, {16{~write_high}}};
 
   logic [31:0]        read_data;
   logic [31:0]        low_half;
