@@ -111,17 +111,15 @@ Units
      - core_clk
      - Vertical pass on each source block by its own DCT mode and half, horizontal merge, output class and
        DC.
-     - Six stages (read request, memory, operands, product, accumulate, round). The multiply-accumulate
-       units are laid out one for each row r of the vertical matrices. Row 4 of every vertical matrix is
-       zero for the chosen line selection, so the unit of row 4 would only produce zeros and seven
-       ``mac_unit`` instances are built, with 29-bit accumulators and the merge chain of the horizontal
-       pass. This departs from the eight units that the requirements name.
+     - Eight ``mac_unit`` instances, unit u taking row u of the vertical matrices and output column u of
+       the merge. Read, memory, operand, product and accumulate stages. The column sums wait in spare
+       words of the fill bank and the merge outputs in the pair slot (section Chroma converter).
    * - ``coef_store``
      - core_clk
      - Ping-pong of ``u_coef0`` and ``u_coef1``. The fill side writes only an empty bank, the refit side
        reads only a full one.
-     - Bank full flags, fill and refit bank pointers, alternating priority between the two fill writers,
-       two-stage bank select for the read data, its second stage in six copies of about eleven read
+     - Bank full flags, fill and refit bank pointers, the converter's accesses before the expander's
+       writes, a read of the fill bank for the converter, two-stage bank selects for the read data, its second stage in six copies of about eleven read
        multiplexer bits each, so that no flop drives the whole 64-bit read word of the six lanes.
    * - ``refit_ctrl``
      - core_clk
@@ -216,14 +214,114 @@ are tied high. The word maps are given in the Memories section of the Interface 
      - core_clk, FIFO read
      - FIFO C, 256 words.
    * - ``u_chroma``
-     - core_clk, written by ``rl_expand``
-     - core_clk, read by ``chroma_conv``
-     - Two pair slots of 128 words, each the Cr and Cb of sources A and B.
+     - core_clk, written by ``rl_expand``, read by ``chroma_conv`` in the cycles that ``rl_expand`` leaves
+       free
+     - core_clk, read and written with lane masks by ``chroma_conv``
+     - Two pair slots of 128 words, each the Cr and Cb of sources A and B. The converter writes the merge
+       outputs of a block over the source A block of the slot it holds.
    * - ``u_coef0``, ``u_coef1``
      - core_clk, through ``coef_store``
      -
-     - One output segment each, 480 words of four coefficients. Words 480 to 511 are not written, since
-       the class and DCT mode of a block ride in its DC slot and the QNO is chosen for the whole segment.
+     - One output segment each, 480 words of four coefficients. The refit passes read words 0 to 479 only,
+       since the class and DCT mode of a block ride in its DC slot and the QNO is chosen for the whole
+       segment. Words 480 to 511 of the fill bank hold the converter's column sums of one output block.
+
+Chroma converter
+----------------
+
+``chroma_conv`` converts the two output blocks of a pair, Cr and then Cb, one block at a time, in the
+order of arithmetic that the Specification gives. A block passes through three steps: the vertical passes,
+the merge and the output words.
+
+.. list-table:: State of the converter
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Held in
+     - State
+   * - Pair slot of ``u_chroma``
+     - The four source blocks as ``rl_expand`` wrote them. After the vertical passes of a block, its merge
+       outputs, saturated, at their 8-8 scan positions over the source A block of the same component
+       (lanes of row 4 are not written and are sent as zero).
+   * - Words 480 to 511 of the fill bank
+     - The column sums T of both sources of the block in progress. Word 480 + 4c + p holds column c of
+       the p-th pair of used rows (rows 0 and 1, 2 and 3, 5 and 6, 7): T_A and T_B of the first row in bits
+       31:0 and of the second in bits 63:32, source A in the low half of each. 28 words are used.
+   * - ``mac_unit`` u
+     - Its coefficient, product and 29-bit accumulator. The held sum (17 bits) keeps T_A of the current
+       column, or the merge output of the last row before saturation. The held pair (T_A and T_B of the last
+       column, 32 bits) feeds the store writes while the next column runs.
+   * - ``chroma_conv``
+     - The pair context, the sequencer, two 17-bit operands shared by the units of even and of odd output
+       column, the output class flag, and the output word being written (64 bits) with the low half of the
+       next (32 bits).
+
+Unit u takes row u of the vertical matrices. Row 4 of every vertical matrix is zero, so unit 4 has no
+vertical work and no held pair. In the merge, unit k takes output column k, so all eight units work there.
+The units of column 4 of the merge and of row 4 of the vertical passes are the same unit, and the
+vertical passes leave it idle: a second column pass at the same time would need a second source read
+each cycle, which the pair slot's one read port does not give.
+
+Schedule of one output block:
+
+1. Vertical passes, 112 cycles. For each used column c (all but column 4, which no horizontal coefficient
+   uses), eight steps of source A and then eight of source B, one source coefficient a cycle read on port B
+   of ``u_chroma``, every unit adding its coefficient times that value. At the end of the A pass each unit
+   holds T_A, at the end of the B pass it moves T_A and T_B into its held pair, and the converter writes
+   the four words of column c into the fill bank during the next column. The last step of a B pass waits
+   until the writes of the column before have been granted.
+2. Merge, 56 cycles and any waits for the store. For each used row r, eight steps m: a read of word
+   480 + 4m + p (none in step 4), whose two values T_A and T_B give their sum and difference, the units of
+   even output column taking the sum when m is even and the difference when m is odd, and the odd units
+   the other one. The reads of the last column wait for its writes. The eight merge outputs of a row are
+   written into the pair slot one a cycle during the next row, which the empty step 4 makes possible. The
+   output class flag is set by any written AC value above 255 in magnitude.
+3. Output words 15 down to 1, then word 0 with the DC, class and mode 0, two reads of the pair slot for
+   each word. The Cr words are read on port A while the vertical passes of Cb run. The Cb words are read on
+   port B, and the slot is released after the last of them. A word that arrives while the previous word
+   still waits for its store grant, or whose read met a write of ``rl_expand`` on port A, is read again.
+
+Measured in the front bench's workload run with no store waits, a block takes 112 cycles of vertical passes,
+2 cycles between the passes and the merge, 60 cycles of merge and 13 cycles until the last merge row is
+written, and the Cb words take 35 cycles more. A pair takes 409 cycles and the five pairs of a segment
+2,045, within the budget of 2,400 core cycles a segment. The schedule depends on no coefficient value, so
+this holds for any content. The sustained rate of the chip is set by the port C traffic and by the wait of
+``rl_expand`` for the last pair of a segment before it starts the next one.
+
+.. list-table:: Memory ports used by the converter, in any cycle
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Port
+     - Readers and writers
+   * - ``u_chroma`` port A
+     - ``rl_expand`` writes a word of the slot it fills. In the cycles without that write, ``chroma_conv``
+       reads a Cr output word of the slot it holds. A read that meets a write is not made, and the
+       converter reads that word again. The two slots differ, so the two never address one word.
+   * - ``u_chroma`` port B
+     - ``chroma_conv`` alone, one access a cycle: a source read in the vertical passes, a 16-bit merge
+       output write with a lane mask in the merge, or a Cb output word read. These belong to different
+       steps and never meet.
+   * - Fill bank of ``u_coef0`` and ``u_coef1``
+     - One access a cycle, granted by ``coef_store``. The converter goes first, with one request at a time:
+       a column sum write, else a merge read, else an output word write. ``rl_expand`` writes a luma word in
+       the other cycles. A block makes 28 writes and 49 reads of the spare words and 16 output word
+       writes, 93 accesses, and a segment 930 of them and 320 luma writes.
+   * - Refit bank
+     - ``refit_ctrl`` reads it. The converter never addresses it.
+
+While the converter holds a pair, the fill bank is open and not full: the pair's luma was written into
+it first, and ``rl_expand`` ends the fill of a segment only after the converter's last output word. The
+converter's store accesses are therefore granted in the cycle they are requested.
+
+A core reset clears the converter with ``rl_expand`` and ``coef_store``, as ``core_rst_n`` reaches all
+three through ``core_datapath_rst_n``. The words of the pair slots and the spare words of the banks keep
+their contents, but a block writes every spare word and every merge output lane before it reads them, so
+nothing from before the reset is used. An io reset does not reach the converter.
+
+The macros and their wrappers are unchanged. BIST drives each port through its own BIST pins and selects
+them with BIST_EN, so the converter's new reads and masked writes do not reach the macros during BIST, and
+BIST covers every word of both ports as before. The converter's registers are scanned like all others.
 
 Crossings
 ---------
@@ -258,9 +356,10 @@ Crossings
 Clock gates
 -----------
 
-Clock gates are instances of ``clk_gate``, a wrapper of sg13g2_slgcp_1. Each ``mac_unit`` has three of
-them, for the held vertical result of source A, the sum and difference registers of the two sources, and
-the merge chain, with test_mode on the test enable. Each ``clk_mux`` has two. Its io_clk gate takes test_mode on the test enable, while its
+Clock gates are instances of ``clk_gate``, a wrapper of sg13g2_slgcp_1. Each ``mac_unit`` has five of
+them, for its coefficient, product, accumulator, held sum and held pair of sources (unit 4, whose vertical
+row is zero, has no held pair). ``chroma_conv`` gates the two shared operands, the low half of an output
+word and the output word. Each has test_mode on the test enable. Each ``clk_mux`` has two. Its io_clk gate takes test_mode on the test enable, while its
 core_clk gate has the test enable tied low and its enable forced low in test_mode, so the mux passes io_clk
 alone during shift and capture. Synthesis infers no clock gates of its own.
 
@@ -281,10 +380,9 @@ as recorded in the trial netlist run record.
      - Plan
      - Cause
    * - ``chroma_conv``
-     - 14,162
+     - 11,278 (14,018 before release 2.0, by the same unit synthesis)
      - 5,000
-     - A 29-bit running sum for each of the 56 nonzero outputs of the vertical pass, since each source
-       block is read once
+     - Eight multipliers of 17 by 13 or 14 bits, about 850 cells each, are 60% of the unit
    * - ``vlc_enc``
      - 9,746
      - 4,000
@@ -314,7 +412,3 @@ Departures from the requirements
    * - About 31,000 standard cells
      - About 48,000 synthesized and 57,500 placed at LANES = 6
      - The three units above; no lane count in the accepted range reaches the plan
-   * - Eight multiply-accumulate units in the chroma converter
-     - Seven ``mac_unit`` instances
-     - Row 4 of every vertical matrix is zero for the chosen line selection, so its unit would only
-       produce zeros (Units, ``chroma_conv``)

@@ -219,12 +219,14 @@ Memories
    * - ``u_chroma``
      - RM_IHPSG13_2P_256x32_c2_bm_bist
      - Two chroma pair slots of 128 words (Cr and Cb of sources A and B, 32 words each, two coefficients a
-       word).
+       word). While the converter holds a slot, it writes the merge outputs of each output block over
+       the source A block of that component, at their 8-8 scan positions.
    * - ``u_coef0``, ``u_coef1``
      - RM_IHPSG13_1P_512x64_c2_bm_bist
      - One segment each. Block k (k = 6 x macroblock + block) at words 16k to 16k + 15, four coefficients a
        word in zigzag order. The DC slot holds the DCT mode in bit 11, the class in bits 10:9 and the DC
-       value in bits 8:0.
+       value in bits 8:0. Words 480 to 511 of the bank being filled hold the converter's column sums of
+       the block it converts and are not read by the refit passes.
 
 Where requests meet
 -------------------
@@ -350,10 +352,12 @@ Slots and FIFOs
        empty bank the expansion waits, FIFO C fills and ``pc_ready`` falls.
      - ``test=dense``, ``test=backpressure``
    * - Both fill writers of the coefficient store in one cycle
-     - Defined in Architecture, section Units: the two writers take turns.
+     - Defined in Architecture, section Chroma converter: the converter goes first and the expansion writes
+       in the cycles between its accesses.
      - every run with port C traffic
    * - Both chroma pair slots occupied
-     - The expansion writes a pair slot only after the converter has read the whole pair held there. Until
+     - The expansion writes a pair slot only after the converter has read the whole pair held there and
+       the output words it wrote there. Until
        then it waits at the DC word of the next chroma block, and the wait reaches ``pc_ready`` through
        FIFO C. No coefficient is lost.
      - ``test=dense``, ``test=chroma`` (exact output)
@@ -383,7 +387,9 @@ Slots and FIFOs
    * - One word of a two-port macro addressed by both ports
      - Outside BIST a unit reads a macro word only while it owns it: a slot word while it holds the slot,
        a FIFO entry between its write and the pointer update that frees it, a chroma pair while its pair
-       slot is full, a coefficient bank while it is full (refit side) or empty (fill side). The two ports
+       slot is full, a coefficient bank while it is full (refit side) or empty (fill side). On port A of
+       ``u_chroma`` the expansion writes the slot it fills and the converter reads the slot it holds, and the
+       write takes the port when both come in one cycle. The two ports
        of a macro therefore never write and read one word in overlapping cycles outside BIST.
      - not seen directly (the bench sees only the pins); exact output of every run
    * - Clock mux handover on the io-side macro ports
