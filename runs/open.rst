@@ -33,6 +33,9 @@ Weaknesses
 
 * The cell count misses the plan of about 31,000 by about 17,000 (Architecture, section Size), and the
   chroma converter has seven multiply-accumulate units, not eight (Departures from the requirements).
+  Release 2.0 has eight and keeps the converter's sums in memory (Architecture, section Chroma
+  converter). Its multipliers keep the unit above the plan's 5,000 cells, and it slows the workload from
+  2,078 to 2,280 core cycles a segment.
 * Port B limits back-to-back dense input segments to about 2,530 core cycles a segment, a derived figure
   that no bench run measures. Port C with dense content runs at port C's rate (2,705 cycles measured).
 * The interface chapter lists the outcomes of the frozen RTL that an interface would not choose (section
