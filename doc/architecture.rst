@@ -396,7 +396,9 @@ as recorded in the trial netlist run record.
      - in the plan's range
      - The lane count sets the refit time (480 x (16 / K + 1) cycles)
 
-Release 1.1 synthesizes to 48,294 cells and places 57,983 (sign-off run from a clean checkout of commit 5f1fcbe). Layout adds about
+Release 2.0 at commit 76300ad synthesizes to 46,018 cells, 6,159 of them registers, with
+``tools/synth.tcl`` (48,811 and 7,698 for commit eafbdc3 by the same script), so the converter's redesign
+takes about 2,800 cells off the chip. Release 1.1 synthesizes to 48,294 cells and places 57,983 (sign-off run from a clean checkout of commit 5f1fcbe). Layout adds about
 9,300 cells to the synthesized netlist: the clock trees, 519 hold buffers and the buffers
 of timing and slew repair. Scan replaces each flop by a scan flop one for one.
 
