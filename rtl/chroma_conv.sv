@@ -196,8 +196,7 @@ module chroma_conv
 
   localparam logic [2:0] STORE_WORDS = 3'(pair_of(LAST_ROW)) + 3'd1;
 
-  // coefficient width of unit u: row u of the vertical matrices and of the horizontal matrix, which sizes its
-  // multiplier
+  // coefficient width of unit u over row u of the vertical and horizontal matrices, which sizes its multiplier
   function automatic int coef_bits(input logic [2:0] unit);
     int largest;
     int bits;
@@ -317,12 +316,13 @@ module chroma_conv
 
   assign pipeline_busy = (stage1.kind != NONE) | (stage2.kind != NONE) | (stage3.kind != NONE) | product_step.valid | sum_step.valid;
 
-  // the last step of a pass of source B overwrites the held pair, so it waits for the writes of the column before
+  // the last step of a pass of source B overwrites the held pair, so it waits for the store writes of the
+  // column before
   assign vertical_stall = pass_b & (step == 3'd7) & (store_left != 3'd0);
   assign vertical_issue = (phase == VERTICAL) & ~vertical_stall;
 
-  // an unused column has no coefficient and no read, but keeps its step, which spaces the rows for the
-  // eight output writes; the last column is read only once its sums are in the store
+  // an unused column has no coefficient and no read but keeps its step, which spaces the rows for the eight
+  // output writes. The last column is read only once its sums are in the store.
   assign merge_request = (phase == MERGE) & COLUMN_USED[merge_step] & ((merge_step != LAST_COLUMN) | sums_stored);
   assign merge_issue = merge_go & fill_wr_grant;
   assign merge_advance = (phase == MERGE) & (~COLUMN_USED[merge_step] | merge_issue);
@@ -376,7 +376,8 @@ module chroma_conv
           end
         end
 
-        // merge tokens enter the read pipeline one stage late, so the last source token must have left stage 1
+        // merge tokens enter the read pipeline one stage late, so the last source token must have left
+        // stage 1
         STORE_DRAIN: begin
           if (stage1.kind == NONE) begin
             phase <= MERGE;
@@ -397,8 +398,8 @@ module chroma_conv
           end
         end
 
-        // the Cr words are read on port A while Cb runs; the Cb words are read on port B and the slot is
-        // released after the last of them
+        // the Cr words are read on port A while Cb runs. The Cb words are read on port B, and the slot is
+        // released after the last of them.
         MERGE_DRAIN: begin
           if (merge_end) begin
             if (block_cb) begin
@@ -422,7 +423,7 @@ module chroma_conv
     end
   end
 
-  // tokens through the pair slot read: request, memory, data; a merge read enters at the memory stage
+  // source tokens pass the read request, memory and data stages, and a merge read enters at the memory stage
   always_comb begin
     issued = '0;
     if (vertical_issue) begin
@@ -464,8 +465,8 @@ module chroma_conv
     end
   end
 
-  // operands: the source value, the DC entering as twice the 9-bit dc, or the sum and difference of the
-  // two sources of one row; units of even output column take the even operand
+  // the operand is the source value, with the DC as twice the 9-bit dc, or the sum or difference of the two
+  // sources of one row. The units of even output column take the even operand.
   logic [15:0]          source_word;
   logic signed [XW-1:0] source_value;
   logic [15:0]          sum_a;
@@ -564,7 +565,7 @@ module chroma_conv
     );
   end
 
-  // store writes: word 480 + 4 c + p holds both sources of the p-th pair of used rows in column c
+  // store word 480 + 4 c + p holds both sources of the p-th pair of used rows in column c
   logic [63:0] store_word;
 
   always_comb begin
@@ -603,8 +604,8 @@ module chroma_conv
     end
   end
 
-  // merge outputs: saturated, written one a cycle into the slot's source A block of this output block,
-  // at its scan position
+  // merge outputs, saturated, go one a cycle into the slot's source A block of this output block at their
+  // scan positions
   logic [HW-1:0] output_raw;
   logic [15:0]   output_value;
   logic [15:0]   output_magnitude;
@@ -648,8 +649,8 @@ module chroma_conv
   assign class_b = edge_mb ? class_a : (block_cb ? classes[7:6] : classes[5:4]);
   assign block_class = class_a > class_b ? class_a : class_b;
 
-  // output words 15 down to 1, then word 0 with the DC slot; a word whose read lost port A to the expander,
-  // or that arrives while the last word still waits for the store, is read again from its low half
+  // output words 15 down to 1, then word 0 with the DC slot. A word whose read lost port A to the expander,
+  // or that arrives while the last word still waits for the store, is read again from its low half.
   assign emit_issue = emit_issuing & ~emit_replay;
   assign emit_free = ~emit_req | emit_go & fill_wr_grant;
   assign emit_match = read3.valid & ~read3.lost & (read3.word == emit_expected) & ~emit_loaded;
@@ -688,7 +689,7 @@ module chroma_conv
     end
   end
 
-  // pair slot port B: source reads, merge output writes and the Cb word reads
+  // pair slot port B for source reads, merge output writes and Cb word reads
   logic [15:0] write_value;
   logic        write_high;
 
@@ -840,7 +841,7 @@ module chroma_conv
     end
   end
 
-  // one request to the store at a time: column sums first, then merge reads, then output words
+  // one request to the store at a time, column sums first, then merge reads, then output words
   assign store_go = store_left != 3'd0;
   assign merge_go = merge_request & ~store_go;
   assign emit_go = emit_req & ~store_go & ~merge_go;

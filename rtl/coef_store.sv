@@ -61,8 +61,8 @@ module coef_store (
   logic        refit_bank_q1;
   logic [5:0]  refit_bank_q2;
 
-  // fill side arbitration: the converter's accesses are paced by its multiply-accumulate pipeline, so they
-  // go first, and the expander's writes take the cycles between them
+  // the converter's accesses are paced by its multiply-accumulate pipeline, so they go first, and the
+  // expander's writes take the cycles between them
   assign fill_writable = fill_open && !bank_full[fill_bank];
   assign expand_wr_grant = fill_writable && expand_wr_req && !convert_wr_req;
   assign convert_wr_grant = fill_writable && convert_wr_req;
@@ -121,8 +121,8 @@ module coef_store (
   assign refit_qno_min = bank_config[refit_bank][7:4];
   assign refit_sta_out = bank_config[refit_bank][3:0];
 
-  // the refit side reads only a full bank and the fill side writes and reads only an empty one; the
-  // converter's reads of its scratch words are fill side accesses
+  // the refit side reads only a full bank and the fill side writes and reads only an empty one, the
+  // converter's reads of its scratch words included
   assign coef0_wen = fill_bank == 1'b0 && write_en;
   assign coef0_ren = (refit_bank == 1'b0 && refit_rd_en) || (fill_bank == 1'b0 && fill_read);
   assign coef0_men = coef0_wen || coef0_ren;

@@ -35,7 +35,7 @@ module mac_unit #(
   logic                 acc_clk;
   logic                 hold_clk;
 
-  // the operand x is registered once for all units; each unit registers its own coefficient
+  // the operand x is registered once for all units, and each unit registers its own coefficient
   clk_gate u_operand_gate (
     .clk(clk),
     .enable(operand_en),
