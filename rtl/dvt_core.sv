@@ -824,6 +824,7 @@ module dvt_core #(
   vlc_enc u_vlc_enc (
     .clk(core_clk),
     .rst_n(core_datapath_rst_n),
+    .test_mode(test_mode),
     .sta_out(refit_sta_out),
     .qno(qno),
     .fallback(fallback),

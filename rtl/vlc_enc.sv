@@ -1,6 +1,7 @@
 module vlc_enc (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   input  logic [3:0]  sta_out,
   input  logic [3:0]  qno,
@@ -49,9 +50,10 @@ module vlc_enc (
   logic [3:0]  nonzero_next;
   logic [3:0]  saturated_unused;
   logic [3:0]  above_unused;
-  logic [31:0] fifo_amp [4];
-  logic [3:0]  fifo_sign [4];
-  logic [3:0]  fifo_nonzero [4];
+  logic [39:0] fifo_word [4];
+  logic [31:0] head_amp;
+  logic [3:0]  head_sign;
+  logic [3:0]  head_nonzero;
   logic [11:0] block_header;
   logic [1:0]  fifo_head;
   logic [1:0]  fifo_tail;
@@ -83,10 +85,10 @@ module vlc_enc (
   logic        has_second;
   logic        second_found;
   logic        second_short;
+  logic        second_escape;
   logic [5:0]  second_run;
   logic [7:0]  second_amp;
   logic [4:0]  second_direct_len;
-  vlc_code_t   second_level;
   logic [4:0]  left_after_first;
   logic [4:0]  left_after_pair;
   logic        mb_header_item;
@@ -94,12 +96,13 @@ module vlc_enc (
   logic        header_allowed;
   logic        pick_go;
   vlc_code_t   first_code;
-  vlc_code_t   second_code;
+  logic [15:0] second_bits;
+  logic [4:0]  second_code_len;
   logic        pair_valid;
   logic [28:0] pair_first_bits;
   logic [4:0]  pair_first_len;
   logic        pair_first_code;
-  logic [28:0] pair_second_bits;
+  logic [15:0] pair_second_bits;
   logic [4:0]  pair_second_len;
   logic        pair_second_code;
   logic        pair_eob;
@@ -126,7 +129,7 @@ module vlc_enc (
   logic [1:0]  length_count;
   logic        length_pop;
 
-  // stream buffer, oldest bit at the top
+  // stream buffer, newest bit at the bottom
   logic [STREAM_BITS-1:0] stream;
   logic [6:0]  stream_count;
   logic [31:0] append_bits;
@@ -136,6 +139,7 @@ module vlc_enc (
   logic        append_go;
   logic [4:0]  drain_bits;
   logic [STREAM_BITS-1:0] stream_added;
+  logic [STREAM_BITS+15:0] stream_window;
 
   // placement
   typedef enum logic [3:0] {
@@ -175,6 +179,9 @@ module vlc_enc (
   logic [11:0] mb_free;
   logic [11:0] global_free;
   logic [6:0]  used [30];
+  logic        used_write;
+  logic [4:0]  used_index;
+  logic [6:0]  used_data;
   logic [12:0] mb_base;
   logic        close_second;
   logic [11:0] mb_excess;
@@ -329,16 +336,31 @@ module vlc_enc (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (enc_valid) begin
-      fifo_amp[fifo_tail] <= amp_next;
-      fifo_nonzero[fifo_tail] <= nonzero_next;
-      fifo_sign[fifo_tail] <= in_sign;
+  // each entry is clocked only when it is written
+  for (genvar i = 0; i < 4; i++) begin : g_entry
+    logic        entry_clk;
+    logic [39:0] entry;
+
+    clk_gate u_gate (
+      .clk(clk),
+      .enable(enc_valid && fifo_tail == 2'(i)),
+      .test_enable(test_mode),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= {in_sign, nonzero_next, amp_next};
     end
+
+    assign fifo_word[i] = entry;
   end
 
+  assign head_sign = fifo_word[fifo_head][39:36];
+  assign head_nonzero = fifo_word[fifo_head][35:32];
+  assign head_amp = fifo_word[fifo_head][31:0];
+
   // runs of the word at the head, the dc slot ending a run like a coefficient
-  assign boundary = {fifo_nonzero[fifo_head][3:1], fifo_nonzero[fifo_head][0] || pop_word == 4'd0};
+  assign boundary = {head_nonzero[3:1], head_nonzero[0] || pop_word == 4'd0};
   assign run_next[0] = zero_carry;
   assign run_next[1] = boundary[0] ? 6'd0 : zero_carry + 6'd1;
   assign run_next[2] = boundary[1] ? 6'd0 : boundary[0] ? 6'd1 : zero_carry + 6'd2;
@@ -376,15 +398,15 @@ module vlc_enc (
       if (fifo_pop) begin
         zero_carry <= zero_carry_next;
         word_header <= block_header;
-        word_sign <= fifo_sign[fifo_head];
+        word_sign <= head_sign;
         word_first <= pop_word == 4'd0;
         word_block <= pop_block;
         for (int i = 0; i < 4; i++) begin
           word_run[i] <= run_next[i];
-          word_amp[i] <= fifo_amp[fifo_head][8*i +: 8];
+          word_amp[i] <= head_amp[8*i +: 8];
         end
-        item_left <= {pop_word == 4'd15, fifo_nonzero[fifo_head][3:1], fifo_nonzero[fifo_head][0] || pop_word == 4'd0};
-        item_code <= {1'b0, fifo_nonzero[fifo_head][3:1], fifo_nonzero[fifo_head][0] && pop_word != 4'd0};
+        item_left <= {pop_word == 4'd15, head_nonzero[3:1], head_nonzero[0] || pop_word == 4'd0};
+        item_code <= {1'b0, head_nonzero[3:1], head_nonzero[0] && pop_word != 4'd0};
       end else if (word_load) begin
         item_left <= 5'd0;
       end else if (pick_go) begin
@@ -419,11 +441,13 @@ module vlc_enc (
     end
   end
 
-  // a second code that needs a zero-run prefix waits to be the first of the next pair
+  // A second code that needs a zero-run prefix waits to be the first of the next pair. The rest are direct
+  // codes, or the 16-bit escape at run 0, so one table serves them.
   assign second_run = word_run[2'(second_item)];
   assign second_amp = word_amp[2'(second_item)];
   assign second_direct_len = vlc_direct_len(second_run[3:0], second_amp[4:0]);
-  assign second_short = second_item == 3'd4 || second_run == 6'd0 || second_run < 6'd15 && second_amp < 8'd23 && second_direct_len != 5'd0;
+  assign second_escape = second_run == 6'd0 && second_amp >= 8'd23;
+  assign second_short = second_item == 3'd4 || second_escape || second_run < 6'd15 && second_amp < 8'd23 && second_direct_len != 5'd0;
   assign has_second = second_found && second_short;
 
   assign left_after_pair = has_second ? left_after_first & ~(5'd1 << second_item) : left_after_first;
@@ -434,9 +458,8 @@ module vlc_enc (
   assign pick_go = busy && item_live != 5'd0 && !mb_barrier && (!pair_valid || pair_go && !pair_split);
 
   assign first_code = vlc_encode(word_run[2'(first_item)], word_amp[2'(first_item)], word_sign[2'(first_item)]);
-  assign second_level = vlc_encode(6'd0, second_amp, word_sign[2'(second_item)]);
-  assign second_code.len = second_run == 6'd0 ? second_level.len : second_direct_len;
-  assign second_code.bits = second_run == 6'd0 ? second_level.bits : {16'd0, vlc_direct_code(second_run[3:0], second_amp[4:0]), word_sign[2'(second_item)]};
+  assign second_code_len = second_escape ? 5'd16 : second_direct_len;
+  assign second_bits = second_escape ? {7'b1111111, second_amp, word_sign[2'(second_item)]} : {3'd0, vlc_direct_code(second_run[3:0], second_amp[4:0]), word_sign[2'(second_item)]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -444,7 +467,7 @@ module vlc_enc (
       pair_first_bits <= 29'd0;
       pair_first_len <= 5'd0;
       pair_first_code <= 1'b0;
-      pair_second_bits <= 29'd0;
+      pair_second_bits <= 16'd0;
       pair_second_len <= 5'd0;
       pair_second_code <= 1'b0;
       pair_eob <= 1'b0;
@@ -471,17 +494,17 @@ module vlc_enc (
           pair_first_len <= first_code.len;
         end
         if (!has_second) begin
-          pair_second_bits <= 29'd0;
+          pair_second_bits <= 16'd0;
           pair_second_len <= 5'd0;
         end else if (second_item == 3'd4) begin
-          pair_second_bits <= 29'(VLC_EOB);
+          pair_second_bits <= 16'(VLC_EOB);
           pair_second_len <= 5'(VLC_EOB_LEN);
         end else begin
-          pair_second_bits <= second_code.bits;
-          pair_second_len <= second_code.len;
+          pair_second_bits <= second_bits;
+          pair_second_len <= second_code_len;
         end
       end else if (pair_go && pair_split) begin
-        pair_first_bits <= pair_second_bits;
+        pair_first_bits <= 29'(pair_second_bits);
         pair_first_len <= pair_second_len;
         pair_first_code <= pair_second_code;
         pair_second_len <= 5'd0;
@@ -553,15 +576,19 @@ module vlc_enc (
   assign read_bits = (out_rdata >> (5'd16 - 5'(flight_skip[2]) - flight_len[2])) & ~(16'hffff << flight_len[2]);
   assign append_bits = pair_go ? pair_bits : 32'(read_bits);
   assign append_len = pair_go ? 7'(pair_len) : 7'(flight_len[2]);
-  assign stream_added = append_go ? stream | ((STREAM_BITS)'(append_bits) << (7'(STREAM_BITS) - stream_count - append_len)) : stream;
-  assign stream_top = stream[STREAM_BITS-1 -: 16];
+  assign stream_added = append_go ? stream << append_len | (STREAM_BITS)'(append_bits) : stream;
+
+  // A drain only lowers the count, and the oldest bits are found below the count. Bits above it are spent and
+  // leave at the top as later bits arrive.
+  assign stream_window = {stream, 16'd0} >> stream_count;
+  assign stream_top = stream_window[15:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stream <= '0;
       stream_count <= 7'd0;
     end else begin
-      stream <= stream_added << drain_bits;
+      stream <= stream_added;
       stream_count <= stream_count + (append_go ? append_len : 7'd0) - 7'(drain_bits);
     end
   end
@@ -692,6 +719,27 @@ module vlc_enc (
     end
   end
 
+  // The table is written one cycle after its cause, so each entry is clocked only when written. No read
+  // needs that write sooner, since the walker reads only the block after the one it writes.
+  for (genvar b = 0; b < 30; b++) begin : g_used
+    logic used_clk;
+
+    clk_gate u_gate (
+      .clk(clk),
+      .enable(used_write && used_index == 5'(b)),
+      .test_enable(test_mode),
+      .gated_clk(used_clk)
+    );
+
+    always_ff @(posedge used_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        used[b] <= 7'd0;
+      end else begin
+        used[b] <= used_data;
+      end
+    end
+  end
+
   assign move_done = write_go && read_left == 12'd0 && flight_valid == 3'd0 && stream_count == 7'(write_count);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -723,11 +771,12 @@ module vlc_enc (
       read_left <= 12'd0;
       back_ptr <= 11'd0;
       prod_commit <= 1'b0;
-      for (int b = 0; b < 30; b++) begin
-        used[b] <= 7'd0;
-      end
+      used_write <= 1'b0;
+      used_index <= 5'd0;
+      used_data <= 7'd0;
     end else begin
       prod_commit <= 1'b0;
+      used_write <= 1'b0;
       if (write_go && !write_ones) begin
         block_consumed <= block_consumed + 10'(write_count);
       end
@@ -787,10 +836,12 @@ module vlc_enc (
 
         P_BLOCK_END: begin
           // the free bits of a block follow its used bits, which pass 2 and pass 3 advance
+          used_write <= 1'b1;
+          used_index <= 5'(place_mb) * 5'd6 + 5'(place_block);
           if (block_ac_bits >= 10'(block_area(place_block))) begin
-            used[5'(place_mb) * 5'd6 + 5'(place_block)] <= block_area(place_block);
+            used_data <= block_area(place_block);
           end else begin
-            used[5'(place_mb) * 5'd6 + 5'(place_block)] <= 7'(block_ac_bits);
+            used_data <= 7'(block_ac_bits);
             mb_free <= mb_free + 12'(block_area(place_block)) - 12'(block_ac_bits);
           end
           if (place_block == 3'd5) begin
@@ -850,7 +901,9 @@ module vlc_enc (
             end else begin
               walk_addr <= walk_addr + 13'(write_count);
               walk_left <= walk_left - 7'(write_count);
-              used[walk_block] <= block_area(3'(walk_block % 5'd6)) - walk_left + 7'(write_count);
+              used_write <= 1'b1;
+              used_index <= walk_block;
+              used_data <= block_area(3'(walk_block % 5'd6)) - walk_left + 7'(write_count);
             end
             if (dest_kind == D_MB) begin
               budget_mb <= budget_mb - 12'(write_count);
