@@ -31,7 +31,7 @@ module vlc_enc (
 
   import dv_tables_pkg::*;
 
-  localparam int STREAM_BITS = 64;
+  localparam int STREAM_BITS = 48;
   localparam int SPILL_BASE_BIT = 386 * 16;
   localparam int SPILL_SIZE = 2016;
   localparam int SLOT1_BASE_BIT = 193 * 16;
@@ -69,6 +69,7 @@ module vlc_enc (
   logic [5:0]  zero_carry_next;
   logic [5:0]  run_next [4];
   logic        word_load;
+  logic        word_clk;
   logic [5:0]  word_run [4];
   logic [7:0]  word_amp [4];
   logic [3:0]  word_sign;
@@ -106,6 +107,8 @@ module vlc_enc (
   logic [4:0]  pair_second_len;
   logic        pair_second_code;
   logic        pair_eob;
+  logic        pair_load;
+  logic        pair_clk;
   logic        pair_chroma;
 
   // append stage
@@ -149,6 +152,7 @@ module vlc_enc (
     P_OVERFLOW,
     P_PAD,
     P_BLOCK_END,
+    P_CLOSE_SUMS,
     P_CLOSE,
     P_MOVE,
     P_LOAD_WALKER,
@@ -221,7 +225,7 @@ module vlc_enc (
   logic        read_allowed;
   logic        move_source_done;
   logic        move_done;
-  logic [15:0] stream_top;
+  logic [15:0] stream_aligned;
 
   // area geometry of a block within its macroblock
   function automatic logic [9:0] block_offset(input logic [2:0] block);
@@ -369,13 +373,17 @@ module vlc_enc (
 
   assign word_load = item_live == 5'd0 || pick_go && left_after_pair == 5'd0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the current word is clocked only when it is loaded
+  clk_gate u_word_gate (
+    .clk(clk),
+    .enable(fifo_pop),
+    .test_enable(test_mode),
+    .gated_clk(word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
     if (!rst_n) begin
       zero_carry <= 6'd0;
-      pop_word <= 4'd0;
-      pop_block <= 3'd0;
-      item_left <= 5'd0;
-      item_code <= 5'd0;
       word_sign <= 4'd0;
       word_header <= 12'd0;
       word_first <= 1'b0;
@@ -384,6 +392,25 @@ module vlc_enc (
         word_run[i] <= 6'd0;
         word_amp[i] <= 8'd0;
       end
+    end else begin
+      zero_carry <= zero_carry_next;
+      word_header <= block_header;
+      word_sign <= head_sign;
+      word_first <= pop_word == 4'd0;
+      word_block <= pop_block;
+      for (int i = 0; i < 4; i++) begin
+        word_run[i] <= run_next[i];
+        word_amp[i] <= head_amp[8*i +: 8];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pop_word <= 4'd0;
+      pop_block <= 3'd0;
+      item_left <= 5'd0;
+      item_code <= 5'd0;
     end else begin
       if (enc_start) begin
         pop_word <= 4'd0;
@@ -396,15 +423,6 @@ module vlc_enc (
       end
 
       if (fifo_pop) begin
-        zero_carry <= zero_carry_next;
-        word_header <= block_header;
-        word_sign <= head_sign;
-        word_first <= pop_word == 4'd0;
-        word_block <= pop_block;
-        for (int i = 0; i < 4; i++) begin
-          word_run[i] <= run_next[i];
-          word_amp[i] <= head_amp[8*i +: 8];
-        end
         item_left <= {pop_word == 4'd15, head_nonzero[3:1], head_nonzero[0] || pop_word == 4'd0};
         item_code <= {1'b0, head_nonzero[3:1], head_nonzero[0] && pop_word != 4'd0};
       end else if (word_load) begin
@@ -461,15 +479,63 @@ module vlc_enc (
   assign second_code_len = second_escape ? 5'd16 : second_direct_len;
   assign second_bits = second_escape ? {7'b1111111, second_amp, word_sign[2'(second_item)]} : {3'd0, vlc_direct_code(second_run[3:0], second_amp[4:0]), word_sign[2'(second_item)]};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the codes of the pair are clocked only when a pair is taken or split
+  assign pair_load = pick_go || pair_go && pair_split;
+
+  clk_gate u_pair_gate (
+    .clk(clk),
+    .enable(pair_load),
+    .test_enable(test_mode),
+    .gated_clk(pair_clk)
+  );
+
+  always_ff @(posedge pair_clk or negedge rst_n) begin
     if (!rst_n) begin
-      pair_valid <= 1'b0;
       pair_first_bits <= 29'd0;
       pair_first_len <= 5'd0;
       pair_first_code <= 1'b0;
       pair_second_bits <= 16'd0;
       pair_second_len <= 5'd0;
       pair_second_code <= 1'b0;
+    end else if (pick_go) begin
+      pair_first_code <= (item_code & (5'd1 << first_item)) != 5'd0;
+      pair_second_code <= has_second && (item_code & (5'd1 << second_item)) != 5'd0;
+      if (first_item == 3'd4) begin
+        pair_first_bits <= 29'(VLC_EOB);
+        pair_first_len <= 5'(VLC_EOB_LEN);
+      end else if (mb_header_item) begin
+        pair_first_bits <= 29'({seg_sta, seg_qno, word_header});
+        pair_first_len <= 5'd20;
+      end else if (first_item == 3'd0 && word_first) begin
+        pair_first_bits <= 29'(word_header);
+        pair_first_len <= 5'd12;
+      end else begin
+        pair_first_bits <= first_code.bits;
+        pair_first_len <= first_code.len;
+      end
+      if (!has_second) begin
+        pair_second_bits <= 16'd0;
+        pair_second_len <= 5'd0;
+      end else if (second_item == 3'd4) begin
+        pair_second_bits <= 16'(VLC_EOB);
+        pair_second_len <= 5'(VLC_EOB_LEN);
+      end else begin
+        pair_second_bits <= second_bits;
+        pair_second_len <= second_code_len;
+      end
+    end else begin
+      pair_first_bits <= 29'(pair_second_bits);
+      pair_first_len <= pair_second_len;
+      pair_first_code <= pair_second_code;
+      pair_second_bits <= 16'd0;
+      pair_second_len <= 5'd0;
+      pair_second_code <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_valid <= 1'b0;
       pair_eob <= 1'b0;
       pair_chroma <= 1'b0;
       header_allowed <= 1'b0;
@@ -478,38 +544,7 @@ module vlc_enc (
         pair_valid <= 1'b1;
         pair_chroma <= word_block[2];
         pair_eob <= first_item == 3'd4 || has_second && second_item == 3'd4;
-        pair_first_code <= (item_code & (5'd1 << first_item)) != 5'd0;
-        pair_second_code <= has_second && (item_code & (5'd1 << second_item)) != 5'd0;
-        if (first_item == 3'd4) begin
-          pair_first_bits <= 29'(VLC_EOB);
-          pair_first_len <= 5'(VLC_EOB_LEN);
-        end else if (mb_header_item) begin
-          pair_first_bits <= 29'({seg_sta, seg_qno, word_header});
-          pair_first_len <= 5'd20;
-        end else if (first_item == 3'd0 && word_first) begin
-          pair_first_bits <= 29'(word_header);
-          pair_first_len <= 5'd12;
-        end else begin
-          pair_first_bits <= first_code.bits;
-          pair_first_len <= first_code.len;
-        end
-        if (!has_second) begin
-          pair_second_bits <= 16'd0;
-          pair_second_len <= 5'd0;
-        end else if (second_item == 3'd4) begin
-          pair_second_bits <= 16'(VLC_EOB);
-          pair_second_len <= 5'(VLC_EOB_LEN);
-        end else begin
-          pair_second_bits <= second_bits;
-          pair_second_len <= second_code_len;
-        end
-      end else if (pair_go && pair_split) begin
-        pair_first_bits <= 29'(pair_second_bits);
-        pair_first_len <= pair_second_len;
-        pair_first_code <= pair_second_code;
-        pair_second_len <= 5'd0;
-        pair_second_code <= 1'b0;
-      end else if (pair_go) begin
+      end else if (pair_go && !pair_split) begin
         pair_valid <= 1'b0;
       end
 
@@ -579,9 +614,10 @@ module vlc_enc (
   assign stream_added = append_go ? stream << append_len | (STREAM_BITS)'(append_bits) : stream;
 
   // A drain only lowers the count, and the oldest bits are found below the count. Bits above it are spent and
-  // leave at the top as later bits arrive.
-  assign stream_window = {stream, 16'd0} >> stream_count;
-  assign stream_top = stream_window[15:0];
+  // leave at the top as later bits arrive. The same shift aligns them to the bit address of the write, and
+  // the spent bits that it brings in stay outside the write mask.
+  assign stream_window = {stream, 16'd0} >> (stream_count + 7'(write_addr[3:0]));
+  assign stream_aligned = stream_window[15:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -663,7 +699,7 @@ module vlc_enc (
 
   assign drain_bits = write_go && !write_ones ? write_count : 5'd0;
   assign write_mask = (16'hffff >> write_addr[3:0]) & ~(16'hffff >> (5'(write_addr[3:0]) + write_count));
-  assign write_data = write_ones ? 16'hffff : stream_top >> write_addr[3:0];
+  assign write_data = write_ones ? 16'hffff : stream_aligned;
 
   assign read_take = 5'd16 - 5'(read_ptr[3:0]);
   assign read_allowed = read_left != 12'd0 && 9'(stream_count) + 9'd16 * (9'(flight_valid[0]) + 9'(flight_valid[1]) + 9'(flight_valid[2]) + 9'd1) <= 9'(STREAM_BITS);
@@ -702,8 +738,6 @@ module vlc_enc (
   assign mb_base = (seg_slot ? 13'(SLOT1_BASE_BIT) : 13'd0) + mb_offset(place_mb);
 
   // pass 2 and pass 3 amounts of the macroblock that closes
-  assign mb_excess = mb_overflow > mb_free ? mb_overflow - mb_free : 12'd0;
-  assign mb_left = mb_free > mb_overflow ? mb_free - mb_overflow : 12'd0;
   assign excess_global = mb_excess < global_free ? mb_excess : global_free;
   assign pending_fill = spill_pending < mb_left ? spill_pending : mb_left;
 
@@ -759,6 +793,8 @@ module vlc_enc (
       mb_free <= 12'd0;
       global_free <= 12'd0;
       close_second <= 1'b0;
+      mb_excess <= 12'd0;
+      mb_left <= 12'd0;
       walk_block <= 5'd0;
       walk_addr <= 13'd0;
       walk_left <= 7'd0;
@@ -845,7 +881,7 @@ module vlc_enc (
             mb_free <= mb_free + 12'(block_area(place_block)) - 12'(block_ac_bits);
           end
           if (place_block == 3'd5) begin
-            place <= P_CLOSE;
+            place <= P_CLOSE_SUMS;
             close_second <= 1'b0;
           end else begin
             place_block <= place_block + 3'd1;
@@ -854,6 +890,13 @@ module vlc_enc (
             block_consumed <= 10'd0;
             place <= P_AREA;
           end
+        end
+
+        P_CLOSE_SUMS: begin
+          // registered here to keep the subtractors off the paths of the close
+          mb_excess <= mb_overflow > mb_free ? mb_overflow - mb_free : 12'd0;
+          mb_left <= mb_free > mb_overflow ? mb_free - mb_overflow : 12'd0;
+          place <= P_CLOSE;
         end
 
         P_CLOSE: begin
