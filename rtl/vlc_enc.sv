@@ -31,7 +31,7 @@ module vlc_enc (
 
   import dv_tables_pkg::*;
 
-  localparam int STREAM_BITS = 48;
+  localparam int STREAM_BITS = 64;
   localparam int SPILL_BASE_BIT = 386 * 16;
   localparam int SPILL_SIZE = 2016;
   localparam int SLOT1_BASE_BIT = 193 * 16;
@@ -152,7 +152,6 @@ module vlc_enc (
     P_OVERFLOW,
     P_PAD,
     P_BLOCK_END,
-    P_CLOSE_SUMS,
     P_CLOSE,
     P_MOVE,
     P_LOAD_WALKER,
@@ -181,6 +180,7 @@ module vlc_enc (
   logic [10:0] mb_start;
   logic [11:0] mb_overflow;
   logic [11:0] mb_free;
+  logic [11:0] mb_free_next;
   logic [11:0] global_free;
   logic [6:0]  used [30];
   logic        used_write;
@@ -738,6 +738,7 @@ module vlc_enc (
   assign mb_base = (seg_slot ? 13'(SLOT1_BASE_BIT) : 13'd0) + mb_offset(place_mb);
 
   // pass 2 and pass 3 amounts of the macroblock that closes
+  assign mb_free_next = block_ac_bits >= 10'(block_area(place_block)) ? mb_free : mb_free + 12'(block_area(place_block)) - 12'(block_ac_bits);
   assign excess_global = mb_excess < global_free ? mb_excess : global_free;
   assign pending_fill = spill_pending < mb_left ? spill_pending : mb_left;
 
@@ -878,10 +879,15 @@ module vlc_enc (
             used_data <= block_area(place_block);
           end else begin
             used_data <= 7'(block_ac_bits);
-            mb_free <= mb_free + 12'(block_area(place_block)) - 12'(block_ac_bits);
           end
+          mb_free <= mb_free_next;
+
+          // The excess and the free bits left are registered at each block end, so that the close reads
+          // them from flops. The overflow of the macroblock is complete when its last block ends.
+          mb_excess <= mb_overflow > mb_free_next ? mb_overflow - mb_free_next : 12'd0;
+          mb_left <= mb_free_next > mb_overflow ? mb_free_next - mb_overflow : 12'd0;
           if (place_block == 3'd5) begin
-            place <= P_CLOSE_SUMS;
+            place <= P_CLOSE;
             close_second <= 1'b0;
           end else begin
             place_block <= place_block + 3'd1;
@@ -890,13 +896,6 @@ module vlc_enc (
             block_consumed <= 10'd0;
             place <= P_AREA;
           end
-        end
-
-        P_CLOSE_SUMS: begin
-          // registered here to keep the subtractors off the paths of the close
-          mb_excess <= mb_overflow > mb_free ? mb_overflow - mb_free : 12'd0;
-          mb_left <= mb_free > mb_overflow ? mb_free - mb_overflow : 12'd0;
-          place <= P_CLOSE;
         end
 
         P_CLOSE: begin
