@@ -411,6 +411,8 @@ module refit_path_tb #(
   int started_count = 0;
   int core_reset_at = 0;
   int io_reset_at = 0;
+  int core_reset_read = 0;
+  bit core_reset_read_done = 1'b0;
 
   always @(posedge clk) cycle <= cycle + 1;
 
@@ -466,7 +468,8 @@ module refit_path_tb #(
     if (!$value$plusargs("cases=%s", folder)) folder = "tests/cases/refit_typical";
     if (!$value$plusargs("rows=%s", rows_file)) rows_file = {folder, "/refit_expect.hex"};
     if (!$value$plusargs("bytes=%s", bytes_file)) bytes_file = {folder, "/refit_bytes.hex"};
-    resets_on = $value$plusargs("core_reset=%d", core_reset_at) | $value$plusargs("io_reset=%d", io_reset_at);
+    resets_on = $value$plusargs("core_reset=%d", core_reset_at) | $value$plusargs("io_reset=%d", io_reset_at)
+                | $value$plusargs("core_reset_read=%d", core_reset_read);
     void'($value$plusargs("skip_segment=%d", skip_segment));
     $readmemh({folder, "/refit_coef.hex"}, coef_words);
     $readmemh(rows_file, expect_rows);
@@ -497,6 +500,18 @@ module refit_path_tb #(
         end
       end
       begin
+        // a core reset in the middle of a spill move, once the free-bit table has taken pass-1 and move writes
+        if (core_reset_read != 0) begin
+          automatic int reads = 0;
+          while (reads < core_reset_read) begin
+            @(posedge clk);
+            if (rst_n && u_enc.read_go) reads++;
+          end
+          core_reset_read_done = 1'b1;
+          core_reset();
+        end
+      end
+      begin
         if (io_reset_at != 0) begin
           repeat (io_reset_at) @(posedge io_clk);
           io_rst_n = 1'b0;
@@ -508,6 +523,10 @@ module refit_path_tb #(
     join_none
     wait (commit_list.size() != 0 && commit_list[commit_list.size() - 1] == SEGMENTS - 1 && commit_match == commit_list.size());
     repeat (10) @(posedge io_clk);
+    if (core_reset_read != 0 && !core_reset_read_done) begin
+      $display("FAIL refit_path_tb: the encoder made fewer than %0d spill reads, so the core reset was not applied", core_reset_read);
+      $finish;
+    end
     if (!resets_on) begin
       $display("FIGURE refit_cycles_per_segment %0d", (last_start - first_start) / (SEGMENTS - 2));
       $display("FIGURE refit_cycles_longest_segment %0d", longest);

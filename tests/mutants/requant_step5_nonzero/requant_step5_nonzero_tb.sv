@@ -198,6 +198,7 @@ module requant_step5_nonzero_tb #(
   vlc_enc u_enc (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(1'b0),
     .sta_out(sta_out),
     .qno(qno),
     .fallback(fallback),
