@@ -143,6 +143,7 @@ module vlc_enc (
   logic [4:0]  drain_bits;
   logic [STREAM_BITS-1:0] stream_added;
   logic [STREAM_BITS+15:0] stream_window;
+  logic        stream_clk;
 
   // placement
   typedef enum logic [3:0] {
@@ -611,7 +612,7 @@ module vlc_enc (
   assign read_bits = (out_rdata >> (5'd16 - 5'(flight_skip[2]) - flight_len[2])) & ~(16'hffff << flight_len[2]);
   assign append_bits = pair_go ? pair_bits : 32'(read_bits);
   assign append_len = pair_go ? 7'(pair_len) : 7'(flight_len[2]);
-  assign stream_added = append_go ? stream << append_len | (STREAM_BITS)'(append_bits) : stream;
+  assign stream_added = stream << append_len | (STREAM_BITS)'(append_bits);
 
   // A drain only lowers the count, and the oldest bits are found below the count. Bits above it are spent and
   // leave at the top as later bits arrive. The same shift aligns them to the bit address of the write, and
@@ -619,12 +620,26 @@ module vlc_enc (
   assign stream_window = {stream, 16'd0} >> (stream_count + 7'(write_addr[3:0]));
   assign stream_aligned = stream_window[15:0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the stream bits are clocked only when bits are appended
+  clk_gate u_stream_gate (
+    .clk(clk),
+    .enable(append_go),
+    .test_enable(test_mode),
+    .gated_clk(stream_clk)
+  );
+
+  always_ff @(posedge stream_clk or negedge rst_n) begin
     if (!rst_n) begin
       stream <= '0;
-      stream_count <= 7'd0;
     end else begin
       stream <= stream_added;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stream_count <= 7'd0;
+    end else begin
       stream_count <= stream_count + (append_go ? append_len : 7'd0) - 7'(drain_bits);
     end
   end
