@@ -143,9 +143,9 @@ Units
      - core_clk
      - Requantization with the chosen number, code generation, three-pass placement with spill, output
        slot commit.
-     - Four-word input buffer, stage 1 requantize, stage 2 runs and codes, stage 3 two items a cycle into
-       a 96-bit stream buffer. One access of ``u_seg_out`` port A a cycle, a masked write of up to 16 bits
-       or a spill read.
+     - Four-word input buffer, current word, pair of codes, 64-bit stream buffer, placement state with a
+       30-entry table of free bits. The input words, the current word, the pair and each table entry are
+       clocked only when written. One access of ``u_seg_out`` port A a cycle (section Encoder).
    * - ``port_d_tx``
      - io_clk
      - Sends the 385 bytes of a committed slot, ``pd_sob`` on the first byte of each block.
@@ -181,6 +181,261 @@ Units
      - March C- on every macro port through the BIST pins. Its busy flag holds the datapath in reset.
      - State machine, 9-bit address, element and operation registers, two-stage read pipeline, 12
        sticky fail bits.
+
+Encoder
+-------
+
+``vlc_enc`` takes the 480 words of the encode pass in store order and writes the output segment into the
+slot of ``u_seg_out`` that ``u_seg_out_xfer`` offers. It codes two items a cycle and places up to 16 bits
+a cycle. Pass 1 writes each block into its own area. The bits of a block that do not fit go to the spill
+space, and when the last block of a macroblock ends they are moved, first into the free bits of the same
+macroblock (pass 2) and then into free bits left by earlier macroblocks (pass 3). What finds no free bits
+stays in the spill space as pending pass-3 bits and fills free bits that later macroblocks leave.
+
+Pipeline
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Stage
+     - Work
+     - Registers
+   * - Input
+     - ``level_select`` picks the amplitudes of the chosen number on arrival (``enc_valid``), and the word
+       enters the input buffer. ``enc_hold`` is high while the buffered words and the reads in flight
+       reach four.
+     - Four words of 40 bits (four 8-bit amplitudes, nonzero flags, signs), a write and a read pointer,
+       the DC slot of the block
+   * - Word
+     - Runs of the word at the head, the DC slot closing a run like a coefficient. The word is loaded when
+       the previous one has no item left.
+     - Runs, amplitudes, signs and header of the current word, items left, zero-run carry
+   * - Pair
+     - The first two live items of the word become a pair of codes: a header, a code of the code table or
+       the EOB first, and a second item only if it is an EOB, a direct code or the run-0 escape. In the
+       fallback, codes that no longer fit the area with an EOB are dropped.
+     - First code of up to 29 bits, second code of up to 16 bits, their lengths, the fallback's bits used
+   * - Append
+     - The pair enters the stream buffer when it fits. A pair of more than 32 bits goes as two appends.
+       A spill word read back enters the same way, and the two never meet in one cycle. A block's length
+       enters a two-entry queue at its EOB.
+     - 64-bit stream with its newest bit at the bottom and a 7-bit count, block lengths
+   * - Place
+     - One access of port A a cycle, chosen by the placement state: a masked write of up to 16 bits from
+       the oldest stream bits, or a spill read. A write lowers the stream count by the bits written.
+     - Placement state, destination address and bits left, spill pointers, macroblock sums, walker and
+       cursor, free-bit table, port A pin registers
+
+The stream buffer is never shifted by a write. Its oldest bits lie just below the count, and one shift of
+the registered stream brings them to the bit address of the write, so the write path holds only that shift
+and the mask. Spent bits above the count leave at the top as later bits arrive, and the bits that the shift
+brings in beside the written ones lie outside the write mask.
+
+State
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Registers
+     - Bits
+     - Function
+   * - Segment
+     - 11
+     - Busy flag, QNO, sta_out, fallback flag and slot, taken at ``enc_start``
+   * - Input buffer
+     - 193
+     - Four words, each behind its own ``clk_gate`` enabled by a write into that word, pointers, count and
+       reads in flight, the block's DC slot and its four step exponents
+   * - Current word
+     - 99
+     - Runs, amplitudes, signs, header and zero-run carry behind one ``clk_gate`` enabled by the load of a
+       word, the items left and the word's position in its block
+   * - Pair
+     - 61
+     - Two codes and their lengths behind one ``clk_gate`` enabled when a pair is taken or split, the
+       valid, EOB and chroma flags, the macroblock header barrier
+   * - Stream buffer
+     - 71
+     - 64 bits behind one ``clk_gate`` enabled by an append, and the count
+   * - Block lengths
+     - 42
+     - Two block lengths, the length of the open block, its bits used and drop flag in the fallback
+   * - Spill pointers
+     - 79
+     - Head and count of the pending pass-3 bits, tail, start of the macroblock's overflow, read and
+       copy-back pointers, bits left to read (all modulo 2,016)
+   * - Macroblock sums
+     - 84
+     - Pass-1 overflow, free bits, excess and free bits left of the macroblock, free bits of earlier
+       macroblocks, the pass-2 and pass-3 budgets of a move
+   * - Walker and cursor
+     - 50
+     - Block, address and bits left of the walker through free bits, and of the first free bit of earlier
+       macroblocks
+   * - Free-bit table
+     - 223
+     - Used bits of each of the 30 blocks, each entry behind its own ``clk_gate``, and one write port of
+       index, data and enable
+   * - Block placement
+     - 45
+     - Placement state, macroblock and block, destination address and bits left, bits of the block written,
+       close phase, commit pulse
+   * - Port A
+     - 73
+     - Pin registers for enable, write, address, data and mask, three stages of spill reads in flight
+
+The table takes its writes one cycle after their cause, at the end of a block's pass 1 and after each
+write of a move, through the registered port. No read needs the value sooner, since the walker reads only
+the block after the one it writes, and a macroblock's moves read the table two cycles after its last block
+end at the earliest. The excess and the free bits left of a macroblock are registered at every block end from the
+new free sum, so the close reads them from flops.
+
+The 37 clock gates are ``clk_gate`` instances with test_mode on the test enable, so in scan shift and
+capture every flop of the encoder is clocked on every cycle. The input words have no reset: a word is read
+only after it was written, because the buffer count is reset.
+
+Schedule and cycle budget
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The encode pass reads one word a cycle while ``enc_hold`` is low, so it takes at least 480 cycles. Words
+with more than two items take more than a cycle in the pair stage, and a macroblock's close stops the
+pair stage for the next macroblock until the close has ended, so the buffer fills and ``enc_hold`` stops
+the store read. The close of the fifth macroblock runs while the next segment's trial passes read the
+other bank. A close that moves B bits takes about B/8 to 3B/16 cycles, each 16-bit spill read giving one
+or two writes, plus three cycles for the first read.
+
+With ``LANES`` = 6 the refit takes 3 x 480 cycles of trial passes, 7 cycles of drain and decision and the
+encode pass with its stalls. The chip bench's workload run gives 2,078 cycles a segment and the refit
+bench at eight lanes 1,639 to 1,753 on average by case set (longest segment 1,854), the same cycle counts as
+release 1.2, so the encoder's port A accesses and its commit fall on the same cycles as there.
+
+Port A of ``u_seg_out``
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Port A is used by ``vlc_enc`` alone, one access a cycle. In pass 1 and in the pads of free bits it writes
+the slot it holds, in the overflow states it writes the spill words 386 to 511, and in a move it reads
+spill words and writes free bits of the slot or copies spill bits back. A write takes the cycle when one is
+ready, and a spill read is issued only in a move cycle without a write. Port B is read by ``port_d_tx``
+from a committed slot only, so the two ports never address the same word in one cycle. The memory's use
+is that of release 1.2, and its BIST and scan access are unchanged.
+
+Resets
+~~~~~~
+
+A core datapath reset (``core_rst_n`` or the BIST hold) clears the encoder in mid-segment: the segment
+state, the stage registers, the placement state and the free-bit table, whose asynchronous reset acts
+with its clock gates closed. The segment being encoded is not committed and is lost, and the refit side
+restarts as the reset table of the Interface chapter gives. An io reset does not reset the encoder. A
+commit that falls inside the crossing reset is dropped and its segment lost, and the encoder starts the
+next segment in the slot then offered. The refit bench applies core resets at a chosen spill read of a
+move (``refit_move_reset``, ``refit_move_reset_late``, ``refit_move_reset_typical``), a core reset and an io
+reset at fixed cycles (``refit_core_reset``, ``refit_io_reset``), and checks every slot that port D sends
+against the reference model.
+
+Size
+~~~~
+
+The encoder alone was synthesized at the slow corner with an 8.474 ns clock, the technology LEF and no
+wire load model, and the register policy of the chip's synthesis. Release 1.2's RTL gives 7,858 cells
+there (the trial netlist run recorded 9,746 with other settings) and this RTL 7,544, both meeting the clock
+by the layout estimate. Cells by kind follow the mapped cells and the operators of the word-level stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Kind
+     - Release 1.2
+     - This design
+   * - Flops
+     - 1,007
+     - 1,031
+   * - Clock gates
+     - 0
+     - 37
+   * - Multiplexer cells and AND-OR cells (mostly multiplexers)
+     - 294 and 1,703
+     - 7 and 1,332
+   * - XOR and XNOR cells (mostly adders)
+     - 362
+     - 349
+   * - Inverters and buffers
+     - 1,148
+     - 870
+   * - Other logic cells
+     - 3,344
+     - 3,918
+   * - Adders and subtractors (word-level operators, bits)
+     - 93 (686)
+     - 92 (679)
+   * - Multipliers
+     - 1 (the 4-bit block index times 6)
+     - 1
+   * - Multiplexers and indexed reads (operators, bits)
+     - 182 (1,422)
+     - 177 (1,420)
+   * - Comparators (1-bit results)
+     - 303
+     - 302
+   * - Variable shifts (operators, result bits)
+     - 11 (277)
+     - 10 (277)
+
+Each cell is counted below for the register group that its output reaches. A cell that reaches two groups
+is counted with the pair, and one that reaches three or more (the write count, the pair handshake, the
+placement state decode) in the last row. The flops of each group are included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Function
+     - Release 1.2
+     - This design
+   * - Input buffer and level selection
+     - 919
+     - 562
+   * - Current word and runs
+     - 427
+     - 345
+   * - Pair of codes and the code tables
+     - 779
+     - 721
+   * - Stream buffer, write data and port A pin registers
+     - 1,563
+     - 1,650
+   * - Block lengths
+     - 209
+     - 221
+   * - Block placement
+     - 304
+     - 359
+   * - Spill pointers and macroblock sums
+     - 1,215
+     - 1,531
+   * - Walker, cursor and free-bit table
+     - 1,140
+     - 873
+   * - Other groups and pairs of groups, clock gate enables
+     - 272
+     - 304
+   * - Reaching three or more groups
+     - 1,030
+     - 978
+
+The gates take the hold multiplexers of 573 flops, and the free-bit table loses its two write paths. The
+stream change removes the 64-bit drain shifter from the write path, and the code table of the second item is
+built once. The excess and free bits left of a macroblock gain 24 flops, and their subtractors now count
+with the macroblock sums. The rest of the size is the function: the 64-bit stream with a 6-level append shift, the
+placement's 12-bit sums and modulo-2,016 pointers, and the code table of the first item with its zero-run
+prefix shift. Two further changes were built and dropped because they move the encoder's cycles: a 48-bit
+stream (about 240 cells less, 20 to 50 cycles a segment more) and a prefix code sent as two parts of one
+pair (about 80 cells less). With the first, the commit of one segment in the chip bench's io_reset run fell
+inside the crossing reset and was lost.
 
 Memories
 --------
@@ -262,7 +517,7 @@ Clock gates are instances of ``clk_gate``, a wrapper of sg13g2_slgcp_1. Each ``m
 them, for the held vertical result of source A, the sum and difference registers of the two sources, and
 the merge chain, with test_mode on the test enable. Each ``clk_mux`` has two. Its io_clk gate takes test_mode on the test enable, while its
 core_clk gate has the test enable tied low and its enable forced low in test_mode, so the mux passes io_clk
-alone during shift and capture. Synthesis infers no clock gates of its own.
+alone during shift and capture. ``vlc_enc`` has 37, for its register banks (section Encoder). Synthesis infers no clock gates of its own.
 
 Size
 ----
@@ -286,9 +541,10 @@ as recorded in the trial netlist run record.
      - A 29-bit running sum for each of the 56 nonzero outputs of the vertical pass, since each source
        block is read once
    * - ``vlc_enc``
-     - 9,746
+     - 7,544 (9,746 in the trial netlist run)
      - 4,000
-     - Not broken down further (its stages are listed under Units)
+     - Flops (1,031), the 64-bit stream and its shifts, the placement's sums and pointers (section Encoder,
+       Size)
    * - ``vld``
      - 7,978
      - 4,000

@@ -375,7 +375,7 @@ Slots and FIFOs
        n + 1, which read only the coefficient store, may run while the spill of n is placed.
      - ``test=spill``, ``test=workload`` (exact output)
    * - ``u_seg_out`` port A: encoder writes against spill reads
-     - Defined in Architecture, section Units (vlc_enc): one access a cycle.
+     - Defined in Architecture, section Encoder (Port A of u_seg_out): one access a cycle, a write first.
      - ``test=spill``
    * - Encode-pass store reads against the encoder's input buffer
      - Defined in Architecture, section Data flow (enc_hold).
