@@ -341,7 +341,7 @@ module vlc_enc (
     end
   end
 
-  // each entry is clocked only when it is written
+  // input words, gated by their writes
   for (genvar i = 0; i < 4; i++) begin : g_entry
     logic        entry_clk;
     logic [39:0] entry;
@@ -374,7 +374,7 @@ module vlc_enc (
 
   assign word_load = item_live == 5'd0 || pick_go && left_after_pair == 5'd0;
 
-  // the current word is clocked only when it is loaded
+  // current word, gated by its load
   clk_gate u_word_gate (
     .clk(clk),
     .enable(fifo_pop),
@@ -480,7 +480,7 @@ module vlc_enc (
   assign second_code_len = second_escape ? 5'd16 : second_direct_len;
   assign second_bits = second_escape ? {7'b1111111, second_amp, word_sign[2'(second_item)]} : {3'd0, vlc_direct_code(second_run[3:0], second_amp[4:0]), word_sign[2'(second_item)]};
 
-  // the codes of the pair are clocked only when a pair is taken or split
+  // pair codes, gated by take or split
   assign pair_load = pick_go || pair_go && pair_split;
 
   clk_gate u_pair_gate (
@@ -620,7 +620,7 @@ module vlc_enc (
   assign stream_window = {stream, 16'd0} >> (stream_count + 7'(write_addr[3:0]));
   assign stream_aligned = stream_window[15:0];
 
-  // the stream bits are clocked only when bits are appended
+  // stream bits, gated by appends
   clk_gate u_stream_gate (
     .clk(clk),
     .enable(append_go),
