@@ -36,7 +36,8 @@
     "rtl/tap.sv",
     "rtl/trial_lane.sv",
     "rtl/vlc_enc.sv",
-    "rtl/vld.sv"
+    "rtl/vld.sv",
+    "rtl/vld_table.sv"
   ],
   "inc": [],
   "clocks": [

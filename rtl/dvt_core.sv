@@ -537,6 +537,7 @@ module dvt_core #(
     .fifo_wr_data(fifo_b_wr_data),
     .fifo_wr_full(fifo_b_wr_full),
     .cfg_decode_en(cfg_decode_en),
+    .test_mode(test_mode),
     .err(vld_err)
   );
 

@@ -11,6 +11,7 @@ module vld (
   output logic [15:0] fifo_wr_data,
   input  logic        fifo_wr_full,
   input  logic        cfg_decode_en,
+  input  logic        test_mode,
   output logic        err
 );
 
@@ -47,7 +48,6 @@ module vld (
   localparam logic [2:0] G_IDLE = 3'd0;
   localparam logic [2:0] G_AREA = 3'd1;
   localparam logic [2:0] G_WALK = 3'd2;
-  localparam logic [2:0] G_CUT = 3'd3;
   localparam logic [2:0] G_SPACE = 3'd4;
   localparam logic [2:0] G_SPACE_TAKE = 3'd5;
   localparam logic [2:0] G_PAD = 3'd6;
@@ -90,18 +90,11 @@ module vld (
     return result;
   endfunction
 
-  function automatic logic [4:0] block_entry(input logic [2:0] mb_index, input logic [2:0] block_index);
-    return {mb_index, 2'b00} + {1'b0, mb_index, 1'b0} + {2'b00, block_index};
-  endfunction
-
   // block table: stream bits used by each block, and the free space of each macroblock
-  logic [11:0] total [30];
-  logic [29:0] done;
   logic [9:0]  space_length [5];
   logic [9:0]  space_start [5];
   logic [4:0]  space_failed;
   logic [11:0] segment_space;
-  logic [5:0]  block_coefficient [30];
 
   // sequencer
   logic [4:0]  state;
@@ -118,15 +111,20 @@ module vld (
   logic [9:0]  over_area;
   logic        over_positive;
   logic [9:0]  space_room;
-  logic [4:0]  table_index;
+  logic        table_write;
+  logic [11:0] table_data;
+  logic        table_done_data;
+  logic [5:0]  table_coefficient;
   logic [11:0] table_total;
   logic        table_done;
   logic [6:0]  block_length;
   logic [11:0] block_start;
   logic [9:0]  mb_space;
   logic [5:0]  mb_open;
+  logic [5:0]  mb_done;
   logic [2:0]  next_open;
   logic [9:0]  mb_space_start;
+  logic        mb_failed;
   logic        sequencer_error;
   logic [11:0] over_room;
   logic        over_fits;
@@ -157,12 +155,13 @@ module vld (
   logic [11:0] walk_skip;
   logic [11:0] walk_left;
   logic        walk_in_segment;
-  logic [9:0]  walk_mb_length;
   logic [11:0] walk_segment_left;
-  logic        walk_pad;
   logic [2:0]  space_mb;
   logic [11:0] space_skip;
-  logic [4:0]  walk_index;
+  logic        walk_done_bit;
+  logic [9:0]  space_mb_length;
+  logic [9:0]  space_mb_start;
+  logic        space_mb_failed;
   logic [11:0] walk_total;
   logic [6:0]  walk_length;
   logic [6:0]  walk_free;
@@ -178,9 +177,6 @@ module vld (
   logic        fragment_cut;
   logic        fragment_take;
   logic        fragment_last;
-  logic [11:0] cut_start;
-  logic [11:0] cut_length;
-  logic        cut_last;
   logic [11:0] space_tail;
   logic [11:0] space_after_skip;
   logic        space_skipped;
@@ -220,9 +216,12 @@ module vld (
   logic [2:0]  in_flight;
   logic [15:0] residue;
   logic [3:0]  residue_bits;
-  logic [15:0] chunk;
-  logic [15:0] chunk_mask;
-  logic [31:0] merged;
+  logic [3:0]  gather_turn;
+  logic [15:0] turned;
+  logic [15:0] lead_mask;
+  logic [15:0] tail_mask;
+  logic [15:0] merged_upper;
+  logic [15:0] merged_lower;
   logic [4:0]  merged_bits;
   logic        push;
   logic [15:0] push_word;
@@ -301,17 +300,26 @@ module vld (
   assign flush = (result_valid & result_flush) | segment_flush;
 
   // table read port for the sequencer
-  assign table_index = block_entry(mb, block);
-  assign table_total = total[table_index];
-  assign table_done = done[table_index];
+  // macroblock space at the sequencer's macroblock; an index past the table reads 0
+  always_comb begin
+    mb_space = 10'd0;
+    mb_space_start = 10'd0;
+    mb_failed = 1'b0;
+    for (int i = 0; i < 5; i++) begin
+      if (mb == 3'(i)) begin
+        mb_space = space_length[i];
+        mb_space_start = space_start[i];
+        mb_failed = space_failed[i];
+      end
+    end
+  end
+
   assign block_length = ac_length(block);
   assign block_start = ac_start(mb, block);
   assign issue_length = ac_length(issue_block);
   assign issue_start = ac_start(mb, issue_block);
-  assign mb_space = space_length[mb];
-  assign mb_open = ~6'(done >> (5'(mb) * 5'd6));
+  assign mb_open = ~mb_done;
   assign next_open = first_open(mb_open, block);
-  assign mb_space_start = space_start[mb];
   assign walker_ready = (walk_state == G_IDLE) & ~request;
   assign next_valid = next_count != 2'd0;
   assign load_next = next_valid & (~item_active | (step & item_end));
@@ -354,12 +362,7 @@ module vld (
       item_request <= 1'b0;
       request_kind <= ITEM_INFO;
       request_length <= 12'd0;
-      done <= 30'd0;
       space_failed <= 5'd0;
-      for (int i = 0; i < 30; i++) begin
-        total[i] <= 12'd0;
-        block_coefficient[i] <= 6'd0;
-      end
       for (int i = 0; i < 5; i++) begin
         space_length[i] <= 10'd0;
         space_start[i] <= 10'd0;
@@ -378,7 +381,6 @@ module vld (
             segment_flush <= 1'b1;
             mb <= 3'd0;
             block <= 3'd0;
-            done <= 30'd0;
             space_failed <= 5'd0;
             segment_space <= 12'd0;
             for (int i = 0; i < 5; i++) begin
@@ -428,9 +430,6 @@ module vld (
             issue_block <= issue_block + 3'd1;
           end
           if (result_valid) begin
-            total[table_index] <= result_bits;
-            block_coefficient[table_index] <= result_coefficient;
-            done[table_index] <= result_eob;
             if (result_eob) begin
               space_length[mb] <= mb_space + 10'(block_length) - result_bits[9:0];
             end
@@ -447,7 +446,7 @@ module vld (
 
         // pass 2: unfinished blocks continue in the free space of their macroblock
         S_PASS2: begin
-          if (space_failed[mb] | (block == 3'd6)) begin
+          if (mb_failed | (block == 3'd6)) begin
             state <= S_PASS2_END;
           end else if (table_done) begin
             block <= next_open;
@@ -463,7 +462,7 @@ module vld (
             item_request <= 1'b1;
             request_kind <= ITEM_CODES;
             request_length <= 12'(block_length - table_total[6:0]) + 12'(mb_space - mb_cursor);
-            resume_coefficient <= block_coefficient[table_index];
+            resume_coefficient <= table_coefficient;
             state <= S_PASS2_WAIT;
           end
         end
@@ -471,14 +470,11 @@ module vld (
         // the stream ends where the macroblock's space ends
         S_PASS2_WAIT: begin
           if (result_valid) begin
-            total[table_index] <= table_total + result_bits;
             if (result_eob) begin
-              done[table_index] <= 1'b1;
               mb_cursor <= mb_space - request_length[9:0] + result_bits[9:0];
               block <= block + 3'd1;
               state <= S_PASS2;
             end else begin
-              block_coefficient[table_index] <= result_coefficient;
               space_start[mb] <= mb_cursor;
               space_failed[mb] <= 1'b1;
               state <= S_PASS2_END;
@@ -487,7 +483,7 @@ module vld (
         end
 
         S_PASS2_END: begin
-          if (~space_failed[mb]) begin
+          if (~mb_failed) begin
             space_start[mb] <= mb_cursor;
             segment_space <= segment_space + 12'(mb_space - mb_cursor);
           end
@@ -508,7 +504,8 @@ module vld (
         S_PASS3: begin
           over_area <= 10'(table_total - 12'(block_length));
           over_positive <= table_total > 12'(block_length);
-          failing_block <= first_pending & space_failed[mb];
+          // the pass-3 request length less the macroblock space, a cycle ahead
+          over_room <= 12'(block_length) - table_total + segment_space - segment_cursor;
           if (mb == 3'd5) begin
             mb <= 3'd0;
             block <= 3'd0;
@@ -520,6 +517,7 @@ module vld (
           end else if (table_done) begin
             block <= next_open;
           end else begin
+            failing_block <= first_pending & mb_failed;
             first_pending <= 1'b0;
             state <= S_PASS3_ISSUE;
           end
@@ -533,7 +531,7 @@ module vld (
           request_pad <= 1'b1;
           item_request <= 1'b1;
           request_kind <= ITEM_CODES;
-          resume_coefficient <= block_coefficient[table_index];
+          resume_coefficient <= table_coefficient;
           if (failing_block) begin
             if (over_positive) begin
               request_area_start <= block_start + 12'(block_length);
@@ -544,13 +542,13 @@ module vld (
             end
             request_mb_skip <= pass3_skip;
             request_mb_length <= mb_space - pass3_skip;
-            request_length <= 12'(block_length) - table_total + 12'(mb_space - mb_space_start) + segment_space - segment_cursor;
+            request_length <= over_room + 12'(mb_space - mb_space_start);
           end else begin
             request_area_start <= block_start + table_total;
             request_area_length <= block_length - table_total[6:0];
             request_mb_skip <= 10'd0;
             request_mb_length <= 10'd0;
-            request_length <= 12'(block_length) - table_total + segment_space - segment_cursor;
+            request_length <= over_room;
           end
           state <= S_PASS3_WAIT;
         end
@@ -558,8 +556,6 @@ module vld (
         // a block that runs out of segment space is malformed and keeps all of it
         S_PASS3_WAIT: begin
           if (result_valid) begin
-            done[table_index] <= 1'b1;
-            total[table_index] <= table_total + result_bits;
             // an unended block has used up the pool, and its unread bits can lie in its own area
             if (result_eob) begin
               segment_cursor <= segment_space - request_length + result_bits;
@@ -671,24 +667,62 @@ module vld (
     end
   end
 
+  // block table, written with each first-scan result at the sequencer's block
+  assign table_write = result_valid & ((state == S_PASS1) | (state == S_PASS2_WAIT) | (state == S_PASS3_WAIT));
+  assign table_data = (state == S_PASS1) ? result_bits : table_total + result_bits;
+  assign table_done_data = result_eob | (state == S_PASS3_WAIT);
+
+  vld_table u_table (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .write(table_write),
+    .write_mb(mb),
+    .write_block(block),
+    .write_total(table_data),
+    .write_done(table_done_data),
+    .write_coefficient(result_coefficient),
+    .table_total(table_total),
+    .table_done(table_done),
+    .table_coefficient(table_coefficient),
+    .table_row_done(mb_done),
+    .walk_mb(walk_mb),
+    .walk_block(walk_block),
+    .walk_total(walk_total),
+    .walk_done(walk_done_bit)
+  );
+
   // fragment walker: area, then macroblock space, then segment space
-  assign walk_index = block_entry(walk_mb, walk_block);
-  assign walk_total = total[walk_index];
+  // The walker reads the request's pad flag and macroblock length where it needs them, since the
+  // sequencer issues no request until the walker is idle again.
+  // macroblock space at the walker's macroblock
+  always_comb begin
+    space_mb_length = 10'd0;
+    space_mb_start = 10'd0;
+    space_mb_failed = 1'b0;
+    for (int i = 0; i < 5; i++) begin
+      if (space_mb == 3'(i)) begin
+        space_mb_length = space_length[i];
+        space_mb_start = space_start[i];
+        space_mb_failed = space_failed[i];
+      end
+    end
+  end
+
   assign walk_length = ac_length(walk_block);
   assign walk_free = walk_length - walk_total[6:0];
-  assign space_tail = 12'(space_length[space_mb] - space_start[space_mb]);
+  assign space_tail = 12'(space_mb_length - space_mb_start);
   assign command_room = command_count != 2'd2;
   assign space_last = walk_segment_left <= space_after_skip;
 
   // The walk is a two-stage pipeline: one stage reads a block's free
   // fragment from the table while the other decides on the block before.
-  // A skip that ends inside a fragment takes one more cycle to cut it.
+  // A skip that ends inside a fragment trims it in place, which stalls the walk for a cycle.
   assign walk_done = (walk_left == 12'd0) | (~fragment_valid & walk_fetch_done);
   assign fragment_skipped = fragment_valid & fragment_used & (walk_skip != 12'd0) & (12'(fragment_free) <= walk_skip);
   assign fragment_cut = fragment_valid & fragment_used & (walk_skip != 12'd0) & (12'(fragment_free) > walk_skip);
   assign fragment_take = fragment_valid & fragment_used & (walk_skip == 12'd0);
   assign fragment_last = walk_left <= 12'(fragment_free);
-  assign cut_last = walk_left <= cut_length;
   assign walk_stall = fragment_cut | (fragment_take & ~command_room);
   assign walk_fetch = ~walk_stall & ~walk_fetch_done;
 
@@ -711,11 +745,6 @@ module vld (
       G_WALK: begin
         command_push = ~walk_done & fragment_take & command_room;
       end
-      G_CUT: begin
-        command_push = command_room;
-        command_start = cut_start;
-        command_length = cut_last ? walk_left[6:0] : cut_length[6:0];
-      end
       G_PAD: begin
         command_push = command_room;
         command_pad = 1'b1;
@@ -736,17 +765,13 @@ module vld (
       walk_skip <= 12'd0;
       walk_left <= 12'd0;
       walk_in_segment <= 1'b0;
-      walk_mb_length <= 10'd0;
       walk_segment_left <= 12'd0;
-      walk_pad <= 1'b0;
       space_mb <= 3'd0;
       space_skip <= 12'd0;
       fragment_valid <= 1'b0;
       fragment_used <= 1'b0;
       fragment_free <= 7'd0;
       fragment_base <= 12'd0;
-      cut_start <= 12'd0;
-      cut_length <= 12'd0;
       space_after_skip <= 12'd0;
       space_skipped <= 1'b0;
     end else if (flush) begin
@@ -755,8 +780,6 @@ module vld (
       case (walk_state)
         G_IDLE: begin
           if (request) begin
-            walk_pad <= request_pad;
-            walk_mb_length <= request_mb_length;
             walk_segment_left <= request_segment_length;
             space_skip <= request_segment_skip;
             walk_mb <= request_mb;
@@ -779,7 +802,7 @@ module vld (
 
         G_AREA: begin
           if (command_room | (request_area_length == 7'd0)) begin
-            if (walk_mb_length != 10'd0) begin
+            if (request_mb_length != 10'd0) begin
               walk_state <= G_WALK;
             end else begin
               walk_state <= G_SPACE;
@@ -791,7 +814,7 @@ module vld (
         G_WALK: begin
           if (walk_done) begin
             if (walk_segment_left == 12'd0) begin
-              walk_state <= walk_pad ? G_PAD : G_IDLE;
+              walk_state <= request_pad ? G_PAD : G_IDLE;
             end else begin
               walk_state <= G_SPACE;
             end
@@ -801,7 +824,7 @@ module vld (
           end else begin
             if (walk_fetch) begin
               fragment_valid <= 1'b1;
-              fragment_used <= done[walk_index] & (walk_total <= 12'(walk_length));
+              fragment_used <= walk_done_bit & (walk_total <= 12'(walk_length));
               fragment_free <= walk_free;
               fragment_base <= ac_start(walk_mb, walk_block) + walk_total;
               walk_block <= walk_block + 3'd1;
@@ -813,9 +836,9 @@ module vld (
               walk_skip <= walk_skip - 12'(fragment_free);
             end
             if (fragment_cut) begin
-              cut_start <= fragment_base + walk_skip;
-              cut_length <= 12'(fragment_free) - walk_skip;
-              walk_state <= G_CUT;
+              fragment_base <= fragment_base + walk_skip;
+              fragment_free <= fragment_free - walk_skip[6:0];
+              walk_skip <= 12'd0;
             end
             if (fragment_take & command_room) begin
               if (fragment_last) begin
@@ -827,26 +850,13 @@ module vld (
           end
         end
 
-        G_CUT: begin
-          if (command_room) begin
-            walk_skip <= 12'd0;
-            fragment_valid <= 1'b0;
-            if (cut_last) begin
-              walk_left <= 12'd0;
-            end else begin
-              walk_left <= walk_left - cut_length;
-            end
-            walk_state <= G_WALK;
-          end
-        end
-
         // segment space is the rest of each macroblock space that pass 2 left whole
         G_SPACE: begin
           space_skipped <= space_skip >= space_tail;
           space_after_skip <= space_tail - space_skip;
           if ((walk_segment_left == 12'd0) | (space_mb == 3'd5)) begin
-            walk_state <= walk_pad ? G_PAD : G_IDLE;
-          end else if (space_failed[space_mb]) begin
+            walk_state <= request_pad ? G_PAD : G_IDLE;
+          end else if (space_mb_failed) begin
             space_mb <= space_mb + 3'd1;
           end else begin
             walk_state <= G_SPACE_TAKE;
@@ -863,7 +873,7 @@ module vld (
             walk_block <= 3'd0;
             walk_fetch_done <= 1'b0;
             fragment_valid <= 1'b0;
-            walk_skip <= 12'(space_start[space_mb]) + space_skip;
+            walk_skip <= 12'(space_mb_start) + space_skip;
             if (space_last) begin
               walk_left <= walk_segment_left;
               walk_segment_left <= 12'd0;
@@ -979,13 +989,36 @@ module vld (
   end
 
   // pack the fragment bits into whole words
+  // One rotation places the fragment behind the residue, and two masks split it between the word that
+  // is pushed and the next residue. A fragment never passes the end of its word, so the bits that
+  // the rotation brings round from the front are always masked.
   always_comb begin
-    chunk_mask = ~(16'hFFFF >> stage2_bits);
-    chunk = (seg_rdata << stage2_offset) & chunk_mask;
-    merged = {residue, 16'd0} | ({chunk, 16'd0} >> residue_bits);
+    gather_turn = stage2_offset - residue_bits;
+    turned = seg_rdata;
+    if (gather_turn[0]) begin
+      turned = {turned[14:0], turned[15]};
+    end
+    if (gather_turn[1]) begin
+      turned = {turned[13:0], turned[15:14]};
+    end
+    if (gather_turn[2]) begin
+      turned = {turned[11:0], turned[15:12]};
+    end
+    if (gather_turn[3]) begin
+      turned = {turned[7:0], turned[15:8]};
+    end
     merged_bits = 5'(residue_bits) + stage2_bits;
+    lead_mask = ~(16'hFFFF >> merged_bits[3:0]);
+    tail_mask = 16'hFFFF >> residue_bits;
+    if (merged_bits[4]) begin
+      merged_upper = residue | (turned & tail_mask);
+      merged_lower = turned & lead_mask;
+    end else begin
+      merged_upper = residue | (turned & tail_mask & lead_mask);
+      merged_lower = 16'd0;
+    end
     push = 1'b0;
-    push_word = merged[31:16];
+    push_word = merged_upper;
     if (stage2_valid) begin
       if (stage2_pad) begin
         push = residue_bits != 4'd0;
@@ -1008,10 +1041,10 @@ module vld (
         residue <= 16'd0;
         residue_bits <= 4'd0;
       end else if (merged_bits[4]) begin
-        residue <= merged[15:0];
+        residue <= merged_lower;
         residue_bits <= merged_bits[3:0];
       end else begin
-        residue <= merged[31:16];
+        residue <= merged_upper;
         residue_bits <= merged_bits[3:0];
       end
     end

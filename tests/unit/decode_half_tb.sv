@@ -148,6 +148,7 @@ module decode_half_tb;
     .fifo_wr_data(fifo_wr_data),
     .fifo_wr_full(fifo_wr_full),
     .cfg_decode_en(ctrl[0]),
+    .test_mode(1'b0),
     .err(vld_err)
   );
 

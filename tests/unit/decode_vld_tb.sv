@@ -37,6 +37,7 @@ module decode_vld_tb;
   int          drain;
   int          full_random;
   int          max_cycles;
+  int          budget;
   int          total_cycles;
   int          error_pulses;
   int          file;
@@ -58,6 +59,7 @@ module decode_vld_tb;
     .fifo_wr_data(fifo_wr_data),
     .fifo_wr_full(fifo_wr_full),
     .cfg_decode_en(cfg_decode_en),
+    .test_mode(1'b0),
     .err(err)
   );
 
@@ -130,6 +132,9 @@ module decode_vld_tb;
     end
     if (!$value$plusargs("full_random=%d", full_random)) begin
       full_random = 0;
+    end
+    if (!$value$plusargs("budget=%d", budget)) begin
+      budget = 2400;
     end
     if (!$value$plusargs("expected=%s", expected_path)) begin
       expected_path = {vector_path, ".exp"};
@@ -212,6 +217,14 @@ module decode_vld_tb;
       end
     end
     $display("segments %0d cycles max %0d mean %0d err pulses %0d", input_segments, max_cycles, total_cycles / input_segments, error_pulses);
+
+    // both scans of a segment fit the segment period
+    for (int s = 0; s < input_segments; s++) begin
+      if (cycles[s] > budget) begin
+        $display("FAIL decode_vld_tb: segment %0d takes %0d cycles, over the budget of %0d", s, cycles[s], budget);
+        errors = errors + 1;
+      end
+    end
     if (errors != 0) begin
       $display("FAIL decode_vld_tb: %0d mismatches", errors);
     end else begin

@@ -52,6 +52,7 @@ module vld_env #(
     .fifo_wr_data(fifo_wr_data),
     .fifo_wr_full(fifo_wr_full),
     .cfg_decode_en(cfg_decode_en),
+    .test_mode(1'b0),
     .err(err)
   );
 

@@ -55,6 +55,7 @@ module decoder_coefficient_limit_tb;
     .fifo_wr_data(fifo_wr_data),
     .fifo_wr_full(fifo_wr_full),
     .cfg_decode_en(cfg_decode_en),
+    .test_mode(1'b0),
     .err(err)
   );
 
