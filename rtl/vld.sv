@@ -114,6 +114,7 @@ module vld (
   logic        table_write;
   logic [11:0] table_data;
   logic        table_done_data;
+  logic        table_inside_data;
   logic [5:0]  table_coefficient;
   logic [11:0] table_total;
   logic        table_done;
@@ -158,11 +159,11 @@ module vld (
   logic [11:0] walk_segment_left;
   logic [2:0]  space_mb;
   logic [11:0] space_skip;
-  logic        walk_done_bit;
+  logic        walk_inside;
   logic [9:0]  space_mb_length;
   logic [9:0]  space_mb_start;
   logic        space_mb_failed;
-  logic [11:0] walk_total;
+  logic [6:0]  walk_total;
   logic [6:0]  walk_length;
   logic [6:0]  walk_free;
   logic        walk_fetch_done;
@@ -671,6 +672,8 @@ module vld (
   assign table_write = result_valid & ((state == S_PASS1) | (state == S_PASS2_WAIT) | (state == S_PASS3_WAIT));
   assign table_data = (state == S_PASS1) ? result_bits : table_total + result_bits;
   assign table_done_data = result_eob | (state == S_PASS3_WAIT);
+  // an ended block that left bits of its area free, the walker's fragment
+  assign table_inside_data = table_done_data & (table_data <= 12'(block_length));
 
   vld_table u_table (
     .clk(clk),
@@ -682,6 +685,7 @@ module vld (
     .write_total(table_data),
     .write_done(table_done_data),
     .write_coefficient(result_coefficient),
+    .write_inside(table_inside_data),
     .table_total(table_total),
     .table_done(table_done),
     .table_coefficient(table_coefficient),
@@ -689,7 +693,7 @@ module vld (
     .walk_mb(walk_mb),
     .walk_block(walk_block),
     .walk_total(walk_total),
-    .walk_done(walk_done_bit)
+    .walk_inside(walk_inside)
   );
 
   // fragment walker: area, then macroblock space, then segment space
@@ -710,7 +714,7 @@ module vld (
   end
 
   assign walk_length = ac_length(walk_block);
-  assign walk_free = walk_length - walk_total[6:0];
+  assign walk_free = walk_length - walk_total;
   assign space_tail = 12'(space_mb_length - space_mb_start);
   assign command_room = command_count != 2'd2;
   assign space_last = walk_segment_left <= space_after_skip;
@@ -824,9 +828,9 @@ module vld (
           end else begin
             if (walk_fetch) begin
               fragment_valid <= 1'b1;
-              fragment_used <= walk_done_bit & (walk_total <= 12'(walk_length));
+              fragment_used <= walk_inside;
               fragment_free <= walk_free;
-              fragment_base <= ac_start(walk_mb, walk_block) + walk_total;
+              fragment_base <= ac_start(walk_mb, walk_block) + 12'(walk_total);
               walk_block <= walk_block + 3'd1;
               walk_fetch_done <= walk_block == 3'd5;
             end else if (~walk_stall) begin
