@@ -284,7 +284,6 @@ module vld (
   logic        result_flush;
   logic        segment_flush;
   logic [3:0]  dif_sequence;
-  logic [7:0]  block_number;
   logic [4:0]  video_segment;
   logic        output_valid;
   logic [15:0] output_word;
@@ -1221,7 +1220,7 @@ module vld (
       result_flush <= 1'b0;
       decoder_error <= 1'b0;
       dif_sequence <= 4'd0;
-      block_number <= 8'd0;
+      video_segment <= 5'd0;
     end else begin
       result_valid <= 1'b0;
       decoder_error <= 1'b0;
@@ -1281,7 +1280,8 @@ module vld (
         end
         if (item_kind == ITEM_INFO) begin
           dif_sequence <= window[15:12];
-          block_number <= window[7:0];
+          // the video segment number is the block number over five
+          video_segment <= 5'((16'(window[7:0]) * 16'd205) >> 10);
         end
       end
 
@@ -1296,15 +1296,6 @@ module vld (
         coefficient <= (next_kind[0] == ITEM_CODES) ? resume_coefficient : 6'd0;
         zero_run <= 6'd0;
       end
-    end
-  end
-
-  // video segment number is the block number over five
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      video_segment <= 5'd0;
-    end else begin
-      video_segment <= 5'((16'(block_number) * 16'd205) >> 10);
     end
   end
 
