@@ -37,7 +37,8 @@
     "rtl/trial_lane.sv",
     "rtl/vlc_enc.sv",
     "rtl/vld.sv",
-    "rtl/vld_table.sv"
+    "rtl/vld_table.sv",
+    "rtl/vld_words.sv"
   ],
   "inc": [],
   "clocks": [

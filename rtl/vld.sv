@@ -228,7 +228,6 @@ module vld (
   logic [15:0] push_word;
 
   // word buffer and decoder
-  logic [15:0] queue [4];
   logic [1:0]  queue_read;
   logic [1:0]  queue_write;
   logic [2:0]  queue_count;
@@ -236,6 +235,7 @@ module vld (
   logic        queue_pop;
   logic        bypass;
   logic        queue_push;
+  logic        word_write;
   logic [15:0] word0;
   logic [15:0] word1;
   logic        word0_valid;
@@ -1055,7 +1055,19 @@ module vld (
 
   // word queue behind a two-word window; only the window shifts on a
   // code, to keep the fanout of the advance decision small
-  assign queue_head = queue[queue_read];
+  assign word_write = queue_push & ~flush;
+
+  vld_words u_words (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .write(word_write),
+    .write_index(queue_write),
+    .write_word(push_word),
+    .read_index(queue_read),
+    .read_word(queue_head)
+  );
+
   assign buffer_count = 3'(word0_valid) + 3'(word1_valid) + queue_count;
 
   always_comb begin
@@ -1075,16 +1087,12 @@ module vld (
       queue_read <= 2'd0;
       queue_write <= 2'd0;
       queue_count <= 3'd0;
-      for (int i = 0; i < 4; i++) begin
-        queue[i] <= 16'd0;
-      end
     end else if (flush) begin
       queue_read <= 2'd0;
       queue_write <= 2'd0;
       queue_count <= 3'd0;
     end else begin
       if (queue_push) begin
-        queue[queue_write] <= push_word;
         queue_write <= queue_write + 2'd1;
       end
       if (queue_pop) begin

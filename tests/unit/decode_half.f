@@ -7,6 +7,7 @@ rtl/port_a_rx.sv
 rtl/deframer.sv
 rtl/clk_gate.sv
 rtl/vld_table.sv
+rtl/vld_words.sv
 rtl/vld.sv
 rtl/port_b_tx.sv
 tests/unit/decode_half_tb.sv
