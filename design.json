@@ -37,6 +37,7 @@
     "rtl/trial_lane.sv",
     "rtl/vlc_enc.sv",
     "rtl/vld.sv",
+    "rtl/vld_space.sv",
     "rtl/vld_table.sv",
     "rtl/vld_words.sv"
   ],

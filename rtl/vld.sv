@@ -91,8 +91,10 @@ module vld (
   endfunction
 
   // block table: stream bits used by each block, and the free space of each macroblock
-  logic [9:0]  space_length [5];
-  logic [9:0]  space_start [5];
+  logic        space_length_write;
+  logic [9:0]  space_length_data;
+  logic [9:0]  space_length_gain;
+  logic        space_start_write;
   logic [4:0]  space_failed;
   logic [11:0] segment_space;
 
@@ -299,20 +301,42 @@ module vld (
   // the rest of the gathered bits belong to no block.
   assign flush = (result_valid & result_flush) | segment_flush;
 
-  // table read port for the sequencer
-  // macroblock space at the sequencer's macroblock; an index past the table reads 0
+  // pass-2 outcome at the sequencer's and the walker's macroblock; an index past the five reads 0
   always_comb begin
-    mb_space = 10'd0;
-    mb_space_start = 10'd0;
     mb_failed = 1'b0;
+    space_mb_failed = 1'b0;
     for (int i = 0; i < 5; i++) begin
       if (mb == 3'(i)) begin
-        mb_space = space_length[i];
-        mb_space_start = space_start[i];
         mb_failed = space_failed[i];
+      end
+      if (space_mb == 3'(i)) begin
+        space_mb_failed = space_failed[i];
       end
     end
   end
+
+  // macroblock space, written with each pass-1 result and where pass 2 stops
+  // The first block of a macroblock starts the sum afresh, so no clear is needed at the segment start.
+  assign space_length_gain = result_eob ? 10'(block_length) - result_bits[9:0] : 10'd0;
+  assign space_length_data = ((block == 3'd0) ? 10'd0 : mb_space) + space_length_gain;
+  assign space_length_write = (state == S_PASS1) & result_valid;
+  assign space_start_write = ((state == S_PASS2_WAIT) & result_valid & ~result_eob) | ((state == S_PASS2_END) & ~mb_failed);
+
+  vld_space u_space (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .write_mb(mb),
+    .length_write(space_length_write),
+    .length_data(space_length_data),
+    .start_write(space_start_write),
+    .start_data(mb_cursor),
+    .mb_length(mb_space),
+    .mb_start(mb_space_start),
+    .walk_mb(space_mb),
+    .walk_length(space_mb_length),
+    .walk_start(space_mb_start)
+  );
 
   assign block_length = ac_length(block);
   assign block_start = ac_start(mb, block);
@@ -363,10 +387,6 @@ module vld (
       request_kind <= ITEM_INFO;
       request_length <= 12'd0;
       space_failed <= 5'd0;
-      for (int i = 0; i < 5; i++) begin
-        space_length[i] <= 10'd0;
-        space_start[i] <= 10'd0;
-      end
     end else begin
       cons_release <= 1'b0;
       sequencer_error <= 1'b0;
@@ -383,9 +403,6 @@ module vld (
             block <= 3'd0;
             space_failed <= 5'd0;
             segment_space <= 12'd0;
-            for (int i = 0; i < 5; i++) begin
-              space_length[i] <= 10'd0;
-            end
             if (cfg_decode_en) begin
               state <= S_INFO;
             end else begin
@@ -430,9 +447,6 @@ module vld (
             issue_block <= issue_block + 3'd1;
           end
           if (result_valid) begin
-            if (result_eob) begin
-              space_length[mb] <= mb_space + 10'(block_length) - result_bits[9:0];
-            end
             if (block == 3'd5) begin
               block <= 3'd0;
               mb_cursor <= 10'd0;
@@ -475,7 +489,6 @@ module vld (
               block <= block + 3'd1;
               state <= S_PASS2;
             end else begin
-              space_start[mb] <= mb_cursor;
               space_failed[mb] <= 1'b1;
               state <= S_PASS2_END;
             end
@@ -484,7 +497,6 @@ module vld (
 
         S_PASS2_END: begin
           if (~mb_failed) begin
-            space_start[mb] <= mb_cursor;
             segment_space <= segment_space + 12'(mb_space - mb_cursor);
           end
           block <= 3'd0;
@@ -698,19 +710,6 @@ module vld (
   // fragment walker: area, then macroblock space, then segment space
   // The walker reads the request's pad flag and macroblock length where it needs them, since the
   // sequencer issues no request until the walker is idle again.
-  // macroblock space at the walker's macroblock
-  always_comb begin
-    space_mb_length = 10'd0;
-    space_mb_start = 10'd0;
-    space_mb_failed = 1'b0;
-    for (int i = 0; i < 5; i++) begin
-      if (space_mb == 3'(i)) begin
-        space_mb_length = space_length[i];
-        space_mb_start = space_start[i];
-        space_mb_failed = space_failed[i];
-      end
-    end
-  end
 
   assign walk_length = ac_length(walk_block);
   assign walk_free = walk_length - walk_total;

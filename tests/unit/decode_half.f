@@ -6,6 +6,7 @@ rtl/async_fifo.sv
 rtl/port_a_rx.sv
 rtl/deframer.sv
 rtl/clk_gate.sv
+rtl/vld_space.sv
 rtl/vld_table.sv
 rtl/vld_words.sv
 rtl/vld.sv

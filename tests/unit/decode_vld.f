@@ -1,6 +1,7 @@
 +define+FUNCTIONAL
 rtl/dv_tables_pkg.sv
 rtl/clk_gate.sv
+rtl/vld_space.sv
 rtl/vld_table.sv
 rtl/vld_words.sv
 rtl/vld.sv

@@ -1,11 +1,11 @@
-read_slang rtl/dv_tables_pkg.sv proof/vld_table_flops.sv proof/vld_words_flops.sv rtl/vld.sv proof/vld_env.sv --top vld_env -G CHECKED=1
+read_slang rtl/dv_tables_pkg.sv proof/vld_table_flops.sv proof/vld_words_flops.sv proof/vld_space_flops.sv rtl/vld.sv proof/vld_env.sv --top vld_env -G CHECKED=1
 hierarchy -top vld_env
 proc
 flatten
 rename vld_env gold
 design -stash gold
 
-read_slang rtl/dv_tables_pkg.sv proof/vld_table_flops.sv proof/vld_words_flops.sv mutant/rtl/vld.sv proof/vld_env.sv --top vld_env
+read_slang rtl/dv_tables_pkg.sv proof/vld_table_flops.sv proof/vld_words_flops.sv proof/vld_space_flops.sv mutant/rtl/vld.sv proof/vld_env.sv --top vld_env
 hierarchy -top vld_env
 proc
 flatten
