@@ -300,6 +300,11 @@ Six survivors are equivalent, as read from the RTL:
   being idle or flushing between passes; an induction without those facts starts from unreachable states and
   stays undecided. The committed proof adds four lemmas on the sequencer and the items in flight, each
   asserted in the unmutated copy and needed (the proof fails with any one of them left out).
+  Since the decoder keeps its block table, macroblock space and queued words in units of gated entries
+  (``vld_table``, ``vld_space``, ``vld_words``), the proof reads a stand-in of each with the same ports
+  and enabled flops in place of the gates, because the induction steps every register on one clock. On
+  that tree (commit 28ba33b) it reads ``Of those cells 2050 are proven and 0 are unproven.``, and 30
+  cells stay unproven on the broken copy.
 
 Release 1.2 commits a formal run for each of them in ``tests/formal/`` (``make formal``, part of ``make ci``):
 a Yosys script that reads the tree's RTL and a copy with the mutation, matches the two and proves them equal
