@@ -35,6 +35,9 @@ rtl/tap.sv
 rtl/trial_lane.sv
 rtl/vlc_enc.sv
 rtl/vld.sv
+rtl/vld_space.sv
+rtl/vld_table.sv
+rtl/vld_words.sv
 $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v
 $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
 $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v

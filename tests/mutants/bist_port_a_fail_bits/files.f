@@ -22,6 +22,9 @@ rtl/status_regs.sv
 rtl/port_a_rx.sv
 rtl/deframer.sv
 rtl/vld.sv
+rtl/vld_space.sv
+rtl/vld_table.sv
+rtl/vld_words.sv
 rtl/port_b_tx.sv
 rtl/port_c_rx.sv
 rtl/rl_expand.sv
