@@ -250,9 +250,10 @@ Cycle budget
 ~~~~~~~~~~~~
 
 Both scans of a segment must end within the 2,400 core cycles of the segment period while FIFO B
-takes every word. In the decoder unit runs, which check each segment against that budget, the dense
-segments take 1,892 cycles and the stress segments, whose blocks reach pass 3, at most 2,223. The
-workload of the chip bench reads 2,078 cycles a segment.
+takes every word. The decoder unit runs check each segment against that budget. On commit 28ba33b
+the dense segments take 1,892 cycles, the stress segments, whose blocks reach pass 3, at most 2,223,
+and the overrun segments at most 1,060. The chip bench's workload run of that commit reads 2,078
+cycles a segment, as release 1.2 did.
 
 Memory ports
 ~~~~~~~~~~~~

@@ -301,7 +301,7 @@ module vld (
   // the rest of the gathered bits belong to no block.
   assign flush = (result_valid & result_flush) | segment_flush;
 
-  // pass-2 outcome at the sequencer's and the walker's macroblock; an index past the five reads 0
+  // pass-2 outcome at both macroblocks
   always_comb begin
     mb_failed = 1'b0;
     space_mb_failed = 1'b0;
@@ -315,7 +315,7 @@ module vld (
     end
   end
 
-  // macroblock space, written with each pass-1 result and where pass 2 stops
+  // macroblock space writes
   // The first block of a macroblock starts the sum afresh, so no clear is needed at the segment start.
   assign space_length_gain = result_eob ? 10'(block_length) - result_bits[9:0] : 10'd0;
   assign space_length_data = ((block == 3'd0) ? 10'd0 : mb_space) + space_length_gain;
@@ -516,7 +516,7 @@ module vld (
         S_PASS3: begin
           over_area <= 10'(table_total - 12'(block_length));
           over_positive <= table_total > 12'(block_length);
-          // the pass-3 request length less the macroblock space, a cycle ahead
+          // pass-3 length a cycle ahead
           over_room <= 12'(block_length) - table_total + segment_space - segment_cursor;
           if (mb == 3'd5) begin
             mb <= 3'd0;
@@ -679,11 +679,11 @@ module vld (
     end
   end
 
-  // block table, written with each first-scan result at the sequencer's block
+  // block table writes
   assign table_write = result_valid & ((state == S_PASS1) | (state == S_PASS2_WAIT) | (state == S_PASS3_WAIT));
   assign table_data = (state == S_PASS1) ? result_bits : table_total + result_bits;
   assign table_done_data = result_eob | (state == S_PASS3_WAIT);
-  // an ended block that left bits of its area free, the walker's fragment
+  // blocks that ended inside their area
   assign table_inside_data = table_done_data & (table_data <= 12'(block_length));
 
   vld_table u_table (
@@ -1287,7 +1287,7 @@ module vld (
         end
         if (item_kind == ITEM_INFO) begin
           dif_sequence <= window[15:12];
-          // the video segment number is the block number over five
+          // video segment from the block number
           video_segment <= 5'((16'(window[7:0]) * 16'd205) >> 10);
         end
       end

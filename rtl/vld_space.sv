@@ -17,7 +17,7 @@ module vld_space (
   logic [9:0] length [5];
   logic [9:0] start [5];
 
-  // free space and its start for each macroblock, each on its own gated clock
+  // gated length and start rows
   for (genvar i = 0; i < 5; i++) begin : g_mb
     logic       length_enable;
     logic       start_enable;
@@ -63,7 +63,7 @@ module vld_space (
     assign start[i] = entry_start;
   end
 
-  // reads at the sequencer's and the walker's macroblock; an index past the five reads 0
+  // reads at both macroblocks
   always_comb begin
     mb_length = 10'd0;
     mb_start = 10'd0;

@@ -24,7 +24,7 @@ module vld_table (
   logic [5:0]  coefficient [5][6];
   logic        in_area [5][6];
 
-  // one entry per block, each on its own gated clock
+  // gated block entries
   for (genvar i = 0; i < 5; i++) begin : g_mb
     for (genvar j = 0; j < 6; j++) begin : g_block
       logic        entry_write;
@@ -64,7 +64,7 @@ module vld_table (
     end
   end
 
-  // reads at the sequencer's block; an index past the table reads 0
+  // reads at the sequencer's block
   always_comb begin
     table_total = 12'd0;
     table_done = 1'b0;
@@ -84,7 +84,7 @@ module vld_table (
     end
   end
 
-  // reads at the walker's block, which only needs the bits of blocks that ended inside their area
+  // reads at the walker's block
   always_comb begin
     walk_total = 7'd0;
     walk_inside = 1'b0;

@@ -11,7 +11,7 @@ module vld_words (
 
   logic [15:0] words [4];
 
-  // one word per entry, each on its own gated clock
+  // gated word entries
   for (genvar i = 0; i < 4; i++) begin : g_word
     logic        entry_write;
     logic        entry_clk;
