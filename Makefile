@@ -60,6 +60,41 @@ synth: $(NETLIST)
 $(SYN)/dvt_chip.v: $(SYN)/synth.sig
 	$(SYNTH_RUN) tools/synth.tcl > $(SYN)/synth.log 2>&1 || (tail -20 $(SYN)/synth.log; exit 1)
 
+# each large unit synthesized alone, once as written and once with its operators gathered by kind, and
+# the tables of the area record from these runs and the chip's netlist
+UNIT_SYN := $(BUILD)/syn_unit
+export SYN_UNIT_BUILD := $(UNIT_SYN)
+AREA_UNITS := chroma_conv vlc_enc vld trial_lane qdecide rl_expand
+AREA_PARAMS_trial_lane := LANES=6 INDEX=0
+AREA_PARAMS_qdecide := LANES=6
+AREA_RUNS := $(foreach unit,$(AREA_UNITS),$(UNIT_SYN)/$(unit)/cells.txt $(UNIT_SYN)/$(unit)_kinds/cells.txt) \
+    $(UNIT_SYN)/rest/cells.txt
+unit_inputs := tools/synth_unit.tcl constraints/unit.sdc $(RTL)
+
+.PHONY: area-units area-table
+area-units: $(AREA_RUNS)
+
+area-table: $(AREA_RUNS) $(NETLIST)
+	python3 scripts/area_table.py units $(UNIT_SYN)
+	python3 scripts/area_table.py chip $(NETLIST)
+	for unit in $(AREA_UNITS) rest; do python3 scripts/area_table.py serve $$unit $(UNIT_SYN); done
+
+$(UNIT_SYN)/%/cells.txt: $(unit_inputs)
+	@mkdir -p $(UNIT_SYN)
+	$(SYNTH_RUN) tools/synth_unit.tcl $* $(foreach param,$(AREA_PARAMS_$*),-param $(param)) \
+	  > $(UNIT_SYN)/$*.log 2>&1 || (tail -20 $(UNIT_SYN)/$*.log; exit 1)
+
+$(UNIT_SYN)/rest/cells.txt: $(unit_inputs) $(CONSTRAINTS)
+	@mkdir -p $(UNIT_SYN)
+	$(SYNTH_RUN) tools/synth_unit.tcl rest -top dvt_chip -sdc constraints/func.sdc \
+	  $(foreach unit,$(AREA_UNITS),-blackbox $(unit)) > $(UNIT_SYN)/rest.log 2>&1 || (tail -20 $(UNIT_SYN)/rest.log; exit 1)
+
+$(UNIT_SYN)/%_kinds/cells.txt: $(unit_inputs) scripts/area_kinds.py
+	@mkdir -p $(UNIT_SYN)/$*_kinds
+	python3 scripts/area_kinds.py $* $(UNIT_SYN)/$*_kinds/words_$*.v $(foreach param,$(AREA_PARAMS_$*),-G $(param))
+	$(SYNTH_RUN) tools/synth_unit.tcl $*_kinds -top $* -files $(UNIT_SYN)/$*_kinds/words_$*.v -keep '$*_$*_kind_*' \
+	  > $(UNIT_SYN)/$*_kinds.log 2>&1 || (tail -20 $(UNIT_SYN)/$*_kinds.log; exit 1)
+
 # stage inputs, by content
 synth_inputs := tools/synth.tcl $(RTL) $(CONSTRAINTS)
 common_inputs := flow/setup.tcl $(CONSTRAINTS)
