@@ -1,0 +1,234 @@
+Release 2.0 area and power baseline
+===================================
+
+Release 2.0 starts from release 1.2's RTL (commit eafbdc3). Every figure below was made from the scripts of
+commit 0d0e930, whose RTL is that of eafbdc3, with ``taskset -c 10-11 make area-table`` (slow corner, gatesyn
+0.19.0 as ``tools/README.rst`` gives it). The same command makes the same tables on a redesigned tree.
+
+Whole chip
+----------
+
+``make synth`` (``tools/synth.tcl``) writes 48,811 cells. Less the seven SRAM macros and the 20 supply pads,
+that is 48,784 cells, release 1.2's recorded figure, of which 7,698 are flip-flops.
+
+The flat netlist names its flip-flops after the RTL registers but its logic cells only by number.
+``scripts/area_table.py chip`` therefore gives each logic cell to the units whose flip-flops, clock gates,
+macros, pads or output ports its outputs reach through logic alone. A cell that reaches several units is split
+evenly between them, and the last column gives that shared part. The units are the instance names under
+``u_core`` (all six ``g_lane`` instances under ``trial_lane``), and ``pads`` holds the signal pads and the
+logic in front of the output ports.
+
+=========================  =====  =====  ===========  =======================
+Unit                       Cells  Flops  Other cells  Shared with other units
+=========================  =====  =====  ===========  =======================
+chroma_conv                14205   2803        11402                        6
+vlc_enc                     9973   1007         8966                      414
+vld                         9467   1353         8114                        1
+trial_lane                  8124    678         7446                      413
+qdecide                      158     24          134                        4
+rl_expand                   1586    330         1256                       52
+deframer                     568    107          461                        3
+mbist                        568     61          507                        6
+port_d_tx                    496    119          377                        6
+fifo_c_ctrl                  485    146          339                       61
+fifo_b_ctrl                  450    146          304                       26
+tap                          400    100          300                        5
+port_b_tx                    299     58          241                       14
+status_regs                  290     95          195                        2
+port_c_rx                    267     75          192                        7
+coef1                        176     64          112                       87
+coef0                        174     64          110                       87
+refit_ctrl                   159     54          105                        9
+coef_store                   118     40           78                        2
+fifo_c                        98     32           66                       14
+pads                          86      0           86                        5
+seg_out                       76     32           44                        5
+cfg_sync                      72     27           45                        2
+seg_out_xfer                  70     26           44                        7
+seg_in_xfer                   68     26           42                        5
+chroma                        64     64            0                        0
+port_a_rx                     63     34           29                        3
+fifo_b                        43     32           11                       10
+cfg_regs                      40     10           30                        1
+rst_ctrl                      38     25           13                        3
+seg_in                        33     32            1                        0
+clk_mux_seg_out               17      8            9                        3
+clk_mux_seg_in                17      8            9                        3
+clk_mux_fifo_b                17      8            9                        3
+clk_mux_fifo_c                17      8            9                        2
+io_datapath_core_rst_sync      2      2            0                        0
+all                        48784   7698        41086                     1271
+=========================  =====  =====  ===========  =======================
+
+Units alone
+-----------
+
+``make area-units`` synthesizes each large unit alone (``tools/synth_unit.tcl``, ``constraints/unit.sdc``:
+core_clk on the unit's clock port, 0.25 ns of uncertainty, 5% derates and a fifth of the period at each port)
+with LANES = 6, ``trial_lane`` as lane 0. The rest of the chip is one run of ``dvt_chip`` with the six large
+units left as black boxes, under the chip's own ``constraints/func.sdc``. Cells are standard cells, signal pads
+included, macros and supply pads left out.
+
+Flops, clock gates and logic are counted exactly from each run's cells. The split of the logic by kind is an
+estimate. ``scripts/area_kinds.py`` reads the unit into Yosys as words, maps its arrays to registers and gathers
+each kind of operator into a module of its own, and the same synthesis then builds that text with the kind
+modules kept apart. The logic of each row is divided in the proportions of the cells of those modules. A
+comparison with a constant (a case or table decode) counts as other logic, and constant shifts are wires. The
+kind build is far larger than the unit's own build (last column), since no logic is shared or folded across the
+kinds, so its proportions show where the logic lies and its counts are not the unit's.
+
+================  =========  ==========  =====  ===========  =====  ===================  ===========  ============  ========  ===========  ===========  ==========
+Unit              Instances  Cells each  Flops  Clock gates  Logic  Adders, subtractors  Multipliers  Multiplexers  Shifters  Comparators  Other logic  Kind build
+================  =========  ==========  =====  ===========  =====  ===================  ===========  ============  ========  ===========  ===========  ==========
+chroma_conv               1       13873   2803           21  11049                 2276         5663          2774         0          210          126       27456
+vlc_enc                   1        7968   1007            0   6961                 1674            5          3009      1219          300          754       23403
+vld                       1        8309   1353            0   6956                 1719           86          3966       426          205          554       22739
+trial_lane                6        1151    113            0   1038                  282            3           552         0           39          162        3652
+qdecide                   1         136     24            0    112                    9            2            82         7            0           12         635
+rl_expand                 1        1331    330            0   1001                  149            0           657        60           29          106        3236
+rest of dvt_chip          1        6097   1503            8   4586                    -            -             -         -            -            -           -
+================  =========  ==========  =====  ===========  =====  ===================  ===========  ============  ========  ===========  ===========  ==========
+
+units alone, summed over instances: 44620
+
+The units alone add up to 44,620 cells against 48,784 in the chip. The chip's own build is larger in the
+units that meet the store and the lanes' wide input words under the chip's constraints: ``vlc_enc`` by 2,005,
+``trial_lane`` by 1,218 (1,354 a lane against 1,151 alone), ``vld`` by 1,158, ``rl_expand`` by 255 and
+``chroma_conv`` by 332, while the units' ports get a fifth of the period each when they stand alone. The
+chip's split is the figure to hold a redesign against; the unit runs give its causes.
+
+By register
+-----------
+
+``scripts/area_table.py serve UNIT`` splits each unit's own netlist in the same way by the register that its
+cells feed (register names from the run's register record, bits gathered). A register's row holds its flops and
+the logic in front of them. The ten largest groups of each unit follow. In the rest of the chip, a row named
+after an instance of a large unit holds the logic that feeds that unit's inputs, such as the store's read
+multiplexers in front of ``u_vlc_enc``.
+
+``chroma_conv``
+
+=================================  =====  =====  ===========
+Register or output                 Cells  Flops  Other cells
+=================================  =====  =====  ===========
+gen_mac[1].gen_unit.u_mac.product    949     29          920
+gen_mac[0].gen_unit.u_mac.product    941     29          912
+gen_mac[3].gen_unit.u_mac.product    939     29          910
+gen_mac[6].gen_unit.u_mac.product    938     29          909
+gen_mac[7].gen_unit.u_mac.product    937     29          908
+gen_mac[2].gen_unit.u_mac.product    934     29          905
+gen_mac[5].gen_unit.u_mac.product    932     29          903
+fill_wr_data                         656     64          592
+ac_above                             417      1          416
+gen_mac[2].gen_unit.u_mac.chain      394    232          162
+109 further groups                  5836   2303         3533
+all                                13873   2803        11070
+=================================  =====  =====  ===========
+
+``vlc_enc``
+
+==================  =====  =====  ===========
+Register or output  Cells  Flops  Other cells
+==================  =====  =====  ===========
+stream               1332     64         1268
+used                  672    210          462
+fifo_amp              612    128          484
+pair_first_bits       425     29          396
+walk_addr             280     13          267
+spill_head            204     11          193
+word_amp              203     32          171
+spill_pending         192     12          180
+walk_left             183      7          176
+read_left             175     12          163
+72 further groups    3690    489         3201
+all                  7968   1007         6961
+==================  =====  =====  ===========
+
+``vld``
+
+==================  =====  =====  ===========
+Register or output  Cells  Flops  Other cells
+==================  =====  =====  ===========
+total                1187    360          827
+block_coefficient     466    180          286
+request_length        370     12          358
+fragment_base         242     12          230
+space_length          241     50          191
+queue                 239     64          175
+request_area_start    195     12          183
+fragment_used         195      1          194
+segment_cursor        192     12          180
+resume_coefficient    180      6          174
+107 further groups   4802    644         4158
+all                  8309   1353         6956
+==================  =====  =====  ===========
+
+``trial_lane`` (lane 0)
+
+===================  =====  =====  ===========
+Register or output   Cells  Flops  Other cells
+===================  =====  =====  ===========
+s1_partial             227      6          221
+block_bits             223     10          213
+s1_first_amp           134      5          129
+excess                 111     13           98
+spill_over_seen        104      1          103
+mb_over                 74     12           62
+u_level.block_shift     45     12           33
+balance                 41     13           28
+s1_saturated            31      1           30
+s1_trailing             23      3           20
+20 further groups      138     37          101
+all                   1151    113         1038
+===================  =====  =====  ===========
+
+``qdecide``
+
+==================  =====  =====  ===========
+Register or output  Cells  Flops  Other cells
+==================  =====  =====  ===========
+fits                   62     16           46
+qno                    42      4           38
+fallback               23      1           22
+result_pass             8      2            6
+decide_done             1      1            0
+all                   136     24          112
+==================  =====  =====  ===========
+
+``rl_expand``
+
+==================  =====  =====  ===========
+Register or output  Cells  Flops  Other cells
+==================  =====  =====  ===========
+packed_word           349     64          285
+fill_wr_data          199     64          135
+chroma_wr_data         69     32           37
+op_addr                62      9           53
+word                   57     16           41
+slot_classes           44     16           28
+op_word                42     12           30
+luma_base              33      9           24
+fill_wr_addr           32      9           23
+slot_modes             27      8           19
+47 further groups     417     91          326
+all                  1331    330         1001
+==================  =====  =====  ===========
+
+Rest of the chip
+
+================================  =====  =====  ===========
+Register or output                Cells  Flops  Other cells
+================================  =====  =====  ===========
+u_core.u_vlc_enc                    797      0          797
+u_core.u_mbist.fail                 351     12          339
+u_core.u_fifo_b_ctrl.held_data      221     64          157
+u_core.u_port_d_tx.buffer_word      220     64          156
+u_core.u_fifo_c_ctrl.held_data      216     64          152
+u_core.u_tap.dr_shift               166     32          134
+u_core.u_status_regs.status_data    158     47          111
+u_core.u_tap.status_copy            156     47          109
+u_core.u_coef1.u_macro              109      0          109
+u_core.u_coef0.u_macro              108      0          108
+380 further groups                 3595   1173         2422
+all                                6097   1503         4594
+================================  =====  =====  ===========
