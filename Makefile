@@ -95,6 +95,15 @@ $(UNIT_SYN)/%_kinds/cells.txt: $(unit_inputs) scripts/area_kinds.py
 	$(SYNTH_RUN) tools/synth_unit.tcl $*_kinds -top $* -files $(UNIT_SYN)/$*_kinds/words_$*.v -keep '$*_$*_kind_*' \
 	  > $(UNIT_SYN)/$*_kinds.log 2>&1 || (tail -20 $(UNIT_SYN)/$*_kinds.log; exit 1)
 
+# power by unit on the bench's steady workload window: the RTL run gives the window, the synthesized netlist
+# runs the workload with its activity dumped over it, and the timer's power of each instance is summed by unit
+POWER := $(BUILD)/power
+STA ?= sta
+.PHONY: power-units
+power-units: $(NETLIST)
+	SIMULATOR="$(SIMULATOR_RUN) -nospecify" STA="$(STA)" python3 scripts/power_units.py run --netlist $(NETLIST) \
+	  --out $(POWER) | tee $(POWER).txt
+
 # stage inputs, by content
 synth_inputs := tools/synth.tcl $(RTL) $(CONSTRAINTS)
 common_inputs := flow/setup.tcl $(CONSTRAINTS)

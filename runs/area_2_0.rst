@@ -232,3 +232,84 @@ u_core.u_coef0.u_macro              108      0          108
 380 further groups                 3595   1173         2422
 all                                6097   1503         4594
 ================================  =====  =====  ===========
+
+Power by unit
+-------------
+
+Release 1.2 drew 67.41 mW in sign-off's power check, on the routed layout with its extracted parasitics.
+``taskset -c 10-11 make power-units`` (commit of this section, the RTL of eafbdc3) gives 65.87 mW for the
+synthesized netlist over the same window of the same workload, 2.3% less. It takes about three minutes.
+
+The method has four steps, all in ``scripts/power_units.py run``.
+
+#. The chip bench runs ``test=workload`` on the RTL. It must pass, and its figures ``steady_start_ns`` and
+   ``steady_end_ns`` (106,383 and 441,003 ns) give the window, as the power section of the sign-off
+   configuration names them. The netlist keeps every register of the RTL, so its cycles are the same.
+#. The bench runs the same test on the synthesized netlist (``build/syn/dvt_chip.v``) with the kit's cell,
+   pad and memory models, without timing, and with ``tests/power/power_window.sv`` as a second top. That
+   module dumps every net of the flat netlist from the start of the window to its end and then ends the run.
+#. The dump gives each net its transitions and its time high over the window, 334,620 ns or 39,488 core_clk
+   periods. Each driving pin (49,104 nets) and each input port gets that activity and duty through
+   ``set_power_activity``.
+#. The timer (OpenSTA, ``scripts/power_units.tcl``) reads the typical corner's Liberty (1.20 V, 25 C, as
+   sign-off takes it), the netlist and ``constraints/func.sdc``, and reports the power of every instance.
+   Flops, clock gates, macros and pads count in the unit of their instance name. A logic cell counts in the
+   units whose endpoints its outputs reach, split evenly, as in the area split above.
+
+=========================  =============  ==============  ============  ==========
+Unit                       Internal (mW)  Switching (mW)  Leakage (mW)  Total (mW)
+=========================  =============  ==============  ============  ==========
+chroma_conv                       10.156           1.490         0.003      11.649
+vlc_enc                            6.845           0.205         0.002       7.052
+vld                                9.348           0.161         0.002       9.511
+trial_lane                         5.015           0.382         0.001       5.398
+qdecide                            0.169           0.000         0.000       0.169
+rl_expand                          2.245           0.031         0.000       2.276
+pads                               4.052          11.607         0.000      15.659
+coef1                              3.240           0.008         0.000       3.248
+coef0                              2.826           0.007         0.000       2.834
+chroma                             1.565           0.001         0.000       1.566
+fifo_c_ctrl                        0.871           0.010         0.000       0.881
+status_regs                        0.597           0.000         0.000       0.597
+fifo_b_ctrl                        0.587           0.006         0.000       0.593
+mbist                              0.402           0.005         0.000       0.407
+refit_ctrl                         0.397           0.009         0.000       0.406
+port_d_tx                          0.371           0.012         0.000       0.383
+fifo_c                             0.353           0.007         0.000       0.360
+seg_in                             0.349           0.006         0.000       0.354
+deframer                           0.325           0.012         0.000       0.337
+seg_out                            0.316           0.006         0.000       0.322
+coef_store                         0.267           0.000         0.000       0.267
+fifo_b                             0.260           0.005         0.000       0.265
+port_c_rx                          0.224           0.007         0.000       0.232
+port_b_tx                          0.175           0.009         0.000       0.184
+cfg_sync                           0.131           0.002         0.000       0.132
+seg_in_xfer                        0.127           0.000         0.000       0.127
+seg_out_xfer                       0.120           0.000         0.000       0.120
+rst_ctrl                           0.119           0.000         0.000       0.119
+port_a_rx                          0.109           0.002         0.000       0.111
+tap                                0.109           0.000         0.000       0.109
+clk_mux_fifo_c                     0.038           0.000         0.000       0.038
+clk_mux_seg_in                     0.038           0.000         0.000       0.038
+clk_mux_seg_out                    0.038           0.000         0.000       0.038
+clk_mux_fifo_b                     0.038           0.000         0.000       0.038
+cfg_regs                           0.027           0.000         0.000       0.027
+io_datapath_core_rst_sync          0.015           0.000         0.000       0.015
+all                               51.862          13.992         0.010      65.865
+=========================  =============  ==============  ============  ==========
+
+The timer's groups: sequential 39.47 mW (mostly the internal power of the 7,698 flops at their clock pins),
+combinational 3.46, clock 0.29, macros 6.99 and pads 15.66 mW (the 10 pF board load on each output).
+The memory wrappers' rows (``coef0``, ``coef1``, ``chroma``, ``seg_in``, ``seg_out``, ``fifo_b``,
+``fifo_c``) hold their macros.
+
+Limits of the method:
+
+* The synthesized netlist has no clock tree, scan multiplexers, hold buffers or repair buffers, and no wires,
+  so switching power counts pin capacitance alone. The routed layout adds about 9,300 cells and its wires,
+  which this count leaves out. That it comes within 2.3% of the sign-off figure is partly chance: the
+  missing tree and wires add power, and the flops of the routed layout are scan flops of another size.
+* The simulation has no delays, so glitches are not counted, as in sign-off's check.
+* A logic cell shared between units is split evenly, whatever its own activity on each side.
+* Figures compare redesigns with each other. They are not a sign-off figure. On a redesigned tree the
+  same target gives the figure for its own netlist and window.

@@ -106,22 +106,20 @@ def parse_netlist(path):
     return instances, outputs, aliases
 
 
-def attribute(instances, outputs, aliases, group_of):
-    """Share of each logic cell by the groups of the endpoints that its outputs reach.
+def attribute_groups(instances, outputs, aliases, group_of):
+    """The groups of each instance with their shares, in the order of the instances.
 
-    group_of(cell, name) gives the group of an endpoint (flop, clock gate, macro, pad); output ports are
-    endpoints of the group group_of(None, port).
+    A flop, clock gate, macro or pad is its own endpoint, of the group group_of(cell, name); an output
+    port is an endpoint of the group group_of(None, port). A logic cell is split evenly between the groups
+    of the endpoints that its outputs reach through logic alone.
     """
-    driver = {}
     sinks = collections.defaultdict(list)
     for index, (cell, name, connections) in enumerate(instances):
         for pin, nets in connections.items():
+            if pin in OUTPUT_PINS:
+                continue
             for net in nets:
-                if net is None:
-                    continue
-                if pin in OUTPUT_PINS:
-                    driver[net] = index
-                else:
+                if net is not None:
                     sinks[net].append(index)
     alias_of = {}
     for left, right in aliases:
@@ -166,25 +164,34 @@ def attribute(instances, outputs, aliases, group_of):
                         groups.add(group_of(sink_cell, sink_name))
             reach[index] = frozenset(groups)
 
-    sys.setrecursionlimit(10000)
     for index in range(len(instances)):
         if logic[index] and reach[index] is None:
             reached(index)
 
+    owners = []
+    for index, (cell, name, connections) in enumerate(instances):
+        if logic[index]:
+            groups = reach[index] or frozenset(["(unread)"])
+            owners.append({group: 1.0 / len(groups) for group in groups})
+        else:
+            owners.append({group_of(cell, name): 1.0})
+    return owners
+
+
+def attribute(instances, outputs, aliases, group_of):
+    """Cells of each (group, class) and the part of each group's logic that it shares with others."""
+    owners = attribute_groups(instances, outputs, aliases, group_of)
     share = collections.defaultdict(float)
     shared = collections.defaultdict(float)
-    for index, (cell, name, connections) in enumerate(instances):
+    for (cell, name, connections), groups in zip(instances, owners):
         kind = cell_class(cell)
         if kind in ("macro", "box") or supply_pad(cell):
             continue
-        if logic[index]:
-            groups = reach[index] or frozenset(["(unread)"])
-            for group in groups:
-                share[(group, "logic")] += 1.0 / len(groups)
-                if len(groups) > 1:
-                    shared[group] += 1.0 / len(groups)
-        else:
-            share[(group_of(cell, name), kind)] += 1.0
+        kind = "logic" if kind == "tie" else kind
+        for group, part in groups.items():
+            share[(group, kind)] += part
+            if len(groups) > 1:
+                shared[group] += part
     return share, shared
 
 
