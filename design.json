@@ -14,6 +14,7 @@
     "rtl/deframer.sv",
     "rtl/dvt_chip.sv",
     "rtl/dvt_core.sv",
+    "rtl/lane_close.sv",
     "rtl/level_select.sv",
     "rtl/mac_unit.sv",
     "rtl/mbist.sv",
@@ -35,6 +36,7 @@
     "rtl/status_regs.sv",
     "rtl/tap.sv",
     "rtl/trial_lane.sv",
+    "rtl/trial_lanes.sv",
     "rtl/vlc_enc.sv",
     "rtl/vld.sv"
   ],

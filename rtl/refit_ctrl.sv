@@ -29,7 +29,8 @@ module refit_ctrl #(
 
   localparam int TRIAL_PASSES = (16 + LANES - 1) / LANES;
   localparam int SEGMENT_WORDS = 480;
-  localparam int LANE_DRAIN = 6;
+  // the lanes' pipeline, then one turn of the shared close ring, before the decision reads the fit bits
+  localparam int LANE_DRAIN = 5 + LANES;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -45,7 +46,7 @@ module refit_ctrl #(
   logic [1:0]  pass;
   logic [2:0]  block;
   logic [2:0]  mb;
-  logic [2:0]  drain_count;
+  logic [4:0]  drain_count;
   logic        read_now;
   logic        last_word;
   logic        trial_read;
@@ -73,7 +74,7 @@ module refit_ctrl #(
       pass <= 2'd0;
       block <= 3'd0;
       mb <= 3'd0;
-      drain_count <= 3'd0;
+      drain_count <= 5'd0;
       refit_seg_done <= 1'b0;
       decide_start <= 1'b0;
       enc_start <= 1'b0;
@@ -115,15 +116,15 @@ module refit_ctrl #(
           if (last_word) begin
             if (pass == 2'(TRIAL_PASSES - 1)) begin
               state <= DRAIN;
-              drain_count <= 3'd0;
+              drain_count <= 5'd0;
             end else begin
               pass <= pass + 2'd1;
             end
           end
         end
         DRAIN: begin
-          drain_count <= drain_count + 3'd1;
-          if (drain_count == 3'(LANE_DRAIN - 1)) begin
+          drain_count <= drain_count + 5'd1;
+          if (drain_count == 5'(LANE_DRAIN - 1)) begin
             state <= DECIDE;
             decide_start <= 1'b1;
           end

@@ -13,8 +13,12 @@ module trial_lane #(
   input  logic [2:0]  in_block,
   input  logic [2:0]  in_mb,
 
-  output logic        fit_valid,
-  output logic        fit
+  output logic        close,
+  output logic [2:0]  close_block,
+  output logic [2:0]  close_mb,
+  output logic [9:0]  close_bits,
+  output logic        close_saturated,
+  output logic        close_qno_zero
 );
 
   import dv_tables_pkg::*;
@@ -48,8 +52,6 @@ module trial_lane #(
   logic        s1_saturated;
   logic        s1_qno_zero;
   logic        s2_qno_zero;
-  logic        close_qno_zero;
-  logic        close_saturated;
 
   logic [5:0]  zero_carry;
   logic [5:0]  zero_carry_next;
@@ -62,22 +64,6 @@ module trial_lane #(
   logic [2:0]  s2_mb;
   logic [9:0]  block_bits;
   logic        saturated_seen;
-
-  logic [9:0]  area_bits;
-  logic signed [10:0] block_excess;
-  logic [11:0] block_over;
-  logic [12:0] mb_over_sum;
-  logic [11:0] mb_over_next;
-  logic [11:0] mb_over;
-  logic [11:0] pending;
-  logic [12:0] occupancy;
-  logic signed [13:0] excess_sum;
-  logic signed [12:0] excess_next;
-  logic signed [12:0] excess;
-  logic signed [12:0] balance;
-  logic        mb_close;
-  logic        segment_close;
-  logic        spill_over_seen;
 
   // quantization number of this lane in this pass
   assign qno = 4'(5'd15 - 5'(pass) * 5'(LANES) - 5'(INDEX));
@@ -198,60 +184,12 @@ module trial_lane #(
     end
   end
 
-  // stage 3, block close and spill occupancy
-  assign area_bits = s2_block[2] ? 10'(CHROMA_AREA_BITS) : 10'(LUMA_AREA_BITS);
-  assign block_excess = $signed({1'b0, block_bits}) - $signed({1'b0, area_bits});
-  assign block_over = block_excess > 11'sd0 ? 12'(block_excess) : 12'd0;
-  assign mb_over_sum = (s2_block == 3'd0 ? 13'd0 : 13'(mb_over)) + 13'(block_over);
-  assign mb_over_next = mb_over_sum[12] ? 12'hfff : mb_over_sum[11:0];
-  assign pending = s2_mb != 3'd0 && balance > 13'sd0 ? 12'(balance) : 12'd0;
-  assign occupancy = 13'(pending) + 13'(mb_over_next);
-
-  // totals past the limits only ever fail, so the running sums saturate instead of growing
-  assign excess_sum = (s2_block == 3'd0 && s2_mb == 3'd0 ? 14'sd0 : 14'(excess)) + 14'(block_excess);
-  assign excess_next = excess_sum > 14'sd4095 ? 13'sd4095 : 13'(excess_sum);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      mb_over <= 12'd0;
-      excess <= 13'sd0;
-      mb_close <= 1'b0;
-      segment_close <= 1'b0;
-      spill_over_seen <= 1'b0;
-      close_qno_zero <= 1'b0;
-      close_saturated <= 1'b0;
-    end else begin
-      mb_close <= s2_close && s2_block == 3'd5;
-      segment_close <= s2_close && s2_block == 3'd5 && s2_mb == 3'd4;
-      if (s2_close) begin
-        close_qno_zero <= s2_qno_zero;
-        close_saturated <= saturated_seen;
-        mb_over <= mb_over_next;
-        excess <= excess_next;
-        if (s2_block == 3'd0 && s2_mb == 3'd0) begin
-          spill_over_seen <= occupancy > 13'(SPILL_BITS);
-        end else if (occupancy > 13'(SPILL_BITS)) begin
-          spill_over_seen <= 1'b1;
-        end
-      end
-    end
-  end
-
-  // stage 4, the balance of overflow and free space at each macroblock close
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      balance <= 13'sd0;
-      fit_valid <= 1'b0;
-      fit <= 1'b0;
-    end else begin
-      fit_valid <= segment_close;
-      if (mb_close) begin
-        balance <= excess;
-      end
-      if (segment_close) begin
-        fit <= excess <= 13'sd0 && !spill_over_seen && (close_qno_zero || !close_saturated);
-      end
-    end
-  end
+  // stage 3, the block total and its flags go to the shared close
+  assign close = s2_close;
+  assign close_block = s2_block;
+  assign close_mb = s2_mb;
+  assign close_bits = block_bits;
+  assign close_saturated = saturated_seen;
+  assign close_qno_zero = s2_qno_zero;
 
 endmodule

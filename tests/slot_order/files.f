@@ -33,6 +33,8 @@ rtl/sram_2p_512x16.sv
 rtl/status_regs.sv
 rtl/tap.sv
 rtl/trial_lane.sv
+rtl/trial_lanes.sv
+rtl/lane_close.sv
 rtl/vlc_enc.sv
 rtl/vld.sv
 $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v

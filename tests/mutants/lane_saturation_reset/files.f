@@ -9,6 +9,8 @@ rtl/refit_ctrl.sv
 rtl/requant_levels.sv
 rtl/level_select.sv
 rtl/trial_lane.sv
+rtl/trial_lanes.sv
+rtl/lane_close.sv
 rtl/qdecide.sv
 rtl/vlc_enc.sv
 rtl/port_d_tx.sv
