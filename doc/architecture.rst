@@ -42,13 +42,13 @@ pair into Cr and Cb of the output macroblock and writes them into the same fill 
 
 When the segment is complete, ``coef_store`` hands the bank to the refit side. ``refit_ctrl`` reads the
 480 words of the bank once for each trial pass, and every word reaches the ``LANES`` copies of
-``trial_lane`` together. Lane k in pass p evaluates quantizer number 15 - (p x ``LANES`` + k) and reports
-whether the segment fits at that number. ``qdecide`` collects the 16 answers and picks the number. A last
+``trial_lane`` together. Lane k in pass p evaluates quantizer number 15 - (p x ``LANES`` + k), and the
+shared close unit ``lane_close`` reports whether the segment fits at that number. ``qdecide`` collects the 16 answers and picks the number. A last
 pass feeds the words to ``vlc_enc``, which requantizes, writes the codes into an output slot of
 ``u_seg_out`` by the three passes, and commits the slot to ``port_d_tx`` through ``u_seg_out_xfer``.
 
-Between the trial passes and the encode pass ``refit_ctrl`` waits six cycles for the lanes to drain and
-one cycle for the decision, and during the encode pass it stops the store read whenever the words held
+Between the trial passes and the encode pass ``refit_ctrl`` waits 6 + ``LANES`` cycles for the lanes and
+their shared close to drain and one cycle for the decision, and during the encode pass it stops the store read whenever the words held
 by ``vlc_enc`` and the reads in flight reach four (``enc_hold``). ``vlc_enc`` finishes the placement of a segment's spill while the next
 segment's trial passes run.
 
@@ -126,15 +126,21 @@ Units
    * - ``refit_ctrl``
      - core_clk
      - Reads the store once for each of the ceil(16/``LANES``) trial passes, drains the lanes, starts the
-       decision and reads the encode pass.
+       decision and reads the encode pass. The drain lasts 6 + ``LANES`` cycles (12 at six lanes).
      - 9-bit word address, pass, block and macroblock counters, two-stage delay of the word position to
        match the store's read latency.
-   * - ``trial_lane``
+   * - ``trial_lanes``, ``trial_lane``
      - core_clk
-     - Code bits, pass-2 balance, spill occupancy and saturation for one quantizer number.
+     - Code bits of each block for one quantizer number a lane, and the saturation flag.
      - Stage 1 requantizes four coefficients (``requant_group``). Stage 2 forms runs, code lengths and the
-       block total. Stage 3 closes a block and updates the macroblock overflow and spill occupancy.
-       Stage 4 closes a macroblock and gives the fit bit at the end of the segment.
+       block total. At the block's last word each lane hands its total, saturation flag and block position
+       to ``lane_close``.
+   * - ``lane_close``
+     - core_clk
+     - Block close of all lanes: macroblock overflow, spill occupancy, pass-2 balance, the fit bits.
+     - A ring of one record a lane (overflow, excess, balance, spill flag, the block's total and flags). It
+       turns once in the ``LANES`` cycles after each block close, through one set of close arithmetic. The
+       fit bits of all lanes leave together one cycle after the segment's last turn.
    * - ``qdecide``
      - core_clk
      - Largest fitting number from qno_min up, or the fallback.
@@ -181,6 +187,44 @@ Units
      - March C- on every macro port through the BIST pins. Its busy flag holds the datapath in reset.
      - State machine, 9-bit address, element and operation registers, two-stage read pipeline, 12
        sticky fail bits.
+
+Trial lanes and the shared close
+--------------------------------
+
+Each ``trial_lane`` keeps the two stages that the refit's timing fixes: requantization, runs and code
+lengths of a four-coefficient group, then the running block total, two cycles from the registered store
+data. The lanes see the same words in the same cycle, so their blocks close together, once in 16 cycles
+at most. The arithmetic of a block close (block excess, macroblock overflow, spill occupancy, excess and
+balance) is needed only then, and ``lane_close`` holds one copy of it for all lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Held in
+     - Written
+   * - Block total, saturation flag, quantizer-zero flag, block and macroblock of the word stream
+     - Stage 2 registers of each lane
+     - Every word
+   * - Macroblock overflow (12 bits), excess (13), balance (13), spill flag, closing flag, the block's total
+       and flags
+     - One record a lane in the ring of ``lane_close``
+     - Records load the block's total and flags in the cycle after the close; the state turns with them
+   * - Fit bit and its valid pulse, one a lane
+     - Output registers of ``lane_close``
+     - One cycle after the segment's last turn
+
+In the cycle after the lanes close a block, every record loads its lane's total and flags and the closing
+flag of its lane (a lane past number 0 in the last pass does not close). For the next ``LANES`` cycles the
+ring turns by one record a cycle: the head record passes through the close arithmetic and enters at the
+tail, the others move up, so after ``LANES`` turns each record is back at its lane. The next close comes
+16 cycles after the last at the earliest, and ``LANES`` is at most 12, so a turn never meets the next
+close. After the turns of a segment's last block the fit bits of all lanes are formed from their records
+in one cycle and leave together, ``LANES`` cycles later than when each lane closed its own blocks. The
+refit drain therefore waits 6 + ``LANES`` cycles, 12 at six lanes, which adds 6 cycles a segment (the
+workload run reads 2,084 against 2,078). Neither unit reads or writes a memory. The store's read port is
+read by ``refit_ctrl`` alone, as before. A core reset in mid-segment clears the ring, the turn counter and
+the lanes' registers with the rest of the refit side, which then starts again at the next segment.
 
 Memories
 --------

@@ -22,7 +22,6 @@ module lane_close #(
   logic signed [12:0] excess [LANES];
   logic signed [12:0] balance [LANES];
   logic               spill_over_seen [LANES];
-  logic               fit_seen [LANES];
   logic               closing [LANES];
   logic [9:0]         block_bits [LANES];
   logic               saturated [LANES];
@@ -34,6 +33,7 @@ module lane_close #(
   logic        start;
   logic        turning;
   logic        segment_end;
+  logic        finish;
 
   logic [9:0]  area_bits;
   logic signed [10:0] block_excess;
@@ -47,7 +47,6 @@ module lane_close #(
   logic signed [12:0] excess_next;
   logic        spill_next;
   logic signed [12:0] balance_next;
-  logic        fit_next;
 
   assign start = close != '0;
   assign turning = steps_left != 4'd0;
@@ -69,19 +68,22 @@ module lane_close #(
 
   assign spill_next = (block == 3'd0 && mb == 3'd0) ? over_spill : spill_over_seen[0] || over_spill;
   assign balance_next = block == 3'd5 ? excess_next : balance[0];
-  assign fit_next = excess_next <= 13'sd0 && !spill_next && (qno_zero[0] || !saturated[0]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       steps_left <= 4'd0;
       block <= 3'd0;
       mb <= 3'd0;
-    end else if (start) begin
-      steps_left <= 4'(LANES);
-      block <= close_block;
-      mb <= close_mb;
-    end else if (turning) begin
-      steps_left <= steps_left - 4'd1;
+      finish <= 1'b0;
+    end else begin
+      finish <= steps_left == 4'd1 && segment_end;
+      if (start) begin
+        steps_left <= 4'(LANES);
+        block <= close_block;
+        mb <= close_mb;
+      end else if (turning) begin
+        steps_left <= steps_left - 4'd1;
+      end
     end
   end
 
@@ -93,7 +95,6 @@ module lane_close #(
         excess[k] <= 13'sd0;
         balance[k] <= 13'sd0;
         spill_over_seen[k] <= 1'b0;
-        fit_seen[k] <= 1'b0;
         closing[k] <= 1'b0;
         block_bits[k] <= 10'd0;
         saturated[k] <= 1'b0;
@@ -112,7 +113,6 @@ module lane_close #(
         excess[k] <= excess[k+1];
         balance[k] <= balance[k+1];
         spill_over_seen[k] <= spill_over_seen[k+1];
-        fit_seen[k] <= fit_seen[k+1];
         closing[k] <= closing[k+1];
         block_bits[k] <= block_bits[k+1];
         saturated[k] <= saturated[k+1];
@@ -127,31 +127,30 @@ module lane_close #(
         excess[LANES-1] <= excess_next;
         balance[LANES-1] <= balance_next;
         spill_over_seen[LANES-1] <= spill_next;
-        fit_seen[LANES-1] <= fit_next;
       end else begin
         mb_over[LANES-1] <= mb_over[0];
         excess[LANES-1] <= excess[0];
         balance[LANES-1] <= balance[0];
         spill_over_seen[LANES-1] <= spill_over_seen[0];
-        fit_seen[LANES-1] <= fit_seen[0];
       end
     end
   end
 
-  // the fit bits leave together once the last record of the segment's close has turned
+  // the ring is back in lane order one cycle after the segment's last close has turned, and the fit bits
+  // of all lanes leave together
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fit_valid <= '0;
       fit <= '0;
     end else begin
       fit_valid <= '0;
-      if (steps_left == 4'd1 && segment_end) begin
-        for (int k = 0; k < LANES - 1; k++) begin
-          fit_valid[k] <= closing[k+1];
-          fit[k] <= fit_seen[k+1];
+      if (finish) begin
+        for (int k = 0; k < LANES; k++) begin
+          fit_valid[k] <= closing[k];
+          if (closing[k]) begin
+            fit[k] <= excess[k] <= 13'sd0 && !spill_over_seen[k] && (qno_zero[k] || !saturated[k]);
+          end
         end
-        fit_valid[LANES-1] <= closing[0];
-        fit[LANES-1] <= closing[0] ? fit_next : fit_seen[0];
       end
     end
   end

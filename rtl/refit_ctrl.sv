@@ -29,8 +29,8 @@ module refit_ctrl #(
 
   localparam int TRIAL_PASSES = (16 + LANES - 1) / LANES;
   localparam int SEGMENT_WORDS = 480;
-  // the lanes' pipeline, then one turn of the shared close ring, before the decision reads the fit bits
-  localparam int LANE_DRAIN = 5 + LANES;
+  // the lanes' pipeline, one turn of the shared close ring and the fit stage before the decision reads them
+  localparam int LANE_DRAIN = 6 + LANES;
 
   typedef enum logic [2:0] {
     IDLE,
