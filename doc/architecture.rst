@@ -208,8 +208,9 @@ balance) is needed only then, and ``lane_close`` holds one copy of it for all la
      - Every word
    * - Macroblock overflow (12 bits), excess (13), balance (13), spill flag, closing flag, the block's total
        and flags
-     - One record a lane in the ring of ``lane_close``
-     - Records load the block's total and flags in the cycle after the close; the state turns with them
+     - One record a lane in the ring of ``lane_close``, on two gated clocks
+     - The block's total and flags load in the cycle after the close, then all fields turn for ``LANES``
+       cycles
    * - Fit bit and its valid pulse, one a lane
      - Output registers of ``lane_close``
      - One cycle after the segment's last turn
@@ -225,6 +226,11 @@ refit drain therefore waits 6 + ``LANES`` cycles, 12 at six lanes, which adds 6 
 workload run reads 2,084 against 2,078). Neither unit reads or writes a memory. The store's read port is
 read by ``refit_ctrl`` alone, as before. A core reset in mid-segment clears the ring, the turn counter and
 the lanes' registers with the rest of the refit side, which then starts again at the next segment.
+
+The ring idles for 10 of every 16 cycles at six lanes, so its state sits behind ``clk_gate`` cells with
+test_mode on the test enable. The overflow, excess, balance and spill fields tick only while the ring
+turns, and the fields of the block's total and flags also in the cycle that loads them, so no field needs
+a hold multiplexer.
 
 Memories
 --------
@@ -304,7 +310,8 @@ Clock gates
 
 Clock gates are instances of ``clk_gate``, a wrapper of sg13g2_slgcp_1. Each ``mac_unit`` has three of
 them, for the held vertical result of source A, the sum and difference registers of the two sources, and
-the merge chain, with test_mode on the test enable. Each ``clk_mux`` has two. Its io_clk gate takes test_mode on the test enable, while its
+the merge chain, with test_mode on the test enable. ``lane_close`` has two, for the state of its ring and
+for the block totals that it loads. Each ``clk_mux`` has two. Its io_clk gate takes test_mode on the test enable, while its
 core_clk gate has the test enable tied low and its enable forced low in test_mode, so the mux passes io_clk
 alone during shift and capture. Synthesis infers no clock gates of its own.
 

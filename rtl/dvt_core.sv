@@ -788,6 +788,7 @@ module dvt_core #(
   trial_lanes #(.LANES(LANES)) u_lanes (
     .clk(core_clk),
     .rst_n(core_datapath_rst_n),
+    .test_mode(test_mode),
     .pass(word_pass),
     .in_valid(lane_valid),
     .in_class(refit_rdata[10:9]),

@@ -3,6 +3,7 @@ module lane_close #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_mode,
 
   input  logic [LANES-1:0]   close,
   input  logic [2:0]         close_block,
@@ -34,6 +35,8 @@ module lane_close #(
   logic        turning;
   logic        segment_end;
   logic        finish;
+  logic        ring_clk;
+  logic        load_clk;
 
   logic [9:0]  area_bits;
   logic signed [10:0] block_excess;
@@ -87,14 +90,54 @@ module lane_close #(
     end
   end
 
-  // the lanes close together, so their totals load in place and then turn behind the state
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the ring idles for most of each block, so its state runs on a clock that ticks only while it turns
+  clk_gate u_ring_gate (
+    .clk(clk),
+    .enable(turning),
+    .test_enable(test_mode),
+    .gated_clk(ring_clk)
+  );
+
+  always_ff @(posedge ring_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < LANES; k++) begin
         mb_over[k] <= 12'd0;
         excess[k] <= 13'sd0;
         balance[k] <= 13'sd0;
         spill_over_seen[k] <= 1'b0;
+      end
+    end else begin
+      for (int k = 0; k < LANES - 1; k++) begin
+        mb_over[k] <= mb_over[k+1];
+        excess[k] <= excess[k+1];
+        balance[k] <= balance[k+1];
+        spill_over_seen[k] <= spill_over_seen[k+1];
+      end
+      if (closing[0]) begin
+        mb_over[LANES-1] <= mb_over_next;
+        excess[LANES-1] <= excess_next;
+        balance[LANES-1] <= balance_next;
+        spill_over_seen[LANES-1] <= spill_next;
+      end else begin
+        mb_over[LANES-1] <= mb_over[0];
+        excess[LANES-1] <= excess[0];
+        balance[LANES-1] <= balance[0];
+        spill_over_seen[LANES-1] <= spill_over_seen[0];
+      end
+    end
+  end
+
+  // the lanes close together, so their totals and flags load in place and then turn with the state
+  clk_gate u_load_gate (
+    .clk(clk),
+    .enable(start || turning),
+    .test_enable(test_mode),
+    .gated_clk(load_clk)
+  );
+
+  always_ff @(posedge load_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < LANES; k++) begin
         closing[k] <= 1'b0;
         block_bits[k] <= 10'd0;
         saturated[k] <= 1'b0;
@@ -107,12 +150,8 @@ module lane_close #(
         saturated[k] <= close_saturated[k];
         qno_zero[k] <= close_qno_zero[k];
       end
-    end else if (turning) begin
+    end else begin
       for (int k = 0; k < LANES - 1; k++) begin
-        mb_over[k] <= mb_over[k+1];
-        excess[k] <= excess[k+1];
-        balance[k] <= balance[k+1];
-        spill_over_seen[k] <= spill_over_seen[k+1];
         closing[k] <= closing[k+1];
         block_bits[k] <= block_bits[k+1];
         saturated[k] <= saturated[k+1];
@@ -122,17 +161,6 @@ module lane_close #(
       block_bits[LANES-1] <= block_bits[0];
       saturated[LANES-1] <= saturated[0];
       qno_zero[LANES-1] <= qno_zero[0];
-      if (closing[0]) begin
-        mb_over[LANES-1] <= mb_over_next;
-        excess[LANES-1] <= excess_next;
-        balance[LANES-1] <= balance_next;
-        spill_over_seen[LANES-1] <= spill_next;
-      end else begin
-        mb_over[LANES-1] <= mb_over[0];
-        excess[LANES-1] <= excess[0];
-        balance[LANES-1] <= balance[0];
-        spill_over_seen[LANES-1] <= spill_over_seen[0];
-      end
     end
   end
 

@@ -3,6 +3,7 @@ module trial_lanes #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_mode,
 
   input  logic [1:0]         pass,
   input  logic               in_valid,
@@ -47,6 +48,7 @@ module trial_lanes #(
   lane_close #(.LANES(LANES)) u_close (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .close(close),
     .close_block(close_block[0]),
     .close_mb(close_mb[0]),

@@ -170,6 +170,7 @@ module lane_block_over_bit_tb #(
   trial_lanes #(.LANES(LANES)) u_lanes (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(1'b0),
     .pass(word_pass),
     .in_valid(lane_valid),
     .in_class(refit_rdata[10:9]),

@@ -11,6 +11,7 @@ rtl/level_select.sv
 rtl/trial_lane.sv
 rtl/trial_lanes.sv
 rtl/lane_close.sv
+rtl/clk_gate.sv
 rtl/qdecide.sv
 rtl/vlc_enc.sv
 rtl/port_d_tx.sv
@@ -18,4 +19,6 @@ $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_
 $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
 $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x16_c2_bm_bist.v
+$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 tests/mutants/lane_zero_group_run/lane_zero_group_run_tb.sv

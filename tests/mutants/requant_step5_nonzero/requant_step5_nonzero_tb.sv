@@ -167,21 +167,20 @@ module requant_step5_nonzero_tb #(
     .levels(levels)
   );
 
-  for (genvar k = 0; k < LANES; k++) begin : g_lane
-    trial_lane #(.LANES(LANES), .INDEX(k)) u_lane (
-      .clk(clk),
-      .rst_n(rst_n),
-      .pass(word_pass),
-      .in_valid(lane_valid),
-      .in_class(refit_rdata[10:9]),
-      .in_levels(levels),
-      .in_word(word_index),
-      .in_block(word_block),
-      .in_mb(word_mb),
-      .fit_valid(lane_fit_valid[k]),
-      .fit(lane_fit[k])
-    );
-  end
+  trial_lanes #(.LANES(LANES)) u_lanes (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_mode(1'b0),
+    .pass(word_pass),
+    .in_valid(lane_valid),
+    .in_class(refit_rdata[10:9]),
+    .in_levels(levels),
+    .in_word(word_index),
+    .in_block(word_block),
+    .in_mb(word_mb),
+    .fit_valid(lane_fit_valid),
+    .fit(lane_fit)
+  );
 
   qdecide #(.LANES(LANES)) u_decide (
     .clk(clk),
