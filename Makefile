@@ -64,8 +64,12 @@ $(SYN)/dvt_chip.v: $(SYN)/synth.sig
 # the tables of the area record from these runs and the chip's netlist
 UNIT_SYN := $(BUILD)/syn_unit
 export SYN_UNIT_BUILD := $(UNIT_SYN)
-AREA_UNITS := chroma_conv vlc_enc vld trial_lane qdecide rl_expand
+# release 1.2 built six trial_lane instances, each with its own close; trial_lanes holds them and their shared close
+AREA_LANES := $(if $(wildcard rtl/trial_lanes.sv),trial_lanes,trial_lane)
+AREA_UNITS := chroma_conv vlc_enc vld $(AREA_LANES) qdecide rl_expand
+AREA_COUNTS := $(patsubst trial_lane,trial_lane:6,$(AREA_UNITS))
 AREA_PARAMS_trial_lane := LANES=6 INDEX=0
+AREA_PARAMS_trial_lanes := LANES=6
 AREA_PARAMS_qdecide := LANES=6
 AREA_RUNS := $(foreach unit,$(AREA_UNITS),$(UNIT_SYN)/$(unit)/cells.txt $(UNIT_SYN)/$(unit)_kinds/cells.txt) \
     $(UNIT_SYN)/rest/cells.txt
@@ -75,8 +79,8 @@ unit_inputs := tools/synth_unit.tcl constraints/unit.sdc $(RTL)
 area-units: $(AREA_RUNS)
 
 area-table: $(AREA_RUNS) $(NETLIST)
-	python3 scripts/area_table.py units $(UNIT_SYN)
-	python3 scripts/area_table.py chip $(NETLIST)
+	python3 scripts/area_table.py units $(UNIT_SYN) $(AREA_COUNTS)
+	python3 scripts/area_table.py chip $(NETLIST) $(AREA_UNITS)
 	for unit in $(AREA_UNITS) rest; do python3 scripts/area_table.py serve $$unit $(UNIT_SYN); done
 
 $(UNIT_SYN)/%/cells.txt: $(unit_inputs)

@@ -290,19 +290,31 @@ def unit_row(name, count, cells, split):
     return row, total * count
 
 
+def unit_list(arguments):
+    """(name, module, instances) of each unit, from words NAME or NAME:COUNT."""
+    if not arguments.units:
+        return UNITS
+    units = []
+    for word in arguments.units:
+        name, _, count = word.partition(":")
+        units.append((name, name, int(count or 1)))
+    return units
+
+
 def units_command(arguments):
     build = arguments.build
+    units = unit_list(arguments)
     header = ["Unit", "Instances", "Cells each", "Flops", "Clock gates", "Logic"] + \
         [KIND_TITLES[kind] for kind in KINDS] + ["Kind build"]
     rows = []
     grand = 0
-    for unit, module, count in UNITS:
+    for unit, module, count in units:
         cells = read_cells(os.path.join(build, unit, "cells.txt"))[module]
         row, cost = unit_row(unit, count, cells, kind_split(build, unit))
         rows.append(row)
         grand += cost
     rest_modules = read_cells(os.path.join(build, REST, "cells.txt"))
-    boxes = {module for _, module, _ in UNITS}
+    boxes = {module for _, module, _ in units}
     rest_cells = {cell: count for cell, count in rest_modules["dvt_chip"].items() if cell not in boxes}
     row, cost = unit_row("rest of dvt_chip", 1, rest_cells, kind_split(build, REST))
     rows.append(row)
@@ -320,6 +332,8 @@ def chip_unit(name):
     label = parts[1]
     if label.startswith("g_lane"):
         return "trial_lane"
+    if label == "u_lanes":
+        return "trial_lanes"
     return re.sub(r"^u_", "", label)
 
 
@@ -334,7 +348,7 @@ def chip_command(arguments):
             flops[group] += value
     whole = rounded(totals)
     spread = rounded(shared)
-    order = [unit for unit, _, _ in UNITS]
+    order = [unit for unit, _, _ in unit_list(arguments) if unit in whole]
     rest = sorted((group for group in whole if group not in order), key=lambda group: -whole[group])
     rows = []
     for group in order + rest:
@@ -386,8 +400,10 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     units = commands.add_parser("units")
     units.add_argument("build")
+    units.add_argument("units", nargs="*", help="NAME or NAME:INSTANCES, the large units in table order")
     chip = commands.add_parser("chip")
     chip.add_argument("netlist")
+    chip.add_argument("units", nargs="*", help="the large units in table order")
     serve = commands.add_parser("serve")
     serve.add_argument("unit")
     serve.add_argument("build")

@@ -276,7 +276,8 @@ def units_command(arguments):
         for group, part in owners.items():
             for position in range(4):
                 totals[group][position] += values[position] * part
-    order = [unit for unit, _, _ in area_table.UNITS]
+    order = [unit for unit in ("chroma_conv", "vlc_enc", "vld", "trial_lanes", "trial_lane", "qdecide", "rl_expand")
+             if unit in totals]
     rest = sorted((group for group in totals if group not in order), key=lambda group: -totals[group][3])
     rows = []
     for group in order + rest:
