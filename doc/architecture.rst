@@ -133,8 +133,8 @@ Units
      - core_clk
      - Code bits of each block for one quantizer number a lane, and the saturation flag.
      - Stage 1 requantizes four coefficients (``requant_group``). Stage 2 forms runs, code lengths and the
-       block total. At the block's last word each lane hands its total, saturation flag and block position
-       to ``lane_close``.
+       block total. The word's position one stage on is registered once for all lanes. At the block's last
+       word each lane hands its total and flags to ``lane_close``.
    * - ``lane_close``
      - core_clk
      - Block close of all lanes: macroblock overflow, spill occupancy, pass-2 balance, the fit bits.
@@ -203,7 +203,10 @@ balance) is needed only then, and ``lane_close`` holds one copy of it for all la
    * - State
      - Held in
      - Written
-   * - Block total, saturation flag, quantizer-zero flag, block and macroblock of the word stream
+   * - Word, block and macroblock of the word one stage on
+     - One register of ``trial_lanes`` for all lanes
+     - Every cycle
+   * - Block total, saturation flag, quantizer-zero flag
      - Stage 2 registers of each lane
      - Every word
    * - Macroblock overflow (12 bits), excess (13), balance (13), spill flag, closing flag, the block's total

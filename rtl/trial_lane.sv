@@ -10,8 +10,9 @@ module trial_lane #(
   input  logic [1:0]  in_class,
   input  logic [263:0] in_levels,
   input  logic [3:0]  in_word,
-  input  logic [2:0]  in_block,
-  input  logic [2:0]  in_mb,
+  input  logic [3:0]  s1_word,
+  input  logic [2:0]  s1_block,
+  input  logic [2:0]  s1_mb,
 
   output logic        close,
   output logic [2:0]  close_block,
@@ -33,9 +34,6 @@ module trial_lane #(
   logic [3:0]  boundary_next;
 
   logic        s1_valid;
-  logic [3:0]  s1_word;
-  logic [2:0]  s1_block;
-  logic [2:0]  s1_mb;
   logic [4:0]  amp5_next [4];
   logic [1:0]  first_next;
   logic [2:0]  trailing_next;
@@ -121,9 +119,6 @@ module trial_lane #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
-      s1_word <= 4'd0;
-      s1_block <= 3'd0;
-      s1_mb <= 3'd0;
       s1_saturated <= 1'b0;
       s1_qno_zero <= 1'b0;
       s1_partial <= 6'd0;
@@ -134,9 +129,6 @@ module trial_lane #(
       s1_trailing <= 3'd0;
     end else begin
       s1_valid <= in_valid && lane_active;
-      s1_word <= in_word;
-      s1_block <= in_block;
-      s1_mb <= in_mb;
       s1_saturated <= saturated_next != 4'd0;
       s1_qno_zero <= qno == 4'd0;
       s1_partial <= partial_next;

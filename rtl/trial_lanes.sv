@@ -17,12 +17,28 @@ module trial_lanes #(
   output logic [LANES-1:0]   fit
 );
 
+  logic [3:0]          s1_word;
+  logic [2:0]          s1_block;
+  logic [2:0]          s1_mb;
   logic [LANES-1:0]    close;
   logic [2:0]          close_block [LANES];
   logic [2:0]          close_mb [LANES];
   logic [10*LANES-1:0] close_bits;
   logic [LANES-1:0]    close_saturated;
   logic [LANES-1:0]    close_qno_zero;
+
+  // the word position one stage on, once for all lanes
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1_word <= 4'd0;
+      s1_block <= 3'd0;
+      s1_mb <= 3'd0;
+    end else begin
+      s1_word <= in_word;
+      s1_block <= in_block;
+      s1_mb <= in_mb;
+    end
+  end
 
   for (genvar k = 0; k < LANES; k++) begin : g_lane
     trial_lane #(.LANES(LANES), .INDEX(k)) u_lane (
@@ -33,8 +49,9 @@ module trial_lanes #(
       .in_class(in_class),
       .in_levels(in_levels),
       .in_word(in_word),
-      .in_block(in_block),
-      .in_mb(in_mb),
+      .s1_word(s1_word),
+      .s1_block(s1_block),
+      .s1_mb(s1_mb),
       .close(close[k]),
       .close_block(close_block[k]),
       .close_mb(close_mb[k]),
