@@ -237,7 +237,7 @@ Power by unit
 -------------
 
 Release 1.2 drew 67.41 mW in sign-off's power check, on the routed layout with its extracted parasitics.
-``taskset -c 10-11 make power-units`` (commit of this section, the RTL of eafbdc3) gives 65.87 mW for the
+``taskset -c 10-11 make power-units`` at commit 064ae76 (the RTL of eafbdc3) gives 65.87 mW for the
 synthesized netlist over the same window of the same workload, 2.3% less. It takes about three minutes.
 
 The method has four steps, all in ``scripts/power_units.py run``.
@@ -313,3 +313,56 @@ Limits of the method:
 * A logic cell shared between units is split evenly, whatever its own activity on each side.
 * Figures compare redesigns with each other. They are not a sign-off figure. On a redesigned tree the
   same target gives the figure for its own netlist and window.
+
+Trial lanes with a shared close
+-------------------------------
+
+The six ``trial_lane`` instances each carried their own block close (stages 3 and 4: block excess,
+macroblock overflow, spill occupancy, excess and balance), which works once a block and idles for the other
+15 words. The lanes now keep stages 1 and 2 and hand each block's total to ``lane_close``, which holds one
+record a lane in a ring on gated clocks and turns it through one copy of the close arithmetic in the six
+cycles after each close. The word's position one stage on is registered once for all lanes. The refit drain
+grows from 6 to 12 cycles. The Architecture chapter's section on the trial lanes gives the schedule.
+
+The figures below come from ``taskset -c 10-11 make area-table`` and ``make power-units`` at commit 38d7e0c
+against the baseline above. The Makefile names ``trial_lanes`` (lanes and close together) as the large unit
+where the tree has it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (eafbdc3)
+     - Shared close (38d7e0c)
+   * - Lanes synthesized alone, cells (flops)
+     - 6 x 1,151 = 6,906 (678)
+     - 5,554 (663), ``trial_lanes`` at LANES = 6
+   * - Lanes in the chip's flat netlist, cells
+     - 8,124
+     - 6,697
+   * - Chip synthesized, cells (flops)
+     - 48,784 (7,698)
+     - 47,555 (7,685)
+   * - Lanes' power on the workload window, mW
+     - 5.398
+     - 3.799
+   * - Chip power on the workload window, mW
+     - 65.865
+     - 63.999
+   * - Workload, cycles a segment
+     - 2,078
+     - 2,084
+
+The chip's total moves by more than the lanes' change alone: every change of the text draws the cells of
+the whole flat netlist anew, and ``chroma_conv`` and ``vlc_enc``, whose RTL did not change, came out 187 and
+131 cells larger in this run (the run of commit bb80d66, one step earlier, gave 47,379 in all). Unit
+figures are therefore compared through the flat split or the runs alone, not through the chip's total. The
+chip's latest path by the synthesis estimate still runs from the store's read data into stage 1 of a lane,
+as before, and the estimate meets the clock with 0.03 ns to spare.
+
+Checks run on commit 38d7e0c: the chip bench (``signoff run signoff/dvt_chip.toml --only design,bench``,
+12 of 12 runs, 17 of 17 items), the refit unit runs (4 of 4, fit bits against the model), the mutant
+kills (16 of 16, the three lane kills moved to the new text), all 43 unit runs (``make unit``) and
+``make unit-bad`` (the refit bench fails on its empty and short expectations), and the formal run
+``seg_out_read_enable``, which reads the lanes, with its broken copy refuted. Coverage (``--only coverage``) was run on commit
+bb80d66, with the same checks otherwise: 98.65% of lines and 96.82% of branches.
