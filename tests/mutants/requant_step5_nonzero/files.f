@@ -9,6 +9,9 @@ rtl/refit_ctrl.sv
 rtl/requant_levels.sv
 rtl/level_select.sv
 rtl/trial_lane.sv
+rtl/trial_lanes.sv
+rtl/lane_close.sv
+rtl/clk_gate.sv
 rtl/qdecide.sv
 rtl/clk_gate.sv
 rtl/vlc_enc.sv
