@@ -42,13 +42,13 @@ pair into Cr and Cb of the output macroblock and writes them into the same fill 
 
 When the segment is complete, ``coef_store`` hands the bank to the refit side. ``refit_ctrl`` reads the
 480 words of the bank once for each trial pass, and every word reaches the ``LANES`` copies of
-``trial_lane`` together. Lane k in pass p evaluates quantizer number 15 - (p x ``LANES`` + k) and reports
-whether the segment fits at that number. ``qdecide`` collects the 16 answers and picks the number. A last
+``trial_lane`` together. Lane k in pass p evaluates quantizer number 15 - (p x ``LANES`` + k), and the
+shared close unit ``lane_close`` reports whether the segment fits at that number. ``qdecide`` collects the 16 answers and picks the number. A last
 pass feeds the words to ``vlc_enc``, which requantizes, writes the codes into an output slot of
 ``u_seg_out`` by the three passes, and commits the slot to ``port_d_tx`` through ``u_seg_out_xfer``.
 
-Between the trial passes and the encode pass ``refit_ctrl`` waits six cycles for the lanes to drain and
-one cycle for the decision, and during the encode pass it stops the store read whenever the words held
+Between the trial passes and the encode pass ``refit_ctrl`` waits 6 + ``LANES`` cycles for the lanes and
+their shared close to drain and one cycle for the decision, and during the encode pass it stops the store read whenever the words held
 by ``vlc_enc`` and the reads in flight reach four (``enc_hold``). ``vlc_enc`` finishes the placement of a segment's spill while the next
 segment's trial passes run.
 
@@ -80,13 +80,13 @@ Units
      - Configuration registers, and their transfer to core_clk by a request and acknowledge handshake.
      - Ten bits on each side. The decode enable is taken while ``vld`` holds no slot, the encode settings
        at the encode half's segment boundary.
-   * - ``vld``
+   * - ``vld``, ``vld_table``, ``vld_space``, ``vld_words``
      - core_clk
      - Segment scan, fragment walk, variable-length decoding, port B words.
-     - Block table (30 entries of 12 bits), scan position table (30 entries of 6 bits), five macroblock
-       space entries, two-entry fragment queue,
-       six-word buffer with a 16-bit decode window, registered output word. Segment reads return two
-       cycles after the request.
+     - Block table of 30 entries (bits used, end flag, scan position, inside-area flag), five macroblock
+       space entries, two-entry fragment queue, six-word buffer with a 16-bit decode window, registered
+       output word. Table, space and queued words sit on clock gates. Segment reads return two cycles
+       after the request (section Variable-length decoder).
    * - ``async_fifo``
      - both
      - FIFO B and FIFO C control around ``u_fifo_b`` and ``u_fifo_c``.
@@ -124,15 +124,21 @@ Units
    * - ``refit_ctrl``
      - core_clk
      - Reads the store once for each of the ceil(16/``LANES``) trial passes, drains the lanes, starts the
-       decision and reads the encode pass.
+       decision and reads the encode pass. The drain lasts 6 + ``LANES`` cycles (12 at six lanes).
      - 9-bit word address, pass, block and macroblock counters, two-stage delay of the word position to
        match the store's read latency.
-   * - ``trial_lane``
+   * - ``trial_lanes``, ``trial_lane``
      - core_clk
-     - Code bits, pass-2 balance, spill occupancy and saturation for one quantizer number.
+     - Code bits of each block for one quantizer number a lane, and the saturation flag.
      - Stage 1 requantizes four coefficients (``requant_group``). Stage 2 forms runs, code lengths and the
-       block total. Stage 3 closes a block and updates the macroblock overflow and spill occupancy.
-       Stage 4 closes a macroblock and gives the fit bit at the end of the segment.
+       block total. The word's position one stage on is registered once for all lanes. At the block's last
+       word each lane hands its total and flags to ``lane_close``.
+   * - ``lane_close``
+     - core_clk
+     - Block close of all lanes: macroblock overflow, spill occupancy, pass-2 balance, the fit bits.
+     - A ring of one record a lane (overflow, excess, balance, spill flag, the block's total and flags). It
+       turns once in the ``LANES`` cycles after each block close, through one set of close arithmetic. The
+       fit bits of all lanes leave together one cycle after the segment's last turn.
    * - ``qdecide``
      - core_clk
      - Largest fitting number from qno_min up, or the fallback.
@@ -179,6 +185,182 @@ Units
      - March C- on every macro port through the BIST pins. Its busy flag holds the datapath in reset.
      - State machine, 9-bit address, element and operation registers, two-stage read pipeline, 12
        sticky fail bits.
+
+Trial lanes and the shared close
+--------------------------------
+
+Each ``trial_lane`` keeps the two stages that the refit's timing fixes: requantization, runs and code
+lengths of a four-coefficient group, then the running block total, two cycles from the registered store
+data. The lanes see the same words in the same cycle, so their blocks close together, once in 16 cycles
+at most. The arithmetic of a block close (block excess, macroblock overflow, spill occupancy, excess and
+balance) is needed only then, and ``lane_close`` holds one copy of it for all lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Held in
+     - Written
+   * - Word, block and macroblock of the word one stage on
+     - One register of ``trial_lanes`` for all lanes
+     - Every cycle
+   * - Block total, saturation flag, quantizer-zero flag
+     - Stage 2 registers of each lane
+     - Every word
+   * - Macroblock overflow (12 bits), excess (13), balance (13), spill flag, closing flag, the block's total
+       and flags
+     - One record a lane in the ring of ``lane_close``, on two gated clocks
+     - The block's total and flags load in the cycle after the close, then all fields turn for ``LANES``
+       cycles
+   * - Fit bit and its valid pulse, one a lane
+     - Output registers of ``lane_close``
+     - One cycle after the segment's last turn
+
+In the cycle after the lanes close a block, every record loads its lane's total and flags and the closing
+flag of its lane (a lane past number 0 in the last pass does not close). For the next ``LANES`` cycles the
+ring turns by one record a cycle: the head record passes through the close arithmetic and enters at the
+tail, the others move up, so after ``LANES`` turns each record is back at its lane. The next close comes
+16 cycles after the last at the earliest, and ``LANES`` is at most 12, so a turn never meets the next
+close. After the turns of a segment's last block the fit bits of all lanes are formed from their records
+in one cycle and leave together, ``LANES`` cycles later than when each lane closed its own blocks. The
+refit drain therefore waits 6 + ``LANES`` cycles, 12 at six lanes, which adds 6 cycles a segment (the
+workload run reads 2,084 against 2,078). Neither unit reads or writes a memory. The store's read port is
+read by ``refit_ctrl`` alone, as before. A core reset in mid-segment clears the ring, the turn counter and
+the lanes' registers with the rest of the refit side, which then starts again at the next segment.
+
+The ring idles for 10 of every 16 cycles at six lanes, so its state sits behind ``clk_gate`` cells with
+test_mode on the test enable. The overflow, excess, balance and spill fields tick only while the ring
+turns, and the fields of the block's total and flags also in the cycle that loads them, so no field needs
+a hold multiplexer.
+Variable-length decoder
+-----------------------
+
+``vld`` decodes the segment slot that it holds in two scans. ``vld_table`` holds the table of the 30
+blocks between them, ``vld_space`` the free space of the five macroblocks, and ``vld_words`` the four
+words queued behind the decode window. The first scan finds where each block ends and how much of
+each area is left free. The second scan walks each block's fragments in order and sends the block
+whole to FIFO B.
+
+State
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Registers
+     - Flops
+     - Content
+   * - Block table entries in ``vld_table``
+     - 600
+     - For each block, the bits it uses (12), its end flag, the scan position at which an unfinished
+       block stopped (6) and whether it ended with bits of its own area left (1). An entry is written
+       whole on its own gated clock.
+   * - Lengths and starts in ``vld_space``, ``space_failed``, ``segment_space``
+     - 117
+     - Free space of each macroblock and where pass 2 left it, each written whole on its own gated
+       clock, whether pass 2 ran out of it, and the segment's free space that pass 3 shares.
+   * - Sequencer and requests
+     - 166
+     - State, macroblock and block, the cursors into macroblock and segment space, the pass-3 and
+       second-scan lengths prepared a cycle ahead, and the request to the walker and the decoder.
+   * - Walker and fragment queue
+     - 138
+     - Skip and remaining length, the fragment being read from the table, two queued fragments.
+   * - Reads and word gather
+     - 63
+     - Three stages that follow each segment read, and the residue of a partly filled word.
+   * - Word buffer and window
+     - 105
+     - Four queued words in ``vld_words``, each written on its own gated clock, and the two-word window.
+   * - Decoder and output
+     - 151
+     - Window position, the item being decoded and two queued items, the result, the pending word with
+       its zero run and the output word.
+
+Schedule
+~~~~~~~~
+
+The first scan reads the first block's IDs, then for each macroblock the six areas back to back
+(pass 1), and at once the unfinished blocks of that macroblock in its free space (pass 2). After the
+fifth macroblock, the blocks still unfinished continue in the segment's free space (pass 3). Every
+result of the first scan writes the entry of its block. The second scan sends the segment header,
+then for each macroblock its header word and its six blocks, each from its area, its share of the
+macroblock space and its share of the segment space. The walker turns each request into fragments,
+at most one a cycle, and the read stages gather them into words. The decoder takes one code a cycle
+from the window.
+
+Entries are not cleared when a segment starts. Pass 1 writes all six entries of a macroblock before
+pass 2 or the walker reads any of them, and its result for the first block starts the macroblock's
+free length afresh. A segment with the decode enable off reads none of them. The table and the
+space are read at the sequencer's and at the walker's index in the same cycle, and written only at
+the sequencer's. An index past the five macroblocks or six blocks reads 0, which no state uses.
+
+Cycle budget
+~~~~~~~~~~~~
+
+Both scans of a segment must end within the 2,400 core cycles of the segment period while FIFO B
+takes every word. The decoder unit runs check each segment against that budget. On commit 28ba33b
+the dense segments take 1,892 cycles, the stress segments, whose blocks reach pass 3, at most 2,223,
+and the overrun segments at most 1,060. The chip bench's workload run of that commit reads 2,078
+cycles a segment, as release 1.2 did.
+
+Memory ports
+~~~~~~~~~~~~
+
+``vld`` reads port B of ``u_seg_in`` at most once a cycle, only in the slot it holds, and the deframer
+writes port A only in the other slot, so no address is read and written in the same cycle. ``vld``
+writes FIFO B at most once a cycle and never while it is full. No memory was added or changed, so the
+BIST and scan of the macros are as before. The unit's 44 clock gates (30 table entries, ten space
+entries, four words) take test_mode on their test enable, so in shift and capture these flops clock
+as every other flop.
+
+Size
+~~~~
+
+Synthesized alone at the slow corner with its registers kept, the unit of commit 28ba33b takes 7,040
+cells, 1,340 of them flops and 44 clock gates. Built apart, ``vld_table`` takes 1,556 of them,
+``vld_space`` 327 and ``vld_words`` 135. Release 1.2's unit took 8,228 cells with 1,353 flops. The
+word-level operators before mapping are counted below. The table's entries replaced the wide reads
+at a computed index and the multiplier of that index, the gates replaced the enable multiplexers of
+734 flops, and a single rotation replaced two shifts in the word gather.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Operators
+     - Release 1.2 (count, bits)
+     - Now (count, bits)
+   * - Adders and subtractors
+     - 89, 757
+     - 83, 700
+   * - Multipliers
+     - 10, 79
+     - 4, 34
+   * - Multiplexers and indexed reads
+     - 368, 5,141
+     - 444, 4,357
+   * - Comparators
+     - 213, 1,415
+     - 198, 1,294
+   * - Shifts
+     - 5, 126
+     - 3, 64
+   * - Other
+     - 79, 145
+     - 50, 145
+
+The four multipliers left are by constants. One gives the video segment number from the block number,
+and three scale a block number into the constant table of area offsets.
+
+Resets
+~~~~~~
+
+A ``core_rst_n`` in the middle of a segment clears every register of ``vld`` and of its three
+storage units through their asynchronous resets, which need no clock edge at the gates. The decoder then takes the
+slot it held again and decodes it from the start. ``io_rst_n`` leaves ``vld`` running, and the slot it
+holds stays its own until it releases it. The BIST hold keeps ``vld`` in reset while BIST runs.
 
 Encoder
 -------
@@ -611,6 +793,10 @@ Crossings
 Clock gates
 -----------
 
+Clock gates are instances of ``clk_gate``, a wrapper of sg13g2_slgcp_1. Each ``mac_unit`` has three of
+them, for the held vertical result of source A, the sum and difference registers of the two sources, and
+the merge chain, with test_mode on the test enable. ``lane_close`` has two, for the state of its ring and
+for the block totals that it loads. Each ``clk_mux`` has two. Its io_clk gate takes test_mode on the test enable, while its
 Clock gates are instances of ``clk_gate``, a wrapper of sg13g2_slgcp_1. Each ``mac_unit`` has five of
 them, for its coefficient, product, accumulator, held sum and held pair of sources (unit 4, whose vertical
 row is zero, has no held pair). ``chroma_conv`` gates the two shared operands, the low half of an output
@@ -644,9 +830,10 @@ as recorded in the trial netlist run record.
      - Flops (1,031), the 64-bit stream and its shifts, the placement's sums and pointers (section Encoder,
        Size)
    * - ``vld``
-     - 7,978
+     - 7,040 (8,228 in release 1.2)
      - 4,000
-     - Not broken down further (its stages are listed under Units)
+     - The block table, 600 flops with its two read ports (about 1,550 cells), and the 12-bit cursor,
+       skip and length arithmetic of the sequencer and the walker (section Variable-length decoder)
    * - ``trial_lane``
      - about 1,250 each, six lanes
      - in the plan's range
