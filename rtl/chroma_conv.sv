@@ -256,6 +256,7 @@ module chroma_conv
   logic [2:0]  row;
   logic [2:0]  merge_step;
   logic        sums_stored;
+  logic        last_ready;
   logic        pipeline_busy;
   logic        vertical_issue;
   logic        vertical_stall;
@@ -322,8 +323,9 @@ module chroma_conv
   assign vertical_issue = (phase == VERTICAL) & ~vertical_stall;
 
   // an unused column has no coefficient and no read but keeps its step, which spaces the rows for the eight
-  // output writes. The last column is read only once its sums are in the store.
-  assign merge_request = (phase == MERGE) & COLUMN_USED[merge_step] & ((merge_step != LAST_COLUMN) | sums_stored);
+  // output writes. The last column of a row is read only once its word is in the store.
+  assign last_ready = sums_stored | ((store_left != 3'd0) & (store_pair > pair_of(row)));
+  assign merge_request = (phase == MERGE) & COLUMN_USED[merge_step] & ((merge_step != LAST_COLUMN) | last_ready);
   assign merge_issue = merge_go & fill_wr_grant;
   assign merge_advance = (phase == MERGE) & (~COLUMN_USED[merge_step] | merge_issue);
   assign merge_end = (phase == MERGE_DRAIN) & ~pipeline_busy & (output_left == 4'd0) & ~emit_active;
@@ -841,14 +843,15 @@ module chroma_conv
     end
   end
 
-  // one request to the store at a time, column sums first, then merge reads, then output words
-  assign store_go = store_left != 3'd0;
-  assign merge_go = merge_request & ~store_go;
+  // one request to the store at a time, merge reads first, then column sums, then output words. The writes
+  // of the last column take the empty merge steps, each word before the rows that read it.
+  assign merge_go = merge_request;
+  assign store_go = (store_left != 3'd0) & ~merge_go;
   assign emit_go = emit_req & ~store_go & ~merge_go;
   assign fill_wr_req = store_go | merge_go | emit_go;
   assign fill_rd = merge_go;
-  assign fill_wr_addr = store_go ? {4'b1111, store_column, store_pair} : (merge_go ? {4'b1111, merge_step, pair_of(row)} : emit_addr);
-  assign fill_wr_data = store_go ? store_word : emit_data;
+  assign fill_wr_addr = merge_go ? {4'b1111, merge_step, pair_of(row)} : (store_left != 3'd0 ? {4'b1111, store_column, store_pair} : emit_addr);
+  assign fill_wr_data = store_left != 3'd0 ? store_word : emit_data;
   assign chroma_done = emit_done & emit_cb;
 
 endmodule
