@@ -710,19 +710,26 @@ Schedule of one output block:
 2. Merge, 56 cycles and any waits for the store. For each used row r, eight steps m: a read of word
    480 + 4m + p (none in step 4), whose two values T_A and T_B give their sum and difference, the units of
    even output column taking the sum when m is even and the difference when m is odd, and the odd units
-   the other one. The reads of the last column wait for its writes. The eight merge outputs of a row are
-   written into the pair slot one a cycle during the next row, which the empty step 4 makes possible. The
-   output class flag is set by any written AC value above 255 in magnitude.
+   the other one. The merge reads go to the store before the four writes of the last column, which take
+   the empty steps 4 of the first rows. A read of the last column waits only for the word of its own row
+   pair, and that word is written before the row starts, except for the first row, which finds it written
+   in its own step 4. The eight merge outputs of a row are written into the pair slot one a cycle during
+   the next row, which the empty step 4 makes possible. The output class flag is set by any written AC
+   value above 255 in magnitude.
 3. Output words 15 down to 1, then word 0 with the DC, class and mode 0, two reads of the pair slot for
    each word. The Cr words are read on port A while the vertical passes of Cb run. The Cb words are read on
    port B, and the slot is released after the last of them. A word that arrives while the previous word
    still waits for its store grant, or whose read met a write of ``rl_expand`` on port A, is read again.
 
-Measured in the front bench's workload run with no store waits, a block takes 112 cycles of vertical passes,
-2 cycles between the passes and the merge, 60 cycles of merge and 13 cycles until the last merge row is
-written, and the Cb words take 35 cycles more. A pair takes 409 cycles and the five pairs of a segment
-2,045, within the budget of 2,400 core cycles a segment. The schedule depends on no coefficient value, so
-this holds for any content. The sustained rate of the chip is set by the port C traffic and by the wait of
+Measured in the front bench's workload run, leaving out the cycles in which the store was not writable, a
+block takes 112 cycles of vertical passes, 2 cycles between the passes and the merge, 56 cycles of merge and
+13 to 14 cycles until the last merge row is written, and the Cb words take 36 cycles more. A pair takes
+about 403 cycles and the five pairs of a segment about 2,013, within the budget of 2,400 core cycles a
+segment. The run reports 2,313 core cycles a segment, and the chip bench's workload run 2,240. Before the
+merge reads went first, the writes of the last column held the first merge row for 4 cycles, and these
+figures were 409, 2,045, 2,351 and 2,280. The end of the Cb merge now meets the last Cr word reads on port A
+more often, which costs about half a cycle a block. The schedule depends on no coefficient value, so this
+holds for any content. The sustained rate of the chip is set by the port C traffic and by the wait of
 ``rl_expand`` for the last pair of a segment before it starts the next one.
 
 .. list-table:: Memory ports used by the converter, in any cycle
@@ -741,7 +748,7 @@ this holds for any content. The sustained rate of the chip is set by the port C 
        steps and never meet.
    * - Fill bank of ``u_coef0`` and ``u_coef1``
      - One access a cycle, granted by ``coef_store``. The converter goes first, with one request at a time:
-       a column sum write, else a merge read, else an output word write. ``rl_expand`` writes a luma word in
+       a merge read, else a column sum write, else an output word write. ``rl_expand`` writes a luma word in
        the other cycles. A block makes 28 writes and 49 reads of the spare words and 16 output word
        writes, 93 accesses, and a segment 930 of them and 320 luma writes.
    * - Refit bank
