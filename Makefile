@@ -13,9 +13,10 @@ SDC ?= constraints/func.sdc
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 RTL := $(sort $(wildcard rtl/*.sv))
 
-# the core height in um, set at RTL freeze; empty, the floorplan computes it from the netlist for 52%
-# utilization (Floorplan and power, Core height)
-CORE_HEIGHT ?=
+# the core height in um, frozen with revision 2's RTL: make outline computed 797.59 um for 52% utilization,
+# which the floorplan rounds up to 212 rows (801.36 um); empty, the floorplan computes it from the netlist
+# (Floorplan and power, Core height)
+CORE_HEIGHT ?= 797.59
 
 # development only: a cell area in um2, scan flops counted, that sizes the core in place of the netlist's
 CORE_CELL_AREA ?=
