@@ -221,7 +221,8 @@ flag of its lane (a lane past number 0 in the last pass does not close). For the
 ring turns by one record a cycle: the head record passes through the close arithmetic and enters at the
 tail, the others move up, so after ``LANES`` turns each record is back at its lane. The next close comes
 16 cycles after the last at the earliest, and ``LANES`` is at most 12, so a turn never meets the next
-close. After the turns of a segment's last block the fit bits of all lanes are formed from their records
+close. The macroblock overflow field holds 12 bits and saturates at 4,095, so a larger overflow, which
+only a segment that cannot fit produces, never wraps to a small figure. After the turns of a segment's last block the fit bits of all lanes are formed from their records
 in one cycle and leave together, ``LANES`` cycles later than when each lane closed its own blocks. The
 refit drain therefore waits 6 + ``LANES`` cycles, 12 at six lanes, which adds 6 cycles a segment (the
 workload run reads 2,084 against 2,078). Neither unit reads or writes a memory. The store's read port is
@@ -488,10 +489,11 @@ the store read. The close of the fifth macroblock runs while the next segment's 
 other bank. A close that moves B bits takes about B/8 to 3B/16 cycles, each 16-bit spill read giving one
 or two writes, plus three cycles for the first read.
 
-With ``LANES`` = 6 the refit takes 3 x 480 cycles of trial passes, 7 cycles of drain and decision and the
-encode pass with its stalls. The chip bench's workload run gives 2,078 cycles a segment and the refit
-bench at eight lanes 1,639 to 1,753 on average by case set (longest segment 1,854), the same cycle counts as
-release 1.2, so the encoder's port A accesses and its commit fall on the same cycles as there.
+With ``LANES`` = 6 the refit takes 3 x 480 cycles of trial passes, 6 + ``LANES`` cycles of drain (section
+Trial lanes and the shared close) and one of decision, 13 in all, and the encode pass with its stalls, at
+least 1,933 cycles a segment. The encoder alone keeps release 1.2's cycle counts. With the shared lane close
+and the converter of revision 2 the chip bench's workload run gives 2,240 cycles a segment, so the
+encoder's port A accesses and its commit fall on other cycles than in release 1.2.
 
 Port A of ``u_seg_out``
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -728,8 +730,11 @@ about 403 cycles and the five pairs of a segment about 2,013, within the budget 
 segment. The run reports 2,313 core cycles a segment, and the chip bench's workload run 2,240. Before the
 merge reads went first, the writes of the last column held the first merge row for 4 cycles, and these
 figures were 409, 2,045, 2,351 and 2,280. The end of the Cb merge now meets the last Cr word reads on port A
-more often, which costs about half a cycle a block. The schedule depends on no coefficient value, so this
-holds for any content. The sustained rate of the chip is set by the port C traffic and by the wait of
+more often, which costs about half a cycle a block. These figures leave out the cycles in which the store
+was not writable. When ``rl_expand`` starts the next segment only after the last pair of a segment, the
+fill side needs about 2,240 cycles a segment whatever the content, and a pair whose Cb vertical passes all
+meet ``rl_expand``'s writes on port A loses its Cr word reads to them, which brings a segment to about
+2,300 cycles. The margin to the 2,400-cycle budget is therefore about 100 cycles. The sustained rate of the chip is set by the port C traffic and by the wait of
 ``rl_expand`` for the last pair of a segment before it starts the next one.
 
 .. list-table:: Memory ports used by the converter, in any cycle
@@ -800,16 +805,14 @@ Crossings
 Clock gates
 -----------
 
-Clock gates are instances of ``clk_gate``, a wrapper of sg13g2_slgcp_1. Each ``mac_unit`` has three of
-them, for the held vertical result of source A, the sum and difference registers of the two sources, and
-the merge chain, with test_mode on the test enable. ``lane_close`` has two, for the state of its ring and
-for the block totals that it loads. Each ``clk_mux`` has two. Its io_clk gate takes test_mode on the test enable, while its
-Clock gates are instances of ``clk_gate``, a wrapper of sg13g2_slgcp_1. Each ``mac_unit`` has five of
-them, for its coefficient, product, accumulator, held sum and held pair of sources (unit 4, whose vertical
-row is zero, has no held pair). ``chroma_conv`` gates the two shared operands, the low half of an output
-word and the output word. Each has test_mode on the test enable. Each ``clk_mux`` has two. Its io_clk gate takes test_mode on the test enable, while its
-core_clk gate has the test enable tied low and its enable forced low in test_mode, so the mux passes io_clk
-alone during shift and capture. ``vlc_enc`` has 37, for its register banks (section Encoder). Synthesis infers no clock gates of its own.
+Clock gates are instances of ``clk_gate``, a wrapper of sg13g2_slgcp_1, with test_mode on the test enable,
+and synthesis infers none of its own. Each ``mac_unit`` has five, for its coefficient, product,
+accumulator, held sum and held pair of sources (unit 4, whose vertical row is zero, has no held pair), and
+``chroma_conv`` has three, for the two shared operands, the low half of an output word and the output
+word. ``lane_close`` has two, for its ring and for the block totals that it loads. ``vlc_enc`` has 37 and
+``vld`` 44 for their register banks (sections Encoder and Variable-length decoder). Each ``clk_mux`` has
+two. Its io_clk gate takes test_mode on the test enable, while its core_clk gate has the test enable tied
+low and its enable forced low in test_mode, so the mux passes io_clk alone during shift and capture.
 
 Size
 ----
@@ -844,7 +847,7 @@ as recorded in the trial netlist run record.
    * - ``trial_lane``
      - about 1,250 each, six lanes
      - in the plan's range
-     - The lane count sets the refit time (480 x (16 / K + 1) cycles)
+     - The lane count sets the refit time (480 x (ceil(16 / K) + 1) cycles and the drain)
 
 Release 2.0 at commit 76300ad synthesizes to 46,018 cells, 6,159 of them registers, with
 ``tools/synth.tcl`` (48,811 and 7,698 for commit eafbdc3 by the same script), so the converter's redesign

@@ -455,3 +455,81 @@ bad input (run record Release 1.2 ECO):
      - ``make unit-bad`` (empty and short expectations of every unit bench that reads one); ``make formal`` and
        ``make formal-bad`` (six proofs of mutant equivalence, each failing on a broken copy)
 
+
+Revision 2
+----------
+
+The changed plan of revision 2 (the converter's sums in the coefficient store's spare words and its eight
+units, the encoder's gated banks, the decoder's storage units, the trial lanes' shared close and the
+shallower outline) was reviewed against the requirements and the changed plan alone, with cases worked
+through the cycle budget of each changed unit, every memory port's users in one cycle, BIST and scan of the
+memories whose use changed, and a reset of each domain alone in mid-segment.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R20-1
+     - The refit drain was given as 6 + ``LANES`` cycles (plus one of decision) in the lanes' section and as 7
+       in the encoder's, which also claimed release 1.2's cycle counts. A refit control built to 7 cycles
+       decides before the last pass's fit bits arrive; built to 13, every commit moves, and the io reset
+       outcomes that depend on a commit's cycle move with it.
+     - medium
+     - One figure, 6 + ``LANES`` + 1 cycles, in both sections, and the encoder's section no longer claims
+       release 1.2's cycles. The bench's io reset runs were run again on the integrated RTL.
+     - Refit unit runs (fit bits against the model); chip bench, ``test=io_reset`` and ``test=workload``
+       (2,240 cycles a segment)
+   * - R20-2
+     - BIST writes every word of ``u_chroma`` port B and ``u_seg_out`` port A with all mask bits set, so a
+       mask bit stuck enabled passes BIST, while the converter's and the encoder's masked writes then
+       overwrite the other lane of a word.
+     - medium
+     - Not changed in revision 2: a masked-write element per masked port (write 0, write ones under one
+       lane's mask, read back) needs a BIST change that the gate-level BIST and the TAP sequences must follow.
+       Listed as open.
+     - none yet
+   * - R20-3
+     - The refit takes at least 1,440 + 13 + 480 = 1,933 cycles at K = 6, above the requirements'
+       480 x (ceil(16/K) + 1) = 1,920, and the size table wrote 480 x (16/K + 1).
+     - low
+     - The specification and the plan give the drain and decision cycles beside the formula, and the size
+       table uses ceil. The segment rate of 2,400 cycles, which the figure serves, is held.
+     - Chip bench ``test=workload`` (2,240) and ``test=dense`` (2,705, port C bound)
+   * - R20-4
+     - The converter's budget of 2,045 cycles for five pairs held "for any content", but the fill side needs
+       about 2,240 cycles a segment, and a pair whose Cb vertical passes meet ``rl_expand``'s port A writes
+       loses its Cr word reads, about 2,300 in all.
+     - low
+     - The plan gives about 2,240 to 2,300 cycles and a margin of about 100.
+     - Front unit runs with the store's grants withheld (``encfront_mixed_stall``, ``encfront_workload_stall``);
+       chip bench ``test=workload``
+   * - R20-5
+     - The 12-bit macroblock overflow field must hold overflows up to 5,536 bits; a wrap would read 4,096 as 0.
+     - low
+     - The field saturates at 4,095 (as in release 1.2), which the plan now states; a saturated field only
+       arises in a segment that cannot fit at that number.
+     - Mutant kill ``lane_block_over_bit``; refit unit runs ``refit_limits``
+   * - R20-6
+     - The clock gate section gave three and then five gates for each multiply-accumulate unit and broke off
+       in mid-sentence.
+     - low
+     - One paragraph with the gates of every unit.
+     - none (wording)
+   * - R20-7
+     - The specification still called words 480 to 511 the header words, which the converter now uses for its
+       column sums; a header written there would overwrite the sums of the pair in progress.
+     - low
+     - The specification names them as the converter's sums, never read by the refit passes.
+     - Front unit runs (the store stand-in holds the sums); chip bench ``test=workload`` and ``test=dense``
+   * - R20-8
+     - The shallow core was sized for 31,000 cells, while the plan's own unit sizes gave about 44,600 cells and
+       a taller core.
+     - low
+     - The floorplan sets the height from the netlist at RTL freeze (Floorplan and power); the 31,000-cell
+       outline stays a development case only.
+     - ``make outline`` on the revision 2 netlist (run record Revision 2 outline)

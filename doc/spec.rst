@@ -154,9 +154,10 @@ A segment has 30 blocks of 64 coefficients, which the coefficient store
 holds as 480 words of four. Each trial pass reads the 480 words once, and K
 lanes cover the 16 quantization numbers in ceil(16/K) passes. One more pass
 encodes. The refit therefore takes 480 x (ceil(16/K) + 1) cycles: 1,440 for
-K = 8 to 12 and 1,920 for K = 6 or 7. The 32 header words are not
-read in these passes, because the class and mode of a block ride in its DC
-slot.
+K = 8 to 12 and 1,920 for K = 6 or 7, plus 6 + K cycles of drain and one of
+decision after the last trial pass. Words 480 to 511 are not read in these
+passes, because the class and mode of a block ride in its DC slot, and they
+hold the chroma converter's column sums while the bank is filled.
 
 At 2,400 core cycles a segment, an io_clk port has 2,400 x 50 / 118 = 1,017
 cycles a segment, and ports B and C move one word a cycle. Port B carries at
