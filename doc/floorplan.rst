@@ -52,18 +52,28 @@ scan flip-flop (sg13g2_sdfrbp_1) that replaces it, since the swap happens after 
 macros take 688,476 um2 (two of 402.61 x 219.77 um, two of 419.95 x 136.97 um, one of 702.83 x 136.97 um
 and two of 784.48 x 191.34 um).
 
-Release 1.2 froze the height at 925.0 um, for a die of 4,205.00 x 1,666.10 um. Release 2.0 cuts the cells
-toward 31,000, so its height is set again at RTL freeze: ``CORE_HEIGHT`` in the Makefile is empty, and the
-floorplan stage computes the height from the netlist for 52%. ``make outline`` runs synthesis of the
-frozen RTL and every stage to the global route estimate with the height computed, then the floorplan
-check, the IR estimate and two pictures, and prints the height and die. The height it prints is then
-written into ``CORE_HEIGHT``, so that later netlists keep the die.
+Release 1.2 froze the height at 925.0 um, for a die of 4,205.00 x 1,666.10 um. Release 2.0 sets it again
+at RTL freeze. ``make outline`` runs synthesis of the frozen RTL and every stage to the global route
+estimate with ``CORE_HEIGHT`` empty, so that the floorplan stage computes the height from the netlist, then
+the floorplan check, the IR estimate and two pictures, and prints the height and die. The height it prints is
+then written into ``CORE_HEIGHT``, so that later netlists keep the die. For revision 2 it printed 797.59 um
+(748,478 um2 of cells with scan flip-flops and the macros' 688,476 um2), which rounds up to 212 rows:
+
+.. list-table:: Revision 2 outline (``make outline`` at the RTL freeze, run record Release 2.0 outline)
+   :header-rows: 1
+
+   * - Core
+     - Die
+     - Die area
+   * - 3,464.64 x 801.36 um (212 rows)
+     - 4,205.00 x 1,541.36 um
+     - 6,481,419 um2, 7.5% less than release 1.2's 7,005,951 um2
 
 For development only, ``CORE_CELL_AREA`` gives a cell area in um2 that sizes the core in place of the
 netlist's, so that the shallow core can be laid out with an older netlist (``make outline
 PNR=build/pnr_area CORE_CELL_AREA=620000``). No layout of such a run is a release.
 
-.. list-table:: Outlines from release 1.2's netlist (48,811 cells), runs of the scripts of this release
+.. list-table:: Development outlines from release 1.2's netlist (48,811 cells), before the freeze
    :header-rows: 1
    :widths: 30 17 17 18 18
 

@@ -1,5 +1,5 @@
-Release 2.0 area and power baseline
-===================================
+Release 2.0 area and power
+==========================
 
 Release 2.0 starts from release 1.2's RTL (commit eafbdc3). Every figure below was made from the scripts of
 commit 0d0e930, whose RTL is that of eafbdc3, with ``taskset -c 10-11 make area-table`` (slow corner, gatesyn
@@ -366,3 +366,143 @@ kills (16 of 16, the three lane kills moved to the new text), all 43 unit runs (
 ``make unit-bad`` (the refit bench fails on its empty and short expectations), and the formal run
 ``seg_out_read_enable``, which reads the lanes, with its broken copy refuted. Coverage (``--only coverage``) was run on commit
 bb80d66, with the same checks otherwise: 98.65% of lines and 96.82% of branches.
+
+Revision 2 against release 1.2
+------------------------------
+
+Revision 2 holds the redesigns of the converter (run record Chroma converter area), the encoder, the decoder
+and the trial lanes (Architecture, sections Chroma converter, Encoder, Variable-length decoder and Trial
+lanes and the shared close), and the converter's merge reads ahead of its last column's writes (run record
+Revision 2 integration). The figures below come from ``taskset -c 12 make area-table`` and ``taskset -c 0
+make power-units`` on the frozen RTL of commit 3e6a62c, against the baseline above.
+
+.. list-table:: Cells in the chip's flat netlist, by unit (``area_table.py chip``)
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.2
+     - Revision 2
+     - Change
+   * - ``chroma_conv``
+     - 14,205
+     - 11,368
+     - -2,837
+   * - ``vlc_enc``
+     - 9,973
+     - 8,334
+     - -1,639
+   * - ``vld``
+     - 9,467
+     - 7,132
+     - -2,335
+   * - trial lanes (six ``trial_lane``, then ``trial_lanes``)
+     - 8,124
+     - 6,680
+     - -1,444
+   * - ``rl_expand``
+     - 1,586
+     - 1,596
+     - +10
+   * - the coefficient store and its two wrappers
+     - 468
+     - 715
+     - +247, the converter's read of the fill bank
+   * - the rest
+     - 4,961
+     - 5,074
+     - +113
+   * - Chip
+     - 48,784 (7,698 flops)
+     - 40,899 (6,157 flops)
+     - -7,885, 16.2%
+
+Each unit alone (``make area-units``): ``chroma_conv`` 13,873 to 11,144, ``vlc_enc`` 7,968 to 7,622,
+``vld`` 8,309 to 7,076, the six lanes 6,906 to 5,554, with 42, 37, 44 and 2 clock gates. The flat split
+moves more than the units alone in ``vlc_enc`` and ``vld``, since the chip's build of the logic around their
+inputs changed with them.
+
+The units that stay above their plan need their cells for these registers and functions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Plan
+     - Where the cells are
+   * - ``chroma_conv``
+     - 5,000
+     - Eight multipliers of 17 by 13 or 14 bits, about 850 cells each (5,929 of the kind build's split), which
+       the requirements' eight multiply-accumulate units fix; the column sums now sit in the coefficient
+       store's spare words and the merge chain of 1,624 flops is gone
+   * - ``vlc_enc``
+     - 4,000
+     - 1,031 flops (input words, free-bit table of the 30 blocks, the 64-bit stream, spill pointers and
+       sums) and the stream's append shift, the code tables and the 12-bit sums and modulo-2,016 pointers
+       of the spill; with the clock relaxed to 16 ns it only fell to 7,790, so its logic is not timing-driven
+   * - ``vld``
+     - 4,000
+     - The block table of the 30 blocks (600 flops and two read ports, about 1,550 cells), 1,340 flops in
+       all, the 12-bit cursor, skip and length arithmetic of the sequencer and walker, and the 16-bit decode
+       window with its code table
+   * - trial lanes
+     - about 1,000 a lane
+     - About 930 a lane and the shared close; each lane's requantize, run count, code length and running total
+       stay two cycles from the store's registered data, as the architecture fixes
+
+No memory was added. The converter's sums use words 480 to 511 of the coefficient store, which release 1.2's
+passes did not read.
+
+Lane count
+~~~~~~~~~~
+
+``LANES`` stays 6. Each lane adds about 930 cells, so 6 gives about 40,900, the count nearest 31,000 in the
+range of 6 to 12 (8 would give about 42,800). At six lanes the refit takes 480 x (ceil(16/6) + 1) = 1,920
+cycles of store reads plus 13 of drain and decision, and the chip bench's workload run reads 2,240 cycles a
+segment, within 2,400.
+
+Power by unit
+~~~~~~~~~~~~~
+
+``make power-units`` on the revision 2 netlist, over the workload run's own steady window (the same
+definition, the same segments of the same workload), gives 51.60 mW against 65.87 mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.2 (mW)
+     - Revision 2 (mW)
+     - What saved it
+   * - ``chroma_conv``
+     - 11.65
+     - 6.40
+     - The merge chain's 1,624 flops gone, the sums in the store, five gated banks a unit
+   * - ``vld``
+     - 9.51
+     - 4.27
+     - 44 clock gates on the block table, the macroblock space and the queued words
+   * - ``vlc_enc``
+     - 7.05
+     - 3.78
+     - 37 clock gates on the input words, the free-bit table and the stream
+   * - trial lanes
+     - 5.40
+     - 3.71
+     - One shared close on two gated clocks in place of six
+   * - ``coef0`` and ``coef1`` with their macros
+     - 6.08
+     - 8.44
+     - More: the converter's reads and writes of the sums in the fill bank
+   * - pads
+     - 15.66
+     - 13.43
+     - Not a saving: the same bytes over a longer window
+   * - Chip
+     - 65.87
+     - 51.60
+     -
+
+The workload runs at 2,240 cycles a segment against 2,078, so the window holds the same segments over 7.8%
+more time. Per segment the energy falls from 65.87 mW x 2,078 x 8.474 ns = 1.160 uJ to 51.60 x 2,240 x
+8.474 ns = 0.979 uJ, 15.6% less, and most of that is the clock power of the flops gone or gated. The
+limits of the method above hold; sign-off's power check on the routed layout is the chip's figure (README).

@@ -1,7 +1,7 @@
 Open items and known weaknesses
 ===============================
 
-These hold for release 1.2 unless a line says otherwise. Each names the record or chapter with the detail.
+These hold for revision 2 unless a line says otherwise. Each names the record or chapter with the detail.
 
 Open in sign-off
 ----------------
@@ -31,11 +31,23 @@ Open in sign-off
 Weaknesses
 ----------
 
-* The cell count misses the plan of about 31,000 by about 17,000 (Architecture, section Size), and the
-  chroma converter has seven multiply-accumulate units, not eight (Departures from the requirements).
-  Release 2.0 has eight and keeps the converter's sums in memory (Architecture, section Chroma
-  converter). Its multipliers keep the unit above the plan's 5,000 cells, and it slows the workload from
-  2,078 to 2,280 core cycles a segment.
+* The cell count misses the plan of about 31,000: revision 2 synthesizes to 40,899 cells against release
+  1.2's 48,784 (run record Release 2.0 area and power, Architecture, section Size). The eight multipliers of
+  the converter, the decoder's block table and the encoder's stream and spill arithmetic hold most of the
+  rest.
+* The chip bench's ``test=io_reset`` passes only while its first io reset lands in the audio block that
+  port A sends just before the first video block of a segment; it lands 14 stream bytes from that block's
+  end. Cutting a video block there loses a second segment, which the specification allows and the bench's
+  scoreboard does not (run record Revision 2 integration). Any later change that moves the encode or the
+  decode chain by more than about 0.28 us must run that test again.
+* BIST does not test the write masks of ``u_chroma`` port B and ``u_seg_out`` port A, which the converter and
+  the encoder use (design review R20-2).
+* The decoder's block table is not cleared at a segment's start; pass 1 writes all six entries of a
+  macroblock before any read, which the benches hold and no assertion does. The formal run
+  ``vld_space_room`` reads stand-ins of the decoder's three storage units built of enabled flops, since the
+  proof steps every register on one clock (Mutants).
+* No strap of the power grid meets the three south VDD and three south VSS pads, which reach the grid only
+  through the pad ring (run record Release 2.0 outline).
 * Port B limits back-to-back dense input segments to about 2,530 core cycles a segment, a derived figure
   that no bench run measures. Port C with dense content runs at port C's rate (2,705 cycles measured).
 * The interface chapter lists the outcomes of the frozen RTL that an interface would not choose (section
@@ -75,11 +87,6 @@ Weaknesses
   104 MHz needs a longer wait. The stop file's compare holds only for a stop during a run.
 * The typical and fast timing models are checked against the layout tool's flat timing at their corner,
   not against sign-off's (run record Hand-off views).
-* Synthesis warns that ``vld`` reads ``space_failed[mb]`` where the index can pass its five entries. In
-  pass 2 the macroblock index stays at 0 to 4. In pass 3 it reaches 5 for one cycle, in which
-  ``failing_block`` takes an undefined bit, but every way to the one state that reads ``failing_block``
-  passes through pass 3 with the index at 0 to 4, which writes it again (read from the RTL; no assertion
-  holds it).
 * The views' chain list is traced from the final netlist and compared element by element with the
   stitch's list, which the chain flush reads; the flush does not read the views' file itself.
 * The decoder's error count (ERR_COUNT bits 23:16) is not specified for corrupt segments, and the chip bench
@@ -91,9 +98,3 @@ Weaknesses
   only what port C brings back, which the bench supplies.
 * The overlapping resets of design review R12-4 and the resumed port C segments of R12-9 are each tested at one
   offset, found from the pins.
-* The release 1.2 ECO moves 87 cells of the start by one to five sites, 75 of them locked at the time, in
-  legalisation, and sizes 17 on the slowest paths; the [frozen] table names the moved ones with the removed cells
-  (``signoff/dvt_chip_eco12_frozen.toml``, written by ``scripts/eco_frozen.py``).
-* The release 1.2 ECO delays the clock of five new leaves by about 0.25 ns at the slow corner (run record Release
-  1.2 ECO, section Fill margin); sign-off's slack on the paths that their flops start was read only as each mode's
-  worst slack.
