@@ -156,6 +156,33 @@ proc keep_end_clear {order} {
   return $order
 }
 
+# a lockup latch's input is a second load on the flop before it, so no tree change may follow a first stage:
+# the nearest earlier flop of the same tree that is not one takes its place at the change
+proc clear_lockup_sources {order} {
+  for {set k 1} {$k < [llength $order]} {incr k} {
+    set before [lindex $order [expr {$k - 1}]]
+    if {$::tree_of($before) == $::tree_of([lindex $order $k]) || ![first_stage $before]} {
+      continue
+    }
+    set moved 0
+    for {set j [expr {$k - 2}]} {$j >= 0} {incr j -1} {
+      set candidate [lindex $order $j]
+      if {$::tree_of($candidate) != $::tree_of($before)} {
+        break
+      }
+      if {![first_stage $candidate]} {
+        set order [linsert [lreplace $order $j $j] [expr {$k - 1}] $candidate]
+        set moved 1
+        break
+      }
+    }
+    if {!$moved} {
+      error "scan_stitch: no flop of tree $::tree_of($before) can end its run before [lindex $order $k]"
+    }
+  }
+  return $order
+}
+
 # the RTL's test mux is a mux into the pad with a tie cell on its other input
 proc placeholder_input {net} {
   set driver [driver_of $net]
@@ -289,7 +316,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend band [lindex $item 2]
   }
   incr start $size
-  set order [concat $head($chain) [keep_end_clear [band_order $band]] $tail($chain)]
+  set order [clear_lockup_sources [concat $head($chain) [keep_end_clear [band_order $band]] $tail($chain)]]
 
   # entry at the pc_data pad
   set previous_net [output_net [pad_of_port "pc_data\[$chain\]"] p2c "scan_in_$chain"]
