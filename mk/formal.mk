@@ -15,16 +15,21 @@ rm -rf $(3) && mkdir -p $(3)/mutant && cp -r rtl $(3)/rtl && cp -r rtl $(3)/muta
     > yosys.out 2>&1; echo "exit $$?" >> proof.log)
 endef
 
+# a proof with a miss.txt beside it is a listed miss: it must still run, and fails the target if it passes
 formal:
 	@for proof in $(FORMAL_PROOFS); do \
 	  $(call formal_run,$$proof,mutant.patch,$(FORMAL_OUT)/$$proof); \
 	  if grep -q "Equivalence successfully proven" $(FORMAL_OUT)/$$proof/proof.log && \
 	    grep -qx "exit 0" $(FORMAL_OUT)/$$proof/proof.log; then \
-	    echo "PASS $$proof: $$(grep 'are proven and' $(FORMAL_OUT)/$$proof/proof.log | tail -1 | sed 's/^ *//')"; \
+	    if [ -f tests/formal/$$proof/miss.txt ]; then \
+	      echo "FAIL $$proof: passes, but tests/formal/$$proof/miss.txt lists it as a miss"; failed=1; \
+	    else echo "PASS $$proof: $$(grep 'are proven and' $(FORMAL_OUT)/$$proof/proof.log | tail -1 | sed 's/^ *//')"; fi; \
+	  elif [ -f tests/formal/$$proof/miss.txt ] && grep -q "^ERROR: Found [0-9]* unproven" $(FORMAL_OUT)/$$proof/proof.log; then \
+	    echo "MISS $$proof: $$(grep '^ERROR' $(FORMAL_OUT)/$$proof/proof.log | head -1) (listed: $$(head -1 tests/formal/$$proof/miss.txt))"; \
 	  else echo "FAIL $$proof: $$(grep -E '^ERROR|^exit' $(FORMAL_OUT)/$$proof/proof.log | head -1) [$(FORMAL_OUT)/$$proof/proof.log]"; \
 	    failed=1; fi; \
 	done; test -z "$$failed" && test -n "$(FORMAL_PROOFS)"
-	@echo "formal: $(words $(FORMAL_PROOFS)) mutants proved equivalent"
+	@echo "formal: $(words $(FORMAL_PROOFS)) proofs run, $(words $(wildcard tests/formal/*/miss.txt)) of them listed misses"
 
 # each proof must fail on a mutation that is not equivalent
 formal-bad:

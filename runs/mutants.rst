@@ -349,3 +349,49 @@ its ports. ``seg_out_read_enable`` holds only with ``bist_en`` low: with BIST fr
 enable keeps the old output word, which in the mutant can be a written-through word, so the proof does not
 cover a BIST start while an encoder spill read is in flight. It uses a stand-in for the macro with the kit
 model's port A output register, and the other units as free inputs.
+
+Revision 2
+----------
+
+Sign-off's mutants check ran on the frozen RTL of revision 2 (commit 375a39f, whose RTL is that of the freeze)
+with the default draw and with the draws of release 1.1's other runs (``signoff run signoff/dvt_chip.toml
+--only design,bench,mutants``, with ``--seed 3`` and ``--seed 4``, signoff 1.6d, one core each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All modules (bar 85%)
+     - Control logic (bar 70%)
+     - Verdict
+   * - default
+     - 28 of 30 caught, 2 proved equivalent and replaced (93%)
+     - 20 of 20 (100%)
+     - pass
+   * - 3
+     - 26 of 30 (87%)
+     - 13 of 20 (65%)
+     - fail
+   * - 4
+     - 27 of 30, 5 proved equivalent and replaced (90%)
+     - 16 of 20, 4 proved equivalent and replaced (80%)
+     - pass
+
+Release 1.1's draws 3 and 4 read 83% and 77% on all modules. On revision 2 both pass that bar, and draw 3
+misses the control bar by one mutant. Its seven control survivors are a clock gate's test enable stuck at 1
+(``clk_mux.sv`` line 77, reached through a converter gate), the BIST port select in ``bist_men_a_deep``, the
+shared lane close's ``closing[4]`` stuck at 1, a lane's ``zero_carry[5]`` stuck at 0, the converter's pair
+acceptance stuck at 1, ``rl_expand``'s ``op_ready`` and the encoder's ``spill_pending`` clear at
+``enc_start``, the last two the same mutants as release 1.1's ``rl_expand_op_ready`` and
+``vlc_enc_spill_pending`` proofs. The survivors of draws 3 and 4 on revision 2 have no new test yet; they are
+listed as open.
+
+Two of the six formal runs needed the revision 2 encoder's clock gates. ``vlc_enc_spill_pending`` now reads
+``clk_gate`` with a stub of the kit's gate cell, whose output the proof takes as a free input shared by both
+copies. That stands for the real gate because no gate enable of ``vlc_enc`` reads ``spill_pending`` or
+``pending_fill``, the two signals that may differ (read from the RTL), and the run proves 2,810 cells with
+none unproven. ``seg_out_read_enable`` leaves 16 cells of the encoder's ``stream_added`` unproven in the same
+way: with its clock free, the stream may capture the port A word in a cycle in which no spill read was asked
+for, which is where the mutant's read enable differs. It is a listed miss (``tests/formal/seg_out_read_enable/miss.txt``):
+``make formal`` runs it and fails if it ever passes, and ``make formal-bad`` still needs its broken copy
+refuted. The mutant (the port A read enable of ``u_seg_out`` stuck at 1) was not drawn on revision 2.

@@ -1,14 +1,16 @@
-read_slang rtl/dv_tables_pkg.sv rtl/level_select.sv rtl/vlc_enc.sv proof/vlc_env.sv --top vlc_env
+read_slang rtl/dv_tables_pkg.sv rtl/level_select.sv rtl/vlc_enc.sv rtl/clk_gate.sv proof/kit_cells.sv proof/vlc_env.sv --top vlc_env
 hierarchy -top vlc_env
 proc
 flatten
+setundef -undriven -expose
 rename vlc_env gold
 design -stash gold
 
-read_slang rtl/dv_tables_pkg.sv rtl/level_select.sv mutant/rtl/vlc_enc.sv proof/vlc_env.sv --top vlc_env
+read_slang rtl/dv_tables_pkg.sv rtl/level_select.sv mutant/rtl/vlc_enc.sv rtl/clk_gate.sv proof/kit_cells.sv proof/vlc_env.sv --top vlc_env
 hierarchy -top vlc_env
 proc
 flatten
+setundef -undriven -expose
 rename vlc_env gate
 design -stash gate
 
@@ -17,7 +19,8 @@ design -copy-from gate -as gate gate
 memory
 opt_clean
 
-# spill_pending differs only in the idle state
+# spill_pending differs only in the idle state; the clock gates are stubs whose outputs are free inputs shared
+# by both copies, which holds because no gate enable reads spill_pending or pending_fill
 equiv_make -blacklist proof/unmatched.txt gold gate equiv
 hierarchy -top equiv
 async2sync
