@@ -121,6 +121,25 @@ capacity. Area is the standard cells and macros over the core.
      - 0 router violations; no GDS or DRC run
      - 53.3% placed; die 4,205.00 x 1,632.08 um
      - Release 2.0 outline and routed parasitics
+   * - 7a82bb1 (revision 2)
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone (``runs/signoff_2_0.rst``)
+     - +0.475 (sign-off, slow, func, mbist, jtag); less the grounded fill's loss +0.364
+     - 0
+     - +0.040 (sign-off, fast); +0.121 slow
+     - 0 (global route of ``make outline``: 81 edges over the adjusted capacity, all with free tracks)
+     - 0 router violations; sign-off drc clean with the main, extra and density rules; LVS clean
+     - 40,899 cells synthesized, 823,747 um2 placed, 54.7%
+     - SIGNOFF FAIL: crossings (a lockup latch on a synchronizer's first stage, mended at c06dae3);
+       routing:top_layer (tool) open
+   * - c06dae3 (development tree)
+     - stitch to final DEF again, sign-off ``--only crossings,slack,electrical,structure``
+     - +0.381 (sign-off, slow)
+     - 0
+     - +0.069 (sign-off, fast)
+     - not read
+     - 0 router violations; kit DRC and LVS not run
+     - as 7a82bb1
+     - crossings 22 of 22; the whole run not made
 
 Placed slack per mode at commit d7e78fb (``make report-modes``, ideal clocks, slow corner):
 

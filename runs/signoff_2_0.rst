@@ -1,0 +1,63 @@
+Revision 2 closing run
+======================
+
+``make signoff SIGNOFF_FLAGS=--record`` ran from a clean clone of commit 7a82bb1 (the RTL freeze 3e6a62c and
+documents), pinned to eight cores for the layout (``ROUTE_CPUS=4-11``), signoff 1.6d. It built every stage
+from synthesis to the final DEF with the fill, ran the project's own checks and the views, then the whole
+sign-off and the checks on its results. The own scripts, the fill margin, the worst paths and the views exited
+0, and sign-off ended:
+
+.. code-block:: text
+
+   FAIL  crossings    21 of 22 items passed, 594 s
+   OPEN  routing      5 of 6 items passed, 1236 s
+   PASS  drc          3 of 3 items passed, 4242 s
+   PASS  faults       4 of 4 items passed, 361 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL dvt_chip (not signed off): 28 passed; failed: crossings; open: routing; not applicable: lock, frozen, levels, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, slow corner (func, mbist, jtag; shift, capture)
+     - +0.475 ns; +16.012 ns
+   * - Hold slack, fast corner; slow corner
+     - +0.040 ns; +0.121 ns
+   * - Setup and hold less the grounded fill's loss (``make fill-margin``)
+     - +0.364 ns (jtag and func, slow); +0.040 ns (fast)
+   * - Synthesized cells; placed cells (fill, decap, taps and pads aside)
+     - 40,899; 47,978
+   * - Die; core
+     - 4,205.00 x 1,541.36 um (6,481,400 um2); 3,464.64 x 801.36 um
+   * - Power on the workload
+     - 53.90 mW (internal 37.40, switching 16.49), 19,442 nJ over 360,720 ns
+   * - Static IR drop
+     - VDD 0.348% (4.17 mV), VSS 0.249% (2.99 mV)
+   * - DRC; LVS
+     - 0 markers with the main, extra and density rules; 27 of 27
+   * - Coverage; mutants
+     - 98.9% of lines, 96.8% of branches; 28 of 30 and 20 of 20
+   * - Hold buffers; chains
+     - 378 cells, 0.53% of the cell area; eight chains of 757 to 758 flops, 0.13%
+
+Crossings
+---------
+
+The one failing item:
+
+.. code-block:: text
+
+   fail synchroniser/u_core.u_fifo_b_ctrl.wr_gray: u_core.u_fifo_c_ctrl.rd_gray[8] to
+   u_core.u_fifo_c_ctrl.u_sync_rd_gray.sync_stage1[8]: stage 1 of 2 must feed one flip-flop of its own clock
+   and nothing else, and feeds scan_lockup_5_0, u_core.u_fifo_c_ctrl.u_sync_rd_gray.data_out[8]
+
+Chain 5 ran from the io_clk flops of the FIFO C control into the core_clk flops with that first stage as the
+last io_clk element, so the lockup latch's input was a second load on it. The stitch kept only the end of each
+tree's run clear of first stages, which the order of the band did not always leave at the change. Commit
+c06dae3 checks every clock tree change in a chain and moves the nearest earlier flop of the same tree that is
+not a first stage to the change, or stops the stage. In the development tree the stages from the stitch to the
+final DEF were run again with it, and ``signoff run signoff/dvt_chip.toml --only crossings,slack,electrical,structure``
+then read crossings 22 of 22, slack 105 of 105 (setup +0.381 ns, hold +0.069 ns), electrical 46 of 46 and
+structure 7 of 7. The whole closing run of c06dae3 was not made.

@@ -8,36 +8,39 @@ D sends the repacked 77-byte blocks. The specification is in `doc/` (start at `d
 
 ![routed layout](doc/layout.png)
 
-The routed layout of release 1.2 (`make eco12-picture`): pad ring, the two macro strips, the cells and the
-signal wires, with the supply nets and the fill hidden.
+The routed layout of revision 2 (`make picture` on the layout of commit c06dae3): pad ring, the two macro
+strips, the cells and the signal wires, with the supply nets and the fill hidden.
 
 ## Targets and measured results
 
-Release 1.2. Unless a row says otherwise, figures come from the closing run, `make signoff SIGNOFF_FLAGS=--record`
-from a clean checkout of commit b258d58 (run record `runs/eco_1_2.rst`).
+Revision 2 (release 2.0 candidate). Unless a row says otherwise, figures come from the closing run, `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of commit 7a82bb1, whose design is the RTL freeze 3e6a62c. That run
+read SIGNOFF FAIL on one crossings item, which commit c06dae3 mends in the scan stitch (section Release 2.0).
+Release 1.2's figures (commit b258d58) are given for comparison.
 
-| Target (specification) | Limit | Measured | Run |
-|---|---|---|---|
-| Output segment rate, sustained workload | at most 2,400 core cycles | 2,078 | sign-off bench |
-| Dense output segment (port C bound) | reported only | 2,704 | sign-off bench |
-| Setup, every mode, slow corner | met | +0.233 ns (func, mbist, jtag); +15.658 ns (shift, capture) | sign-off |
-| Hold, every mode, fast corner | met | +0.070 ns; +0.244 ns at the slow corner | sign-off |
-| Slack with the metal fill grounded | met | met: the grounded fill costs setup 0.074 ns at the slow corner against sign-off's +0.233 ns (0.159 ns left); hold keeps +0.048 ns less its loss at the fast corner | make fill-timing, fill-margin |
-| Port budgets at the pins | met | met (sdc 49 of 49) | sign-off |
-| Cells | about 31,000 planned | **missed**: 48,784 synthesized; 61,669 placed (`doc/architecture.rst`, Size) | sign-off |
-| Utilization | 52% | 53.4% | sign-off |
-| Die, pins, placement | release 1.1's | unchanged outline, ports, pins and pin order; every start cell in place but the 294 removed and 87 moved that `[frozen]` names (frozen 6 of 6) | sign-off |
-| ECO | reported | 3,977 cells added, 294 removed, 17 resized, 87 moved, 7,490 nets rerouted | sign-off |
-| Hold buffers, chain balance, macro clock lead | 8%, 1%, derived range | 0.93% (850 cells); eight chains of 948 to 951, 0.32%; every macro clock pin inside | make layout-metrics |
-| Router violations, antenna | none | 0 violations; none | sign-off |
-| Static IR drop | 1.6% | 0.448% (5.37 mV) | sign-off |
-| Power, sustained workload | reported | 67.41 mW | sign-off |
-| DRC (main, extra and density rules) | clean | clean: 0 markers, the kit's extra rules included (5,309 s) | sign-off |
-| LVS | clean | clean, 27 of 27 | sign-off |
-| Coverage | 90% of lines and branches | 98.6% of lines, 96.8% of branches | sign-off |
-| Mutants caught | 85% and 70% | 90% (27 of 30), 100% (20 of 20) (`runs/mutants.rst`) | sign-off |
-| Gate-level BIST, chain flush | pass, flags a bad macro | BIST 0x0006 on good models, each corrupted macro flagged; eight chains of 948 to 951 shift | make gls-bist, scan-flush-routed |
-| Multiply-accumulate units | 8 | **departure**: 7 (`doc/architecture.rst`) | design |
+| Target (specification) | Limit | Revision 2 | Release 1.2 | Run |
+|---|---|---|---|---|
+| Output segment rate, sustained workload | at most 2,400 core cycles | 2,240 | 2,078 | sign-off bench |
+| Dense output segment (port C bound) | reported only | 2,704 | 2,704 | sign-off bench |
+| Setup, every mode, slow corner | met | +0.475 ns (func, mbist, jtag); +16.012 ns (shift, capture) | +0.233 ns | sign-off |
+| Hold, every mode, fast corner | met | +0.040 ns; +0.121 ns at the slow corner | +0.070 ns | sign-off |
+| Slack with the metal fill grounded | met | met: setup keeps +0.364 ns less the loss at the slow corner, hold +0.040 ns at the fast corner | met | make fill-timing, fill-margin |
+| Port budgets at the pins | met | met (sdc 49 of 49) | met | sign-off |
+| Clock-domain crossings | every crossing listed and built | **missed** at 7a82bb1: 21 of 22, a lockup latch on a synchronizer's first stage; 22 of 22 on the layout of c06dae3 | 22 of 22 | sign-off |
+| Cells | about 31,000 planned | **missed**: 40,899 synthesized; 47,978 placed | 48,784; 61,669 | sign-off, `runs/area_2_0.rst` |
+| Utilization | 52% | 54.7% | 53.4% | make layout-metrics |
+| Die | limit 7,005,951 um2 | 4,205.00 x 1,541.36 um, 6,481,400 um2 | 4,205.00 x 1,666.10 um | sign-off goals |
+| Hold buffers, chain balance, macro clock lead | 8%, 1%, derived range | 0.53% (378 cells); eight chains of 757 to 758, 0.13%; every macro clock pin inside | 0.93%; 948 to 951 | make layout-metrics |
+| Router violations, antenna | none | 0 violations; none | none | sign-off |
+| Static IR drop | 1.6% | 0.348% (4.17 mV) VDD, 0.249% VSS | 0.448% | sign-off |
+| Power, sustained workload | reported | 53.90 mW | 67.41 mW | sign-off |
+| DRC (main, extra and density rules) | clean | clean: 0 markers (4,243 s) | clean | sign-off |
+| LVS | clean | clean, 27 of 27 | clean | sign-off |
+| Coverage | 90% of lines and branches | 98.9% of lines, 96.8% of branches | 98.6%, 96.8% | sign-off |
+| Mutants caught | 85% and 70% | 93% (28 of 30), 100% (20 of 20); other draws in `runs/mutants.rst` | 90%, 100% | sign-off |
+| Gate-level BIST, chain flush | pass, flags a bad macro | BIST 0x0006 on good models, each corrupted macro flagged; eight chains of 757 to 758 shift | pass | make gls-bist, scan-flush-routed |
+| Sign-off faults | caught | 4 of 4 | 4 of 4 | sign-off |
+| Multiply-accumulate units | 8 | 8 | 7 (departure) | design |
 
 ## Releases
 
@@ -49,85 +52,54 @@ folder. The verdicts below are those of each release's closing run.
 | 1.0 | 15f6db2 | `make signoff` | SIGNOFF OPEN, 29 passed, only `routing:top_layer` ('tool:') open (`runs/signoff.rst`) |
 | 1.1 | 6f282cc | `make signoff` | SIGNOFF OPEN, 31 passed, only `routing:top_layer` ('tool:') open (`runs/signoff_1_1.rst`) |
 | 1.2 | b258d58 | `make signoff` | SIGNOFF OPEN, 30 passed, only `routing:top_layer` ('tool:') open (`runs/eco_1_2.rst`) |
+| 2.0 (revision 2, not released) | 7a82bb1 | `make signoff SIGNOFF_FLAGS=--record` | SIGNOFF FAIL, 28 passed, `crossings` failed, `routing:top_layer` ('tool:') open; mended at c06dae3, whose whole run is still to be made |
 
 Release 1.1 was laid out again from patches on release 1.0's tree, and release 1.2 was an ECO on release 1.1's
 routed database. The tree now holds one design, revision 2, whose RTL and bench start as release 1.2's changes
 folded in as ordinary files. Revision 2 is laid out anew, and the ECO scripts stay as the flow's ECO stage for a
 later change (`eco/README.rst`).
 
-## Release 1.2
+## Release 2.0
 
-Release 1.2 is commit b258d58; later commits change documents and run records only. `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of b258d58 gave **SIGNOFF OPEN**: 30 checks passed, the four faults
-among them, and only `routing:top_layer` is open, on its 'tool:' row. The make target exited 0, with the
-project's own checks, `make fill-margin` and the views. The chip is not signed off while the 'tool:' rows are
-open. `signoff run --release` on the same tree and layout gave SIGNOFF FAIL: 31 checks passed,
-the record check among them, and `routing:top_layer` failed, as the release bars allow no open row.
+Revision 2 recovers area and power in the RTL and lays the chip out on a shallower outline. The function is
+unchanged: the locked chip bench passes its twelve runs on the locked vectors. It is not yet released.
 
-It is a functional ECO on release 1.1's routed database (`eco/README.rst`, run record `runs/eco_1_2.rst`). At b258d58 the RTL
-and bench changes were patches in `eco/1.2/`, applied after release 1.1's patches. Release 1.1's database is rebuilt
-from its own flow, and `flow/eco.tcl` then removes the old cones of the changed pins, adds the new cones and flops,
-places them around their unit with every other cell held, stitches the new flops into the chains, hangs them on
-new leaf buffers of their clock tree, repairs timing and hold (sizing 17 old cells on the slowest paths), and
-routes what changed.
-No step fell back to release 1.1's flow. The layout tool's own netlist update was tried first and refused
-release 1.1's database (`tools/README.rst`, section Release 1.2 ECO).
+- The chroma converter has eight multiply-accumulate units, each taking one row of the vertical matrices and
+  one output column of the merge, and keeps its column sums in the coefficient store's spare words 480 to 511
+  instead of 56 accumulators of 29 bits (14,205 to 11,368 cells in the chip). Its merge reads go ahead of its
+  last column's writes.
+- The encoder's input words, free-bit table and stream sit behind 37 clock gates, and the stream has one shift
+  (9,973 to 8,334). The decoder's block table, macroblock space and queued words are sub-units on 44 clock gates,
+  with no read past an array's end (9,467 to 7,132). The six trial lanes share one block close (8,124 to 6,680).
+- `LANES` stays 6, the count nearest the planned 31,000 cells. The chip synthesizes to 40,899 cells against
+  48,784, and places 47,978 against 61,669. Power falls from 67.41 to 53.90 mW in sign-off, and from 65.87 to
+  51.60 mW by unit on the synthesized netlists (`runs/area_2_0.rst`, with the cells and power of every unit
+  before and after, and the registers that keep each unit above its plan).
+- The core height was set again at the RTL freeze for 52% utilization (797.59 um, 212 rows), for a die of
+  4,205.00 x 1,541.36 um, 7.5% smaller. The north edge keeps its pads, pin order and width; the other edges
+  take the same pads at their new lengths (Floorplan and power, run record `runs/outline_2_0.rst`). At global
+  route the placed design had no overflow and +0.486 ns of setup slack.
+- The flow's routed timing is extracted as sign-off extracts it, and agrees with sign-off within 2 ps in every
+  mode on the development outlines (`runs/outline_2_0.rst`).
+- The changed plan was reviewed (`doc/design_review.rst`, R20-1 to R20-8).
 
-- A code that would place a coefficient past scan position 63 ends its block in every pass of the three-pass
-  decoding, and the next block reads on from the bit after it (it used to misalign the rest of the segment
-  when read in pass 2 or 3). A segment of zeros, as after a dropout, is decoded as it stands (the pool cursor
-  counted an unended block's bits after pass 3, in release 1.1 as well).
-- A core reset just after the decoder releases an input slot never hands that slot over again.
-- The held port D byte seen to change after a BIST hold was the bench's doing: an option that matched another
-  by prefix corrupted the monitor's copy. A new run holds every offer across three holds that cut port C.
-- A BIST stop on the edge at which busy rises ends the run as a stopped run, one outcome.
-- Every unit bench fails on an empty or short expectation, and the six mutant survivors argued equivalent have
-  committed formal runs (`make formal`).
-
-The changed plan was reviewed (`doc/design_review.rst`, R12-1 to R12-14). The new tests fail on release 1.1's
-RTL (`make eco12-bench-base` at b258d58), and sign-off's faults check catches release 1.1's decoder. The setup slack fell
-from +0.323 ns to +0.233 ns: the worst path (`runs/worst_paths.rst`) is the decoder's, whose early nets now also
-drive the new scan position table. A first closing run (commit ec8c92b) read +0.145 ns and missed the fill
-margin, as the grounded fill cost the new logic's long paths 0.210 ns; the ECO now delays the clock of five new
-leaves whose flops end those paths, and may size the old cells on paths still short of its 0.5 ns margin
-(run record, section Fill margin).
-
-## Release 1.1
-
-Release 1.1 is commit 6f282cc, built and signed off by `make signoff-1.1` (its figures are in
-`runs/signoff_1_1.rst`). `make signoff` from a clean checkout of 5f1fcbe gave **SIGNOFF OPEN**: 31 checks passed, the three faults among them (release
-1.0's io gate reset and command acknowledge, and the slot-order mutant, each caught), `routing:top_layer`
-is open on its 'tool:' row, and lock and levels had nothing to judge. The target exited 0. The chip is not
-signed off while the 'tool:' rows are open.
-
-It is a functional ECO on release 1.0 (`eco/README.rst`, run record `runs/eco_1_1.rst`): the RTL and bench
-changes are patches in `eco/`, applied to a copy of the tree and laid out again on the same floorplan.
-
-- The two clock gates of each memory clock mux are never open together under any reset, select or
-  test_mode change (an io reset during BIST used to overlap them).
-- A BIST command cut by `core_rst_n` is acted on at most once (it could be taken twice).
-- BIST holds both datapaths in reset for the whole run, so no port takes a transfer while BIST owns the
-  memories, and a run ends as after both resets (the ports used to stay open).
-- A stop in any cycle of a run ends it within 8 core_clk cycles (two cycles used to drop it), and
-  `io_rst_n` during a run leaves the run and its result alone.
-- The coefficient store's bank select has six copies, which removes release 1.0's worst setup path.
-- The chip bench reaches the output slot-order choice, so sign-off counts that mutant caught; the typical
-  and fast timing models are checked against flat timing, with the pads' IOVDD at its own voltage.
-
-The changed plan was reviewed (`doc/design_review.rst`, EC-1 to EC-8). Each rule's test fails on the
-release 1.0 RTL (`make eco-bench-base` at 6f282cc).
-
-## Release 1.0
-
-Release 1.0 is commit 15f6db2, SIGNOFF OPEN on the `routing:top_layer` 'tool:' row (`runs/release.rst`).
-
+The closing run from a clean checkout of 7a82bb1 read **SIGNOFF FAIL**: 28 checks passed, the four faults among
+them, `routing:top_layer` is open on its 'tool:' row, and `crossings` failed on one item: the scan stitch had
+put a lockup latch after the first stage of `u_fifo_c_ctrl`'s read pointer synchronizer, a second load on it.
+The project's own checks, the fill margin, the worst paths and the views all passed (exit 0). Commit c06dae3
+keeps every tree change off a first stage. Its layout, built to the final DEF in the development tree, passes
+crossings 22 of 22, slack (setup +0.381 ns, hold +0.069 ns) and electrical in sign-off (`--only
+crossings,slack,electrical,structure`); the whole `make signoff` of c06dae3, the `--record` of its figures and
+`signoff run --release` have not been run. `runs/signoff.csv` still holds release 1.2's figures.
 
 ## Open
 
-`routing:top_layer` and `parasitics:fill` ('tool:' rows, so the chip is not signed off); the cell count; the
-decoder's error count for corrupt segments, unspecified and masked by the bench; tests of the slot hand-over and
-the BIST stop edge that need the probes and so stay out of sign-off's bench; the other weaknesses in
-`runs/open.rst`.
+`routing:top_layer` and `parasitics:fill` ('tool:' rows, so the chip is not signed off); the whole closing run of
+c06dae3 with `--record` and the release run; the cell count (40,899 against about 31,000); the chip bench's io
+reset run, which passes only while its first reset lands in an audio block (`runs/integration_2_0.rst`); BIST of
+the write masks (design review R20-2); the survivors of the mutant draws 3 and 4, and draw 3's control figure of
+65%; the formal run `seg_out_read_enable`, a listed miss; the decoder's error count for corrupt segments; the
+interface's known limitations, which need a bench change; the other weaknesses in `runs/open.rst`.
 
 ## Building
 
