@@ -532,4 +532,4 @@ memories whose use changed, and a reset of each domain alone in mid-segment.
      - low
      - The floorplan sets the height from the netlist at RTL freeze (Floorplan and power); the 31,000-cell
        outline stays a development case only.
-     - ``make outline`` on the revision 2 netlist (run record Revision 2 outline)
+     - ``make outline`` on the revision 2 netlist (run record Release 2.0 outline, section Revision 2 outline)

@@ -231,3 +231,27 @@ Not changed
   DEF in the layout tool, whose 4.7% more capacitance their own records state.
 - Placement and the clock tree stage still time on the platform's wire estimate with the lowered cuts.
 - No whole sign-off, GDS or DRC was run on these layouts; only the slack check above.
+
+Revision 2 outline
+------------------
+
+``make outline`` on the frozen RTL of revision 2 (commit 375a39f, the RTL of the freeze 3e6a62c, eight threads)
+gave:
+
+.. code-block:: text
+
+   floorplan: cells 748478 um2 with scan flops, macros 688476 um2
+   floorplan: core height 797.59 um for 52% utilization
+   floorplan: die 4205.00 x 1541.36 um, core 3464.64 x 801.36 um
+   macros: 398.0 um of rows between the strips, 50% of the core height
+   pdn: 11 TopMetal2 stripes at a pitch of 71.82 um, the first 34.69 um above the core
+   place_detail: core_clk worst setup slack 0.527 ns
+   [INFO GRT-9010] 81 gcell edges exceed the adjusted capacity by 93 tracks; all have free tracks.
+   route_estimate: core_clk worst setup slack 0.486 ns
+   ir_estimate: VDD fed at 4 strap ends, worst drop 8.85 mV, 0.737% of 1.2 V
+   check_floorplan: 0 failed
+
+The global routes have no overflow. The few crowded gcells of the congestion picture lie in the rows above
+``u_coef0``, where the trial lanes sit, and beside the north macros. The height was frozen in the Makefile
+(``CORE_HEIGHT = 797.59``). Sign-off's IR check on the routed layout of the closing run read 0.348% on VDD and
+0.249% on VSS (run record Revision 2 closing run), below this estimate, which feeds each pad at one strap end.
