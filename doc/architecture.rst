@@ -818,42 +818,39 @@ Size
 ----
 
 The requirements plan about 31,000 standard cells, and 29,000 to 35,000 for lane counts of 6 to 12. The
-measured size is larger. With LANES = 6, the count nearest the plan, the chip synthesizes to about 48,000
-cells (48,194 in the sign-off run of commit 0860a66), and about 57,500 cells are placed after scan, the
-clock trees and timing repair (57,490, fill and decap aside). Synthesis of each unit alone gives the cause,
-as recorded in the trial netlist run record.
+measured size is larger. With LANES = 6, the count nearest the plan, revision 2 synthesizes to 40,899 cells,
+6,157 of them flip-flops, and places 47,978 after scan, the clock trees and timing repair, fill, decap, taps
+and pads aside (the closing run of commit 7a82bb1). Release 1.2 had 48,784 and 61,669. Each lane adds about
+930 cells. The run record Release 2.0 area and power gives every unit's cells by kind and by register.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - Cells synthesized alone
+     - Cells in the chip
      - Plan
      - Cause
    * - ``chroma_conv``
-     - 11,278 (14,018 before release 2.0, by the same unit synthesis)
+     - 11,368 (14,205 in release 1.2)
      - 5,000
      - Eight multipliers of 17 by 13 or 14 bits, about 850 cells each, are 60% of the unit
    * - ``vlc_enc``
-     - 7,544 (9,746 in the trial netlist run)
+     - 8,334 (9,973)
      - 4,000
      - Flops (1,031), the 64-bit stream and its shifts, the placement's sums and pointers (section Encoder,
        Size)
    * - ``vld``
-     - 7,040 (8,228 in release 1.2)
+     - 7,132 (9,467)
      - 4,000
      - The block table, 600 flops with its two read ports (about 1,550 cells), and the 12-bit cursor,
        skip and length arithmetic of the sequencer and the walker (section Variable-length decoder)
-   * - ``trial_lane``
-     - about 1,250 each, six lanes
-     - in the plan's range
+   * - ``trial_lanes``
+     - 6,680 for six lanes (8,124)
+     - about 1,000 a lane
      - The lane count sets the refit time (480 x (ceil(16 / K) + 1) cycles and the drain)
 
-Release 2.0 at commit 76300ad synthesizes to 46,018 cells, 6,159 of them registers, with
-``tools/synth.tcl`` (48,811 and 7,698 for commit eafbdc3 by the same script), so the converter's redesign
-takes about 2,800 cells off the chip. Release 1.1 synthesizes to 48,294 cells and places 57,983 (sign-off run from a clean checkout of commit 5f1fcbe). Layout adds about
-9,300 cells to the synthesized netlist: the clock trees, 519 hold buffers and the buffers
-of timing and slew repair. Scan replaces each flop by a scan flop one for one.
+Layout adds about 7,100 cells to the synthesized netlist: the clock trees, 378 hold buffers, the buffers of
+timing and slew repair and the lockup latches. Scan replaces each flop by a scan flop one for one.
 
 Departures from the requirements
 --------------------------------
@@ -865,5 +862,5 @@ Departures from the requirements
      - Design
      - Reason
    * - About 31,000 standard cells
-     - About 48,000 synthesized and 57,500 placed at LANES = 6
-     - The three units above; no lane count in the accepted range reaches the plan
+     - 40,899 synthesized and 47,978 placed at LANES = 6
+     - The four units above; no lane count in the accepted range reaches the plan
