@@ -60,4 +60,39 @@ c06dae3 checks every clock tree change in a chain and moves the nearest earlier 
 not a first stage to the change, or stops the stage. In the development tree the stages from the stitch to the
 final DEF were run again with it, and ``signoff run signoff/dvt_chip.toml --only crossings,slack,electrical,structure``
 then read crossings 22 of 22, slack 105 of 105 (setup +0.381 ns, hold +0.069 ns), electrical 46 of 46 and
-structure 7 of 7. The whole closing run of c06dae3 was not made.
+structure 7 of 7. A second ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of d3b167d, whose design is that of c06dae3,
+printed these checks before it was stopped with its DRC, faults, goals and record checks still running, so it
+gave no verdict and wrote no figures:
+
+.. code-block:: text
+
+   PASS  rebuilt      6 of 6 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 7 s
+   PASS  structure    7 of 7 items passed, 29 s
+   PASS  antenna      1 of 1 items passed, 44 s
+   PASS  equiv        6 of 6 items passed, 325 s
+   PASS  placement    3 of 3 items passed, 798 s
+   PASS  lvs          27 of 27 items passed, 1189 s
+   OPEN  routing      5 of 6 items passed, 1217 s
+   PASS  grid         11 of 11 items passed, 1242 s
+   PASS  coverage     3 of 3 items passed, 1277 s
+   PASS  bench        17 of 17 items passed, 1295 s
+   PASS  crossings    22 of 22 items passed, 1328 s
+   PASS  parasitics   3 of 3 items passed, 1362 s
+   PASS  electrical   46 of 46 items passed, 1363 s
+   PASS  corners      21 of 21 items passed, 1364 s
+   PASS  slack        105 of 105 items passed, 1365 s
+   PASS  power        5 of 5 items passed, 1389 s
+   PASS  ir           2 of 2 items passed, 1527 s
+   PASS  clocks       46 of 46 items passed, 1544 s
+   PASS  constrained  40 of 40 items passed, 1545 s
+   PASS  exceptions   3 of 3 items passed, 1545 s
+   PASS  sdc          49 of 49 items passed, 1545 s
+   PASS  gatesim      24 of 24 items passed, 1550 s
+   PASS  macros       19 of 19 items passed, 1564 s
+   PASS  rtl          7 of 7 items passed, 1572 s
+   PASS  mutants      2 of 2 items passed, 1700 s
+
+The project's own checks of that run (chain flush, gate-level BIST, layout metrics, floorplan checks, TAP and
+pin lists, views files) passed before sign-off started.
