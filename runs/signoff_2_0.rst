@@ -61,8 +61,8 @@ not a first stage to the change, or stops the stage. In the development tree the
 final DEF were run again with it, and ``signoff run signoff/dvt_chip.toml --only crossings,slack,electrical,structure``
 then read crossings 22 of 22, slack 105 of 105 (setup +0.381 ns, hold +0.069 ns), electrical 46 of 46 and
 structure 7 of 7. A second ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of d3b167d, whose design is that of c06dae3,
-printed these checks before it was stopped with its DRC, faults, goals and record checks still running, so it
-gave no verdict and wrote no figures:
+printed these checks before it was stopped with its faults and record checks still running, so it gave no
+verdict and wrote no figures:
 
 .. code-block:: text
 
@@ -93,6 +93,9 @@ gave no verdict and wrote no figures:
    PASS  macros       19 of 19 items passed, 1564 s
    PASS  rtl          7 of 7 items passed, 1572 s
    PASS  mutants      2 of 2 items passed, 1700 s
+   PASS  drc          3 of 3 items passed, 3879 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
 
 The project's own checks of that run (chain flush, gate-level BIST, layout metrics, floorplan checks, TAP and
 pin lists, views files) passed before sign-off started.
