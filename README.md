@@ -90,7 +90,7 @@ The project's own checks, the fill margin, the worst paths and the views all pas
 keeps every tree change off a first stage. Its layout, built to the final DEF in the development tree, passes
 crossings 22 of 22, slack (setup +0.381 ns, hold +0.069 ns) and electrical in sign-off (`--only
 crossings,slack,electrical,structure`); a second `make signoff SIGNOFF_FLAGS=--record` from a clean clone of d3b167d (the design of c06dae3)
-passed 26 checks, crossings 22 of 22, slack 105 of 105, bench, gatesim, LVS, IR, power and mutants among them,
+passed 28 checks, crossings 22 of 22, slack 105 of 105, bench, gatesim, LVS, IR, power and mutants among them,
 with `routing:top_layer` open, DRC clean with the main, extra and density rules (3,879 s) and goals, but was stopped before its faults and
 record checks ended, so it gave no verdict and recorded nothing (run record `runs/signoff_2_0.rst`). `signoff run --release` has not been
 run. `runs/signoff.csv` still holds release 1.2's figures.
