@@ -17,7 +17,9 @@ Open in sign-off
        must be, as nets above Metal5. No signal wire is above Metal5, which ``make check-floorplan-routed``
        holds in its place; its failing case has a wire on TopMetal1 and fails. The row was tried again
        with signoff 1.6d in the closing runs of release 1.1 (clean checkout of 5f1fcbe) and release 1.2 (clean
-       checkouts of ec8c92b and b258d58) and fails as before. The chip is not signed off while this row is open.
+       checkouts of ec8c92b and b258d58) and fails as before. Tried again with signoff 1.6d on revision 2's
+       closing layout (clean checkout of d3b167d, ``--only routing,parasitics``): it fails on the same 70 ports.
+       The chip is not signed off while this row is open.
    * - ``parasitics:fill`` (tool)
      - Sign-off's extraction leaves out the metal fill of the DEF it reads. ``make fill-timing`` times every
        mode at both corners with the fill grounded in the layout tool's extraction, and ``make fill-margin``
@@ -26,7 +28,9 @@ Open in sign-off
        5f1fcbe): the SPEFs of its final DEF with 705,190 fill boxes equal, but for their date lines, those
        of ``--only parasitics`` on the routed DEF without the fill, at all three corners. Tried again on release 1.2's
        closing layout (clean checkout of b258d58, 694,686 fill boxes) with the same result; sign-off notes that
-       nothing fails under the row, but the fault it names is not mended.
+       nothing fails under the row, but the fault it names is not mended. Tried again on revision 2's closing layout (clean checkout
+       of d3b167d, 593,365 fill boxes): the three SPEFs of ``--only parasitics`` on the final DEF equal, but for
+       their date lines, those of the same DEF with its FILLS section cut out.
 
 Weaknesses
 ----------

@@ -14,27 +14,26 @@ strips, the cells and the signal wires, with the supply nets and the fill hidden
 ## Targets and measured results
 
 Revision 2 (release 2.0 candidate). Unless a row says otherwise, figures come from the closing run, `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of commit 7a82bb1, whose design is the RTL freeze 3e6a62c. That run
-read SIGNOFF FAIL on one crossings item, which commit c06dae3 mends in the scan stitch (section Release 2.0).
-Release 1.2's figures (commit b258d58) are given for comparison.
+SIGNOFF_FLAGS=--record` from a clean checkout of commit d3b167d, whose design is that of c06dae3 (the RTL freeze
+3e6a62c with the scan stitch's crossings fix). Release 1.2's figures (commit b258d58) are given for comparison.
 
 | Target (specification) | Limit | Revision 2 | Release 1.2 | Run |
 |---|---|---|---|---|
 | Output segment rate, sustained workload | at most 2,400 core cycles | 2,240 | 2,078 | sign-off bench |
 | Dense output segment (port C bound) | reported only | 2,704 | 2,704 | sign-off bench |
-| Setup, every mode, slow corner | met | +0.475 ns (func, mbist, jtag); +16.012 ns (shift, capture) | +0.233 ns | sign-off |
-| Hold, every mode, fast corner | met | +0.040 ns; +0.121 ns at the slow corner | +0.070 ns | sign-off |
-| Slack with the metal fill grounded | met | met: setup keeps +0.364 ns less the loss at the slow corner, hold +0.040 ns at the fast corner | met | make fill-timing, fill-margin |
+| Setup, every mode, slow corner | met | +0.381 ns (func, mbist, jtag); +15.804 ns (shift, capture) | +0.233 ns | sign-off |
+| Hold, every mode, fast corner | met | +0.069 ns; +0.173 ns at the slow corner | +0.070 ns | sign-off |
+| Slack with the metal fill grounded | met | met: setup keeps +0.128 ns at the slow corner after the grounded fill's loss of 0.253 ns, hold +0.046 ns at the fast corner | met | make fill-timing, fill-margin |
 | Port budgets at the pins | met | met (sdc 49 of 49) | met | sign-off |
-| Clock-domain crossings | every crossing listed and built | **missed** at 7a82bb1: 21 of 22, a lockup latch on a synchronizer's first stage; 22 of 22 on the layout of c06dae3 | 22 of 22 | sign-off |
+| Clock-domain crossings | every crossing listed and built | 22 of 22 (21 of 22 in the first closing run, at 7a82bb1, mended by c06dae3) | 22 of 22 | sign-off |
 | Cells | about 31,000 planned | **missed**: 40,899 synthesized; 47,978 placed | 48,784; 61,669 | sign-off, `runs/area_2_0.rst` |
-| Utilization | 52% | 54.7% | 53.4% | make layout-metrics |
+| Utilization | 52% | 54.9% | 53.4% | make layout-metrics |
 | Die | limit 7,005,951 um2 | 4,205.00 x 1,541.36 um, 6,481,400 um2 | 4,205.00 x 1,666.10 um | sign-off goals |
-| Hold buffers, chain balance, macro clock lead | 8%, 1%, derived range | 0.53% (378 cells); eight chains of 757 to 758, 0.13%; every macro clock pin inside | 0.93%; 948 to 951 | make layout-metrics |
+| Hold buffers, chain balance, macro clock lead | 8%, 1%, derived range | 0.69% (490 cells); eight chains of 757 to 758, 0.13%; every macro clock pin inside | 0.93%; 948 to 951 | make layout-metrics |
 | Router violations, antenna | none | 0 violations; none | none | sign-off |
-| Static IR drop | 1.6% | 0.348% (4.17 mV) VDD, 0.249% VSS | 0.448% | sign-off |
-| Power, sustained workload | reported | 53.90 mW | 67.41 mW | sign-off |
-| DRC (main, extra and density rules) | clean | clean: 0 markers (4,243 s) | clean | sign-off |
+| Static IR drop | 1.6% | 0.350% (4.20 mV) VDD, 0.248% VSS | 0.448% | sign-off |
+| Power, sustained workload | reported | 54.17 mW | 67.41 mW | sign-off |
+| DRC (main, extra and density rules) | clean | clean: 0 markers (3,879 s) | clean | sign-off |
 | LVS | clean | clean, 27 of 27 | clean | sign-off |
 | Coverage | 90% of lines and branches | 98.9% of lines, 96.8% of branches | 98.6%, 96.8% | sign-off |
 | Mutants caught | 85% and 70% | 93% (28 of 30), 100% (20 of 20); other draws in `runs/mutants.rst` | 90%, 100% | sign-off |
