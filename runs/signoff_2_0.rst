@@ -101,3 +101,26 @@ wrote its figures to runs/signoff.csv:
 
 The project's own checks of that run (chain flush, gate-level BIST, layout metrics, floorplan checks, TAP and
 pin lists, views files) passed before sign-off started.
+
+Release run
+-----------
+
+``signoff run signoff/dvt_chip.toml --release`` ran once, in the clean clone of d3b167d after its closing run,
+on that run's layout and figures (signoff 1.6d, 44 minutes). It ended SIGNOFF FAIL with 30 checks passed,
+the record check among them (19 of 19 figures equal those in runs/signoff.csv), and ``routing`` failed, since
+a release admits no pending row and ``routing:top_layer`` stands on its 'tool:' row:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed, 888 s
+   PASS  mutants      2 of 2 items passed, 1258 s
+   PASS  drc          3 of 3 items passed, 1596 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  lvs          27 of 27 items passed, 2033 s
+   PASS  faults       4 of 4 items passed, 623 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL dvt_chip (not signed off): 30 passed; failed: routing; not applicable: lock, frozen, levels
+
+At a release the DRC leaves the kit's extra rules out for a design of this size. The closing run before it
+ran them on the same GDS and found no marker (3,879 s). The lock check read N/A in both runs, since the clone
+stood outside the project's workspace; ``make lock`` passes in the project's tree (``make ci``).
