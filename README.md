@@ -51,7 +51,7 @@ folder. The verdicts below are those of each release's closing run.
 | 1.0 | 15f6db2 | `make signoff` | SIGNOFF OPEN, 29 passed, only `routing:top_layer` ('tool:') open (`runs/signoff.rst`) |
 | 1.1 | 6f282cc | `make signoff` | SIGNOFF OPEN, 31 passed, only `routing:top_layer` ('tool:') open (`runs/signoff_1_1.rst`) |
 | 1.2 | b258d58 | `make signoff` | SIGNOFF OPEN, 30 passed, only `routing:top_layer` ('tool:') open (`runs/eco_1_2.rst`) |
-| 2.0 (revision 2, not released) | 7a82bb1 | `make signoff SIGNOFF_FLAGS=--record` | SIGNOFF FAIL, 28 passed, `crossings` failed, `routing:top_layer` ('tool:') open; mended at c06dae3, whose whole run from d3b167d gave SIGNOFF OPEN, 29 passed, only `routing:top_layer` ('tool:') open |
+| 2.0 (revision 2, not released) | d3b167d | `make signoff SIGNOFF_FLAGS=--record`, then `signoff run signoff/dvt_chip.toml --release` | SIGNOFF OPEN, 29 passed, only `routing:top_layer` ('tool:') open; the release run SIGNOFF FAIL on `routing` alone (`runs/signoff_2_0.rst`). The first closing run, of 7a82bb1, failed `crossings`, which c06dae3 mends |
 
 Release 1.1 was laid out again from patches on release 1.0's tree, and release 1.2 was an ECO on release 1.1's
 routed database. The tree now holds one design, revision 2, whose RTL and bench start as release 1.2's changes
@@ -71,7 +71,7 @@ unchanged: the locked chip bench passes its twelve runs on the locked vectors. I
   (9,973 to 8,334). The decoder's block table, macroblock space and queued words are sub-units on 44 clock gates,
   with no read past an array's end (9,467 to 7,132). The six trial lanes share one block close (8,124 to 6,680).
 - `LANES` stays 6, the count nearest the planned 31,000 cells. The chip synthesizes to 40,899 cells against
-  48,784, and places 47,978 against 61,669. Power falls from 67.41 to 53.90 mW in sign-off, and from 65.87 to
+  48,784, and places 47,978 against 61,669. Power falls from 67.41 to 54.17 mW in sign-off, and from 65.87 to
   51.60 mW by unit on the synthesized netlists (`runs/area_2_0.rst`, with the cells and power of every unit
   before and after, and the registers that keep each unit above its plan).
 - The core height was set again at the RTL freeze for 52% utilization (797.59 um, 212 rows), for a die of
@@ -82,26 +82,26 @@ unchanged: the locked chip bench passes its twelve runs on the locked vectors. I
   mode on the development outlines (`runs/outline_2_0.rst`).
 - The changed plan was reviewed (`doc/design_review.rst`, R20-1 to R20-8).
 
-The closing run from a clean checkout of 7a82bb1 read **SIGNOFF FAIL**: 28 checks passed, the four faults among
-them, `routing:top_layer` is open on its 'tool:' row, and `crossings` failed on one item: the scan stitch had
-put a lockup latch after the first stage of `u_fifo_c_ctrl`'s read pointer synchronizer, a second load on it.
-The project's own checks, the fill margin, the worst paths and the views all passed (exit 0). Commit c06dae3
-keeps every tree change off a first stage. Its layout, built to the final DEF in the development tree, passes
-crossings 22 of 22, slack (setup +0.381 ns, hold +0.069 ns) and electrical in sign-off (`--only
-crossings,slack,electrical,structure`); a second `make signoff SIGNOFF_FLAGS=--record` from a clean clone of d3b167d (the design of c06dae3)
-passed 28 checks, crossings 22 of 22, slack 105 of 105, bench, gatesim, LVS, IR, power and mutants among them,
-with `routing:top_layer` open, DRC clean with the main, extra and density rules (3,879 s), goals and faults (4 of 4), and ended **SIGNOFF
-OPEN**: 29 passed, only `routing:top_layer` open on its 'tool:' row, setup +0.381 ns, hold +0.069 ns, 54.17 mW;
-its figures are recorded in `runs/signoff.csv` (run record `runs/signoff_2_0.rst`). `signoff run --release` has not been
-run. 
+The first closing run, from a clean checkout of 7a82bb1, read **SIGNOFF FAIL**: 28 checks passed, and
+`crossings` failed on one item, since the scan stitch had put a lockup latch after the first stage of
+`u_fifo_c_ctrl`'s read pointer synchronizer. Commit c06dae3 keeps every clock-tree change off a first stage.
+The second closing run, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of d3b167d (the design of
+c06dae3), ended **SIGNOFF OPEN**: 29 checks passed, crossings 22 of 22, DRC clean with the main, extra and
+density rules (3,879 s), LVS 27 of 27 and faults 4 of 4 among them, and only `routing:top_layer` is open on its
+'tool:' row. Against release 1.2, setup slack rose from +0.233 to +0.381 ns, hold held at +0.069 ns (+0.070),
+and power fell from 67.41 to 54.17 mW. The project's own checks, the fill margin, the worst paths and the views
+passed (exit 0), and the figures are in `runs/signoff.csv`. `signoff run --release` on that layout gave
+**SIGNOFF FAIL**: 30 passed, the record check among them, and `routing` failed because a release admits no
+pending row (run record `runs/signoff_2_0.rst`). Revision 2 is therefore not signed off.
 
 ## Open
 
-`routing:top_layer` and `parasitics:fill` ('tool:' rows, so the chip is not signed off); the whole closing run of
-c06dae3 with `--record` and the release run; the cell count (40,899 against about 31,000); the chip bench's io
-reset run, which passes only while its first reset lands in an audio block (`runs/integration_2_0.rst`); BIST of
-the write masks (design review R20-2); the survivors of the mutant draws 3 and 4, and draw 3's control figure of
-65%; the formal run `seg_out_read_enable`, a listed miss; the decoder's error count for corrupt segments; the
+`routing:top_layer` and `parasitics:fill` ('tool:' rows, tried again on revision 2's layout; the chip is not
+signed off, and the release run fails on the first); the cell count (40,899 against about 31,000); the chip
+bench's io reset run, which passes only while its first reset lands in an audio block
+(`runs/integration_2_0.rst`); BIST of the write masks (design review R20-2); sign-off's count of mutant draw 3
+in control logic (65%), since its survivors are answered outside the chip bench (`runs/mutants.rst`); the
+formal run `seg_out_read_enable`, a listed miss; the decoder's error count for corrupt segments; the
 interface's known limitations, which need a bench change; the other weaknesses in `runs/open.rst`.
 
 ## Building
