@@ -45,6 +45,7 @@ module decode_vld_tb;
   int          position;
   string       vector_path;
   string       expected_path;
+  string       comment;
 
   vld u_vld (
     .clk(clk),
@@ -148,6 +149,13 @@ module decode_vld_tb;
     if (file == 0) begin
       $display("FAIL decode_vld_tb: no expected words at %s", expected_path);
       $finish;
+    end
+    // a generated file may open with a comment line
+    value = $fgetc(file);
+    if (value == "/") begin
+      void'($fgets(comment, file));
+    end else begin
+      void'($ungetc(value, file));
     end
     segments = 0;
     position = 0;
