@@ -5,7 +5,7 @@ UNIT_RUN = python3 scripts/unit_runs.py --sim "$(SIMULATOR_RUN)" --cpus $(UNIT_C
 UNIT_BAD := tests/cases/unit_bad
 UNIT_BAD_EXPECTATIONS := decode_vld_empty decode_vld_short decode_vld_budget decode_half_empty decode_half_short \
   encfront_empty_events encfront_empty_coef encfront_short refit_empty_rows refit_empty_bytes refit_short_rows \
-  refit_short_bytes refit_move_reset_never
+  refit_short_bytes refit_move_reset_never decode_vld_reset_never
 MUTANT_KILLS := $(sort $(wildcard tests/mutants/*/kill.txt))
 UNIT_CASES ?= tests/cases
 UNIT_GENERATORS := $(sort $(wildcard tests/mutants/*/make_*.py tests/cases/*/make_*.py))

@@ -38,6 +38,9 @@ module decode_vld_tb;
   int          full_random;
   int          max_cycles;
   int          budget;
+  int          reset_segment;
+  int          reset_cycle;
+  int          resets;
   int          total_cycles;
   int          error_pulses;
   int          file;
@@ -137,6 +140,12 @@ module decode_vld_tb;
     if (!$value$plusargs("budget=%d", budget)) begin
       budget = 2400;
     end
+    if (!$value$plusargs("reset_segment=%d", reset_segment)) begin
+      reset_segment = -1;
+    end
+    if (!$value$plusargs("reset_cycle=%d", reset_cycle)) begin
+      reset_cycle = 0;
+    end
     if (!$value$plusargs("expected=%s", expected_path)) begin
       expected_path = {vector_path, ".exp"};
     end
@@ -186,6 +195,7 @@ module decode_vld_tb;
 
     cycle = 0;
     error_pulses = 0;
+    resets = 0;
     fifo_level = 0;
     drain_credit = 0;
     segment = 0;
@@ -204,6 +214,16 @@ module decode_vld_tb;
       start_cycle = cycle;
       do begin
         @(posedge clk);
+        // a reset in mid-segment: the decoder takes the slot again and sends the whole segment once more,
+        // which the budget counts from the release of the reset
+        if (s == reset_segment && resets == 0 && cycle - start_cycle == reset_cycle) begin
+          rst_n <= 1'b0;
+          repeat (2) @(posedge clk);
+          rst_n <= 1'b1;
+          word_index = 0;
+          start_cycle = cycle;
+          resets = resets + 1;
+        end
       end while (!cons_release);
       cycles[s] = cycle - start_cycle;
       cons_valid <= 1'b0;
@@ -224,7 +244,11 @@ module decode_vld_tb;
         max_cycles = cycles[s];
       end
     end
-    $display("segments %0d cycles max %0d mean %0d err pulses %0d", input_segments, max_cycles, total_cycles / input_segments, error_pulses);
+    $display("segments %0d cycles max %0d mean %0d err pulses %0d resets %0d", input_segments, max_cycles, total_cycles / input_segments, error_pulses, resets);
+    if (resets == 0 && reset_segment >= 0) begin
+      $display("FAIL decode_vld_tb: no reset in segment %0d at cycle %0d", reset_segment, reset_cycle);
+      errors = errors + 1;
+    end
 
     // both scans of a segment fit the segment period
     for (int s = 0; s < input_segments; s++) begin
