@@ -54,6 +54,44 @@ def segment(rng, early, unended, inside, reach, late):
     return data
 
 
+def corrupt_string(rng, length, eob):
+    bits = ""
+    while len(bits) < length:
+        bits += dv_vlc.encode(rng.choice([0, 0, 0, 1, 2]), rng.choice([1, 1, 1, 2, 3, 5, 9, 200]), rng.randrange(2))
+    return bits + EOB_CODE if eob else bits[:length]
+
+
+def corrupt_segment(rng):
+    """Block strings of a third to one and a half times their area, three in ten of them cut short without an
+    EOB, placed by the three passes while they fit."""
+    while True:
+        macroblocks = []
+        for mb in range(5):
+            blocks = []
+            for index in range(6):
+                size = dv_bits.AREA_BITS[index]
+                length = rng.randrange(size // 3, size * 3 // 2)
+                blocks.append(block(rng, corrupt_string(rng, length, rng.random() < 0.7)))
+            macroblocks.append((rng.randrange(16), rng.randrange(16), blocks))
+        try:
+            return dv_bits.place_strings(macroblocks)
+        except OverflowError:
+            continue
+
+
+def write_case(name, segments):
+    memory = []
+    expected = []
+    for dseq, number, data in segments:
+        memory.extend(decode_cases.segment_image(dseq, number, data))
+        words = dvt_model.segment_words(dseq, number, [data[77 * mb:77 * mb + 77] for mb in range(5)])
+        expected.append(len(words))
+        expected.extend(words)
+    (HERE / f"{name}.mem").write_text(NOTE + "".join(f"{word:04x}\n" for word in memory))
+    (HERE / f"{name}.exp").write_text(NOTE + "".join(f"{word:04x}\n" for word in expected))
+    print(f"{name}: {len(segments)} segments, {len(expected) - len(segments)} words")
+
+
 def main():
     rng = random.Random(29)
     shapes = [
@@ -65,18 +103,11 @@ def main():
         # the unended block stops at its area's end, so it leaves no bits in its area
         (0, 1, 0, 0, 2),
     ]
-    segments = [(DSEQ, number, segment(rng, *shape)) for number, shape in enumerate(shapes)]
+    write_case("vectors", [(DSEQ, number, segment(rng, *shape)) for number, shape in enumerate(shapes)])
 
-    memory = []
-    expected = []
-    for dseq, number, data in segments:
-        memory.extend(decode_cases.segment_image(dseq, number, data))
-        words = dvt_model.segment_words(dseq, number, [data[77 * mb:77 * mb + 77] for mb in range(5)])
-        expected.append(len(words))
-        expected.extend(words)
-    (HERE / "vectors.mem").write_text(NOTE + "".join(f"{word:04x}\n" for word in memory))
-    (HERE / "vectors.exp").write_text(NOTE + "".join(f"{word:04x}\n" for word in expected))
-    print(f"{len(segments)} segments, {len(expected) - len(segments)} words")
+    # corrupt segments at random, where such blocks are common
+    rng = random.Random(31)
+    write_case("random", [(DSEQ, number, corrupt_segment(rng)) for number in range(12)])
 
 
 if __name__ == "__main__":
