@@ -1,6 +1,5 @@
-// Each lemma output is driven by its invariant in the copy built with CHECKED
-// set and by a constant 1 in the other copy, so the equivalence of the two
-// copies asserts the invariant. CHECKED is set on the release RTL.
+// A lemma output carries its invariant in the tree's copy, built with CHECKED,
+// and a constant 1 in the mutated copy, so matching the two asserts it.
 module vld_env #(
   parameter bit CHECKED = 1'b0
 ) (
