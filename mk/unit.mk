@@ -1,11 +1,12 @@
 # unit benches and mutant kills (make unit, make mutant-kills)
 UNIT_OUT := $(BUILD)/unit
 UNIT_CPUS ?= 12-14
-UNIT_RUN = python3 scripts/unit_runs.py --sim "$(SIMULATOR_RUN)" --cpus $(UNIT_CPUS)
+UNIT_RUN = python3 scripts/unit_runs.py --sim "$(SIMULATOR_RUN)" --random-start "$(SIMULATOR_RANDOM_START)" \
+  --cpus $(UNIT_CPUS)
 UNIT_BAD := tests/cases/unit_bad
 UNIT_BAD_EXPECTATIONS := decode_vld_empty decode_vld_short decode_vld_budget decode_half_empty decode_half_short \
   encfront_empty_events encfront_empty_coef encfront_short refit_empty_rows refit_empty_bytes refit_short_rows \
-  refit_short_bytes refit_move_reset_never
+  refit_short_bytes refit_move_reset_never decode_vld_reset_never
 MUTANT_KILLS := $(sort $(wildcard tests/mutants/*/kill.txt))
 UNIT_CASES ?= tests/cases
 UNIT_GENERATORS := $(sort $(wildcard tests/mutants/*/make_*.py tests/cases/*/make_*.py))
@@ -50,6 +51,8 @@ unit-bad:
 	grep "^FAIL .*unknown_key/kill.txt line 3: not understood" $(UNIT_OUT)/bad/keys.log
 	! $(UNIT_RUN) --kills '$(UNIT_BAD)/no_such/kill.txt' --out $(UNIT_OUT)/bad/none > $(UNIT_OUT)/bad/none.log 2>&1
 	grep "^FAIL no kill entries match" $(UNIT_OUT)/bad/none.log
+	! $(UNIT_RUN) --runs $(UNIT_BAD)/random_start_runs.txt --out $(UNIT_OUT)/bad/random > $(UNIT_OUT)/bad/random.log 2>&1
+	grep "^FAIL @random_start=300: needs SEED:MODULE" $(UNIT_OUT)/bad/random.log
 	cp -r tests/cases/. $(UNIT_OUT)/bad/cases/
 	echo 0 > $(UNIT_OUT)/bad/cases/encfront/tb_errors_events.hex
 	! $(MAKE) --no-print-directory unit-cases UNIT_CASES=$(UNIT_OUT)/bad/cases UNIT_OUT=$(UNIT_OUT)/bad/stale \

@@ -73,11 +73,27 @@ def read_kill(path):
     return entry
 
 
+def expand_options(args, plusargs):
+    words = []
+    for word in shlex.split(plusargs):
+        # a random start state of one module, in the simulator's own options
+        if word.startswith("@random_start="):
+            seed, sep, module = word.partition("=")[2].partition(":")
+            if not args.random_start or not sep or not seed.isdigit() or not module:
+                raise SystemExit(f"FAIL {word}: needs SEED:MODULE and the simulator's --random-start template")
+            words += shlex.split(args.random_start.format(seed=seed, module=module))
+        elif word.startswith("@"):
+            raise SystemExit(f"FAIL {word}: not understood")
+        else:
+            words.append(word)
+    return words
+
+
 def simulate(args, cpus, files, top, plusargs, log):
     cpu = cpus.get()
     try:
         command = ["taskset", "-c", str(cpu)] + shlex.split(args.sim) + [
-            "-f", files, "--top", top, "--seed", "1"] + shlex.split(plusargs)
+            "-f", files, "--top", top, "--seed", "1"] + expand_options(args, plusargs)
         start = time.time()
         with open(log, "w") as handle:
             try:
@@ -172,6 +188,8 @@ def main():
     parser.add_argument("--sim", required=True, help="the simulator's command, before its options")
     parser.add_argument("--cpus", default="12-14")
     parser.add_argument("--timeout", type=int, default=300)
+    parser.add_argument("--random-start", default="",
+                        help="the simulator's options for a random start, with {seed} and {module}")
     args = parser.parse_args()
     if not args.runs and not args.kills:
         raise SystemExit("FAIL give --runs, --kills or both")
