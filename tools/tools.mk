@@ -8,6 +8,8 @@ VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_init
 SIGNOFF ?= signoff
 SIMULATOR ?= poppy
 SIMULATOR_RUN = $(SIMULATOR) sim
+# a random two-state start of one module, for the unit runs' @random_start=SEED:MODULE
+SIMULATOR_RANDOM_START = --two-state=random:{seed} --two-state-module {module}
 EQUIV_RUN = tools/eqcheck/run.sh
 
 # tree, routing and GDS stages, pinned to eight cores
