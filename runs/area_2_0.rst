@@ -2,8 +2,8 @@ Release 2.0 area and power
 ==========================
 
 Release 2.0 starts from release 1.2's RTL (commit eafbdc3). Every figure below was made from the scripts of
-commit 0d0e930, whose RTL is that of eafbdc3, with ``taskset -c 10-11 make area-table`` (slow corner, gatesyn
-0.19.0 as ``tools/README.rst`` gives it). The same command makes the same tables on a redesigned tree.
+commit 0d0e930, whose RTL is that of eafbdc3, with ``taskset -c 10-11 make area-table`` (slow corner, the synthesis
+version that ``tools/README.rst`` gives). The same command makes the same tables on a redesigned tree.
 
 Whole chip
 ----------
