@@ -383,8 +383,93 @@ misses the control bar by one mutant. Its seven control survivors are a clock ga
 shared lane close's ``closing[4]`` stuck at 1, a lane's ``zero_carry[5]`` stuck at 0, the converter's pair
 acceptance stuck at 1, ``rl_expand``'s ``op_ready`` and the encoder's ``spill_pending`` clear at
 ``enc_start``, the last two the same mutants as release 1.1's ``rl_expand_op_ready`` and
-``vlc_enc_spill_pending`` proofs. The survivors of draws 3 and 4 on revision 2 have no new test yet; they are
-listed as open.
+``vlc_enc_spill_pending`` proofs.
+
+Revision 2's survivors
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each survivor of draws 3 and 4 on revision 2 now has a kill in ``tests/mutants/``, a formal run in
+``tests/formal/`` or a reason why no test can pass on the design and fail on it. Ten are the mutants of
+release 1.1's draws, at moved line numbers, and keep their earlier answers (``slot_xfer_held``,
+``requant_step5_nonzero``, ``bist_port_a_fail_bits``, ``bist_stuck_cells``, ``status_snapshot_held``, the
+arguments for ``clk_mux.sv:77`` and ``mbist.sv:124``, and the formal runs ``rl_expand_op_ready``,
+``vlc_enc_spill_pending`` and ``vld_space_room``). The eight new ones:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 38 20 32
+
+   * - Draw
+     - Survivor
+     - Answer
+     - Mutant run
+   * - 3, 3
+     - ``dv_tables_pkg.sv:693``, bit 4 of an escape code's length stuck at 0 in lane 3's short codes
+     - ``lane_short_prefix_bit``
+     - ``segment 0: fits 1fff qno 12 fallback 0, expected fits 0fff qno 11``
+   * - 3, 15
+     - ``trial_lane.sv:137``, bit 1 of the first code's slot index inverted in lane 3
+     - ``lane_first_amp_slot``
+     - ``FAIL segment 0 qno 12: lane 3 fit 0, expected 1``
+   * - 3, 94
+     - ``lane_close.sv:138``, ``closing[4]`` of the shared close stuck at 1
+     - ``close_closing_flag`` (new bench)
+     - ``FAIL segment 0 pass 2: lane 4 has no number but gave a result (fit 1)``
+   * - 3, 97
+     - ``trial_lane.sv:149``, bit 5 of lane 5's carried zero run stuck at 0
+     - ``lane_zero_carry_bit``
+     - ``segment 0: fits 001f qno 4 fallback 0, expected fits 000f qno 3``
+   * - 4, 21
+     - ``level_select.sv:47``, bit 0 of the area index inverted for slot 0 of lane 1
+     - ``level_slot_area_index``
+     - ``segment 2: fits 3fff qno 13 fallback 0, expected fits 7fff qno 14``
+   * - 3, 99
+     - ``chroma_conv.sv:351``, the pair acceptance stuck at 1 for ``mb``
+     - equivalent, formal run ``chroma_conv_pair_mb``
+     - 3,610 cells proved, none unproven
+   * - 4, 1
+     - ``vld_table.sv:46``, the inside flag of entry (1, 5) without a reset
+     - equivalent, formal run ``vld_table_inside_reset``
+     - 3,189 cells proved, none unproven
+   * - 4, 101
+     - ``vld.sv:685``, the ``S_PASS3_WAIT`` term of ``table_done_data`` stuck at 0
+     - no kill: the design departs from the specification there (below)
+     - listed misses ``decode_vld_unended_inside`` and ``decode_vld_unended_random``
+
+The four lane kills other than ``close_closing_flag`` reuse the refit bench or the zero-group bench, with the
+patch limited to the drawn lane by its index. Survivor 97 passed every listed refit run because they ran at
+eight lanes only, where lane 5 evaluates numbers 10 and 2. The unit list now also runs the refit bench at the
+chip's six lanes (``refit_six_lanes_*``, 2,125 cycles a segment on ``refit_typical``). Survivor 94 gives
+lanes 4 and 5, which have no number in the last pass, a result that the decision unit ignores, so the chip
+bench can never see it; ``close_closing_flag`` requires silence from such lanes.
+
+``chroma_conv_pair_mb`` holds with one lemma: ``mb`` follows ``pair_mb`` only while the converter is idle,
+both copies load it on leaving the idle state, and it is read only at a merge's end. ``vld_table_inside_reset``
+turns the decoder's gated storage units into enabled registers, read from the RTL of each copy by
+``enable_flops.py``, and proves with three lemmas that the flag is unread until macroblock 1's pass 1 writes
+it after a reset. Each lemma is needed, and each run's broken copy leaves 3 cells unproven. Both prove the
+induction step only, as the other runs do. Four decoder unit runs (``decode_vld_reset_pass1`` to ``_scan``)
+reset the decoder in mid-segment from a random start of the block table; they pass on the design and on the
+mutant, which is evidence for the argument and not a kill.
+
+Decoder fault on corrupt segments
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Survivor 101 changes port B only where a block that pass 3 leaves unended stops inside its own area. The
+design then marks the block ended and inside its area, and the decoder's second scan reads its unread bits
+as free bits of the macroblock, which an earlier block of that macroblock takes. The three-pass rules of DV
+bitstream format give those bits to no block, and the model and the mutant give none. On six built segments
+(``decode_vld_unended_inside``) the design fails five, first with ``segment 0 word 36: got 0201 expected
+0001``. On twelve random corrupt segments (``decode_vld_unended_random``) it sends wrong words on eight and
+never releases the input slot on three, so the decoder stops. Both cases are generated by
+``tests/mutants/decoder_unended_inside/make_vectors.py`` and are listed misses in the unit list; the mutant
+passes both. In 300 further random corrupt segments, run by hand and not committed, the design was wrong
+on 198 and the mutant on none. The same marking stands in the decoder of release 1.2 (read from its RTL, not run). The fault
+is not mended in revision 2, whose function is release 1.2's; it is listed in ``runs/open.rst``.
+
+Sign-off's mutants check runs only the chip bench, so its figures for draws 3 and 4 stay as above (draw 3
+catches 13 of 20 in control logic) until a chip-bench run sees these mutants. ``make mutant-kills`` runs every
+kill, 23 of them, on the tree's RTL and on each patched copy.
 
 Two of the six formal runs needed the revision 2 encoder's clock gates. ``vlc_enc_spill_pending`` now reads
 ``clk_gate`` with a stub of the kit's gate cell, whose output the proof takes as a free input shared by both
