@@ -285,7 +285,9 @@ Schedule
 The first scan reads the first block's IDs, then for each macroblock the six areas back to back
 (pass 1), and at once the unfinished blocks of that macroblock in its free space (pass 2). After the
 fifth macroblock, the blocks still unfinished continue in the segment's free space (pass 3). Every
-result of the first scan writes the entry of its block. The second scan sends the segment header,
+result of the first scan writes the entry of its block. A block ends only at its ending code, so one
+that pass 3 leaves unfinished keeps its whole area, and the walker never offers the bits of its dropped
+code as free bits of its macroblock. The second scan sends the segment header,
 then for each macroblock its header word and its six blocks, each from its area, its share of the
 macroblock space and its share of the segment space. The walker turns each request into fragments,
 at most one a cycle, and the read stages gather them into words. The decoder takes one code a cycle

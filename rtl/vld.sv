@@ -682,7 +682,8 @@ module vld (
   // block table writes
   assign table_write = result_valid & ((state == S_PASS1) | (state == S_PASS2_WAIT) | (state == S_PASS3_WAIT));
   assign table_data = (state == S_PASS1) ? result_bits : table_total + result_bits;
-  assign table_done_data = result_eob | (state == S_PASS3_WAIT);
+  // a block left unended by pass 3 keeps its whole area, so no later scan reads its dropped bits as free
+  assign table_done_data = result_eob;
   // blocks that ended inside their area
   assign table_inside_data = table_done_data & (table_data <= 12'(block_length));
 
