@@ -35,14 +35,12 @@ Open in sign-off
 Weaknesses
 ----------
 
-* The decoder departs from the specification on some corrupt segments. Where pass 3 leaves a block unended
-  inside its own area, the design marks it ended and inside, and its second scan gives the block's unread bits
-  to an earlier block of the macroblock. Five of six built segments and eight of twelve random corrupt
-  segments give wrong port B words, and on three of the twelve the decoder never releases its input slot, so
-  decoding stops until a core reset. The unit runs ``decode_vld_unended_inside`` and
-  ``decode_vld_unended_random`` are listed misses, and the chip bench's corrupt segments do not reach the case.
-  The same marking stands in release 1.2's decoder (read from its RTL). It is left for the functional release
-  after revision 2 (Mutants, section Decoder fault on corrupt segments).
+* Releases 1.0 to 1.2 carry a decoder fault on corrupt segments that revision 2 mends (commit e5b2366): a
+  block that pass 3 left unended inside its own area was marked ended, so an earlier block of its macroblock
+  took its unread bits, and on some random corrupt segments the decoder never released its input slot. The
+  chip bench's corrupt segments do not reach the case; the unit runs ``decode_vld_unended_inside`` and
+  ``decode_vld_unended_random`` do (Mutants, section Decoder fault on corrupt segments). For those releases
+  it is read from their RTL and not run.
 * The cell count misses the plan of about 31,000: revision 2 synthesizes to 40,899 cells against release
   1.2's 48,784 (run record Release 2.0 area and power, Architecture, section Size). The eight multipliers of
   the converter, the decoder's block table and the encoder's stream and spill arithmetic hold most of the
@@ -84,12 +82,11 @@ Weaknesses
   equivalent by committed formal runs (``make formal``, Mutants, section Release 1.1, other draws). The
   proofs prove the induction step from equal states; that their lemmas hold from reset is read from the RTL.
   ``seg_out_read_enable`` holds only with BIST off. The draws were not repeated on release 1.2.
-* On revision 2, sign-off's draw 3 catches 13 of 20 mutants in control logic, under the bar of 70%, for the
+* On revision 2 (RTL of 375a39f), sign-off's draw 3 catches 13 of 20 mutants in control logic, under the bar of 70%, for the
   same reason. Every survivor of draws 3 and 4 has a unit kill, a formal run or, for ``vld.sv:685``, the
-  decoder fault above as its reason (Mutants, section Revision 2's survivors). Four of the lane kills rest on
+  decoder fault above, now mended, as its reason (Mutants, section Revision 2's survivors). Four of the lane kills rest on
   one or two segments of the general refit cases, so a new case set could lose them (``make mutant-kills``
-  would then fail). Nothing checks that the ``vld.sv:685`` mutant keeps passing the two listed misses.
-  ``vld_table_inside_reset`` rests on a textual rewrite of the gated registers into enabled ones, checked by
+  would then fail). ``vld_table_inside_reset`` rests on a textual rewrite of the gated registers into enabled ones, checked by
   reading, and assumes ``test_mode`` low.
 * ``make unit-cases`` compares each generated folder with its generator's output over the committed files, so
   a committed file that the generator no longer writes is not noticed (seen on a scratch copy).
