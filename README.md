@@ -61,7 +61,8 @@ later change (`eco/README.rst`).
 ## Release 2.0
 
 Revision 2 recovers area and power in the RTL and lays the chip out on a shallower outline. The function is
-unchanged: the locked chip bench passes its twelve runs on the locked vectors. It is not yet released.
+unchanged but for one decoder fault on corrupt segments, which it mends: the locked chip bench passes its
+twelve runs on the locked vectors. It is not yet released.
 
 - The chroma converter has eight multiply-accumulate units, each taking one row of the vertical matrices and
   one output column of the merge, and keeps its column sums in the coefficient store's spare words 480 to 511
@@ -81,6 +82,12 @@ unchanged: the locked chip bench passes its twelve runs on the locked vectors. I
 - The flow's routed timing is extracted as sign-off extracts it, and agrees with sign-off within 2 ps in every
   mode on the development outlines (`runs/outline_2_0.rst`).
 - The changed plan was reviewed (`doc/design_review.rst`, R20-1 to R20-8).
+- The decoder no longer marks a block that pass 3 leaves unended as ended (commit e5b2366). On corrupt
+  segments with such a block inside its own area, the earlier decoder gave the block's dropped bits to an
+  earlier block of the macroblock and on some of them never released its input slot. Two generated
+  corrupt-segment unit runs show it, and releases 1.0 to 1.2 carry the fault (`runs/mutants.rst`, section
+  Decoder fault on corrupt segments). It is the one change of function in revision 2, and it brings the
+  decoder to the specification's rules.
 
 The first closing run, from a clean checkout of 7a82bb1, read **SIGNOFF FAIL**: 28 checks passed, and
 `crossings` failed on one item, since the scan stitch had put a lockup latch after the first stage of
