@@ -124,3 +124,35 @@ a release admits no pending row and ``routing:top_layer`` stands on its 'tool:' 
 At a release the DRC leaves the kit's extra rules out for a design of this size. The closing run before it
 ran them on the same GDS and found no marker (3,879 s). The lock check read N/A in both runs, since the clone
 stood outside the project's workspace; ``make lock`` passes in the project's tree (``make ci``).
+
+Rebuilds of releases 1.0 to 1.2
+-------------------------------
+
+Each earlier release was rebuilt by its own ``make signoff`` in a clean clone of its commit (signoff 1.6d,
+layout pinned to eight cores). The runs went side by side with revision 2's release run, so their times
+are longer than alone. In every rebuild the lock check read N/A, since each clone stood outside the project's
+workspace.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 48 30
+
+   * - Release
+     - Commit
+     - Verdict
+     - Figures against the closing run
+   * - 1.1
+     - 6f282cc
+     - SIGNOFF OPEN, 31 passed, only ``routing:top_layer`` open; own checks, fill margin, worst paths and
+       views exit 0 (122 minutes)
+     - equal: setup +0.323 ns, hold +0.053 ns, 65.55 mW, 48,294 cells
+   * - 1.2
+     - b258d58
+     - SIGNOFF FAIL, 30 passed, ``routing:top_layer`` open, and ``record`` failed on one figure
+       (144 minutes)
+     - equal: setup +0.233 ns, hold +0.070 ns, 67.41 mW, 48,784 cells, 2,182 excepted endpoints
+
+Release 1.2's record check reads runs/signoff.csv as committed at b258d58, which holds 2,176 excepted
+endpoints; the closing run of that commit measured 2,182 and recorded it afterwards (c8cd615). The rebuild
+measures 2,182 again, so it repeats the closing run, and the record check fails only because the figure
+came in after the release commit.
