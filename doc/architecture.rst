@@ -820,9 +820,9 @@ Size
 ----
 
 The requirements plan about 31,000 standard cells, and 29,000 to 35,000 for lane counts of 6 to 12. The
-measured size is larger. With LANES = 6, the count nearest the plan, revision 2 synthesizes to 40,899 cells,
-6,157 of them flip-flops, and places 47,978 after scan, the clock trees and timing repair, fill, decap, taps
-and pads aside (the closing run of commit 7a82bb1). Release 1.2 had 48,784 and 61,669. Each lane adds about
+measured size is larger. With LANES = 6, the count nearest the plan, revision 2 synthesizes to 40,307 cells,
+6,157 of them flip-flops, and sign-off counts 49,645 placed cells after scan, the clock trees and timing
+repair (the closing run of commit e5b2366). Release 1.2 had 48,784 and 61,669. Each lane adds about
 930 cells. The run record Release 2.0 area and power gives every unit's cells by kind and by register.
 
 .. list-table::
@@ -864,5 +864,5 @@ Departures from the requirements
      - Design
      - Reason
    * - About 31,000 standard cells
-     - 40,899 synthesized and 47,978 placed at LANES = 6
+     - 40,307 synthesized and 49,645 placed at LANES = 6
      - The four units above; no lane count in the accepted range reaches the plan

@@ -125,6 +125,64 @@ At a release the DRC leaves the kit's extra rules out for a design of this size.
 ran them on the same GDS and found no marker (3,879 s). The lock check read N/A in both runs, since the clone
 stood outside the project's workspace; ``make lock`` passes in the project's tree (``make ci``).
 
+Closing run of the decoder fix
+------------------------------
+
+The decoder fault on corrupt segments (Mutants, section Decoder fault on corrupt segments) was mended at
+e5b2366, after the d3b167d runs, so the layout was built again. ``make signoff SIGNOFF_FLAGS=--record`` from a
+clean clone of e5b2366 (``ROUTE_CPUS=4-11``, signoff 1.6d, 95 minutes) built every stage, passed the project's
+own checks, the fill margin, the worst paths and the views (exit 0), and ended SIGNOFF OPEN, with only
+``routing:top_layer`` open on its 'tool:' row. Its figures are those of runs/signoff.csv and the README.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - d3b167d
+     - e5b2366
+   * - Setup slack, slow corner (func, mbist, jtag; shift, capture)
+     - +0.381 ns; +15.804 ns
+     - +0.460 ns; +16.189 ns
+   * - Hold slack, fast corner; slow corner
+     - +0.069 ns; +0.173 ns
+     - +0.033 ns; +0.096 ns
+   * - Setup and hold less the grounded fill's loss (``make fill-margin``)
+     - +0.128 ns; +0.046 ns
+     - +0.376 ns; +0.033 ns
+   * - Synthesized cells; placed cells (sign-off)
+     - 40,899; 50,521
+     - 40,307; 49,645
+   * - Hold cells (``make layout-metrics``)
+     - 490, 0.69%
+     - 448, 0.58%
+   * - Power on the workload
+     - 54.17 mW
+     - 54.07 mW
+   * - Static IR drop, VDD; VSS
+     - 0.350%; 0.248%
+     - 0.350%; 0.249%
+   * - DRC with the main, extra and density rules; LVS
+     - clean (3,879 s); 27 of 27
+     - clean (4,603 s); 27 of 27
+   * - Crossings; faults; mutants (default draw)
+     - 22 of 22; 4 of 4; 28 of 30 and 20 of 20
+     - 22 of 22; 4 of 4; 28 of 30 and 20 of 20
+
+The worst setup path is still a coefficient store read into a lane's partial sum, and the worst hold path at
+the fast corner ends at the chroma macro's input (runs/worst_paths.rst). ``signoff run --release`` then ran
+once on that layout (33 minutes, beside other runs):
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed, 961 s
+   PASS  drc          3 of 3 items passed, 1333 s
+   PASS  faults       4 of 4 items passed, 412 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL dvt_chip (not signed off): 30 passed; failed: routing; not applicable: lock, frozen, levels
+
+As on d3b167d, the release admits no pending row, so ``routing:top_layer`` fails it, and its DRC leaves the
+kit's extra rules out; the closing run ran them on the same GDS and found no marker.
+
 Rebuilds of releases 1.0 to 1.2
 -------------------------------
 

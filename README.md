@@ -8,32 +8,32 @@ D sends the repacked 77-byte blocks. The specification is in `doc/` (start at `d
 
 ![routed layout](doc/layout.png)
 
-The routed layout of revision 2 (`make picture` on the layout of commit c06dae3): pad ring, the two macro
+The routed layout of revision 2 (`make picture` on the layout of the closing run of commit e5b2366): pad ring, the two macro
 strips, the cells and the signal wires, with the supply nets and the fill hidden.
 
 ## Targets and measured results
 
 Revision 2 (release 2.0 candidate). Unless a row says otherwise, figures come from the closing run, `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of commit d3b167d, whose design is that of c06dae3 (the RTL freeze
-3e6a62c with the scan stitch's crossings fix). Release 1.2's figures (commit b258d58) are given for comparison.
+SIGNOFF_FLAGS=--record` from a clean checkout of commit e5b2366 (the RTL freeze 3e6a62c with the decoder fix,
+and the scan stitch's crossings fix of c06dae3). Release 1.2's figures (commit b258d58) are given for comparison.
 
 | Target (specification) | Limit | Revision 2 | Release 1.2 | Run |
 |---|---|---|---|---|
 | Output segment rate, sustained workload | at most 2,400 core cycles | 2,240 | 2,078 | sign-off bench |
 | Dense output segment (port C bound) | reported only | 2,704 | 2,704 | sign-off bench |
-| Setup, every mode, slow corner | met | +0.381 ns (func, mbist, jtag); +15.804 ns (shift, capture) | +0.233 ns | sign-off |
-| Hold, every mode, fast corner | met | +0.069 ns; +0.173 ns at the slow corner | +0.070 ns | sign-off |
-| Slack with the metal fill grounded | met | met: setup keeps +0.128 ns at the slow corner after the grounded fill's loss of 0.253 ns, hold +0.046 ns at the fast corner | met | make fill-timing, fill-margin |
+| Setup, every mode, slow corner | met | +0.460 ns (func, mbist, jtag); +16.189 ns (shift, capture) | +0.233 ns | sign-off |
+| Hold, every mode, fast corner | met | +0.033 ns; +0.096 ns at the slow corner | +0.070 ns | sign-off |
+| Slack with the metal fill grounded | met | met: setup keeps +0.376 ns at the slow corner after the grounded fill's loss of 0.084 ns; the grounded fill costs hold nothing (+0.033 ns at the fast corner) | met | make fill-timing, fill-margin |
 | Port budgets at the pins | met | met (sdc 49 of 49) | met | sign-off |
 | Clock-domain crossings | every crossing listed and built | 22 of 22 (21 of 22 in the first closing run, at 7a82bb1, mended by c06dae3) | 22 of 22 | sign-off |
-| Cells | about 31,000 planned | **missed**: 40,899 synthesized; 47,978 placed | 48,784; 61,669 | sign-off, `runs/area_2_0.rst` |
-| Utilization | 52% | 54.9% | 53.4% | make layout-metrics |
+| Cells | about 31,000 planned | **missed**: 40,307 synthesized; 49,645 placed | 48,784; 61,669 | sign-off, `runs/area_2_0.rst` |
+| Utilization | 52% | 54.7% | 53.4% | make layout-metrics |
 | Die | limit 7,005,951 um2 | 4,205.00 x 1,541.36 um, 6,481,400 um2 | 4,205.00 x 1,666.10 um | sign-off goals |
-| Hold buffers, chain balance, macro clock lead | 8%, 1%, derived range | 0.69% (490 cells); eight chains of 757 to 758, 0.13%; every macro clock pin inside | 0.93%; 948 to 951 | make layout-metrics |
+| Hold buffers, chain balance, macro clock lead | 8%, 1%, derived range | 0.58% (448 cells); eight chains of 757 to 758, 0.13%; every macro clock pin inside | 0.93%; 948 to 951 | make layout-metrics |
 | Router violations, antenna | none | 0 violations; none | none | sign-off |
-| Static IR drop | 1.6% | 0.350% (4.20 mV) VDD, 0.248% VSS | 0.448% | sign-off |
-| Power, sustained workload | reported | 54.17 mW | 67.41 mW | sign-off |
-| DRC (main, extra and density rules) | clean | clean: 0 markers (3,879 s) | clean | sign-off |
+| Static IR drop | 1.6% | 0.350% (4.20 mV) VDD, 0.249% VSS | 0.448% | sign-off |
+| Power, sustained workload | reported | 54.07 mW | 67.41 mW | sign-off |
+| DRC (main, extra and density rules) | clean | clean: 0 markers (4,603 s) | clean | sign-off |
 | LVS | clean | clean, 27 of 27 | clean | sign-off |
 | Coverage | 90% of lines and branches | 98.9% of lines, 96.8% of branches | 98.6%, 96.8% | sign-off |
 | Mutants caught | 85% and 70% | 93% (28 of 30), 100% (20 of 20); other draws in `runs/mutants.rst` | 90%, 100% | sign-off |
@@ -44,14 +44,15 @@ SIGNOFF_FLAGS=--record` from a clean checkout of commit d3b167d, whose design is
 ## Releases
 
 Each release is rebuilt from its own commit: `git worktree add ../dvt-REL COMMIT`, then `make signoff` in that
-folder. The verdicts below are those of each release's closing run.
+folder. The verdicts below are those of each release's closing run, and the last column gives the rebuild of
+its commit made for release 2.0 (run record `runs/signoff_2_0.rst`, section Rebuilds of releases 1.0 to 1.2).
 
-| Release | Commit | Command | Verdict |
-|---|---|---|---|
-| 1.0 | 15f6db2 | `make signoff` | SIGNOFF OPEN, 29 passed, only `routing:top_layer` ('tool:') open (`runs/signoff.rst`) |
-| 1.1 | 6f282cc | `make signoff` | SIGNOFF OPEN, 31 passed, only `routing:top_layer` ('tool:') open (`runs/signoff_1_1.rst`) |
-| 1.2 | b258d58 | `make signoff` | SIGNOFF OPEN, 30 passed, only `routing:top_layer` ('tool:') open (`runs/eco_1_2.rst`) |
-| 2.0 (revision 2, not released) | d3b167d | `make signoff SIGNOFF_FLAGS=--record`, then `signoff run signoff/dvt_chip.toml --release` | SIGNOFF OPEN, 29 passed, only `routing:top_layer` ('tool:') open; the release run SIGNOFF FAIL on `routing` alone (`runs/signoff_2_0.rst`). The first closing run, of 7a82bb1, failed `crossings`, which c06dae3 mends |
+| Release | Commit | Command | Verdict | Rebuilt |
+|---|---|---|---|---|
+| 1.0 | 15f6db2 | `make signoff` | SIGNOFF OPEN, 29 passed, only `routing:top_layer` ('tool:') open (`runs/signoff.rst`) | REBUILD10 |
+| 1.1 | 6f282cc | `make signoff` | SIGNOFF OPEN, 31 passed, only `routing:top_layer` ('tool:') open (`runs/signoff_1_1.rst`) | SIGNOFF OPEN, 31 passed; figures equal the closing run's |
+| 1.2 | b258d58 | `make signoff` | SIGNOFF OPEN, 30 passed, only `routing:top_layer` ('tool:') open (`runs/eco_1_2.rst`) | SIGNOFF FAIL on `record` alone: one figure (2,182 excepted endpoints) was recorded after the release commit; every figure equals the closing run's |
+| 2.0 (revision 2, not released) | e5b2366 | `make signoff SIGNOFF_FLAGS=--record`, then `signoff run signoff/dvt_chip.toml --release` | SIGNOFF OPEN, 29 passed, only `routing:top_layer` ('tool:') open; the release run SIGNOFF FAIL on `routing` alone (`runs/signoff_2_0.rst`) | this release's own runs |
 
 Release 1.1 was laid out again from patches on release 1.0's tree, and release 1.2 was an ECO on release 1.1's
 routed database. The tree now holds one design, revision 2, whose RTL and bench start as release 1.2's changes
@@ -71,8 +72,8 @@ twelve runs on the locked vectors. It is not yet released.
 - The encoder's input words, free-bit table and stream sit behind 37 clock gates, and the stream has one shift
   (9,973 to 8,334). The decoder's block table, macroblock space and queued words are sub-units on 44 clock gates,
   with no read past an array's end (9,467 to 7,132). The six trial lanes share one block close (8,124 to 6,680).
-- `LANES` stays 6, the count nearest the planned 31,000 cells. The chip synthesizes to 40,899 cells against
-  48,784, and places 47,978 against 61,669. Power falls from 67.41 to 54.17 mW in sign-off, and from 65.87 to
+- `LANES` stays 6, the count nearest the planned 31,000 cells. The chip synthesizes to 40,307 cells against
+  48,784, and sign-off counts 49,645 placed cells against 61,669. Power falls from 67.41 to 54.07 mW in sign-off, and from 65.87 to
   51.60 mW by unit on the synthesized netlists (`runs/area_2_0.rst`, with the cells and power of every unit
   before and after, and the registers that keep each unit above its plan).
 - The core height was set again at the RTL freeze for 52% utilization (797.59 um, 212 rows), for a die of
@@ -89,22 +90,22 @@ twelve runs on the locked vectors. It is not yet released.
   Decoder fault on corrupt segments). It is the one change of function in revision 2, and it brings the
   decoder to the specification's rules.
 
-The first closing run, from a clean checkout of 7a82bb1, read **SIGNOFF FAIL**: 28 checks passed, and
-`crossings` failed on one item, since the scan stitch had put a lockup latch after the first stage of
-`u_fifo_c_ctrl`'s read pointer synchronizer. Commit c06dae3 keeps every clock-tree change off a first stage.
-The second closing run, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of d3b167d (the design of
-c06dae3), ended **SIGNOFF OPEN**: 29 checks passed, crossings 22 of 22, DRC clean with the main, extra and
-density rules (3,879 s), LVS 27 of 27 and faults 4 of 4 among them, and only `routing:top_layer` is open on its
-'tool:' row. Against release 1.2, setup slack rose from +0.233 to +0.381 ns, hold held at +0.069 ns (+0.070),
-and power fell from 67.41 to 54.17 mW. The project's own checks, the fill margin, the worst paths and the views
-passed (exit 0), and the figures are in `runs/signoff.csv`. `signoff run --release` on that layout gave
-**SIGNOFF FAIL**: 30 passed, the record check among them, and `routing` failed because a release admits no
-pending row (run record `runs/signoff_2_0.rst`). Revision 2 is therefore not signed off.
+Three closing runs were made, each `make signoff SIGNOFF_FLAGS=--record` from a clean checkout. The first, of
+7a82bb1, read **SIGNOFF FAIL** on one crossings item (a lockup latch after a synchronizer's first stage),
+which c06dae3 mends in the scan stitch. The second, of d3b167d, ended SIGNOFF OPEN, and its layout has the
+decoder fault. The third, of e5b2366 with the decoder fix, is release 2.0's closing run and ended **SIGNOFF
+OPEN**: 29 checks passed, crossings 22 of 22, DRC clean with the main, extra and density rules (4,603 s), LVS
+27 of 27 and faults 4 of 4 among them, and only `routing:top_layer` is open on its 'tool:' row. Against release
+1.2, setup slack rose from +0.233 to +0.460 ns, hold fell from +0.070 to +0.033 ns, and power fell from 67.41
+to 54.07 mW. The project's own checks, the fill margin, the worst paths and the views passed (exit 0), and the
+figures are in `runs/signoff.csv`. `signoff run --release` on that layout gave **SIGNOFF FAIL**: 30 passed,
+the record check among them (19 of 19), and `routing` failed because a release admits no pending row (run
+record `runs/signoff_2_0.rst`). Revision 2 is therefore not signed off.
 
 ## Open
 
 `routing:top_layer` and `parasitics:fill` ('tool:' rows, tried again on revision 2's layout; the chip is not
-signed off, and the release run fails on the first); the cell count (40,899 against about 31,000); the chip
+signed off, and the release run fails on the first); the cell count (40,307 against about 31,000); the chip
 bench's io reset run, which passes only while its first reset lands in an audio block
 (`runs/integration_2_0.rst`); BIST of the write masks (design review R20-2); sign-off's count of mutant draw 3
 in control logic (65%), since its survivors are answered outside the chip bench (`runs/mutants.rst`); the
