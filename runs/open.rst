@@ -41,7 +41,10 @@ Weaknesses
   chip bench's corrupt segments do not reach the case; the unit runs ``decode_vld_unended_inside`` and
   ``decode_vld_unended_random`` do (Mutants, section Decoder fault on corrupt segments). For those releases
   it is read from their RTL and not run.
-* The cell count misses the plan of about 31,000: revision 2 synthesizes to 40,899 cells against release
+* Release 1.0's rebuild from its commit did not finish in this revision's sessions (run record Revision 2
+  closing run, section Rebuilds of releases 1.0 to 1.2); releases 1.1 and 1.2 were rebuilt and repeat their
+  closing runs' figures.
+* The cell count misses the plan of about 31,000: revision 2 synthesizes to 40,307 cells against release
   1.2's 48,784 (run record Release 2.0 area and power, Architecture, section Size). The eight multipliers of
   the converter, the decoder's block table and the encoder's stream and spill arithmetic hold most of the
   rest.

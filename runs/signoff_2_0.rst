@@ -199,6 +199,12 @@ workspace.
      - Commit
      - Verdict
      - Figures against the closing run
+   * - 1.0
+     - 15f6db2
+     - not finished. The first rebuild's sign-off was stopped by the kernel when the machine ran out of memory
+       with four runs side by side. The second, from the same layout, had passed 26 checks, with only
+       ``routing:top_layer`` open, and had DRC and faults still running when this record was written
+     - not compared
    * - 1.1
      - 6f282cc
      - SIGNOFF OPEN, 31 passed, only ``routing:top_layer`` open; own checks, fill margin, worst paths and
