@@ -10,6 +10,10 @@ UNIT_BAD_EXPECTATIONS := decode_vld_empty decode_vld_short decode_vld_budget dec
 MUTANT_KILLS := $(sort $(wildcard tests/mutants/*/kill.txt))
 UNIT_CASES ?= tests/cases
 UNIT_GENERATORS := $(sort $(wildcard tests/mutants/*/make_*.py tests/cases/*/make_*.py))
+# the generators' folders are compared from their hand-written files alone: the vectors are removed from
+# the copy before its generator runs, so that a committed vector file that it no longer writes differs
+UNIT_GEN_SRC ?= .
+UNIT_GENERATED := \( -name '*.hex' -o -name '*.mem' -o -name '*.exp' \)
 
 .PHONY: unit unit-cases mutant-kills unit-bad
 
@@ -27,8 +31,9 @@ unit-cases:
 	rm -rf $(UNIT_OUT)/gen && mkdir -p $(UNIT_OUT)/gen/tests && ln -s $(CURDIR)/model $(UNIT_OUT)/gen/model \
 	  && ln -s $(CURDIR)/tests/unit $(UNIT_OUT)/gen/tests/unit
 	for generator in $(UNIT_GENERATORS); do folder=$$(dirname $$generator); \
-	  mkdir -p $(UNIT_OUT)/gen/$$folder && cp -r $$folder/. $(UNIT_OUT)/gen/$$folder/ && \
-	  python3 $(UNIT_OUT)/gen/$$generator > /dev/null && diff -rq $$folder $(UNIT_OUT)/gen/$$folder || exit 1; \
+	  mkdir -p $(UNIT_OUT)/gen/$$folder && cp -r $(UNIT_GEN_SRC)/$$folder/. $(UNIT_OUT)/gen/$$folder/ && \
+	  find $(UNIT_OUT)/gen/$$folder -maxdepth 1 -type f $(UNIT_GENERATED) -delete && \
+	  python3 $(UNIT_OUT)/gen/$$generator > /dev/null && diff -rq $(UNIT_GEN_SRC)/$$folder $(UNIT_OUT)/gen/$$folder || exit 1; \
 	done
 	@echo "unit-cases: the port C, refit and decoder case files and the $(words $(UNIT_GENERATORS)) generated case folders match their generators"
 
@@ -58,4 +63,9 @@ unit-bad:
 	! $(MAKE) --no-print-directory unit-cases UNIT_CASES=$(UNIT_OUT)/bad/cases UNIT_OUT=$(UNIT_OUT)/bad/stale \
 	  > $(UNIT_OUT)/bad/stale.log 2>&1
 	grep "tb_errors_events.hex .*differ" $(UNIT_OUT)/bad/stale.log
+	rm -rf $(UNIT_OUT)/bad/gensrc && mkdir -p $(UNIT_OUT)/bad/gensrc/tests && cp -r tests/mutants tests/cases $(UNIT_OUT)/bad/gensrc/tests/
+	cp $(UNIT_OUT)/bad/gensrc/tests/cases/decode_overrun/vectors.exp $(UNIT_OUT)/bad/gensrc/tests/cases/decode_overrun/old_vectors.exp
+	! $(MAKE) --no-print-directory unit-cases UNIT_GEN_SRC=$(UNIT_OUT)/bad/gensrc UNIT_OUT=$(UNIT_OUT)/bad/orphan \
+	  > $(UNIT_OUT)/bad/orphan.log 2>&1
+	grep "^Only in .*/decode_overrun: old_vectors.exp" $(UNIT_OUT)/bad/orphan.log
 	@echo "unit-bad: every check failed on its bad input, as it must"

@@ -41,9 +41,6 @@ Weaknesses
   chip bench's corrupt segments do not reach the case; the unit runs ``decode_vld_unended_inside`` and
   ``decode_vld_unended_random`` do (Mutants, section Decoder fault on corrupt segments). For those releases
   it is read from their RTL and not run.
-* Release 1.0's rebuild from its commit did not finish in this revision's sessions (run record Revision 2
-  closing run, section Rebuilds of releases 1.0 to 1.2); releases 1.1 and 1.2 were rebuilt and repeat their
-  closing runs' figures.
 * The cell count misses the plan of about 31,000: revision 2 synthesizes to 40,307 cells against release
   1.2's 48,784 (run record Release 2.0 area and power, Architecture, section Size). The eight multipliers of
   the converter, the decoder's block table and the encoder's stream and spill arithmetic hold most of the
@@ -91,8 +88,10 @@ Weaknesses
   one or two segments of the general refit cases, so a new case set could lose them (``make mutant-kills``
   would then fail). ``vld_table_inside_reset`` rests on a textual rewrite of the gated registers into enabled ones, checked by
   reading, and assumes ``test_mode`` low.
-* ``make unit-cases`` compares each generated folder with its generator's output over the committed files, so
-  a committed file that the generator no longer writes is not noticed (seen on a scratch copy).
+* ``make unit-cases`` judges a generated folder by its vector files (``.hex``, ``.mem``, ``.exp``): it removes
+  them from a copy, runs the generator and compares both ways, so a committed vector file that the generator no
+  longer writes fails (``make unit-bad`` holds a stale ``old_vectors.exp``). A stale file of another kind in such a
+  folder is compared only with itself and is not noticed.
 * With no decode traffic in test mode, port B sends only the abort word, so the scan-out wiring of
   ``pb_data`` in the chip top is not reached by ``pad_test_mode``.
 * The unit benches of ``tests/unit`` were run by hand during development, and ``make ci`` runs them only
