@@ -187,8 +187,8 @@ Rebuilds of releases 1.0 to 1.2
 -------------------------------
 
 Each earlier release was rebuilt by its own ``make signoff`` in a clean clone of its commit (signoff 1.6d,
-layout pinned to eight cores). The runs went side by side with revision 2's release run, so their times
-are longer than alone. In every rebuild the lock check read N/A, since each clone stood outside the project's
+layout pinned to eight cores). The runs of releases 1.1 and 1.2 went side by side with revision 2's release run, so
+their times are longer than alone. In every rebuild the lock check read N/A, since each clone stood outside the project's
 workspace.
 
 .. list-table::
@@ -201,10 +201,13 @@ workspace.
      - Figures against the closing run
    * - 1.0
      - 15f6db2
-     - not finished. The first rebuild's sign-off was stopped by the kernel when the machine ran out of memory
-       with four runs side by side. The second, from the same layout, had passed 26 checks, with only
-       ``routing:top_layer`` open, and had DRC and faults still running when this record was written
-     - not compared
+     - SIGNOFF OPEN, 29 passed, only ``routing:top_layer`` open, and lock, frozen, levels and faults not
+       applicable, as in its closing run; own checks, fill margin, worst paths and views exit 0 (90 minutes,
+       alone on the machine). Third attempt: the first sign-off was stopped by the kernel when the machine ran
+       out of memory with four runs side by side, and the second was cut off in DRC at the end of a session.
+       The third reran ``make signoff`` in the same clone, where make found the layout that the first had
+       built from the commit up to date, so only the project's checks and sign-off ran again
+     - equal: setup +0.221 ns, hold +0.059 ns, 65.47 mW, 48,194 cells, 2,092 excepted endpoints; record 19 of 19
    * - 1.1
      - 6f282cc
      - SIGNOFF OPEN, 31 passed, only ``routing:top_layer`` open; own checks, fill margin, worst paths and

@@ -49,7 +49,7 @@ its commit made for release 2.0 (run record `runs/signoff_2_0.rst`, section Rebu
 
 | Release | Commit | Command | Verdict | Rebuilt |
 |---|---|---|---|---|
-| 1.0 | 15f6db2 | `make signoff` | SIGNOFF OPEN, 29 passed, only `routing:top_layer` ('tool:') open (`runs/signoff.rst`) | not finished: the first rebuild's sign-off was stopped when the machine ran out of memory; the second had passed 26 checks, with only `routing:top_layer` open, and was still in DRC and faults at this commit |
+| 1.0 | 15f6db2 | `make signoff` | SIGNOFF OPEN, 29 passed, only `routing:top_layer` ('tool:') open (`runs/signoff.rst`) | SIGNOFF OPEN, 29 passed; figures equal the closing run's |
 | 1.1 | 6f282cc | `make signoff` | SIGNOFF OPEN, 31 passed, only `routing:top_layer` ('tool:') open (`runs/signoff_1_1.rst`) | SIGNOFF OPEN, 31 passed; figures equal the closing run's |
 | 1.2 | b258d58 | `make signoff` | SIGNOFF OPEN, 30 passed, only `routing:top_layer` ('tool:') open (`runs/eco_1_2.rst`) | SIGNOFF FAIL on `record` alone: one figure (2,182 excepted endpoints) was recorded after the release commit; every figure equals the closing run's |
 | 2.0 (revision 2, not released) | e5b2366 | `make signoff SIGNOFF_FLAGS=--record`, then `signoff run signoff/dvt_chip.toml --release` | SIGNOFF OPEN, 29 passed, only `routing:top_layer` ('tool:') open; the release run SIGNOFF FAIL on `routing` alone (`runs/signoff_2_0.rst`) | this release's own runs |
@@ -110,7 +110,7 @@ bench's io reset run, which passes only while its first reset lands in an audio 
 (`runs/integration_2_0.rst`); BIST of the write masks (design review R20-2); sign-off's count of mutant draw 3
 in control logic (65%), since its survivors are answered outside the chip bench (`runs/mutants.rst`); the
 formal run `seg_out_read_enable`, a listed miss; the decoder's error count for corrupt segments; the
-interface's known limitations, which need a bench change; release 1.0's rebuild, which did not finish; the decoder fault on corrupt segments in releases 1.0 to 1.2,
+interface's known limitations, which need a bench change; the decoder fault on corrupt segments in releases 1.0 to 1.2,
 which revision 2 mends; the other weaknesses in `runs/open.rst`.
 
 ## Building
