@@ -65,3 +65,12 @@ The check lines as printed::
 
 The figures of the run equal those of the closing run (record 19 of 19). Release 1.0 is declared on
 commit 15f6db2 with the verdict above: the chip is not signed off while ``routing:top_layer`` is open.
+
+Release 2.0
+-----------
+
+Release 2.0 is declared on commit e5b2366 with the verdicts of its own runs (run record Revision 2 closing
+run): its closing run ``make signoff SIGNOFF_FLAGS=--record`` ended SIGNOFF OPEN with 29 checks passed and
+only ``routing:top_layer`` open on its 'tool:' row, and ``signoff run --release`` on that layout ended
+SIGNOFF FAIL on ``routing`` alone, with record 19 of 19. As for releases 1.0 to 1.2, the chip is not signed
+off while ``routing:top_layer`` is open.

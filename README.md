@@ -28,7 +28,7 @@ and the scan stitch's crossings fix of c06dae3). Release 1.2's figures (commit b
 | Clock-domain crossings | every crossing listed and built | 22 of 22 (21 of 22 in the first closing run, at 7a82bb1, mended by c06dae3) | 22 of 22 | sign-off |
 | Cells | about 31,000 planned | **missed**: 40,307 synthesized; 49,645 placed | 48,784; 61,669 | sign-off, `runs/area_2_0.rst` |
 | Utilization | 52% | 54.7% | 53.4% | make layout-metrics |
-| Die | limit 7,005,951 um2 | 4,205.00 x 1,541.36 um, 6,481,400 um2 | 4,205.00 x 1,666.10 um | sign-off goals |
+| Die | limit 6,481,500 um2 (revision 2's outline; 7,005,951 until release 2.0) | 4,205.00 x 1,541.36 um, 6,481,400 um2 | 4,205.00 x 1,666.10 um | sign-off goals |
 | Hold buffers, chain balance, macro clock lead | 8%, 1%, derived range | 0.58% (448 cells); eight chains of 757 to 758, 0.13%; every macro clock pin inside | 0.93%; 948 to 951 | make layout-metrics |
 | Router violations, antenna | none | 0 violations; none | none | sign-off |
 | Static IR drop | 1.6% | 0.350% (4.20 mV) VDD, 0.249% VSS | 0.448% | sign-off |
@@ -45,14 +45,15 @@ and the scan stitch's crossings fix of c06dae3). Release 1.2's figures (commit b
 
 Each release is rebuilt from its own commit: `git worktree add ../dvt-REL COMMIT`, then `make signoff` in that
 folder. The verdicts below are those of each release's closing run, and the last column gives the rebuild of
-its commit made for release 2.0 (run record `runs/signoff_2_0.rst`, section Rebuilds of releases 1.0 to 1.2).
+its commit made for release 2.0 (run record `runs/signoff_2_0.rst`, section Rebuilds of releases 1.0 to 1.2). Each
+release is declared on its commit with its verdicts; none is signed off while `routing:top_layer` is open.
 
 | Release | Commit | Command | Verdict | Rebuilt |
 |---|---|---|---|---|
 | 1.0 | 15f6db2 | `make signoff` | SIGNOFF OPEN, 29 passed, only `routing:top_layer` ('tool:') open (`runs/signoff.rst`) | SIGNOFF OPEN, 29 passed; figures equal the closing run's |
 | 1.1 | 6f282cc | `make signoff` | SIGNOFF OPEN, 31 passed, only `routing:top_layer` ('tool:') open (`runs/signoff_1_1.rst`) | SIGNOFF OPEN, 31 passed; figures equal the closing run's |
 | 1.2 | b258d58 | `make signoff` | SIGNOFF OPEN, 30 passed, only `routing:top_layer` ('tool:') open (`runs/eco_1_2.rst`) | SIGNOFF FAIL on `record` alone: one figure (2,182 excepted endpoints) was recorded after the release commit; every figure equals the closing run's |
-| 2.0 (revision 2, not released) | e5b2366 | `make signoff SIGNOFF_FLAGS=--record`, then `signoff run signoff/dvt_chip.toml --release` | SIGNOFF OPEN, 29 passed, only `routing:top_layer` ('tool:') open; the release run SIGNOFF FAIL on `routing` alone (`runs/signoff_2_0.rst`) | this release's own runs |
+| 2.0 | e5b2366 | `make signoff SIGNOFF_FLAGS=--record`, then `signoff run signoff/dvt_chip.toml --release` | SIGNOFF OPEN, 29 passed, only `routing:top_layer` ('tool:') open; the release run SIGNOFF FAIL on `routing` alone (`runs/signoff_2_0.rst`) | this release's own runs |
 
 Release 1.1 was laid out again from patches on release 1.0's tree, and release 1.2 was an ECO on release 1.1's
 routed database. The tree now holds one design, revision 2, whose RTL and bench start as release 1.2's changes
@@ -63,7 +64,8 @@ later change (`eco/README.rst`).
 
 Revision 2 recovers area and power in the RTL and lays the chip out on a shallower outline. The function is
 unchanged but for one decoder fault on corrupt segments, which it mends: the locked chip bench passes its
-twelve runs on the locked vectors. It is not yet released.
+twelve runs on the locked vectors. Release 2.0 is declared on commit e5b2366 with the verdicts below: the
+chip is not signed off while `routing:top_layer` is open.
 
 - The chroma converter has eight multiply-accumulate units, each taking one row of the vertical matrices and
   one output column of the merge, and keeps its column sums in the coefficient store's spare words 480 to 511
