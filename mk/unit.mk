@@ -50,6 +50,8 @@ unit-bad:
 	grep "^FAIL encfront_wrong_events: ERROR" $(UNIT_OUT)/bad/runs.log
 	grep "^FAIL infra_cfg_marked: passes, but the list marks it a miss" $(UNIT_OUT)/bad/runs.log
 	for run in $(UNIT_BAD_EXPECTATIONS); do grep "^FAIL $$run: FAIL " $(UNIT_OUT)/bad/runs.log || exit 1; done
+	grep "^FAIL infra_bist_mask_expect_good: .*u_seg_out A bit 9 (lane 1) stuck enabled: status 000000000100010, expected good" \
+	  $(UNIT_OUT)/bad/runs.log
 	! $(UNIT_RUN) --kills '$(UNIT_BAD)/comment_only/kill.txt' --out $(UNIT_OUT)/bad/kills > $(UNIT_OUT)/bad/kills.log 2>&1
 	grep "^FAIL comment_only: mutant not killed" $(UNIT_OUT)/bad/kills.log
 	! $(UNIT_RUN) --kills '$(UNIT_BAD)/unknown_key/kill.txt' --out $(UNIT_OUT)/bad/keys > $(UNIT_OUT)/bad/keys.log 2>&1

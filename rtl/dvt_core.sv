@@ -207,6 +207,8 @@ module dvt_core #(
   wire       bist_men_a_short;
   wire       bist_men_b_deep;
   wire       bist_men_b_short;
+  wire       bist_mask_lane0;
+  wire       bist_mask_lane1;
 
   // memories
   sram_2p_512x16 u_seg_in (
@@ -257,7 +259,7 @@ module dvt_core #(
     .a_bist_ren(bist_ren),
     .a_bist_addr(bist_addr),
     .a_bist_wdata({16{bist_data}}),
-    .a_bist_bm({16{1'b1}}),
+    .a_bist_bm({8{bist_mask_lane1, bist_mask_lane0}}),
     .b_clk(seg_out_b_clk),
     .b_men(slot_rd_en),
     .b_wen(1'b0),
@@ -377,7 +379,7 @@ module dvt_core #(
     .b_bist_ren(bist_ren),
     .b_bist_addr(bist_addr[7:0]),
     .b_bist_wdata({32{bist_data}}),
-    .b_bist_bm({32{1'b1}})
+    .b_bist_bm({{16{bist_mask_lane1}}, {16{bist_mask_lane0}}})
   );
 
   sram_1p_512x64 u_coef0 (
@@ -985,6 +987,8 @@ module dvt_core #(
     .bist_men_a_short(bist_men_a_short),
     .bist_men_b_deep(bist_men_b_deep),
     .bist_men_b_short(bist_men_b_short),
+    .bist_mask_lane0(bist_mask_lane0),
+    .bist_mask_lane1(bist_mask_lane1),
     .seg_in_a_rdata(seg_in_a_rdata),
     .seg_in_b_rdata(seg_in_b_rdata),
     .seg_out_a_rdata(seg_out_a_rdata),

@@ -20,6 +20,8 @@ module mbist (
   output logic        bist_men_a_short,
   output logic        bist_men_b_deep,
   output logic        bist_men_b_short,
+  output logic        bist_mask_lane0,
+  output logic        bist_mask_lane1,
 
   input  wire  [15:0] seg_in_a_rdata,
   input  wire  [15:0] seg_in_b_rdata,
@@ -66,16 +68,30 @@ module mbist (
   logic        port_b_stage2;
   logic        short_stage1;
   logic        short_stage2;
+  logic        mask_lane;
+  logic        element_masked;
+  logic [8:0]  element_last;
+  logic        word_end;
+  logic        masked_read;
+  logic        masked_stage1;
+  logic        masked_stage2;
   logic [11:0] mismatch;
   logic [11:0] checked;
 
   // march c-: up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0
+  // then the masked element on every word: w1 under lane 0, read, w0 under lane 1, read
   assign element_down = element == 3'd3 || element == 3'd4;
   assign element_two_ops = element != 3'd0 && element != 3'd5;
-  assign op_read = element != 3'd0 && !second_op;
-  assign op_value = op_read ? (element == 3'd2 || element == 3'd4) : (element == 3'd1 || element == 3'd3);
+  assign element_masked = element == 3'd6;
+  assign op_read = element_masked ? second_op : element != 3'd0 && !second_op;
+  assign op_value = element_masked ? !mask_lane :
+                    op_read ? (element == 3'd2 || element == 3'd4) : (element == 3'd1 || element == 3'd3);
   assign op_valid = state == MARCH;
-  assign element_end = (element_down ? address == 9'd0 : address == 9'd511) && (second_op || !element_two_ops);
+
+  // the masked element of port B ends at word 255, the last of u_chroma
+  assign element_last = element_masked && port_b ? 9'd255 : 9'd511;
+  assign word_end = (second_op || !element_two_ops) && (mask_lane || !element_masked);
+  assign element_end = (element_down ? address == 9'd0 : address == element_last) && word_end;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -89,6 +105,7 @@ module mbist (
       port_b <= 1'b0;
       element <= 3'd0;
       second_op <= 1'b0;
+      mask_lane <= 1'b0;
       address <= 9'd0;
       wait_count <= 2'd0;
     end else begin
@@ -109,6 +126,7 @@ module mbist (
         // the io-side ports must run on core_clk before their bist pins are selected
         CLOCK_ON: begin
           wait_count <= 2'd0;
+          mask_lane <= 1'b0;
           if (stop) begin
             state <= CLOCK_OFF;
             aborted <= 1'b1;
@@ -142,9 +160,10 @@ module mbist (
             second_op <= 1'b1;
           end else begin
             second_op <= 1'b0;
+            mask_lane <= element_masked && !mask_lane;
             if (!element_end) begin
-              address <= element_down ? address - 9'd1 : address + 9'd1;
-            end else if (element != 3'd5) begin
+              address <= element_down ? address - 9'd1 : address + 9'(word_end);
+            end else if (element != 3'd6) begin
               element <= element + 3'd1;
               address <= (element == 3'd2 || element == 3'd3) ? 9'd511 : 9'd0;
             end else if (!port_b) begin
@@ -219,6 +238,19 @@ module mbist (
     end
   end
 
+  // mask pins of u_seg_out port A and u_chroma port B; every other port writes all bits
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_mask_lane0 <= 1'b1;
+      bist_mask_lane1 <= 1'b1;
+      masked_read <= 1'b0;
+    end else begin
+      bist_mask_lane0 <= !(op_valid && element_masked && mask_lane);
+      bist_mask_lane1 <= !(op_valid && element_masked && !mask_lane);
+      masked_read <= op_valid && element_masked && op_read;
+    end
+  end
+
   // compare two cycles after the read, on the pin registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -230,6 +262,8 @@ module mbist (
       port_b_stage2 <= 1'b0;
       short_stage1 <= 1'b0;
       short_stage2 <= 1'b0;
+      masked_stage1 <= 1'b0;
+      masked_stage2 <= 1'b0;
     end else begin
       read_stage1 <= bist_ren && (bist_men_a_deep || bist_men_b_deep);
       read_stage2 <= read_stage1;
@@ -239,6 +273,8 @@ module mbist (
       port_b_stage2 <= port_b_stage1;
       short_stage1 <= bist_men_a_short || bist_men_b_short;
       short_stage2 <= short_stage1;
+      masked_stage1 <= masked_read;
+      masked_stage2 <= masked_stage1;
     end
   end
 
@@ -255,16 +291,21 @@ module mbist (
   assign checked[10] = read_stage2 && !port_b_stage2;
   assign checked[11] = read_stage2 && !port_b_stage2;
 
+  // after both writes of the masked element a word holds ones in lane 0 and zeros in lane 1; the lanes
+  // must match how dvt_core spreads bist_mask_lane0 and bist_mask_lane1 over the mask pins
+  localparam logic [15:0] SEG_OUT_LANE0 = 16'h5555;
+  localparam logic [31:0] CHROMA_LANE0 = 32'h0000_ffff;
+
   assign mismatch[0] = seg_in_a_rdata != {16{expect_stage2}};
   assign mismatch[1] = seg_in_b_rdata != {16{expect_stage2}};
-  assign mismatch[2] = seg_out_a_rdata != {16{expect_stage2}};
+  assign mismatch[2] = seg_out_a_rdata != (masked_stage2 ? SEG_OUT_LANE0 : {16{expect_stage2}});
   assign mismatch[3] = seg_out_b_rdata != {16{expect_stage2}};
   assign mismatch[4] = fifo_b_a_rdata != {16{expect_stage2}};
   assign mismatch[5] = fifo_b_b_rdata != {16{expect_stage2}};
   assign mismatch[6] = fifo_c_a_rdata != {16{expect_stage2}};
   assign mismatch[7] = fifo_c_b_rdata != {16{expect_stage2}};
   assign mismatch[8] = chroma_a_rdata != {32{expect_stage2}};
-  assign mismatch[9] = chroma_b_rdata != {32{expect_stage2}};
+  assign mismatch[9] = chroma_b_rdata != (masked_stage2 ? CHROMA_LANE0 : {32{expect_stage2}});
   assign mismatch[10] = coef0_rdata != {64{expect_stage2}};
   assign mismatch[11] = coef1_rdata != {64{expect_stage2}};
 

@@ -60,6 +60,58 @@ module infra_bist_tb;
 
   localparam logic [11:0] EXPECTED_FAILS [7] = '{12'h003, 12'h00c, 12'h030, 12'h0c0, 12'h300, 12'h400, 12'h800};
 
+  // one write mask bit of a masked port stuck inside the macro model, enabled or disabled, in functional and
+  // bist writes alike; lane 0 is the even bits of u_seg_out and the low half of u_chroma
+  typedef struct {
+    string      name;
+    logic [11:0] fails;
+  } mask_fault_t;
+
+  localparam int MASK_FAULTS = 6;
+  localparam mask_fault_t MASK_FAULT [MASK_FAULTS] = '{
+    '{"u_seg_out A bit 9 (lane 1) stuck enabled", 12'h004},
+    '{"u_seg_out A bit 6 (lane 0) stuck enabled", 12'h004},
+    '{"u_chroma B bit 20 (lane 1) stuck enabled", 12'h200},
+    '{"u_chroma B bit 3 (lane 0) stuck enabled", 12'h200},
+    '{"u_seg_out A bit 4 (lane 0) stuck disabled", 12'h004},
+    '{"u_chroma B bit 30 (lane 1) stuck disabled", 12'h200}
+  };
+
+  int mask_fault = -1;
+
+  always @(mask_fault) begin
+    release dut.u_core.u_seg_out.u_macro.i_SRAM_2P_behavioral_bm_bist.A_BM_MUX[9];
+    release dut.u_core.u_seg_out.u_macro.i_SRAM_2P_behavioral_bm_bist.A_BM_MUX[6];
+    release dut.u_core.u_seg_out.u_macro.i_SRAM_2P_behavioral_bm_bist.A_BM_MUX[4];
+    release dut.u_core.u_chroma.u_macro.i_SRAM_2P_behavioral_bm_bist.B_BM_MUX[20];
+    release dut.u_core.u_chroma.u_macro.i_SRAM_2P_behavioral_bm_bist.B_BM_MUX[3];
+    release dut.u_core.u_chroma.u_macro.i_SRAM_2P_behavioral_bm_bist.B_BM_MUX[30];
+    case (mask_fault)
+      0: force dut.u_core.u_seg_out.u_macro.i_SRAM_2P_behavioral_bm_bist.A_BM_MUX[9] = 1'b1;
+      1: force dut.u_core.u_seg_out.u_macro.i_SRAM_2P_behavioral_bm_bist.A_BM_MUX[6] = 1'b1;
+      2: force dut.u_core.u_chroma.u_macro.i_SRAM_2P_behavioral_bm_bist.B_BM_MUX[20] = 1'b1;
+      3: force dut.u_core.u_chroma.u_macro.i_SRAM_2P_behavioral_bm_bist.B_BM_MUX[3] = 1'b1;
+      4: force dut.u_core.u_seg_out.u_macro.i_SRAM_2P_behavioral_bm_bist.A_BM_MUX[4] = 1'b0;
+      5: force dut.u_core.u_chroma.u_macro.i_SRAM_2P_behavioral_bm_bist.B_BM_MUX[30] = 1'b0;
+      default: ;
+    endcase
+  end
+
+  // core_clk cycles of each run: busy high, and the march alone
+  localparam int MARCH_CYCLES = 13312;
+  int busy_cycles;
+  int march_cycles;
+
+  always @(posedge core_clk) begin
+    if (dut.u_core.u_mbist.start && !dut.u_core.bist_busy) begin
+      busy_cycles <= 0;
+      march_cycles <= 0;
+    end else begin
+      if (dut.u_core.bist_busy) busy_cycles <= busy_cycles + 1;
+      if (dut.u_core.u_mbist.state == 3) march_cycles <= march_cycles + 1;
+    end
+  end
+
   // bist_en moves only with every memory enable low in the cycles before and after
   logic [2:0] bist_en_history = 3'b000;
   logic [2:0] enable_history = 3'b000;
@@ -268,10 +320,12 @@ module infra_bist_tb;
     read_dr(IR_BIST_STATUS, 15, value);
     if (value[14:0] != 15'd0) fail($sformatf("status before bist %h", value[14:0]));
 
-    // good memories
+    // good memories, and the length of a whole run
     run_bist(status);
     $display("bist status on good memories: %b", status);
     if (status != 15'b000000000000_110) fail($sformatf("good memories: status %b", status));
+    $display("bist run: busy for %0d core_clk cycles, %0d of them in the march", busy_cycles, march_cycles);
+    if (march_cycles != MARCH_CYCLES) fail($sformatf("march of %0d core_clk cycles, expected %0d", march_cycles, MARCH_CYCLES));
 
     // stop in mid-run
     shift_ir(IR_BIST_CTRL, captured);
@@ -405,6 +459,20 @@ module infra_bist_tb;
       if (status != {EXPECTED_FAILS[m], 3'b010}) fail($sformatf("macro %0d corrupted: status %b", m, status));
     end
 
+    // a stuck mask bit of a masked port shows in that port's fail bit only; +bad_mask_expect_good expects
+    // the good status from the first of them, which must fail
+    for (int m = 0; m < MASK_FAULTS; m++) begin
+      mask_fault = m;
+      run_bist(status);
+      mask_fault = -1;
+      $display("bist status with %s: %b", MASK_FAULT[m].name, status);
+      if ($test$plusargs("bad_mask_expect_good") && m == 0) begin
+        if (status != 15'b000000000000_110) fail($sformatf("%s: status %b, expected good", MASK_FAULT[m].name, status));
+      end else if (status != {MASK_FAULT[m].fails, 3'b010}) begin
+        fail($sformatf("%s: status %b", MASK_FAULT[m].name, status));
+      end
+    end
+
     // good again
     run_bist(status);
     if (status != 15'b000000000000_110) fail($sformatf("second good run: status %b", status));
@@ -417,7 +485,7 @@ module infra_bist_tb;
     if (pb_data[7:0] != dut.u_core.scan_out) fail($sformatf("pb_data %h, scan_out %h", pb_data[7:0], dut.u_core.scan_out));
     test_mode = 1'b0;
 
-    if (bist_en_changes != 52) fail($sformatf("bist_en changed %0d times", bist_en_changes));
+    if (bist_en_changes != 64) fail($sformatf("bist_en changed %0d times", bist_en_changes));
     if (errors == 0) $display("PASS infra_bist_tb");
     else $display("FAIL infra_bist_tb: %0d errors", errors);
     $finish;
