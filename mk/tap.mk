@@ -16,13 +16,13 @@ tap-bad:
 	sed -e 's/It has a 4-bit instruction register/It has a 5-bit instruction register/' \
 	  -e 's/captures 0001 in Capture-IR/captures 0011 in Capture-IR/' \
 	  -e 's/The identification code is 0x1D7C2001/The identification code is 0x1D7C2003/' \
-	  -e 's/A run takes about 10,300 core_clk/A run takes about 10,400 core_clk/' \
+	  -e 's/A run takes about 13,400 core_clk/A run takes about 13,500 core_clk/' \
 	  -e 's/^   \* - 0x9$$/   * - 0xB/' -e 's/^     - 2$$/     - two/' \
 	  -e 's/^   \* - 14:3$$/   * - 13:3/' -e 's/``u_coef1``/``u_coef2``/' doc/tap.rst > $(TAP_BAD)/tap.rst
 	python3 scripts/gen_svf.py --doc $(TAP_BAD)/tap.rst --out $(TAP_BAD)/svf > $(TAP_BAD)/differs.log 2>&1; \
 	  status=$$?; cat $(TAP_BAD)/differs.log; test $$status -ne 0 -a ! -e $(TAP_BAD)/svf || exit 1; \
 	  for check in "instruction register of 5 bits, here 4" "Capture-IR gives 0011, here 0001" \
-	    "identification code 0x1D7C2003, here 0x1D7C2001" "a BIST run of 10,400 core_clk cycles, here 10,300" \
+	    "identification code 0x1D7C2003, here 0x1D7C2001" "a BIST run of 13,500 core_clk cycles, here 13,400" \
 	    "instruction row ['0x8', 'BIST_CTRL', 'two'] not understood" \
 	    "instruction BIST_STATUS: code 0xB, length 15 in the description, code 0x9, length 15 here" \
 	    "BIST_STATUS bits 14:3: 'absent' in the description, 'One fail bit' here" \

@@ -65,7 +65,7 @@ BYPASS_BITS = 8
 # clocks and waits
 TCK_MAX_HZ = 20.0e6                  # the highest TCK of the JTAG mode
 CORE_CLK_NS = 8.474                  # 118 MHz
-BIST_CORE_CYCLES = 10300             # "A run takes about 10,300 core_clk cycles" (Memory BIST)
+BIST_CORE_CYCLES = 13400             # "A run takes about 13,400 core_clk cycles" (Memory BIST)
 COMMAND_TCK = 5                      # a BIST command crosses to core_clk in about five TCK cycles
 STATUS_AGE_TCK = 8                   # a captured status is at most about eight TCK cycles old
 UPDATE_SPACING_TCK = 10              # two BIST_CTRL updates at least ten TCK cycles apart

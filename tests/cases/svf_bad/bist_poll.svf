@@ -3,9 +3,9 @@
 ! the run must fail on it.
 ! Starts and ends in Run-Test/Idle, after the start sequence. SVF has no loop, so the poll is one
 ! fixed wait for a whole run and one check of done.
-! Wait: a run takes about 10,300 core_clk cycles (Memory BIST) of 8.474 ns (118 MHz), 1,746 TCK cycles
-! at the highest TCK of 20 MHz; with the command crossing (5) and the status copy (8) 1,759 TCK cycles;
-! 10% added and rounded up to hundreds: 2,000 TCK cycles, and at least 100 us at a slower TCK.
+! Wait: a run takes about 13,400 core_clk cycles (Memory BIST) of 8.474 ns (118 MHz), 2,272 TCK cycles
+! at the highest TCK of 20 MHz; with the command crossing (5) and the status copy (8) 2,285 TCK cycles;
+! 10% added and rounded up to hundreds: 2,600 TCK cycles, and at least 130 us at a slower TCK.
 ! A core_clk below about 104 MHz needs a longer wait.
 ! jtag_tdo changes on the rising edge of jtag_tck; the host samples each bit on the next rising edge
 ! (Test access port). The chip is alone on the scan path: no header or trailer bits.
