@@ -293,16 +293,17 @@ gls-bist: $$(ROUTE)/route.odb
 gls-bist-placed: $(PNR)/place_detail.odb
 	SIMULATOR="$(SIMULATOR_RUN) -nospecify" python3 tests/gls_bist/gls_bist.py --netlist $(PNR)/place_detail.v --out $(BUILD)/gls_bist/placed
 
-# the run must fail on a stuck bit when good memories are expected, on disturbed BIST_EN and clock pins, on an
-# io_clk gate that passes with core_clk's, and on a TAP sequence with a wrong instruction code or a statement that
-# the player does not take
+# the run must fail on a stuck bit or a stuck-enabled mask bit when good memories are expected, on disturbed
+# BIST_EN and clock pins, on an io_clk gate that passes with core_clk's, and on a TAP sequence with a wrong
+# instruction code or a statement that the player does not take
 gls-bist-bad: $(PNR)/place_detail.odb
 	@mkdir -p $(BUILD)/gls_bist
 	SIMULATOR="$(SIMULATOR_RUN) -nospecify" python3 tests/gls_bist/gls_bist.py --netlist $(PNR)/place_detail.v \
 	  --out $(BUILD)/gls_bist/bad --self-test > $(BUILD)/gls_bist/bad.log 2>&1; \
 	  status=$$?; grep -E "^FAIL |^gls_bist: .* (passed|failed) " $(BUILD)/gls_bist/bad.log; \
-	  test $$status -ne 0 && grep -q "^gls_bist: self-test: 4 of 4 bad cases failed as they must" $(BUILD)/gls_bist/bad.log && \
+	  test $$status -ne 0 && grep -q "^gls_bist: self-test: 5 of 5 bad cases failed as they must" $(BUILD)/gls_bist/bad.log && \
 	  grep -q "^FAIL seg_in: BIST_STATUS 0x001a, expected 0x0006" $(BUILD)/gls_bist/bad.log && \
+	  grep -q "^FAIL seg_out_mask: BIST_STATUS 0x0022, expected 0x0006" $(BUILD)/gls_bist/bad.log && \
 	  grep -q "^FAIL seg_in A: BIST_EN changed next to MEN or BIST_MEN high" $(BUILD)/gls_bist/bad.log && \
 	  grep -q "^FAIL seg_in A: macro clock pulse of 1.000 ns" $(BUILD)/gls_bist/bad.log && \
 	  grep -q "^FAIL u_clk_mux_fifo_c: io_clk and core_clk gates both pass their clock" $(BUILD)/gls_bist/bad.log

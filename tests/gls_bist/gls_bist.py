@@ -3,8 +3,8 @@
 
 The bench plays the committed TAP sequences in Serial Vector Format (tap/*.svf, written by scripts/gen_svf.py)
 with its SVF player: reset and IDCODE, BIST start, poll, result and error counters, then a second start and a
-stop. The result file's BIST_STATUS compare carries the good word; with a stuck bit that compare must fail and
-read exactly the case's word. The io_reset case pulses io_rst_n during the first run on good memories, then
+stop. The result file's BIST_STATUS compare carries the good word; with a stuck data bit, or a write-mask bit
+stuck enabled in u_seg_out port A or u_chroma port B, that compare must fail and read exactly the case's word. The io_reset case pulses io_rst_n during the first run on good memories, then
 resets both domains and runs the BIST again; both runs must read the good word.
 """
 import argparse
@@ -43,11 +43,16 @@ MACROS = {
     "coef0": ("RM_IHPSG13_1P_512x64_c2_bm_bist", 0b010000000000),
     "coef1": ("RM_IHPSG13_1P_512x64_c2_bm_bist", 0b100000000000),
 }
+# one write-mask bit stuck enabled in the macro model of a masked port, and the fail bit of that port alone
+MASK_CASES = {
+    "seg_out_mask": 0b000000000100,
+    "chroma_mask": 0b001000000000,
+}
 DONE = gen_svf.DONE
 PASS = gen_svf.PASS
 GOOD = gen_svf.GOOD_STATUS
 IO_RESET = "io_reset"
-DEFAULT_CASES = ["good"] + list(MACROS) + [IO_RESET]
+DEFAULT_CASES = ["good"] + list(MACROS) + list(MASK_CASES) + [IO_RESET]
 SELF_TEST = "seg_in"
 
 # the bad cases: name, macro with a stuck bit, expected status, bench plusargs, files replaced, and the
@@ -55,6 +60,8 @@ SELF_TEST = "seg_in"
 SELF_TESTS = [
     (SELF_TEST + "_expect_good", SELF_TEST, GOOD, [], {},
      [r"FAIL seg_in: BIST_STATUS 0x001a, expected 0x0006"]),
+    ("seg_out_mask_expect_good", "seg_out_mask", GOOD, [], {},
+     [r"FAIL seg_out_mask: BIST_STATUS 0x0022, expected 0x0006"]),
     ("good_disturbed", "good", GOOD, ["+disturb"], {},
      [r"FAIL seg_in A: BIST_EN changed next to MEN or BIST_MEN high", r"FAIL seg_in A: macro clock pulse of 1\.000 ns",
       r"FAIL u_clk_mux_fifo_c: core_clk to io_clk with 1\.000 ns low", r"FAIL u_clk_mux_fifo_c: io_clk to core_clk with 2\.237 ns low",
@@ -70,7 +77,10 @@ SELF_TESTS = [
 
 
 def expected_status(case):
-    return GOOD if case in ("good", IO_RESET) else (MACROS[case][1] << 3) | DONE
+    if case in ("good", IO_RESET):
+        return GOOD
+    fails = MASK_CASES[case] if case in MASK_CASES else MACROS[case][1]
+    return (fails << 3) | DONE
 
 
 def case_run(case):
@@ -144,12 +154,12 @@ def main():
     parser.add_argument("--netlist", required=True, help="a netlist of dvt_chip")
     parser.add_argument("--out", required=True)
     parser.add_argument("--cases", nargs="+", choices=DEFAULT_CASES, default=DEFAULT_CASES,
-                        help="good macro models, the macro that holds a stuck bit, or io_rst_n pulses in a run on "
-                        "good macro models")
+                        help="good macro models, the macro that holds a stuck bit, the masked port that holds a "
+                        "stuck-enabled mask bit, or io_rst_n pulses in a run on good macro models")
     parser.add_argument("--svf-dir", default=SVF_DIR, help="the folder of the five SVF files (default: tap/)")
     parser.add_argument("--self-test", action="store_true",
-                        help=f"the bad cases, which must fail: {SELF_TEST} holds a stuck bit but the good status is "
-                        "expected; good memories with the BIST_EN and clock pins of u_seg_in and the io_clk gate of "
+                        help=f"the bad cases, which must fail: {SELF_TEST} holds a stuck bit, and seg_out_mask a "
+                        "stuck-enabled mask bit, but the good status is expected; good memories with the BIST_EN and clock pins of u_seg_in and the io_clk gate of "
                         "u_clk_mux_fifo_c disturbed in mid-run; a start file with a wrong instruction code; a poll file with a statement that the player "
                         "does not play. The exit status is 1 when every bad case failed with its own failure lines, "
                         "and 0 when one did not, which the -bad target then reports")

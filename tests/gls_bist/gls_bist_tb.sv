@@ -5,7 +5,8 @@
 // reset and IDCODE, BIST start, poll, result and error counters; then a second start and a stop. One run per
 // simulation:
 //   +corrupt=NAME  holds one data bit of macro NAME stuck (seg_in, seg_out, fifo_b, fifo_c, chroma, coef0,
-//                  coef1); without it every macro model is good
+//                  coef1), or one write-mask bit stuck enabled (seg_out_mask: u_seg_out port A bit 9;
+//                  chroma_mask: u_chroma port B bit 3); without it every macro model is good
 //   +expect=HEX    the BIST_STATUS word that the run must read when done (0006 on good memories)
 //   +svf_reset=, +svf_start=, +svf_poll=, +svf_result=, +svf_stop=  the five files
 //   +ir_bist_ctrl=, +ir_bist_status=, +ir_err_count=  the instruction codes (hex) that mark their scans
@@ -147,6 +148,16 @@ module gls_bist_tb;
     end
   end
 
+  // a mask bit stuck enabled: the model writes that bit whatever the mask pin says
+  initial begin
+    wait (stuck);
+    case (corrupt)
+      "seg_out_mask": force `SEG_OUT.A_BM_MUX[9] = 1'b1;
+      "chroma_mask": force `CHROMA.B_BM_MUX[3] = 1'b1;
+      default: ;
+    endcase
+  end
+
   // every macro port as its memory model sees it: BIST_EN, MEN, BIST_MEN and the selected clock
   bit watch;
 
@@ -282,9 +293,9 @@ module gls_bist_tb;
       bist_en_rise = $realtime;
       #(20.0us);
       pulse_io_reset(40.0, "march of port A");
-      #(bist_en_rise + 60.0us - $realtime);
+      #(bist_en_rise + 80.0us - $realtime);
       pulse_io_reset(7.0, "march of port B");
-      #(bist_en_rise + 86.0us - $realtime);
+      #(bist_en_rise + 112.0us - $realtime);
       pulse_io_reset(25.0, "end of the march");
       @(negedge `SEG_IN.A_BIST_EN);
       #(2.0 * CORE_PERIOD);
@@ -378,13 +389,15 @@ module gls_bist_tb;
       $display("FAIL the instruction codes are not all given (+ir_bist_ctrl=, +ir_bist_status=, +ir_err_count=)");
       $finish;
     end
-    if (!(corrupt inside {"", "seg_in", "seg_out", "fifo_b", "fifo_c", "chroma", "coef0", "coef1"})) begin
+    if (!(corrupt inside {"", "seg_in", "seg_out", "fifo_b", "fifo_c", "chroma", "coef0", "coef1", "seg_out_mask",
+                          "chroma_mask"})) begin
       $display("FAIL unknown macro %s", corrupt);
       $finish;
     end
     label = corrupt == "" ? "good" : corrupt;
     $display("gls_bist: macro models %s, expected BIST_STATUS 0x%04h",
-             corrupt == "" ? "all good" : {corrupt, " with a stuck bit"}, expected);
+             corrupt == "" ? "all good" : {corrupt, corrupt inside {"seg_out_mask", "chroma_mask"} ?
+             " with a mask bit stuck enabled" : " with a stuck bit"}, expected);
     stuck = corrupt != "";
     io_reset = $test$plusargs("io_reset");
     repeat_play = -1;
