@@ -182,9 +182,10 @@ Units
        errors.
    * - ``mbist``
      - core_clk
-     - March C- on every macro port through the BIST pins. Its busy flag holds the datapath in reset.
-     - State machine, 9-bit address, element and operation registers, two-stage read pipeline, 12
-       sticky fail bits.
+     - March C- on every macro port through the BIST pins, then a masked-write element on the two ports
+       written under a mask. Its busy flag holds the datapath in reset.
+     - State machine, 9-bit address, element, operation and mask lane registers, two mask pins,
+       two-stage read pipeline, 12 sticky fail bits.
 
 Trial lanes and the shared close
 --------------------------------

@@ -489,10 +489,13 @@ memories whose use changed, and a reset of each domain alone in mid-segment.
        mask bit stuck enabled passes BIST, while the converter's and the encoder's masked writes then
        overwrite the other lane of a word.
      - medium
-     - Not changed in revision 2: a masked-write element per masked port (write 0, write ones under one
-       lane's mask, read back) needs a BIST change that the gate-level BIST and the TAP sequences must follow.
-       Listed as open.
-     - none yet
+     - A masked-write element after March C- writes ones under lane 0 alone, reads, writes zeros under
+       lane 1 alone and reads again, on every word of both ports, so a mask bit stuck enabled fails a read
+       and sets that port's fail bit. It adds 3,072 cycles, and the SVF poll wait grows to 2,600 TCK cycles
+       (Test, section Memory BIST).
+     - BIST unit bench (four mask bits stuck enabled and two stuck disabled; ``make unit-bad`` case
+       ``infra_bist_mask_expect_good``); ``make gls-bist-placed`` cases ``seg_out_mask`` and
+       ``chroma_mask``; ``make gls-bist-bad``
    * - R20-3
      - The refit takes at least 1,440 + 13 + 480 = 1,933 cycles at K = 6, above the requirements'
        480 x (ceil(16/K) + 1) = 1,920, and the size table wrote 480 x (16/K + 1).

@@ -619,7 +619,7 @@ BIST and Sequences). The hand-off sequences are the SVF files in ``tap/``, playe
      - Read BIST_STATUS, send start (BIST_CTRL d = 1, 0), 20 TCK
      - Busy clear before the start
    * - ``bist_poll.svf``
-     - Wait 2,000 TCK and at least 100 us, read BIST_STATUS
+     - Wait 2,600 TCK and at least 130 us, read BIST_STATUS
      - Done set, busy clear (0x0002 under mask 0x0003)
    * - ``bist_result.svf``
      - Read BIST_STATUS, then ERR_COUNT
@@ -629,11 +629,12 @@ BIST and Sequences). The hand-off sequences are the SVF files in ``tap/``, playe
      - Bits 2:0 clear
 
 Before the start: ports A and C idle, ports B and D drained, core_clk and io_clk running. A run takes
-about 10,300 core cycles, 87 us at 118 MHz; the poll's fixed wait needs core_clk at 104 MHz or more. After
-the run: ``jtag_trst_n`` low again, then ``core_rst_n`` and ``io_rst_n`` before traffic. In the sign-off
-target the gate-level BIST played these files on the routed netlist without delays and read 0x0006, 2,110
-TCK cycles after the start, and a stuck bit in each macro's model set that macro's fail bits (Test,
-section Gate-level simulations).
+about 13,400 core cycles, 114 us at 118 MHz; the poll's fixed wait needs core_clk at 104 MHz or more. After
+the run: ``jtag_trst_n`` low again, then ``core_rst_n`` and ``io_rst_n`` before traffic. The gate-level
+BIST played these files on the placed netlist without delays (``make gls-bist-placed``) and read 0x0006,
+2,710 TCK cycles after the start. A stuck bit in each macro's model set that macro's fail bits, and a stuck
+write-mask bit in ``u_seg_out`` port A or ``u_chroma`` port B set that port's fail bit (Test, section
+Gate-level simulations).
 
 Known limits
 ------------

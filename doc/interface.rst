@@ -683,7 +683,7 @@ Test access port and BIST
    * - BIST start while BIST runs
      - Ignored. The running march continues and ends once, with one clock handover each way, and done and
        pass are set as for a single start.
-     - ``test=iface`` (second start 800 TCK into a run; the run ends within 110 us)
+     - ``test=iface`` (second start 800 TCK into a run; the run ends within 140 us)
    * - BIST_CTRL values 11 and 00; capture after a dropped update
      - 11 starts a run when none is in progress and stops a run in progress. 00 is sent and takes the
        handshake like any command, so the ten-cycle spacing applies, and does nothing in the core. The

@@ -2,7 +2,7 @@ Test
 ====
 
 The chip is tested by full scan on the two system clocks and by a March C- memory BIST on the seven
-macros. Scan uses the test pins and the low bits of ports B and C. BIST is started and read through the
+macros, with a masked-write element for the two ports that are written under a mask. Scan uses the test pins and the low bits of ports B and C. BIST is started and read through the
 TAP while the datapath is idle. The TAP's own flip-flops are not scanned.
 
 Scan
@@ -110,8 +110,8 @@ compare is made on core_clk from the pin registers, two cycles after the read.
    * - ``ENABLE``
      - Raises BIST_EN and waits two cycles with every memory enable low.
    * - ``MARCH``
-     - Runs the six March C- elements on port A of all seven macros, then on port B of the five two-port
-       macros.
+     - Runs the six March C- elements and the masked-write element on port A of all seven macros, then on
+       port B of the five two-port macros.
    * - ``DRAIN``
      - Waits four cycles for the last compares.
    * - ``DISABLE``
@@ -121,13 +121,14 @@ compare is made on core_clk from the pin registers, two cycles after the read.
        pass if no fail bit is set; after a stop both stay low. The datapaths leave reset through the
        crossing-reset handshake.
 
-The elements are: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0. Every operation takes one
-cycle, so a sweep of 512 addresses takes 10 x 512 = 5,120 cycles, and the two sweeps 10,240 cycles, or
-about 87 us at 118 MHz with the clock handovers. The 256-word macros are enabled for addresses 0 to 255
-of the same sweep. The data background is solid, every bit of a word written with the same value. A stop
-taken in any state of a run ends it within 8 core_clk cycles and leaves done and pass low. This includes
-a stop that reaches the controller at the edge at which it takes the start and busy rises: the run goes
-straight to ``CLOCK_OFF`` without switching a clock, busy falls at the next edge, and the status is that of
+The March C- elements are: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0. Every operation
+takes one cycle, so March C- over 512 addresses takes 10 x 512 = 5,120 cycles. The 256-word macros are
+enabled for addresses 0 to 255 of the same sweep. The data background is solid, every bit of a word
+written with the same value. The masked-write element follows March C- on the same sweeps. With the
+clock handovers busy is high for 13,334 core_clk cycles, about 113 us at 118 MHz (BIST unit bench,
+``make unit``). A stop taken in any state of a run ends it within 8 core_clk cycles and leaves done and
+pass low. This includes a stop that reaches the controller at the edge at which it takes the start and busy
+rises: the run goes straight to ``CLOCK_OFF`` without switching a clock, busy falls at the next edge, and the status is that of
 any stopped run (done and pass low, fail bits clear). A BIST_CTRL command 11 with no run in progress
 reaches the controller as a start alone, so it still starts a run. That edge cannot be reached through the
 TAP, since commands cross one at a time at least ten TCK cycles apart, so only a stop forced inside the chip
@@ -168,6 +169,60 @@ and pass low; one that arrives after it finds no run.
      - ``u_fifo_b`` B
      - 11
      - ``u_coef1``
+
+Masked-write element
+~~~~~~~~~~~~~~~~~~~~
+
+The converter writes ``u_chroma`` port B and the encoder writes ``u_seg_out`` port A under the macros'
+bit-write mask. March C- writes with every mask bit set, so it cannot see a mask bit stuck enabled, which
+the macro writes although its mask pin is low. A masked write would then overwrite the other lane of the
+word. A mask bit stuck disabled is never written, so March C- already finds it. The masked-write element
+runs after March C- on both ports and drives their BIST mask pins in two lanes:
+
+.. list-table:: Mask lanes
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Port
+     - Lane 0
+     - Lane 1
+   * - ``u_seg_out`` A
+     - Even bits
+     - Odd bits
+   * - ``u_chroma`` B
+     - Bits 15:0
+     - Bits 31:16
+
+The halves of ``u_chroma`` are the converter's own lanes. The encoder's masks cover any run of bits, and
+with alternate bits every mask bit has a neighbour in the other lane.
+
+Each word, in ascending order, holds zeros from the last March C- element. The element writes ones under
+lane 0 alone, reads, writes zeros under lane 1 alone and reads again. Both reads must return ones in lane 0
+and zeros in lane 1. A lane 1 bit stuck enabled takes the ones of the first write, and a lane 0 bit stuck
+enabled takes the zeros of the second, so every mask bit stuck enabled fails one of the reads. A lane 0
+bit stuck disabled also fails the first read. The other ports take the same operations with their mask
+tied high, as w1 r1 w0 r0 with solid data, and are compared as in March C-. A failure sets the fail bit of
+its port, so BIST_STATUS keeps its layout.
+
+.. list-table:: Masked-write element length
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Sweep
+     - Words
+     - Operations a word
+     - Cycles
+   * - Port A (``u_seg_out`` A masked)
+     - 512
+     - 4
+     - 2,048
+   * - Port B (``u_chroma`` B masked)
+     - 256
+     - 4
+     - 1,024
+
+The port B sweep of the element ends at word 255, the last word of ``u_chroma``. The march takes
+2 x 5,120 + 2,048 + 1,024 = 13,312 cycles in all.
 
 TAP
 ---
@@ -250,19 +305,22 @@ flags a macro whose simulation model has been corrupted, in that macro's fail bi
      - The bench plays the hand-off SVF files of ``tap/`` through its SVF player on the JTAG port alone
        (reset and IDCODE, start, poll, result and error counters, then a second start and a stop during
        that run) on the routed netlist with the kit's cell and macro models, zero delay. Good models read
-       BIST_STATUS 0x0006 when the result file is played, 2,110 TCK cycles after the start, and the error
-       counters read 0. The bench also watches the twelve macro ports: BIST_EN changes only
+       BIST_STATUS 0x0006 when the result file is played, 2,710 TCK cycles after the start on the placed
+       netlist (``make gls-bist-placed``), and the error counters read 0. The bench also watches the twelve macro ports: BIST_EN changes only
        with MEN and BIST_MEN low, exactly twice, no pin is unknown, no clock pulse is shorter than 4.2 ns
        and every period with BIST_EN high is core_clk's, which shows the four io-side ports on core_clk.
    * - BIST with a corrupted macro model on the final netlist (same runs)
      - A stuck data bit in each of the seven macros in turn sets exactly that macro's fail bits (0x001a,
-       0x0062, 0x0182, 0x0602, 0x1802, 0x2002, 0x4002); the result file's compare of the good word then fails
-       once, as a tester's would. ``make gls-bist-bad`` expects the good word from a corrupted model,
+       0x0062, 0x0182, 0x0602, 0x1802, 0x2002, 0x4002). A write-mask bit stuck enabled in ``u_seg_out``
+       port A (bit 9) and in ``u_chroma`` port B (bit 3) sets that port's fail bit alone (0x0022, 0x1002).
+       The result file's compare of the good word then fails once, as a tester's would. ``make
+       gls-bist-bad`` expects the good word from a corrupted model and from the stuck ``u_seg_out`` mask bit,
        disturbs BIST_EN and a clock pin of one macro, and plays an SVF file with a wrong instruction code
        and one with a statement that the player does not take; each must fail, and does.
    * - io_rst_n during a BIST run on the final netlist (``make gls-bist``, case ``io_reset``)
      - Good models; io_rst_n pulses (7 to 40 ns) as the io_clk gate of u_clk_mux_seg_in closes at the start,
-       20 and 60 us into the march, 86 us in, just before its end, and two core_clk cycles after BIST_EN falls.
+       20 and 80 us into the march, 112 us in, just before its end, and two core_clk cycles after BIST_EN
+       falls.
        The run must still read 0x0006 with the port watch clean; then core_rst_n and io_rst_n overlap, the BIST
        runs again and must read 0x0006, and both resets overlap the other way round before the stopped run. In
        every case the bench watches the GCLK pins of the two sg13g2_slgcp_1 gates of each of the four memory
@@ -275,7 +333,8 @@ flags a macro whose simulation model has been corrupted, in that macro's fail bi
        u_clk_mux_fifo_c, and each gate check fails.
 
 What the gate-level BIST run leaves out: cell and wire delays (no SDF; the macro clock timing is the
-mbist mode's static timing), faults other than one data bit a macro, a stop after a completed run,
+mbist mode's static timing), faults other than one data bit a macro and one mask bit of each masked port,
+a stop after a completed run,
 core_rst_n during a run, and traffic around the run, which the RTL bench covers. The
 disturbed-pin self-test shows that the port watch fails, not that March C- finds a lost BIST_EN cycle: the
 status still read 0x0006 in that case.

@@ -50,8 +50,10 @@ Weaknesses
   end. Cutting a video block there loses a second segment, which the specification allows and the bench's
   scoreboard does not (run record Revision 2 integration). Any later change that moves the encode or the
   decode chain by more than about 0.28 us must run that test again.
-* BIST does not test the write masks of ``u_chroma`` port B and ``u_seg_out`` port A, which the converter and
-  the encoder use (design review R20-2).
+* The masked-write element of BIST (design review R20-2) has run at gate level on the placed netlist only
+  (``make gls-bist-placed``); the routed netlist's run (``make gls-bist``) and sign-off have not been run
+  with it. It sees a mask bit stuck enabled or a lane 0 bit stuck disabled, and not a short between two
+  mask lines of the same lane.
 * The decoder's block table is not cleared at a segment's start; pass 1 writes all six entries of a
   macroblock before any read, which the benches hold and no assertion does. The formal run
   ``vld_space_room`` reads stand-ins of the decoder's three storage units built of enabled flops, since the
@@ -103,7 +105,7 @@ Weaknesses
   cycles, not a proof.
 * Every macro clock pin leads its registers by less than the lead for input hold without a hold cell, so
   the short paths into the macros carry hold cells (Clocks, resets and modes, section Macro clock lead).
-* The SVF poll file waits a fixed 2,000 TCK cycles, since SVF has no loop; a core_clk below about
+* The SVF poll file waits a fixed 2,600 TCK cycles, since SVF has no loop; a core_clk below about
   104 MHz needs a longer wait. The stop file's compare holds only for a stop during a run.
 * The typical and fast timing models are checked against the layout tool's flat timing at their corner,
   not against sign-off's (run record Hand-off views).
