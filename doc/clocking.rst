@@ -142,6 +142,11 @@ that mean at the slow corner, on core_clk and on io_clk alike. ``make layout-met
 macro clock pin at the fast and at the slow corner and holds it to the range below: the func mode's core_clk and
 io_clk pins, then the mbist mode's core_clk pins, which include the four io-side ports behind their ``clk_mux``.
 
+Placement, the global route estimate and the placed report of each mode time the macro clock pins with the
+same 0.5 ns lead, given as an ideal clock latency, because the tree does not exist yet. Without it the read
+paths into the pin registers would read 0.5 ns short there, and setup repair would size the rest of the
+design down to them.
+
 A lead L moves the macro's clock edge L earlier than the registers' edge. Four checks bound it:
 
 - Input hold. The registers that drive the address, data, mask and enable pins launch L after the macro

@@ -3,6 +3,7 @@ load_stage scan_stitch
 
 set_dont_use $dont_use
 set_routing_layers -signal Metal2-Metal5
+puts "place_detail: [advance_macro_clocks] macro clock pins lead by $macro_advance ns"
 
 # scan_en and the new scan nets get their buffer trees here
 estimate_parasitics -placement

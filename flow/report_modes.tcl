@@ -2,9 +2,10 @@ source [file dirname [info script]]/setup.tcl
 read_db $build/place_detail.odb
 source $platform/setRC.tcl
 
-# worst setup and hold slack of one mode at the slow corner, placed wires, ideal clocks
+# worst setup and hold slack of one mode at the slow corner, placed wires, ideal clocks with the macro lead
 set mode $::env(PNR_MODE)
 read_sdc constraints/$mode.sdc
+advance_macro_clocks
 estimate_parasitics -placement
 foreach clock {core_clk io_clk jtag_tck} {
   set figures {}

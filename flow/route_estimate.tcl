@@ -1,5 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 load_stage place_detail
+puts "route_estimate: [advance_macro_clocks] macro clock pins lead by $macro_advance ns"
 
 # the router keeps room on the lower layers, which the cells' pins crowd
 set_routing_layers -signal Metal2-Metal5

@@ -69,6 +69,25 @@ proc report_placed {stage} {
   report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 3
 }
 
+# before the tree, the macro clock pins get the tree's 0.5 ns lead (flow/cts.tcl) as an ideal latency.
+# Without it the macros' read paths look 0.5 ns short, and repair sizes the rest of the design down to them.
+set macro_advance 0.5
+proc advance_macro_clocks {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[string match *CLK [[$iterm getMTerm] getName]] && [$iterm getNet] != "NULL"} {
+        lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  set_clock_latency [expr {-$::macro_advance}] $pins
+  return [llength $pins]
+}
+
 # every supply pin of every instance on a net
 proc check_supplies {} {
   set open 0
