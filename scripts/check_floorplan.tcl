@@ -306,7 +306,7 @@ if {[llength $lengths] > 0} {
 set scan_flops {}
 set tap_scan 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] == "sg13g2_sdfrbp_1"} {
+  if {[regexp {^sg13g2_sdfrbp_[12]$} [[$inst getMaster] getName]]} {
     lappend scan_flops [$inst getName]
     if {[regexp {(^|[./])u_tap[./]} [$inst getName]]} {
       incr tap_scan
@@ -576,7 +576,7 @@ if {$scan_enable_pad != "NULL"} {
       }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {$master == "sg13g2_sdfrbp_1" && [[$iterm getMTerm] getName] == "SCE"} {
+      if {[regexp {^sg13g2_sdfrbp_[12]$} $master] && [[$iterm getMTerm] getName] == "SCE"} {
         incr reached
       } elseif {[regexp {^sg13g2_(buf_|inv_|dlygate)} $master]} {
         lappend frontier [net_of $inst [expr {[string match *inv* $master] ? "Y" : "X"}]]

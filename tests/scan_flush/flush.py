@@ -9,7 +9,8 @@ import time
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 CHAINS = 8
-SCAN_FLOP = "sg13g2_sdfrbp_1"
+# the swap gives size 1, and placement upsizes flops with a long load
+SCAN_FLOP = r"sg13g2_sdfrbp_[12]"
 
 
 def read_chains(path):
@@ -36,7 +37,7 @@ def read_chains(path):
 
 
 def instance_pattern(name):
-    return re.compile(r"(" + re.escape(SCAN_FLOP) + r"\s+\\" + re.escape(name) + r"\s+\((?:[^;]*?))\.SCD\(([^)]*)\)",
+    return re.compile(r"(" + SCAN_FLOP + r"\s+\\" + re.escape(name) + r"\s+\((?:[^;]*?))\.SCD\(([^)]*)\)",
                       re.S)
 
 
