@@ -140,6 +140,15 @@ capacity. Area is the standard cells and macros over the core.
      - 0 router violations; kit DRC and LVS not run
      - as 7a82bb1
      - crossings 22 of 22; the whole run not made
+   * - d13a774 (revision 2.1)
+     - new synthesis, every stage, ``make route-stages`` and ``make gds``, sign-off ``--only slack,electrical``
+     - +0.559 (sign-off, slow, func, mbist, jtag); +0.558 in the flow's routed timing; +0.706 at global route
+     - 0
+     - +0.055 (sign-off, fast); +0.093 slow
+     - 0 (79 edges over the adjusted capacity, all with free tracks)
+     - 0 router violations; kit DRC and LVS not run
+     - 40,334 cells synthesized, 53.0% placed, 54.8% routed
+     - Revision 2.1 layout and the coefficient store's read path
 
 Placed slack per mode at commit d7e78fb (``make report-modes``, ideal clocks, slow corner):
 
