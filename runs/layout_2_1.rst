@@ -196,15 +196,16 @@ register at the end of the worst path at 2.36 ns, so the stores' read registers 
 
 On the same layout ``make layout-metrics`` passed (54.8% utilization, 489 hold cells, 0.68% of the cell
 area, chains of 757 to 758), as did ``make check-floorplan-routed``, ``check-floorplan-bad``,
-``scan-flush``, ``scan-flush-bad`` and ``equiv-placed``. The router reported 0 violations and 0 antenna
-violations, and the GDS fill passed its density checks.
+``check-logs``, ``early``, ``equiv-placed``, ``scan-flush``, ``scan-flush-bad``, ``scan-flush-routed``,
+``xcheck-placed``, ``xcheck-routed`` and ``gls-bist`` (9 of 9 cases on the routed netlist). The router
+reported 0 violations and 0 antenna violations, and the GDS fill passed its density checks.
 
 Not run
 -------
 
 - The whole sign-off (DRC, LVS, IR drop, power, the record) on d13a774's layout: only the slack and
   electrical checks ran.
-- The gate-level BIST and the four-state reset check on the routed netlist, and ``make views``.
+- ``make views``, the fill timing and the other ``-bad`` targets.
 - The global route estimate, the placed utilization and the routed path probes of the two partial flows
   where the table says so, and other placer seeds.
 - The ECO stage (``flow/eco.tcl``), which keeps its own margin and does not time the macro lead before
