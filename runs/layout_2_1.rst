@@ -124,8 +124,9 @@ extraction (``make route-stages``), func mode.
      - +0.729 to ``g_lane[5].s1_partial[4]``, 28 stages; +0.869 to ``g_lane[1].s1_partial[5]``,
        33 stages
 
-On d13a774 the register takes 0.703 ns into 150 fF at a slew of 0.484 ns, and the mux after it
-0.360 ns:
+On d13a774 the placed slack lies 0.284 ns (3.4% of the 8.474 ns period) and the global route estimate
+0.148 ns (1.7%) above the routed figure. Before, the estimate read 0.088 ns above it. The register now
+takes 0.703 ns into 150 fF at a slew of 0.484 ns, and the mux after it 0.360 ns:
 
 .. code-block:: text
 
