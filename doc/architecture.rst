@@ -77,9 +77,11 @@ Units
        pair counter and address register.
    * - ``cfg_regs``, ``cfg_sync``
      - io_clk, core_clk
-     - Configuration registers, and their transfer to core_clk by a request and acknowledge handshake.
-     - Ten bits on each side. The decode enable is taken while ``vld`` holds no slot, the encode settings
-       at the encode half's segment boundary.
+     - Configuration registers with a staging copy that a packet's last byte releases, a copy of the
+       registers for each input slot taken at its commit, and the encode settings of the core.
+     - Ten bits staged and ten applied on io_clk, ten in each slot copy, nine on core_clk. ``vld`` reads the
+       decode enable of the slot it holds, and the encode settings load from that slot when ``vld`` takes
+       it.
    * - ``vld``, ``vld_table``, ``vld_space``, ``vld_words``
      - core_clk
      - Segment scan, fragment walk, variable-length decoding, port B words.
@@ -790,8 +792,10 @@ Crossings
      - Gray-coded pointers through two-stage synchronizers. Both sides are cleared by ``xrst`` after a
        reset of either domain.
    * - Configuration
-     - ``cfg_sync`` request and acknowledge. The core copy is refreshed continuously and applied at a
-       segment boundary.
+     - Each input slot's copy of the registers is written at the slot's commit and read on core_clk only
+       while ``vld`` holds the slot, so it is stable through the slot hand-over as the slot's data is. The
+       encode settings on core_clk are reset by ``io_rst_n`` through a synchronizer of their own, not by
+       ``core_rst_n``.
    * - Resets
      - ``rst_ctrl`` request and acknowledge in each direction, with ``xrst`` held until both have
        completed.

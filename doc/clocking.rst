@@ -92,6 +92,9 @@ crosses through a synchronizer, and the io datapath stays in reset until every c
 The hold's release goes through the crossing-reset handshake like a pad reset, so a run ends with both
 datapaths as after both pad resets. In test_mode the hold reaches no reset.
 
+The io pad reset also reaches the encode settings that the core keeps for the configuration, through a
+synchronizer of its own on core_clk, so a core reset alone and the BIST hold leave them.
+
 A reset of one domain alone is captured and held until the other domain has seen it. While it is held,
 both sides of each FIFO crossing are reset and the crossing's ports are closed on both sides. The reset
 ends only after the other side has acknowledged through a synchronizer, so a pulse shorter than one io_clk
@@ -111,7 +114,8 @@ clock.
        encoder only after the last byte. A segment slot of ``u_seg_in`` that was handed to the VLD and not
        released is decoded again from its start.
    * - io_rst_n
-     - Ports A to D, the deframer and the configuration registers restart. The first byte accepted on port
+     - Ports A to D, the deframer, the configuration registers and the core's encode settings restart.
+       The first byte accepted on port
        A after the reset starts a DIF block. A partly written input segment is dropped. FIFOs B and C are
        emptied. Port B sends an abort word before its next segment header. Port C discards words up to the
        next segment header, and the expansion drops the output segment that was open. Port D starts with

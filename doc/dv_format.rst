@@ -139,11 +139,10 @@ A packet with N above 38 is ignored whole and raises the error pulse.
      - bits [3:0], STA written into every output macroblock
 
 Other addresses are ignored. A segment that is not decoded produces nothing
-on port B, and a segment that is not encoded produces nothing on port D. When
-a changed value takes effect is given in Interface, section Where requests
-meet, under Configuration. A test that needs a change to fall between two
-given segments leaves the pipeline empty around it (the vectors in
-``tests/cases/`` do this).
+on port B, and a segment that is not encoded produces nothing on port D. A
+packet takes effect as a whole, from the first video segment completed on
+port A after it, as given in Interface, section Configuration, with the lead
+for the encode settings under Where requests meet.
 
 Compressed macroblock
 ---------------------

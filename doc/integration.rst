@@ -649,8 +649,9 @@ Known limits
 * ``test_mode`` must rise and fall with ``scan_en`` low, which the board holds outside shift.
 * A core reset loses input segments beyond the one the decoder restarts; an io reset loses the output
   segment whose slot commit falls inside the crossing reset. The deck sends again what it still needs.
-* The configuration registers have no atomic update; a change is definite only with the lead given in
-  the Interface chapter.
+* A configuration packet applies from the first video segment completed on port A after it. Its encode
+  settings reach an output segment definitely only with the lead given in the Interface chapter, and a
+  packet waits in the registers until a video segment follows it.
 * ``jtag_tdo`` changes on the rising edge of jtag_tck (section Board timing).
 * Sign-off's timing has no metal fill; the Views models with the fill give up to 0.38 ns more
   clock-to-out at the slow corner (run record Hand-off views).

@@ -169,8 +169,7 @@ Configuration
 -------------
 
 A DIF block of section type 7 on port A is a configuration packet. Its payload byte 0 holds a count N (0
-to 38), and N pairs of register address and value follow. The registers are written in io_clk order and
-reach the core at the next segment boundary.
+to 38), and N pairs of register address and value follow.
 
 .. list-table::
    :header-rows: 1
@@ -194,6 +193,45 @@ reach the core at the next segment boundary.
      - STA value written into every output macroblock.
 
 Writes to other addresses are ignored.
+
+A packet takes effect as a whole, for the decode half and the encode half together, at one segment
+boundary of the input stream. The deframer writes the pairs of a packet into a staging copy of the
+registers in io_clk order, and copies the whole staging copy into the registers at the io_clk edge after
+the packet's last byte (byte 79 of its DIF block) is taken. A packet that ``io_rst_n`` or the BIST hold
+cuts before that byte changes nothing, and a packet with N above 38 is ignored whole.
+
+When the deframer commits the slot of an input segment, after the segment's fifth video block, the slot
+takes a copy of the registers, and the copy travels with the slot to core_clk. It holds every packet
+whose last byte was taken on port A before the segment's last byte. The decoder decodes the segment with
+the decode enable of this copy. At the core_clk edge at which the decoder takes the slot, the switch edge
+of the segment, the encode enable, ``qno_min`` and ``sta_out`` of the copy become the encode settings of
+the core. The expansion opens an output segment with the encode settings in force when it takes the
+segment header word from FIFO C, and the segment keeps them through the refit and the encoder to port D.
+
+A packet therefore applies from the first input segment completed after it that the decoder takes. That
+segment and every later one are decoded with the packet's decode enable, and every output segment whose
+header word the expansion takes after that segment's switch edge is encoded with the packet's encode
+settings. A packet that no video segment follows on port A waits in the registers and changes nothing in
+the core. The encode settings follow the decoder because a port C segment header does not identify the
+input segment that its output segment was made from.
+
+.. list-table:: Configuration after a reset
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Reset
+     - Registers, staging copy, slot copies and encode settings of the core
+   * - Both, at power-up
+     - Reset values.
+   * - ``core_rst_n`` alone
+     - All kept. The slot that the decoder held is decoded again with its own copy, and its switch edge
+       comes again with the same values.
+   * - ``io_rst_n`` alone
+     - The registers, the staging copy and the encode settings of the core return to the reset values. A
+       packet partly received and every packet not yet applied at a switch edge are lost.
+   * - The BIST hold
+     - All kept, but the input slots are emptied with their copies. A packet whose segment was emptied
+       applies from the first segment completed after the hold.
 
 Memories
 --------
@@ -417,9 +455,14 @@ Segment order
 Configuration
 ~~~~~~~~~~~~~
 
-The registers cross into core_clk by a free-running handshake: a value reaches the core at most 20
-io_clk cycles after the last byte of its packet is taken (a figure from the RTL's synchronizer depths, not
-from a run).
+The switch edge of a segment is not seen at the pins, so the encode rows give a lead. The lead of 8 io_clk
+cycles is derived from the RTL, not from a run. The slot is committed three io_clk cycles after the
+segment's last byte is taken, its filled flag crosses two synchronizer stages, and the take of an earlier
+segment with decoding off in the other slot adds five core_clk cycles, so the decoder takes the slot
+within 3 io_clk and 9 core_clk cycles (about 136 ns) of the later of that byte and the release of the
+segment before it. The expansion takes a word at least three core_clk cycles after port C takes it. In
+the rows below, S is the first input segment that is completed on port A after a given packet and that
+the decoder takes.
 
 .. list-table::
    :header-rows: 1
@@ -429,32 +472,43 @@ from a run).
      - Outcome
      - Bench
    * - Packet between the video blocks of one segment
-     - The segment is built as without the packet (DV bitstream format, section DIF blocks). For the decode
-       enable that applies, see the next row.
-     - ``test=iface`` (two packets inside a segment)
-   * - Decode enable changed while a segment is in flight
-     - A segment is decoded with the decode enable that has reached core_clk when the decoder takes its
-       slot, which is after the slot is committed. A packet taken on port A before the first byte of the
-       segment's fifth video block therefore applies to the segment, also a packet between its video
-       blocks. A packet taken later applies to this segment or to a later one; which one is free. After
-       ``core_rst_n`` the slot that the decoder takes again is decoded with the value in force then.
-     - ``test=iface`` (a packet between the second and third video blocks turns the segment off),
-       ``test=config``, ``test=core_reset``
-   * - Encode settings changed while an output segment is in flight
-     - An output segment is encoded with the encode enable, ``qno_min`` and ``sta_out`` that have reached
-       core_clk when the expansion takes its segment header word from FIFO C. That is at or after the edge
-       at which port C takes the header, later by as long as the words ahead of it wait in FIFO C. A packet
-       whose last byte is taken on port A at least 32 io_clk cycles before the header word is taken on port
-       C applies to the segment. A packet taken later applies to this segment or to a later one; which one
-       is free. It never applies to a segment whose first byte has appeared on port D.
-     - ``test=config`` (packets well before the header)
-   * - Whether a packet takes effect as a whole
-     - The pairs of a packet take effect one by one, in io_clk order. A packet that lies wholly before the
-       points of the two rows above applies as a whole; a segment whose point falls inside a packet may use
-       some of its pairs and not the others.
+     - The segment is built as without the packet (DV bitstream format, section DIF blocks). The packet is
+       complete before the segment, so the segment is S and is decoded with the packet's decode enable.
+     - ``test=iface`` (two packets inside a segment, and a packet between the second and third video
+       blocks that turns the segment off), ``test=config``
+   * - Decode enable changed while input segments are in flight
+     - An input segment is decoded with the decode enable of every packet whose last byte is taken on port
+       A before the segment's last byte, and of no later packet. The order of the DIF blocks on port A
+       decides, with no lead and no window. A segment that the deframer drops takes no copy, and its
+       packets apply from the next segment that is committed. After ``core_rst_n`` the slot that the
+       decoder takes again is decoded with its own copy.
+     - ``test=config``, ``test=iface``, ``test=core_reset``
+   * - Encode settings changed while output segments are in flight
+     - An output segment whose segment header word is taken on port C 8 io_clk cycles or more after both
+       the last byte of S on port A and the last port B word of every input segment before S is encoded
+       with the packet's encode settings. An output segment whose first byte appears on port D before the
+       last byte of S is taken on port A is encoded with the settings in force before the packet. Any other
+       output segment is encoded with either of the two, whole, and which one is free. A port B held low
+       delays the switch, because the decoder takes S only once the segments before it are in FIFO B.
      - ``test=config``
+   * - Whether a packet takes effect as a whole
+     - Always. The decode enable and the encode settings of a packet switch at the same switch edge, and
+       every output segment is encoded with the encode enable, ``qno_min`` and ``sta_out`` of one
+       register state, never a mix of two packets or part of one.
+     - ``test=config``; configuration unit bench (``tests/unit/infra_cfg_tb.sv``)
+   * - Two packets close together
+     - Packets whose last bytes are taken before the last byte of the same segment apply together at its
+       switch edge, in port A order. A packet completed after the last byte of S waits for the next
+       segment, also when the decoder has not yet taken S. The encode settings of the earlier packet then
+       apply only to the output segments whose headers the expansion takes between the two switch edges,
+       which may be none.
+     - ``test=config``; configuration unit bench
    * - One register written twice
-     - Defined under Configuration: the later write wins.
+     - In one packet, or in two packets that apply at the same switch edge, the later write wins.
+     - ``test=config``
+   * - Packet that no video segment follows
+     - The packet waits in the registers, and neither half changes until a segment completed after it is
+       taken. Port C traffic alone never applies it.
      - ``test=config``
    * - Encode half disabled while port C carries a segment
      - Port C takes the segment's words as for any segment, and the expansion fills a bank that the refit
@@ -462,14 +516,21 @@ from a run).
        encoded segment, and errors in the segment's words are counted as usual.
      - ``test=config`` (one segment with encoding off)
    * - Configuration after ``core_rst_n`` alone
-     - The core copy returns to the reset values and then takes the io-side values again. The two
-       handshakes start together when the reset is released, and the copy is in place before the crossing
-       reset ends (in the closest case on the same core_clk edge), so before the decoder can take a slot or
-       the expansion read a word. No packet needs to be sent again.
-     - ``test=core_reset`` (decoding turned off before a core reset stays off)
-   * - Packet partly received when ``io_rst_n`` arrives
-     - Defined in Clocks, resets and modes, section Resets: the registers restart.
-     - ``test=io_reset``
+     - Unchanged (Configuration, table Configuration after a reset). ``core_rst_n`` reaches neither the
+       registers nor the slot copies nor the encode settings of the core, which only ``io_rst_n`` resets,
+       through a synchronizer on core_clk. A packet on port A during the reset is received whole. No packet
+       needs to be sent again.
+     - ``test=core_reset`` (decoding turned off before a core reset stays off), ``test=config``
+   * - Packet partly received or not yet applied when ``io_rst_n`` arrives
+     - Lost. The registers and the encode settings of the core return to the reset values. A committed slot
+       that the decoder takes before the crossing reset reaches core_clk is decoded with its own copy, but
+       its encode settings are not applied.
+     - ``test=io_reset``, ``test=config``
+   * - Packet partly received or not yet applied at the BIST hold
+     - A packet cut by the hold changes nothing, and the rest of its DIF block is not read as a packet. A
+       complete packet that has not reached a switch edge stays in the registers and applies from the
+       first segment completed after the hold.
+     - ``test=config``
 
 Port C words
 ~~~~~~~~~~~~
@@ -767,10 +828,6 @@ stop on the start edge, so these outcomes are recorded as they are:
   reset. A core reset is a recovery step, and the deck sends again what it still needs.
 * An io reset loses the output segment whose slot commit falls inside the crossing reset, besides the
   segment that port D was sending.
-* The configuration registers have no atomic update and no fixed sampling edge: the decode enable is
-  taken when the decoder takes a slot and the encode settings when the expansion takes a segment header
-  from FIFO C. The rules above give the lead that makes a change definite; inside the window the order is
-  free.
 * With io_clk running (a stopped io_clk is outside this specification), port D takes a committed output
   slot as soon as it holds no other, so it finds both output slots committed only when the crossing reset
   or ``io_rst_n`` keeps it from taking one across the second commit (from reading ``slot_xfer``). A train of
