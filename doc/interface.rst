@@ -499,7 +499,7 @@ the decoder takes.
    * - Two packets close together
      - Packets whose last bytes are taken before the last byte of the same segment apply together at its
        switch edge, in port A order. A packet completed after the last byte of S waits for the next
-       segment, also when the decoder has not yet taken S. The encode settings of the earlier packet then
+       segment. The encode settings of the earlier packet then
        apply only to the output segments whose headers the expansion takes between the two switch edges,
        which may be none.
      - ``test=config``; configuration unit bench
@@ -520,7 +520,9 @@ the decoder takes.
        registers nor the slot copies nor the encode settings of the core, which only ``io_rst_n`` resets,
        through a synchronizer on core_clk. A packet on port A during the reset is received whole. No packet
        needs to be sent again.
-     - ``test=core_reset`` (decoding turned off before a core reset stays off), ``test=config``
+     - ``test=core_reset`` (a packet that turns decoding off while the decoder holds a segment across a
+       core reset: that segment is decoded again with its own copy, and the segments after the packet are
+       not decoded), ``test=config``
    * - Packet partly received or not yet applied when ``io_rst_n`` arrives
      - Lost. The registers and the encode settings of the core return to the reset values. A committed slot
        that the decoder takes before the crossing reset reaches core_clk is decoded with its own copy, but

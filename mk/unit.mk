@@ -49,6 +49,7 @@ unit-bad:
 	! $(UNIT_RUN) --runs $(UNIT_BAD)/runs.txt --out $(UNIT_OUT)/bad/runs > $(UNIT_OUT)/bad/runs.log 2>&1
 	grep "^FAIL encfront_wrong_events: ERROR" $(UNIT_OUT)/bad/runs.log
 	grep "^FAIL infra_cfg_marked: passes, but the list marks it a miss" $(UNIT_OUT)/bad/runs.log
+	grep "^FAIL infra_cfg_no_release: ERROR" $(UNIT_OUT)/bad/runs.log
 	for run in $(UNIT_BAD_EXPECTATIONS); do grep "^FAIL $$run: FAIL " $(UNIT_OUT)/bad/runs.log || exit 1; done
 	! $(UNIT_RUN) --kills '$(UNIT_BAD)/comment_only/kill.txt' --out $(UNIT_OUT)/bad/kills > $(UNIT_OUT)/bad/kills.log 2>&1
 	grep "^FAIL comment_only: mutant not killed" $(UNIT_OUT)/bad/kills.log

@@ -1,6 +1,7 @@
 module cfg_sync (
   input  wire        io_clk,
-  input  wire        io_rst_n,
+  input  wire        io_commit,
+  input  wire        io_commit_slot,
   input  wire        io_decode_enable,
   input  wire        io_encode_enable,
   input  wire  [3:0] io_qno_min,
@@ -8,72 +9,58 @@ module cfg_sync (
 
   input  wire        core_clk,
   input  wire        core_rst_n,
-  input  wire        decode_boundary,
-  output logic       cfg_decode_en,
-  output wire        cfg_encode_en,
-  output wire  [3:0] cfg_qno_min,
-  output wire  [3:0] cfg_sta_out
+  input  wire        core_keep_rst_n,
+  input  wire        core_xrst,
+  input  wire        slot_valid,
+  input  wire        slot,
+  output wire        cfg_decode_en,
+  output logic       cfg_encode_en,
+  output logic [3:0] cfg_qno_min,
+  output logic [3:0] cfg_sta_out
 );
 
-  logic       request;
-  logic       request_io;
-  logic       ack;
-  logic       ack_core;
-  logic [9:0] held;
-  logic [9:0] pending;
+  logic [9:0] slot_config [2];
+  logic [9:0] held_config;
+  logic       slot_seen;
+  logic       slot_taken;
 
-  // io side holds a copy while it acknowledges
-  cdc_sync u_sync_request (
-    .clk(io_clk),
-    .rst_n(io_rst_n),
-    .data_in(request),
-    .data_out(request_io)
-  );
+  // Each input slot takes the registers at its commit and keeps them until it is committed again, which
+  // the slot hand-over allows only after the decoder has released it. They have no reset, so a slot that
+  // the decoder takes during an io reset keeps its own copy; the core reads a copy only while it holds
+  // the slot.
+  always_ff @(posedge io_clk) begin
+    if (io_commit) begin
+      slot_config[io_commit_slot] <= {io_sta_out, io_qno_min, io_encode_enable, io_decode_enable};
+    end
+  end
 
-  always_ff @(posedge io_clk or negedge io_rst_n) begin
-    if (!io_rst_n) begin
-      ack <= 1'b0;
-      held <= 10'b00_0000_0011;
+  assign held_config = slot_config[slot];
+  assign cfg_decode_en = held_config[0];
+
+  // first cycle in which the decoder holds a slot
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      slot_seen <= 1'b0;
     end else begin
-      ack <= request_io;
-      if (request_io && !ack) begin
-        held <= {io_sta_out, io_qno_min, io_encode_enable, io_decode_enable};
-      end
+      slot_seen <= slot_valid;
     end
   end
 
-  // core side refreshes its pending copy continuously
-  cdc_sync u_sync_ack (
-    .clk(core_clk),
-    .rst_n(core_rst_n),
-    .data_in(ack),
-    .data_out(ack_core)
-  );
+  // A slot taken as an io reset reaches core_clk is not applied: the crossing reset that the io reset
+  // raises is up by the load edge, or the keep reset still holds the settings.
+  assign slot_taken = slot_valid && !slot_seen && !core_xrst;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      request <= 1'b0;
-      pending <= 10'b00_0000_0011;
-    end else if (request && ack_core) begin
-      request <= 1'b0;
-      pending <= held;
-    end else if (!request && !ack_core) begin
-      request <= 1'b1;
+  // encode settings of the core, which a core reset and the BIST hold leave alone
+  always_ff @(posedge core_clk or negedge core_keep_rst_n) begin
+    if (!core_keep_rst_n) begin
+      cfg_encode_en <= 1'b1;
+      cfg_qno_min <= 4'd0;
+      cfg_sta_out <= 4'd0;
+    end else if (slot_taken) begin
+      cfg_encode_en <= held_config[1];
+      cfg_qno_min <= held_config[5:2];
+      cfg_sta_out <= held_config[9:6];
     end
   end
-
-  // the decoder's setting changes only between its segments; the encode settings are taken
-  // by the coefficient store at each port C segment header
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      cfg_decode_en <= 1'b1;
-    end else if (decode_boundary) begin
-      cfg_decode_en <= pending[0];
-    end
-  end
-
-  assign cfg_encode_en = pending[1];
-  assign cfg_qno_min = pending[5:2];
-  assign cfg_sta_out = pending[9:6];
 
 endmodule

@@ -11,9 +11,11 @@ module deframer (
   input  logic        prod_ready,
   input  logic        prod_slot,
   output logic        prod_commit,
+  output logic        cfg_open,
   output logic        cfg_wr_en,
   output logic [7:0]  cfg_wr_addr,
   output logic [7:0]  cfg_wr_data,
+  output logic        cfg_release,
   output logic        err
 );
 
@@ -219,12 +221,17 @@ module deframer (
     end
   end
 
+  // a packet opens at its count byte and is released whole after its last byte
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      cfg_open <= 1'b0;
+      cfg_release <= 1'b0;
       cfg_wr_en <= 1'b0;
       cfg_wr_addr <= 8'd0;
       cfg_wr_data <= 8'd0;
     end else begin
+      cfg_open <= byte_valid & config_block & (byte_index == 7'd3);
+      cfg_release <= byte_valid & config_block & (byte_index == 7'd79);
       cfg_wr_en <= 1'b0;
       if (pair_byte & odd_byte & (pair_index < pair_count)) begin
         cfg_wr_en <= 1'b1;

@@ -423,9 +423,11 @@ module dvt_core #(
   wire       seg_in_prod_ready;
   wire       seg_in_prod_slot;
   wire       seg_in_prod_commit;
+  wire       cfg_open;
   wire       cfg_wr_en;
   wire [7:0] cfg_wr_addr;
   wire [7:0] cfg_wr_data;
+  wire       cfg_release;
   wire       port_a_err;
 
   port_a_rx u_port_a_rx (
@@ -453,9 +455,11 @@ module dvt_core #(
     .prod_ready(seg_in_prod_ready),
     .prod_slot(seg_in_prod_slot),
     .prod_commit(seg_in_prod_commit),
+    .cfg_open(cfg_open),
     .cfg_wr_en(cfg_wr_en),
     .cfg_wr_addr(cfg_wr_addr),
     .cfg_wr_data(cfg_wr_data),
+    .cfg_release(cfg_release),
     .err(port_a_err)
   );
 
@@ -463,7 +467,6 @@ module dvt_core #(
   wire       io_encode_enable;
   wire [3:0] io_qno_min;
   wire [3:0] io_sta_out;
-  wire       decode_boundary;
   wire       cfg_decode_en;
   wire       cfg_encode_en;
   wire [3:0] cfg_qno_min;
@@ -472,29 +475,15 @@ module dvt_core #(
   cfg_regs u_cfg_regs (
     .clk(io_clk),
     .rst_n(io_rst_sync_n),
+    .cfg_open(cfg_open),
     .cfg_wr_en(cfg_wr_en),
     .cfg_wr_addr(cfg_wr_addr),
     .cfg_wr_data(cfg_wr_data),
+    .cfg_release(cfg_release),
     .decode_enable(io_decode_enable),
     .encode_enable(io_encode_enable),
     .qno_min(io_qno_min),
     .sta_out(io_sta_out)
-  );
-
-  cfg_sync u_cfg_sync (
-    .io_clk(io_clk),
-    .io_rst_n(io_datapath_rst_n),
-    .io_decode_enable(io_decode_enable),
-    .io_encode_enable(io_encode_enable),
-    .io_qno_min(io_qno_min),
-    .io_sta_out(io_sta_out),
-    .core_clk(core_clk),
-    .core_rst_n(core_datapath_rst_n),
-    .decode_boundary(decode_boundary),
-    .cfg_decode_en(cfg_decode_en),
-    .cfg_encode_en(cfg_encode_en),
-    .cfg_qno_min(cfg_qno_min),
-    .cfg_sta_out(cfg_sta_out)
   );
 
   // input segment slots
@@ -527,8 +516,37 @@ module dvt_core #(
     .cons_release(seg_in_cons_release)
   );
 
-  // a new decode setting is taken while the decoder holds no slot
-  assign decode_boundary = !seg_in_cons_valid;
+  // the io pad reset on core_clk, for the encode settings that a core reset and the BIST hold keep
+  wire io_keep_core_rst_n;
+
+  rst_sync u_io_keep_core_rst_sync (
+    .clk(core_clk),
+    .rst_in_n(io_rst_sync_n),
+    .hold(1'b0),
+    .test_mode(test_mode),
+    .rst_out_n(io_keep_core_rst_n)
+  );
+
+  // each input slot carries the configuration from its commit to the decoder's take
+  cfg_sync u_cfg_sync (
+    .io_clk(io_clk),
+    .io_commit(seg_in_prod_commit && seg_in_prod_ready),
+    .io_commit_slot(seg_in_prod_slot),
+    .io_decode_enable(io_decode_enable),
+    .io_encode_enable(io_encode_enable),
+    .io_qno_min(io_qno_min),
+    .io_sta_out(io_sta_out),
+    .core_clk(core_clk),
+    .core_rst_n(core_datapath_rst_n),
+    .core_keep_rst_n(io_keep_core_rst_n),
+    .core_xrst(core_xrst),
+    .slot_valid(seg_in_cons_valid),
+    .slot(seg_in_cons_slot),
+    .cfg_decode_en(cfg_decode_en),
+    .cfg_encode_en(cfg_encode_en),
+    .cfg_qno_min(cfg_qno_min),
+    .cfg_sta_out(cfg_sta_out)
+  );
 
   // decoder and port B
   wire        fifo_b_wr_en;

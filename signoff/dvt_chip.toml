@@ -89,8 +89,8 @@ reason = "segment slot hand-over flags, each held until the other side answers; 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_tap.cmd_req", "u_core.u_tap.status_req", "u_core.u_status_regs.cmd_ack", "u_core.u_status_regs.status_ack", "u_core.u_status_regs.port_a_toggle", "u_core.u_status_regs.parity_toggle", "u_core.u_cfg_sync.request", "u_core.u_cfg_sync.ack"]
-reason = "request and acknowledge levels and event toggles of the TAP, status and configuration handshakes"
+from = ["u_core.u_tap.cmd_req", "u_core.u_tap.status_req", "u_core.u_status_regs.cmd_ack", "u_core.u_status_regs.status_ack", "u_core.u_status_regs.port_a_toggle", "u_core.u_status_regs.parity_toggle"]
+reason = "request and acknowledge levels and event toggles of the TAP and status handshakes"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -104,8 +104,13 @@ reason = "select and enables of the glitch-free memory clock muxes; each half wa
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_status_regs.status_data", "u_core.u_tap.cmd_start", "u_core.u_tap.cmd_stop", "u_core.u_cfg_sync.held"]
+from = ["u_core.u_status_regs.status_data", "u_core.u_tap.cmd_start", "u_core.u_tap.cmd_stop"]
 reason = "words held stable from request to acknowledge of their handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_cfg_sync.slot_config"]
+reason = "each input slot's copy of the configuration is written at the slot's commit, with its filled flag, and read on core_clk only while the decoder holds the slot, so it is stable from before the flag has crossed until the slot is released"
 
 [[crossing]]
 scheme = "static"
@@ -136,10 +141,23 @@ modes = ["shift", "capture"]
 reason = "in test mode the pad reset drives the kept release flags through the synchronizer's bypass mux, and the tester holds it during shift and capture"
 
 [[crossing]]
+scheme = "other"
+from = ["io_rst_n"]
+to = ["u_core.u_io_keep_core_rst_sync.release_stage1", "u_core.u_io_keep_core_rst_sync.release_stage2", "u_core.u_cfg_sync.cfg_encode_en", "u_core.u_cfg_sync.cfg_qno_min", "u_core.u_cfg_sync.cfg_sta_out"]
+modes = ["shift", "capture"]
+reason = "in test mode the pad reset drives the core's encode settings through the synchronizer's bypass mux, and the tester holds it during shift and capture"
+
+[[crossing]]
 scheme = "reset"
 from = ["u_core.u_rst_ctrl.u_io_datapath_rst_sync.release_stage2"]
 modes = ["func", "mbist", "jtag"]
 reason = "the io datapath reset reaches core_clk only through the two stages of its own synchronizer there, which reset the input slots' kept release flags"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_rst_ctrl.u_io_rst_sync.release_stage2"]
+modes = ["func", "mbist", "jtag"]
+reason = "the io pad reset reaches core_clk only through the two stages of its own synchronizer there, which reset the core's encode settings"
 
 [[crossing]]
 scheme = "reset"
@@ -169,8 +187,8 @@ built = "build/views/tap/*.svf"
 committed = "doc/pins.csv"
 built = "build/views/pins.csv"
 
-# the changed rules' outcomes of release 1.0, the output slot-order mutant and release 1.1's decoder, each planted
-# in a copy; the chip bench must fail on each
+# the changed rules' outcomes of release 1.0, the output slot-order mutant, release 1.1's decoder and release 2.0's
+# pair-by-pair configuration, each planted in a copy; the chip bench must fail on each
 [[fault]]
 patch = "tests/faults/io_enable_reset.patch"
 fails = "bench"
@@ -185,4 +203,8 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/decoder_overrun_1_1.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/config_pairwise.patch"
 fails = "bench"

@@ -5,6 +5,8 @@ rtl/slot_xfer.sv
 rtl/async_fifo.sv
 rtl/port_a_rx.sv
 rtl/deframer.sv
+rtl/cfg_regs.sv
+rtl/cfg_sync.sv
 rtl/clk_gate.sv
 rtl/vld_space.sv
 rtl/vld_table.sv

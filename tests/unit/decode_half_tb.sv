@@ -28,9 +28,19 @@ module decode_half_tb;
   logic        prod_ready;
   logic        prod_slot;
   logic        prod_commit;
+  logic        cfg_open;
   logic        cfg_wr_en;
   logic [7:0]  cfg_wr_addr;
   logic [7:0]  cfg_wr_data;
+  logic        cfg_release;
+  logic        io_decode_enable;
+  logic        io_encode_enable;
+  logic [3:0]  io_qno_min;
+  logic [3:0]  io_sta_out;
+  logic        cfg_decode_en;
+  logic        cfg_encode_en;
+  logic [3:0]  cfg_qno_min;
+  logic [3:0]  cfg_sta_out;
   logic        deframer_err;
   logic        cons_valid;
   logic        cons_slot;
@@ -51,7 +61,6 @@ module decode_half_tb;
   logic [7:0]  mem_rd_addr;
   logic [15:0] mem_rd_data;
   logic        vld_err;
-  logic [7:0]  ctrl;
 
   logic [15:0] seg_memory [512];
   logic [15:0] fifo_memory [256];
@@ -113,10 +122,47 @@ module decode_half_tb;
     .prod_ready(prod_ready),
     .prod_slot(prod_slot),
     .prod_commit(prod_commit),
+    .cfg_open(cfg_open),
     .cfg_wr_en(cfg_wr_en),
     .cfg_wr_addr(cfg_wr_addr),
     .cfg_wr_data(cfg_wr_data),
+    .cfg_release(cfg_release),
     .err(deframer_err)
+  );
+
+  cfg_regs u_cfg_regs (
+    .clk(io_clk),
+    .rst_n(io_rst_n),
+    .cfg_open(cfg_open),
+    .cfg_wr_en(cfg_wr_en),
+    .cfg_wr_addr(cfg_wr_addr),
+    .cfg_wr_data(cfg_wr_data),
+    .cfg_release(cfg_release),
+    .decode_enable(io_decode_enable),
+    .encode_enable(io_encode_enable),
+    .qno_min(io_qno_min),
+    .sta_out(io_sta_out)
+  );
+
+  // the decode enable rides with each slot from its commit
+  cfg_sync u_cfg_sync (
+    .io_clk(io_clk),
+    .io_commit(prod_commit && prod_ready),
+    .io_commit_slot(prod_slot),
+    .io_decode_enable(io_decode_enable),
+    .io_encode_enable(io_encode_enable),
+    .io_qno_min(io_qno_min),
+    .io_sta_out(io_sta_out),
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .core_keep_rst_n(io_rst_n),
+    .core_xrst(core_xrst),
+    .slot_valid(cons_valid),
+    .slot(cons_slot),
+    .cfg_decode_en(cfg_decode_en),
+    .cfg_encode_en(cfg_encode_en),
+    .cfg_qno_min(cfg_qno_min),
+    .cfg_sta_out(cfg_sta_out)
   );
 
   slot_xfer u_slot_xfer (
@@ -147,7 +193,7 @@ module decode_half_tb;
     .fifo_wr_en(fifo_wr_en),
     .fifo_wr_data(fifo_wr_data),
     .fifo_wr_full(fifo_wr_full),
-    .cfg_decode_en(ctrl[0]),
+    .cfg_decode_en(cfg_decode_en),
     .test_mode(1'b0),
     .err(vld_err)
   );
@@ -220,15 +266,6 @@ module decode_half_tb;
   always_ff @(posedge io_clk) begin
     fifo_read_0 <= mem_rd_en ? fifo_memory[mem_rd_addr] : 16'hxxxx;
     mem_rd_data <= fifo_read_0;
-  end
-
-  // configuration register ctrl
-  always_ff @(posedge io_clk or negedge io_rst_n) begin
-    if (!io_rst_n) begin
-      ctrl <= 8'h03;
-    end else if (cfg_wr_en && cfg_wr_addr == 8'h00) begin
-      ctrl <= cfg_wr_data;
-    end
   end
 
   // port a source

@@ -184,18 +184,30 @@ module infra_bist_tb;
 
   logic [7:0] cfg_data;
 
+  // a packet of one pair, then the take of a slot that carries the registers, both forced
   task automatic write_qno_min(input logic [3:0] qno_min);
     cfg_data = {4'd0, qno_min};
     @(negedge io_clk);
     force dut.u_core.cfg_wr_en = 1'b1;
     force dut.u_core.cfg_wr_addr = 8'h01;
     force dut.u_core.cfg_wr_data = cfg_data;
+    force dut.u_core.cfg_release = 1'b1;
     @(negedge io_clk);
     release dut.u_core.cfg_wr_en;
     release dut.u_core.cfg_wr_addr;
     release dut.u_core.cfg_wr_data;
+    release dut.u_core.cfg_release;
     #(1us);
-    if (dut.u_core.cfg_qno_min != qno_min) fail("core copy of the configuration did not follow a write");
+    if (dut.u_core.io_qno_min != qno_min) fail("configuration registers did not take a packet");
+    if (dut.u_core.cfg_qno_min == qno_min && qno_min != 4'd0) fail("core copy of the configuration changed with no slot taken");
+    @(negedge core_clk);
+    force dut.u_core.u_cfg_sync.held_config = {dut.u_core.io_sta_out, dut.u_core.io_qno_min, dut.u_core.io_encode_enable,
+                                               dut.u_core.io_decode_enable};
+    force dut.u_core.u_cfg_sync.slot_taken = 1'b1;
+    @(negedge core_clk);
+    release dut.u_core.u_cfg_sync.held_config;
+    release dut.u_core.u_cfg_sync.slot_taken;
+    if (dut.u_core.cfg_qno_min != qno_min) fail("core copy of the configuration did not follow a slot take");
   endtask
 
   // a stop forced into the controller in the given state; counts core_clk edges until busy falls
@@ -307,7 +319,7 @@ module infra_bist_tb;
     wait (dut.u_core.u_mbist.state == 3);
     if (io_datapath_rst_n || core_datapath_rst_n) fail("a datapath out of reset in the march");
     if (gate_closes < 4) fail("the muxes did not leave io_clk");
-    if (dut.u_core.cfg_qno_min != 4'd0) fail("core copy of the configuration not reset in the run");
+    if (dut.u_core.cfg_qno_min != 4'd9) fail("core copy of the configuration lost in the run");
     if (dut.u_core.io_qno_min != 4'd9) fail("io configuration lost in the run");
 
     // io_rst_n pulses in the run disturb nothing
