@@ -533,3 +533,48 @@ memories whose use changed, and a reset of each domain alone in mid-segment.
      - The floorplan sets the height from the netlist at RTL freeze (Floorplan and power); the 31,000-cell
        outline stays a development case only.
      - ``make outline`` on the revision 2 netlist (run record Release 2.0 outline, section Revision 2 outline)
+
+Atomic configuration update
+---------------------------
+
+The changed Interface chapter (section Configuration and the configuration rows of Where requests meet)
+and the units ``deframer``, ``cfg_regs`` and ``cfg_sync`` were reviewed against the rule that a
+configuration packet takes effect as a whole at one segment boundary, for the decode and encode settings
+together. Each case below fails on release 2.0's update, which ``tests/faults/config_pairwise.patch``
+plants in a copy of the changed RTL, in the configuration unit bench (``infra_cfg``, 12 of 56 checks
+fail on the patched copy).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R21-1
+     - The pairs of a packet took effect one by one, and the core refreshed its copy of the registers
+       continuously, so a segment header taken while a packet crossed was encoded with part of the packet.
+       On the patched copy the registers read 0x01C after two pairs of a packet that ends at 0x2DC.
+     - high
+     - ``cfg_regs`` stages the pairs and releases the whole packet after its last byte.
+     - ``infra_cfg`` (between the pairs of a packet); chip bench ``test=config`` and the fault
+       ``config_pairwise`` of sign-off, whose checks of this rule are not written yet
+   * - R21-2
+     - The decode enable was taken when the decoder took a slot and the encode settings whenever the
+       expansion took a header, so the two halves of one packet switched at unrelated points, and encode
+       settings changed with no input segment after the packet. On the patched copy a packet that no slot
+       follows sets the core's settings to encode 0, qno_min 7 and sta_out 11, and a packet completed
+       after a slot's commit reaches that slot.
+     - high
+     - Each input slot takes a copy of the registers at its commit. The decoder reads the copy of the slot
+       it holds, and the core's encode settings load from it when the decoder takes the slot.
+     - ``infra_cfg`` (a packet that no slot follows, two packets close together); chip bench
+       ``test=config`` (not written yet)
+   * - R21-3
+     - The registers kept the pairs of a packet that the BIST hold cut, so part of that packet applied
+       after the hold. On the patched copy the registers read 0x166 after the hold instead of 0x392.
+     - medium
+     - A packet starts from the released registers at its count byte, so a cut packet is never released.
+     - ``infra_cfg`` (a packet cut by the BIST hold)
