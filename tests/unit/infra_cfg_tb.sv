@@ -35,6 +35,7 @@ module infra_cfg_tb;
 
   int         errors = 0;
   int         checks = 0;
+  int         window_takes = 0;
   bit         bad_release;
 
   typedef logic [7:0] pair_t [2];
@@ -322,6 +323,7 @@ module infra_cfg_tb;
           if (!core_xrst) begin
             slot_valid = 1'b1;
             slot = 1'b0;
+            window_takes++;
           end
         end
       join
@@ -338,7 +340,10 @@ module infra_cfg_tb;
       release_slot();
     end
 
-    if (errors == 0) $display("PASS infra_cfg_tb (%0d checks)", checks);
+    // the sweep must reach takes inside the window as well as after it
+    if (window_takes == 0 || window_takes == 8) fail($sformatf("%0d of 8 io resets met a take", window_takes));
+
+    if (errors == 0) $display("PASS infra_cfg_tb (%0d checks, %0d io resets with a take)", checks, window_takes);
     else $display("FAIL infra_cfg_tb: %0d errors in %0d checks", errors, checks);
     $finish;
   end
