@@ -200,8 +200,8 @@ with the parity bit in bit 16. Port D files hold 9-bit values with pd_sob in
 bit 8. Each case starts from reset, so every port B file begins with the
 abort word (0x1C000 with its parity bit). The configuration case sends
 ``config_pa.hex`` first, and starts port C only after port A has finished and
-port B is empty, because the encode half uses the registers that port A
-left. Its port A stream has 30 audio blocks after each configuration packet,
+port B is empty, because the encode half uses the settings that the last
+input segment carried. Its port A stream has 30 audio blocks after each configuration packet,
 so that the segments before the packet have left the core before the next
 segment arrives.
 
