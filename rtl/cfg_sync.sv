@@ -24,10 +24,9 @@ module cfg_sync (
   logic       slot_seen;
   logic       slot_taken;
 
-  // Each input slot takes the registers at its commit and keeps them until it is committed again, which
-  // the slot hand-over allows only after the decoder has released it. They have no reset, so a slot that
-  // the decoder takes during an io reset keeps its own copy; the core reads a copy only while it holds
-  // the slot.
+  // each input slot keeps the registers of its commit until it is committed again, which the slot
+  // hand-over allows only after the decoder has released it. The copies have no reset, so a slot that the
+  // decoder takes during an io reset keeps its own, and the core reads one only while it holds the slot.
   always_ff @(posedge io_clk) begin
     if (io_commit) begin
       slot_config[io_commit_slot] <= {io_sta_out, io_qno_min, io_encode_enable, io_decode_enable};
@@ -46,8 +45,8 @@ module cfg_sync (
     end
   end
 
-  // A slot taken as an io reset reaches core_clk is not applied: the crossing reset that the io reset
-  // raises is up by the load edge, or the keep reset still holds the settings.
+  // a slot taken as an io reset reaches core_clk is not applied: the crossing reset of the io reset is up
+  // by the load edge, or the keep reset still holds the settings.
   assign slot_taken = slot_valid && !slot_seen && !core_xrst;
 
   // encode settings of the core, which a core reset and the BIST hold leave alone
