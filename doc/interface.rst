@@ -499,9 +499,8 @@ the decoder takes.
    * - Two packets close together
      - Packets whose last bytes are taken before the last byte of the same segment apply together at its
        switch edge, in port A order. A packet completed after the last byte of S waits for the next
-       segment. The encode settings of the earlier packet then
-       apply only to the output segments whose headers the expansion takes between the two switch edges,
-       which may be none.
+       segment. The encode settings of the earlier packet then apply only to the output segments whose
+       headers the expansion takes between the two switch edges, which may be none.
      - ``test=config``; configuration unit bench
    * - One register written twice
      - In one packet, or in two packets that apply at the same switch edge, the later write wins.
@@ -517,9 +516,8 @@ the decoder takes.
      - ``test=config`` (one segment with encoding off)
    * - Configuration after ``core_rst_n`` alone
      - Unchanged (Configuration, table Configuration after a reset). ``core_rst_n`` reaches neither the
-       registers nor the slot copies nor the encode settings of the core, which only ``io_rst_n`` resets,
-       through a synchronizer on core_clk. A packet on port A during the reset is received whole. No packet
-       needs to be sent again.
+       registers nor the slot copies nor the encode settings of the core. A packet on port A during the
+       reset is received whole. No packet needs to be sent again.
      - ``test=core_reset`` (a packet that turns decoding off while the decoder holds a segment across a
        core reset: that segment is decoded again with its own copy, and the segments after the packet are
        not decoded), ``test=config``
