@@ -482,7 +482,9 @@ the decoder takes.
        decides, with no lead and no window. A segment that the deframer drops takes no copy, and its
        packets apply from the next segment that is committed. After ``core_rst_n`` the slot that the
        decoder takes again is decoded with its own copy.
-     - ``test=config``, ``test=iface``, ``test=core_reset``
+     - ``test=config``, ``test=iface``, ``test=core_reset``; decode-half unit run
+       ``decode_half_config_atomic`` (packets before a segment's fifth video block, right after its last,
+       two before one segment, and one with N = 39)
    * - Encode settings changed while output segments are in flight
      - An output segment whose segment header word is taken on port C 8 io_clk cycles or more after both
        the last byte of S on port A and the last port B word of every input segment before S is encoded
