@@ -114,9 +114,9 @@ module infra_cfg_tb;
     return result;
   endfunction
 
-  // The pulses come as the deframer sends them, one io_clk cycle a byte: the open after byte 3, a write
-  // after each value byte and the release after byte 79. The packet stops after cut_after bytes when
-  // that is below 80, as a packet that the BIST hold cuts.
+  // pulses as the deframer sends them, one io_clk cycle a byte: the open after byte 3, a write after each
+  // value byte and the release after byte 79. A cut_after below 80 stops the packet there, as the BIST
+  // hold would.
   task automatic send_packet(input pair_t pairs[$], input int cut_after = 80);
     for (int index = 0; index < 80 && index < cut_after; index++) begin
       @(posedge io_clk);
@@ -204,7 +204,7 @@ module infra_cfg_tb;
       @(posedge io_clk);
   endtask
 
-  // a packet that turns decoding off in a slot, then applies its encode settings at the take
+  // a packet, then the commit of a slot and its take
   task automatic apply(input logic which, input pair_t pairs[$]);
     send_packet(pairs);
     commit_slot_now(which);
