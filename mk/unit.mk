@@ -49,6 +49,7 @@ unit-bad:
 	! $(UNIT_RUN) --runs $(UNIT_BAD)/runs.txt --out $(UNIT_OUT)/bad/runs > $(UNIT_OUT)/bad/runs.log 2>&1
 	grep "^FAIL encfront_wrong_events: ERROR" $(UNIT_OUT)/bad/runs.log
 	grep "^FAIL infra_cfg_marked: passes, but the list marks it a miss" $(UNIT_OUT)/bad/runs.log
+	grep "^FAIL infra_cfg_no_release: ERROR" $(UNIT_OUT)/bad/runs.log
 	for run in $(UNIT_BAD_EXPECTATIONS); do grep "^FAIL $$run: FAIL " $(UNIT_OUT)/bad/runs.log || exit 1; done
 	grep "^FAIL infra_bist_mask_expect_good: .*u_seg_out A bit 9 (lane 1) stuck enabled: status 000000000100010, expected good" \
 	  $(UNIT_OUT)/bad/runs.log
