@@ -135,7 +135,8 @@ macroblocks with STA and QNO as received, each with six blocks of a DC word, AC 
 abort word is sent for it and nothing is concealed. The AC words follow from the decoding rules of DV
 bitstream format, section Three-pass distribution, applied to the bits as they stand. No AC word places
 a coefficient beyond scan position 63, so port C words made from them are never void for that reason.
-The decoder counts what it finds in bits 23:16 of ERR_COUNT and nowhere else. Port D carries nothing of
+The decoder counts the blocks that such a segment leaves unended in bits 23:16 of ERR_COUNT (What counts
+as one event, under Where requests meet) and reports nothing else. Port D carries nothing of
 a corrupt input segment itself, only the encoding of what the format processor returns on port C.
 
 .. list-table::
@@ -641,9 +642,19 @@ Test access port and BIST
        coefficient beyond position 63), and one for each reserved word outside a segment; words that port
        C discards after a reset or a parity error count nothing. Bits 31:24: one for each dropped video
        block and one for a packet with N above 38; a block that ends the open segment and is itself dropped
-       counts two. Bits 23:16: errors found by the decoder, as it counts them; the count for a given
-       input is not specified (the errors vector leaves it out).
-     - ``test=errors`` (bits 23:16 masked), ``test=iface``
+       counts two. Bits 23:16: two for each block of a decoded segment that has not ended when the
+       segment's bits run out (Run/level words, the third row of the corrupt bits table), one when the
+       decoder's third pass leaves the block unended and one when the decoder writes the block's EOB word.
+       Every such block counts, with no limit for a segment, so a dropout segment whose AC bits are all zero
+       counts 60. A code beyond scan position 63, a code word that the encoder never writes, the DC, STA and
+       QNO fields and a segment that is not decoded count nothing. The count follows from the input bits
+       alone, whatever the traffic on the other ports. ``io_rst_n`` alone does not stop the decoder, so the
+       segment that it holds counts in full, also during the crossing reset, although its words are
+       dropped. A segment that ``core_rst_n`` or the BIST hold cuts in the decoder may have counted the
+       events of its third pass.
+     - ``test=errors`` (all 32 bits after 18 input segments, three of them with 34 unended blocks, then four
+       dropout segments that saturate bits 23:16; ``+bad_decoder_count``), ``test=iface``; the count under
+       ``io_rst_n`` and a cut segment are read from the RTL
    * - Other TAP activity during traffic
      - No TAP activity other than a BIST_CTRL command that starts a run changes a data port, FIFO, slot or
        counter. jtag_tck may stop at any point.
@@ -767,6 +778,9 @@ stop on the start edge, so these outcomes are recorded as they are:
   reset. A core reset is a recovery step, and the deck sends again what it still needs.
 * An io reset loses the output segment whose slot commit falls inside the crossing reset, besides the
   segment that port D was sending.
+* The decoder counts every block that a corrupt segment leaves unended twice in bits 23:16 of ERR_COUNT, once in
+  its third pass and once as it writes the block's EOB word, so a dropout segment counts 60 and five of them
+  saturate the counter.
 * The configuration registers have no atomic update and no fixed sampling edge: the decode enable is
   taken when the decoder takes a slot and the encode settings when the expansion takes a segment header
   from FIFO C. The rules above give the lead that makes a change definite; inside the window the order is

@@ -122,12 +122,14 @@ Bit 0 is shifted out first.
    * - 15:8
      - Malformed words on port C.
    * - 23:16
-     - Errors found by the variable-length decoder.
+     - Blocks of corrupt segments that the variable-length decoder leaves unended, two events a block
+       (Interface, section Where requests meet).
    * - 31:24
      - Bad blocks on port A.
 
 Each counter saturates at 255 and is cleared by ``core_rst_n``. Events that arrive while a crossing reset
-is in progress after ``core_rst_n`` or ``io_rst_n`` are not counted.
+is in progress after ``core_rst_n`` or ``io_rst_n`` are not counted, except the decoder's: ``io_rst_n`` does
+not stop the decoder, and what it finds in the segment that it holds is counted.
 
 Crossings to core_clk
 ---------------------

@@ -26,7 +26,8 @@ BENCH_RULES_BAD := \
   core_reset:bad_resume_again:cut.on.port.C.by.a.reset.and.resumed \
   core_reset:bad_resume_count:after.the.rest.of.a.cut.port.C.segment \
   io_reset:bad_resume_header:the.next.after.the.rest.of.a.cut.segment \
-  io_reset:bad_overlap_first:first.segment.after.the.abort.word
+  io_reset:bad_overlap_first:first.segment.after.the.abort.word \
+  errors:bad_decoder_count:ERR_COUNT.reads.11440502,.expected.11430502
 
 .PHONY: bench-rules bench-rules-bad
 

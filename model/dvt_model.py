@@ -114,6 +114,24 @@ def segment_words(dseq, segment, payloads):
     return words
 
 
+def segment_decoder_errors(payloads):
+    """Decoder events of one decoded segment: two for each block that its bits leave unended."""
+    decoded = dv_bits.decode_segment(payloads)
+    return 2 * sum(not block.ended for sta, qno, blocks in decoded for block in blocks)
+
+
+def error_counts(data=b"", values=(), config=None):
+    """ERR_COUNT after a port A stream and port C values, from reset, each counter saturating at 255.
+
+    A segment that is not decoded counts nothing in bits 23:16.
+    """
+    segments, _, port_a_errors = deframe(data, config)
+    decoder = sum(segment_decoder_errors(payloads) for dseq, segment, payloads, enable in segments if enable)
+    _, events = parse_port_c(list(values))
+    counts = [events["parity"], events["malformed"], decoder, port_a_errors]
+    return sum(min(count, 255) << (8 * n) for n, count in enumerate(counts))
+
+
 def decode_stream(data, config=None):
     """Port A bytes to port B words (16-bit, no parity); starts with the abort word after reset."""
     segments, config, errors = deframe(data, config)

@@ -109,8 +109,6 @@ Weaknesses
   not against sign-off's (run record Hand-off views).
 * The views' chain list is traced from the final netlist and compared element by element with the
   stitch's list, which the chain flush reads; the flush does not read the views' file itself.
-* The decoder's error count (ERR_COUNT bits 23:16) is not specified for corrupt segments, and the chip bench
-  masks it (design review R12-12).
 * The tests of the slot hand-over after a core reset (``test=release_reset``) and of the BIST stop on the start
   edge need the probes, so they run in ``make bench-probes`` and not in sign-off's bench; sign-off's faults check
   has no fault for them. ``test=bist_cut`` is not one of sign-off's twelve runs either (``make bench-rules``).

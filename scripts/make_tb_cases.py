@@ -7,6 +7,7 @@ joined stream, so a case that follows another is checked exactly. Run
 scripts/make_cases.py first.
 """
 
+import random
 import sys
 from pathlib import Path
 
@@ -14,6 +15,7 @@ ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 sys.path.insert(0, str(ROOT / "scripts"))
 
+import dv_bits  # noqa: E402
 import dvt_model  # noqa: E402
 import make_cases  # noqa: E402
 
@@ -97,20 +99,25 @@ def main():
                                    [port_c("errors"), ac_first, no_eob, bad_header, good[3],
                                     port_c("mixed"), port_c("class3")])
 
-    # ERR_COUNT after the errors run: port C parity and malformed counts, and port A errors; the VLD
-    # count (bits 23:16) is left out of the mask because the model does not define it
+    # ERR_COUNT after the errors run, all four counters from the model
     stream = port_a("tb_errors")
-    _, _, deframe_errors = dvt_model.deframe(stream)
-    _, events = written["tb_errors"]
-    expected = min(events["parity"], 255) | min(events["malformed"], 255) << 8 | min(deframe_errors, 255) << 24
-    # then 300 words of bad parity and 300 segments cut by a reserved word saturate the two port C
-    # counts; each reserved word follows a segment header, so it is seen outside the discard state
+    values = port_c("tb_errors")
+    expected = dvt_model.error_counts(stream, values)
+    # then four dropout segments (60 decoder events each) saturate the decoder count, 300 words of bad
+    # parity and 300 segments cut by a reserved word the two port C counts, and a good segment on each
+    # half must still come through; each reserved word follows a segment header, so it is seen outside
+    # the discard state
+    dropouts = b""
+    for number in range(4):
+        strings = {(mb, index): "0" * dv_bits.AREA_BITS[index] for mb in range(5) for index in range(6)}
+        segment = dv_bits.place_strings(make_cases.corrupt_segment(random.Random(81 + number), "short", strings))
+        dropouts += make_cases.video_blocks(5, number, segment)
     bad_parity = [dvt_model.with_parity(dvt_model.ac_word(0, 0, 1)) ^ (1 << 16)] * 300
     reserved = [dvt_model.with_parity(dvt_model.WORD_SEGMENT), dvt_model.with_parity(0xD000)] * 300
-    combine("tb_saturate", [], [bad_parity, reserved, port_c("class3")])
-    saturated = 0xFF | 0xFF << 8 | min(deframe_errors, 255) << 24
-    write_hex("tb_errors_counts.hex", [expected, 0xFF00FFFF, saturated, 0xFF00FFFF], 8)
-    print(f"tb_errors  ERR_COUNT {expected:08x}, then {saturated:08x} (port A errors {deframe_errors})")
+    combine("tb_saturate", [dropouts, port_a("overflow")], [bad_parity, reserved, port_c("class3")])
+    saturated = dvt_model.error_counts(stream + port_a("tb_saturate"), values + port_c("tb_saturate"))
+    write_hex("tb_errors_counts.hex", [expected, saturated], 8)
+    print(f"tb_errors  ERR_COUNT {expected:08x}, then {saturated:08x}")
 
     # configuration phases around the generated case: its port C words under the reset values first,
     # then encoding turned off for one segment and on again with new values
