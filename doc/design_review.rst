@@ -433,7 +433,8 @@ plan was then changed as the Fix column gives.
      - A stop at the edge at which busy falls: the stop row pointed both ways.
      - low
      - The Test chapter says that such a stop leaves done and pass low and a later one finds no run.
-     - Probes bench (the last-edge case still accepts either status; listed as open)
+     - Probes bench (a stop forced at the edge at which busy falls reads the stopped status, one an edge later
+       the completed run's; ``+bad_last_stop``)
 
 The five changes of release 1.2 and the tests that hold them, each of which fails on release 1.1's RTL or on a
 bad input (run record Release 1.2 ECO):

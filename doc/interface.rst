@@ -668,7 +668,8 @@ Test access port and BIST
        hold ends the chip behaves as after power-up, with the configuration registers and the error counters
        as they were. No reset is needed after a run; applying both resets is allowed.
      - ``test=bist_rules`` (three starts in full traffic, then no reset, or both resets in either order: no
-       segment from BIST's data, then exact traffic); ``+bad_quiet``
+       segment from BIST's data, then exact traffic); ``+bad_quiet``; ``test=iface`` (a run started during
+       traffic reads 0x0006; ``+bad_traffic_start``)
    * - Data ports during the BIST hold
      - As in a reset: ``pa_ready`` and ``pc_ready`` are low, and ``pb_valid`` and ``pd_valid`` fall, which
        withdraws an offer on port B or D, from no later than 20 TCK cycles after the Update-DR of the start
@@ -690,11 +691,14 @@ Test access port and BIST
        the Stop BIST sequence (Test access port, section Sequences) holds for a stop during a run.
      - ``test=bist_rules`` (stops through the TAP early in a run, ended within 11 TCK; ``+bad_tap_stop``);
        ``test=bist`` (a stop with ``io_rst_n`` held low; ``+bad_io_low_wait``). With probes: a stop forced in
-       each of the first 24 and the last 14 cycles of a run, ended within 8 cycles (``+stop_bound=7``)
+       each of the first 24 and the last 14 cycles of a run, ended within 8 cycles (``+stop_bound=7``), one
+       at the edge at which busy falls, which reads the stopped status (``+bad_last_stop``), and one at the
+       edge after it, which leaves done and pass
    * - BIST start while BIST runs
      - Ignored. The running march continues and ends once, with one clock handover each way, and done and
        pass are set as for a single start.
-     - ``test=iface`` (second start 800 TCK into a run; the run ends within 110 us)
+     - ``test=iface`` (second start 800 TCK into a run; the run ends within 400 TCK of the run length that
+       Test, section Memory BIST gives, plus 5%)
    * - BIST_CTRL values 11 and 00; capture after a dropped update
      - 11 starts a run when none is in progress and stops a run in progress. 00 is sent and takes the
        handshake like any command, so the ten-cycle spacing applies, and does nothing in the core. The
@@ -709,7 +713,8 @@ Test access port and BIST
      - A start, when it reaches core_clk, clears done, pass and the twelve fail bits and sets busy. The
        fail bits are sticky and may be read during the run. Pass is 1 only together with done. A capture
        20 TCK cycles or more after the Update-DR of a start shows busy, or the end of the run.
-     - ``test=bist``, ``test=iface``
+     - ``test=bist``, ``test=iface`` (every capture during a run on good macro models reads busy alone;
+       ``+bad_busy_poll``)
    * - ``jtag_trst_n`` or Test-Logic-Reset during a run
      - Neither stops nor changes the run. BIST_STATUS read afterwards shows the run's own result.
      - ``test=iface``
@@ -718,7 +723,8 @@ Test access port and BIST
        Both handshakes recover by themselves: a command sent ten TCK cycles or more after the release is
        delivered, and a capture 12 TCK cycles or more after the release shows current status; an earlier
        capture may show zeros or the status from before the reset.
-     - ``test=iface`` (TAP reset just after the Update-DR of a start), ``test=jtag_reset``
+     - ``test=iface`` (TAP reset just after the Update-DR of a start: busy or the last result, and a run
+       that follows completes), ``test=jtag_reset``
    * - ``core_rst_n`` during the TAP handshakes; the BIST result after ``core_rst_n``
      - ``core_rst_n`` clears the error counters and the BIST result (busy, done, pass and the fail bits).
        A capture during the reset or within 12 TCK cycles after it may show the old values or zeros; later
@@ -737,7 +743,8 @@ Test access port and BIST
        macro ports stay on core_clk, the march completes with the macros' own result, and the io datapath
        leaves reset at the later of the hold's end and the release of ``io_rst_n``.
      - ``test=bist`` (``io_rst_n`` pulses in the handover, the march and near the end, held low across the
-       end, and reset pairs in both orders around the end and around a stop), ``test=iface``; the
+       end, and reset pairs in both orders around the end and around a stop, after which the status reads
+       all clear; ``+bad_pair_reset``), ``test=iface``; the
        gate-level BIST on the final netlist (``make gls-bist``, case io_reset)
    * - The two clock gates of a memory clock mux
      - The io_clk gate and the core_clk gate are never enabled together, under either reset asserted or

@@ -27,7 +27,10 @@ BENCH_RULES_BAD := \
   core_reset:bad_resume_count:after.the.rest.of.a.cut.port.C.segment \
   io_reset:bad_resume_header:the.next.after.the.rest.of.a.cut.segment \
   io_reset:bad_overlap_first:first.segment.after.the.abort.word \
-  errors:bad_decoder_count:ERR_COUNT.reads.11440502,.expected.11430502
+  errors:bad_decoder_count:ERR_COUNT.reads.11440502,.expected.11430502 \
+  bist:bad_pair_reset:after.resets.around.the.end.of.a.run,.expected.all.clear \
+  bist:bad_busy_poll:after.a.start,.expected.busy \
+  iface:bad_traffic_start:after.a.run.started.during.traffic,.expected.done.and.pass
 
 .PHONY: bench-rules bench-rules-bad
 
@@ -63,7 +66,8 @@ BENCH_PROBES_BAD := \
   bist:bad_mux_gap:no.whole.core_clk.low.phase \
   bist:bad_mux_pulse:shorter.than.the \
   bist:bad_men_check:enable.of \
-  bist_rules:stop_bound=7:core_clk.cycles.after.a.stop
+  bist_rules:stop_bound=7:core_clk.cycles.after.a.stop \
+  bist_rules:bad_last_stop:at.the.edge.at.which.busy.falls,.expected.the.run.stopped
 
 .PHONY: bench-probes bench-probes-bad
 

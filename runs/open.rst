@@ -69,12 +69,10 @@ Weaknesses
 * The memory clock muxes keep their two gates apart under a change of ``test_mode`` only with ``scan_en``
   low, which the board holds outside shift; the chip bench does not drive ``test_mode``, and the mux unit
   bench holds it.
-* A stop that reaches the BIST controller at the edge at which busy falls is accepted by the probes bench
-  with either status, although the Test chapter gives one (done and pass low). A stop at the start edge is
-  held to one outcome, but only the controller's status is judged, not the ports, which the specification
-  leaves to either of two outcomes there (design review R12-7). Both edges are reached only by forcing the
-  stop inside the chip; the bench's stop through the TAP is held to 11 TCK; only the probes hold the 8-cycle
-  bound.
+* A stop at the start edge of a BIST run is judged by the controller's status alone, not at the ports, which
+  the Test chapter leaves to either of two outcomes there (design review R12-7). That edge and the edge at
+  which busy falls are reached only by forcing the stop inside the chip; the bench's stop through the TAP is
+  held to 11 TCK; only the probes hold the 8-cycle bound.
 * The probes at the clock muxes, the memory enables and the forced stops run on the RTL only, in ``make
   bench-probes``, since sign-off's bench may not reach inside the chip; on netlists the gate-level BIST watches the mux gates instead.
 * Sign-off's mutant draws 3 and 4 on release 1.1 missed the bar of 85% (83% and 77%), since sign-off runs only
