@@ -422,7 +422,7 @@ plan was then changed as the Fix column gives.
        block that a decoded segment leaves unended, nothing else), the reference model computes it from the
        port A stream, and the known limitations list the double count.
      - ``test=errors`` (all 32 bits of ERR_COUNT from the model, 68 decoder events, then saturation;
-       ``+bad_decoder_count``)
+       ``+bad_decoder_count``); probes bench, ``test=decoder_count`` (the count under ``io_rst_n``)
    * - R12-13
      - "Every segment is decoded" missed "while decoding is enabled", and the pass 2 and 3 row said that the
        next block takes the ended block's bits.

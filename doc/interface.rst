@@ -239,7 +239,8 @@ listed again under Known limitations. Where a sentence of another chapter reads 
 names it and takes its place. The last column names the bench run or the bench check that holds the
 rule: a check named "every run" is built into the port drivers, the port monitors or the bench top and
 acts in all runs of the chip bench. The bench sees only the pins, so a rule about a macro word inside the
-chip is held by the exact output of the runs, not by a check of its own.
+chip is held by the exact output of the runs and, on the RTL, by the probes at the macro pins (``make
+bench-probes``).
 
 Clocks
 ~~~~~~
@@ -392,7 +393,10 @@ Slots and FIFOs
        ``u_chroma`` the expansion writes the slot it fills and the converter reads the slot it holds, and the
        write takes the port when both come in one cycle. The two ports
        of a macro therefore never write and read one word in overlapping cycles outside BIST.
-     - not seen directly (the bench sees only the pins); exact output of every run
+     - exact output of every run; with probes, every run: both ports of each two-port macro, a word at a
+       time, a cycle lasting one period of the port's clock (``+bad_word_owner``). ``u_fifo_c`` fails, a
+       listed miss: port B reads a word from 16.95 ns after port A writes it, inside that write's io_clk
+       cycle
    * - Clock mux handover on the io-side macro ports
      - Defined in Architecture, section Crossings. For traffic during the handover see BIST below.
      - ``test=bist``
@@ -601,9 +605,13 @@ Resets
      - ``test=iface`` (two overlapping pairs), ``test=bist``
    * - Shortest reset pulse
      - A low pulse of at least 5 ns on ``core_rst_n`` or ``io_rst_n`` has the full outcome of the reset
-       table; shorter pulses are outside this specification. The RTL bench applies 3 ns and 4 ns pulses;
-       the minimum reset pulse of the kit's flip-flops behind the pads was not checked here.
-     - ``test=core_reset`` (3 ns), ``test=io_reset`` (4 ns)
+       table; shorter pulses are outside this specification. The minimum reset pulse of the kit's
+       flip-flops behind the pads was not checked here.
+     - ``test=short_reset`` (``make bench-rules``; 5 ns on each pin: with no traffic ``io_rst_n`` keeps the
+       counters and the BIST result and restarts the decode enable, and ``core_rst_n`` clears both; then
+       each pin in the middle of a segment on the ports, with abort words and exact traffic;
+       ``+bad_short_io``, ``+bad_short_core``). ``test=core_reset`` and ``test=io_reset`` apply 3 ns and
+       4 ns, below the bound
    * - First cycle after ``io_rst_n``, the deck already driving ``pa_valid``
      - Defined in Clocks, resets and modes, section Resets, and Integration notes, section After a reset.
      - ``test=io_reset``
@@ -629,8 +637,13 @@ Test access port and BIST
      - Bench
    * - Status read during traffic
      - All 47 bits captured in Capture-DR (the four counters and BIST_STATUS) come from one core_clk edge,
-       at most 12 TCK periods before the Capture-DR edge: one round trip of the free-running copy.
-     - ``test=iface`` (an event about 40 TCK before a capture is in it), ``test=errors``
+       at most 12 TCK periods before the Capture-DR edge: one round trip of the free-running copy. The
+       copy moves only with jtag_tck, so after jtag_tck has stopped the bound counts its periods, not time.
+     - ``test=iface`` (an event about 40 TCK before a capture is in it), ``test=errors``. With probes
+       (``test=capture_age``): every capture equals what one core_clk edge of the 12 TCK before it held,
+       parity errors whose count lands 12 TCK and at most 1.7 ns more before a Capture-DR edge are in the
+       capture and errors taken after the edge are not, and the end of a BIST run the same
+       (``+bad_capture_age``)
    * - Error counters read while they count
      - A read changes no counter. Outside a crossing reset each event adds exactly one, up to 255, also
        events on consecutive io_clk cycles. ``io_rst_n`` alone does not clear the counters. An event in
@@ -649,12 +662,14 @@ Test access port and BIST
        counts 60. A code beyond scan position 63, a code word that the encoder never writes, the DC, STA and
        QNO fields and a segment that is not decoded count nothing. The count follows from the input bits
        alone, whatever the traffic on the other ports. ``io_rst_n`` alone does not stop the decoder, so the
-       segment that it holds counts in full, also during the crossing reset, although its words are
-       dropped. A segment that ``core_rst_n`` or the BIST hold cuts in the decoder may have counted the
-       events of its third pass.
+       segment that it holds counts in full, also during the crossing reset, whether port B sends it or
+       not. A segment that ``core_rst_n`` or the BIST hold cuts in the decoder may have counted the events
+       of its third pass.
      - ``test=errors`` (all 32 bits after 18 input segments, three of them with 34 unended blocks, then four
-       dropout segments that saturate bits 23:16; ``+bad_decoder_count``), ``test=iface``; the count under
-       ``io_rst_n`` and a cut segment are read from the RTL
+       dropout segments that saturate bits 23:16; ``+bad_decoder_count``), ``test=iface``. With probes
+       (``test=decoder_count``): a dropout segment whose third pass falls in the crossing reset of
+       ``io_rst_n`` (29 of its events) counts 60 (``+bad_decoder_io``). A segment cut by ``core_rst_n`` or
+       the BIST hold is read from the RTL
    * - Other TAP activity during traffic
      - No TAP activity other than a BIST_CTRL command that starts a run changes a data port, FIFO, slot or
        counter. jtag_tck may stop at any point.
@@ -770,7 +785,11 @@ Test mode
      - While ``test_mode`` is high, ports A to D carry scan data and no transfers, and the board ignores
        them. After ``test_mode`` falls, ``core_rst_n`` and ``io_rst_n`` are applied before traffic, as
        after BIST.
-     - not in the chip bench (the scan chains are checked by the chain flush, Test, section Scan)
+     - ``test=test_mode`` (``make bench-rules``, and with probes): traffic stopped in the middle of a
+       transfer on every port, 300 io_clk cycles of test mode with noise on ``pc_data[7:0]`` and
+       ``scan_en`` pulsing, ``pb_data[7:0]`` low throughout (the RTL ties the scan outputs low), then both
+       resets, nothing of the old traffic and exact new traffic (``+bad_scan_window``,
+       ``+bad_test_mode_reset``). The scan chains are checked by the chain flush (Test, section Scan)
 
 Known limitations
 ~~~~~~~~~~~~~~~~~

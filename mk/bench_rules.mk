@@ -1,7 +1,8 @@
 # Checks of the interface rules where requests meet (interface chapter): the chip bench's directed run,
-# the run that holds both output slots and the run whose BIST holds cut port C (not one of sign-off's
-# twelve), on the RTL, and each rule check of the bench seen to fail
-# once on an input that breaks its rule on purpose. Pinned to two cores.
+# the run that holds both output slots, and three runs that are not among sign-off's twelve (BIST holds
+# that cut port C, test mode with the board connected, 5 ns pulses on each reset pin), on the RTL, and each
+# rule check of the bench seen to fail once on an input that breaks its rule on purpose. Pinned to two
+# cores.
 BENCH_RULES := $(BUILD)/bench_rules
 BENCH_RULES_CPUS ?= 11-12
 BENCH_FILES ?= tb/files.f
@@ -30,13 +31,17 @@ BENCH_RULES_BAD := \
   errors:bad_decoder_count:ERR_COUNT.reads.11440502,.expected.11430502 \
   bist:bad_pair_reset:after.resets.around.the.end.of.a.run,.expected.all.clear \
   bist:bad_busy_poll:after.a.start,.expected.busy \
-  iface:bad_traffic_start:after.a.run.started.during.traffic,.expected.done.and.pass
+  iface:bad_traffic_start:after.a.run.started.during.traffic,.expected.done.and.pass \
+  test_mode:bad_scan_window:in.test.mode,.not.the.scan.outputs \
+  test_mode:bad_test_mode_reset:before.any.new.traffic \
+  short_reset:bad_short_io:segments.after.a.5.ns.io_rst_n.pulse \
+  short_reset:bad_short_core:after.a.5.ns.core_rst_n.pulse,.expected.all.clear
 
 .PHONY: bench-rules bench-rules-bad
 
 bench-rules:
 	mkdir -p $(BENCH_RULES)
-	for run in iface backpressure bist_cut; do \
+	for run in iface backpressure bist_cut test_mode short_reset; do \
 	  $(BENCH_RULES_SIM) +test=$$run > $(BENCH_RULES)/$$run.log 2>&1; \
 	  tail -1 $(BENCH_RULES)/$$run.log; \
 	  test "$$(tail -1 $(BENCH_RULES)/$$run.log)" = "BENCH PASS" || exit 1; \
@@ -54,20 +59,25 @@ bench-rules-bad:
 	done
 
 # the chip bench's twelve runs and the runs that need the probes, and the probe checks seen to fail on
-# a bad option
+# a bad option. The macro word check of u_fifo_c fails on the RTL, a listed miss: the runs count its
+# clashes without failing, and one run without that allowance must fail on it.
 BENCH_PROBES := $(BUILD)/bench_probes
 BENCH_PROBES_CPUS ?= 4-7
 BENCH_PROBE_FILES ?= tb/probes.f
 BENCH_PROBES_SIM = taskset -c $(BENCH_PROBES_CPUS) $(SIMULATOR_RUN) -f $(BENCH_PROBE_FILES) --top dvt_tb --seed 1
+BENCH_PROBES_MISS := +words_skip=u_fifo_c
 BENCH_PROBES_RUNS := $(shell python3 -c 'import json; print(" ".join(p.split("=")[1] for p in json.load(open("design.json"))["bench"]["plusargs"]))')
-BENCH_PROBES_ONLY := release_reset bist_cut
+BENCH_PROBES_ONLY := release_reset bist_cut capture_age decoder_count test_mode short_reset
 
 BENCH_PROBES_BAD := \
   bist:bad_mux_gap:no.whole.core_clk.low.phase \
   bist:bad_mux_pulse:shorter.than.the \
   bist:bad_men_check:enable.of \
   bist_rules:stop_bound=7:core_clk.cycles.after.a.stop \
-  bist_rules:bad_last_stop:at.the.edge.at.which.busy.falls,.expected.the.run.stopped
+  bist_rules:bad_last_stop:at.the.edge.at.which.busy.falls,.expected.the.run.stopped \
+  workload:bad_word_owner:word.of.u_seg_in \
+  capture_age:bad_capture_age:which.no.core_clk.edge.of.the.12.TCK.before.it.held \
+  decoder_count:bad_decoder_io:after.a.dropout.segment.decoded.under.io_rst_n
 
 .PHONY: bench-probes bench-probes-bad
 
@@ -75,17 +85,21 @@ bench-probes:
 	mkdir -p $(BENCH_PROBES)
 	test "$$(echo $(BENCH_PROBES_RUNS) | wc -w)" = 12 || { echo "bench-probes: design.json does not list twelve runs"; exit 1; }
 	status=0; for run in $(BENCH_PROBES_RUNS) $(BENCH_PROBES_ONLY); do \
-	  $(BENCH_PROBES_SIM) +test=$$run > $(BENCH_PROBES)/$$run.log 2>&1; \
+	  $(BENCH_PROBES_SIM) $(BENCH_PROBES_MISS) +test=$$run > $(BENCH_PROBES)/$$run.log 2>&1; \
 	  line=$$(tail -1 $(BENCH_PROBES)/$$run.log); echo "$$run: $$line"; \
 	  test "$$line" = "BENCH PASS" || status=1; \
-	done; exit $$status
+	done; \
+	$(BENCH_PROBES_SIM) +test=workload > $(BENCH_PROBES)/word_miss.log 2>&1; \
+	line=$$(grep "^BENCH FAIL" $(BENCH_PROBES)/word_miss.log); echo "workload, listed miss: $${line:-no BENCH FAIL line}"; \
+	echo "$$line" | grep -q "^BENCH FAIL word of u_fifo_c" || { echo "the listed miss of u_fifo_c did not fail as listed"; status=1; }; \
+	exit $$status
 
 bench-probes-bad:
 	mkdir -p $(BENCH_PROBES)
 	for item in $(BENCH_PROBES_BAD); do \
 	  run=$${item%%:*}; rest=$${item#*:}; option=$${rest%%:*}; text=$${rest#*:}; \
 	  log=$(BENCH_PROBES)/$$run.$${option%%=*}.log; \
-	  $(BENCH_PROBES_SIM) +test=$$run +$$option > $$log 2>&1; \
+	  $(BENCH_PROBES_SIM) $(BENCH_PROBES_MISS) +test=$$run +$$option > $$log 2>&1; \
 	  line=$$(grep "^BENCH FAIL" $$log); echo "$$run +$$option: $${line:-no BENCH FAIL line}"; \
 	  echo "$$line" | grep -q "$$text" || { echo "$$run +$$option did not fail as expected"; exit 1; }; \
 	  ! grep -q "^BENCH PASS" $$log || { echo "$$run +$$option passed"; exit 1; }; \

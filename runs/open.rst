@@ -63,12 +63,21 @@ Weaknesses
 * The interface chapter lists the outcomes of the frozen RTL that an interface would not choose (section
   Where requests meet, Known limitations): a core reset can lose input segments beyond the one it
   restarts, an io reset loses an output segment whose commit falls inside the crossing reset, and the
-  configuration has no atomic update. Rules stated from the RTL and not tested by the bench: the 12-TCK
-  capture age, the 32-cycle configuration lead, macro word ownership, ``test_mode`` at the ports and the
-  5 ns shortest reset pulse.
+  configuration has no atomic update. Rules stated from the RTL and not tested by the bench: the 32-cycle
+  configuration lead. The capture age and macro word ownership are tested with the probes only, on the RTL,
+  and ``test_mode`` at the ports and the 5 ns reset pulse only in ``make bench-rules``, since sign-off's
+  bench holds twelve runs at most.
+* Listed miss: macro word ownership fails for ``u_fifo_c`` (Interface, section Where requests meet, One
+  word of a two-port macro). Port B, on core_clk, reads a word from 16.95 ns (two core_clk periods) after
+  port A writes it at an io_clk edge, inside that write's 20 ns cycle, in every probe run with port C
+  traffic (``test=workload``: word 1 written at 544.142 ns and read at 563.521 ns). The FIFO's pointer
+  crossing gives that distance, and the macro has no conflict handling of its own. The rule or the FIFO
+  must change; the probe runs count these clashes (``+words_skip=u_fifo_c``), and ``make bench-probes``
+  requires ``test=workload`` without that option to fail on them.
 * The memory clock muxes keep their two gates apart under a change of ``test_mode`` only with ``scan_en``
-  low, which the board holds outside shift; the chip bench does not drive ``test_mode``, and the mux unit
-  bench holds it.
+  low, which the board holds outside shift. The mux unit bench holds it; the chip bench drives ``test_mode``
+  only in ``test=test_mode``, with ``scan_en`` low at each change, which ``make bench-probes`` runs with the
+  mux probes.
 * A stop at the start edge of a BIST run is judged by the controller's status alone, not at the ports, which
   the Test chapter leaves to either of two outcomes there (design review R12-7). That edge and the edge at
   which busy falls are reached only by forcing the stop inside the chip; the bench's stop through the TAP is
@@ -90,8 +99,9 @@ Weaknesses
   them from a copy, runs the generator and compares both ways, so a committed vector file that the generator no
   longer writes fails (``make unit-bad`` holds a stale ``old_vectors.exp``). A stale file of another kind in such a
   folder is compared only with itself and is not noticed.
-* With no decode traffic in test mode, port B sends only the abort word, so the scan-out wiring of
-  ``pb_data`` in the chip top is not reached by ``pad_test_mode``.
+* Sign-off's bench never raises ``test_mode``, so the scan-out wiring of ``pb_data`` in the chip top is not
+  reached there. ``test=test_mode`` (``make bench-rules``) holds a port B word with a low byte other than
+  zero and sees ``pb_data[7:0]`` low in test mode.
 * The unit benches of ``tests/unit`` were run by hand during development, and ``make ci`` runs them only
   since release 1.1's closing run. The decoder unit vectors had no committed generator: ``tests/unit/decode_cases.py``
   now writes ``decode_dense`` exactly as committed, but the recipe of the old ``decode_stress`` set was not

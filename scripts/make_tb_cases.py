@@ -118,6 +118,10 @@ def main():
     saturated = dvt_model.error_counts(stream + port_a("tb_saturate"), values + port_c("tb_saturate"))
     write_hex("tb_errors_counts.hex", [expected, saturated], 8)
     print(f"tb_errors  ERR_COUNT {expected:08x}, then {saturated:08x}")
+    # the saturation case's port A stream alone from reset, for the decoder count under io_rst_n
+    alone = dvt_model.error_counts(port_a("tb_saturate"))
+    write_hex("tb_saturate_counts.hex", [alone], 8)
+    print(f"tb_saturate ERR_COUNT {alone:08x} from its port A stream alone")
 
     # configuration phases around the generated case: its port C words under the reset values first,
     # then encoding turned off for one segment and on again with new values

@@ -37,6 +37,112 @@ module chip_probes;
   `ENABLE_MONITOR(fifo_b, u_fifo_b, b)
   `ENABLE_MONITOR(fifo_c, u_fifo_c, a)
 
+  // both ports of every two-port macro, a word at a time
+  `define WORD_MONITOR(memory, bits, a_io, b_io) \
+    macro_word_monitor #(.NAME(`"memory`"), .ADDRESS_BITS(bits), .A_ON_IO(a_io), .B_ON_IO(b_io)) u_words_``memory ( \
+      .a_clk(dvt_tb.dut.u_core.memory.a_clk), \
+      .a_men(dvt_tb.dut.u_core.memory.a_men), \
+      .a_wen(dvt_tb.dut.u_core.memory.a_wen), \
+      .a_ren(dvt_tb.dut.u_core.memory.a_ren), \
+      .a_addr(dvt_tb.dut.u_core.memory.a_addr), \
+      .a_bist_en(dvt_tb.dut.u_core.memory.a_bist_en), \
+      .b_clk(dvt_tb.dut.u_core.memory.b_clk), \
+      .b_men(dvt_tb.dut.u_core.memory.b_men), \
+      .b_wen(dvt_tb.dut.u_core.memory.b_wen), \
+      .b_ren(dvt_tb.dut.u_core.memory.b_ren), \
+      .b_addr(dvt_tb.dut.u_core.memory.b_addr), \
+      .b_bist_en(dvt_tb.dut.u_core.memory.b_bist_en), \
+      .armed(dvt_tb.mux_armed) \
+    );
+
+  `WORD_MONITOR(u_seg_in, 9, 1'b1, 1'b0)
+  `WORD_MONITOR(u_seg_out, 9, 1'b0, 1'b1)
+  `WORD_MONITOR(u_fifo_b, 8, 1'b0, 1'b1)
+  `WORD_MONITOR(u_fifo_c, 8, 1'b1, 1'b0)
+  `WORD_MONITOR(u_chroma, 8, 1'b0, 1'b0)
+
+  function automatic void report();
+    if (u_words_u_seg_in.accesses[0] == 0)
+      return;
+    $display("  %s", u_words_u_seg_in.summary());
+    $display("  %s", u_words_u_seg_out.summary());
+    $display("  %s", u_words_u_fifo_b.summary());
+    $display("  %s", u_words_u_fifo_c.summary());
+    $display("  %s", u_words_u_chroma.summary());
+  endfunction
+
+  // a read of the word of u_seg_in that port A writes, through port B in the next core_clk cycle
+  int clash_address;
+
+  task automatic force_word_clash();
+    @(posedge dvt_tb.dut.u_core.u_seg_in.a_clk iff (dvt_tb.dut.u_core.u_seg_in.a_men === 1'b1
+                                                    && dvt_tb.dut.u_core.u_seg_in.a_wen === 1'b1));
+    clash_address = int'(dvt_tb.dut.u_core.u_seg_in.a_addr);
+    @(negedge dvt_tb.core_clk);
+    force dvt_tb.dut.u_core.u_seg_in.b_men = 1'b1;
+    force dvt_tb.dut.u_core.u_seg_in.b_ren = 1'b1;
+    force dvt_tb.dut.u_core.u_seg_in.b_addr = 9'(clash_address);
+    @(negedge dvt_tb.core_clk);
+    release dvt_tb.dut.u_core.u_seg_in.b_men;
+    release dvt_tb.dut.u_core.u_seg_in.b_ren;
+    release dvt_tb.dut.u_core.u_seg_in.b_addr;
+  endtask
+
+  initial
+    if ($test$plusargs("bad_word_owner")) begin
+      wait (dvt_tb.started);
+      force_word_clash();
+    end
+
+  // The status that a copy at each core_clk edge would take, kept where it changes, so that a capture can
+  // be judged against the edges before it. +bad_capture_age holds the copy's request in the core, so that
+  // the captures grow old.
+  wire [46:0] status_now = {dvt_tb.dut.u_core.u_status_regs.port_a_count, dvt_tb.dut.u_core.u_status_regs.vld_count,
+                            dvt_tb.dut.u_core.u_status_regs.malformed_count,
+                            dvt_tb.dut.u_core.u_status_regs.parity_count, dvt_tb.dut.u_core.u_status_regs.bist_fail,
+                            dvt_tb.dut.u_core.u_status_regs.bist_pass, dvt_tb.dut.u_core.u_status_regs.bist_done,
+                            dvt_tb.dut.u_core.u_status_regs.bist_busy};
+  logic [46:0] status_next;
+  logic [46:0] status_last = 'x;
+  realtime status_time[$];
+  logic [46:0] status_value[$];
+  int status_changes;
+
+  always @(negedge dvt_tb.core_clk)
+    status_next = status_now;
+
+  always @(posedge dvt_tb.core_clk)
+    if (status_next !== status_last) begin
+      status_time.push_back($realtime);
+      status_value.push_back(status_next);
+      status_last = status_next;
+      status_changes++;
+    end
+
+  // whether value equals, in the bits of mask, what a copy at some core_clk edge from first to last took
+  function automatic bit status_seen(realtime first, realtime last, logic [46:0] value, logic [46:0] mask);
+    logic [46:0] held = 'x;
+    foreach (status_time[i]) begin
+      if (status_time[i] <= first)
+        held = status_value[i];
+      else if (status_time[i] <= last && ((status_value[i] ^ value) & mask) === '0)
+        return 1'b1;
+    end
+    return ((held ^ value) & mask) === '0;
+  endfunction
+
+  task automatic stall_status_copy();
+    force dvt_tb.dut.u_core.u_status_regs.status_req_core = 1'b0;
+  endtask
+
+  // decoder events, and those while the core's crossing reset is on
+  int decoder_events_in_reset;
+  wire decoder_event = dvt_tb.dut.u_core.vld_err;
+
+  always @(negedge dvt_tb.core_clk)
+    if (dvt_tb.dut.u_core.vld_err === 1'b1 && dvt_tb.dut.u_core.core_xrst === 1'b1)
+      decoder_events_in_reset++;
+
   // ports A and C take nothing while the io_clk gate of their macro is closed
   always @(posedge dvt_tb.io_sample) begin
     if (dvt_tb.mux_armed && dvt_tb.pa_valid === 1'b1 && dvt_tb.pa_ready === 1'b1 && u_check_seg_in.io_open !== 1'b1)
