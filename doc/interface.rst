@@ -638,7 +638,8 @@ Test access port and BIST
    * - Status read during traffic
      - All 47 bits captured in Capture-DR (the four counters and BIST_STATUS) come from one core_clk edge,
        at most 12 TCK periods before the Capture-DR edge: one round trip of the free-running copy. The
-       copy moves only with jtag_tck, so after jtag_tck has stopped the bound counts its periods, not time.
+       copy is refreshed only while jtag_tck runs, so the bound counts jtag_tck periods, and a capture soon
+       after jtag_tck resumes from a stop can be older in time.
      - ``test=iface`` (an event about 40 TCK before a capture is in it), ``test=errors``. With probes
        (``test=capture_age``): every capture equals what one core_clk edge of the 12 TCK before it held,
        parity errors whose count lands 12 TCK and at most 1.7 ns more before a Capture-DR edge are in the
