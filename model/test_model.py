@@ -274,6 +274,18 @@ class Checker(unittest.TestCase):
         self.assertEqual(failures, [])
         self.assertGreaterEqual(len(names), 9)
 
+    def test_counts_match_model(self):
+        def values(name):
+            path = CASES / name
+            return [int(line, 16) for line in path.read_text().split()] if path.exists() else []
+
+        errors_a, saturate_a = bytes(values("tb_errors_pa.hex")), bytes(values("tb_saturate_pa.hex"))
+        errors_c, saturate_c = values("tb_errors_pc.hex"), values("tb_saturate_pc.hex")
+        self.assertEqual(values("tb_errors_counts.hex"),
+                         [dvt_model.error_counts(errors_a, errors_c),
+                          dvt_model.error_counts(errors_a + saturate_a, errors_c + saturate_c)])
+        self.assertEqual(values("tb_saturate_counts.hex"), [dvt_model.error_counts(saturate_a)])
+
     def test_checker_sees_a_corrupted_code(self):
         with tempfile.TemporaryDirectory() as folder:
             copy = Path(folder)
