@@ -135,7 +135,8 @@ macroblocks with STA and QNO as received, each with six blocks of a DC word, AC 
 abort word is sent for it and nothing is concealed. The AC words follow from the decoding rules of DV
 bitstream format, section Three-pass distribution, applied to the bits as they stand. No AC word places
 a coefficient beyond scan position 63, so port C words made from them are never void for that reason.
-The decoder counts what it finds in bits 23:16 of ERR_COUNT and nowhere else. Port D carries nothing of
+The decoder counts the blocks that such a segment leaves unended in bits 23:16 of ERR_COUNT (What counts
+as one event, under Where requests meet) and reports nothing else. Port D carries nothing of
 a corrupt input segment itself, only the encoding of what the format processor returns on port C.
 
 .. list-table::
@@ -276,7 +277,8 @@ listed again under Known limitations. Where a sentence of another chapter reads 
 names it and takes its place. The last column names the bench run or the bench check that holds the
 rule: a check named "every run" is built into the port drivers, the port monitors or the bench top and
 acts in all runs of the chip bench. The bench sees only the pins, so a rule about a macro word inside the
-chip is held by the exact output of the runs, not by a check of its own.
+chip is held by the exact output of the runs and, on the RTL, by the probes at the macro pins (``make
+bench-probes``).
 
 Clocks
 ~~~~~~
@@ -429,7 +431,10 @@ Slots and FIFOs
        ``u_chroma`` the expansion writes the slot it fills and the converter reads the slot it holds, and the
        write takes the port when both come in one cycle. The two ports
        of a macro therefore never write and read one word in overlapping cycles outside BIST.
-     - not seen directly (the bench sees only the pins); exact output of every run
+     - exact output of every run; with probes, every run: both ports of each two-port macro, a word at a
+       time, a cycle lasting one period of the port's clock (``+bad_word_owner``). ``u_fifo_c`` fails, a
+       listed miss: port B reads a word from 16.95 ns after port A writes it, inside that write's io_clk
+       cycle
    * - Clock mux handover on the io-side macro ports
      - Defined in Architecture, section Crossings. For traffic during the handover see BIST below.
      - ``test=bist``
@@ -663,9 +668,13 @@ Resets
      - ``test=iface`` (two overlapping pairs), ``test=bist``
    * - Shortest reset pulse
      - A low pulse of at least 5 ns on ``core_rst_n`` or ``io_rst_n`` has the full outcome of the reset
-       table; shorter pulses are outside this specification. The RTL bench applies 3 ns and 4 ns pulses;
-       the minimum reset pulse of the kit's flip-flops behind the pads was not checked here.
-     - ``test=core_reset`` (3 ns), ``test=io_reset`` (4 ns)
+       table; shorter pulses are outside this specification. The minimum reset pulse of the kit's
+       flip-flops behind the pads was not checked here.
+     - ``test=short_reset`` (``make bench-rules``; 5 ns on each pin: with no traffic ``io_rst_n`` keeps the
+       counters and the BIST result and restarts the decode enable, and ``core_rst_n`` clears both; then
+       each pin in the middle of a segment on the ports, with abort words and exact traffic;
+       ``+bad_short_io``, ``+bad_short_core``). ``test=core_reset`` and ``test=io_reset`` apply 3 ns and
+       4 ns, below the bound
    * - First cycle after ``io_rst_n``, the deck already driving ``pa_valid``
      - Defined in Clocks, resets and modes, section Resets, and Integration notes, section After a reset.
      - ``test=io_reset``
@@ -691,8 +700,14 @@ Test access port and BIST
      - Bench
    * - Status read during traffic
      - All 47 bits captured in Capture-DR (the four counters and BIST_STATUS) come from one core_clk edge,
-       at most 12 TCK periods before the Capture-DR edge: one round trip of the free-running copy.
-     - ``test=iface`` (an event about 40 TCK before a capture is in it), ``test=errors``
+       at most 12 TCK periods before the Capture-DR edge: one round trip of the free-running copy. The
+       copy is refreshed only while jtag_tck runs, so the bound counts jtag_tck periods, and a capture soon
+       after jtag_tck resumes from a stop can be older in time.
+     - ``test=iface`` (an event about 40 TCK before a capture is in it), ``test=errors``. With probes
+       (``test=capture_age``): every capture equals what one core_clk edge of the 12 TCK before it held,
+       parity errors whose count lands 12 TCK and at most 1.7 ns more before a Capture-DR edge are in the
+       capture and errors taken after the edge are not, and the end of a BIST run the same
+       (``+bad_capture_age``)
    * - Error counters read while they count
      - A read changes no counter. Outside a crossing reset each event adds exactly one, up to 255, also
        events on consecutive io_clk cycles. ``io_rst_n`` alone does not clear the counters. An event in
@@ -704,9 +719,21 @@ Test access port and BIST
        coefficient beyond position 63), and one for each reserved word outside a segment; words that port
        C discards after a reset or a parity error count nothing. Bits 31:24: one for each dropped video
        block and one for a packet with N above 38; a block that ends the open segment and is itself dropped
-       counts two. Bits 23:16: errors found by the decoder, as it counts them; the count for a given
-       input is not specified (the errors vector leaves it out).
-     - ``test=errors`` (bits 23:16 masked), ``test=iface``
+       counts two. Bits 23:16: two for each block of a decoded segment that has not ended when the
+       segment's bits run out (Run/level words, the third row of the corrupt bits table), one when the
+       decoder's third pass leaves the block unended and one when the decoder writes the block's EOB word.
+       Every such block counts, with no limit for a segment, so a dropout segment whose AC bits are all zero
+       counts 60. A code beyond scan position 63, a code word that the encoder never writes, the DC, STA and
+       QNO fields and a segment that is not decoded count nothing. The count follows from the input bits
+       alone, whatever the traffic on the other ports. ``io_rst_n`` alone does not stop the decoder, so the
+       segment that it holds counts in full, also during the crossing reset, whether port B sends it or
+       not. A segment that ``core_rst_n`` or the BIST hold cuts in the decoder may have counted the events
+       of its third pass.
+     - ``test=errors`` (all 32 bits after 18 input segments, three of them with 34 unended blocks, then four
+       dropout segments that saturate bits 23:16; ``+bad_decoder_count``), ``test=iface``. With probes
+       (``test=decoder_count``): a dropout segment whose third pass falls in the crossing reset of
+       ``io_rst_n`` (29 of its events) counts 60 (``+bad_decoder_io``). A segment cut by ``core_rst_n`` or
+       the BIST hold is read from the RTL
    * - Other TAP activity during traffic
      - No TAP activity other than a BIST_CTRL command that starts a run changes a data port, FIFO, slot or
        counter. jtag_tck may stop at any point.
@@ -720,7 +747,8 @@ Test access port and BIST
        hold ends the chip behaves as after power-up, with the configuration registers and the error counters
        as they were. No reset is needed after a run; applying both resets is allowed.
      - ``test=bist_rules`` (three starts in full traffic, then no reset, or both resets in either order: no
-       segment from BIST's data, then exact traffic); ``+bad_quiet``
+       segment from BIST's data, then exact traffic); ``+bad_quiet``; ``test=iface`` (a run started during
+       traffic reads 0x0006; ``+bad_traffic_start``)
    * - Data ports during the BIST hold
      - As in a reset: ``pa_ready`` and ``pc_ready`` are low, and ``pb_valid`` and ``pd_valid`` fall, which
        withdraws an offer on port B or D, from no later than 20 TCK cycles after the Update-DR of the start
@@ -742,11 +770,14 @@ Test access port and BIST
        the Stop BIST sequence (Test access port, section Sequences) holds for a stop during a run.
      - ``test=bist_rules`` (stops through the TAP early in a run, ended within 11 TCK; ``+bad_tap_stop``);
        ``test=bist`` (a stop with ``io_rst_n`` held low; ``+bad_io_low_wait``). With probes: a stop forced in
-       each of the first 24 and the last 14 cycles of a run, ended within 8 cycles (``+stop_bound=7``)
+       each of the first 24 and the last 14 cycles of a run, ended within 8 cycles (``+stop_bound=7``), one
+       at the edge at which busy falls, which reads the stopped status (``+bad_last_stop``), and one at the
+       edge after it, which leaves done and pass
    * - BIST start while BIST runs
      - Ignored. The running march continues and ends once, with one clock handover each way, and done and
        pass are set as for a single start.
-     - ``test=iface`` (second start 800 TCK into a run; the run ends within 140 us)
+     - ``test=iface`` (second start 800 TCK into a run; the run ends within 400 TCK of the run length that
+       Test, section Memory BIST gives, plus 5%)
    * - BIST_CTRL values 11 and 00; capture after a dropped update
      - 11 starts a run when none is in progress and stops a run in progress. 00 is sent and takes the
        handshake like any command, so the ten-cycle spacing applies, and does nothing in the core. The
@@ -761,7 +792,8 @@ Test access port and BIST
      - A start, when it reaches core_clk, clears done, pass and the twelve fail bits and sets busy. The
        fail bits are sticky and may be read during the run. Pass is 1 only together with done. A capture
        20 TCK cycles or more after the Update-DR of a start shows busy, or the end of the run.
-     - ``test=bist``, ``test=iface``
+     - ``test=bist``, ``test=iface`` (every capture during a run on good macro models reads busy alone;
+       ``+bad_busy_poll``)
    * - ``jtag_trst_n`` or Test-Logic-Reset during a run
      - Neither stops nor changes the run. BIST_STATUS read afterwards shows the run's own result.
      - ``test=iface``
@@ -770,7 +802,8 @@ Test access port and BIST
        Both handshakes recover by themselves: a command sent ten TCK cycles or more after the release is
        delivered, and a capture 12 TCK cycles or more after the release shows current status; an earlier
        capture may show zeros or the status from before the reset.
-     - ``test=iface`` (TAP reset just after the Update-DR of a start), ``test=jtag_reset``
+     - ``test=iface`` (TAP reset just after the Update-DR of a start: busy or the last result, and a run
+       that follows completes), ``test=jtag_reset``
    * - ``core_rst_n`` during the TAP handshakes; the BIST result after ``core_rst_n``
      - ``core_rst_n`` clears the error counters and the BIST result (busy, done, pass and the fail bits).
        A capture during the reset or within 12 TCK cycles after it may show the old values or zeros; later
@@ -789,7 +822,8 @@ Test access port and BIST
        macro ports stay on core_clk, the march completes with the macros' own result, and the io datapath
        leaves reset at the later of the hold's end and the release of ``io_rst_n``.
      - ``test=bist`` (``io_rst_n`` pulses in the handover, the march and near the end, held low across the
-       end, and reset pairs in both orders around the end and around a stop), ``test=iface``; the
+       end, and reset pairs in both orders around the end and around a stop, after which the status reads
+       all clear; ``+bad_pair_reset``), ``test=iface``; the
        gate-level BIST on the final netlist (``make gls-bist``, case io_reset)
    * - The two clock gates of a memory clock mux
      - The io_clk gate and the core_clk gate are never enabled together, under either reset asserted or
@@ -815,7 +849,11 @@ Test mode
      - While ``test_mode`` is high, ports A to D carry scan data and no transfers, and the board ignores
        them. After ``test_mode`` falls, ``core_rst_n`` and ``io_rst_n`` are applied before traffic, as
        after BIST.
-     - not in the chip bench (the scan chains are checked by the chain flush, Test, section Scan)
+     - ``test=test_mode`` (``make bench-rules``, and with probes): traffic stopped in the middle of a
+       transfer on every port, 300 io_clk cycles of test mode with noise on ``pc_data[7:0]`` and
+       ``scan_en`` pulsing, ``pb_data[7:0]`` low throughout (the RTL ties the scan outputs low), then both
+       resets, nothing of the old traffic and exact new traffic (``+bad_scan_window``,
+       ``+bad_test_mode_reset``). The scan chains are checked by the chain flush (Test, section Scan)
 
 Known limitations
 ~~~~~~~~~~~~~~~~~
@@ -830,6 +868,9 @@ stop on the start edge, so these outcomes are recorded as they are:
   reset. A core reset is a recovery step, and the deck sends again what it still needs.
 * An io reset loses the output segment whose slot commit falls inside the crossing reset, besides the
   segment that port D was sending.
+* The decoder counts every block that a corrupt segment leaves unended twice in bits 23:16 of ERR_COUNT, once in
+  its third pass and once as it writes the block's EOB word, so a dropout segment counts 60 and five of them
+  saturate the counter.
 * With io_clk running (a stopped io_clk is outside this specification), port D takes a committed output
   slot as soon as it holds no other, so it finds both output slots committed only when the crossing reset
   or ``io_rst_n`` keeps it from taking one across the second commit (from reading ``slot_xfer``). A train of

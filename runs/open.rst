@@ -74,18 +74,25 @@ Weaknesses
 * The interface chapter lists the outcomes of the frozen RTL that an interface would not choose (section
   Where requests meet, Known limitations): a core reset can lose input segments beyond the one it
   restarts, an io reset loses an output segment whose commit falls inside the crossing reset, and the
-  configuration has no atomic update. Rules stated from the RTL and not tested by the bench: the 12-TCK
-  capture age, the 32-cycle configuration lead, macro word ownership, ``test_mode`` at the ports and the
-  5 ns shortest reset pulse.
+  configuration has no atomic update. Rules stated from the RTL and not tested by the bench: the 32-cycle
+  configuration lead. The capture age and macro word ownership are tested with the probes only, on the RTL,
+  and ``test_mode`` at the ports and the 5 ns reset pulse only in ``make bench-rules``, since sign-off's
+  bench holds twelve runs at most.
+* Listed miss: macro word ownership fails for ``u_fifo_c`` (Interface, section Where requests meet, One
+  word of a two-port macro). Port B, on core_clk, reads a word from 16.95 ns (two core_clk periods) after
+  port A writes it at an io_clk edge, inside that write's 20 ns cycle, in every probe run with port C
+  traffic (``test=workload``: word 1 written at 544.142 ns and read at 563.521 ns). The FIFO's pointer
+  crossing gives that distance, and the macro has no conflict handling of its own. The rule or the FIFO
+  must change; the probe runs count these clashes (``+words_skip=u_fifo_c``), and ``make bench-probes``
+  requires ``test=workload`` without that option to fail on them.
 * The memory clock muxes keep their two gates apart under a change of ``test_mode`` only with ``scan_en``
-  low, which the board holds outside shift; the chip bench does not drive ``test_mode``, and the mux unit
-  bench holds it.
-* A stop that reaches the BIST controller at the edge at which busy falls is accepted by the probes bench
-  with either status, although the Test chapter gives one (done and pass low). A stop at the start edge is
-  held to one outcome, but only the controller's status is judged, not the ports, which the specification
-  leaves to either of two outcomes there (design review R12-7). Both edges are reached only by forcing the
-  stop inside the chip; the bench's stop through the TAP is held to 11 TCK; only the probes hold the 8-cycle
-  bound.
+  low, which the board holds outside shift. The mux unit bench holds it; the chip bench drives ``test_mode``
+  only in ``test=test_mode``, with ``scan_en`` low at each change, which ``make bench-probes`` runs with the
+  mux probes.
+* A stop at the start edge of a BIST run is judged by the controller's status alone, not at the ports, which
+  the Test chapter leaves to either of two outcomes there (design review R12-7). That edge and the edge at
+  which busy falls are reached only by forcing the stop inside the chip; the bench's stop through the TAP is
+  held to 11 TCK; only the probes hold the 8-cycle bound.
 * The probes at the clock muxes, the memory enables and the forced stops run on the RTL only, in ``make
   bench-probes``, since sign-off's bench may not reach inside the chip; on netlists the gate-level BIST watches the mux gates instead.
 * Sign-off's mutant draws 3 and 4 on release 1.1 missed the bar of 85% (83% and 77%), since sign-off runs only
@@ -103,8 +110,9 @@ Weaknesses
   them from a copy, runs the generator and compares both ways, so a committed vector file that the generator no
   longer writes fails (``make unit-bad`` holds a stale ``old_vectors.exp``). A stale file of another kind in such a
   folder is compared only with itself and is not noticed.
-* With no decode traffic in test mode, port B sends only the abort word, so the scan-out wiring of
-  ``pb_data`` in the chip top is not reached by ``pad_test_mode``.
+* Sign-off's bench never raises ``test_mode``, so the scan-out wiring of ``pb_data`` in the chip top is not
+  reached there. ``test=test_mode`` (``make bench-rules``) holds a port B word with a low byte other than
+  zero and sees ``pb_data[7:0]`` low in test mode.
 * The unit benches of ``tests/unit`` were run by hand during development, and ``make ci`` runs them only
   since release 1.1's closing run. The decoder unit vectors had no committed generator: ``tests/unit/decode_cases.py``
   now writes ``decode_dense`` exactly as committed, but the recipe of the old ``decode_stress`` set was not
@@ -120,8 +128,6 @@ Weaknesses
   not against sign-off's (run record Hand-off views).
 * The views' chain list is traced from the final netlist and compared element by element with the
   stitch's list, which the chain flush reads; the flush does not read the views' file itself.
-* The decoder's error count (ERR_COUNT bits 23:16) is not specified for corrupt segments, and the chip bench
-  masks it (design review R12-12).
 * The tests of the slot hand-over after a core reset (``test=release_reset``) and of the BIST stop on the start
   edge need the probes, so they run in ``make bench-probes`` and not in sign-off's bench; sign-off's faults check
   has no fault for them. ``test=bist_cut`` is not one of sign-off's twelve runs either (``make bench-rules``).
