@@ -128,7 +128,6 @@ module vld (
   logic [2:0]  next_open;
   logic [9:0]  mb_space_start;
   logic        mb_failed;
-  logic        sequencer_error;
   logic [11:0] over_room;
   logic        over_fits;
   logic [9:0]  pass3_skip;
@@ -372,7 +371,6 @@ module vld (
       over_fits <= 1'b0;
       resume_coefficient <= 6'd0;
       cons_release <= 1'b0;
-      sequencer_error <= 1'b0;
       segment_flush <= 1'b0;
       request <= 1'b0;
       request_area_start <= 12'd0;
@@ -389,7 +387,6 @@ module vld (
       space_failed <= 5'd0;
     end else begin
       cons_release <= 1'b0;
-      sequencer_error <= 1'b0;
       segment_flush <= 1'b0;
       request <= 1'b0;
       item_request <= 1'b0;
@@ -574,7 +571,6 @@ module vld (
             end else begin
               segment_cursor <= segment_space;
             end
-            sequencer_error <= ~result_eob;
             block <= block + 3'd1;
             state <= S_PASS3;
           end
@@ -1349,7 +1345,7 @@ module vld (
     if (!rst_n) begin
       err <= 1'b0;
     end else begin
-      err <= sequencer_error | decoder_error;
+      err <= decoder_error;
     end
   end
 

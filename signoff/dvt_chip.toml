@@ -208,3 +208,7 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/config_pairwise.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/decoder_count_twice.patch"
+fails = "bench"
