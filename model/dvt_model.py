@@ -115,9 +115,9 @@ def segment_words(dseq, segment, payloads):
 
 
 def segment_decoder_errors(payloads):
-    """Decoder events of one decoded segment: two for each block that its bits leave unended."""
+    """Decoder events of one decoded segment: one for each block that its bits leave unended."""
     decoded = dv_bits.decode_segment(payloads)
-    return 2 * sum(not block.ended for sta, qno, blocks in decoded for block in blocks)
+    return sum(not block.ended for sta, qno, blocks in decoded for block in blocks)
 
 
 def error_counts(data=b"", values=(), config=None):

@@ -197,22 +197,23 @@ class DecoderCount(unittest.TestCase):
         self.assertEqual(self.count({(2, 0): code_bits([(62, 1, 0), (0, 1, 1), (0, 7, 0)]) + EOB_CODE}), 0)
         self.assertEqual(self.count({(0, 5): "001" + RUN_ESCAPE + "000010" + EOB_CODE}), 0)
 
-    def test_two_for_each_unended_block(self):
+    def test_one_for_each_unended_block(self):
         y0 = full(0, code_bits([(0, 3, 0)]) + "111110101101" + code_bits([(0, 9, 1)])[:3])[1]
         y1 = full(1, "")[1]
         cb = code_bits(filling(dv_bits.AREA_BITS[5] - 20 - len(EOB_CODE))) + EOB_CODE
-        self.assertEqual(self.count({(0, 0): y0, (2, 1): y1, (4, 5): cb}, default="full"), 4)
+        self.assertEqual(self.count({(0, 0): y0, (2, 1): y1, (4, 5): cb}, default="full"), 2)
 
     def test_dropout(self):
         strings = {(mb, index): "0" * dv_bits.AREA_BITS[index] for mb in range(5) for index in range(6)}
-        self.assertEqual(self.count(strings), 60)
+        self.assertEqual(self.count(strings), 30)
 
     def test_error_counts_saturate(self):
         strings = {(mb, index): "0" * dv_bits.AREA_BITS[index] for mb in range(5) for index in range(6)}
         decoded, payloads = self.decode(strings)
-        stream = b"".join(bytes([0x9F, 0x37, 5 * number + mb]) + payloads[mb] for number in range(5) for mb in range(5))
+        stream = b"".join(bytes([0x9F, 0x37, 5 * number + mb]) + payloads[mb] for number in range(9) for mb in range(5))
         self.assertEqual(dvt_model.error_counts(stream), 0xFF << 16)
-        self.assertEqual(dvt_model.error_counts(stream[:80 * 10]), 120 << 16)
+        self.assertEqual(dvt_model.error_counts(stream[:80 * 40]), 240 << 16)
+        self.assertEqual(dvt_model.error_counts(stream[:80 * 10]), 60 << 16)
         off = bytes([0xF7, 0x07, 0x00, 1, 0x00, 0x02]) + bytes([0xFF] * 74)
         self.assertEqual(dvt_model.error_counts(off + stream[:80 * 10]), 0)
 

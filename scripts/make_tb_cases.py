@@ -103,12 +103,12 @@ def main():
     stream = port_a("tb_errors")
     values = port_c("tb_errors")
     expected = dvt_model.error_counts(stream, values)
-    # then four dropout segments (60 decoder events each) saturate the decoder count, 300 words of bad
+    # then eight dropout segments (30 decoder events each) saturate the decoder count, 300 words of bad
     # parity and 300 segments cut by a reserved word the two port C counts, and a good segment on each
     # half must still come through; each reserved word follows a segment header, so it is seen outside
     # the discard state
     dropouts = b""
-    for number in range(4):
+    for number in range(8):
         strings = {(mb, index): "0" * dv_bits.AREA_BITS[index] for mb in range(5) for index in range(6)}
         segment = dv_bits.place_strings(make_cases.corrupt_segment(random.Random(81 + number), "short", strings))
         dropouts += make_cases.video_blocks(5, number, segment)
