@@ -28,7 +28,7 @@ BENCH_RULES_BAD := \
   core_reset:bad_resume_count:after.the.rest.of.a.cut.port.C.segment \
   io_reset:bad_resume_header:the.next.after.the.rest.of.a.cut.segment \
   io_reset:bad_overlap_first:first.segment.after.the.abort.word \
-  errors:bad_decoder_count:ERR_COUNT.reads.11440502,.expected.11430502 \
+  errors:bad_decoder_count:ERR_COUNT.reads.11220502,.expected.11210502 \
   bist:bad_pair_reset:after.resets.around.the.end.of.a.run,.expected.all.clear \
   bist:bad_busy_poll:after.a.start,.expected.busy \
   iface:bad_traffic_start:after.a.run.started.during.traffic,.expected.done.and.pass \

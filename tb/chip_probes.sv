@@ -143,6 +143,18 @@ module chip_probes;
     if (dvt_tb.dut.u_core.vld_err === 1'b1 && dvt_tb.dut.u_core.core_xrst === 1'b1)
       decoder_events_in_reset++;
 
+  // decoder events of the segment held across a reset, from the bench's mark to the decoder's next release
+  bit decoder_hold_marked;
+  int decoder_events_held;
+
+  always @(negedge dvt_tb.core_clk)
+    if (decoder_hold_marked) begin
+      if (dvt_tb.dut.u_core.vld_err === 1'b1)
+        decoder_events_held++;
+      if (dvt_tb.dut.u_core.seg_in_cons_release === 1'b1)
+        decoder_hold_marked = 1'b0;
+    end
+
   // ports A and C take nothing while the io_clk gate of their macro is closed
   always @(posedge dvt_tb.io_sample) begin
     if (dvt_tb.mux_armed && dvt_tb.pa_valid === 1'b1 && dvt_tb.pa_ready === 1'b1 && u_check_seg_in.io_open !== 1'b1)
