@@ -418,10 +418,11 @@ plan was then changed as the Fix column gives.
      - The decoder's error count (ERR_COUNT bits 23:16) for corrupt segments is left unspecified, and the bench
        masks it.
      - low
-     - Not changed in release 1.2. Revision 2 specifies the count as the RTL keeps it (two events for each
-       block that a decoded segment leaves unended, nothing else), the reference model computes it from the
-       port A stream, and the known limitations list the double count.
-     - ``test=errors`` (all 32 bits of ERR_COUNT from the model, 68 decoder events, then saturation;
+     - Not changed in release 1.2. Revision 2 specifies the count (one event for each block that a decoded
+       segment leaves unended, nothing else), and the reference model computes it from the port A stream.
+       Release 2.0 counted each such block twice. The decoder now counts it once, as it writes the block's
+       EOB word, and ``tests/faults/decoder_count_twice.patch`` restores the double count.
+     - ``test=errors`` (all 32 bits of ERR_COUNT from the model, 34 decoder events, then saturation;
        ``+bad_decoder_count``); probes bench, ``test=decoder_count`` (the count under ``io_rst_n``)
    * - R12-13
      - "Every segment is decoded" missed "while decoding is enabled", and the pass 2 and 3 row said that the

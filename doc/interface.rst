@@ -719,21 +719,22 @@ Test access port and BIST
        coefficient beyond position 63), and one for each reserved word outside a segment; words that port
        C discards after a reset or a parity error count nothing. Bits 31:24: one for each dropped video
        block and one for a packet with N above 38; a block that ends the open segment and is itself dropped
-       counts two. Bits 23:16: two for each block of a decoded segment that has not ended when the
-       segment's bits run out (Run/level words, the third row of the corrupt bits table), one when the
-       decoder's third pass leaves the block unended and one when the decoder writes the block's EOB word.
-       Every such block counts, with no limit for a segment, so a dropout segment whose AC bits are all zero
-       counts 60. A code beyond scan position 63, a code word that the encoder never writes, the DC, STA and
-       QNO fields and a segment that is not decoded count nothing. The count follows from the input bits
-       alone, whatever the traffic on the other ports. ``io_rst_n`` alone does not stop the decoder, so the
-       segment that it holds counts in full, also during the crossing reset, whether port B sends it or
-       not. A segment that ``core_rst_n`` or the BIST hold cuts in the decoder may have counted the events
-       of its third pass.
-     - ``test=errors`` (all 32 bits after 18 input segments, three of them with 34 unended blocks, then four
-       dropout segments that saturate bits 23:16; ``+bad_decoder_count``), ``test=iface``. With probes
-       (``test=decoder_count``): a dropout segment whose third pass falls in the crossing reset of
-       ``io_rst_n`` (29 of its events) counts 60 (``+bad_decoder_io``). A segment cut by ``core_rst_n`` or
-       the BIST hold is read from the RTL
+       counts two. Bits 23:16: exactly one for each block of a decoded segment that has not ended when the
+       segment's bits run out (Run/level words, the third row of the corrupt bits table). The event is
+       counted as the decoder writes the block's EOB word, and the pass that leaves the block unended adds
+       nothing. Every such block counts, with no limit for a segment, so a dropout segment whose AC bits
+       are all zero counts 30 and nine of them saturate the counter. A code beyond scan position 63, a code
+       word that the encoder never writes, the DC, STA and QNO fields and a segment that is not decoded
+       count nothing. The count follows from the input bits alone, whatever the traffic on the other ports.
+       ``io_rst_n`` alone does not stop the decoder, so the segment that it holds counts in full, whether
+       port B sends it or not. FIFO B takes no word during the crossing reset, so the decoder finds the
+       blocks that remain after it. A segment that ``core_rst_n`` or the BIST hold cuts in the decoder may
+       have counted the events of the blocks that the decoder wrote before the cut.
+     - ``test=errors`` (all 32 bits after 18 input segments, three of them with 34 unended blocks, then
+       eight dropout segments that saturate bits 23:16; ``+bad_decoder_count``), ``test=iface``. With
+       probes (``test=decoder_count``): a dropout segment that the decoder holds across ``io_rst_n``, 29 of
+       its events after ``io_rst_n`` falls, counts 30 (``+bad_decoder_io``). A segment cut by
+       ``core_rst_n`` or the BIST hold is read from the RTL
    * - Other TAP activity during traffic
      - No TAP activity other than a BIST_CTRL command that starts a run changes a data port, FIFO, slot or
        counter. jtag_tck may stop at any point.
@@ -868,9 +869,6 @@ stop on the start edge, so these outcomes are recorded as they are:
   reset. A core reset is a recovery step, and the deck sends again what it still needs.
 * An io reset loses the output segment whose slot commit falls inside the crossing reset, besides the
   segment that port D was sending.
-* The decoder counts every block that a corrupt segment leaves unended twice in bits 23:16 of ERR_COUNT, once in
-  its third pass and once as it writes the block's EOB word, so a dropout segment counts 60 and five of them
-  saturate the counter.
 * With io_clk running (a stopped io_clk is outside this specification), port D takes a committed output
   slot as soon as it holds no other, so it finds both output slots committed only when the crossing reset
   or ``io_rst_n`` keeps it from taking one across the second commit (from reading ``slot_xfer``). A train of

@@ -122,7 +122,7 @@ Bit 0 is shifted out first.
    * - 15:8
      - Malformed words on port C.
    * - 23:16
-     - Blocks of corrupt segments that the variable-length decoder leaves unended, two events a block
+     - Blocks of corrupt segments that the variable-length decoder leaves unended, one event a block
        (Interface, section Where requests meet).
    * - 31:24
      - Bad blocks on port A.
