@@ -56,7 +56,7 @@ BENCH_PROBES_CPUS ?= 4-7
 BENCH_PROBE_FILES ?= tb/probes.f
 BENCH_PROBES_SIM = taskset -c $(BENCH_PROBES_CPUS) $(SIMULATOR_RUN) -f $(BENCH_PROBE_FILES) --top dvt_tb --seed 1
 BENCH_PROBES_RUNS := $(shell python3 -c 'import json; print(" ".join(p.split("=")[1] for p in json.load(open("design.json"))["bench"]["plusargs"]))')
-BENCH_PROBES_ONLY := release_reset bist_cut
+BENCH_PROBES_ONLY := release_reset bist_cut core_reset_points
 
 BENCH_PROBES_BAD := \
   bist:bad_mux_gap:no.whole.core_clk.low.phase \

@@ -121,6 +121,26 @@ def main():
     on = make_cases.config_block([(0x00, 0x03), (0x01, 0x00), (0x02, 0x03)]) + make_cases.padding(30)
     written["tb_cfgon"] = combine("tb_cfgon", [on], [good[5]])
 
+    # port C side of the packet phases run: nine output segments, each encoded with the registers that
+    # its phase gives (reset values, before, inside, at the boundary, two packets together, encoding off,
+    # then the later of two packets around a segment's last byte, and a packet that no segment follows);
+    # the port A side is built by the bench. The files are not named as a case, since no single register
+    # state gives their expected bytes.
+    phase_registers = [(0x03, 0, 0), (0x03, 5, 9), (0x02, 2, 4), (0x02, 2, 4), (0x03, 7, 1), (0x03, 10, 11),
+                       (0x01, 3, 11), (0x03, 3, 6), (0x03, 3, 6)]
+    phase_segments = port_c_segments("tb_short")[:len(phase_registers)]
+    phase_bytes = b""
+    for values, (ctrl, qno_min, sta_out) in zip(phase_segments, phase_registers):
+        config = dvt_model.Config()
+        for address, value in ((0x00, ctrl), (0x01, qno_min), (0x02, sta_out)):
+            config.write(address, value)
+        data, _ = dvt_model.encode_stream(values, config)
+        phase_bytes += data
+    write_hex("tb_cfgphase_words.hex", [v for values in phase_segments for v in values], 5)
+    write_hex("tb_cfgphase_bytes.hex",
+              [((1 << 8) if n % 77 == 0 else 0) | byte for n, byte in enumerate(phase_bytes)], 3)
+    written["tb_cfgphase"] = (len(phase_bytes) // SEGMENT_BYTES, None)
+
     # the first output segments of the workload for the reset and backpressure runs
     workload_a = port_a("workload")
     written["tb_short"] = combine("tb_short", [workload_a[:80 * 70]],

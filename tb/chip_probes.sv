@@ -76,6 +76,10 @@ module chip_probes;
   // the decoder releases an input slot at the next core_clk edge
   wire input_release = dvt_tb.dut.u_core.u_seg_in_xfer.cons_valid && dvt_tb.dut.u_core.u_seg_in_xfer.cons_release;
 
+  // decoder sequencer state and the encoder's spill words still to place, for the core reset points
+  wire [4:0] decoder_state = dvt_tb.dut.u_core.u_vld.state;
+  wire [11:0] spill_pending = dvt_tb.dut.u_core.u_vlc_enc.spill_pending;
+
   // the last segment header that the decoder wrote into FIFO B
   logic [15:0] input_header;
 
