@@ -162,9 +162,11 @@ Units
        two-stage synchronizer.
    * - ``rst_ctrl``, ``rst_sync``
      - both
-     - Reset release, the BIST hold of the datapath, crossing resets and their acknowledge.
-     - Two release stages for each pad reset and each datapath reset, bypassed in test_mode; a synchronizer
-       for the hold into io_clk. Request, acknowledge and ``xrst`` registers on each side.
+     - Reset release, the BIST hold of the datapath, the crossing reset of both domains together, and the
+       handshake of a reset of one domain.
+     - Two release stages for each pad reset, each datapath reset and each side's crossing reset, bypassed
+       in test_mode; a synchronizer for the hold into io_clk. Request, acknowledge and ``xrst`` registers on
+       each side.
    * - ``clk_mux``
      - both
      - Clock of the io-side macro ports and their pin registers. Selects core_clk while BIST runs.
@@ -512,10 +514,10 @@ Resets
 
 A core datapath reset (``core_rst_n`` or the BIST hold) clears the encoder in mid-segment: the segment
 state, the stage registers, the placement state and the free-bit table, whose asynchronous reset acts
-with its clock gates closed. The segment being encoded is not committed and is lost, and the refit side
-restarts as the reset table of the Interface chapter gives. An io reset does not reset the encoder. A
-commit that falls inside the crossing reset is dropped and its segment lost, and the encoder starts the
-next segment in the slot then offered. The refit bench applies core resets at a chosen spill read of a
+with its clock gates closed. The output slot being written is not committed and stays free. The bank flags
+of the coefficient store are kept by ``core_rst_n`` alone, so a segment whose bank is still full is
+evaluated and encoded again from its start, and only a segment whose bank the encode pass has read to the
+end is lost. An io reset does not reset the encoder, and a commit in it takes effect as usual. The refit bench applies core resets at a chosen spill read of a
 move (``refit_move_reset``, ``refit_move_reset_late``, ``refit_move_reset_typical``), a core reset and an io
 reset at fixed cycles (``refit_core_reset``, ``refit_io_reset``), and checks every slot that port D sends
 against the reference model.
@@ -787,14 +789,16 @@ Crossings
      - ``slot_xfer`` levels through two-stage synchronizers. The data in the slot is stable while the
        consumer holds it.
    * - FIFO B and FIFO C
-     - Gray-coded pointers through two-stage synchronizers. Both sides are cleared by ``xrst`` after a
-       reset of either domain.
+     - Gray-coded pointers through two-stage synchronizers. Both sides are cleared only by the crossing
+       reset, while both pad resets are low or BIST holds the datapath. The write side adds an abort word
+       after a reset of its own domain alone if a segment was open.
    * - Configuration
      - ``cfg_sync`` request and acknowledge. The core copy is refreshed continuously and applied at a
        segment boundary.
    * - Resets
      - ``rst_ctrl`` request and acknowledge in each direction, with ``xrst`` held until both have
-       completed.
+       completed; it closes ``pc_ready`` during a core reset and holds the error counters. The crossing
+       reset is the OR of the two pad resets, released through a synchronizer on each side.
    * - Error events from io_clk
      - Toggles through a synchronizer into the core_clk counters of ``status_regs``.
    * - TAP commands and status

@@ -84,45 +84,63 @@ Resets
 in their own domain. In test_mode the synchronizers are bypassed and the tester drives the resets from the
 pads, so a shift never resets a domain.
 
-Each domain has two resets. The pad reset goes to the TAP's status and command logic, the BIST controller,
-the clock muxes and the configuration registers. The datapath reset goes to every other unit and to the
-crossing-reset handshake; it is the pad reset, and also a hold that BIST keeps on from the start of a run to
-its end. On core_clk the hold is the BIST controller's busy flag, taken at the next edge. On io_clk it
-crosses through a synchronizer, and the io datapath stays in reset until every clock mux is back on io_clk.
-The hold's release goes through the crossing-reset handshake like a pad reset, so a run ends with both
-datapaths as after both pad resets. In test_mode the hold reaches no reset.
+Each domain has three resets. The pad reset goes to the TAP's status and command logic, the BIST controller,
+the clock muxes and the configuration registers. The datapath reset goes to every other unit; it is the pad
+reset, and also a hold that BIST keeps on from the start of a run to its end. On core_clk the hold is the
+BIST controller's busy flag, taken at the next edge. On io_clk it crosses through a synchronizer, and the io
+datapath stays in reset until every clock mux is back on io_clk. In test_mode the hold reaches no reset.
 
-A reset of one domain alone is captured and held until the other domain has seen it. While it is held,
-both sides of each FIFO crossing are reset and the crossing's ports are closed on both sides. The reset
-ends only after the other side has acknowledged through a synchronizer, so a pulse shorter than one io_clk
-period still empties both sides of the FIFOs. Ready and valid change only on an edge of the port's own
-clock.
+The crossing reset goes to the state that the two domains share: the pointers and read-ahead registers of
+FIFOs B and C, the flags of the input and output segment slots, the abort flags of the two FIFO write sides
+and the bank flags of the coefficient store. It is asserted only while both pad resets are low together, or
+while the BIST hold is on, and is released through a two-stage synchronizer in each domain. A reset of one
+domain alone leaves that state as it is, and the domain that restarts picks up the crossings at the next
+segment boundary. The chip cannot tell resets that overlap from a power-up, since both pads are low in
+either case, so overlapping resets empty every crossing as a power-up does. The BIST hold does the same on
+both sides, so a run ends with the datapaths as after both pad resets.
+
+A reset of one domain alone is also captured and held until the other domain has acknowledged it through a
+synchronizer (``rst_ctrl``). The handshake keeps ``pc_ready`` low while the core is in reset, and keeps the
+error counters from counting events of the restart (Test access port, section Data registers). Ready and
+valid change only on an edge of the port's own clock.
 
 .. list-table::
    :header-rows: 1
    :widths: 18 82
 
-   * - Reset alone
+   * - Reset
      - Outcome
-   * - core_rst_n
-     - VLD, expansion, chroma, store, lanes, decision and encoder restart empty. FIFOs B and C are emptied.
-       Port B sends an abort word before its next segment header. Port C discards words up to the next
-       segment header. The segment that port D is sending is completed, and its slot returns to the
-       encoder only after the last byte. A segment slot of ``u_seg_in`` that was handed to the VLD and not
-       released is decoded again from its start.
-   * - io_rst_n
+   * - core_rst_n alone
+     - VLD, expansion, chroma converter, lanes, decision and encoder restart. The slot of ``u_seg_in`` that
+       the VLD holds is decoded again from its start. If the VLD had written the segment header of that slot
+       into FIFO B, the write side of FIFO B writes an abort word before any word of the restarted segment,
+       so port B sends the words it already had, the abort word, then the segment again in full. The
+       expansion discards FIFO C words up to the next segment header. A segment in a full bank of the
+       coefficient store is evaluated and encoded again from the start of its bank. The encoder's output
+       slot that is not committed stays free. Committed input and output slots, port A, the deframer and
+       ports B and D go on unchanged. Port C takes no word until the handshake ends, and the words that it
+       has already taken go into FIFO C as usual.
+   * - io_rst_n alone
      - Ports A to D, the deframer and the configuration registers restart. The first byte accepted on port
-       A after the reset starts a DIF block. A partly written input segment is dropped. FIFOs B and C are
-       emptied. Port B sends an abort word before its next segment header. Port C discards words up to the
-       next segment header, and the expansion drops the output segment that was open. Port D starts with
-       the next complete slot.
+       A after the reset starts a DIF block, and a partly written input segment is dropped. Committed input
+       slots and the slot that the VLD holds are kept. Port B's first word is an abort word, and port B
+       then discards FIFO B words up to the next segment header. Port C discards words up to the next
+       segment header. If port C had written any word other than an abort word into FIFO C since its last
+       abort word, it first writes an abort word there, so the expansion drops the segment that was open
+       without counting it as malformed. Port D sends no remainder of the segment it was sending, whose
+       slot returns to the encoder, and then sends the other slot if it is committed. The core goes on
+       unchanged.
+   * - Both together
+     - Every unit restarts and every crossing is emptied, as at power-up. This is the outcome of any overlap
+       of the two pad resets of at least 5 ns and of the BIST hold.
    * - jtag_trst_n
      - Clears the TAP at once, with no synchronizer, to Test-Logic-Reset with IDCODE selected. An
        instruction scan may start on the first rising jtag_tck edge after release. Its recovery and
        removal are timed against jtag_tck.
 
-No port accepts a transfer while the logic behind it is in reset: ``pa_ready`` and ``pc_ready`` are low,
-and ``pb_valid`` and ``pd_valid`` are low.
+No port accepts a transfer while the logic behind it is in reset: ``pa_ready`` is low and ``pb_valid`` and
+``pd_valid`` are low while the io datapath is in reset, and ``pc_ready`` is low while either datapath is in
+reset.
 
 TDO edge
 --------

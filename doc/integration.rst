@@ -241,25 +241,28 @@ running. The SVF poll waits a fixed time that holds for core_clk at 104 MHz or m
 After a reset
 -------------
 
-``core_rst_n`` and ``io_rst_n`` are asserted asynchronously, released through a two-stage synchronizer in
-their own domain, and each is held until the other domain has seen it (Clocks, resets and modes, section
-Resets). A low pulse of at least 5 ns has the full effect; shorter pulses are outside the specification.
-``pc_ready`` is low while either datapath domain is in reset, and ``pa_ready``, ``pb_valid`` and
-``pd_valid`` are low while io_clk's domain is in reset. A BIST run holds both datapath domains in reset
-from its start to its end, with the same effect at the ports.
+``core_rst_n`` and ``io_rst_n`` are asserted asynchronously and released through a two-stage synchronizer in
+their own domain (Clocks, resets and modes, section Resets). A low pulse of at least 5 ns has the full
+effect; shorter pulses are outside the specification. ``pc_ready`` is low while either datapath domain is
+in reset, and ``pa_ready``, ``pb_valid`` and ``pd_valid`` are low while io_clk's domain is in reset. A
+reset of one domain alone leaves the segments that the other domain and the crossings hold where they are,
+and the two domains are emptied together only when both pads are low together, at power-up or when the
+resets overlap. A BIST run holds both datapath domains in reset from its start to its end, with the effect
+of both resets at the ports.
 
 Power-up sequence:
 
 #. Hold ``core_rst_n``, ``io_rst_n`` and ``jtag_trst_n`` low and ``test_mode`` and ``scan_en`` low.
 #. Start core_clk and io_clk, and keep them running from then on.
-#. Release ``core_rst_n`` and ``io_rst_n``, in either order. The ports open once both crossing resets
-   have completed their handshakes. The first port B word is an abort word.
+#. Release ``core_rst_n`` and ``io_rst_n``, in either order. Each port opens once its own domain has left
+   reset, and ``pc_ready`` once both have. The first port B word is an abort word.
 #. Send a configuration packet on port A if registers other than their reset values are needed
    (Interface, section Configuration).
 #. Keep ``jtag_trst_n`` low in functional use; release it only for TAP access.
 
-After ``test_mode``, apply ``core_rst_n`` and ``io_rst_n`` again before traffic. After a BIST run no reset
-is needed: the run ends with the datapath as after power-up, the configuration and the error counters kept.
+After ``test_mode``, apply ``core_rst_n`` and ``io_rst_n`` together again before traffic. After a BIST run no
+reset is needed: the run ends with the datapath as after power-up, the configuration and the error counters
+kept.
 
 .. list-table::
    :header-rows: 1
@@ -268,17 +271,22 @@ is needed: the run ends with the datapath as after power-up, the configuration a
    * - Reset
      - What the board and the format processor must do
    * - ``core_rst_n`` alone
-     - Port C discards every word up to the next segment header, so the format processor starts again
-       with a segment header and sends the output segment that was open again in full if it is still
-       wanted. Port B sends an abort word before its next segment header, and the format processor drops
-       the segment that it was receiving. The word on port B's pins stays until taken. The error counters
+     - Nothing on ports A and D. Port B may carry the part of a segment, an abort word and then the same
+       segment again in full; the format processor drops the part on the abort word as usual. Port C stays
+       in step: the chip keeps every word taken. The output segment being converted and the one being
+       encoded may be lost, at most two segments that were sent on port C before the reset and have not
+       started on port D; the format processor sends them again if it still needs them. The error counters
        and the BIST result are cleared.
    * - ``io_rst_n`` alone
-     - As for a core reset on ports B and C. The deck starts port A with the first byte of a DIF
-       block. Port D starts a whole segment with its next byte. The configuration registers return to
-       their reset values, so a configuration packet that set other values must be sent again on port A.
-   * - Both, at power-up
-     - As for ``io_rst_n``. The first port B word is an abort word.
+     - The deck starts port A with the first byte of a DIF block and sends again the segment that port A
+       was receiving. Port B starts with an abort word, and the format processor drops the segment that it
+       was receiving. The format processor starts port C with a segment header and sends the segment that
+       was open again in full if it is still wanted. Port D starts a whole segment with its next byte, and
+       the receiver drops the segment that was cut. The configuration registers return to their reset
+       values, so a configuration packet that set other values must be sent again on port A.
+   * - Both, at power-up or overlapping
+     - As for ``io_rst_n``, and every segment inside the chip is lost. The first port B word is an abort
+       word.
    * - The end of a BIST run
      - As for both resets, except that the configuration registers, the error counters and the BIST result
        are kept. The first port B word is an abort word.
@@ -647,8 +655,9 @@ Known limits
   BIST_STATUS 12 TCK cycles or more after the release to see whether a start took effect.
 * A BIST start during traffic voids the traffic in flight (the run holds the datapath in reset).
 * ``test_mode`` must rise and fall with ``scan_en`` low, which the board holds outside shift.
-* A core reset loses input segments beyond the one the decoder restarts; an io reset loses the output
-  segment whose slot commit falls inside the crossing reset. The deck sends again what it still needs.
+* A reset of one domain alone cuts only the segments that the logic in reset was moving: a core reset
+  at most the output segment being converted and the one being encoded, and it sends the input segment
+  being decoded again; an io reset the segment on each io-side port. Overlapping resets empty the chip.
 * The configuration registers have no atomic update; a change is definite only with the lead given in
   the Interface chapter.
 * ``jtag_tdo`` changes on the rising edge of jtag_tck (section Board timing).

@@ -330,9 +330,8 @@ Slots and FIFOs
    * - When the decoder releases an input slot
      - The decoder releases a slot once the segment's last word is written into FIFO B, not when it is
        taken on port B. After ``core_rst_n`` the slot that the decoder held is decoded again from its
-       start; segments that were wholly in FIFO B, in port B's buffers or on its pins are lost (see Known
-       limitations).
-     - ``test=core_reset`` (losses bounded by the words that FIFO B holds)
+       start, and the segments in FIFO B are sent as usual (Resets below).
+     - ``test=core_reset`` (every segment in FIFO B sent whole)
    * - FIFO B full, ``pb_ready`` held low
      - For any pattern of ``pb_ready``, also low for any time, no port B word is lost, repeated or
        reordered. With FIFO B full the decoder waits and keeps its slot; once both input slots are held,
@@ -503,6 +502,12 @@ Port C words
 Resets
 ~~~~~~
 
+The outcomes of each reset are given in Clocks, resets and modes, section Resets. The rows below give what
+the pins show. A segment that a reset cuts on port B is followed by an abort word, and one cut on port D is
+followed by byte 0, with ``pd_sob`` high, of a whole segment; no segment is sent in part without either.
+``test=core_reset`` and ``test=io_reset`` apply each reset at several points of the traffic, named in the
+last column, and check every segment on ports B and D against the outcomes below.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 56 22
@@ -511,97 +516,124 @@ Resets
      - Outcome
      - Bench
    * - ``core_rst_n`` during a port A transfer
-     - No byte is lost at the pins. Until the crossing reset is over, port A stops at its next block
-       boundary (rows on port A above). A video block whose block number arrives in that time and would
-       open a segment is dropped, and a segment whose last byte is taken in the two io_clk cycles before
-       the crossing reset reaches io_clk is dropped (see Known limitations).
+     - Port A and the deframer are not reset. No byte is lost, and every input segment is written and
+       committed as usual; port A pauses only as it does while both input slots are held (rows on port A
+       above).
      - ``test=core_reset``; every run (block boundary check)
+   * - ``core_rst_n`` while the decoder holds an input slot
+     - The decoder takes the slot that it held again and decodes it from its start, with the decode
+       enable in force then. Committed slots follow in commit order. No input segment is lost.
+     - ``test=core_reset`` (a reset in each of the decoder's three passes)
    * - ``core_rst_n`` during a port B transfer
-     - The word on port B's pins is not withdrawn and stays until taken. Port B may send further words of
-       the voided segment from its io-side buffers until the crossing reset reaches io_clk, about four
-       io_clk cycles after ``core_rst_n`` falls. Then comes the abort word, and no word of the voided
-       segment follows it.
-     - ``test=core_reset``, ``test=iface`` (port B monitor)
-   * - ``core_rst_n`` during a port C transfer
-     - Defined in Clocks, resets and modes, section Resets, and Integration notes, section After a reset.
-     - ``test=core_reset``
-   * - ``core_rst_n`` while port D sends a segment
-     - Defined in Clocks, resets and modes, section Resets: the segment is completed.
-     - ``test=core_reset``
-   * - ``core_rst_n`` with an output slot committed and not yet started
-     - The slot is dropped whole, unless port D takes it in the io_clk cycles before the crossing reset
-       reaches io_clk; it is then sent whole. No partial segment appears on port D.
-     - ``test=core_reset``
+     - Port B is not reset and sends every word that FIFO B holds, in order. If the decoder had written the
+       segment header of the slot that it held, an abort word follows the last word that it wrote, so port
+       B sends the part of the segment that was written, the abort word, then the segment again in full
+       from its header. If the decoder had written no word of it, no abort word is sent. The word on port
+       B's pins stays until taken.
+     - ``test=core_reset`` (each decoder pass, and at a FIFO B hand-over: the segment's last word written,
+       its slot not yet released); port B monitor
    * - ``core_rst_n`` just after the decoder releases an input slot
      - A slot that the decoder has released is never handed to it again, whatever core_clk cycle the reset
        is asserted in, also before the release has reached io_clk. The release is acted on at the core_clk
        edge at which the hand-over samples it. Only a slot that the decoder still held at that edge is
-       decoded again from its start. The released slot returns to the deframer once the crossing reset is
-       over. At the pins this edge is not seen, so a segment whose last words are near the reset may be sent
-       once or, if it was still held, once more in full after the abort word, but never a third time and
-       never in part after it. The BIST hold is not such a reset: it empties both input slots, whatever the
-       cycle, as both pad resets do.
-     - ``test=release_reset`` (probes bench, a core reset 0 to 7 core_clk cycles after a release);
-       slot hand-over unit bench (every cycle from 0 to 15 after a release)
+       decoded again. Between writing a segment's last word and releasing its slot the decoder takes three
+       core_clk cycles; a reset in them gives on port B the whole segment, an abort word and the segment
+       again in full. A segment is never sent a third time and never in part after an abort word. The
+       BIST hold is not such a reset: it empties both input slots, whatever the cycle.
+     - ``test=core_reset`` (at a FIFO B hand-over); ``test=release_reset`` (probes bench, a core reset 0 to
+       7 core_clk cycles after a release); slot hand-over unit bench (every cycle from 0 to 15 after a
+       release)
+   * - ``core_rst_n`` during a port C transfer
+     - Port C is not reset. ``pc_ready`` falls within four io_clk cycles of the assertion and rises again
+       when the handshake has ended; words taken before it falls go into FIFO C. The expansion discards
+       FIFO C words up to the next segment header, and segments from that header on are converted as
+       usual.
+     - ``test=core_reset``; every run (``pc_ready`` low in the reset)
+   * - ``core_rst_n`` with output segments in the core
+     - The segment that the expansion is filling, from the cycle at which it takes the segment header from
+       FIFO C, is lost. A segment in a full bank of the coefficient store, waiting, in its trial passes or
+       in its encode pass, is evaluated and encoded again from the start of its bank. A segment whose
+       encode pass has read its bank to the end and whose slot is not committed yet (the encoder placing
+       its last spill words) is lost. At the pins at most two output segments are lost, the one being
+       converted and the one being encoded, and every other one is sent once and whole.
+     - ``test=core_reset`` (in the encoder's spill, and with both banks full)
+   * - ``core_rst_n`` while port D sends a segment, or with output slots committed
+     - Port D and the committed output slots are not touched: the segment being sent is completed, and a
+       committed slot is sent whole after it, in the order of their commits.
+     - ``test=core_reset``
    * - ``io_rst_n`` during a port A transfer
-     - Defined in Clocks, resets and modes, section Resets.
-     - ``test=io_reset``
+     - The DIF block being received is cut, and the input segment that the deframer was writing is dropped.
+       A segment is committed two io_clk cycles after the last byte of its fifth video block is taken, so a
+       reset in those cycles drops it too. The first byte accepted after the reset starts a DIF block.
+     - ``test=io_reset`` (inside a video block)
    * - ``io_rst_n`` with input slots committed or held by the decoder
-     - Committed slots that the decoder has not taken are dropped, unless the decoder takes one in the
-       core_clk cycles before the crossing reset reaches it; that segment is then decoded and sent whole.
-       The slot that the decoder holds stays its own until it releases it, and the deframer writes no slot
-       that the decoder holds.
+     - Committed slots and the slot that the decoder holds are kept. The decoder goes on, and their
+       segments appear on port B after the reset, each whole.
      - ``test=io_reset``
    * - ``io_rst_n`` during a port B transfer
-     - The segment that the decoder was decoding does not appear again, also when ``core_rst_n`` pulses
-       while ``io_rst_n`` is held, since the io reset has already emptied the input slots. After the abort
-       word the first segment is the next one whose header the decoder writes after the crossing reset, the
-       first whose opening video block port A delivers after ``io_rst_n`` rises.
-     - ``test=io_reset`` (also ``io_rst_n`` over a segment in the decoder with a ``core_rst_n`` pulse inside)
-   * - ``io_rst_n`` during a port C transfer, with output segments complete in the core
-     - Output segments whose words were all taken on port C before the reset are encoded and sent on port
-       D, except one whose slot commit falls inside the crossing reset, which is lost (see Known
-       limitations). The segment that was open on port C is dropped.
-     - ``test=io_reset``
+     - ``pb_valid`` falls with the reset, which withdraws the offer, and the words in port B's buffers are
+       dropped. After the reset port B's first word is an abort word. It then discards FIFO B words up to
+       the next segment header and sends on from there. The segment cut is the one whose segment header
+       had left FIFO B and whose last word had not been taken; every later segment is sent whole.
+     - ``test=io_reset`` (while port B sends a segment)
+   * - ``io_rst_n`` during a port C transfer
+     - The segment open on port C is cut. After the reset port C discards words up to the next segment
+       header. If any word other than an abort word had gone into FIFO C since port C's last abort word, it
+       first writes an abort word into FIFO C, and the expansion drops the cut segment on it and counts
+       nothing. A segment whose last word was taken is encoded and sent on port D, unless that word was
+       still in port C's three-word queue (taken in the last two io_clk cycles, or FIFO C full), in which
+       case it is the segment cut.
+     - ``test=io_reset`` (a segment cut on port C and resumed)
+   * - ``io_rst_n`` with output segments in the core
+     - The core is not reset. The segments being converted and encoded are committed as usual, also while
+       ``io_rst_n`` is low, and port D sends them after the reset.
+     - ``test=io_reset`` (at an output slot commit)
+   * - ``io_rst_n`` during a port D transfer
+     - ``pd_valid`` falls with the reset. Port D sends no remainder of the interrupted segment, whose slot
+       returns to the encoder. Its next byte is byte 0, with ``pd_sob`` high, of the next committed slot.
+       A committed slot that port D had not taken is kept and sent whole.
+     - ``test=io_reset`` (while port D sends)
+   * - ``io_rst_n`` while both output slots are committed
+     - Port D takes the older first: when the reset ends with both output slots committed, port D sends the
+       segment committed first, then the other, so the order of the segment headers on port C holds. An
+       ``io_rst_n`` that lasts while the encoder commits into the slot that the reset freed reaches this
+       state.
+     - slot order test, outside the chip bench (``make slot-order``, slot 1 the older; ``make
+       slot-order-bad``)
    * - Port C resumed in the middle of a segment after a reset or the BIST hold
      - The format processor must not send the rest of a segment that ``core_rst_n``, ``io_rst_n`` or the
        BIST hold cut on port C. If it does, the chip takes those words and discards every one of them up to
        the next segment header, which opens a segment as usual. The discarded words produce nothing on port
        D and count nothing, except a word with a parity error, which counts one in bits 7:0 of ERR_COUNT.
-       After ``io_rst_n`` the core still holds the cut segment open, so the next header also voids it and
-       counts one malformed segment in bits 15:8, as a header inside an open segment does (Port C words).
        What port C carries does not change an offer on port D: once ``pd_valid`` is high after the hold,
        ``pd_valid``, ``pd_data`` and ``pd_sob`` stay unchanged until the byte is taken, unless ``io_rst_n``
        or a new BIST hold withdraws the offer (Handshakes).
      - ``test=bist_cut`` (three holds that cut port C in the middle of a segment, port D stalled; ``make
        bench-rules``); ``test=core_reset`` and ``test=io_reset`` (a segment cut by each reset and resumed)
-   * - ``io_rst_n`` during a port D transfer
-     - Port D sends no remainder of the interrupted segment, whose slot returns to the encoder. Its next
-       byte is byte 0, with ``pd_sob`` high, of the next committed slot.
-     - ``test=io_reset``
-   * - ``io_rst_n`` pulses while both output slots are committed
-     - Port D takes the older first: when the crossing reset ends with both output slots committed and
-       neither taken, port D sends the segment committed first, then the other, so the order of the
-       segment headers on port C holds. A train of ``io_rst_n`` pulses that keeps the crossing reset up
-       while the encoder commits into the slot that the first pulse freed reaches this state; the pulse
-       that frees the slot drops the segment that port D was offering, as in the row above.
-     - slot order test, outside the chip bench (``make slot-order``, slot 1 the older; ``make
-       slot-order-bad``)
    * - Reset taking effect at the io_clk edge of a transfer
      - The resets are asserted asynchronously, so a transfer at the io_clk edge nearest the assertion may or
        may not happen. One that happens belongs to the stream before the reset: on port A it is lost with
-       the partly written segment, on ports B and D it is part of the voided segment, on port C it is
-       discarded up to the next segment header. No transfer follows until the ports reopen.
+       the partly written segment, on ports B and D it is part of the cut segment, on port C it is
+       discarded up to the next segment header.
      - ``test=io_reset``, ``test=core_reset`` (pulses at odd offsets)
    * - Overlapping resets
-     - Any overlap of ``core_rst_n`` and ``io_rst_n`` pulses, a new pulse during a crossing reset included,
-       has the outcome of both rows of the reset table together. Each crossing reset ends only after both
-       pins are high and both handshakes have completed, and no port reopens earlier.
-     - ``test=iface`` (two overlapping pairs), ``test=bist``
+     - While both pads are low together for at least 5 ns the crossing reset is asserted, and the outcome is
+       that of both resets together: every crossing is emptied, as at power-up. A pulse that starts after
+       the other pad has risen, also while the other domain is still leaving reset or its handshake runs,
+       is a reset of one domain alone, and the two have the outcomes of their own rows. An overlap shorter
+       than 5 ns is outside this specification.
+     - ``test=iface`` (two overlapping pairs), ``test=core_reset`` and ``test=io_reset`` (a pulse of the
+       other domain just after the first ends), ``test=bist``
+   * - A new pulse during a reset's handshake, or at the first cycle after a reset ends
+     - A further pulse of the same domain restarts it once more, with the outcome of its row again. The
+       decoder restarts its held slot again, and FIFO B gets a second abort word only if the decoder wrote
+       a segment header between the two pulses; port B sends a second abort word, and port C writes a
+       second abort word into FIFO C only if a word went in between. Crossing state is not touched.
+     - ``test=core_reset``, ``test=io_reset`` (two pulses one cycle apart)
    * - Shortest reset pulse
-     - A low pulse of at least 5 ns on ``core_rst_n`` or ``io_rst_n`` has the full outcome of the reset
-       table; shorter pulses are outside this specification. The RTL bench applies 3 ns and 4 ns pulses;
-       the minimum reset pulse of the kit's flip-flops behind the pads was not checked here.
+     - A low pulse of at least 5 ns on ``core_rst_n`` or ``io_rst_n`` has the full outcome of its row;
+       shorter pulses are outside this specification. The RTL bench applies 3 ns and 4 ns pulses; the
+       minimum reset pulse of the kit's flip-flops behind the pads was not checked here.
      - ``test=core_reset`` (3 ns), ``test=io_reset`` (4 ns)
    * - First cycle after ``io_rst_n``, the deck already driving ``pa_valid``
      - Defined in Clocks, resets and modes, section Resets, and Integration notes, section After a reset.
@@ -631,7 +663,7 @@ Test access port and BIST
        at most 12 TCK periods before the Capture-DR edge: one round trip of the free-running copy.
      - ``test=iface`` (an event about 40 TCK before a capture is in it), ``test=errors``
    * - Error counters read while they count
-     - A read changes no counter. Outside a crossing reset each event adds exactly one, up to 255, also
+     - A read changes no counter. Outside the handshake of a reset each event adds exactly one, up to 255, also
        events on consecutive io_clk cycles. ``io_rst_n`` alone does not clear the counters. An event in
        the cycle of the snapshot lands in this read or the next.
      - ``test=iface`` (two reads agree; two bad blocks add two), ``test=errors``
@@ -661,7 +693,7 @@ Test access port and BIST
    * - Data ports during the BIST hold
      - As in a reset: ``pa_ready`` and ``pc_ready`` are low, and ``pb_valid`` and ``pd_valid`` fall, which
        withdraws an offer on port B or D, from no later than 20 TCK cycles after the Update-DR of the start
-       until the run has ended and the crossing reset after it is over. A DIF block on port A and a segment
+       until the run has ended and the io datapath has left reset. A DIF block on port A and a segment
        on port D are cut where the hold finds them. No word taken on a data port is written into a macro
        after its clock mux has switched to core_clk.
      - ``test=bist``, ``test=bist_rules`` (every port as in a reset from 20 TCK after the Update-DR until
@@ -757,22 +789,19 @@ Test mode
 Known limitations
 ~~~~~~~~~~~~~~~~~
 
-The release 1.0 RTL is frozen. Release 1.1 changes only what Test access port and BIST above gives, and
-release 1.2 only the decoding of corrupt segments, the input slot hand-over after a core reset and a BIST
-stop on the start edge, so these outcomes are recorded as they are:
+These outcomes are ones that an interface would not choose, and are recorded as they are:
 
-* A core reset loses input segments beyond the one that the decoder restarts: those already wholly in
-  FIFO B, in port B's buffers or on its pins, a segment whose commit falls in the two io_clk cycles
-  before the crossing reset reaches io_clk, and one whose opening video block arrives during the crossing
-  reset. A core reset is a recovery step, and the deck sends again what it still needs.
-* An io reset loses the output segment whose slot commit falls inside the crossing reset, besides the
-  segment that port D was sending.
 * The configuration registers have no atomic update and no fixed sampling edge: the decode enable is
   taken when the decoder takes a slot and the encode settings when the expansion takes a segment header
   from FIFO C. The rules above give the lead that makes a change definite; inside the window the order is
   free.
 * With io_clk running (a stopped io_clk is outside this specification), port D takes a committed output
-  slot as soon as it holds no other, so it finds both output slots committed only when the crossing reset
-  or ``io_rst_n`` keeps it from taking one across the second commit (from reading ``slot_xfer``). A train of
-  ``io_rst_n`` pulses does so, and port D then takes the older slot first (reset table above). The chip
-  bench reaches that choice in ``test=io_reset``, which starts with such a train.
+  slot as soon as it holds no other, so it finds both output slots committed only when ``io_rst_n`` keeps
+  it from taking one across the second commit (from reading ``slot_xfer``). Port D then takes the older
+  slot first (reset table above). The chip bench reaches that choice in ``test=io_reset``, which starts
+  with a train of ``io_rst_n`` pulses.
+
+A reset of one domain alone loses no segment beyond those of the reset table above: a core reset at most
+the output segment being converted and the one being encoded, and repeats the input segment being decoded;
+an io reset at most the segment on each io-side port. Each cut segment is marked on its port. Every other
+segment leaves the chip whole.

@@ -126,8 +126,8 @@ Bit 0 is shifted out first.
    * - 31:24
      - Bad blocks on port A.
 
-Each counter saturates at 255 and is cleared by ``core_rst_n``. Events that arrive while a crossing reset
-is in progress after ``core_rst_n`` or ``io_rst_n`` are not counted.
+Each counter saturates at 255 and is cleared by ``core_rst_n``. Events that arrive while the handshake of
+``core_rst_n`` or ``io_rst_n`` is in progress are not counted.
 
 Crossings to core_clk
 ---------------------
