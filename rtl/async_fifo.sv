@@ -1,14 +1,14 @@
 module async_fifo (
   input  wire         wr_clk,
   input  wire         wr_rst_n,
-  input  wire         wr_xrst,
+  input  wire         wr_logic_rst_n,
+  input  wire         wr_segment_end,
   input  wire         wr_en,
   input  wire  [15:0] wr_data,
   output logic        wr_full,
 
   input  wire         rd_clk,
   input  wire         rd_rst_n,
-  input  wire         rd_xrst,
   output logic        rd_valid,
   output logic [15:0] rd_data,
   input  wire         rd_en,
@@ -20,6 +20,8 @@ module async_fifo (
   output logic [7:0]  mem_rd_addr,
   input  wire  [15:0] mem_rd_data
 );
+
+  localparam logic [15:0] ABORT_WORD = 16'hC000;
 
   logic [8:0]  wr_bin;
   logic [8:0]  wr_gray;
@@ -38,11 +40,19 @@ module async_fifo (
   logic [1:0]  tail;
   logic [15:0] held_data [4];
   logic        pop;
+  logic        full;
+  logic        segment_open;
+  logic        abort_pending;
+  logic        write_abort;
+  logic        write_word;
 
-  // write side
-  assign mem_wr_en = wr_en && !wr_full;
+  // write side, kept through a reset of the writer alone
+  assign write_abort = abort_pending && !full;
+  assign wr_full = full || abort_pending;
+  assign write_word = wr_en && !wr_full;
+  assign mem_wr_en = write_abort || write_word;
   assign mem_wr_addr = wr_bin[7:0];
-  assign mem_wr_data = wr_data;
+  assign mem_wr_data = abort_pending ? ABORT_WORD : wr_data;
   assign wr_bin_next = wr_bin + {8'd0, mem_wr_en};
   assign wr_gray_next = wr_bin_next ^ (wr_bin_next >> 1);
 
@@ -50,15 +60,32 @@ module async_fifo (
     if (!wr_rst_n) begin
       wr_bin <= 9'd0;
       wr_gray <= 9'd0;
-      wr_full <= 1'b1;
-    end else if (wr_xrst) begin
-      wr_bin <= 9'd0;
-      wr_gray <= 9'd0;
-      wr_full <= 1'b1;
+      full <= 1'b1;
     end else begin
       wr_bin <= wr_bin_next;
       wr_gray <= wr_gray_next;
-      wr_full <= wr_gray_next == {~rd_gray_wr[8:7], rd_gray_wr[6:0]};
+      full <= wr_gray_next == {~rd_gray_wr[8:7], rd_gray_wr[6:0]};
+    end
+  end
+
+  // a writer that restarts in mid-segment leaves an abort word behind the part it wrote; the reset level is
+  // sampled, and it lasts at least two edges of wr_clk
+  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      segment_open <= 1'b0;
+      abort_pending <= 1'b0;
+    end else begin
+      if (write_abort || wr_segment_end) begin
+        segment_open <= 1'b0;
+      end else if (write_word && wr_data != ABORT_WORD) begin
+        segment_open <= 1'b1;
+      end
+
+      if (write_abort) begin
+        abort_pending <= 1'b0;
+      end else if (!wr_logic_rst_n && segment_open) begin
+        abort_pending <= 1'b1;
+      end
     end
   end
 
@@ -69,9 +96,9 @@ module async_fifo (
     .data_out(rd_gray_wr)
   );
 
-  // read side, words fetched ahead into four holding registers; when the write side is reset its pointer
-  // jumps to zero, and rd_xrst arrives through a synchronizer of the same depth one cycle before the first
-  // read issued from that pointer could reach the holding registers
+  // read side, words fetched ahead into four holding registers; when bist holds the write side its pointer
+  // jumps to zero, and the read side's hold arrives through a synchronizer of the same depth one cycle before
+  // the first read issued from that pointer could reach the holding registers
   cdc_sync #(.WIDTH(9)) u_sync_wr_gray (
     .clk(rd_clk),
     .rst_n(rd_rst_n),
@@ -89,14 +116,6 @@ module async_fifo (
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
-      rd_bin <= 9'd0;
-      rd_gray <= 9'd0;
-      read_stage1 <= 1'b0;
-      read_stage2 <= 1'b0;
-      held_count <= 3'd0;
-      head <= 2'd0;
-      tail <= 2'd0;
-    end else if (rd_xrst) begin
       rd_bin <= 9'd0;
       rd_gray <= 9'd0;
       read_stage1 <= 1'b0;

@@ -1,6 +1,7 @@
 module coef_store (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        keep_rst_n,
 
   input  logic        expand_wr_req,
   output logic        expand_wr_grant,
@@ -72,20 +73,23 @@ module coef_store (
   assign write_addr = convert_wr_grant ? convert_wr_addr : expand_wr_addr;
   assign write_data = convert_wr_grant ? convert_wr_data : expand_wr_data;
 
-  // bank ownership
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      fill_open <= 1'b0;
+    end else if (fill_seg_start) begin
+      fill_open <= 1'b1;
+    end else if (fill_seg_done) begin
+      fill_open <= 1'b0;
+    end
+  end
+
+  // bank ownership, kept through a core reset alone so that a full bank is evaluated again from its start
+  always_ff @(posedge clk or negedge keep_rst_n) begin
+    if (!keep_rst_n) begin
       bank_full <= 2'b00;
       fill_bank <= 1'b0;
       refit_bank <= 1'b0;
-      fill_open <= 1'b0;
     end else begin
-      if (fill_seg_start) begin
-        fill_open <= 1'b1;
-      end else if (fill_seg_done) begin
-        fill_open <= 1'b0;
-      end
-
       if (fill_seg_done && fill_writable) begin
         bank_full[fill_bank] <= 1'b1;
       end else if (bank_full[fill_bank] && !bank_full[!fill_bank]) begin
@@ -102,8 +106,8 @@ module coef_store (
   assign refit_seg_valid = bank_full[refit_bank];
 
   // a segment keeps the configuration in force when its header was taken
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge keep_rst_n) begin
+    if (!keep_rst_n) begin
       fill_config <= 9'd0;
       bank_config[0] <= 9'd0;
       bank_config[1] <= 9'd0;

@@ -46,7 +46,8 @@ module dvt_core #(
   wire io_xrst;
   wire core_datapath_rst_n;
   wire io_datapath_rst_n;
-  wire io_datapath_core_rst_n;
+  wire core_crossing_rst_n;
+  wire io_crossing_rst_n;
   wire io_held;
   wire [3:0] mux_io_enable;
   wire bist_busy;
@@ -63,6 +64,8 @@ module dvt_core #(
     .io_rst_n(io_rst_sync_n),
     .core_datapath_rst_n(core_datapath_rst_n),
     .io_datapath_rst_n(io_datapath_rst_n),
+    .core_crossing_rst_n(core_crossing_rst_n),
+    .io_crossing_rst_n(io_crossing_rst_n),
     .io_held(io_held),
     .core_xrst(core_xrst),
     .io_xrst(io_xrst)
@@ -502,26 +505,15 @@ module dvt_core #(
   wire seg_in_cons_slot;
   wire seg_in_cons_release;
 
-  // the io datapath reset on core_clk, for the input slots' release flags, which a core reset leaves alone
-  rst_sync u_io_datapath_core_rst_sync (
-    .clk(core_clk),
-    .rst_in_n(io_datapath_rst_n),
-    .hold(1'b0),
-    .test_mode(test_mode),
-    .rst_out_n(io_datapath_core_rst_n)
-  );
-
   slot_xfer #(.REDO_AFTER_CONSUMER_RESET(1'b1)) u_seg_in_xfer (
     .prod_clk(io_clk),
-    .prod_rst_n(io_datapath_rst_n),
-    .prod_xrst(io_xrst),
+    .prod_rst_n(io_crossing_rst_n),
     .prod_ready(seg_in_prod_ready),
     .prod_slot(seg_in_prod_slot),
     .prod_commit(seg_in_prod_commit),
     .cons_clk(core_clk),
     .cons_rst_n(core_datapath_rst_n),
-    .cons_xrst(core_xrst),
-    .cons_keep_rst_n(io_datapath_core_rst_n),
+    .cons_keep_rst_n(core_crossing_rst_n),
     .cons_valid(seg_in_cons_valid),
     .cons_slot(seg_in_cons_slot),
     .cons_release(seg_in_cons_release)
@@ -558,14 +550,14 @@ module dvt_core #(
 
   async_fifo u_fifo_b_ctrl (
     .wr_clk(core_clk),
-    .wr_rst_n(core_datapath_rst_n),
-    .wr_xrst(core_xrst),
+    .wr_rst_n(core_crossing_rst_n),
+    .wr_logic_rst_n(core_datapath_rst_n),
+    .wr_segment_end(seg_in_cons_release),
     .wr_en(fifo_b_wr_en),
     .wr_data(fifo_b_wr_data),
     .wr_full(fifo_b_wr_full),
     .rd_clk(io_clk),
-    .rd_rst_n(io_datapath_rst_n),
-    .rd_xrst(io_xrst),
+    .rd_rst_n(io_crossing_rst_n),
     .rd_valid(fifo_b_rd_valid),
     .rd_data(fifo_b_rd_data),
     .rd_en(fifo_b_rd_en),
@@ -580,7 +572,6 @@ module dvt_core #(
   port_b_tx u_port_b_tx (
     .clk(io_clk),
     .rst_n(io_datapath_rst_n),
-    .xrst(io_xrst),
     .rd_valid(fifo_b_rd_valid),
     .rd_data(fifo_b_rd_data),
     .rd_en(fifo_b_rd_en),
@@ -602,7 +593,7 @@ module dvt_core #(
   port_c_rx u_port_c_rx (
     .clk(io_clk),
     .rst_n(io_datapath_rst_n),
-    .xrst(io_xrst),
+    .core_reset(io_xrst),
     .pc_data(pc_data),
     .pc_par(pc_par),
     .pc_valid(pc_valid),
@@ -615,14 +606,14 @@ module dvt_core #(
 
   async_fifo u_fifo_c_ctrl (
     .wr_clk(io_clk),
-    .wr_rst_n(io_datapath_rst_n),
-    .wr_xrst(io_xrst),
+    .wr_rst_n(io_crossing_rst_n),
+    .wr_logic_rst_n(io_datapath_rst_n),
+    .wr_segment_end(1'b0),
     .wr_en(fifo_c_wr_en),
     .wr_data(fifo_c_wr_data),
     .wr_full(fifo_c_wr_full),
     .rd_clk(core_clk),
-    .rd_rst_n(core_datapath_rst_n),
-    .rd_xrst(core_xrst),
+    .rd_rst_n(core_crossing_rst_n),
     .rd_valid(fifo_c_rd_valid),
     .rd_data(fifo_c_rd_data),
     .rd_en(fifo_c_rd_en),
@@ -731,6 +722,7 @@ module dvt_core #(
   coef_store u_coef_store (
     .clk(core_clk),
     .rst_n(core_datapath_rst_n),
+    .keep_rst_n(core_crossing_rst_n),
     .expand_wr_req(expand_wr_req),
     .expand_wr_grant(expand_wr_grant),
     .expand_wr_addr(expand_wr_addr),
@@ -878,15 +870,13 @@ module dvt_core #(
 
   slot_xfer u_seg_out_xfer (
     .prod_clk(core_clk),
-    .prod_rst_n(core_datapath_rst_n),
-    .prod_xrst(core_xrst),
+    .prod_rst_n(core_crossing_rst_n),
     .prod_ready(seg_out_prod_ready),
     .prod_slot(seg_out_prod_slot),
     .prod_commit(seg_out_prod_commit),
     .cons_clk(io_clk),
     .cons_rst_n(io_datapath_rst_n),
-    .cons_xrst(io_xrst),
-    .cons_keep_rst_n(io_datapath_rst_n),
+    .cons_keep_rst_n(io_crossing_rst_n),
     .cons_valid(seg_out_cons_valid),
     .cons_slot(seg_out_cons_slot),
     .cons_release(seg_out_cons_release)

@@ -1,7 +1,6 @@
 module port_b_tx (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        xrst,
   input  logic        rd_valid,
   input  logic [15:0] rd_data,
   output logic        rd_en,
@@ -33,7 +32,7 @@ module port_b_tx (
   logic [16:0] head;
 
   assign segment_header = rd_data[15:12] == SEGMENT_HEADER;
-  assign room = (count != 2'd2) & ~xrst;
+  assign room = count != 2'd2;
 
   // abort and resynchronization
   assign insert_abort = abort_pending & room;
@@ -45,9 +44,6 @@ module port_b_tx (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      abort_pending <= 1'b1;
-      discarding <= 1'b1;
-    end else if (xrst) begin
       abort_pending <= 1'b1;
       discarding <= 1'b1;
     end else begin
@@ -79,16 +75,12 @@ module port_b_tx (
   // pb_ready goes straight from its pad to the load enable, because a
   // registered copy would need a second word in flight at the receiver.
   assign load = ~pb_valid | pb_ready;
-  assign pop = load & (count != 2'd0) & ~xrst;
+  assign pop = load & (count != 2'd0);
   assign head = read_pointer ? buffer1 : buffer0;
 
-  // a crossing reset drops the buffered words; the word on the pins stays until taken
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pointer <= 1'b0;
-      count <= 2'd0;
-    end else if (xrst) begin
-      read_pointer <= write_pointer;
       count <= 2'd0;
     end else begin
       if (pop) begin

@@ -1,7 +1,7 @@
 module port_c_rx (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        xrst,
+  input  logic        core_reset,
   input  logic [15:0] pc_data,
   input  logic        pc_par,
   input  logic        pc_valid,
@@ -48,7 +48,7 @@ module port_c_rx (
   // parity and resynchronization
   assign parity_good = ^{in_data, in_par};
   assign segment_header = in_data[15:12] == SEGMENT_HEADER;
-  assign push = in_taken & ~xrst & (parity_good ? (~discarding | segment_header) : ~discarding);
+  assign push = in_taken & (parity_good ? (~discarding | segment_header) : ~discarding);
   assign push_data = parity_good ? in_data : ABORT_WORD;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -56,10 +56,8 @@ module port_c_rx (
       discarding <= 1'b1;
       parity_err <= 1'b0;
     end else begin
-      parity_err <= in_taken & ~xrst & ~parity_good;
-      if (xrst) begin
-        discarding <= 1'b1;
-      end else if (in_taken & ~parity_good) begin
+      parity_err <= in_taken & ~parity_good;
+      if (in_taken & ~parity_good) begin
         discarding <= 1'b1;
       end else if (in_taken & segment_header) begin
         discarding <= 1'b0;
@@ -69,8 +67,9 @@ module port_c_rx (
 
   // three-word queue ahead of FIFO C
   // pc_ready is registered, so a decision on one edge still lets a word in on the next
-  // edge and one more behind it; the queue keeps room for both.
-  assign pop = (count != 2'd0) & ~wr_full & ~xrst;
+  // edge and one more behind it; the queue keeps room for both. While the core restarts the port
+  // closes, and the words already let in go on into FIFO C.
+  assign pop = (count != 2'd0) & ~wr_full;
   assign wr_en = pop;
 
   always_comb begin
@@ -110,11 +109,6 @@ module port_c_rx (
       read_pointer <= 2'd0;
       count <= 2'd0;
       pc_ready <= 1'b0;
-    end else if (xrst) begin
-      write_pointer <= 2'd0;
-      read_pointer <= 2'd0;
-      count <= 2'd0;
-      pc_ready <= 1'b0;
     end else begin
       if (push) begin
         write_pointer <= write_pointer == 2'd2 ? 2'd0 : write_pointer + 2'd1;
@@ -123,7 +117,7 @@ module port_c_rx (
         read_pointer <= read_pointer == 2'd2 ? 2'd0 : read_pointer + 2'd1;
       end
       count <= count_next;
-      pc_ready <= count_next <= 2'd1;
+      pc_ready <= (count_next <= 2'd1) & ~core_reset;
     end
   end
 

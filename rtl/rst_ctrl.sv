@@ -10,6 +10,8 @@ module rst_ctrl (
   output wire  io_rst_n,
   output wire  core_datapath_rst_n,
   output wire  io_datapath_rst_n,
+  output wire  core_crossing_rst_n,
+  output wire  io_crossing_rst_n,
   output logic io_held,
   output logic core_xrst,
   output logic io_xrst
@@ -25,6 +27,7 @@ module rst_ctrl (
   logic io_ack_core;
   logic bist_hold_io;
   wire  io_hold;
+  wire  both_rst_in_n;
 
   // pad resets
   rst_sync u_core_rst_sync (
@@ -70,6 +73,29 @@ module rst_ctrl (
     .hold(io_hold),
     .test_mode(test_mode),
     .rst_out_n(io_datapath_rst_n)
+  );
+
+  // crossing state, cleared only while both pads are low together or bist holds the datapath
+  sg13g2_or2_1 u_both_pads (
+    .A(core_rst_in_n),
+    .B(io_rst_in_n),
+    .X(both_rst_in_n)
+  );
+
+  rst_sync u_core_crossing_rst_sync (
+    .clk(core_clk),
+    .rst_in_n(both_rst_in_n),
+    .hold(bist_hold),
+    .test_mode(test_mode),
+    .rst_out_n(core_crossing_rst_n)
+  );
+
+  rst_sync u_io_crossing_rst_sync (
+    .clk(io_clk),
+    .rst_in_n(both_rst_in_n),
+    .hold(io_hold),
+    .test_mode(test_mode),
+    .rst_out_n(io_crossing_rst_n)
   );
 
   // the muxes leave io_clk a cycle after the io datapath reset is on, so no io-side memory enable is

@@ -3,14 +3,12 @@ module slot_xfer #(
 ) (
   input  wire  prod_clk,
   input  wire  prod_rst_n,
-  input  wire  prod_xrst,
   output logic prod_ready,
   output logic prod_slot,
   input  wire  prod_commit,
 
   input  wire  cons_clk,
   input  wire  cons_rst_n,
-  input  wire  cons_xrst,
   input  wire  cons_keep_rst_n,
   output logic cons_valid,
   output logic cons_slot,
@@ -40,8 +38,7 @@ module slot_xfer #(
 
   // with redo, a slot stays filled until the consumer has released it, so a consumer reset takes it again
   assign withdraw = REDO_AFTER_CONSUMER_RESET ? done_prod : held_prod;
-  // closed until the crossing reset has made a round trip, so a slot taken from before a producer reset is seen
-  assign prod_ready = slot_free[prod_slot] && !prod_xrst;
+  assign prod_ready = slot_free[prod_slot];
   assign commit = prod_commit && prod_ready;
 
   always_comb begin
@@ -77,6 +74,9 @@ module slot_xfer #(
     end
   end
 
+  // the producer side is cleared only by the crossing reset, so a producer that restarts alone finds its
+  // committed slots as it left them
+
   // out of reset the producer treats both slots as held until it has seen the consumer's levels
   cdc_sync #(.WIDTH(2), .RESET_VALUE(2'b11)) u_sync_held (
     .clk(prod_clk),
@@ -94,23 +94,23 @@ module slot_xfer #(
     .data_out(done_prod)
   );
 
-  // consumer side
+  // consumer side, whose copies of the producer's levels stay current through a consumer reset
   cdc_sync #(.WIDTH(2)) u_sync_filled (
     .clk(cons_clk),
-    .rst_n(cons_rst_n),
+    .rst_n(cons_keep_rst_n),
     .data_in(filled),
     .data_out(filled_cons)
   );
 
   cdc_sync u_sync_older (
     .clk(cons_clk),
-    .rst_n(cons_rst_n),
+    .rst_n(cons_keep_rst_n),
     .data_in(older),
     .data_out(older_cons)
   );
 
   assign slot_avail = filled_cons & ~held & ~done & ~done_kept;
-  assign take = !cons_valid && !cons_xrst && (slot_avail != 2'b00);
+  assign take = !cons_valid && (slot_avail != 2'b00);
   assign take_slot = (slot_avail == 2'b11) ? older_cons : slot_avail[1];
 
   always_ff @(posedge cons_clk or negedge cons_rst_n) begin
@@ -149,9 +149,8 @@ module slot_xfer #(
   end
 
   // with redo, a copy of done that a consumer reset leaves alone, so a release that the reset meets before it
-  // has crossed still withdraws the slot instead of handing it over again. It is reset with the producer only,
-  // through a synchronizer on the consumer clock, and kept through the crossing reset, while the filled levels
-  // are not yet current. It covers done, so it alone crosses.
+  // has crossed still withdraws the slot instead of handing it over again. Only the crossing reset clears it.
+  // It covers done, so it alone crosses.
   always_ff @(posedge cons_clk or negedge cons_keep_rst_n) begin
     if (!cons_keep_rst_n) begin
       done_kept <= 2'b00;
@@ -159,7 +158,7 @@ module slot_xfer #(
       for (int s = 0; s < 2; s++) begin
         if (REDO_AFTER_CONSUMER_RESET && cons_valid && cons_release && cons_slot == s[0]) begin
           done_kept[s] <= 1'b1;
-        end else if (!filled_cons[s] && !cons_xrst) begin
+        end else if (!filled_cons[s]) begin
           done_kept[s] <= 1'b0;
         end
       end
