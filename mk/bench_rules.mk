@@ -26,7 +26,16 @@ BENCH_RULES_BAD := \
   core_reset:bad_resume_again:cut.on.port.C.by.a.reset.and.resumed \
   core_reset:bad_resume_count:after.the.rest.of.a.cut.port.C.segment \
   io_reset:bad_resume_header:the.next.after.the.rest.of.a.cut.segment \
-  io_reset:bad_overlap_first:first.segment.after.the.abort.word
+  io_reset:bad_overlap_first:first.segment.after.the.abort.word \
+  io_reset:bad_reset_window:losses.allowed \
+  io_reset:bad_abort_first:after.io_rst_n.is.not.an.abort.word \
+  io_reset:bad_commit_short:committed.during.io_rst_n \
+  core_reset:bad_core_abort:abort.word.at.[0-9]*.without.a.reset \
+  core_reset:bad_pc_close:more.than.four.io.cycles.after.core_rst_n \
+  core_reset:bad_xfer:port.B:.segment.[0-9]*.item.0 \
+  config:bad_config_whole:port.D:.segment.5.item \
+  config:bad_config_boundary:port.[BD]:.segment.[23].item \
+  config:bad_config_lead:port.D:.segment.1.item
 
 .PHONY: bench-rules bench-rules-bad
 
@@ -62,7 +71,9 @@ BENCH_PROBES_BAD := \
   bist:bad_mux_gap:no.whole.core_clk.low.phase \
   bist:bad_mux_pulse:shorter.than.the \
   bist:bad_men_check:enable.of \
-  bist_rules:stop_bound=7:core_clk.cycles.after.a.stop
+  bist_rules:stop_bound=7:core_clk.cycles.after.a.stop \
+  core_reset_points:bad_points:abort.words.after.a.core.reset.in.decoder.pass.1 \
+  core_reset_points:bad_reset_window:losses.allowed
 
 .PHONY: bench-probes bench-probes-bad
 

@@ -79,6 +79,7 @@ module chip_probes;
   // decoder sequencer state and the encoder's spill words still to place, for the core reset points
   wire [4:0] decoder_state = dvt_tb.dut.u_core.u_vld.state;
   wire [11:0] spill_pending = dvt_tb.dut.u_core.u_vlc_enc.spill_pending;
+  wire header_write = dvt_tb.dut.u_core.fifo_b_wr_en === 1'b1 && dvt_tb.dut.u_core.fifo_b_wr_data[15:12] == 4'b1011;
 
   // the last segment header that the decoder wrote into FIFO B
   logic [15:0] input_header;
