@@ -104,6 +104,9 @@ synchronizer (``rst_ctrl``). The handshake keeps ``pc_ready`` low while the core
 error counters from counting events of the restart (Test access port, section Data registers). Ready and
 valid change only on an edge of the port's own clock.
 
+The io pad reset also reaches the encode settings that the core keeps for the configuration, through a
+synchronizer of its own on core_clk, so a core reset alone and the BIST hold leave them.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 82
@@ -121,8 +124,9 @@ valid change only on an edge of the port's own clock.
        ports B and D go on unchanged. Port C takes no word until the handshake ends, and the words that it
        has already taken go into FIFO C as usual.
    * - io_rst_n alone
-     - Ports A to D, the deframer and the configuration registers restart. The first byte accepted on port
-       A after the reset starts a DIF block, and a partly written input segment is dropped. Committed input
+     - Ports A to D, the deframer, the configuration registers and the core's encode settings restart.
+       The first byte accepted on port A after the reset starts a DIF block, and a partly written input
+       segment is dropped. Committed input
        slots and the slot that the VLD holds are kept. Port B's first word is an abort word, and port B
        then discards FIFO B words up to the next segment header. Port C discards words up to the next
        segment header. If port C had written any word other than an abort word into FIFO C since its last

@@ -658,8 +658,9 @@ Known limits
 * A reset of one domain alone cuts only the segments that the logic in reset was moving: a core reset
   at most the output segment being converted and the one being encoded, and it sends the input segment
   being decoded again; an io reset the segment on each io-side port. Overlapping resets empty the chip.
-* The configuration registers have no atomic update; a change is definite only with the lead given in
-  the Interface chapter.
+* A configuration packet applies from the first video segment completed on port A after it. Its encode
+  settings reach an output segment definitely only with the lead given in the Interface chapter, and a
+  packet waits in the registers until a video segment follows it.
 * ``jtag_tdo`` changes on the rising edge of jtag_tck (section Board timing).
 * Sign-off's timing has no metal fill; the Views models with the fill give up to 0.38 ns more
   clock-to-out at the slow corner (run record Hand-off views).
