@@ -28,6 +28,7 @@ module rst_ctrl (
   logic bist_hold_io;
   wire  io_hold;
   wire  both_rst_in_n;
+  logic bist_hold_crossing;
 
   // pad resets
   rst_sync u_core_rst_sync (
@@ -90,10 +91,19 @@ module rst_ctrl (
     .rst_out_n(core_crossing_rst_n)
   );
 
+  // the io side's copy of the hold for the crossing is cleared, not forced on, by an io reset alone, so the
+  // crossing state of the io side outlives it
+  cdc_sync u_sync_bist_hold_crossing (
+    .clk(io_clk),
+    .rst_n(io_rst_n),
+    .data_in(bist_hold),
+    .data_out(bist_hold_crossing)
+  );
+
   rst_sync u_io_crossing_rst_sync (
     .clk(io_clk),
     .rst_in_n(both_rst_in_n),
-    .hold(io_hold),
+    .hold(bist_hold_crossing),
     .test_mode(test_mode),
     .rst_out_n(io_crossing_rst_n)
   );
