@@ -7,8 +7,10 @@ module decode_half_tb;
   logic        core_clk;
   logic        io_rst_n;
   logic        core_rst_n;
-  logic        io_xrst;
-  logic        core_xrst;
+  wire         crossing_rst_n;
+
+  // the crossing state is cleared only while both domains are in reset
+  assign crossing_rst_n = io_rst_n | core_rst_n;
 
   logic [7:0]  pa_data;
   logic        pa_valid;
@@ -121,15 +123,13 @@ module decode_half_tb;
 
   slot_xfer u_slot_xfer (
     .prod_clk(io_clk),
-    .prod_rst_n(io_rst_n),
-    .prod_xrst(io_xrst),
+    .prod_rst_n(crossing_rst_n),
     .prod_ready(prod_ready),
     .prod_slot(prod_slot),
     .prod_commit(prod_commit),
     .cons_clk(core_clk),
     .cons_rst_n(core_rst_n),
-    .cons_xrst(core_xrst),
-    .cons_keep_rst_n(core_rst_n),
+    .cons_keep_rst_n(crossing_rst_n),
     .cons_valid(cons_valid),
     .cons_slot(cons_slot),
     .cons_release(cons_release)
@@ -154,14 +154,14 @@ module decode_half_tb;
 
   async_fifo u_fifo_b (
     .wr_clk(core_clk),
-    .wr_rst_n(core_rst_n),
-    .wr_xrst(core_xrst),
+    .wr_rst_n(crossing_rst_n),
+    .wr_logic_rst_n(core_rst_n),
+    .wr_segment_end(cons_release),
     .wr_en(fifo_wr_en),
     .wr_data(fifo_wr_data),
     .wr_full(fifo_wr_full),
     .rd_clk(io_clk),
-    .rd_rst_n(io_rst_n),
-    .rd_xrst(io_xrst),
+    .rd_rst_n(crossing_rst_n),
     .rd_valid(fifo_rd_valid),
     .rd_data(fifo_rd_data),
     .rd_en(fifo_rd_en),
@@ -176,7 +176,6 @@ module decode_half_tb;
   port_b_tx u_port_b_tx (
     .clk(io_clk),
     .rst_n(io_rst_n),
-    .xrst(io_xrst),
     .rd_valid(fifo_rd_valid),
     .rd_data(fifo_rd_data),
     .rd_en(fifo_rd_en),
@@ -378,8 +377,6 @@ module decode_half_tb;
     pa_valid = 1'b0;
     pa_data = 8'd0;
     pb_ready = 1'b0;
-    io_xrst = 1'b0;
-    core_xrst = 1'b0;
     io_rst_n = 1'b0;
     core_rst_n = 1'b0;
     #100;
@@ -393,30 +390,18 @@ module decode_half_tb;
         // io reset alone; the source starts over at its next DIF block
         @(negedge io_clk);
         io_rst_n = 1'b0;
-        io_xrst = 1'b1;
-        core_xrst = 1'b1;
         pa_valid = 1'b0;
         sent = ((sent + 79) / 80) * 80;
         repeat (3) @(negedge io_clk);
         io_rst_n = 1'b1;
-        repeat (3) @(negedge core_clk);
-        core_xrst = 1'b0;
-        @(negedge io_clk);
-        io_xrst = 1'b0;
         resets++;
       end
       if (reset_at != 0 && io_cycle == reset_at) begin
-        // core reset alone, with the crossing resets that go with it
+        // core reset alone; the crossings keep their state
         @(negedge core_clk);
         core_rst_n = 1'b0;
-        core_xrst = 1'b1;
-        io_xrst = 1'b1;
         repeat (5) @(negedge core_clk);
         core_rst_n = 1'b1;
-        repeat (3) @(negedge io_clk);
-        io_xrst = 1'b0;
-        @(negedge core_clk);
-        core_xrst = 1'b0;
         resets++;
       end
     end

@@ -12,7 +12,6 @@ module decode_ports_tb;
   logic        byte_valid;
   logic [7:0]  byte_data;
   logic [6:0]  byte_index;
-  logic        xrst;
   logic        rd_valid;
   logic [15:0] rd_data;
   logic        rd_en;
@@ -33,7 +32,6 @@ module decode_ports_tb;
   int          hold_violations;
   int          cycle;
   int          stall;
-  bit          voided;
 
   port_a_rx u_port_a_rx (
     .clk(clk),
@@ -50,7 +48,6 @@ module decode_ports_tb;
   port_b_tx u_port_b_tx (
     .clk(clk),
     .rst_n(rst_n),
-    .xrst(xrst),
     .rd_valid(rd_valid),
     .rd_data(rd_data),
     .rd_en(rd_en),
@@ -88,11 +85,7 @@ module decode_ports_tb;
         errors++;
         $display("parity error on %04x", pb_data);
       end
-      if (voided) begin
-        if (pb_data == 16'hC000) begin
-          voided = 1'b0;
-        end
-      end else if (expected.size() == 0) begin
+      if (expected.size() == 0) begin
         errors++;
         $display("unexpected word %04x", pb_data);
       end else begin
@@ -178,7 +171,6 @@ module decode_ports_tb;
     errors = 0;
     fifo_head = 0;
     fifo_tail = 0;
-    voided = 1'b0;
     taken = 0;
     hold_violations = 0;
     cycle = 0;
@@ -189,7 +181,6 @@ module decode_ports_tb;
     pa_data = 8'h00;
     pa_valid = 1'b1;
     block_hold = 1'b0;
-    xrst = 1'b0;
     rst_n = 1'b0;
     repeat (3) @(negedge clk);
 
@@ -230,20 +221,9 @@ module decode_ports_tb;
     stall = 40;
     wait_drained();
 
-    // crossing reset in mid-segment: abort, then discard up to the next header
-    words = '{16'hB060, 16'hA120, 16'h8004, 16'h0201};
-    push_words(words, 1'b1);
-    repeat (3) @(posedge clk);
-    @(negedge clk);
-    xrst = 1'b1;
-    fifo_head = fifo_tail;
-    expected.delete();
-    voided = 1'b1;
-    @(negedge clk);
-    xrst = 1'b0;
-    words = '{16'h0305, 16'h9000};
-    push_words(words, 1'b0);
-    words = '{16'hB068, 16'hA000, 16'h8000, 16'h9000};
+    // a core reset leaves port b alone: the abort word that fifo b's write side adds passes like any word,
+    // and the segment follows again in full
+    words = '{16'hB060, 16'hA120, 16'h8004, 16'h0201, 16'hC000, 16'hB060, 16'hA120, 16'h8004, 16'h0201, 16'h9000};
     push_words(words, 1'b1);
     wait_drained();
 

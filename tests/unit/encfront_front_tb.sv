@@ -81,7 +81,7 @@ module encfront_front_tb;
   port_c_rx u_port_c_rx (
     .clk(io_clk),
     .rst_n(io_rst_n),
-    .xrst(1'b0),
+    .core_reset(1'b0),
     .pc_data(pc_data),
     .pc_par(pc_par),
     .pc_valid(pc_valid),

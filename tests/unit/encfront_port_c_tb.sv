@@ -22,7 +22,7 @@ module encfront_port_c_tb;
   port_c_rx u_dut (
     .clk(io_clk),
     .rst_n(rst_n),
-    .xrst(xrst),
+    .core_reset(xrst),
     .pc_data(pc_data),
     .pc_par(pc_par),
     .pc_valid(pc_valid),
@@ -50,9 +50,9 @@ module encfront_port_c_tb;
   int          headers_after_reset = 0;
   logic        in_reset;
 
-  assign in_reset = ~rst_n | xrst;
+  assign in_reset = ~rst_n;
 
-  // the crossing reset acts on the next edge
+  // a core reset closes pc_ready at the next edge
   logic xrst_edge = 1'b0;
 
   always @(posedge io_clk) begin
@@ -186,13 +186,11 @@ module encfront_port_c_tb;
     end
     repeat (1000) @(posedge io_clk);
 
-    // crossing reset from the core side in mid-traffic
+    // a core reset in mid-traffic closes the port, and the words already taken go on into the fifo
     @(negedge io_clk);
     xrst = 1'b1;
-    flush();
     repeat (3) @(posedge io_clk);
     @(negedge io_clk);
-    flush();
     xrst = 1'b0;
     repeat (1500) @(posedge io_clk);
 

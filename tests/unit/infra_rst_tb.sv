@@ -15,6 +15,8 @@ module infra_rst_tb;
   wire  io_held;
   wire  core_xrst;
   wire  io_xrst;
+  wire  core_crossing_rst_n;
+  wire  io_crossing_rst_n;
   int   errors = 0;
 
   always #4.237 core_clk = !core_clk;
@@ -33,6 +35,8 @@ module infra_rst_tb;
     .core_datapath_rst_n(core_datapath_rst_n),
     .io_datapath_rst_n(io_datapath_rst_n),
     .io_held(io_held),
+    .core_crossing_rst_n(core_crossing_rst_n),
+    .io_crossing_rst_n(io_crossing_rst_n),
     .core_xrst(core_xrst),
     .io_xrst(io_xrst)
   );
@@ -67,6 +71,20 @@ module infra_rst_tb;
   always @(posedge io_clk) io_edge = $realtime;
   always @(core_xrst) if (core_datapath_rst_n && $realtime - core_edge > 0.5) fail($sformatf("core_xrst moved off a core_clk edge at %0t", $realtime));
   always @(io_xrst) if (io_datapath_rst_n && $realtime - io_edge > 0.5) fail($sformatf("io_xrst moved off an io_clk edge at %0t", $realtime));
+
+  // the crossing resets assert only while both pads are low or the hold is on
+  bit   crossing_allowed = 1'b1;
+  int   crossing_asserts = 0;
+
+  always @(negedge core_crossing_rst_n or negedge io_crossing_rst_n) begin
+    crossing_asserts++;
+    if (!crossing_allowed) fail($sformatf("a crossing reset asserted by a reset of one domain alone at %0t", $realtime));
+  end
+
+  task automatic check_crossing(input string which, input bit asserted);
+    if (asserted && (core_crossing_rst_n || io_crossing_rst_n)) fail({which, ": crossing reset not on in both domains"});
+    if (!asserted && (!core_crossing_rst_n || !io_crossing_rst_n)) fail({which, ": crossing reset on"});
+  endtask
 
   // the io datapath is in reset a whole io_clk cycle before a mux may leave io_clk, and leaves reset only
   // with every mux back on io_clk
@@ -130,6 +148,8 @@ module infra_rst_tb;
     #5 core_pad_n = 1'b1;
     wait_quiet("power-on");
     #500;
+    check_crossing("power-on", 1'b0);
+    crossing_allowed = 1'b0;
 
     // the domain reset is asserted at once and released on the second edge
     #2.1;
@@ -161,7 +181,41 @@ module infra_rst_tb;
     watch_overlap("io reset");
     #500;
 
+    // a pulse of each domain right after the other's ends: still two resets alone
+    core_pad_n = 1'b0;
+    #6;
+    core_pad_n = 1'b1;
+    #0.5;
+    io_pad_n = 1'b0;
+    #6;
+    io_pad_n = 1'b1;
+    wait_quiet("pulses one after the other");
+    check_crossing("pulses one after the other", 1'b0);
+    #500;
+
+    // overlapping pads of at least 5 ns reset the crossings on both sides, as at power-up
+    crossing_allowed = 1'b1;
+    crossing_asserts = 0;
+    io_pad_n = 1'b0;
+    #12;
+    core_pad_n = 1'b0;
+    #0.1;
+    check_crossing("overlap", 1'b1);
+    #5;
+    io_pad_n = 1'b1;
+    #9;
+    core_pad_n = 1'b1;
+    repeat (2) @(posedge io_clk);
+    #0.1;
+    if (core_crossing_rst_n && io_crossing_rst_n && crossing_asserts == 0) fail("overlap: no crossing reset");
+    wait_quiet("overlap");
+    #200;
+    check_crossing("after the overlap", 1'b0);
+    crossing_allowed = 1'b0;
+    #500;
+
     // test mode hands the resets to the pads
+    crossing_allowed = 1'b1;
     test_mode = 1'b1;
     #1;
     core_pad_n = 1'b0;
@@ -191,6 +245,7 @@ module infra_rst_tb;
     if (io_datapath_rst_n) fail("hold: io datapath not in reset four io_clk edges after the hold");
     if (!core_rst_n || !io_rst_n) fail("hold: pad-level resets asserted");
     if (!core_xrst || !io_xrst) fail("hold: crossing resets not on");
+    check_crossing("hold", 1'b1);
     repeat (3) @(posedge io_clk);
     #0.1;
     if (mux_io_enable != 4'h0) fail("hold: muxes never left io_clk");
@@ -219,6 +274,8 @@ module infra_rst_tb;
     bist_hold = 1'b0;
     watch_overlap("end of hold");
     if (!core_datapath_rst_n || !io_datapath_rst_n) fail("end of hold: a datapath still in reset");
+    #200;
+    check_crossing("end of hold", 1'b0);
     #500;
 
     // io reset held low across the end of the hold

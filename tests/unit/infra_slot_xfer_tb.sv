@@ -23,8 +23,9 @@ module infra_slot_xfer_tb;
   always #4.237 core_clk = !core_clk;
   always #10.0 io_clk = !io_clk;
 
-  wire  core_xrst;
-  wire  io_xrst;
+  wire  core_crossing_rst_n;
+  wire  io_crossing_rst_n;
+  int   joint_resets;
 
   rst_ctrl u_rst_ctrl (
     .core_clk(core_clk),
@@ -32,29 +33,31 @@ module infra_slot_xfer_tb;
     .core_rst_in_n(core_pad_n),
     .io_rst_in_n(io_pad_n),
     .test_mode(1'b0),
-    .core_rst_n(core_rst_n),
-    .io_rst_n(io_rst_n),
-    .core_xrst(core_xrst),
-    .io_xrst(io_xrst)
+    .bist_hold(1'b0),
+    .mux_io_enable(4'hf),
+    .core_datapath_rst_n(core_rst_n),
+    .io_datapath_rst_n(io_rst_n),
+    .core_crossing_rst_n(core_crossing_rst_n),
+    .io_crossing_rst_n(io_crossing_rst_n)
   );
 
   // input slots go from io to core, output slots from core to io
   infra_slot_agent #(.NAME("input slots")) u_in (
-    .prod_clk(io_clk), .prod_rst_n(io_rst_n), .prod_xrst(io_xrst),
-    .cons_clk(core_clk), .cons_rst_n(core_rst_n), .cons_xrst(core_xrst),
+    .prod_clk(io_clk), .prod_rst_n(io_rst_n), .prod_keep_rst_n(io_crossing_rst_n),
+    .cons_clk(core_clk), .cons_rst_n(core_rst_n), .cons_keep_rst_n(core_crossing_rst_n),
     .errors(errors_in), .delivered(delivered_in)
   );
 
   // the input segment buffer's hand-over takes a slot again after a consumer reset
   infra_slot_agent #(.NAME("input slots, redo"), .REDO(1'b1)) u_in_redo (
-    .prod_clk(io_clk), .prod_rst_n(io_rst_n), .prod_xrst(io_xrst),
-    .cons_clk(core_clk), .cons_rst_n(core_rst_n), .cons_xrst(core_xrst),
+    .prod_clk(io_clk), .prod_rst_n(io_rst_n), .prod_keep_rst_n(io_crossing_rst_n),
+    .cons_clk(core_clk), .cons_rst_n(core_rst_n), .cons_keep_rst_n(core_crossing_rst_n),
     .errors(errors_redo), .delivered(delivered_redo)
   );
 
   infra_slot_agent #(.NAME("output slots")) u_out (
-    .prod_clk(core_clk), .prod_rst_n(core_rst_n), .prod_xrst(core_xrst),
-    .cons_clk(io_clk), .cons_rst_n(io_rst_n), .cons_xrst(io_xrst),
+    .prod_clk(core_clk), .prod_rst_n(core_rst_n), .prod_keep_rst_n(core_crossing_rst_n),
+    .cons_clk(io_clk), .cons_rst_n(io_rst_n), .cons_keep_rst_n(io_crossing_rst_n),
     .errors(errors_out), .delivered(delivered_out)
   );
 
@@ -85,20 +88,36 @@ module infra_slot_xfer_tb;
     end
     $display("%0d core resets swept over %0d core_clk cycles after a release", sweep_resets, SWEEP_CYCLES);
 
-    // resets of either side at random points
-    repeat (60) begin
+    // resets of either side at random points, one side alone or both overlapping; only the overlaps may
+    // lose committed slots
+    repeat (90) begin
       #($urandom_range(900, 50) * 1ns);
-      if ($urandom_range(1)) begin
-        core_pad_n = 1'b0;
-        #($urandom_range(30, 5) * 1ns);
-        core_pad_n = 1'b1;
-      end else begin
-        io_pad_n = 1'b0;
-        #($urandom_range(60, 5) * 1ns);
-        io_pad_n = 1'b1;
-      end
+      case ($urandom_range(2))
+        0: begin
+          core_pad_n = 1'b0;
+          #($urandom_range(30, 5) * 1ns);
+          core_pad_n = 1'b1;
+        end
+        1: begin
+          io_pad_n = 1'b0;
+          #($urandom_range(60, 5) * 1ns);
+          io_pad_n = 1'b1;
+        end
+        default: begin
+          io_pad_n = 1'b0;
+          #($urandom_range(20, 1) * 1ns);
+          core_pad_n = 1'b0;
+          #($urandom_range(20, 5) * 1ns);
+          io_pad_n = 1'b1;
+          #($urandom_range(20, 1) * 1ns);
+          core_pad_n = 1'b1;
+          joint_resets++;
+        end
+      endcase
     end
     #5000;
+    $display("%0d overlapping resets; slots lost in them: %0d input, %0d input with redo, %0d output", joint_resets,
+             u_in.lost, u_in_redo.lost, u_out.lost);
 
     total = errors_in + errors_out + errors_redo;
     if (delivered_in < 100 || delivered_out < 100 || delivered_redo < 100) begin

@@ -89,6 +89,7 @@ module level_area3_shift_tb #(
   coef_store u_store (
     .clk(clk),
     .rst_n(rst_n),
+    .keep_rst_n(rst_n),
     .expand_wr_req(expand_wr_req),
     .expand_wr_grant(expand_wr_grant),
     .expand_wr_addr(expand_wr_addr),
@@ -237,13 +238,11 @@ module level_area3_shift_tb #(
   slot_xfer u_xfer (
     .prod_clk(clk),
     .prod_rst_n(rst_n),
-    .prod_xrst(1'b0),
     .prod_ready(prod_ready),
     .prod_slot(prod_slot),
     .prod_commit(prod_commit),
     .cons_clk(io_clk),
     .cons_rst_n(io_rst_n),
-    .cons_xrst(1'b0),
     .cons_keep_rst_n(io_rst_n),
     .cons_valid(cons_valid),
     .cons_slot(cons_slot),

@@ -10,8 +10,8 @@ module slot_xfer_held_tb;
   wire  core_datapath_rst_n;
   wire  io_datapath_rst_n;
   wire  io_held;
-  wire  core_xrst;
-  wire  io_xrst;
+  wire  core_crossing_rst_n;
+  wire  io_crossing_rst_n;
 
   always #4.237 core_clk = !core_clk;
   always #10.0 io_clk = !io_clk;
@@ -29,8 +29,8 @@ module slot_xfer_held_tb;
     .core_datapath_rst_n(core_datapath_rst_n),
     .io_datapath_rst_n(io_datapath_rst_n),
     .io_held(io_held),
-    .core_xrst(core_xrst),
-    .io_xrst(io_xrst)
+    .core_crossing_rst_n(core_crossing_rst_n),
+    .io_crossing_rst_n(io_crossing_rst_n)
   );
 
   // output slots: the encoder side on core_clk, port D on io_clk
@@ -43,15 +43,13 @@ module slot_xfer_held_tb;
 
   slot_xfer dut (
     .prod_clk(core_clk),
-    .prod_rst_n(core_datapath_rst_n),
-    .prod_xrst(core_xrst),
+    .prod_rst_n(core_crossing_rst_n),
     .prod_ready(prod_ready),
     .prod_slot(prod_slot),
     .prod_commit(prod_commit),
     .cons_clk(io_clk),
     .cons_rst_n(io_datapath_rst_n),
-    .cons_xrst(io_xrst),
-    .cons_keep_rst_n(io_datapath_rst_n),
+    .cons_keep_rst_n(io_crossing_rst_n),
     .cons_valid(cons_valid),
     .cons_slot(cons_slot),
     .cons_release(cons_release)

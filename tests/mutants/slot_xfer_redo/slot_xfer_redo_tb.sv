@@ -10,8 +10,8 @@ module slot_xfer_redo_tb;
   wire  core_datapath_rst_n;
   wire  io_datapath_rst_n;
   wire  io_held;
-  wire  core_xrst;
-  wire  io_xrst;
+  wire  core_crossing_rst_n;
+  wire  io_crossing_rst_n;
 
   always #4.237 core_clk = !core_clk;
   always #10.0 io_clk = !io_clk;
@@ -29,8 +29,8 @@ module slot_xfer_redo_tb;
     .core_datapath_rst_n(core_datapath_rst_n),
     .io_datapath_rst_n(io_datapath_rst_n),
     .io_held(io_held),
-    .core_xrst(core_xrst),
-    .io_xrst(io_xrst)
+    .core_crossing_rst_n(core_crossing_rst_n),
+    .io_crossing_rst_n(io_crossing_rst_n)
   );
 
   // input slots: the deframer side on io_clk, the decoder on core_clk
@@ -43,15 +43,13 @@ module slot_xfer_redo_tb;
 
   slot_xfer #(.REDO_AFTER_CONSUMER_RESET(1'b1)) dut (
     .prod_clk(io_clk),
-    .prod_rst_n(io_datapath_rst_n),
-    .prod_xrst(io_xrst),
+    .prod_rst_n(io_crossing_rst_n),
     .prod_ready(prod_ready),
     .prod_slot(prod_slot),
     .prod_commit(prod_commit),
     .cons_clk(core_clk),
     .cons_rst_n(core_datapath_rst_n),
-    .cons_xrst(core_xrst),
-    .cons_keep_rst_n(io_datapath_rst_n),
+    .cons_keep_rst_n(core_crossing_rst_n),
     .cons_valid(cons_valid),
     .cons_slot(cons_slot),
     .cons_release(cons_release)
