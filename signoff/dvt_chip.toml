@@ -115,7 +115,7 @@ reason = "outside the mbist mode the io-side memory ports run on io_clk, their B
 
 [[crossing]]
 scheme = "static"
-from = ["u_core.u_port_d_tx.*", "u_core.u_fifo_b_ctrl.*", "u_core.u_port_c_rx.*", "u_core.u_deframer.*", "u_core.u_fifo_c_ctrl.*", "u_core.u_rst_ctrl.io_xrst", "u_core.u_seg_out.b_rdata", "u_core.u_fifo_b.b_rdata"]
+from = ["u_core.u_port_d_tx.*", "u_core.u_fifo_b_ctrl.*", "u_core.u_port_c_rx.*", "u_core.u_deframer.*", "u_core.u_fifo_c_ctrl.*", "u_core.u_seg_out.b_rdata", "u_core.u_fifo_b.b_rdata"]
 modes = ["mbist"]
 reason = "BIST holds the io datapath in reset, every functional memory enable low, from an io_clk cycle before the muxes leave io_clk until after they are back"
 
@@ -127,19 +127,12 @@ to = ["u_core.u_rst_ctrl.u_io_datapath_rst_sync.release_stage1", "u_core.u_rst_c
 modes = ["mbist"]
 reason = "while BIST runs the io datapath reset is held on until every memory clock mux is back on io_clk; io_rst_n only adds to that hold"
 
-# in test mode the synchronizer of the io datapath reset on core_clk is bypassed, as every reset synchronizer is
+# in test mode the crossing resets' synchronizers are bypassed, as every reset synchronizer is
 [[crossing]]
 scheme = "other"
-from = ["io_rst_n"]
-to = ["u_core.u_io_datapath_core_rst_sync.release_stage1", "u_core.u_io_datapath_core_rst_sync.release_stage2", "u_core.u_seg_in_xfer.done_kept"]
+from = ["core_rst_n", "io_rst_n"]
 modes = ["shift", "capture"]
-reason = "in test mode the pad reset drives the kept release flags through the synchronizer's bypass mux, and the tester holds it during shift and capture"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_core.u_rst_ctrl.u_io_datapath_rst_sync.release_stage2"]
-modes = ["func", "mbist", "jtag"]
-reason = "the io datapath reset reaches core_clk only through the two stages of its own synchronizer there, which reset the input slots' kept release flags"
+reason = "in test mode the crossing reset of each side is the two pads together through its synchronizer's bypass mux, and the tester holds both pads during shift and capture"
 
 [[crossing]]
 scheme = "reset"
@@ -169,8 +162,8 @@ built = "build/views/tap/*.svf"
 committed = "doc/pins.csv"
 built = "build/views/pins.csv"
 
-# the changed rules' outcomes of release 1.0, the output slot-order mutant and release 1.1's decoder, each planted
-# in a copy; the chip bench must fail on each
+# the changed rules' outcomes of release 1.0, the output slot-order mutant, release 1.1's decoder and release 2.0's
+# resets of one domain, each planted in a copy; the chip bench must fail on each
 [[fault]]
 patch = "tests/faults/io_enable_reset.patch"
 fails = "bench"
@@ -185,4 +178,24 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/decoder_overrun_1_1.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/fifo_b_core_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/seg_out_core_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/seg_in_io_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/fifo_c_abort_io_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/coef_banks_core_reset.patch"
 fails = "bench"
