@@ -568,8 +568,10 @@ Resets
 The outcomes of each reset are given in Clocks, resets and modes, section Resets. The rows below give what
 the pins show. A segment that a reset cuts on port B is followed by an abort word, and one cut on port D is
 followed by byte 0, with ``pd_sob`` high, of a whole segment; no segment is sent in part without either.
-``test=core_reset`` and ``test=io_reset`` apply each reset at several points of the traffic, named in the
-last column, and check every segment on ports B and D against the outcomes below.
+``test=core_reset`` and ``test=io_reset`` apply each reset at several points of the traffic that the pins
+show, named in the last column, and check every segment on ports B and D against the outcomes below. Points
+inside the core that the pins do not show (the decoder's passes, its hand-over to FIFO B, the encoder's
+spill) are reached by ``test=core_reset_points`` in the probes bench (``make bench-probes``).
 
 .. list-table::
    :header-rows: 1
@@ -586,15 +588,17 @@ last column, and check every segment on ports B and D against the outcomes below
    * - ``core_rst_n`` while the decoder holds an input slot
      - The decoder takes the slot that it held again and decodes it from its start, with the decode
        enable in force then. Committed slots follow in commit order. No input segment is lost.
-     - ``test=core_reset`` (a reset in each of the decoder's three passes)
+     - ``test=core_reset_points`` (probes bench, a reset in each of the decoder's three passes)
    * - ``core_rst_n`` during a port B transfer
      - Port B is not reset and sends every word that FIFO B holds, in order. If the decoder had written the
        segment header of the slot that it held, an abort word follows the last word that it wrote, so port
        B sends the part of the segment that was written, the abort word, then the segment again in full
        from its header. If the decoder had written no word of it, no abort word is sent. The word on port
        B's pins stays until taken.
-     - ``test=core_reset`` (each decoder pass, and at a FIFO B hand-over: the segment's last word written,
-       its slot not yet released); port B monitor
+     - ``test=core_reset`` (at the first word of a port B segment, and inside segments on ports B, C and
+       D); ``test=core_reset_points`` (probes bench: each decoder pass, 20 core_clk cycles after the header
+       is written, and at a FIFO B hand-over, the segment's last word written and its slot not yet
+       released); port B monitor
    * - ``core_rst_n`` just after the decoder releases an input slot
      - A slot that the decoder has released is never handed to it again, whatever core_clk cycle the reset
        is asserted in, also before the release has reached io_clk. The release is acted on at the core_clk
@@ -603,9 +607,9 @@ last column, and check every segment on ports B and D against the outcomes below
        core_clk cycles; a reset in them gives on port B the whole segment, an abort word and the segment
        again in full. A segment is never sent a third time and never in part after an abort word. The
        BIST hold is not such a reset: it empties both input slots, whatever the cycle.
-     - ``test=core_reset`` (at a FIFO B hand-over); ``test=release_reset`` (probes bench, a core reset 0 to
-       7 core_clk cycles after a release); slot hand-over unit bench (every cycle from 0 to 15 after a
-       release)
+     - ``test=core_reset_points`` (probes bench, at a FIFO B hand-over); ``test=release_reset`` (probes
+       bench, a core reset 0 to 7 core_clk cycles after a release); slot hand-over unit bench (every cycle
+       from 0 to 15 after a release)
    * - ``core_rst_n`` during a port C transfer
      - Port C is not reset. ``pc_ready`` falls within four io_clk cycles of the assertion and rises again
        when the handshake has ended; words taken before it falls go into FIFO C. The expansion discards
@@ -619,7 +623,8 @@ last column, and check every segment on ports B and D against the outcomes below
        encode pass has read its bank to the end and whose slot is not committed yet (the encoder placing
        its last spill words) is lost. At the pins at most two output segments are lost, the one being
        converted and the one being encoded, and every other one is sent once and whole.
-     - ``test=core_reset`` (in the encoder's spill, and with both banks full)
+     - ``test=core_reset`` (port D stalled until port C is held off); ``test=core_reset_points`` (probes
+       bench, in the encoder's spill)
    * - ``core_rst_n`` while port D sends a segment, or with output slots committed
      - Port D and the committed output slots are not touched: the segment being sent is completed, and a
        committed slot is sent whole after it, in the order of their commits.
@@ -858,7 +863,8 @@ These outcomes are ones that an interface would not choose, and are recorded as 
   slot as soon as it holds no other, so it finds both output slots committed only when ``io_rst_n`` keeps
   it from taking one across the second commit (from reading ``slot_xfer``). Port D then takes the older
   slot first (reset table above). The chip bench reaches that choice in ``test=io_reset``, which starts
-  with a train of ``io_rst_n`` pulses.
+  with one ``io_rst_n`` of 30 us while port D offers one slot and the encoder commits into the slot that
+  the reset frees.
 
 A reset of one domain alone loses no segment beyond those of the reset table above: a core reset at most
 the output segment being converted and the one being encoded, and repeats the input segment being decoded;
