@@ -45,11 +45,12 @@ Weaknesses
   1.2's 48,784 (run record Release 2.0 area and power, Architecture, section Size). The eight multipliers of
   the converter, the decoder's block table and the encoder's stream and spill arithmetic hold most of the
   rest.
-* The chip bench's ``test=io_reset`` passes only while its first io reset lands in the audio block that
-  port A sends just before the first video block of a segment; it lands 14 stream bytes from that block's
-  end. Cutting a video block there loses a second segment, which the specification allows and the bench's
-  scoreboard does not (run record Revision 2 integration). Any later change that moves the encode or the
-  decode chain by more than about 0.28 us must run that test again.
+* The reset runs judge each reset from the pins. Where the pins cannot tell whether a segment had left
+  the logic in reset (a header in port B's two-word buffer, a slot that port D took up to four cycles
+  before its first offer, a last port C word in the three-word queue), the scoreboard lets that one segment
+  go, and otherwise requires it. After a core reset it lets go any two output segments whose headers port C
+  took and that had not started on port D, which is the pin-level rule; which two are the ones being
+  converted and encoded is not seen (run record Reset and configuration bench).
 * BIST does not test the write masks of ``u_chroma`` port B and ``u_seg_out`` port A, which the converter and
   the encoder use (design review R20-2).
 * The decoder's block table is not cleared at a segment's start; pass 1 writes all six entries of a
@@ -118,3 +119,11 @@ Weaknesses
   only what port C brings back, which the bench supplies.
 * The overlapping resets of design review R12-4 and the resumed port C segments of R12-9 are each tested at one
   offset, found from the pins.
+* Listed miss: ``test=io_reset`` fails on the merged RTL at its resumed port C segment (ERR_COUNT
+  00000101, expected 00000001). The abort word that port C's side writes into FIFO C after ``io_rst_n`` is
+  written while the io_clk gate of the FIFO's memory clock mux is closed by that reset, so the macro never
+  stores it and the expansion reads an old word there; the next header then voids the cut segment and
+  counts it as malformed. The same run therefore fails alike with the fault ``fifo_c_abort_io_reset``, which
+  the bench does not tell apart until the RTL writes the abort word with the memory clock running. The
+  later points of ``test=io_reset`` (the overlapping resets) pass when that point is left out.
+
