@@ -125,5 +125,5 @@ Weaknesses
   stores it and the expansion reads an old word there; the next header then voids the cut segment and
   counts it as malformed. The same run therefore fails alike with the fault ``fifo_c_abort_io_reset``, which
   the bench does not tell apart until the RTL writes the abort word with the memory clock running. The
-  later points of ``test=io_reset`` (the overlapping resets) pass when that point is left out.
+  resumed segment is the run's last point, and every point before it passes.
 
