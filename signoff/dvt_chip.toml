@@ -138,8 +138,8 @@ reason = "in test mode the crossing reset of each side is the two pads together 
 scheme = "reset"
 from = ["core_rst_n", "io_rst_n"]
 modes = ["func", "mbist", "jtag"]
-gated_by = ["u_core.u_mbist.busy", "u_core.u_rst_ctrl.u_sync_bist_hold.data_out", "u_core.u_clk_mux_*.io_enable"]
-reason = "asserted at once, released through two stages in the own domain; the datapath resets are also held by BIST's busy flag, on io_clk through its synchronizer and until every memory clock mux is back on io_clk"
+gated_by = ["u_core.u_mbist.busy", "u_core.u_rst_ctrl.u_sync_bist_hold.data_out", "u_core.u_rst_ctrl.u_sync_bist_hold_crossing.data_out", "u_core.u_clk_mux_*.io_enable"]
+reason = "asserted at once, released through two stages in the own domain; the datapath resets are also held by BIST's busy flag, on io_clk through its synchronizer and until every memory clock mux is back on io_clk; the crossing resets are asserted while both pads are low and held by BIST's busy flag, on io_clk through a synchronizer of their own"
 
 
 [power]
