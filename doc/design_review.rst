@@ -533,3 +533,39 @@ memories whose use changed, and a reset of each domain alone in mid-segment.
      - The floorplan sets the height from the netlist at RTL freeze (Floorplan and power); the 31,000-cell
        outline stays a development case only.
      - ``make outline`` on the revision 2 netlist (run record Release 2.0 outline, section Revision 2 outline)
+
+Resets of one domain alone
+--------------------------
+
+The reset chapters were changed so that a reset of one domain alone keeps the crossings and loses only the
+segments that the logic in reset was moving. The change was reviewed with cases worked through each
+crossing's registers under a reset of either side, overlapping resets and the BIST hold, and the faults
+below were each shown by a failing run before the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R21-1
+     - An io reset alone asserted the crossing reset on io_clk: its hold was the io datapath's copy of the
+       BIST hold, which an io reset forces on, so the input slots committed before the reset were emptied.
+       The slot hand-over bench lost token 414 of the input slots after an io reset from 101.18 to 101.21 us
+       (seed 1).
+     - high
+     - The crossing reset on io_clk takes the BIST hold through a synchronizer of its own, which an io reset
+       clears.
+     - Slot hand-over unit bench (a committed slot lost outside overlapping resets fails); reset unit bench
+       (a crossing reset asserted by one domain alone fails)
+   * - R21-2
+     - That synchronizer was first reset by the two pads together, so a pad drove the last stage of the
+       crossing reset's synchronizer through logic: signoff's crossings check failed on the placed layout
+       (``reset/core_rst_n``, stage 1 of 2 feeding 104 flops).
+     - medium
+     - It is reset by the synchronized io pad reset, as the datapath's copy is, and the reset entry names it
+       among its gates.
+     - ``crossings`` in sign-off, 21 of 21 on the placed layout of commit 987d593
