@@ -1,10 +1,10 @@
 # Output slot order with both output slots committed and slot 1 the older (tests/slot_order): a bench top
 # of its own that reuses the chip bench's drivers, monitors and scoreboard. Pinned to two cores.
-#   slot-order      the RTL: port D must send segment 1, then segment 2, then segment 3 after the io_rst_n
-#                   train, nothing lost, and the state must have been reached
+#   slot-order      the RTL: port D must send segment 1, then segment 2, then segment 3 after a long io_rst_n,
+#                   nothing lost, and the state must have been reached
 #   slot-order-bad  a copy of slot_xfer in which the output crossing (the instance without
 #                   REDO_AFTER_CONSUMER_RESET) takes slot 0 of two committed slots instead of the older one,
-#                   which must fail on port D; and the RTL with a train that ends before the commit, which
+#                   which must fail on port D; and the RTL with an io reset that ends before the commit, which
 #                   must fail the check that the state was reached
 SLOT_ORDER := $(BUILD)/slot_order
 SLOT_ORDER_CPUS ?= 11-12
@@ -44,7 +44,7 @@ slot-order-bad:
 	  line=$$(grep "^BENCH FAIL" $(SLOT_ORDER)/bad/chip_io_reset.log); echo "chip bench io_reset: $${line:-no BENCH FAIL line}"; \
 	  echo "$$line" | grep -q "^BENCH FAIL port D: segment 1 item" || { echo "slot-order-bad: the chip bench's io_reset did not fail on port D"; exit 1; }; \
 	  ! grep -q "^BENCH PASS" $(SLOT_ORDER)/bad/chip_io_reset.log || { echo "slot-order-bad: the chip bench's io_reset passed"; exit 1; }
-	$(SLOT_ORDER_SIM) -f tests/slot_order/files.f +bad_train > $(SLOT_ORDER)/bad/short_train.log 2>&1; \
-	  line=$$(grep "^BENCH FAIL" $(SLOT_ORDER)/bad/short_train.log); echo "short train: $${line:-no BENCH FAIL line}"; \
-	  echo "$$line" | grep -q "^BENCH FAIL slot_order: state not reached" || { echo "slot-order-bad: the short train did not fail the state check"; exit 1; }; \
-	  ! grep -q "^BENCH PASS" $(SLOT_ORDER)/bad/short_train.log || { echo "slot-order-bad: the short train passed"; exit 1; }
+	$(SLOT_ORDER_SIM) -f tests/slot_order/files.f +short_reset > $(SLOT_ORDER)/bad/short_reset.log 2>&1; \
+	  line=$$(grep "^BENCH FAIL" $(SLOT_ORDER)/bad/short_reset.log); echo "short reset: $${line:-no BENCH FAIL line}"; \
+	  echo "$$line" | grep -q "^BENCH FAIL slot_order: state not reached" || { echo "slot-order-bad: the short reset did not fail the state check"; exit 1; }; \
+	  ! grep -q "^BENCH PASS" $(SLOT_ORDER)/bad/short_reset.log || { echo "slot-order-bad: the short reset passed"; exit 1; }

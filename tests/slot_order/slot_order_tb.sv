@@ -9,28 +9,19 @@
 //   1. pd_ready is held low from power-on, so port D takes segment 0 into slot 0 and offers its byte 0.
 //   2. Port C sends segments 0 to 3 of the tb_short case. The encoder commits segment 1 into slot 1,
 //      which becomes the older slot, and segment 2 waits for a free slot.
-//   3. A train of 5 ns io_rst_n pulses, each 11.3 ns after an io_clk rising edge. The first frees slot 0
-//      (port D drops segment 0 and its slot returns to the encoder) and the encoder starts segment 2.
-//      io_xrst stays high through the train, so port D takes no slot; core_xrst is low for part of each
-//      pulse interval, and the commit of segment 2 must fall in such a gap, or the slot commit is lost
-//      (interface, Known limitations). The intervals are LONG_CYCLES io_clk cycles, then TRAIN_SHORT
-//      intervals of SHORT_CYCLES, then LONG_CYCLES until TRAIN_PULSES pulses; that places the commit in a
-//      gap and ends the train a few pulses after it. The io datapath leaves an io reset only once the
-//      memory clock muxes are back on io_clk, seven io_clk edges after io_rst_n rises, and core_xrst
-//      drops about four and a half cycles later: it is low only in intervals of 12 cycles or more, and
-//      io_xrst drops at the 13th edge, the one the next pulse follows.
-//   4. Once the train is over, port D must take slot 1 (the older) first: segment 1, then segment 2,
+//   3. io_rst_n is held low for RESET_US. Port D drops segment 0 and its slot returns to the encoder, which
+//      is not reset and commits segment 2 into slot 0 while io_rst_n is still low, so both output slots
+//      are committed when the reset ends.
+//   4. Once the reset is over, port D must take slot 1 (the older) first: segment 1, then segment 2,
 //      then segment 3, and nothing else lost.
 //
 // The order and the losses are judged on the pins, by the port D scoreboard with no skip allowed after
-// the train, and by the order list below. Two read-only probes of u_seg_out_xfer make sure that the
+// the reset, and by the order list below. Two read-only probes of u_seg_out_xfer make sure that the
 // state was reached, so that a drift of the timing fails instead of silently passing without it: the
-// commit of segment 2 must fall inside the train with at least one pulse after it, and the first slot
-// that port D takes from the train's start on must be taken with both slots available and slot 1 the
-// older.
+// commit of segment 2 must fall while io_rst_n is low, and the first slot that port D takes after the
+// reset must be taken with both slots available and slot 1 the older.
 //
-// Options: +long_cycles=N (default 13), +short_cycles=N (default 12), +train_short=N (default 11),
-// +train_pulses=N (default 27); +bad_train ends the train six pulses early, before the commit, so that
+// Options: +reset_us=N (default 40); +short_reset ends the reset after 1 us, before the commit, so that
 // the coverage check must fail on the RTL.
 module slot_order_tb;
   import segment_scoreboard_pkg::*;
@@ -38,7 +29,7 @@ module slot_order_tb;
   localparam int SEGMENT_BYTES = 385;
   localparam logic [2:0] KIND_SEGMENT = 3'b011;
 
-  // clocks: the same periods and offsets as the chip bench, on which the train's timing depends
+  // clocks: the same periods and offsets as the chip bench
   real core_period;
   real io_period;
   real tck_period;
@@ -265,10 +256,9 @@ module slot_order_tb;
   endfunction
 
   // probes of the output crossing, read only
-  bit train_on;
-  bit train_started;
-  int train_pulses_done;
-  int pulses_after_commit = -1;
+  bit reset_on;
+  bit reset_started;
+  bit committed_in_reset;
   realtime commit_time;
   bit take_seen;
   logic [1:0] take_avail;
@@ -277,22 +267,23 @@ module slot_order_tb;
   realtime take_time;
 
   always @(posedge core_clk) begin
-    if (train_on && dut.u_core.u_seg_out_xfer.commit === 1'b1 && pulses_after_commit < 0) begin
-      pulses_after_commit = 0;
+    if (reset_on && dut.u_core.u_seg_out_xfer.commit === 1'b1 && !committed_in_reset) begin
+      committed_in_reset = 1'b1;
       commit_time = $realtime;
-      $display("%0t segment 2 committed into slot %0d during the train, after pulse %0d", $realtime,
-               dut.u_core.u_seg_out_xfer.prod_slot, train_pulses_done);
+      $display("%0t segment 2 committed into slot %0d while io_rst_n is low", $realtime,
+               dut.u_core.u_seg_out_xfer.prod_slot);
     end
   end
 
   always @(posedge io_sample) begin
-    if (train_started && !take_seen && dut.u_core.u_seg_out_xfer.take === 1'b1) begin
+    if (reset_started && !take_seen && dut.u_core.u_seg_out_xfer.take === 1'b1
+        && dut.u_core.io_datapath_rst_n === 1'b1) begin
       take_seen = 1'b1;
       take_avail = dut.u_core.u_seg_out_xfer.slot_avail;
       take_older = dut.u_core.u_seg_out_xfer.older_cons;
       take_slot = dut.u_core.u_seg_out_xfer.take_slot;
       take_time = $realtime;
-      $display("%0t first slot taken by port D since the train began: slot %0d, available %b, older %0d",
+      $display("%0t first slot taken by port D since the reset began: slot %0d, available %b, older %0d",
                $realtime, take_slot, take_avail, take_older);
     end
   end
@@ -329,32 +320,12 @@ module slot_order_tb;
       @(posedge io_clk);
   endtask
 
-  // one io_rst_n pulse of 5 ns (the shortest in the interface), 11.3 ns after an io_clk edge
-  task automatic io_reset_pulse();
-    @(posedge io_clk);
-    #(11.3);
-    io_rst_n = 1'b0;
-    u_port_b.note_reset();
-    u_port_d.restart();
-    #(5.0);
-    io_rst_n = 1'b1;
-    train_pulses_done++;
-    if (pulses_after_commit >= 0)
-      pulses_after_commit++;
-  endtask
-
   task automatic run();
-    int long_cycles = 13;
-    int short_cycles = 12;
-    int train_short = 11;
-    int train_pulses = 27;
+    int reset_us = 40;
     string order;
-    void'($value$plusargs("long_cycles=%d", long_cycles));
-    void'($value$plusargs("short_cycles=%d", short_cycles));
-    void'($value$plusargs("train_short=%d", train_short));
-    void'($value$plusargs("train_pulses=%d", train_pulses));
-    if ($test$plusargs("bad_train"))
-      train_pulses -= 6;
+    void'($value$plusargs("reset_us=%d", reset_us));
+    if ($test$plusargs("short_reset"))
+      reset_us = 1;
 
     load_port_c_segments("tb_short", 0, 4);
     load_port_d_segments("tb_short", 4);
@@ -367,26 +338,26 @@ module slot_order_tb;
       @(posedge io_clk);
     #(60.0e3);
     if (pd_valid !== 1'b1 || pd_sob !== 1'b1 || u_port_d.board.completed != 0 || u_port_d.position != 0)
-      fail($sformatf("port D does not offer byte 0 of segment 0 before the train (pd_valid %b pd_sob %b)",
+      fail($sformatf("port D does not offer byte 0 of segment 0 before the reset (pd_valid %b pd_sob %b)",
                      pd_valid, pd_sob));
     if (dut.u_core.u_seg_out_xfer.filled !== 2'b10 || dut.u_core.u_seg_out_xfer.older !== 1'b1)
-      fail($sformatf("before the train the encoder shows committed slots %b, older %b; expected 10, older 1",
+      fail($sformatf("before the reset the encoder shows committed slots %b, older %b; expected 10, older 1",
                      dut.u_core.u_seg_out_xfer.filled, dut.u_core.u_seg_out_xfer.older));
 
-    $display("%0t train of %0d io_rst_n pulses, intervals %0d, %0d x %0d, then %0d io_clk cycles", $realtime,
-             train_pulses, long_cycles, train_short, short_cycles, long_cycles);
-    train_started = 1'b1;
-    train_on = 1'b1;
-    for (int n = 1; n <= train_pulses; n++) begin
-      io_reset_pulse();
-      if (n < train_pulses)
-        repeat ((n >= 2 && n < 2 + train_short) ? short_cycles - 1 : long_cycles - 1)
-          @(posedge io_clk);
-    end
-    train_on = 1'b0;
-    $display("%0t train over, %0d pulses after the commit", $realtime, pulses_after_commit);
+    $display("%0t io_rst_n low for %0d us", $realtime, reset_us);
+    reset_started = 1'b1;
+    @(posedge io_clk);
+    #(11.3);
+    io_rst_n = 1'b0;
+    u_port_b.note_reset();
+    u_port_d.restart();
+    reset_on = 1'b1;
+    #(reset_us * 1.0e3);
+    reset_on = 1'b0;
+    io_rst_n = 1'b1;
+    $display("%0t io_rst_n released", $realtime);
 
-    // segment 0 was offered and not taken when the train began, and is lost with its slot (interface,
+    // segment 0 was offered and not taken when the reset began, and is lost with its slot (interface,
     // io_rst_n during a port D transfer); from segment 1 on nothing may be lost or reordered
     u_port_d.board.skip_allowed = 1'b0;
     u_port_d.board.next_segment = 1;
@@ -400,20 +371,18 @@ module slot_order_tb;
     order = "";
     foreach (d_order[i])
       order = {order, $sformatf(" %0d", d_order[i])};
-    $display("  port D after the train:%s", order);
+    $display("  port D after the reset:%s", order);
     if (d_order.size() != 3 || d_order[0] != 1 || d_order[1] != 2 || d_order[2] != 3)
-      fail($sformatf("port D sent segments%s after the train, expected 1 2 3", order));
+      fail($sformatf("port D sent segments%s after the reset, expected 1 2 3", order));
     if (u_port_d.board.skipped != 0 || u_port_d.board.open || u_port_d.board.remaining() != 0)
       fail($sformatf("port D lost segments or left one open: %s", u_port_d.board.summary()));
     if (u_port_c.position != u_port_c.size())
       fail($sformatf("port C took %0d of %0d words", u_port_c.position, u_port_c.size()));
     // the state was reached: both slots available with slot 1 the older at port D's first take
-    if (pulses_after_commit < 0)
-      fail("state not reached: segment 2 was not committed while the train ran");
-    else if (pulses_after_commit < 1)
-      fail("state not reached: the train ended with the pulse in which segment 2 was committed");
+    if (!committed_in_reset)
+      fail("state not reached: segment 2 was not committed while io_rst_n was low");
     if (!take_seen || take_avail !== 2'b11 || take_older !== 1'b1)
-      fail($sformatf("state not reached: port D's first take after the train began saw slots %b available, older %b, not 11 with slot 1 the older",
+      fail($sformatf("state not reached: port D's first take after the reset began saw slots %b available, older %b, not 11 with slot 1 the older",
                      take_avail, take_older));
   endtask
 
