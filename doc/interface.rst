@@ -481,7 +481,9 @@ the decoder takes.
        decides, with no lead and no window. A segment that the deframer drops takes no copy, and its
        packets apply from the next segment that is committed. After ``core_rst_n`` the slot that the
        decoder takes again is decoded with its own copy.
-     - ``test=config``, ``test=iface``, ``test=core_reset``
+     - ``test=config``, ``test=iface``, ``test=core_reset``; decode-half unit run
+       ``decode_half_config_atomic`` (packets before a segment's fifth video block, right after its last,
+       two before one segment, and one with N = 39)
    * - Encode settings changed while output segments are in flight
      - An output segment whose segment header word is taken on port C 8 io_clk cycles or more after both
        the last byte of S on port A and the last port B word of every input segment before S is encoded
@@ -498,9 +500,8 @@ the decoder takes.
    * - Two packets close together
      - Packets whose last bytes are taken before the last byte of the same segment apply together at its
        switch edge, in port A order. A packet completed after the last byte of S waits for the next
-       segment. The encode settings of the earlier packet then
-       apply only to the output segments whose headers the expansion takes between the two switch edges,
-       which may be none.
+       segment. The encode settings of the earlier packet then apply only to the output segments whose
+       headers the expansion takes between the two switch edges, which may be none.
      - ``test=config``; configuration unit bench
    * - One register written twice
      - In one packet, or in two packets that apply at the same switch edge, the later write wins.
@@ -516,9 +517,8 @@ the decoder takes.
      - ``test=config`` (one segment with encoding off)
    * - Configuration after ``core_rst_n`` alone
      - Unchanged (Configuration, table Configuration after a reset). ``core_rst_n`` reaches neither the
-       registers nor the slot copies nor the encode settings of the core, which only ``io_rst_n`` resets,
-       through a synchronizer on core_clk. A packet on port A during the reset is received whole. No packet
-       needs to be sent again.
+       registers nor the slot copies nor the encode settings of the core. A packet on port A during the
+       reset is received whole. No packet needs to be sent again.
      - ``test=core_reset`` (a packet that turns decoding off while the decoder holds a segment across a
        core reset: that segment is decoded again with its own copy, and the segments after the packet are
        not decoded), ``test=config``

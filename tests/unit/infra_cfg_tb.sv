@@ -35,6 +35,7 @@ module infra_cfg_tb;
 
   int         errors = 0;
   int         checks = 0;
+  int         window_takes = 0;
   bit         bad_release;
 
   typedef logic [7:0] pair_t [2];
@@ -113,9 +114,9 @@ module infra_cfg_tb;
     return result;
   endfunction
 
-  // The pulses come as the deframer sends them, one io_clk cycle a byte: the open after byte 3, a write
-  // after each value byte and the release after byte 79. The packet stops after cut_after bytes when
-  // that is below 80, as a packet that the BIST hold cuts.
+  // pulses as the deframer sends them, one io_clk cycle a byte: the open after byte 3, a write after each
+  // value byte and the release after byte 79. A cut_after below 80 stops the packet there, as the BIST
+  // hold would.
   task automatic send_packet(input pair_t pairs[$], input int cut_after = 80);
     for (int index = 0; index < 80 && index < cut_after; index++) begin
       @(posedge io_clk);
@@ -203,7 +204,7 @@ module infra_cfg_tb;
       @(posedge io_clk);
   endtask
 
-  // a packet that turns decoding off in a slot, then applies its encode settings at the take
+  // a packet, then the commit of a slot and its take
   task automatic apply(input logic which, input pair_t pairs[$]);
     send_packet(pairs);
     commit_slot_now(which);
@@ -322,6 +323,7 @@ module infra_cfg_tb;
           if (!core_xrst) begin
             slot_valid = 1'b1;
             slot = 1'b0;
+            window_takes++;
           end
         end
       join
@@ -338,7 +340,10 @@ module infra_cfg_tb;
       release_slot();
     end
 
-    if (errors == 0) $display("PASS infra_cfg_tb (%0d checks)", checks);
+    // the sweep must reach takes inside the window as well as after it
+    if (window_takes == 0 || window_takes == 8) fail($sformatf("%0d of 8 io resets met a take", window_takes));
+
+    if (errors == 0) $display("PASS infra_cfg_tb (%0d checks, %0d io resets with a take)", checks, window_takes);
     else $display("FAIL infra_cfg_tb: %0d errors in %0d checks", errors, checks);
     $finish;
   end
