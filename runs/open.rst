@@ -35,15 +35,10 @@ Open in sign-off
 Weaknesses
 ----------
 
-* On the RTL of the atomic configuration update the chip bench's ``test=config`` and ``test=core_reset``
-  fail, since both still hold the earlier rule of Interface, section Configuration. ``test=config`` sends
-  the packets of its last two phases with no video segment after them, so they never apply, and port D
-  segment 4 byte 0 reads 0x150 where the case expects 0x13A. ``test=core_reset`` expects a segment that the
-  decoder holds across a core reset to follow a packet that port A delivered after the segment's commit,
-  and port B sends it. The reference model takes the decode enable at a segment's first video block, not
-  at its last. The other eleven runs of the chip bench pass on that RTL (seed 1, each run on its own), and
-  sign-off's bench check (``--only bench``, in Verilator) passed 15 of its 17 items and failed on these two
-  runs.
+* The reference model takes the decode enable at a segment's first video block, not at its last, so no
+  case file of ``tests/cases`` gives a packet inside a segment. ``test=config`` builds its port A stream in
+  the bench and takes port B's expectation from the decoded segments of ``tb_short``; its port D bytes come
+  from ``tb_cfgphase_bytes.hex``, which ``scripts/make_tb_cases.py`` encodes with each phase's registers.
 * Releases 1.0 to 1.2 carry a decoder fault on corrupt segments that revision 2 mends (commit e5b2366): a
   block that pass 3 left unended inside its own area was marked ended, so an earlier block of its macroblock
   took its unread bits, and on some random corrupt segments the decoder never released its input slot. The
