@@ -112,3 +112,10 @@ module sg13g2_mux2_1 (
   output X
 );
 endmodule
+
+module sg13g2_or2_1 (
+  input A,
+  input B,
+  output X
+);
+endmodule
