@@ -9,6 +9,8 @@ module async_fifo (
 
   input  wire         rd_clk,
   input  wire         rd_rst_n,
+  input  wire         rd_logic_rst_n,
+  input  wire         rd_hold,
   output logic        rd_valid,
   output logic [15:0] rd_data,
   input  wire         rd_en,
@@ -29,8 +31,11 @@ module async_fifo (
   logic [8:0]  wr_gray_next;
   logic [8:0]  rd_gray_wr;
   logic [8:0]  rd_bin;
-  logic [8:0]  rd_gray;
+  logic [8:0]  rd_fetch_gray;
   logic [8:0]  rd_bin_next;
+  logic [8:0]  rd_done;
+  logic [8:0]  rd_done_next;
+  logic [8:0]  rd_gray;
   logic [8:0]  wr_gray_rd;
   logic        fifo_empty;
   logic        read_stage1;
@@ -46,8 +51,9 @@ module async_fifo (
   logic        write_abort;
   logic        write_word;
 
-  // write side, kept through a reset of the writer alone
-  assign write_abort = abort_pending && !full;
+  // write side, kept through a reset of the writer alone; the abort word waits for the writer's release,
+  // since an io reset stops the clock of the io-side memory ports
+  assign write_abort = abort_pending && !full && wr_logic_rst_n;
   assign wr_full = full || abort_pending;
   assign write_word = wr_en && !wr_full;
   assign mem_wr_en = write_abort || write_word;
@@ -98,7 +104,9 @@ module async_fifo (
 
   // read side, words fetched ahead into four holding registers; when bist holds the write side its pointer
   // jumps to zero, and the read side's hold arrives through a synchronizer of the same depth one cycle before
-  // the first read issued from that pointer could reach the holding registers
+  // the first read issued from that pointer could reach the holding registers. An entry is freed only when it
+  // is taken, so a reader that restarts fetches again from the first word not taken: an io reset stops the
+  // clock of the io-side memory ports, and reads in flight then return no data.
   cdc_sync #(.WIDTH(9)) u_sync_wr_gray (
     .clk(rd_clk),
     .rst_n(rd_rst_n),
@@ -106,18 +114,30 @@ module async_fifo (
     .data_out(wr_gray_rd)
   );
 
-  assign fifo_empty = rd_gray == wr_gray_rd;
-  assign mem_rd_en = !fifo_empty && (held_count + {2'd0, read_stage1} + {2'd0, read_stage2} < 3'd4);
+  assign fifo_empty = rd_fetch_gray == wr_gray_rd;
+  assign mem_rd_en = rd_logic_rst_n && !fifo_empty
+                     && (held_count + {2'd0, read_stage1} + {2'd0, read_stage2} < 3'd4);
   assign mem_rd_addr = rd_bin[7:0];
   assign rd_bin_next = rd_bin + {8'd0, mem_rd_en};
-  assign rd_valid = held_count != 3'd0;
+  assign rd_valid = (held_count != 3'd0) && rd_logic_rst_n && !rd_hold;
   assign rd_data = held_data[head];
   assign pop = rd_en && rd_valid;
+  assign rd_done_next = rd_done + {8'd0, pop};
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
       rd_bin <= 9'd0;
+      rd_fetch_gray <= 9'd0;
+      rd_done <= 9'd0;
       rd_gray <= 9'd0;
+      read_stage1 <= 1'b0;
+      read_stage2 <= 1'b0;
+      held_count <= 3'd0;
+      head <= 2'd0;
+      tail <= 2'd0;
+    end else if (!rd_logic_rst_n) begin
+      rd_bin <= rd_done;
+      rd_fetch_gray <= rd_gray;
       read_stage1 <= 1'b0;
       read_stage2 <= 1'b0;
       held_count <= 3'd0;
@@ -125,7 +145,9 @@ module async_fifo (
       tail <= 2'd0;
     end else begin
       rd_bin <= rd_bin_next;
-      rd_gray <= rd_bin_next ^ (rd_bin_next >> 1);
+      rd_fetch_gray <= rd_bin_next ^ (rd_bin_next >> 1);
+      rd_done <= rd_done_next;
+      rd_gray <= rd_done_next ^ (rd_done_next >> 1);
       read_stage1 <= mem_rd_en;
       read_stage2 <= read_stage1;
       held_count <= held_count + {2'd0, read_stage2} - {2'd0, pop};

@@ -505,6 +505,8 @@ module dvt_core #(
   wire seg_in_cons_slot;
   wire seg_in_cons_release;
 
+  // after a reset the decoder takes no slot, and the expansion no FIFO C word, until the reset's handshake is
+  // over, by which time the core copy of the configuration is back in place
   slot_xfer #(.REDO_AFTER_CONSUMER_RESET(1'b1)) u_seg_in_xfer (
     .prod_clk(io_clk),
     .prod_rst_n(io_crossing_rst_n),
@@ -514,6 +516,7 @@ module dvt_core #(
     .cons_clk(core_clk),
     .cons_rst_n(core_datapath_rst_n),
     .cons_keep_rst_n(core_crossing_rst_n),
+    .cons_hold(core_xrst),
     .cons_valid(seg_in_cons_valid),
     .cons_slot(seg_in_cons_slot),
     .cons_release(seg_in_cons_release)
@@ -558,6 +561,8 @@ module dvt_core #(
     .wr_full(fifo_b_wr_full),
     .rd_clk(io_clk),
     .rd_rst_n(io_crossing_rst_n),
+    .rd_logic_rst_n(io_datapath_rst_n),
+    .rd_hold(1'b0),
     .rd_valid(fifo_b_rd_valid),
     .rd_data(fifo_b_rd_data),
     .rd_en(fifo_b_rd_en),
@@ -614,6 +619,8 @@ module dvt_core #(
     .wr_full(fifo_c_wr_full),
     .rd_clk(core_clk),
     .rd_rst_n(core_crossing_rst_n),
+    .rd_logic_rst_n(core_datapath_rst_n),
+    .rd_hold(core_xrst),
     .rd_valid(fifo_c_rd_valid),
     .rd_data(fifo_c_rd_data),
     .rd_en(fifo_c_rd_en),
@@ -877,6 +884,7 @@ module dvt_core #(
     .cons_clk(io_clk),
     .cons_rst_n(io_datapath_rst_n),
     .cons_keep_rst_n(io_crossing_rst_n),
+    .cons_hold(1'b0),
     .cons_valid(seg_out_cons_valid),
     .cons_slot(seg_out_cons_slot),
     .cons_release(seg_out_cons_release)

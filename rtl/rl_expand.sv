@@ -56,18 +56,7 @@ module rl_expand
   logic        is_segment_header;
   logic        is_abort;
 
-  logic        running;
-
-  // FIFO C is kept through a core reset, so no word is taken from it until the parser is out of reset
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      running <= 1'b0;
-    end else begin
-      running <= 1'b1;
-    end
-  end
-
-  assign rd_en = running & rd_valid & (~word_valid | consume);
+  assign rd_en = rd_valid & (~word_valid | consume);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -10,6 +10,7 @@ module slot_xfer #(
   input  wire  cons_clk,
   input  wire  cons_rst_n,
   input  wire  cons_keep_rst_n,
+  input  wire  cons_hold,
   output logic cons_valid,
   output logic cons_slot,
   input  wire  cons_release
@@ -110,7 +111,7 @@ module slot_xfer #(
   );
 
   assign slot_avail = filled_cons & ~held & ~done & ~done_kept;
-  assign take = !cons_valid && (slot_avail != 2'b00);
+  assign take = !cons_valid && !cons_hold && (slot_avail != 2'b00);
   assign take_slot = (slot_avail == 2'b11) ? older_cons : slot_avail[1];
 
   always_ff @(posedge cons_clk or negedge cons_rst_n) begin
