@@ -130,6 +130,7 @@ module decode_half_tb;
     .cons_clk(core_clk),
     .cons_rst_n(core_rst_n),
     .cons_keep_rst_n(crossing_rst_n),
+    .cons_hold(1'b0),
     .cons_valid(cons_valid),
     .cons_slot(cons_slot),
     .cons_release(cons_release)
@@ -162,6 +163,8 @@ module decode_half_tb;
     .wr_full(fifo_wr_full),
     .rd_clk(io_clk),
     .rd_rst_n(crossing_rst_n),
+    .rd_logic_rst_n(io_rst_n),
+    .rd_hold(1'b0),
     .rd_valid(fifo_rd_valid),
     .rd_data(fifo_rd_data),
     .rd_en(fifo_rd_en),

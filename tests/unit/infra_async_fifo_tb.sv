@@ -16,6 +16,10 @@ module infra_async_fifo_tb;
   always #4.237 core_clk = !core_clk;
   always #10.0 io_clk = !io_clk;
 
+  // the io-side memory ports lose their clock while the io datapath is in reset, as behind the chip's clock
+  // muxes
+  wire  io_mem_clk = io_clk & io_rst_n;
+
   rst_ctrl u_rst_ctrl (
     .core_clk(core_clk),
     .io_clk(io_clk),
@@ -50,7 +54,7 @@ module infra_async_fifo_tb;
   async_fifo u_fifo_b_ctrl (
     .wr_clk(core_clk), .wr_rst_n(core_crossing_rst_n), .wr_logic_rst_n(core_rst_n), .wr_segment_end(b_segment_end),
     .wr_en(b_wr_en && core_rst_n), .wr_data(b_wr_data), .wr_full(b_wr_full),
-    .rd_clk(io_clk), .rd_rst_n(io_crossing_rst_n),
+    .rd_clk(io_clk), .rd_rst_n(io_crossing_rst_n), .rd_logic_rst_n(io_rst_n), .rd_hold(1'b0),
     .rd_valid(b_rd_valid), .rd_data(b_rd_data), .rd_en(b_rd_en && io_rst_n),
     .mem_wr_en(b_mem_wr_en), .mem_wr_addr(b_mem_wr_addr), .mem_wr_data(b_mem_wr_data),
     .mem_rd_en(b_mem_rd_en), .mem_rd_addr(b_mem_rd_addr), .mem_rd_data(b_mem_rd_data)
@@ -61,7 +65,7 @@ module infra_async_fifo_tb;
     .a_wdata(b_mem_wr_data), .a_bm(16'hffff), .a_rdata(b_unused),
     .a_bist_en(1'b0), .a_bist_men(1'b0), .a_bist_wen(1'b0), .a_bist_ren(1'b0), .a_bist_addr(8'd0),
     .a_bist_wdata(16'd0), .a_bist_bm(16'hffff),
-    .b_clk(io_clk), .b_men(b_mem_rd_en), .b_wen(1'b0), .b_ren(b_mem_rd_en), .b_addr(b_mem_rd_addr),
+    .b_clk(io_mem_clk), .b_men(b_mem_rd_en), .b_wen(1'b0), .b_ren(b_mem_rd_en), .b_addr(b_mem_rd_addr),
     .b_wdata(16'd0), .b_bm(16'hffff), .b_rdata(b_mem_rd_data),
     .b_bist_en(1'b0), .b_bist_men(1'b0), .b_bist_wen(1'b0), .b_bist_ren(1'b0), .b_bist_addr(8'd0),
     .b_bist_wdata(16'd0), .b_bist_bm(16'hffff)
@@ -85,14 +89,14 @@ module infra_async_fifo_tb;
   async_fifo u_fifo_c_ctrl (
     .wr_clk(io_clk), .wr_rst_n(io_crossing_rst_n), .wr_logic_rst_n(io_rst_n), .wr_segment_end(1'b0),
     .wr_en(c_wr_en && io_rst_n), .wr_data(c_wr_data), .wr_full(c_wr_full),
-    .rd_clk(core_clk), .rd_rst_n(core_crossing_rst_n),
+    .rd_clk(core_clk), .rd_rst_n(core_crossing_rst_n), .rd_logic_rst_n(core_rst_n), .rd_hold(1'b0),
     .rd_valid(c_rd_valid), .rd_data(c_rd_data), .rd_en(c_rd_en && core_rst_n),
     .mem_wr_en(c_mem_wr_en), .mem_wr_addr(c_mem_wr_addr), .mem_wr_data(c_mem_wr_data),
     .mem_rd_en(c_mem_rd_en), .mem_rd_addr(c_mem_rd_addr), .mem_rd_data(c_mem_rd_data)
   );
 
   sram_2p_256x16 u_fifo_c (
-    .a_clk(io_clk), .a_men(c_mem_wr_en), .a_wen(c_mem_wr_en), .a_ren(1'b0), .a_addr(c_mem_wr_addr),
+    .a_clk(io_mem_clk), .a_men(c_mem_wr_en), .a_wen(c_mem_wr_en), .a_ren(1'b0), .a_addr(c_mem_wr_addr),
     .a_wdata(c_mem_wr_data), .a_bm(16'hffff), .a_rdata(c_unused),
     .a_bist_en(1'b0), .a_bist_men(1'b0), .a_bist_wen(1'b0), .a_bist_ren(1'b0), .a_bist_addr(8'd0),
     .a_bist_wdata(16'd0), .a_bist_bm(16'hffff),

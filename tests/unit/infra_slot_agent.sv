@@ -29,6 +29,7 @@ module infra_slot_agent #(
     .cons_clk(cons_clk),
     .cons_rst_n(cons_rst_n),
     .cons_keep_rst_n(cons_keep_rst_n),
+    .cons_hold(1'b0),
     .cons_valid(cons_valid),
     .cons_slot(cons_slot),
     .cons_release(cons_release)

@@ -244,6 +244,7 @@ module refit_path_tb #(
     .cons_clk(io_clk),
     .cons_rst_n(io_rst_n),
     .cons_keep_rst_n(io_rst_n),
+    .cons_hold(1'b0),
     .cons_valid(cons_valid),
     .cons_slot(cons_slot),
     .cons_release(cons_release)

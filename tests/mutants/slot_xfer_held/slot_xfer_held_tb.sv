@@ -50,6 +50,7 @@ module slot_xfer_held_tb;
     .cons_clk(io_clk),
     .cons_rst_n(io_datapath_rst_n),
     .cons_keep_rst_n(io_crossing_rst_n),
+    .cons_hold(1'b0),
     .cons_valid(cons_valid),
     .cons_slot(cons_slot),
     .cons_release(cons_release)
