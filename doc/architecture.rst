@@ -791,7 +791,8 @@ Crossings
    * - FIFO B and FIFO C
      - Gray-coded pointers through two-stage synchronizers. Both sides are cleared only by the crossing
        reset, while both pad resets are low or BIST holds the datapath. The write side adds an abort word
-       after a reset of its own domain alone if a segment was open.
+       after a reset of its own domain alone if a segment was open. The read pointer that crosses counts
+       the words taken, and the read-ahead is fetched again from it after a reset of the reader's domain.
    * - Configuration
      - ``cfg_sync`` request and acknowledge. The core copy is refreshed continuously and applied at a
        segment boundary.

@@ -569,3 +569,23 @@ below were each shown by a failing run before the fix.
      - It is reset by the synchronized io pad reset, as the datapath's copy is, and the reset entry names it
        among its gates.
      - ``crossings`` in sign-off, 21 of 21 on the placed layout of commit 987d593
+   * - R21-3
+     - After a core reset the decoder took its held slot again at once, before the core copy of the
+       configuration was back, and decoded it with the reset values: with decoding turned off before the
+       reset, port B sent the held segment (``test=core_reset``, its decode-off case, in a copy of the chip
+       bench whose port B monitor takes the abort words of this rule).
+     - high
+     - The decoder takes no slot and the expansion reads no FIFO C word until the reset's handshake is over,
+       as the crossing reset did before.
+     - ``test=core_reset`` (decoding turned off before a core reset stays off)
+   * - R21-4
+     - An io reset stops the clock of FIFO C's write port and FIFO B's read port. The abort word that FIFO
+       C's write side wrote during the reset never reached the macro, so the next header voided the cut
+       segment and counted it as malformed (``test=io_reset`` in the same copy of the chip bench: ERR_COUNT
+       bits 15:8 up by one). Reads of FIFO B in flight at the reset returned no data, and the words they had
+       freed were lost. The FIFO unit bench, with the io-side memory clock stopped in an io reset, fails on
+       both (FIFO B read 0002 where 0001 was written, FIFO C read 0747 where the abort word was due).
+     - high
+     - The abort word waits for the io datapath's release. FIFO B's read side frees an entry only when its
+       word is taken, and a reader that restarts fetches again from the first word not taken.
+     - FIFO unit bench (memory clock stopped in an io reset); ``test=io_reset``

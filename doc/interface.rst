@@ -462,9 +462,9 @@ from a run).
      - ``test=config`` (one segment with encoding off)
    * - Configuration after ``core_rst_n`` alone
      - The core copy returns to the reset values and then takes the io-side values again. The two
-       handshakes start together when the reset is released, and the copy is in place before the crossing
-       reset ends (in the closest case on the same core_clk edge), so before the decoder can take a slot or
-       the expansion read a word. No packet needs to be sent again.
+       handshakes start together when the reset is released, and the copy is in place before the reset's
+       handshake ends (in the closest case on the same core_clk edge). The decoder takes no slot and the
+       expansion reads no FIFO C word before then. No packet needs to be sent again.
      - ``test=core_reset`` (decoding turned off before a core reset stays off)
    * - Packet partly received when ``io_rst_n`` arrives
      - Defined in Clocks, resets and modes, section Resets: the registers restart.
