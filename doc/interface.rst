@@ -563,8 +563,8 @@ last column, and check every segment on ports B and D against the outcomes below
      - ``test=core_reset``
    * - ``io_rst_n`` during a port A transfer
      - The DIF block being received is cut, and the input segment that the deframer was writing is dropped.
-       A segment is committed two io_clk cycles after the last byte of its fifth video block is taken, so a
-       reset in those cycles drops it too. The first byte accepted after the reset starts a DIF block.
+       A segment is committed on the third io_clk edge after the last byte of its fifth video block is
+       taken, so a reset before that edge drops it too. The first byte accepted after the reset starts a DIF block.
      - ``test=io_reset`` (inside a video block)
    * - ``io_rst_n`` with input slots committed or held by the decoder
      - Committed slots and the slot that the decoder holds are kept. The decoder goes on, and their

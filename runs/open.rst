@@ -50,6 +50,22 @@ Weaknesses
   end. Cutting a video block there loses a second segment, which the specification allows and the bench's
   scoreboard does not (run record Revision 2 integration). Any later change that moves the encode or the
   decode chain by more than about 0.28 us must run that test again.
+* The chip bench's ``test=core_reset`` and ``test=io_reset`` and the probes bench's ``test=release_reset``
+  fail on the RTL of the reset rules of one domain alone, since their scoreboards hold release 2.0's rules:
+  an abort word on port B after every reset, a malformed segment counted after a port C segment cut by an
+  io reset, and a train of io resets that keeps port D from taking a slot. The other ten runs of the chip
+  bench and the probes bench's ``test=bist_cut`` pass. Until the bench holds the new rules, the five faults
+  of release 2.0's reset rules (``tests/faults``) are not seen to fail it, and the chip-bench step of ``make
+  slot-order-bad`` fails on the RTL as well, so it does not tell the mutant apart. In a copy of the bench
+  with those three expectations taken out, ``test=core_reset`` and ``test=io_reset`` passed.
+* The datapath resets are asserted asynchronously, and the registers that a reset of one domain alone keeps
+  (FIFO pointers, slot flags, the coefficient store's bank flags) take their next value from logic that the
+  assertion clears. At the clock edge nearest the assertion such a register can go metastable. Neither the
+  benches nor the timing checks see this; the reset's assertion is not timed against those registers.
+* Two resets that overlap by less than 5 ns are outside the specification and were not run: the crossing
+  reset then may reach one side only.
+* The refit unit bench clears the coefficient store's bank flags with its own core reset, so the banks that
+  a core reset keeps are run only in the chip bench.
 * BIST does not test the write masks of ``u_chroma`` port B and ``u_seg_out`` port A, which the converter and
   the encoder use (design review R20-2).
 * The decoder's block table is not cleared at a segment's start; pass 1 writes all six entries of a
