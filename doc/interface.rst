@@ -560,7 +560,7 @@ last column, and check every segment on ports B and D against the outcomes below
    * - ``core_rst_n`` while port D sends a segment, or with output slots committed
      - Port D and the committed output slots are not touched: the segment being sent is completed, and a
        committed slot is sent whole after it, in the order of their commits.
-     - ``test=core_reset``
+     - ``test=core_reset`` (port D stalled with both output slots committed)
    * - ``io_rst_n`` during a port A transfer
      - The DIF block being received is cut, and the input segment that the deframer was writing is dropped.
        A segment is committed on the third io_clk edge after the last byte of its fifth video block is
@@ -569,7 +569,7 @@ last column, and check every segment on ports B and D against the outcomes below
    * - ``io_rst_n`` with input slots committed or held by the decoder
      - Committed slots and the slot that the decoder holds are kept. The decoder goes on, and their
        segments appear on port B after the reset, each whole.
-     - ``test=io_reset``
+     - ``test=io_reset`` (port B stalled, so that both input slots are held)
    * - ``io_rst_n`` during a port B transfer
      - ``pb_valid`` falls with the reset, which withdraws the offer, and the words in port B's buffers are
        dropped. After the reset port B's first word is an abort word. It then discards FIFO B words up to
