@@ -568,7 +568,7 @@ below were each shown by a failing run before the fix.
      - medium
      - It is reset by the synchronized io pad reset, as the datapath's copy is, and the reset entry names it
        among its gates.
-     - ``crossings`` in sign-off, 21 of 21 on the placed layout of commit 987d593
+     - ``crossings`` in sign-off, 21 of 21 on the placed layout of the RTL of commit c3717fd
    * - R21-3
      - After a core reset the decoder took its held slot again at once, before the core copy of the
        configuration was back, and decoded it with the reset values: with decoding turned off before the

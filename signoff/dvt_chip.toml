@@ -115,7 +115,7 @@ reason = "outside the mbist mode the io-side memory ports run on io_clk, their B
 
 [[crossing]]
 scheme = "static"
-from = ["u_core.u_port_d_tx.*", "u_core.u_fifo_b_ctrl.*", "u_core.u_port_c_rx.*", "u_core.u_deframer.*", "u_core.u_fifo_c_ctrl.*", "u_core.u_seg_out.b_rdata", "u_core.u_fifo_b.b_rdata"]
+from = ["u_core.u_port_d_tx.*", "u_core.u_fifo_b_ctrl.*", "u_core.u_port_c_rx.*", "u_core.u_deframer.*", "u_core.u_fifo_c_ctrl.*", "u_core.u_rst_ctrl.u_io_datapath_rst_sync.release_stage2", "u_core.u_seg_out.b_rdata", "u_core.u_fifo_b.b_rdata"]
 modes = ["mbist"]
 reason = "BIST holds the io datapath in reset, every functional memory enable low, from an io_clk cycle before the muxes leave io_clk until after they are back"
 
