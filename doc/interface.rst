@@ -518,7 +518,8 @@ the decoder takes.
    * - Configuration after ``core_rst_n`` alone
      - Unchanged (Configuration, table Configuration after a reset). ``core_rst_n`` reaches neither the
        registers nor the slot copies nor the encode settings of the core. A packet on port A during the
-       reset is received whole. No packet needs to be sent again.
+       reset is received whole. The decoder takes no slot and the expansion reads no FIFO C word until the
+       reset's handshake has ended. No packet needs to be sent again.
      - ``test=core_reset`` (a packet that turns decoding off while the decoder holds a segment across a
        core reset: that segment is decoded again with its own copy, and the segments after the packet are
        not decoded), ``test=config``
@@ -628,16 +629,16 @@ spill) are reached by ``test=core_reset_points`` in the probes bench (``make ben
    * - ``core_rst_n`` while port D sends a segment, or with output slots committed
      - Port D and the committed output slots are not touched: the segment being sent is completed, and a
        committed slot is sent whole after it, in the order of their commits.
-     - ``test=core_reset``
+     - ``test=core_reset`` (port D stalled with both output slots committed)
    * - ``io_rst_n`` during a port A transfer
      - The DIF block being received is cut, and the input segment that the deframer was writing is dropped.
-       A segment is committed two io_clk cycles after the last byte of its fifth video block is taken, so a
-       reset in those cycles drops it too. The first byte accepted after the reset starts a DIF block.
+       A segment is committed on the third io_clk edge after the last byte of its fifth video block is
+       taken, so a reset before that edge drops it too. The first byte accepted after the reset starts a DIF block.
      - ``test=io_reset`` (inside a video block)
    * - ``io_rst_n`` with input slots committed or held by the decoder
      - Committed slots and the slot that the decoder holds are kept. The decoder goes on, and their
        segments appear on port B after the reset, each whole.
-     - ``test=io_reset``
+     - ``test=io_reset`` (port B stalled, so that both input slots are held)
    * - ``io_rst_n`` during a port B transfer
      - ``pb_valid`` falls with the reset, which withdraws the offer, and the words in port B's buffers are
        dropped. After the reset port B's first word is an abort word. It then discards FIFO B words up to

@@ -55,6 +55,14 @@ Weaknesses
   go, and otherwise requires it. After a core reset it lets go any two output segments whose headers port C
   took and that had not started on port D, which is the pin-level rule; which two are the ones being
   converted and encoded is not seen (run record Reset and configuration bench).
+* The datapath resets are asserted asynchronously, and the registers that a reset of one domain alone keeps
+  (FIFO pointers, slot flags, the coefficient store's bank flags) take their next value from logic that the
+  assertion clears. At the clock edge nearest the assertion such a register can go metastable. Neither the
+  benches nor the timing checks see this; the reset's assertion is not timed against those registers.
+* Two resets that overlap by less than 5 ns are outside the specification and were not run: the crossing
+  reset then may reach one side only.
+* The refit unit bench clears the coefficient store's bank flags with its own core reset, so the banks that
+  a core reset keeps are run only in the chip bench.
 * BIST does not test the write masks of ``u_chroma`` port B and ``u_seg_out`` port A, which the converter and
   the encoder use (design review R20-2).
 * The decoder's block table is not cleared at a segment's start; pass 1 writes all six entries of a
