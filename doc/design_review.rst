@@ -567,8 +567,8 @@ fail on the patched copy).
        On the patched copy the registers read 0x01C after two pairs of a packet that ends at 0x2DC.
      - high
      - ``cfg_regs`` stages the pairs and releases the whole packet after its last byte.
-     - ``infra_cfg`` (between the pairs of a packet); chip bench ``test=config`` and the fault
-       ``config_pairwise`` of sign-off, whose checks of this rule are not written yet
+     - ``infra_cfg`` (between the pairs of a packet); chip bench ``test=config``, which fails on
+       the fault ``config_pairwise``
    * - R21-2
      - The decode enable was taken when the decoder took a slot and the encode settings whenever the
        expansion took a header, so the two halves of one packet switched at unrelated points, and encode
@@ -579,10 +579,66 @@ fail on the patched copy).
      - Each input slot takes a copy of the registers at its commit. The decoder reads the copy of the slot
        it holds, and the core's encode settings load from it when the decoder takes the slot.
      - ``infra_cfg`` (a packet that no slot follows, two packets close together); chip bench
-       ``test=config`` (not written yet)
+       ``test=config`` (a packet that no segment follows, two packets close together)
    * - R21-3
      - The registers kept the pairs of a packet that the BIST hold cut, so part of that packet applied
        after the hold. On the patched copy the registers read 0x166 after the hold instead of 0x392.
      - medium
      - A packet starts from the released registers at its count byte, so a cut packet is never released.
      - ``infra_cfg`` (a packet cut by the BIST hold)
+
+Resets of one domain alone
+--------------------------
+
+The reset chapters were changed so that a reset of one domain alone keeps the crossings and loses only the
+segments that the logic in reset was moving. The change was reviewed with cases worked through each
+crossing's registers under a reset of either side, overlapping resets and the BIST hold, and the faults
+below were each shown by a failing run before the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R21-4
+     - An io reset alone asserted the crossing reset on io_clk: its hold was the io datapath's copy of the
+       BIST hold, which an io reset forces on, so the input slots committed before the reset were emptied.
+       The slot hand-over bench lost token 414 of the input slots after an io reset from 101.18 to 101.21 us
+       (seed 1).
+     - high
+     - The crossing reset on io_clk takes the BIST hold through a synchronizer of its own, which an io reset
+       clears.
+     - Slot hand-over unit bench (a committed slot lost outside overlapping resets fails); reset unit bench
+       (a crossing reset asserted by one domain alone fails)
+   * - R21-5
+     - That synchronizer was first reset by the two pads together, so a pad drove the last stage of the
+       crossing reset's synchronizer through logic: signoff's crossings check failed on the placed layout
+       (``reset/core_rst_n``, stage 1 of 2 feeding 104 flops).
+     - medium
+     - It is reset by the synchronized io pad reset, as the datapath's copy is, and the reset entry names it
+       among its gates.
+     - ``crossings`` in sign-off, 21 of 21 on the placed layout of the RTL of commit c3717fd
+   * - R21-6
+     - After a core reset the decoder took its held slot again at once, before the core copy of the
+       configuration was back, and decoded it with the reset values: with decoding turned off before the
+       reset, port B sent the held segment (``test=core_reset``, its decode-off case, in a copy of the chip
+       bench whose port B monitor takes the abort words of this rule).
+     - high
+     - The decoder takes no slot and the expansion reads no FIFO C word until the reset's handshake is over,
+       as the crossing reset did before.
+     - ``test=core_reset`` (decoding turned off before a core reset stays off)
+   * - R21-7
+     - An io reset stops the clock of FIFO C's write port and FIFO B's read port. The abort word that FIFO
+       C's write side wrote during the reset never reached the macro, so the next header voided the cut
+       segment and counted it as malformed (``test=io_reset`` in the same copy of the chip bench: ERR_COUNT
+       bits 15:8 up by one). Reads of FIFO B in flight at the reset returned no data, and the words they had
+       freed were lost. The FIFO unit bench, with the io-side memory clock stopped in an io reset, fails on
+       both (FIFO B read 0002 where 0001 was written, FIFO C read 0747 where the abort word was due).
+     - high
+     - The abort word waits for the io datapath's release. FIFO B's read side frees an entry only when its
+       word is taken, and a reader that restarts fetches again from the first word not taken.
+     - FIFO unit bench (memory clock stopped in an io reset); ``test=io_reset``

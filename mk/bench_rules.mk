@@ -35,7 +35,16 @@ BENCH_RULES_BAD := \
   test_mode:bad_scan_window:in.test.mode,.not.the.scan.outputs \
   test_mode:bad_test_mode_reset:before.any.new.traffic \
   short_reset:bad_short_io:segments.after.a.5.ns.io_rst_n.pulse \
-  short_reset:bad_short_core:after.a.5.ns.core_rst_n.pulse,.expected.all.clear
+  short_reset:bad_short_core:after.a.5.ns.core_rst_n.pulse,.expected.all.clear \
+  io_reset:bad_reset_window:losses.allowed \
+  io_reset:bad_abort_first:after.io_rst_n.is.not.an.abort.word \
+  io_reset:bad_commit_short:committed.during.io_rst_n \
+  core_reset:bad_core_abort:abort.word.at.[0-9]*.without.a.reset \
+  core_reset:bad_pc_close:more.than.four.io.cycles.after.core_rst_n \
+  core_reset:bad_xfer:port.B:.segment.[0-9]*.item.0 \
+  config:bad_config_whole:port.D:.segment.5.item \
+  config:bad_config_boundary:port.[BD]:.segment.[23].item \
+  config:bad_config_lead:port.D:.segment.1.item
 
 .PHONY: bench-rules bench-rules-bad
 
@@ -67,7 +76,7 @@ BENCH_PROBE_FILES ?= tb/probes.f
 BENCH_PROBES_SIM = taskset -c $(BENCH_PROBES_CPUS) $(SIMULATOR_RUN) -f $(BENCH_PROBE_FILES) --top dvt_tb --seed 1
 BENCH_PROBES_MISS := +words_skip=u_fifo_c
 BENCH_PROBES_RUNS := $(shell python3 -c 'import json; print(" ".join(p.split("=")[1] for p in json.load(open("design.json"))["bench"]["plusargs"]))')
-BENCH_PROBES_ONLY := release_reset bist_cut capture_age decoder_count test_mode short_reset
+BENCH_PROBES_ONLY := release_reset bist_cut capture_age decoder_count test_mode short_reset core_reset_points
 
 BENCH_PROBES_BAD := \
   bist:bad_mux_gap:no.whole.core_clk.low.phase \
@@ -77,7 +86,9 @@ BENCH_PROBES_BAD := \
   bist_rules:bad_last_stop:at.the.edge.at.which.busy.falls,.expected.the.run.stopped \
   workload:bad_word_owner:word.of.u_seg_in \
   capture_age:bad_capture_age:which.no.core_clk.edge.of.the.12.TCK.before.it.held \
-  decoder_count:bad_decoder_io:after.a.dropout.segment.decoded.under.io_rst_n
+  decoder_count:bad_decoder_io:after.a.dropout.segment.decoded.under.io_rst_n \
+  core_reset_points:bad_points:abort.words.after.a.core.reset.in.decoder.pass.1 \
+  core_reset_points:bad_reset_window:losses.allowed
 
 .PHONY: bench-probes bench-probes-bad
 

@@ -10,6 +10,8 @@ module rst_ctrl (
   output wire  io_rst_n,
   output wire  core_datapath_rst_n,
   output wire  io_datapath_rst_n,
+  output wire  core_crossing_rst_n,
+  output wire  io_crossing_rst_n,
   output logic io_held,
   output logic core_xrst,
   output logic io_xrst
@@ -25,6 +27,8 @@ module rst_ctrl (
   logic io_ack_core;
   logic bist_hold_io;
   wire  io_hold;
+  wire  both_rst_in_n;
+  logic bist_hold_crossing;
 
   // pad resets
   rst_sync u_core_rst_sync (
@@ -70,6 +74,38 @@ module rst_ctrl (
     .hold(io_hold),
     .test_mode(test_mode),
     .rst_out_n(io_datapath_rst_n)
+  );
+
+  // crossing state, cleared only while both pads are low together or bist holds the datapath
+  sg13g2_or2_1 u_both_pads (
+    .A(core_rst_in_n),
+    .B(io_rst_in_n),
+    .X(both_rst_in_n)
+  );
+
+  rst_sync u_core_crossing_rst_sync (
+    .clk(core_clk),
+    .rst_in_n(both_rst_in_n),
+    .hold(bist_hold),
+    .test_mode(test_mode),
+    .rst_out_n(core_crossing_rst_n)
+  );
+
+  // the io side's copy of the hold for the crossing is cleared, not forced on, by an io reset alone, so the
+  // crossing state of the io side outlives it
+  cdc_sync u_sync_bist_hold_crossing (
+    .clk(io_clk),
+    .rst_n(io_rst_n),
+    .data_in(bist_hold),
+    .data_out(bist_hold_crossing)
+  );
+
+  rst_sync u_io_crossing_rst_sync (
+    .clk(io_clk),
+    .rst_in_n(both_rst_in_n),
+    .hold(bist_hold_crossing),
+    .test_mode(test_mode),
+    .rst_out_n(io_crossing_rst_n)
   );
 
   // the muxes leave io_clk a cycle after the io datapath reset is on, so no io-side memory enable is

@@ -35,15 +35,10 @@ Open in sign-off
 Weaknesses
 ----------
 
-* On the RTL of the atomic configuration update the chip bench's ``test=config`` and ``test=core_reset``
-  fail, since both still hold the earlier rule of Interface, section Configuration. ``test=config`` sends
-  the packets of its last two phases with no video segment after them, so they never apply, and port D
-  segment 4 byte 0 reads 0x150 where the case expects 0x13A. ``test=core_reset`` expects a segment that the
-  decoder holds across a core reset to follow a packet that port A delivered after the segment's commit,
-  and port B sends it. The reference model takes the decode enable at a segment's first video block, not
-  at its last. The other eleven runs of the chip bench pass on that RTL (seed 1, each run on its own), and
-  sign-off's bench check (``--only bench``, in Verilator) passed 15 of its 17 items and failed on these two
-  runs.
+* The reference model takes the decode enable at a segment's first video block, not at its last, so no
+  case file of ``tests/cases`` gives a packet inside a segment. ``test=config`` builds its port A stream in
+  the bench and takes port B's expectation from the decoded segments of ``tb_short``; its port D bytes come
+  from ``tb_cfgphase_bytes.hex``, which ``scripts/make_tb_cases.py`` encodes with each phase's registers.
 * Releases 1.0 to 1.2 carry a decoder fault on corrupt segments that revision 2 mends (commit e5b2366): a
   block that pass 3 left unended inside its own area was marked ended, so an earlier block of its macroblock
   took its unread bits, and on some random corrupt segments the decoder never released its input slot. The
@@ -54,11 +49,20 @@ Weaknesses
   1.2's 48,784 (run record Release 2.0 area and power, Architecture, section Size). The eight multipliers of
   the converter, the decoder's block table and the encoder's stream and spill arithmetic hold most of the
   rest.
-* The chip bench's ``test=io_reset`` passes only while its first io reset lands in the audio block that
-  port A sends just before the first video block of a segment; it lands 14 stream bytes from that block's
-  end. Cutting a video block there loses a second segment, which the specification allows and the bench's
-  scoreboard does not (run record Revision 2 integration). Any later change that moves the encode or the
-  decode chain by more than about 0.28 us must run that test again.
+* The reset runs judge each reset from the pins. Where the pins cannot tell whether a segment had left
+  the logic in reset (a header in port B's two-word buffer, a slot that port D took up to four cycles
+  before its first offer, a last port C word in the three-word queue), the scoreboard lets that one segment
+  go, and otherwise requires it. After a core reset it lets go any two output segments whose headers port C
+  took and that had not started on port D, which is the pin-level rule; which two are the ones being
+  converted and encoded is not seen (run record Reset and configuration bench).
+* The datapath resets are asserted asynchronously, and the registers that a reset of one domain alone keeps
+  (FIFO pointers, slot flags, the coefficient store's bank flags) take their next value from logic that the
+  assertion clears. At the clock edge nearest the assertion such a register can go metastable. Neither the
+  benches nor the timing checks see this; the reset's assertion is not timed against those registers.
+* Two resets that overlap by less than 5 ns are outside the specification and were not run: the crossing
+  reset then may reach one side only.
+* The refit unit bench clears the coefficient store's bank flags with its own core reset, so the banks that
+  a core reset keeps are run only in the chip bench.
 * The masked-write element of BIST (design review R20-2) has run at gate level on the placed netlist only
   (``make gls-bist-placed``); the routed netlist's run (``make gls-bist``) and sign-off have not been run
   with it. It sees a mask bit stuck enabled or a lane 0 bit stuck disabled, and not a short between two
@@ -135,3 +139,11 @@ Weaknesses
   only what port C brings back, which the bench supplies.
 * The overlapping resets of design review R12-4 and the resumed port C segments of R12-9 are each tested at one
   offset, found from the pins.
+* Listed miss: ``test=io_reset`` fails on the merged RTL at its resumed port C segment (ERR_COUNT
+  00000101, expected 00000001). The abort word that port C's side writes into FIFO C after ``io_rst_n`` is
+  written while the io_clk gate of the FIFO's memory clock mux is closed by that reset, so the macro never
+  stores it and the expansion reads an old word there; the next header then voids the cut segment and
+  counts it as malformed. The same run therefore fails alike with the fault ``fifo_c_abort_io_reset``, which
+  the bench does not tell apart until the RTL writes the abort word with the memory clock running. The
+  resumed segment is the run's last point, and every point before it passes.
+
