@@ -91,8 +91,8 @@ BIST controller's busy flag, taken at the next edge. On io_clk it crosses throug
 datapath stays in reset until every clock mux is back on io_clk. In test_mode the hold reaches no reset.
 
 The crossing reset goes to the state that the two domains share: the pointers and read-ahead registers of
-FIFOs B and C, the flags of the input and output segment slots, the abort flags of the two FIFO write sides
-and the bank flags of the coefficient store. It is asserted only while both pad resets are low together, or
+FIFOs B and C, the flags of the input and output segment slots, the flags by which each FIFO write side
+decides on an abort word, and the bank flags of the coefficient store. It is asserted only while both pad resets are low together, or
 while the BIST hold is on, and is released through a two-stage synchronizer in each domain. A reset of one
 domain alone leaves that state as it is, and the domain that restarts picks up the crossings at the next
 segment boundary. The chip cannot tell resets that overlap from a power-up, since both pads are low in
@@ -108,7 +108,7 @@ domain changes ready and valid only on an edge of the port's own clock.
 
 An io reset stops the clock of the io-side memory ports, which pass through the clock muxes. FIFO B's read
 side therefore frees an entry only when port B takes its word, and after an io reset fetches again from the
-first word not taken; FIFO C's write side writes its abort word in the first cycle after the io datapath
+first word not taken. FIFO C's write side writes its abort word in the first cycle after the io datapath
 leaves reset.
 
 .. list-table::
@@ -135,8 +135,8 @@ leaves reset.
        segment header. If port C had written any word other than an abort word into FIFO C since its last
        abort word, it first writes an abort word there, so the expansion drops the segment that was open
        without counting it as malformed. Port D sends no remainder of the segment it was sending, whose
-       slot returns to the encoder, and then sends the other slot if it is committed. The core goes on
-       unchanged.
+       slot returns to the encoder, and then sends the other slot if it is committed. The core goes on,
+       and only the decoder's next slot and the expansion's next FIFO C word wait for the handshake.
    * - Both together
      - Every unit restarts and every crossing is emptied, as at power-up. This is the outcome of any overlap
        of the two pad resets of at least 5 ns and of the BIST hold.
