@@ -57,7 +57,11 @@ Weaknesses
   bench and the probes bench's ``test=bist_cut`` pass. Until the bench holds the new rules, the five faults
   of release 2.0's reset rules (``tests/faults``) are not seen to fail it, and the chip-bench step of ``make
   slot-order-bad`` fails on the RTL as well, so it does not tell the mutant apart. In a copy of the bench
-  with those three expectations taken out, ``test=core_reset`` and ``test=io_reset`` passed.
+  with those three expectations taken out (the train left out of ``test=io_reset``), ``test=core_reset`` and
+  ``test=io_reset`` passed. In that copy the faults ``fifo_b_core_reset`` and ``fifo_c_abort_io_reset`` fail,
+  ``coef_banks_core_reset`` loses two more segments on port D (4 skipped against 2) but passes, since the
+  copy allows any skip after a reset, and ``seg_out_core_reset`` and ``seg_in_io_reset`` change nothing,
+  because no reset of the two runs meets a committed slot that has not been taken.
 * The datapath resets are asserted asynchronously, and the registers that a reset of one domain alone keeps
   (FIFO pointers, slot flags, the coefficient store's bank flags) take their next value from logic that the
   assertion clears. At the clock edge nearest the assertion such a register can go metastable. Neither the

@@ -112,7 +112,8 @@ bench's io reset run, which passes only while its first reset lands in an audio 
 (`runs/integration_2_0.rst`); BIST of the write masks (design review R20-2); sign-off's count of mutant draw 3
 in control logic (65%), since its survivors are answered outside the chip bench (`runs/mutants.rst`); the
 formal run `seg_out_read_enable`, a listed miss; the decoder's error count for corrupt segments; the
-interface's known limitations, which need a bench change; the decoder fault on corrupt segments in releases 1.0 to 1.2,
+interface's known limitations, which need a bench change; the chip bench's core and io reset runs, which
+still hold release 2.0's reset rules; the decoder fault on corrupt segments in releases 1.0 to 1.2,
 which revision 2 mends; the other weaknesses in `runs/open.rst`.
 
 ## Building
