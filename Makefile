@@ -201,7 +201,8 @@ check-floorplan-routed: $$(ROUTE)/route.odb
 	  status=$$?; grep -E "^FAIL |^check_floorplan:" $(ROUTE)/check_floorplan.log; exit $$status
 
 # the check must run to its end on a layout that breaks the targets, and fail there, with a FAIL line for each
-# lockup latch fault, the chain without one, each broken chain link and exit, and the signal wire above Metal5
+# lockup latch fault, the chain without one, each broken chain link and exit, and the signal wire above Metal5;
+# then on a pad ring whose south VDD pad has lost its strap, which must fail on that pad alone
 check-floorplan-bad:
 	@mkdir -p $(PNR)
 	CHECK_DEF=tests/cases/floorplan_bad/layout.def CHECK_CHAINS=tests/cases/floorplan_bad/scan_chains.txt \
@@ -218,6 +219,14 @@ check-floorplan-bad:
 	    "signal wires stay at or below Metal5 .*second_q on TopMetal1"; do \
 	    grep -q "^FAIL $$check" $(PNR)/check_floorplan_bad.log || { echo "no FAIL line for $$check"; exit 1; }; \
 	  done
+	CHECK_DEF=tests/cases/floorplan_straps_bad/layout.def CHECK_CHAINS=/dev/null \
+	  $(VIEWER_RUN) scripts/check_floorplan.tcl > $(PNR)/check_floorplan_straps_bad.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL) core supply pad|^check_floorplan:" $(PNR)/check_floorplan_straps_bad.log; \
+	  test $$status -ne 0 || exit 1; \
+	  grep -q "^FAIL core supply pad u_pad_vdd_s0 (south) meets no VDD strap from the core ring" \
+	    $(PNR)/check_floorplan_straps_bad.log || { echo "no FAIL line for the pad without a strap"; exit 1; }; \
+	  test `grep -c "^PASS core supply pad .* meets a V[DS][DS] strap" $(PNR)/check_floorplan_straps_bad.log` -eq 5 || \
+	    { echo "the five pads with straps do not all pass"; exit 1; }
 
 # hold-buffer area, utilization, chain balance, clock insertion and skew, macro clock lead on the routed design;
 # then the macro clock lead once more in the mbist mode, where core_clk reaches the io-side ports through their

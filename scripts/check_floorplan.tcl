@@ -13,6 +13,8 @@ set chain_count 8
 set balance_limit 0.01
 set north_strip {u_fifo_b u_fifo_c u_chroma}
 set south_strip {u_seg_in u_coef0 u_coef1 u_seg_out}
+set core_supply_pads 10
+set pad_supply_pins {sg13g2_IOPadVdd vdd sg13g2_IOPadVss vss}
 
 proc view {kind library file} {
   set local [file join $::platform $kind $file]
@@ -667,6 +669,109 @@ result [expr {$wrong_supply == 0}] "supply wires stay at or below $top_supply_la
 result [expr {$wrong_signal == 0}] "signal wires stay at or below $top_layer ([llength $high_nets] of $routed_nets routed signal nets above[expr {[llength $high_nets] ? {, such as } : {}}][lindex $high_nets 0])"
 result [expr {$vertical_top1 > $horizontal_top1 && $horizontal_top2 > $vertical_top2}] \
   "grid stripes run vertical on TopMetal1 ($vertical_top1 to $horizontal_top1) and horizontal on TopMetal2 ($horizontal_top2 to $vertical_top2)"
+
+# every core supply pad meets a strap of its own net on a top layer, joined to the core ring through the grid's
+# top-layer shapes and TopVia2 arrays; the pad ring's own rails do not count
+proc boxes_meet {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+
+proc ring_shapes {net} {
+  set shapes {}
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      if {[$shape isVia]} {
+        set via [$shape getBlockVia]
+        if {$via == "NULL"} {
+          set via [$shape getTechVia]
+        }
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        if {$layers == {TopMetal1 TopMetal2}} {
+          lappend shapes [list $layers $box 0]
+        }
+      } elseif {[[$shape getTechLayer] getName] in {TopMetal1 TopMetal2}} {
+        lappend shapes [list [[$shape getTechLayer] getName] $box [expr {[$shape getWireShapeType] == "RING"}]]
+      }
+    }
+  }
+
+  # spread the ring's reach over shapes that share a layer and overlap
+  set reached {}
+  set frontier {}
+  for {set i 0} {$i < [llength $shapes]} {incr i} {
+    if {[lindex $shapes $i 2]} {
+      lappend reached $i
+      lappend frontier $i
+    }
+  }
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach i $frontier {
+      lassign [lindex $shapes $i] layers box
+      for {set j 0} {$j < [llength $shapes]} {incr j} {
+        if {$j in $reached} {
+          continue
+        }
+        lassign [lindex $shapes $j] other_layers other_box
+        set common 0
+        foreach layer $layers {
+          if {$layer in $other_layers} {
+            set common 1
+          }
+        }
+        if {$common && [boxes_meet $box $other_box]} {
+          lappend reached $j
+          lappend next $j
+        }
+      }
+    }
+    set frontier $next
+  }
+  set result {}
+  foreach i $reached {
+    lappend result [lrange [lindex $shapes $i] 0 1]
+  }
+  return $result
+}
+
+set supply_pads {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $pad_supply_pins $master]} {
+    lappend supply_pads $inst
+  }
+}
+result [expr {[llength $supply_pads] == $core_supply_pads}] "$core_supply_pads core supply pads ([llength $supply_pads] in the layout)"
+
+set reach [dict create]
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $supply_pads] {
+  set iterm [$inst findITerm [dict get $pad_supply_pins [[$inst getMaster] getName]]]
+  set net [$iterm getNet]
+  if {$net == "NULL"} {
+    result 0 "core supply pad [$inst getName] has its supply pin on a net"
+    continue
+  }
+  set net_name [$net getName]
+  if {![dict exists $reach $net_name]} {
+    dict set reach $net_name [ring_shapes $net]
+  }
+  set met {}
+  foreach pair [$iterm getGeometries] {
+    lassign $pair layer shape
+    set pin [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    foreach item [dict get $reach $net_name] {
+      lassign $item layers box
+      if {[$layer getName] in $layers && [boxes_meet $pin $box]} {
+        lappend met [$layer getName]
+      }
+    }
+  }
+  set met [lsort -unique $met]
+  result [expr {[llength $met] > 0}] "core supply pad [$inst getName] ([side $inst]) [expr {[llength $met] ? "meets a $net_name strap from the core ring on [join $met { and }]" : "meets no $net_name strap from the core ring"}]"
+}
 
 puts "check_floorplan: $failures failed"
 exit [expr {$failures > 0}]
