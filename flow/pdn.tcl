@@ -99,17 +99,17 @@ proc depth {side box} {
   }
 }
 
-# special wires and pad ring pins of other nets on one layer, as {box} lists
-proc obstacles {net layer window} {
+# special wires and pad ring pins on one layer, as {box same_net} pairs
+proc neighbours {net layer window} {
   set boxes {}
   foreach other [$::block getNets] {
-    if {$other == $net || ![$other isSpecial]} {
+    if {![$other isSpecial]} {
       continue
     }
     foreach swire [$other getSWires] {
       foreach shape [$swire getWires] {
         if {![$shape isVia] && [[$shape getTechLayer] getName] == $layer && [overlaps [box $shape] $window]} {
-          lappend boxes [box $shape]
+          lappend boxes [list [box $shape] [expr {$other == $net}]]
         }
       }
     }
@@ -125,7 +125,7 @@ proc obstacles {net layer window} {
       foreach pair [$iterm getGeometries] {
         lassign $pair shape_layer shape
         if {[$shape_layer getName] == $layer && [overlaps [box $shape] $window]} {
-          lappend boxes [box $shape]
+          lappend boxes [list [box $shape] 0]
         }
       }
     }
@@ -294,7 +294,7 @@ proc pad_strap {inst pin_name} {
   set layers [list $pin_layer {*}[lsearch -all -inline -not $::top_layers $pin_layer]]
   foreach layer $layers {
     set window [side_box $side $span [list [expr {$lateral0 - [dbu 50]}] [expr {$lateral1 + [dbu 50]}]]]
-    set blocked [obstacles $net $layer $window]
+    set nearby [neighbours $net $layer $window]
     foreach width $::strap_widths {
       set half [expr {[dbu $width] / 2}]
       set space [dbu $::strap_space]
@@ -302,9 +302,12 @@ proc pad_strap {inst pin_name} {
       set best ""
       for {set centre [expr {$lateral0 + $half}]} {$centre + $half <= $lateral1} {incr centre $step} {
         set strap [side_box $side $span [list [expr {$centre - $half}] [expr {$centre + $half}]]]
+        # other nets stay a space away, and the net's own shapes either overlap the strap or do so too, as a
+        # gap under the space between two shapes of one net is a notch to the rules
         set clear 1
-        foreach other $blocked {
-          if {[overlaps $strap $other $space]} {
+        foreach item $nearby {
+          lassign $item other same_net
+          if {[overlaps $strap $other $space] && !($same_net && [overlaps $strap $other])} {
             set clear 0
             break
           }
