@@ -16,9 +16,8 @@ set scale [expr {$workload_mw / ($estimate * 1000.0)}]
 puts [format "ir_estimate: %.1f mW at the default activity, drops scaled by %.3f to the workload's %.1f mW" \
   [expr {$estimate * 1000.0}] $scale $workload_mw]
 
-# the pads feed the pad ring's rails, which the grid's straps join on the east and west edges and near the
-# corners, so each pad's source is the strap end nearest to it in the pad ring, on the highest layer there;
-# no strap meets a south pad, whose current runs along the pad ring's rails, and their resistance is left out
+# each pad's source is the strap end nearest to it in the pad ring, on the highest layer there, which is the end
+# of its own strap; the resistance of the pad ring's rails is left out
 proc pad_sources {net_name master_name file} {
   set net [$::block findNet $net_name]
   set core [$::block getCoreArea]
