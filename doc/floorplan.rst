@@ -11,7 +11,8 @@ repair, and a lockup latch and the flop before it through different leaves of on
 follows both. Its failing case (``make check-floorplan-bad``) breaks the utilization, the macros, the
 pads, the chains, the scan enable and the grid. It also has a chain that changes clock tree without a
 lockup latch, a latch on the wrong phase, one of the wrong kind, one gated from the wrong tree, and a
-signal wire on TopMetal1, and each fails.
+signal wire on TopMetal1, and each fails. A second failing case is a small pad ring of six core supply
+pads whose south VDD pad has lost its strap, and the check fails on that pad alone.
 
 Die width
 ---------
@@ -230,11 +231,12 @@ Power grid
      - 15, 10
      - 50.4
      - Vertical half of the core ring (4 um from the core, 5 um spacing) and vertical stripes, joined to
-       the supply pads.
+       the supply pads. Straps to the south VSS pads.
    * - TopMetal2
      - 15, 10
      - whole rows, about 20
-     - Horizontal half of the core ring and horizontal stripes.
+     - Horizontal half of the core ring and horizontal stripes. Straps to the south VDD pads and to the
+       east and west pads.
    * - Metal5
      - 3
      - 20
@@ -250,14 +252,98 @@ over the core's height: their number is the core height over 20 rows, rounded, t
 of rows, and the set is centred between the south and north rings. The core of 892.08 um gets 12 stripes
 at 71.82 um, the core of 729.54 um gets 10. The macros' VDDARRAY! pins join VDD.
 
+The VDD ring is the outer one, 20 um outside the VSS ring. The grid generator joins the ring to the pad
+ring with short straps on the east and west edges, where TopMetal2 runs towards the pads in its preferred
+direction. These straps land on the pad ring's rails wherever they meet a pad or filler, and on release
+2.0's layout they met the pins of the east and west VSS pads only.
+
+Straps to the supply pads
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every one of the ten core supply pads meets a strap of its own net from the core ring. ``flow/pdn.tcl``
+lays them after the grid generator, and finds the pads by their master (``sg13g2_IOPadVdd``,
+``sg13g2_IOPadVss``) and the net on its ``vdd`` or ``vss`` pin, never by name.
+
+In the pads' LEF the pad ring's VSS rail lies nearer the core than its VDD rail. Measured from a pad's
+outer edge, the VSS rail is on TopMetal1 from 160 to 178 um and the VDD rail on TopMetal1 from 140 to
+158 um, and a VDD pad also has its ``vdd`` pin on TopMetal2 from 141.5 to 156.5 um. A TopMetal1 strap to
+a VDD pad would cross the VSS rail, so each VDD pad is joined on TopMetal2, which passes over the rail.
+On the south edge that strap runs north to south, against TopMetal2's preferred direction. It is one
+rectangle about 65 um long and 30 um wide, and the kit's TopMetal2 rules (width 2 um, space 2 um, and
+5 um beside lines wider than 5 um over runs longer than 50 um) hold in either direction. A VSS pad's
+``vss`` pin is the rail nearest the core, so a south VSS pad takes a TopMetal1 strap, which passes under
+the VDD ring.
+
+.. list-table:: Straps to the core supply pads
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Pads
+     - Strap
+     - Joins
+   * - South VDD (3)
+     - TopMetal2, 30 x 64.9 um
+     - The pad's TopMetal2 pin to the VDD ring on the same layer.
+   * - South VSS (3)
+     - TopMetal1, 30 x 66.4 um
+     - The pad's TopMetal1 rail to the VSS ring through a TopVia2 array, passing under the VDD ring.
+   * - East and west VDD
+     - TopMetal2, 10 x 64.6 um
+     - The pad's TopMetal2 pin to the VDD ring on TopMetal1 through a TopVia2 array.
+   * - East and west VSS
+     - TopMetal2, 30 x 66.2 um
+     - The pad's TopMetal1 rail and the VSS ring on TopMetal1, each through a TopVia2 array, passing over
+       the VDD ring.
+
+A strap is laid on the layer of the pin that no rail of the other net hides from the core. Where that
+layer would cross the other net's ring, as it does on the east and west edges for VSS, the strap moves to
+the other top layer. Across its pin the strap takes the place nearest the pin's middle that keeps 5 um
+from every shape of the other net on its layer, and that either overlaps each shape of its own net or
+keeps 5 um from it too, since a smaller gap between two shapes of one net is a notch to the rules. It
+tries 30, 20 and then 10 um, and the flow stops if none fits. The east and west VDD straps are 10 um wide
+because the grid generator's VSS straps lie on either side. The TopVia2 arrays (0.9 um cuts at a 1.96 um
+pitch, at least 0.55 um enclosure) fill the overlap but keep a cut space from the arrays that the ring
+and the stripes already have there.
+
+``make check-floorplan`` and ``make check-floorplan-routed`` find the same pads by master and net, and
+pass a pad when a shape of its net on the layer of one of its pin shapes, or a TopVia2 array onto it,
+overlaps that pin shape and is joined to the core ring through TopMetal1, TopMetal2 and TopVia2. The pad
+ring's own rails do not count. On release 2.0's placed layout the check fails on eight pads, the six
+south pads and the east and west VDD pads, whose nearest grid straps land on the fillers beside them.
+
+IR drop
+~~~~~~~
+
 The static IR drop limit is 2% per rail at 1.25 times the peak power, and the peak is the sustained
 six-times workload's. Drop scales with current, so the limit at the workload's own power is 2% / 1.25 =
 1.6%, or 19.2 mV of the 1.2 V supply. The chip is one level, so the whole limit belongs to it.
 
+Sign-off's IR check feeds each net at its five bond pads on TopMetal2 and solves the drop at the
+workload's power (42.2 mW on release 2.0's netlist, which the strapped layout keeps). The straps cut
+the worst drop by 63% on VDD and by 49% on VSS.
+
+.. list-table:: Static IR drop at sign-off (ir check, 42.2 mW)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Layout
+     - VDD
+     - VSS
+     - Run
+   * - Release 2.0, two of ten pads strapped
+     - 4.20 mV, 0.350%
+     - 2.99 mV, 0.249%
+     - Release 2.0's closing sign-off (e5b2366)
+   * - Every core supply pad strapped
+     - 1.54 mV, 0.128%
+     - 1.54 mV, 0.128%
+     - Run record Straps to the core supply pads
+
 ``make ir-estimate`` solves the static drop of VDD and VSS on the placed design at the default activity
-and scales it to the workload's power, 67.4 mW at release 1.2's sign-off. The grid's straps join the pad
-ring on the east and west edges and near the corners only, and no strap meets a south supply pad, so
-each pad is fed at the strap end nearest to it and the resistance of the pad ring's rails is left out.
+and scales it to the workload's power, 67.4 mW at release 1.2's sign-off. Each pad is fed at the strap
+end nearest to it in the pad ring, which is now its own strap, and the resistance of the pad ring's
+rails is left out. The first three rows were estimated before the straps, when the south pads were fed
+at the straps near the corners, and the revision 2 outline's record gives its VDD figure only.
 
 .. list-table:: Static IR drop estimate at 67.4 mW (``make ir-estimate``)
    :header-rows: 1
@@ -272,14 +358,12 @@ each pad is fed at the strap end nearest to it and the resistance of the pad rin
    * - 620,000 um2, core 729.54 um
      - 7.86 mV, 0.66%
      - 6.67 mV, 0.56%
-
-Both are under the 1.6% limit even though the south pads feed the grid only through the pad ring. A strap
-from the core ring to each south supply pad is still missing. In the pads' LEF the pad ring's VSS rail
-lies nearer the core than its VDD rail on TopMetal1, so the VDD pad's pin can be reached only by a
-vertical strap on TopMetal2, against that layer's preferred direction. The grid generator laid no strap
-there for either rail, and how the south pads are to be joined is open. A one-off estimate on the release 1.2 outline with
-each south pad fed at the ring right above it, as such straps would feed it, read 0.45% on VDD and
-0.41% on VSS.
+   * - Revision 2 outline at the RTL freeze (run record Release 2.0 outline)
+     - 8.85 mV, 0.74%
+     - not recorded
+   * - Release 2.0's netlist and core, every pad strapped (run record Straps to the core supply pads)
+     - 7.89 mV, 0.66%
+     - 7.27 mV, 0.61%
 
 Signals use Metal1 to Metal5. Metal1 serves the cell pins and their access, and the router's signal
 layers are Metal2 to Metal5. TopMetal1 and TopMetal2 carry only supply.

@@ -56,8 +56,10 @@ Weaknesses
   macroblock before any read, which the benches hold and no assertion does. The formal run
   ``vld_space_room`` reads stand-ins of the decoder's three storage units built of enabled flops, since the
   proof steps every register on one clock (Mutants).
-* No strap of the power grid meets the three south VDD and three south VSS pads, which reach the grid only
-  through the pad ring (run record Release 2.0 outline).
+* Release 2.0's layout has no strap of its own at eight of the ten core supply pads (the six south pads and
+  the east and west VDD pads), which reach the grid through the pad ring's rails. The grid now straps every
+  pad, and the floorplan check holds it (run record Straps to the core supply pads). Release 2.0's
+  recorded figures are those of its own layout.
 * Port B limits back-to-back dense input segments to about 2,530 core cycles a segment, a derived figure
   that no bench run measures. Port C with dense content runs at port C's rate (2,705 cycles measured).
 * The interface chapter lists the outcomes of the frozen RTL that an interface would not choose (section
