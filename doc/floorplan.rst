@@ -270,9 +270,10 @@ outer edge, the VSS rail is on TopMetal1 from 160 to 178 um and the VDD rail on 
 a VDD pad would cross the VSS rail, so each VDD pad is joined on TopMetal2, which passes over the rail.
 On the south edge that strap runs north to south, against TopMetal2's preferred direction. It is one
 rectangle about 65 um long and 30 um wide, and the kit's TopMetal2 rules (width 2 um, space 2 um, and
-5 um beside lines wider than 5 um over runs longer than 50 um) hold in either direction. A VSS pad's
-``vss`` pin is the rail nearest the core, so a south VSS pad takes a TopMetal1 strap, which passes under
-the VDD ring.
+5 um beside lines wider than 5 um over runs longer than 50 um) hold in either direction (SG13G2 layout
+rules, sections 5.22 to 5.25). A VSS pad's ``vss`` pin is the rail nearest the core, so a south VSS pad
+takes a TopMetal1 strap, which passes under the VDD ring. Every strap runs 65 to 67 um from the pad's pin
+to the far edge of its ring.
 
 .. list-table:: Straps to the core supply pads
    :header-rows: 1
@@ -282,16 +283,16 @@ the VDD ring.
      - Strap
      - Joins
    * - South VDD (3)
-     - TopMetal2, 30 x 64.9 um
+     - TopMetal2, 30 um wide
      - The pad's TopMetal2 pin to the VDD ring on the same layer.
    * - South VSS (3)
-     - TopMetal1, 30 x 66.4 um
+     - TopMetal1, 30 um wide
      - The pad's TopMetal1 rail to the VSS ring through a TopVia2 array, passing under the VDD ring.
    * - East and west VDD
-     - TopMetal2, 10 x 64.6 um
+     - TopMetal2, 10 um wide
      - The pad's TopMetal2 pin to the VDD ring on TopMetal1 through a TopVia2 array.
    * - East and west VSS
-     - TopMetal2, 30 x 66.2 um
+     - TopMetal2, 30 um wide
      - The pad's TopMetal1 rail and the VSS ring on TopMetal1, each through a TopVia2 array, passing over
        the VDD ring.
 
