@@ -292,7 +292,7 @@ to the far edge of its ring.
      - TopMetal2, 10 um wide
      - The pad's TopMetal2 pin to the VDD ring on TopMetal1 through a TopVia2 array.
    * - East and west VSS
-     - TopMetal2, 30 um wide
+     - TopMetal2, 30 um (east) and 20 um (west) wide
      - The pad's TopMetal1 rail and the VSS ring on TopMetal1, each through a TopVia2 array, passing over
        the VDD ring.
 
@@ -300,9 +300,12 @@ A strap is laid on the layer of the pin that no rail of the other net hides from
 layer would cross the other net's ring, as it does on the east and west edges for VSS, the strap moves to
 the other top layer. Across its pin the strap takes the place nearest the pin's middle that keeps 5 um
 from every shape of the other net on its layer, and that either overlaps each shape of its own net or
-keeps 5 um from it too, since a smaller gap between two shapes of one net is a notch to the rules. It
-tries 30, 20 and then 10 um, and the flow stops if none fits. The east and west VDD straps are 10 um wide
-because the grid generator's VSS straps lie on either side. The TopVia2 arrays (0.9 um cuts at a 1.96 um
+keeps 5 um from it too, since a smaller gap between two shapes of one net is a notch to the rules. The
+strap and the shapes of its net that run beside it for more than 30 um must together stay within 30 um
+across, the widest top metal that needs no slits (SG13G2 layout rules, section 7.3). It tries 30, 20 and
+then 10 um, and the flow stops if none fits. The east and west VDD straps are 10 um wide because the grid
+generator's VSS straps lie on either side, and the west VSS strap is 20 um wide because it overlaps one of
+them. The TopVia2 arrays (0.9 um cuts at a 1.96 um
 pitch, at least 0.55 um enclosure) fill the overlap but keep a cut space from the arrays that the ring
 and the stripes already have there.
 

@@ -39,6 +39,8 @@ pdngen
 set pad_supply_pins {sg13g2_IOPadVdd vdd sg13g2_IOPadVss vss}
 set top_layers {TopMetal1 TopMetal2}
 set strap_widths {30.0 20.0 10.0}
+# the widest top metal that needs no slits
+set plate_width 30.0
 # the kit's space between wide TopMetal2 lines on long runs, kept on both top layers
 set strap_space 5.0
 set tech [ord::get_db_tech]
@@ -303,14 +305,27 @@ proc pad_strap {inst pin_name} {
       for {set centre [expr {$lateral0 + $half}]} {$centre + $half <= $lateral1} {incr centre $step} {
         set strap [side_box $side $span [list [expr {$centre - $half}] [expr {$centre + $half}]]]
         # other nets stay a space away, and the net's own shapes either overlap the strap or do so too, as a
-        # gap under the space between two shapes of one net is a notch to the rules
+        # gap under the space between two shapes of one net is a notch to the rules; the net's shapes that run
+        # beside the strap for more than a plate's width must not widen it past a plate either
         set clear 1
+        set plate [across $side $strap]
         foreach item $nearby {
           lassign $item other same_net
           if {[overlaps $strap $other $space] && !($same_net && [overlaps $strap $other])} {
             set clear 0
             break
           }
+          if {$same_net && [overlaps $strap $other]} {
+            lassign [along $side $strap] s0 s1
+            lassign [along $side $other] o0 o1
+            if {min($s1, $o1) - max($s0, $o0) > [dbu $::plate_width]} {
+              lassign [across $side $other] o0 o1
+              set plate [list [expr {min([lindex $plate 0], $o0)}] [expr {max([lindex $plate 1], $o1)}]]
+            }
+          }
+        }
+        if {[lindex $plate 1] - [lindex $plate 0] > [dbu $::plate_width]} {
+          set clear 0
         }
         if {$clear && ($best eq "" || abs($centre - $middle) < abs($best - $middle))} {
           set best $centre
