@@ -140,13 +140,14 @@ capacity. Area is the standard cells and macros over the core.
      - 0 router violations; kit DRC and LVS not run
      - as 7a82bb1
      - crossings 22 of 22; the whole run not made
-   * - 5248bb0 (straps to the supply pads)
+   * - 86db816 (straps to the supply pads)
      - synthesis to final DEF (``make synth gds``), sign-off ``--only grid,ir``
      - +0.572 (router's global route timing, slow)
      - 0
      - +0.076 (router's global route timing, fast)
      - 0 (218 edges over the adjusted capacity)
-     - 0 router violations; kit DRC main rules on windows around the straps, no marker inside them
+     - 0 router violations; kit DRC main and extra rules clean in windows around the straps, main rules on
+       the whole chip with markers at the bond pads and the pad cells' pins only
      - release 2.0's netlist, unchanged
      - grid 11 of 11, ir 2 of 2 (VDD 0.128%, VSS 0.128%); run record Straps to the core supply pads
 
