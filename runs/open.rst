@@ -131,11 +131,4 @@ Weaknesses
   only what port C brings back, which the bench supplies.
 * The overlapping resets of design review R12-4 and the resumed port C segments of R12-9 are each tested at one
   offset, found from the pins.
-* Listed miss: ``test=io_reset`` fails on the merged RTL at its resumed port C segment (ERR_COUNT
-  00000101, expected 00000001). The abort word that port C's side writes into FIFO C after ``io_rst_n`` is
-  written while the io_clk gate of the FIFO's memory clock mux is closed by that reset, so the macro never
-  stores it and the expansion reads an old word there; the next header then voids the cut segment and
-  counts it as malformed. The same run therefore fails alike with the fault ``fifo_c_abort_io_reset``, which
-  the bench does not tell apart until the RTL writes the abort word with the memory clock running. The
-  resumed segment is the run's last point, and every point before it passes.
 

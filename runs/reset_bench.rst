@@ -5,7 +5,7 @@ The chip bench's runs ``test=io_reset``, ``test=core_reset`` and ``test=config``
 ``test=core_reset_points`` hold the reset rules of one domain alone and the atomic configuration update
 (Interface, sections Configuration and Where requests meet). This record gives how they judge a reset, the
 points at which they apply one, and what they gave on the merged RTL (the reset and configuration branches
-at commit aba0097 and d886d0f) and on each fault of sign-off's list.
+at commits 8c8d7fd and d886d0f) and on each fault of sign-off's list.
 
 Judging a reset from the pins
 -----------------------------
@@ -152,35 +152,30 @@ Verilator.
 
    * - Target
      - Result
-   * - Sign-off's twelve runs (Verilator)
-     - 11 pass; ``test=io_reset`` fails (below). Each run took at most 3.7 s of wall time, ``io_reset``
-       1.9 s, ``core_reset`` 2.0 s, ``config`` 1.4 s.
    * - ``make bench-probes``
-     - 14 of 15 pass, ``io_reset`` fails as in sign-off
+     - 15 of 15 pass (the twelve, ``release_reset``, ``bist_cut``, ``core_reset_points``)
    * - ``make bench-probes-bad``, ``make bench-rules``, ``make bench-rules-bad``
      - Pass; every bad input, the 11 new entries included, fails with its own message
+   * - Sign-off's twelve runs (Verilator)
+     - The bench check passes, 17 of 17 items. Each run took at most 2.7 s of wall time, ``io_reset``
+       2.0 s, ``core_reset`` 1.0 s and ``config`` 0.7 s, 12.7 s for all twelve
 
-``test=io_reset`` fails at its last point, the resumed port C segment: ERR_COUNT reads 00000101 where
-00000001 is due. The abort word that port C's side writes into FIFO C after the reset is written while the
-io_clk gate of ``u_fifo_c``'s clock mux is closed by that reset, so the macro does not store it, the
-expansion reads an old word in its place, and the next header voids the cut segment and counts it as
-malformed. With the fault ``io_enable_reset`` applied, which keeps the io gates open through an io reset,
-the run passes. Every earlier point passes.
-
-On the way the bench showed a fault of the first reset RTL: an io reset alone asserted the crossing reset
-on io_clk, since its hold was the io datapath's copy of the BIST hold, and FIFO C's write pointer went back
-to zero (the expansion read 252 of a segment's 374 words, then the header that port C sent again). The
-reset branch mended it in 987d593. The train of short io pulses that began ``test=io_reset`` no longer
-reaches two committed output slots, since an io reset alone now lets port D take a slot between pulses, so
-the run begins with one long reset instead.
+The bench showed three faults of the reset RTL on the way, each mended on the reset branch before the
+results above. An io reset alone asserted the crossing reset on io_clk, since its hold was the io
+datapath's copy of the BIST hold, and FIFO C's write pointer went back to zero (the expansion read 252 of a
+segment's 374 words, then the header that port C sent again); mended in 987d593. The abort word that port
+C's side writes into FIFO C after an io reset was written while the io_clk gate of ``u_fifo_c``'s clock mux
+was closed by that reset, so the macro did not store it, and ERR_COUNT read 00000101 after the resumed port C
+segment where 00000001 is due; FIFO B's read side likewise lost a word (mended in 15645b0 and c3717fd). The
+train of short io pulses that began ``test=io_reset`` no longer reaches two committed output slots, since
+an io reset alone lets port D take a slot between pulses, so the run begins with one long reset instead.
 
 Faults
 ------
 
 Each patch of sign-off's fault list was applied to a copy of the merged tree and the twelve runs and
-``test=core_reset_points`` were run on it. ``slot_order_older`` no longer applied to the merged hand-over
-and was rebased. ``test=io_reset`` fails on every copy but one at its resumed port C point, as on the
-unpatched tree, so that failure is not counted as a catch.
+``test=core_reset_points`` were run on it. ``slot_order_older`` did not apply to the merged hand-over and
+was rebased, with the same deliberate bug.
 
 .. list-table::
    :header-rows: 1
@@ -206,7 +201,7 @@ unpatched tree, so that failure is not counted as a catch.
    * - ``seg_in_io_reset``
      - ``io_reset`` (reset 5, the committed input slot lost)
    * - ``fifo_c_abort_io_reset``
-     - None told apart: ``io_reset`` fails at the resumed port C point as on the unpatched tree
+     - ``io_reset`` (reset 12, ERR_COUNT 00000101 after the resumed port C segment)
    * - ``coef_banks_core_reset``
      - ``core_reset``, ``core_reset_points``
 
