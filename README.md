@@ -107,13 +107,12 @@ record `runs/signoff_2_0.rst`). Revision 2 is therefore not signed off.
 ## Open
 
 `routing:top_layer` and `parasitics:fill` ('tool:' rows, tried again on revision 2's layout; the chip is not
-signed off, and the release run fails on the first); the cell count (40,307 against about 31,000); the chip
-bench's io reset run, which passes only while its first reset lands in an audio block
-(`runs/integration_2_0.rst`); BIST of the write masks (design review R20-2); sign-off's count of mutant draw 3
+signed off, and the release run fails on the first); the cell count (40,307 against about 31,000); the reset
+runs' judgement from the pins, which cannot tell which two output segments a core reset loses
+(`runs/reset_bench.rst`); BIST of the write masks (design review R20-2); sign-off's count of mutant draw 3
 in control logic (65%), since its survivors are answered outside the chip bench (`runs/mutants.rst`); the
 formal run `seg_out_read_enable`, a listed miss; the decoder's error count for corrupt segments; the
-interface's known limitations, which need a bench change; the chip bench's core and io reset runs, which
-still hold release 2.0's reset rules; the decoder fault on corrupt segments in releases 1.0 to 1.2,
+interface's known limitations, which need a bench change; the decoder fault on corrupt segments in releases 1.0 to 1.2,
 which revision 2 mends; the other weaknesses in `runs/open.rst`.
 
 ## Building
