@@ -35,7 +35,8 @@ BENCH_RULES_BAD := \
   core_reset:bad_xfer:port.B:.segment.[0-9]*.item.0 \
   config:bad_config_whole:port.D:.segment.5.item \
   config:bad_config_boundary:port.[BD]:.segment.[23].item \
-  config:bad_config_lead:port.D:.segment.1.item
+  config:bad_config_lead:port.D:.segment.1.item \
+  config:bad_config_reset:port.[BD]:.segment.[68].item
 
 .PHONY: bench-rules bench-rules-bad
 
