@@ -134,9 +134,10 @@ each point below. The pins show none of them.
 ``test=config`` sends packets at each phase of an input segment S: none, before its first video block,
 between its second and third, just after its last byte, two back to back (a register written twice and an
 unknown address), encoding off from a packet before its last video block with another just after its last
-byte, and a packet that no segment follows. Each phase's output segment header is taken on port C exactly
+byte, a packet that no segment follows, and an ``io_rst_n`` at byte 42 of a packet while that last packet
+waits (both are lost, and the next segment takes the reset values). Each phase's output segment header is taken on port C exactly
 8 io_clk cycles after the later of S's last byte and the last port B word before S, and the next phase
-waits until port D has sent that segment. All nine headers were taken at 8 cycles.
+waits until port D has sent that segment. All ten headers were taken at 8 cycles.
 
 Results
 -------
@@ -155,10 +156,10 @@ Verilator.
    * - ``make bench-probes``
      - 15 of 15 pass (the twelve, ``release_reset``, ``bist_cut``, ``core_reset_points``)
    * - ``make bench-probes-bad``, ``make bench-rules``, ``make bench-rules-bad``
-     - Pass; every bad input, the 11 new entries included, fails with its own message
+     - Pass; every bad input, the 12 new entries included, fails with its own message
    * - Sign-off's twelve runs (Verilator)
-     - The bench check passes, 17 of 17 items. Each run took at most 2.7 s of wall time, ``io_reset``
-       2.0 s, ``core_reset`` 1.0 s and ``config`` 0.7 s, 12.7 s for all twelve
+     - The bench check passes, 17 of 17 items. Each run took at most 2.9 s of wall time, ``io_reset``
+       1.2 s, ``core_reset`` 1.0 s and ``config`` 0.9 s, 12.4 s for all twelve
 
 The bench showed three faults of the reset RTL on the way, each mended on the reset branch before the
 results above. An io reset alone asserted the crossing reset on io_clk, since its hold was the io
@@ -192,7 +193,8 @@ was rebased, with the same deliberate bug.
    * - ``decoder_overrun_1_1``
      - ``errors``
    * - ``config_pairwise``
-     - ``config`` (phase 8, the packet that no segment follows), ``core_reset`` (reset 8)
+     - ``config`` (phase 8, whose output segment takes the packet that no segment follows),
+       ``core_reset`` (reset 8)
    * - ``fifo_b_core_reset``
      - ``core_reset``, ``core_reset_points`` (a header without an abort word), ``io_reset`` (a lost
        segment)
