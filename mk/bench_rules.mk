@@ -36,7 +36,8 @@ BENCH_RULES_BAD := \
   config:bad_config_whole:port.D:.segment.5.item \
   config:bad_config_boundary:port.[BD]:.segment.[23].item \
   config:bad_config_lead:port.D:.segment.1.item \
-  config:bad_config_reset:port.[BD]:.segment.[68].item
+  config:bad_config_reset:port.[BD]:.segment.[68].item \
+  config:bad_config_hold:port.[BD]:.segment.[79].item
 
 .PHONY: bench-rules bench-rules-bad
 

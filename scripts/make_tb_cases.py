@@ -121,15 +121,15 @@ def main():
     on = make_cases.config_block([(0x00, 0x03), (0x01, 0x00), (0x02, 0x03)]) + make_cases.padding(30)
     written["tb_cfgon"] = combine("tb_cfgon", [on], [good[5]])
 
-    # port C side of the packet phases run: ten output segments, each encoded with the registers that
+    # port C side of the packet phases run: eleven output segments, each encoded with the registers that
     # its phase gives (reset values, before, inside, at the boundary, two packets together, encoding off,
-    # then the later of two packets around a segment's last byte, a packet that no segment follows, and
-    # the reset values again after an io reset that cuts a packet);
+    # then the later of two packets around a segment's last byte, a packet that no segment follows, the
+    # reset values again after an io reset that cuts a packet, and a waiting packet kept by a BIST run);
     # the port A side is built by the bench. The files are not named as a case, since no single register
     # state gives their expected bytes.
     phase_registers = [(0x03, 0, 0), (0x03, 5, 9), (0x02, 2, 4), (0x02, 2, 4), (0x03, 7, 1), (0x03, 10, 11),
-                       (0x01, 3, 11), (0x03, 3, 6), (0x03, 3, 6), (0x03, 0, 0)]
-    phase_segments = port_c_segments("tb_short")[:len(phase_registers)]
+                       (0x01, 3, 11), (0x03, 3, 6), (0x03, 3, 6), (0x03, 0, 0), (0x03, 0, 5)]
+    phase_segments = port_c_segments("workload")[:len(phase_registers)]
     phase_bytes = b""
     for values, (ctrl, qno_min, sta_out) in zip(phase_segments, phase_registers):
         config = dvt_model.Config()
