@@ -134,10 +134,12 @@ each point below. The pins show none of them.
 ``test=config`` sends packets at each phase of an input segment S: none, before its first video block,
 between its second and third, just after its last byte, two back to back (a register written twice and an
 unknown address), encoding off from a packet before its last video block with another just after its last
-byte, a packet that no segment follows, and an ``io_rst_n`` at byte 42 of a packet while that last packet
-waits (both are lost, and the next segment takes the reset values). Each phase's output segment header is taken on port C exactly
+byte, a packet that no segment follows, an ``io_rst_n`` at byte 42 of a packet while that last packet
+waits (both are lost, and the next segment takes the reset values), and a BIST run started with port A
+paused at byte 40 of a packet while another packet waits (the cut packet changes nothing, the waiting one
+applies to the next segment). Each phase's output segment header is taken on port C exactly
 8 io_clk cycles after the later of S's last byte and the last port B word before S, and the next phase
-waits until port D has sent that segment. All ten headers were taken at 8 cycles.
+waits until port D has sent that segment. All eleven headers were taken at 8 cycles.
 
 Results
 -------
@@ -156,10 +158,10 @@ Verilator.
    * - ``make bench-probes``
      - 15 of 15 pass (the twelve, ``release_reset``, ``bist_cut``, ``core_reset_points``)
    * - ``make bench-probes-bad``, ``make bench-rules``, ``make bench-rules-bad``
-     - Pass; every bad input, the 12 new entries included, fails with its own message
+     - Pass; every bad input, the 13 new entries included, fails with its own message
    * - Sign-off's twelve runs (Verilator)
-     - The bench check passes, 17 of 17 items. Each run took at most 2.9 s of wall time, ``io_reset``
-       1.2 s, ``core_reset`` 1.0 s and ``config`` 0.9 s, 12.4 s for all twelve
+     - The bench check passes, 17 of 17 items. Each run took at most 2.6 s of wall time, ``io_reset``
+       1.1 s, ``core_reset`` 0.9 s and ``config`` 1.0 s, 11.0 s for all twelve
 
 The bench showed three faults of the reset RTL on the way, each mended on the reset branch before the
 results above. An io reset alone asserted the crossing reset on io_clk, since its hold was the io
