@@ -5,7 +5,7 @@ The chip bench's runs ``test=io_reset``, ``test=core_reset`` and ``test=config``
 ``test=core_reset_points`` hold the reset rules of one domain alone and the atomic configuration update
 (Interface, sections Configuration and Where requests meet). This record gives how they judge a reset, the
 points at which they apply one, and what they gave on the merged RTL (the reset and configuration branches
-at commit aba0097 and d886d0f) and on each fault of sign-off's list.
+at commits 8c8d7fd and d886d0f) and on each fault of sign-off's list.
 
 Judging a reset from the pins
 -----------------------------
@@ -134,9 +134,12 @@ each point below. The pins show none of them.
 ``test=config`` sends packets at each phase of an input segment S: none, before its first video block,
 between its second and third, just after its last byte, two back to back (a register written twice and an
 unknown address), encoding off from a packet before its last video block with another just after its last
-byte, and a packet that no segment follows. Each phase's output segment header is taken on port C exactly
+byte, a packet that no segment follows, an ``io_rst_n`` at byte 42 of a packet while that last packet
+waits (both are lost, and the next segment takes the reset values), and a BIST run started with port A
+paused at byte 40 of a packet while another packet waits (the cut packet changes nothing, the waiting one
+applies to the next segment). Each phase's output segment header is taken on port C exactly
 8 io_clk cycles after the later of S's last byte and the last port B word before S, and the next phase
-waits until port D has sent that segment. All nine headers were taken at 8 cycles.
+waits until port D has sent that segment. All eleven headers were taken at 8 cycles.
 
 Results
 -------
@@ -152,35 +155,30 @@ Verilator.
 
    * - Target
      - Result
-   * - Sign-off's twelve runs (Verilator)
-     - 11 pass; ``test=io_reset`` fails (below). Each run took at most 3.7 s of wall time, ``io_reset``
-       1.9 s, ``core_reset`` 2.0 s, ``config`` 1.4 s.
    * - ``make bench-probes``
-     - 14 of 15 pass, ``io_reset`` fails as in sign-off
+     - 15 of 15 pass (the twelve, ``release_reset``, ``bist_cut``, ``core_reset_points``)
    * - ``make bench-probes-bad``, ``make bench-rules``, ``make bench-rules-bad``
-     - Pass; every bad input, the 11 new entries included, fails with its own message
+     - Pass; every bad input, the 13 new entries included, fails with its own message
+   * - Sign-off's twelve runs (Verilator)
+     - The bench check passes, 17 of 17 items. Each run took at most 2.6 s of wall time, ``io_reset``
+       1.1 s, ``core_reset`` 0.9 s and ``config`` 1.0 s, 11.0 s for all twelve
 
-``test=io_reset`` fails at its last point, the resumed port C segment: ERR_COUNT reads 00000101 where
-00000001 is due. The abort word that port C's side writes into FIFO C after the reset is written while the
-io_clk gate of ``u_fifo_c``'s clock mux is closed by that reset, so the macro does not store it, the
-expansion reads an old word in its place, and the next header voids the cut segment and counts it as
-malformed. With the fault ``io_enable_reset`` applied, which keeps the io gates open through an io reset,
-the run passes. Every earlier point passes.
-
-On the way the bench showed a fault of the first reset RTL: an io reset alone asserted the crossing reset
-on io_clk, since its hold was the io datapath's copy of the BIST hold, and FIFO C's write pointer went back
-to zero (the expansion read 252 of a segment's 374 words, then the header that port C sent again). The
-reset branch mended it in 987d593. The train of short io pulses that began ``test=io_reset`` no longer
-reaches two committed output slots, since an io reset alone now lets port D take a slot between pulses, so
-the run begins with one long reset instead.
+The bench showed three faults of the reset RTL on the way, each mended on the reset branch before the
+results above. An io reset alone asserted the crossing reset on io_clk, since its hold was the io
+datapath's copy of the BIST hold, and FIFO C's write pointer went back to zero (the expansion read 252 of a
+segment's 374 words, then the header that port C sent again); mended in 987d593. The abort word that port
+C's side writes into FIFO C after an io reset was written while the io_clk gate of ``u_fifo_c``'s clock mux
+was closed by that reset, so the macro did not store it, and ERR_COUNT read 00000101 after the resumed port C
+segment where 00000001 is due; FIFO B's read side likewise lost a word (mended in 15645b0 and c3717fd). The
+train of short io pulses that began ``test=io_reset`` no longer reaches two committed output slots, since
+an io reset alone lets port D take a slot between pulses, so the run begins with one long reset instead.
 
 Faults
 ------
 
 Each patch of sign-off's fault list was applied to a copy of the merged tree and the twelve runs and
-``test=core_reset_points`` were run on it. ``slot_order_older`` no longer applied to the merged hand-over
-and was rebased. ``test=io_reset`` fails on every copy but one at its resumed port C point, as on the
-unpatched tree, so that failure is not counted as a catch.
+``test=core_reset_points`` were run on it. ``slot_order_older`` did not apply to the merged hand-over and
+was rebased, with the same deliberate bug.
 
 .. list-table::
    :header-rows: 1
@@ -197,7 +195,8 @@ unpatched tree, so that failure is not counted as a catch.
    * - ``decoder_overrun_1_1``
      - ``errors``
    * - ``config_pairwise``
-     - ``config`` (phase 8, the packet that no segment follows), ``core_reset`` (reset 8)
+     - ``config`` (phase 8, whose output segment takes the packet that no segment follows),
+       ``core_reset`` (reset 8)
    * - ``fifo_b_core_reset``
      - ``core_reset``, ``core_reset_points`` (a header without an abort word), ``io_reset`` (a lost
        segment)
@@ -206,7 +205,7 @@ unpatched tree, so that failure is not counted as a catch.
    * - ``seg_in_io_reset``
      - ``io_reset`` (reset 5, the committed input slot lost)
    * - ``fifo_c_abort_io_reset``
-     - None told apart: ``io_reset`` fails at the resumed port C point as on the unpatched tree
+     - ``io_reset`` (reset 12, ERR_COUNT 00000101 after the resumed port C segment)
    * - ``coef_banks_core_reset``
      - ``core_reset``, ``core_reset_points``
 

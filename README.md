@@ -107,12 +107,11 @@ record `runs/signoff_2_0.rst`). Revision 2 is therefore not signed off.
 ## Open
 
 `routing:top_layer` and `parasitics:fill` ('tool:' rows, tried again on revision 2's layout; the chip is not
-signed off, and the release run fails on the first); the cell count (40,307 against about 31,000); the chip
-bench's io reset run, which passes only while its first reset lands in an audio block
-(`runs/integration_2_0.rst`); sign-off's count of mutant draw 3
-in control logic (65%), since its survivors are answered outside the chip bench (`runs/mutants.rst`); the
-formal run `seg_out_read_enable` and the probes' macro word check of `u_fifo_c`, listed misses; the interface's
-known limitations, which need a bench change; the decoder fault on corrupt segments in releases 1.0 to 1.2, which
+signed off, and the release run fails on the first); the cell count (40,307 against about 31,000); the reset
+runs' judgement from the pins, which cannot tell which two output segments a core reset loses
+(`runs/reset_bench.rst`); sign-off's count of mutant draw 3 in control logic (65%), since its survivors are
+answered outside the chip bench (`runs/mutants.rst`); the formal run `seg_out_read_enable` and the probes' macro
+word check of `u_fifo_c`, listed misses; the decoder fault on corrupt segments in releases 1.0 to 1.2, which
 revision 2 mends; the other weaknesses in `runs/open.rst`.
 
 ## Building
