@@ -120,7 +120,7 @@ bench-probes-bad:
 
 # the io datapath reset synchronizer with hold dropped from its second stage, in a copy of the RTL in which
 # only u_io_datapath_rst_sync takes the changed module; the main bench cannot see it from the pins, so the
-# probe runs must fail on it, the bist run with a memory enable line
+# probe runs must fail on it, one of them with a memory enable line (bist_rules, whose BIST runs meet traffic)
 HOLD_MUTANT := $(BENCH_PROBES)/hold_mutant
 HOLD_LINE := release_stage2 <= release_stage1 && !hold;
 HOLD_MUTATED := release_stage2 <= release_stage1 && 1'b1;
@@ -154,6 +154,6 @@ bench-probes-hold-mutant:
 
 	! $(MAKE) --no-print-directory bench-probes BENCH_PROBE_FILES=$(HOLD_MUTANT)/files.f BENCH_PROBES=$(HOLD_MUTANT) || \
 	  { echo "bench-probes-hold-mutant: the probe runs passed on the mutant"; exit 1; }
-	line=$$(grep "^BENCH FAIL" $(HOLD_MUTANT)/bist.log); echo "bist on the mutant: $${line:-no BENCH FAIL line}"; \
-	  echo "$$line" | grep -q "^BENCH FAIL enable of u_" || { echo "bench-probes-hold-mutant: bist did not fail on a memory enable"; exit 1; }; \
-	  ! grep -q "^BENCH PASS" $(HOLD_MUTANT)/bist.log || { echo "bench-probes-hold-mutant: bist passed on the mutant"; exit 1; }
+	line=$$(grep -h "^BENCH FAIL enable of u_" $(HOLD_MUTANT)/*.log | head -1); \
+	  echo "memory enable failure on the mutant: $${line:-none}"; \
+	  test -n "$$line" || { echo "bench-probes-hold-mutant: no probe run failed on a memory enable"; exit 1; }

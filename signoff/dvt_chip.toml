@@ -137,14 +137,7 @@ reason = "while BIST runs the io datapath reset is held on until every memory cl
 scheme = "other"
 from = ["core_rst_n", "io_rst_n"]
 modes = ["shift", "capture"]
-reason = "in test mode the crossing reset of each side is the two pads together through its synchronizer's bypass mux, and the tester holds both pads during shift and capture"
-
-[[crossing]]
-scheme = "other"
-from = ["io_rst_n"]
-to = ["u_core.u_io_keep_core_rst_sync.release_stage1", "u_core.u_io_keep_core_rst_sync.release_stage2", "u_core.u_cfg_sync.cfg_encode_en", "u_core.u_cfg_sync.cfg_qno_min", "u_core.u_cfg_sync.cfg_sta_out"]
-modes = ["shift", "capture"]
-reason = "in test mode the pad reset drives the core's encode settings through the synchronizer's bypass mux, and the tester holds it during shift and capture"
+reason = "in test mode the crossing reset of each side (the two pads together) and the io pad reset of the core's encode settings pass their synchronizers' bypass muxes, and the tester holds both pads during shift and capture"
 
 [[crossing]]
 scheme = "reset"
