@@ -77,13 +77,11 @@ Weaknesses
   recorded figures are those of its own layout.
 * Port B limits back-to-back dense input segments to about 2,530 core cycles a segment, a derived figure
   that no bench run measures. Port C with dense content runs at port C's rate (2,705 cycles measured).
-* The interface chapter lists the outcomes of the frozen RTL that an interface would not choose (section
-  Where requests meet, Known limitations): a core reset can lose input segments beyond the one it
-  restarts, an io reset loses an output segment whose commit falls inside the crossing reset, and the
-  configuration has no atomic update. Rules stated from the RTL and not tested by the bench: the 32-cycle
-  configuration lead. The capture age and macro word ownership are tested with the probes only, on the RTL,
-  and ``test_mode`` at the ports and the 5 ns reset pulse only in ``make bench-rules``, since sign-off's
-  bench holds twelve runs at most.
+* Rules that sign-off's bench does not hold, since it runs twelve runs at most: the capture age and macro
+  word ownership are tested with the probes only (``make bench-probes``), and ``test_mode`` at the ports and
+  the 5 ns reset pulse only in ``make bench-rules``. The configuration's 8-cycle encode lead is derived from
+  the synchronizer depths; ``test=config`` takes every output segment's header at exactly that lead, not
+  inside the window where either setting may apply.
 * Listed miss: macro word ownership fails for ``u_fifo_c`` (Interface, section Where requests meet, One
   word of a two-port macro). Port B, on core_clk, reads a word from 16.95 ns (two core_clk periods) after
   port A writes it at an io_clk edge, inside that write's 20 ns cycle, in every probe run with port C
