@@ -107,9 +107,10 @@ configuration that the core copy has taken again (Interface, section Configurati
 domain changes ready and valid only on an edge of the port's own clock.
 
 An io reset stops the clock of the io-side memory ports, which pass through the clock muxes. FIFO B's read
-side therefore frees an entry only when port B takes its word, and after an io reset fetches again from the
-first word not taken. FIFO C's write side writes its abort word in the first cycle after the io datapath
-leaves reset.
+side therefore frees an entry only when port B takes the word into its own two-word buffer, and after an
+io reset fetches again from the first word not taken. The words in that buffer and on the pins are
+dropped. FIFO C's write side writes its abort word in the first cycle after the io datapath leaves reset
+in which FIFO C has room, and port C writes no word into FIFO C ahead of it.
 
 The io pad reset also reaches the encode settings that the core keeps for the configuration, through a
 synchronizer of its own on core_clk, so a core reset alone and the BIST hold leave them.
@@ -128,14 +129,16 @@ synchronizer of its own on core_clk, so a core reset alone and the BIST hold lea
        expansion discards FIFO C words up to the next segment header. A segment in a full bank of the
        coefficient store is evaluated and encoded again from the start of its bank. The encoder's output
        slot that is not committed stays free. Committed input and output slots, port A, the deframer and
-       ports B and D go on unchanged. Port C takes no word until the handshake ends, and the words that it
-       has already taken go into FIFO C as usual.
+       ports B and D go on unchanged. Port C takes no word from at most four io_clk cycles after the
+       assertion until the handshake ends, and the words that it has taken go into FIFO C as usual.
    * - io_rst_n alone
      - Ports A to D, the deframer, the configuration registers and the core's encode settings restart.
        The first byte accepted on port A after the reset starts a DIF block, and a partly written input
        segment is dropped. Committed input
-       slots and the slot that the VLD holds are kept. Port B's first word is an abort word, and port B
-       then discards FIFO B words up to the next segment header. Port C discards words up to the next
+       slots and the slot that the VLD holds are kept with their copies of the registers. Port B's first
+       word is an abort word, and port B then discards FIFO B words up to the next segment header, so a
+       segment of which port B had taken any word from FIFO B is lost, also when it is the segment of the
+       slot that the VLD holds. Port C discards words up to the next
        segment header. If port C had written any word other than an abort word into FIFO C since its last
        abort word, it first writes an abort word there, so the expansion drops the segment that was open
        without counting it as malformed. Port D sends no remainder of the segment it was sending, whose
@@ -150,8 +153,10 @@ synchronizer of its own on core_clk, so a core reset alone and the BIST hold lea
        removal are timed against jtag_tck.
 
 No port accepts a transfer while the logic behind it is in reset: ``pa_ready`` is low and ``pb_valid`` and
-``pd_valid`` are low while the io datapath is in reset, and ``pc_ready`` is low while either datapath is in
-reset.
+``pd_valid`` are low while the io datapath is in reset. ``pc_ready`` is low while the io datapath is in
+reset, and from at most four io_clk cycles after ``core_rst_n`` is asserted until the core reset's
+handshake has ended. Port C and FIFO C's write side are on io_clk and are not reset by ``core_rst_n``, so
+the words taken in those cycles go into FIFO C and are kept.
 
 TDO edge
 --------

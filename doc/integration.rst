@@ -243,9 +243,10 @@ After a reset
 
 ``core_rst_n`` and ``io_rst_n`` are asserted asynchronously and released through a two-stage synchronizer in
 their own domain (Clocks, resets and modes, section Resets). A low pulse of at least 5 ns has the full
-effect; shorter pulses are outside the specification. ``pc_ready`` is low while either datapath domain is
-in reset, and ``pa_ready``, ``pb_valid`` and ``pd_valid`` are low while io_clk's domain is in reset. A
-reset of one domain alone leaves the segments that the other domain and the crossings hold where they are,
+effect; shorter pulses are outside the specification. ``pa_ready``, ``pb_valid``, ``pd_valid`` and
+``pc_ready`` are low while io_clk's domain is in reset. After ``core_rst_n`` falls, ``pc_ready`` falls
+within four io_clk cycles and stays low until the core reset's handshake has ended. Port C keeps the words
+taken before it falls. A reset of one domain alone leaves the segments that the other domain and the crossings hold where they are,
 and the two domains are emptied together only when both pads are low together, at power-up or when the
 resets overlap. A BIST run holds both datapath domains in reset from its start to its end, with the effect
 of both resets at the ports.
@@ -280,10 +281,13 @@ kept.
    * - ``io_rst_n`` alone
      - The deck starts port A with the first byte of a DIF block and sends again the segment that port A
        was receiving. Port B starts with an abort word, and the format processor drops the segment that it
-       was receiving. The format processor starts port C with a segment header and sends the segment that
-       was open again in full if it is still wanted. Port D starts a whole segment with its next byte, and
+       was receiving. The next segment may be missing as well when port B had fetched it before the reset,
+       which the format processor finds by the segment headers. The format processor starts port C with a
+       segment header and sends the segment that was open again in full if it is still wanted. Port D starts a whole segment with its next byte, and
        the receiver drops the segment that was cut. The configuration registers return to their reset
-       values, so a configuration packet that set other values must be sent again on port A.
+       values, so a configuration packet that set other values must be sent again on port A. Segments
+       committed before the reset keep the values that they were committed with. ERR_COUNT can gain one
+       count that no event made (Interface, section Known limitations).
    * - Both, at power-up or overlapping
      - As for ``io_rst_n``, and every segment inside the chip is lost. The first port B word is an abort
        word.

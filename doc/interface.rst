@@ -41,7 +41,8 @@ Pins
    * - ``pc_ready``
      - out
      - io_clk
-     - Port C is able to take a word. Low while either datapath domain is in reset, while BIST holds the
+     - Port C is able to take a word. Low while io_clk's domain is in reset, from at most four io_clk
+       cycles after ``core_rst_n`` falls until the core reset's handshake ends, while BIST holds the
        datapath, or while FIFO C is full.
    * - ``pd_data[7:0]``, ``pd_valid``, ``pd_sob``
      - out
@@ -197,9 +198,10 @@ Writes to other addresses are ignored.
 
 A packet takes effect as a whole, for the decode half and the encode half together, at one segment
 boundary of the input stream. The deframer writes the pairs of a packet into a staging copy of the
-registers in io_clk order, and copies the whole staging copy into the registers at the io_clk edge after
-the packet's last byte (byte 79 of its DIF block) is taken. A packet that ``io_rst_n`` or the BIST hold
-cuts before that byte changes nothing, and a packet with N above 38 is ignored whole.
+registers in io_clk order, and copies the whole staging copy into the registers on the third io_clk edge
+after the packet's last byte (byte 79 of its DIF block) is taken, as a segment is committed. A packet that
+``io_rst_n`` or the BIST hold reaches before that edge changes nothing, also when all its bytes were taken,
+and a packet with N above 38 is ignored whole.
 
 When the deframer commits the slot of an input segment, after the segment's fifth video block, the slot
 takes a copy of the registers, and the copy travels with the slot to core_clk. It holds every packet
@@ -229,7 +231,10 @@ input segment that its output segment was made from.
        comes again with the same values.
    * - ``io_rst_n`` alone
      - The registers, the staging copy and the encode settings of the core return to the reset values. A
-       packet partly received and every packet not yet applied at a switch edge are lost.
+       packet partly received, and a complete packet that no committed slot's copy holds, are lost. The
+       slot copies are kept with their slots, so a packet in the copy of a slot committed before the reset
+       still applies at that slot's switch edge after the reset, and the first slot committed after the
+       reset brings the reset values back.
    * - The BIST hold
      - All kept, but the input slots are emptied with their copies. A packet whose segment was emptied
        applies from the first segment completed after the hold.
@@ -529,12 +534,16 @@ the decoder takes.
        core reset: that segment is decoded again with its own copy, and the segments after the packet are
        not decoded), ``test=config``
    * - Packet partly received or not yet applied when ``io_rst_n`` arrives
-     - Lost. The registers and the encode settings of the core return to the reset values. A committed slot
-       that the decoder takes before the crossing reset reaches core_clk is decoded with its own copy, but
-       its encode settings are not applied.
+     - The registers and the encode settings of the core return to the reset values. A packet partly
+       received, or complete after the last byte of the last committed segment, is lost. A packet in the
+       copy of a committed slot is kept with it: the decoder takes no slot until the reset's handshake has
+       ended, and at the switch edge of that slot the packet's decode enable and encode settings apply as
+       usual. The slot that the decoder holds is decoded with its own copy, and its encode settings are
+       not applied again.
      - ``test=io_reset``, ``test=config``
    * - Packet partly received or not yet applied at the BIST hold
-     - A packet cut by the hold changes nothing, and the rest of its DIF block is not read as a packet. A
+     - A packet that the hold reaches before the third io_clk edge after its last byte changes nothing,
+       and the rest of its DIF block is not read as a packet. A
        complete packet that has not reached a switch edge stays in the registers and applies from the
        first segment completed after the hold.
      - ``test=config``
@@ -593,7 +602,7 @@ spill) are reached by ``test=core_reset_points`` in the probes bench (``make ben
      - ``test=core_reset``; every run (block boundary check)
    * - ``core_rst_n`` while the decoder holds an input slot
      - The decoder takes the slot that it held again and decodes it from its start, with the decode
-       enable in force then. Committed slots follow in commit order. No input segment is lost.
+       enable of its own copy (Configuration). Committed slots follow in commit order. No input segment is lost.
      - ``test=core_reset_points`` (probes bench, a reset in each of the decoder's three passes)
    * - ``core_rst_n`` during a port B transfer
      - Port B is not reset and sends every word that FIFO B holds, in order. If the decoder had written the
@@ -641,14 +650,19 @@ spill) are reached by ``test=core_reset_points`` in the probes bench (``make ben
        taken, so a reset before that edge drops it too. The first byte accepted after the reset starts a DIF block.
      - ``test=io_reset`` (inside a video block)
    * - ``io_rst_n`` with input slots committed or held by the decoder
-     - Committed slots and the slot that the decoder holds are kept. The decoder goes on, and their
-       segments appear on port B after the reset, each whole.
+     - Committed slots and the slot that the decoder holds are kept. The decoder goes on, and the
+       segments of the committed slots appear on port B after the reset, each whole. The segment of the
+       slot that the decoder holds appears whole only if port B had taken none of its words from FIFO B.
+       Otherwise it is the segment cut on port B (next row), and it is lost, because an io reset does not
+       make the decoder decode it again.
      - ``test=io_reset`` (port B stalled, so that both input slots are held)
    * - ``io_rst_n`` during a port B transfer
      - ``pb_valid`` falls with the reset, which withdraws the offer, and the words in port B's buffers are
        dropped. After the reset port B's first word is an abort word. It then discards FIFO B words up to
        the next segment header and sends on from there. The segment cut is the one whose segment header
-       had left FIFO B and whose last word had not been taken; every later segment is sent whole.
+       had left FIFO B and whose last word had not been taken, also when no word of it had been taken on
+       the pins. Such a segment is then missing on port B, with the abort word arriving while no segment
+       is open. Every later segment is sent whole.
      - ``test=io_reset`` (while port B sends a segment)
    * - ``io_rst_n`` during a port C transfer
      - The segment open on port C is cut. After the reset port C discards words up to the next segment
@@ -748,7 +762,8 @@ Test access port and BIST
        (``+bad_capture_age``)
    * - Error counters read while they count
      - A read changes no counter. Outside the handshake of a reset each event adds exactly one, up to 255, also
-       events on consecutive io_clk cycles. ``io_rst_n`` alone does not clear the counters. An event in
+       events on consecutive io_clk cycles. ``io_rst_n`` alone does not clear the counters, but it can add
+       one event that did not happen (Known limitations). An event in
        the cycle of the snapshot lands in this read or the next.
      - ``test=iface`` (two reads agree; two bad blocks add two), ``test=errors``
    * - What counts as one event
@@ -765,8 +780,7 @@ Test access port and BIST
        word that the encoder never writes, the DC, STA and QNO fields and a segment that is not decoded
        count nothing. The count follows from the input bits alone, whatever the traffic on the other ports.
        ``io_rst_n`` alone does not stop the decoder, so the segment that it holds counts in full, whether
-       port B sends it or not. FIFO B takes no word during the crossing reset, so the decoder finds the
-       blocks that remain after it. A segment that ``core_rst_n`` or the BIST hold cuts in the decoder may
+       port B sends it or not. A segment that ``core_rst_n`` or the BIST hold cuts in the decoder may
        have counted the events of the blocks that the decoder wrote before the cut.
      - ``test=errors`` (all 32 bits after 18 input segments, three of them with 34 unended blocks, then
        eight dropout segments that saturate bits 23:16; ``+bad_decoder_count``), ``test=iface``. With
@@ -906,7 +920,13 @@ These outcomes are ones that an interface would not choose, and are recorded as 
   with one ``io_rst_n`` of 30 us while port D offers one slot and the encoder commits into the slot that
   the reset frees.
 
+* ``io_rst_n`` adds one to bits 31:24 of ERR_COUNT when an odd number of port A events has occurred since
+  power-up or the last ``io_rst_n``, and one to bits 7:0 when an odd number of port C parity errors has.
+  The events cross to core_clk as toggles, the reset returns each toggle to zero, and the reset's
+  handshake stops the counting only one core_clk cycle after that change has crossed.
+
 A reset of one domain alone loses no segment beyond those of the reset table above: a core reset at most
 the output segment being converted and the one being encoded, and repeats the input segment being decoded;
-an io reset at most the segment on each io-side port. Each cut segment is marked on its port. Every other
-segment leaves the chip whole.
+an io reset at most the segment on each io-side port. Each cut segment that had begun on its port is marked
+there. A port B segment that port B had fetched but not begun on the pins is marked only by the abort word,
+so the format processor finds it missing by its segment header. Every other segment leaves the chip whole.

@@ -132,9 +132,10 @@ rises: the run goes straight to ``CLOCK_OFF`` without switching a clock, busy fa
 any stopped run (done and pass low, fail bits clear). A BIST_CTRL command 11 with no run in progress
 reaches the controller as a start alone, so it still starts a run. That edge cannot be reached through the
 TAP, since commands cross one at a time at least ten TCK cycles apart, so only a stop forced inside the chip
-meets it. Busy is then high for one core_clk cycle, which the core datapath hold follows but the io
-datapath's synchronizer may miss, so the data ports show either the outcome of ``core_rst_n`` alone or
-that of both resets. A stop that reaches the controller at the edge at which busy falls also leaves done
+meets it. Busy is then high for one core_clk cycle, which the core datapath hold and the core side of the crossing
+reset follow but the io side's synchronizers may miss. The crossing state can then be emptied on the core
+side alone, which leaves FIFOs B and C and the input slots in a state that no reset row defines, so both
+resets must be applied after such a stop. A stop that reaches the controller at the edge at which busy falls also leaves done
 and pass low; one that arrives after it finds no run.
 
 .. list-table:: Fail bits
