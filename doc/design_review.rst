@@ -642,3 +642,124 @@ below were each shown by a failing run before the fix.
      - The abort word waits for the io datapath's release. FIFO B's read side frees an entry only when its
        word is taken, and a reader that restarts fetches again from the first word not taken.
      - FIFO unit bench (memory clock stopped in an io reset); ``test=io_reset``
+
+Review of the changed reset, configuration and BIST chapters
+------------------------------------------------------------
+
+The changed chapters were reviewed by a reviewer who had no part in the changes and was given only the
+requirements and those chapters: Clocks, resets and modes (section Resets), Interface (Configuration, the
+reset, configuration, error count, test access port and BIST rows of Where requests meet, and Known
+limitations), Integration notes (After a reset), Test (Memory BIST and its masked-write element) and Test
+access port (Memory BIST, ERR_COUNT). The cases were worked from the documents first: each reset of one
+domain alone at each phase of a segment on ports A to D, the first access after each reset ends, a
+configuration packet at each phase of a segment, overlapping resets and a new pulse inside a handshake,
+and the masked-write element's cycles against the poll wait of the TAP sequence. Each case below was then
+held against the RTL and, where a run could reach it, against the chip bench on the RTL. Where the fix is
+a change of wording, it has been made in the chapters named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R21-8
+     - An io reset with port B stalled and both input slots held. The row on held slots said that the
+       segment of the slot that the decoder holds appears on port B whole after the reset, but the port B
+       row cuts every segment whose header has left FIFO B, and the decoder does not decode it again. In
+       ``test=io_reset`` (seed 1, ``+segments``) the pulse at 384.0 us found the decoder holding segment 15
+       with its header and two more words taken from FIFO B and none taken on the pins. Segment 15 never
+       appeared on port B. The format processor saw only an abort word with no segment open.
+     - medium
+     - Wording, in Interface (the held-slot and port B rows of Resets, Known limitations), Clocks, resets
+       and modes (``io_rst_n`` alone, and which buffer frees a FIFO B entry) and Integration notes (After a
+       reset). The loss stays within the limit of one segment on each io-side port.
+     - ``test=io_reset`` (its both-slots-held pulse reaches the case, and the scoreboard allows the loss)
+   * - R21-9
+     - A packet whose segment is committed but not yet taken by the decoder when ``io_rst_n`` arrives. The
+       configuration table and the ``io_rst_n`` row called every packet not yet applied at a switch edge
+       lost, and tied the outcome to a crossing reset that an io reset alone no longer asserts. The slot
+       copies have no reset and the committed slot is kept, so after the handshake the decoder takes that
+       slot and its switch edge applies the packet's decode enable and encode settings. The stale sentence
+       of the decoder count row (FIFO B taking no word during the crossing reset) came from the same model.
+     - medium
+     - Wording, in Interface (Configuration after a reset, the ``io_rst_n`` configuration row, What counts
+       as one event) and Integration notes (After a reset): a packet in a committed slot's copy is kept
+       with the slot.
+     - none (no run holds a committed slot with a packet in its copy across ``io_rst_n``)
+   * - R21-10
+     - A 5 ns ``core_rst_n`` pulse while port C carries a segment. Pins, Resets and After a reset said that
+       ``pc_ready`` is low while either datapath is in reset, but the Resets row of Where requests meet
+       lets it fall up to four io_clk cycles after the assertion, so port C takes words during the whole
+       pulse. ``test=core_reset +bad_pc_close``, which allows no such cycle, fails: ``pc_ready still high
+       at 204383142, more than four io cycles after core_rst_n at 204363142``. The words go into FIFO C,
+       whose write side is on io_clk and not in reset, so no transfer reaches logic in reset.
+     - medium
+     - Wording, in Interface (Pins), Clocks, resets and modes (the ``core_rst_n`` alone row and the closing
+       rule) and Integration notes (After a reset): the four-cycle bound is the rule at the pins.
+     - ``test=core_reset`` (``pc_ready`` closed within four io_clk cycles; ``+bad_pc_close``)
+   * - R21-11
+     - A packet that turns decoding off arrives while the decoder holds a segment, then ``core_rst_n``. The
+       row on the held slot decoded it again "with the decode enable in force then", which is off, while
+       the configuration table decodes it with its own copy, which is on.
+     - low
+     - Wording, in Interface (the ``core_rst_n`` held-slot row): its own copy.
+     - ``test=core_reset`` (decode-off case: ``port B segment 28 held by the decoder sent``)
+   * - R21-12
+     - One bad block on port A (bits 31:24 read 1), then a 5 ns ``io_rst_n``. The chapters keep the
+       counters across an io reset and count nothing in its handshake, so 1 is due. The io reset returns
+       the event toggle to zero, and that change reaches the counter one core_clk cycle before the
+       handshake stops counting. A copy of the chip bench's ``test=short_reset`` with one bad block instead
+       of two, not kept in the repository, read ERR_COUNT 02000000. The same holds for bits 7:0 after an odd
+       number of parity errors.
+     - medium
+     - Open: the RTL must not count the toggle that an io reset moves. Until then Interface, section Known
+       limitations, gives the outcome as it is, and Integration notes and Test access port refer to it.
+     - none
+   * - R21-13
+     - An io reset while FIFO C is full, for example with port D stalled and both output slots held. Clocks,
+       resets and modes said that FIFO C's abort word is written in the first cycle after the io datapath
+       leaves reset, which cannot happen while FIFO C has no room. The write side waits for room and
+       lets no port C word in ahead of the abort word, which keeps the outcome of the Resets rows.
+     - low
+     - Wording, in Clocks, resets and modes (Resets).
+     - none
+   * - R21-14
+     - The BIST hold reaching the io datapath one or two io_clk cycles after the last byte of a packet is
+       taken. The byte passes the pad register and the deframer before the release, which loads the
+       registers on the third edge after the byte, so the hold cuts a packet of which every byte moved. The
+       chapter said that the registers load on the next edge and that only a packet cut before its last
+       byte changes nothing.
+     - low
+     - Wording, in Interface (Configuration, and the BIST hold configuration row): the third edge, as for a
+       segment's commit.
+     - none
+   * - R21-15
+     - A stop forced at the edge at which the controller takes a start. Busy is high for one core_clk cycle,
+       which the core side of the crossing reset takes but the io side's synchronizer of the hold may miss,
+       so FIFO B and C pointers and the slot flags can be cleared on the core side alone. Test said that
+       the data ports then show the outcome of ``core_rst_n`` alone or of both resets, which neither
+       describes. The TAP cannot reach this edge.
+     - low
+     - Wording, in Test (Memory BIST): both resets after such a stop.
+     - none
+
+The following cases were worked and found sound. Overlapping resets are decided by the two reset pins
+themselves, so a pulse that starts after the other pin has risen is a reset of one domain alone, and a
+further pulse inside a handshake repeats its row without touching the crossings. A core reset at each
+phase on ports A to D, the abort word after a header already written to FIFO B, and the three cycles
+between a segment's last FIFO B word and its release give the stated outcomes. An io reset before the
+third edge after a segment's last byte drops it, and one over an output slot commit leaves port D to take
+the older slot first. Port C writes its abort word only after a non-abort word. The first access after
+each reset finds ``pa_ready`` behind the synchronizer, ``pc_ready`` low until the handshake ends and port
+B's word held. Packets between video blocks, right after a segment's last byte, two close together and
+one with N above 38 apply as the Configuration section says. After a core reset the switch edge of the
+slot taken first comes two core_clk cycles before the expansion loads a segment's settings, so the encode lead of 8 io_clk cycles
+holds across the reset. The masked-write element drives ones under lane 0 and zeros under lane 1, so a
+mask bit stuck enabled in either lane fails one read. The march takes 2 x 5,120 + 2,048 + 1,024 = 13,312
+cycles, and busy lasts 13,334. The poll file's capture comes about 2,633 TCK after the start's Update-DR,
+so with the command crossing and a status copy of up to 12 TCK the run completes in time down to about
+102 MHz, inside the stated 104 MHz. A stop during a run reads 000 within the stop file's 20 TCK.
