@@ -92,7 +92,8 @@ datapath stays in reset until every clock mux is back on io_clk. In test_mode th
 
 The crossing reset goes to the state that the two domains share: the pointers and read-ahead registers of
 FIFOs B and C, the flags of the input and output segment slots, the flags by which each FIFO write side
-decides on an abort word, and the bank flags of the coefficient store. It is asserted only while both pad resets are low together, or
+decides on an abort word, the bank flags of the coefficient store, and the io-side toggles by which
+port A and parity error events cross to the error counters. It is asserted only while both pad resets are low together, or
 while the BIST hold is on, and is released through a two-stage synchronizer in each domain. A reset of one
 domain alone leaves that state as it is, and the domain that restarts picks up the crossings at the next
 segment boundary. The chip cannot tell resets that overlap from a power-up, since both pads are low in

@@ -716,9 +716,13 @@ a change of wording, it has been made in the chapters named.
        of two, not kept in the repository, read ERR_COUNT 02000000. The same holds for bits 7:0 after an odd
        number of parity errors.
      - medium
-     - Open: the RTL must not count the toggle that an io reset moves. Until then Interface, section Known
-       limitations, gives the outcome as it is, and Integration notes and Test access port refer to it.
-     - none
+     - RTL: the two event toggles are reset by the crossing reset, so an io reset alone keeps them and no
+       count is added (``dvt_core``). Clocks, resets and modes lists them with the crossing state; the
+       limitation leaves Interface, section Known limitations, and Integration notes and Test access port
+       say that an io reset adds no count. Fault ``tests/faults/err_toggle_io_reset.patch`` restores the
+       release 2.0 reset, and ``test=io_reset`` fails on it (ERR_COUNT 02000002 for 01000001).
+     - ``test=io_reset`` (one bad block and one parity error leave both counts odd; a 5 ns ``io_rst_n``
+       then keeps ERR_COUNT)
    * - R21-13
      - An io reset while FIFO C is full, for example with port D stalled and both output slots held. Clocks,
        resets and modes said that FIFO C's abort word is written in the first cycle after the io datapath

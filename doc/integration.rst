@@ -286,8 +286,8 @@ kept.
        segment header and sends the segment that was open again in full if it is still wanted. Port D starts a whole segment with its next byte, and
        the receiver drops the segment that was cut. The configuration registers return to their reset
        values, so a configuration packet that set other values must be sent again on port A. Segments
-       committed before the reset keep the values that they were committed with. ERR_COUNT can gain one
-       count that no event made (Interface, section Known limitations).
+       committed before the reset keep the values that they were committed with. ERR_COUNT keeps its
+       counts.
    * - Both, at power-up or overlapping
      - As for ``io_rst_n``, and every segment inside the chip is lost. The first port B word is an abort
        word.

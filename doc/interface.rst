@@ -276,7 +276,7 @@ Where requests meet
 -------------------
 
 This section gives, for every place where two requests meet on one address, port or resource, what the
-chip does, or says that the order of the two events is free. The outcomes are those of release 1.1's
+chip does, or says that the order of the two events is free. The outcomes are those of release 2.1's
 RTL. Where the RTL does something that an interface would not choose, the outcome is given as it is and
 listed again under Known limitations. Where a sentence of another chapter reads differently, this section
 names it and takes its place. The last column names the bench run or the bench check that holds the
@@ -762,10 +762,12 @@ Test access port and BIST
        (``+bad_capture_age``)
    * - Error counters read while they count
      - A read changes no counter. Outside the handshake of a reset each event adds exactly one, up to 255, also
-       events on consecutive io_clk cycles. ``io_rst_n`` alone does not clear the counters, but it can add
-       one event that did not happen (Known limitations). An event in
-       the cycle of the snapshot lands in this read or the next.
-     - ``test=iface`` (two reads agree; two bad blocks add two), ``test=errors``
+       events on consecutive io_clk cycles. ``io_rst_n`` alone neither clears the counters nor adds to them:
+       the event toggles that cross to core_clk are kept through it, like the other crossing state. An
+       event in the cycle of the snapshot lands in this read or the next.
+     - ``test=iface`` (two reads agree; two bad blocks add two), ``test=errors``, ``test=io_reset`` (one
+       bad block leaves the port A count odd and one parity error the parity count; a 5 ns ``io_rst_n``
+       keeps both)
    * - What counts as one event
      - Bits 7:0: one for each port C word with a parity error. Bits 15:8: one for each output segment voided
        by a word other than an abort word (a segment header, a reserved word, a word out of place, a
@@ -911,19 +913,16 @@ Test mode
 Known limitations
 ~~~~~~~~~~~~~~~~~
 
-These outcomes are ones that an interface would not choose, and are recorded as they are:
+None remain. The last outcome listed here, a count that an ``io_rst_n`` added to ERR_COUNT, is mended in
+release 2.1 (design review R21-12); the losses that a reset of one domain alone cannot avoid are those of
+the reset table above, each with its case in the design review.
 
-* With io_clk running (a stopped io_clk is outside this specification), port D takes a committed output
-  slot as soon as it holds no other, so it finds both output slots committed only when ``io_rst_n`` keeps
-  it from taking one across the second commit (from reading ``slot_xfer``). Port D then takes the older
-  slot first (reset table above). The chip bench reaches that choice in ``test=io_reset``, which starts
-  with one ``io_rst_n`` of 30 us while port D offers one slot and the encoder commits into the slot that
-  the reset frees.
-
-* ``io_rst_n`` adds one to bits 31:24 of ERR_COUNT when an odd number of port A events has occurred since
-  power-up or the last ``io_rst_n``, and one to bits 7:0 when an odd number of port C parity errors has.
-  The events cross to core_clk as toggles, the reset returns each toggle to zero, and the reset's
-  handshake stops the counting only one core_clk cycle after that change has crossed.
+With io_clk running (a stopped io_clk is outside this specification), port D takes a committed output
+slot as soon as it holds no other, so it finds both output slots committed only when ``io_rst_n`` keeps it
+from taking one across the second commit (from reading ``slot_xfer``). Port D then takes the older slot
+first, so the segments leave in the order of their commits (reset table above). The chip bench reaches that
+case in ``test=io_reset``, which starts with one ``io_rst_n`` of 30 us while port D offers one slot and the
+encoder commits into the slot that the reset frees.
 
 A reset of one domain alone loses no segment beyond those of the reset table above: a core reset at most
 the output segment being converted and the one being encoded, and repeats the input segment being decoded;

@@ -129,8 +129,9 @@ Bit 0 is shifted out first.
 
 Each counter saturates at 255 and is cleared by ``core_rst_n``. Events that arrive while the handshake of
 ``core_rst_n`` or ``io_rst_n`` is in progress are not counted, except the decoder's: ``io_rst_n`` does not stop
-the decoder, and what it finds in the segment that it holds is counted. An ``io_rst_n`` can add one count
-that no event made (Interface, section Known limitations).
+the decoder, and what it finds in the segment that it holds is counted. ``io_rst_n`` alone adds no count:
+the event toggles that cross from io_clk are cleared only when both resets are low together or BIST
+holds the datapath.
 
 Crossings to core_clk
 ---------------------

@@ -955,9 +955,10 @@ module dvt_core #(
     .cmd_ack(cmd_ack)
   );
 
+  // the event toggles are crossing state: an io reset alone keeps them, so it neither adds nor loses a count
   status_regs u_status_regs (
     .io_clk(io_clk),
-    .io_rst_n(io_rst_sync_n),
+    .io_rst_n(io_crossing_rst_n),
     .parity_err(parity_err),
     .port_a_err(port_a_err),
     .clk(core_clk),

@@ -218,3 +218,7 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/decoder_count_twice.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/err_toggle_io_reset.patch"
+fails = "bench"
