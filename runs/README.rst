@@ -159,6 +159,25 @@ capacity. Area is the standard cells and macros over the core.
        the whole chip with markers at the bond pads and the pad cells' pins only
      - release 2.0's netlist, unchanged
      - grid 11 of 11, ir 2 of 2 (VDD 0.128%, VSS 0.128%); run record Straps to the core supply pads
+   * - 842ba2e (release 2.1, first closing run)
+     - ``make signoff`` from a clean checkout, on a machine since replaced
+     - +0.626 (sign-off, slow, func, mbist, jtag)
+     - 0
+     - +0.074 (sign-off, fast)
+     - not read
+     - 0 markers with the main, extra and density rules; LVS 27 of 27
+     - 40,796 cells synthesized, 50,661 placed, 55.2%
+     - SIGNOFF FAIL: crossings (one entry matched nothing), faults (patch headers), record not applicable;
+       run record Release 2.1 closing run
+   * - e4cba74 (release 2.1)
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout
+     - +0.647 (sign-off, slow, func, mbist, jtag); +0.647 in the flow's routed timing; +0.723 at global route
+     - 0
+     - +0.075 (sign-off, fast); +0.109 slow
+     - 38 edges over the adjusted capacity, by one to three tracks
+     - 0 markers with the main, extra and density rules (4,028 s); LVS 27 of 27
+     - 41,490 cells synthesized, 50,465 placed, 55.1%
+     - SIGNOFF OPEN, 30 passed, only ``routing:top_layer`` open; run record Release 2.1 closing run
 
 Placed slack per mode at commit d7e78fb (``make report-modes``, ideal clocks, slow corner):
 

@@ -1,7 +1,7 @@
 Open items and known weaknesses
 ===============================
 
-These hold for revision 2 unless a line says otherwise. Each names the record or chapter with the detail.
+These hold for revision 2.1 unless a line says otherwise. Each names the record or chapter with the detail.
 
 Open in sign-off
 ----------------
@@ -19,7 +19,8 @@ Open in sign-off
        with signoff 1.6d in the closing runs of release 1.1 (clean checkout of 5f1fcbe) and release 1.2 (clean
        checkouts of ec8c92b and b258d58) and fails as before. Tried again with signoff 1.6d on revision 2's
        closing layout (clean checkout of d3b167d, ``--only routing,parasitics``): it fails on the same 70 ports.
-       The chip is not signed off while this row is open.
+       Tried again in release 2.1's closing run (clean checkout of e4cba74): the same 70 ports, and no signal
+       wire above Metal5 (``make check-floorplan-routed``). The chip is not signed off while this row is open.
    * - ``parasitics:fill`` (tool)
      - Sign-off's extraction leaves out the metal fill of the DEF it reads. ``make fill-timing`` times every
        mode at both corners with the fill grounded in the layout tool's extraction, and ``make fill-margin``
@@ -30,7 +31,10 @@ Open in sign-off
        closing layout (clean checkout of b258d58, 694,686 fill boxes) with the same result; sign-off notes that
        nothing fails under the row, but the fault it names is not mended. Tried again on revision 2's closing layout (clean checkout
        of d3b167d, 593,365 fill boxes): the three SPEFs of ``--only parasitics`` on the final DEF equal, but for
-       their date lines, those of the same DEF with its FILLS section cut out.
+       their date lines, those of the same DEF with its FILLS section cut out. Tried again on release 2.1's closing
+       layout (clean checkout of e4cba74, 596,857 fill boxes): the three SPEFs of its closing run equal, but for
+       their date lines, those of ``--only parasitics`` on the same DEF with its FILLS section cut out, so the
+       row stands for the same fault.
 
 Weaknesses
 ----------
@@ -45,8 +49,8 @@ Weaknesses
   chip bench's corrupt segments do not reach the case; the unit runs ``decode_vld_unended_inside`` and
   ``decode_vld_unended_random`` do (Mutants, section Decoder fault on corrupt segments). For those releases
   it is read from their RTL and not run.
-* The cell count misses the plan of about 31,000: revision 2 synthesizes to 40,307 cells against release
-  1.2's 48,784 (run record Release 2.0 area and power, Architecture, section Size). The eight multipliers of
+* The cell count misses the plan of about 31,000: release 2.1 synthesizes to 41,490 cells, revision 2 to
+  40,307 against release 1.2's 48,784 (run record Release 2.0 area and power, Architecture, section Size). The eight multipliers of
   the converter, the decoder's block table and the encoder's stream and spill arithmetic hold most of the
   rest.
 * The reset runs judge each reset from the pins. Where the pins cannot tell whether a segment had left
@@ -63,10 +67,10 @@ Weaknesses
   reset then may reach one side only.
 * The refit unit bench clears the coefficient store's bank flags with its own core reset, so the banks that
   a core reset keeps are run only in the chip bench.
-* The masked-write element of BIST (design review R20-2) has run at gate level on the placed netlist only
-  (``make gls-bist-placed``); the routed netlist's run (``make gls-bist``) and sign-off have not been run
-  with it. It sees a mask bit stuck enabled or a lane 0 bit stuck disabled, and not a short between two
-  mask lines of the same lane.
+* The masked-write element of BIST (design review R20-2) sees a mask bit stuck enabled or a lane 0 bit
+  stuck disabled, and not a short between two mask lines of the same lane. It runs at gate level on the
+  placed netlist (``make gls-bist-placed``, in ``make ci``) and on the routed netlist (``make gls-bist``,
+  in ``make signoff``), with one model of each masked port that has a mask bit stuck enabled.
 * The decoder's block table is not cleared at a segment's start; pass 1 writes all six entries of a
   macroblock before any read, which the benches hold and no assertion does. The formal run
   ``vld_space_room`` reads stand-ins of the decoder's three storage units built of enabled flops, since the
@@ -79,7 +83,10 @@ Weaknesses
   that no bench run measures. Port C with dense content runs at port C's rate (2,705 cycles measured).
 * Rules that sign-off's bench does not hold, since it runs twelve runs at most: the capture age and macro
   word ownership are tested with the probes only (``make bench-probes``), and ``test_mode`` at the ports and
-  the 5 ns reset pulse only in ``make bench-rules``. The configuration's 8-cycle encode lead is derived from
+  the 5 ns ``core_rst_n`` pulse only in ``make bench-rules``. The core resets at each decoder pass, at a FIFO B
+  hand-over and in the encoder's spill (``test=core_reset_points``) run with the probes only, which find those
+  points inside the chip. A 5 ns ``io_rst_n`` is also in sign-off's
+  ``test=io_reset``, which reads ERR_COUNT across it. The configuration's 8-cycle encode lead is derived from
   the synchronizer depths; ``test=config`` takes every output segment's header at exactly that lead, not
   inside the window where either setting may apply.
 * Listed miss: macro word ownership fails for ``u_fifo_c`` (Interface, section Where requests meet, One

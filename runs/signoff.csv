@@ -3,19 +3,19 @@ dvt_chip,bench_cycles_per_segment,2240
 dvt_chip,bench_dense_cycles_per_segment,2704
 dvt_chip,bench_steady_end_ns,474663
 dvt_chip,bench_steady_start_ns,113943
-dvt_chip,cell_area_um2,824030
+dvt_chip,cell_area_um2,833492
 dvt_chip,core_area_um2,2.76333e+06
 dvt_chip,die_area_um2,6.48142e+06
-dvt_chip,excepted_endpoints,2156
+dvt_chip,excepted_endpoints,2204
 dvt_chip,exceptions,28
-dvt_chip,hold_slack_ns,0.033414
+dvt_chip,hold_slack_ns,0.075018
 dvt_chip,max_delays_ns,48.474
 dvt_chip,period_ns,8.474
-dvt_chip,power_mw,54.0707
-dvt_chip,setup_slack_ns,0.46033
-dvt_chip,synth_cells,40307
-dvt_chip,timed_endpoints,99706
-dvt_chip,wire_length_um,2.43434e+06
+dvt_chip,power_mw,54.5651
+dvt_chip,setup_slack_ns,0.647165
+dvt_chip,synth_cells,41490
+dvt_chip,timed_endpoints,100923
+dvt_chip,wire_length_um,2.45397e+06
 dvt_chip-eco,bench_cycles_per_segment,2078
 dvt_chip-eco,bench_dense_cycles_per_segment,2704
 dvt_chip-eco,bench_steady_end_ns,441003

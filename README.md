@@ -8,44 +8,45 @@ D sends the repacked 77-byte blocks. The specification is in `doc/` (start at `d
 
 ![routed layout](doc/layout.png)
 
-The routed layout of revision 2 (`make picture` on the layout of the closing run of commit e5b2366): pad ring, the two macro
-strips, the cells and the signal wires, with the supply nets and the fill hidden.
+The routed layout of release 2.1 (`make picture` on the layout of the closing run of commit e4cba74): pad ring,
+the two macro strips, the cells and the signal wires, with the supply nets and the fill hidden.
 
 ## Targets and measured results
 
-Revision 2 (release 2.0 candidate). Unless a row says otherwise, figures come from the closing run, `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of commit e5b2366 (the RTL freeze 3e6a62c with the decoder fix,
-and the scan stitch's crossings fix of c06dae3). Release 1.2's figures (commit b258d58) are given for comparison.
+Release 2.1. Unless a row says otherwise, figures come from the closing run, `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of commit e4cba74 (run record `runs/signoff_2_1.rst`). Release
+2.0's figures (commit e5b2366) are given for comparison.
 
-| Target (specification) | Limit | Revision 2 | Release 1.2 | Run |
+| Target (specification) | Limit | Release 2.1 | Release 2.0 | Run |
 |---|---|---|---|---|
-| Output segment rate, sustained workload | at most 2,400 core cycles | 2,240 | 2,078 | sign-off bench |
+| Output segment rate, sustained workload | at most 2,400 core cycles | 2,240 | 2,240 | sign-off bench |
 | Dense output segment (port C bound) | reported only | 2,704 | 2,704 | sign-off bench |
-| Setup, every mode, slow corner | met | +0.460 ns (func, mbist, jtag); +16.189 ns (shift, capture) | +0.233 ns | sign-off |
-| Hold, every mode, fast corner | met | +0.033 ns; +0.096 ns at the slow corner | +0.070 ns | sign-off |
-| Slack with the metal fill grounded | met | met: setup keeps +0.376 ns at the slow corner after the grounded fill's loss of 0.084 ns; the grounded fill costs hold nothing (+0.033 ns at the fast corner) | met | make fill-timing, fill-margin |
+| Setup, every mode, slow corner | met | +0.647 ns (func, mbist, jtag); +15.833 ns (shift, capture) | +0.460 ns | sign-off |
+| Hold, every mode, fast corner | met | +0.075 ns; +0.109 ns at the slow corner | +0.033 ns | sign-off |
+| Slack with the metal fill grounded | met | met: setup keeps +0.550 ns at the slow corner after the grounded fill's loss of 0.097 ns; the grounded fill costs hold nothing (+0.075 ns at the fast corner) | met | make fill-timing, fill-margin |
 | Port budgets at the pins | met | met (sdc 49 of 49) | met | sign-off |
-| Clock-domain crossings | every crossing listed and built | 22 of 22 (21 of 22 in the first closing run, at 7a82bb1, mended by c06dae3) | 22 of 22 | sign-off |
-| Cells | about 31,000 planned | **missed**: 40,307 synthesized; 49,645 placed | 48,784; 61,669 | sign-off, `runs/area_2_0.rst` |
-| Utilization | 52% | 54.7% | 53.4% | make layout-metrics |
-| Die | limit 6,481,500 um2 (revision 2's outline; 7,005,951 until release 2.0) | 4,205.00 x 1,541.36 um, 6,481,400 um2 | 4,205.00 x 1,666.10 um | sign-off goals |
-| Hold buffers, chain balance, macro clock lead | 8%, 1%, derived range | 0.58% (448 cells); eight chains of 757 to 758, 0.13%; every macro clock pin inside | 0.93%; 948 to 951 | make layout-metrics |
+| Clock-domain crossings | every crossing listed and built | 23 of 23 | 22 of 22 | sign-off |
+| Cells | about 31,000 planned | **missed**: 41,490 synthesized; 50,465 placed | 40,307; 49,645 | sign-off |
+| Utilization | 52% | 55.1% | 54.7% | make layout-metrics |
+| Die | limit 6,481,500 um2 | 4,205.00 x 1,541.36 um, 6,481,419 um2 | the same | sign-off goals |
+| Hold buffers, chain balance, macro clock lead | 8%, 1%, derived range | 0.54% (403 cells); eight chains of 765 to 766, 0.13%; every macro clock pin inside | 0.58%; 757 to 758 | make layout-metrics |
 | Router violations, antenna | none | 0 violations; none | none | sign-off |
-| Static IR drop | 1.6% | 0.350% (4.20 mV) VDD, 0.249% VSS | 0.448% | sign-off |
-| Power, sustained workload | reported | 54.07 mW | 67.41 mW | sign-off |
-| DRC (main, extra and density rules) | clean | clean: 0 markers (4,603 s) | clean | sign-off |
+| Static IR drop | 1.6% | VDD 0.127% (1.52 mV), VSS 0.131% (1.57 mV) | VDD 0.350% (4.20 mV), VSS 0.249% (2.99 mV) | sign-off |
+| Power, sustained workload | reported | 54.57 mW | 54.07 mW | sign-off |
+| DRC (main, extra and density rules) | clean | clean: 0 markers (4,028 s) | clean | sign-off |
 | LVS | clean | clean, 27 of 27 | clean | sign-off |
-| Coverage | 90% of lines and branches | 98.9% of lines, 96.8% of branches | 98.6%, 96.8% | sign-off |
-| Mutants caught | 85% and 70% | 93% (28 of 30), 100% (20 of 20); other draws in `runs/mutants.rst` | 90%, 100% | sign-off |
-| Gate-level BIST, chain flush | pass, flags a bad macro | BIST 0x0006 on good models, each corrupted macro flagged; eight chains of 757 to 758 shift | pass | make gls-bist, scan-flush-routed |
-| Sign-off faults | caught | 4 of 4 | 4 of 4 | sign-off |
-| Multiply-accumulate units | 8 | 8 | 7 (departure) | design |
+| Coverage | 90% of lines and branches | 98.8% of lines, 96.7% of branches | 98.9%, 96.8% | sign-off |
+| Mutants caught | 85% and 70% | 96.7% (29 of 30), 100% (20 of 20); other draws in `runs/mutants.rst` | 93%, 100% | sign-off |
+| Gate-level BIST, chain flush | pass, flags a bad macro | BIST 0x0006 on good models; each corrupted macro and each stuck write-mask bit flagged (0x0022, 0x1002); eight chains shift | pass | make gls-bist, scan-flush-routed |
+| Sign-off faults | caught | 12 of 12 | 4 of 4 | sign-off |
+| Multiply-accumulate units | 8 | 8 | 8 | design |
 
 ## Releases
 
 Each release is rebuilt from its own commit: `git worktree add ../dvt-REL COMMIT`, then `make signoff` in that
 folder. The verdicts below are those of each release's closing run, and the last column gives the rebuild of
-its commit made for release 2.0 (run record `runs/signoff_2_0.rst`, section Rebuilds of releases 1.0 to 1.2). Each
+its commit made for release 2.0 (run record `runs/signoff_2_0.rst`, section Rebuilds of releases 1.0 to 1.2); no
+release was rebuilt for release 2.1, whose changes leave the earlier commits as they were. Each
 release is declared on its commit with its verdicts; none is signed off while `routing:top_layer` is open.
 
 | Release | Commit | Command | Verdict | Rebuilt |
@@ -54,11 +55,70 @@ release is declared on its commit with its verdicts; none is signed off while `r
 | 1.1 | 6f282cc | `make signoff` | SIGNOFF OPEN, 31 passed, only `routing:top_layer` ('tool:') open (`runs/signoff_1_1.rst`) | SIGNOFF OPEN, 31 passed; figures equal the closing run's |
 | 1.2 | b258d58 | `make signoff` | SIGNOFF OPEN, 30 passed, only `routing:top_layer` ('tool:') open (`runs/eco_1_2.rst`) | SIGNOFF FAIL on `record` alone: one figure (2,182 excepted endpoints) was recorded after the release commit; every figure equals the closing run's |
 | 2.0 | e5b2366 | `make signoff SIGNOFF_FLAGS=--record`, then `signoff run signoff/dvt_chip.toml --release` | SIGNOFF OPEN, 29 passed, only `routing:top_layer` ('tool:') open; the release run SIGNOFF FAIL on `routing` alone (`runs/signoff_2_0.rst`) | this release's own runs |
+| 2.1 | the commit that records the closing run's figures | `make signoff SIGNOFF_FLAGS=--record` (on e4cba74, whose design and flow the release commit holds unchanged), then `signoff run signoff/dvt_chip.toml --release` | SIGNOFF OPEN, 30 passed, only `routing:top_layer` ('tool:') open; the release run SIGNOFF FAIL on `routing` alone, 31 passed, record 19 of 19 (`runs/signoff_2_1.rst`) | this release's own runs |
 
 Release 1.1 was laid out again from patches on release 1.0's tree, and release 1.2 was an ECO on release 1.1's
 routed database. The tree now holds one design, revision 2, whose RTL and bench start as release 1.2's changes
 folded in as ordinary files. Revision 2 is laid out anew, and the ECO scripts stay as the flow's ECO stage for a
 later change (`eco/README.rst`).
+
+## Release 2.1
+
+Release 2.1 is a functional release on revision 2's frozen outline: die 4,205.00 x 1,541.36 um, the same core
+height, pads, pin order and macro strips. It is laid out anew from synthesis. Each RTL change has its reason in
+a design review finding (`doc/design_review.rst`, R20-2 and R21-1 to R21-15) or a run record.
+
+- Resets of one domain alone keep the state that the two domains share: the FIFO B and C pointers, the slot
+  flags, the abort flags, the coefficient store's bank flags and the error event toggles are cleared only while
+  both reset pads are low together or BIST holds the datapath. A core reset loses at most the output segments
+  being converted and encoded and decodes its held input segment again; an io reset loses at most the segment on
+  each io-side port, and each cut segment is marked (port B's abort word; port D restarts with a whole segment).
+  The Interface chapter's Known limitations now hold none (R21-4 to R21-12).
+- A configuration packet takes effect whole: it is staged and released at its last byte, each input slot
+  carries a copy taken at its commit, and the decode and encode settings of a segment come from that one copy,
+  with an encode lead of 8 io_clk cycles (R21-1 to R21-3).
+- ERR_COUNT bits 23:16 count one event for each block that a decoded segment leaves unended, and the chip bench
+  compares all 32 bits. An io reset alone adds no count (R21-12, mended at e4cba74).
+- BIST runs a masked-write element after March C- on `u_seg_out` port A and `u_chroma` port B (13,312 march
+  cycles, busy 13,334). The gate-level BIST on the routed netlist flags one write-mask bit stuck enabled in each
+  port (BIST_STATUS 0x0022 and 0x1002) beside the corrupted models flagged before, and the poll file waits 2,600
+  TCK (Test chapter; R20-2).
+- The chip bench's `test=io_reset` applies twelve io resets (among them inside a port A video block, in an audio
+  block, while port D sends, over an output slot commit, with both input slots held, with port B in a segment,
+  two pulses one cycle apart, one around a core reset, and a 5 ns pulse after one bad block).
+  `test=core_reset` applies core resets with port D stalled, inside segments on ports B to D, at a port B header
+  and as two pulses; `test=core_reset_points` adds one in each decoder pass, while the decoder writes words, at a
+  FIFO B hand-over and in the encoder's spill, with the probes (`make bench-probes`, in `make ci`), since it finds
+  those points inside the chip and sign-off's bench sees only the pins. The scoreboard allows only the losses
+  that the specification names. Eight new faults (the pairwise configuration update, five reset rules, the decoder's double count and
+  the error toggles' io reset) each restore release 2.0's behaviour of one rule, and the chip bench catches each.
+- The power grid straps the core ring to each of the ten core supply pads, found by master and net in
+  `flow/pdn.tcl`, and the floorplan check holds it (run record `runs/pdn_2_1.rst`). Release 2.0 had no strap of
+  its own at eight of them.
+- Placement gives the macro clock pins the clock tree's 0.5 ns lead as an ideal latency, and scan flops with
+  more than 80 fF on Q become size 2 (run record `runs/layout_2_1.rst`, which reads release 2.0's worst path from
+  `u_coef1.a_rdata[49]` again).
+
+The closing run, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of e4cba74, ended **SIGNOFF OPEN**:
+30 checks passed, crossings 23 of 23, faults 12 of 12, DRC clean with the main, extra and density rules
+(4,028 s) and LVS 27 of 27 among them, and only `routing:top_layer` is open on its 'tool:' row. The project's own
+checks, the fill margin, the worst paths and the views passed (exit 0). Against release 2.0:
+
+| Figure | Release 2.0 | Release 2.1 |
+|---|---|---|
+| Setup slack, slow corner | +0.460 ns | +0.647 ns |
+| Hold slack, fast corner | +0.033 ns | +0.075 ns |
+| Cells, synthesized; placed | 40,307; 49,645 | 41,490; 50,465 |
+| Utilization | 54.7% | 55.1% |
+| Power, workload | 54.07 mW | 54.57 mW |
+| Static IR drop, VDD | 0.350% (4.20 mV) | 0.127% (1.52 mV) |
+| Static IR drop, VSS | 0.249% (2.99 mV) | 0.131% (1.57 mV) |
+
+The flow's routed timing agrees with sign-off's within 1 ps in every mode. `signoff run --release` on that layout gave **SIGNOFF FAIL**: 31 passed, the
+lock and the record (19 of 19) among them, and `routing` failed because a release admits no pending row (run
+record `runs/signoff_2_1.rst`). Release 2.1 is
+declared on the commit that records the closing run's figures, which holds e4cba74's design and flow with the closing run's figures in
+`runs/signoff.csv`; it is not signed off while `routing:top_layer` is open.
 
 ## Release 2.0
 
@@ -106,13 +166,17 @@ record `runs/signoff_2_0.rst`). Revision 2 is therefore not signed off.
 
 ## Open
 
-`routing:top_layer` and `parasitics:fill` ('tool:' rows, tried again on revision 2's layout; the chip is not
-signed off, and the release run fails on the first); the cell count (40,307 against about 31,000); the reset
+`routing:top_layer` and `parasitics:fill` ('tool:' rows, tried again on release 2.1's closing layout; the chip is
+not signed off, and the release run fails on the first); the cell count (41,490 against about 31,000); the reset
 runs' judgement from the pins, which cannot tell which two output segments a core reset loses
-(`runs/reset_bench.rst`); sign-off's count of mutant draw 3 in control logic (65%), since its survivors are
-answered outside the chip bench (`runs/mutants.rst`); the formal run `seg_out_read_enable` and the probes' macro
-word check of `u_fifo_c`, listed misses; the decoder fault on corrupt segments in releases 1.0 to 1.2, which
-revision 2 mends; the other weaknesses in `runs/open.rst`.
+(`runs/reset_bench.rst`); the rules that only the probes or `make bench-rules` hold (the 12-TCK capture age,
+macro word ownership, `test_mode` at the ports, the 5 ns `core_rst_n` pulse); the probes' macro word check of
+`u_fifo_c` and the formal run `seg_out_read_enable`, listed misses; sign-off's count of mutant draw 3 in control
+logic on revision 2 (65%), whose survivors are answered outside the chip bench (`runs/mutants.rst`); the
+asynchronous assertion of a datapath reset next to the kept crossing registers, and resets that overlap by less
+than 5 ns, neither run nor timed; the masked-write element's blindness to shorts between mask lines of one
+lane; the decoder fault on corrupt segments in releases 1.0 to 1.2, which revision 2 mends; the other
+weaknesses in `runs/open.rst`.
 
 ## Building
 
