@@ -55,7 +55,7 @@ release is declared on its commit with its verdicts; none is signed off while `r
 | 1.1 | 6f282cc | `make signoff` | SIGNOFF OPEN, 31 passed, only `routing:top_layer` ('tool:') open (`runs/signoff_1_1.rst`) | SIGNOFF OPEN, 31 passed; figures equal the closing run's |
 | 1.2 | b258d58 | `make signoff` | SIGNOFF OPEN, 30 passed, only `routing:top_layer` ('tool:') open (`runs/eco_1_2.rst`) | SIGNOFF FAIL on `record` alone: one figure (2,182 excepted endpoints) was recorded after the release commit; every figure equals the closing run's |
 | 2.0 | e5b2366 | `make signoff SIGNOFF_FLAGS=--record`, then `signoff run signoff/dvt_chip.toml --release` | SIGNOFF OPEN, 29 passed, only `routing:top_layer` ('tool:') open; the release run SIGNOFF FAIL on `routing` alone (`runs/signoff_2_0.rst`) | this release's own runs |
-| 2.1 | the commit that records the closing run's figures | `make signoff SIGNOFF_FLAGS=--record` (on e4cba74, whose design and flow the release commit holds unchanged), then `signoff run signoff/dvt_chip.toml --release` | SIGNOFF OPEN, 30 passed, only `routing:top_layer` ('tool:') open; the release run SIGNOFF FAIL on `routing` alone, 31 passed, record 19 of 19 (`runs/signoff_2_1.rst`) | this release's own runs |
+| 2.1 | 7dfbe99 | `make signoff SIGNOFF_FLAGS=--record` (on e4cba74, whose design and flow 7dfbe99 holds unchanged, adding documents and the recorded figures), then `signoff run signoff/dvt_chip.toml --release` | SIGNOFF OPEN, 30 passed, only `routing:top_layer` ('tool:') open; the release run SIGNOFF FAIL on `routing` alone, 31 passed, record 19 of 19 (`runs/signoff_2_1.rst`) | this release's own runs |
 
 Release 1.1 was laid out again from patches on release 1.0's tree, and release 1.2 was an ECO on release 1.1's
 routed database. The tree now holds one design, revision 2, whose RTL and bench start as release 1.2's changes
@@ -117,7 +117,7 @@ checks, the fill margin, the worst paths and the views passed (exit 0). Against 
 The flow's routed timing agrees with sign-off's within 1 ps in every mode. `signoff run --release` on that layout gave **SIGNOFF FAIL**: 31 passed, the
 lock and the record (19 of 19) among them, and `routing` failed because a release admits no pending row (run
 record `runs/signoff_2_1.rst`). Release 2.1 is
-declared on the commit that records the closing run's figures, which holds e4cba74's design and flow with the closing run's figures in
+declared on commit 7dfbe99, which holds e4cba74's design and flow with the closing run's figures in
 `runs/signoff.csv`; it is not signed off while `routing:top_layer` is open.
 
 ## Release 2.0
