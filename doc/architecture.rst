@@ -103,7 +103,8 @@ Units
      - io_clk
      - Parity check, discard up to the next segment header after a reset or a parity error.
      - Pad registers, registered ``pc_ready``, three-word queue ahead of FIFO C that absorbs the two words
-       that can arrive after ``pc_ready`` falls.
+       that can arrive after ``pc_ready`` falls. ``pc_ready`` is high only while FIFO C has room for four
+       words, so a word never waits in the queue.
    * - ``rl_expand``
      - core_clk
      - Parser, dequantizer and packer for port C words.
@@ -155,13 +156,15 @@ Units
    * - ``port_d_tx``
      - io_clk
      - Sends the 385 bytes of a committed slot, ``pd_sob`` on the first byte of each block.
-     - Four-word prefetch buffer, byte and block counters, output byte register. The slot is released
-       after its last byte is taken.
+     - Four-word prefetch buffer, byte and block counters, output byte register. The slot is committed to
+       the pins when byte 0 is taken, which withdraws it from the encoder, and released after its last
+       byte is taken.
    * - ``slot_xfer``
      - both
      - Two-slot handover for ``u_seg_in`` (io to core) and ``u_seg_out`` (core to io).
      - Filled flags on the producer side and held flags on the consumer side, each crossing through a
-       two-stage synchronizer.
+       two-stage synchronizer. A slot stays filled until the consumer commits it (the decoder at its
+       release, port D at byte 0), so a consumer reset before the commit hands it over again.
    * - ``rst_ctrl``, ``rst_sync``
      - both
      - Reset release, the BIST hold of the datapath, the crossing reset of both domains together, and the

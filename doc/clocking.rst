@@ -127,7 +127,9 @@ synchronizer of its own on core_clk, so a core reset alone and the BIST hold lea
        the VLD holds is decoded again from its start. If the VLD had written the segment header of that slot
        into FIFO B, the write side of FIFO B writes an abort word before any word of the restarted segment,
        so port B sends the words it already had, the abort word, then the segment again in full. The
-       expansion discards FIFO C words up to the next segment header. A segment in a full bank of the
+       expansion discards FIFO C words up to the next segment header. It takes a segment header from FIFO
+       C only when it can start that segment, so a segment waiting behind the one it fills is kept whole
+       there. A segment in a full bank of the
        coefficient store is evaluated and encoded again from the start of its bank. The encoder's output
        slot that is not committed stays free. Committed input and output slots, port A, the deframer and
        ports B and D go on unchanged. Port C takes no word from at most four io_clk cycles after the
@@ -142,8 +144,11 @@ synchronizer of its own on core_clk, so a core reset alone and the BIST hold lea
        slot that the VLD holds. Port C discards words up to the next
        segment header. If port C had written any word other than an abort word into FIFO C since its last
        abort word, it first writes an abort word there, so the expansion drops the segment that was open
-       without counting it as malformed. Port D sends no remainder of the segment it was sending, whose
-       slot returns to the encoder, and then sends the other slot if it is committed. The core goes on,
+       without counting it as malformed. Every word that port C took two io_clk cycles or more before the
+       assertion is in FIFO C, since port C takes a word only while FIFO C has room for it. A slot of
+       which port D had moved no byte is kept and sent whole after the reset. Port D sends no remainder of
+       a segment of which a byte had moved, whose slot returns to the encoder, and then sends the other
+       slot if it is committed. The core goes on,
        and only the decoder's next slot and the expansion's next FIFO C word wait for the handshake.
    * - Both together
      - Every unit restarts and every crossing is emptied, as at power-up. This is the outcome of any overlap

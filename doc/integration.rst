@@ -283,8 +283,11 @@ kept.
        was receiving. Port B starts with an abort word, and the format processor drops the segment that it
        was receiving. The next segment may be missing as well when port B had fetched it before the reset,
        which the format processor finds by the segment headers. The format processor starts port C with a
-       segment header and sends the segment that was open again in full if it is still wanted. Port D starts a whole segment with its next byte, and
-       the receiver drops the segment that was cut. The configuration registers return to their reset
+       segment header and sends the segment that was open again in full if it is still wanted. A segment
+       whose last word was taken two io_clk cycles or more before ``io_rst_n`` fell is sent on port D. A
+       segment of which port D had moved no byte is sent whole after the reset. Port D starts a whole
+       segment with its next byte, and the receiver drops a segment that was cut, which it knows by the
+       bytes that it took. The configuration registers return to their reset
        values, so a configuration packet that set other values must be sent again on port A. Segments
        committed before the reset keep the values that they were committed with. ERR_COUNT keeps its
        counts.

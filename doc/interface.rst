@@ -43,7 +43,8 @@ Pins
      - io_clk
      - Port C is able to take a word. Low while io_clk's domain is in reset, from at most four io_clk
        cycles after ``core_rst_n`` falls until the core reset's handshake ends, while BIST holds the
-       datapath, or while FIFO C is full.
+       datapath, and for one io_clk cycle after an edge at which FIFO C had room for fewer than four words
+       or port C's queue was left with two words or more. So ``pc_ready`` is low while FIFO C is full.
    * - ``pd_data[7:0]``, ``pd_valid``, ``pd_sob``
      - out
      - io_clk
@@ -324,7 +325,9 @@ Handshakes
      - A word moves only on a rising io_clk edge at which ``pc_valid`` and ``pc_ready`` are both high. A
        word offered while ``pc_ready`` is low is not taken; the format processor may hold it or withdraw
        it. The three-word queue ahead of FIFO C takes the words that the chip itself has let in after its
-       decision to lower ``pc_ready``; the sender needs no room for words in flight.
+       decision to lower ``pc_ready``; the sender needs no room for words in flight. The chip lets a word in
+       only while FIFO C has room for it and for every word ahead of it, so it takes no word while FIFO C
+       is full, and each word taken goes into FIFO C at the second io_clk edge after the edge that took it.
      - ``test=iface`` (30% of the waiting offers withdrawn); ``+bad_withdraw`` drops a withdrawn word
    * - Ports B and D, valid and ready changing in the same cycle
      - Defined under Pins and in Integration notes, section Board timing.
@@ -633,7 +636,9 @@ spill) are reached by ``test=core_reset_points`` in the probes bench (``make ben
      - ``test=core_reset``; every run (``pc_ready`` low in the reset)
    * - ``core_rst_n`` with output segments in the core
      - The segment that the expansion is filling, from the cycle at which it takes the segment header from
-       FIFO C, is lost. A segment in a full bank of the coefficient store, waiting, in its trial passes or
+       FIFO C, is lost. The expansion takes a segment header from FIFO C only when it can start filling that
+       segment at once, after the segment before it is complete, so the segments behind it wait whole in
+       FIFO C and are converted after the reset. A segment in a full bank of the coefficient store, waiting, in its trial passes or
        in its encode pass, is evaluated and encoded again from the start of its bank. A segment whose
        encode pass has read its bank to the end and whose slot is not committed yet (the encoder placing
        its last spill words) is lost. At the pins at most two output segments are lost, the one being
@@ -668,18 +673,19 @@ spill) are reached by ``test=core_reset_points`` in the probes bench (``make ben
      - The segment open on port C is cut. After the reset port C discards words up to the next segment
        header. If any word other than an abort word had gone into FIFO C since port C's last abort word, it
        first writes an abort word into FIFO C, and the expansion drops the cut segment on it and counts
-       nothing. A segment whose last word was taken is encoded and sent on port D, unless that word was
-       still in port C's three-word queue (taken in the last two io_clk cycles, or FIFO C full), in which
-       case it is the segment cut.
+       nothing. A segment whose last word was taken two io_clk cycles or more before ``io_rst_n`` falls is
+       encoded and sent on port D. One whose last word was taken later is the segment cut.
      - ``test=io_reset`` (a segment cut on port C and resumed)
    * - ``io_rst_n`` with output segments in the core
      - The core is not reset. The segments being converted and encoded are committed as usual, also while
        ``io_rst_n`` is low, and port D sends them after the reset.
      - ``test=io_reset`` (at an output slot commit)
    * - ``io_rst_n`` during a port D transfer
-     - ``pd_valid`` falls with the reset. Port D sends no remainder of the interrupted segment, whose slot
-       returns to the encoder. Its next byte is byte 0, with ``pd_sob`` high, of the next committed slot.
-       A committed slot that port D had not taken is kept and sent whole.
+     - ``pd_valid`` falls with the reset. A segment of which no byte has been transferred when ``io_rst_n``
+       falls is kept and sent whole after the reset, also when its byte 0 was offered. A segment of which a
+       byte has moved is cut and is not sent again: its slot returns to the encoder, and port D's next byte
+       is byte 0, with ``pd_sob`` high, of the next committed slot. A receiver counts a cut only by the
+       bytes that it took. A committed slot that port D had not taken is kept and sent whole.
      - ``test=io_reset`` (while port D sends)
    * - ``io_rst_n`` while both output slots are committed
      - Port D takes the older first: when the reset ends with both output slots committed, port D sends the
@@ -913,16 +919,15 @@ Test mode
 Known limitations
 ~~~~~~~~~~~~~~~~~
 
-None remain. The last outcome listed here, a count that an ``io_rst_n`` added to ERR_COUNT, is mended in
-release 2.1 (design review R21-12); the losses that a reset of one domain alone cannot avoid are those of
-the reset table above, each with its case in the design review.
+None remain. The losses that a reset of one domain alone cannot avoid are those of the reset table above.
 
 With io_clk running (a stopped io_clk is outside this specification), port D takes a committed output
-slot as soon as it holds no other, so it finds both output slots committed only when ``io_rst_n`` keeps it
-from taking one across the second commit (from reading ``slot_xfer``). Port D then takes the older slot
-first, so the segments leave in the order of their commits (reset table above). The chip bench reaches that
-case in ``test=io_reset``, which starts with one ``io_rst_n`` of 30 us while port D offers one slot and the
-encoder commits into the slot that the reset frees.
+slot as soon as it holds no other, so it finds both output slots committed only after an ``io_rst_n``
+(from reading ``slot_xfer``): one that keeps it from taking a slot across the second commit, or one that
+gives back a slot of which no byte had moved while the other is committed. Port D then takes the older
+slot first, so the segments leave in the order of their commits (reset table above). The chip bench
+reaches that case in ``test=io_reset``, which starts with one ``io_rst_n`` of 30 us while port D offers
+byte 0 of one slot and the other is committed, and then takes both segments whole and in order.
 
 A reset of one domain alone loses no segment beyond those of the reset table above: a core reset at most
 the output segment being converted and the one being encoded, and repeats the input segment being decoded;

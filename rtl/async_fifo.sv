@@ -6,6 +6,7 @@ module async_fifo (
   input  wire         wr_en,
   input  wire  [15:0] wr_data,
   output logic        wr_full,
+  output logic        wr_room,
 
   input  wire         rd_clk,
   input  wire         rd_rst_n,
@@ -30,6 +31,8 @@ module async_fifo (
   logic [8:0]  wr_bin_next;
   logic [8:0]  wr_gray_next;
   logic [8:0]  rd_gray_wr;
+  logic [8:0]  rd_bin_wr;
+  logic [8:0]  wr_used;
   logic [8:0]  rd_bin;
   logic [8:0]  rd_fetch_gray;
   logic [8:0]  rd_bin_next;
@@ -101,6 +104,17 @@ module async_fifo (
     .data_in(rd_gray),
     .data_out(rd_gray_wr)
   );
+
+  // room for four more words, counted before this edge's write, as the writer's flow control needs
+  always_comb begin
+    rd_bin_wr[8] = rd_gray_wr[8];
+    for (int b = 7; b >= 0; b--) begin
+      rd_bin_wr[b] = rd_bin_wr[b + 1] ^ rd_gray_wr[b];
+    end
+  end
+
+  assign wr_used = wr_bin - rd_bin_wr;
+  assign wr_room = wr_used <= 9'd252;
 
   // read side, words fetched ahead into four holding registers; when bist holds the write side its pointer
   // jumps to zero, and the read side's hold arrives through a synchronizer of the same depth one cycle before

@@ -510,6 +510,7 @@ module dvt_core #(
     .cons_hold(core_xrst),
     .cons_valid(seg_in_cons_valid),
     .cons_slot(seg_in_cons_slot),
+    .cons_commit(seg_in_cons_release),
     .cons_release(seg_in_cons_release)
   );
 
@@ -610,6 +611,7 @@ module dvt_core #(
   wire        fifo_c_wr_en;
   wire [15:0] fifo_c_wr_data;
   wire        fifo_c_wr_full;
+  wire        fifo_c_wr_room;
   wire        fifo_c_rd_valid;
   wire [15:0] fifo_c_rd_data;
   wire        fifo_c_rd_en;
@@ -626,6 +628,7 @@ module dvt_core #(
     .wr_en(fifo_c_wr_en),
     .wr_data(fifo_c_wr_data),
     .wr_full(fifo_c_wr_full),
+    .wr_room(fifo_c_wr_room),
     .parity_err(parity_err)
   );
 
@@ -637,6 +640,7 @@ module dvt_core #(
     .wr_en(fifo_c_wr_en),
     .wr_data(fifo_c_wr_data),
     .wr_full(fifo_c_wr_full),
+    .wr_room(fifo_c_wr_room),
     .rd_clk(core_clk),
     .rd_rst_n(core_crossing_rst_n),
     .rd_logic_rst_n(core_datapath_rst_n),
@@ -866,6 +870,7 @@ module dvt_core #(
   wire seg_out_prod_commit;
   wire seg_out_cons_valid;
   wire seg_out_cons_slot;
+  wire seg_out_cons_commit;
   wire seg_out_cons_release;
 
   vlc_enc u_vlc_enc (
@@ -895,7 +900,7 @@ module dvt_core #(
     .prod_commit(seg_out_prod_commit)
   );
 
-  slot_xfer u_seg_out_xfer (
+  slot_xfer #(.REDO_AFTER_CONSUMER_RESET(1'b1)) u_seg_out_xfer (
     .prod_clk(core_clk),
     .prod_rst_n(core_crossing_rst_n),
     .prod_ready(seg_out_prod_ready),
@@ -907,6 +912,7 @@ module dvt_core #(
     .cons_hold(1'b0),
     .cons_valid(seg_out_cons_valid),
     .cons_slot(seg_out_cons_slot),
+    .cons_commit(seg_out_cons_commit),
     .cons_release(seg_out_cons_release)
   );
 
@@ -915,6 +921,7 @@ module dvt_core #(
     .rst_n(io_datapath_rst_n),
     .cons_valid(seg_out_cons_valid),
     .cons_slot(seg_out_cons_slot),
+    .cons_commit(seg_out_cons_commit),
     .cons_release(seg_out_cons_release),
     .out_rd_en(slot_rd_en),
     .out_rd_addr(slot_rd_addr),

@@ -9,6 +9,7 @@ module port_c_rx (
   output logic        wr_en,
   output logic [15:0] wr_data,
   input  logic        wr_full,
+  input  logic        wr_room,
   output logic        parity_err
 );
 
@@ -67,8 +68,9 @@ module port_c_rx (
 
   // three-word queue ahead of FIFO C
   // pc_ready is registered, so a decision on one edge still lets a word in on the next
-  // edge and one more behind it; the queue keeps room for both. While the core restarts the port
-  // closes, and the words already let in go on into FIFO C.
+  // edge and one more behind it; the queue keeps room for both. The port opens only while FIFO C has room
+  // for those and the words ahead of them, so no word waits in the queue, where an io reset would drop it.
+  // While the core restarts the port closes, and the words already let in go on into FIFO C.
   assign pop = (count != 2'd0) & ~wr_full;
   assign wr_en = pop;
 
@@ -117,7 +119,7 @@ module port_c_rx (
         read_pointer <= read_pointer == 2'd2 ? 2'd0 : read_pointer + 2'd1;
       end
       count <= count_next;
-      pc_ready <= (count_next <= 2'd1) & ~core_reset;
+      pc_ready <= (count_next <= 2'd1) & wr_room & ~core_reset;
     end
   end
 

@@ -4,6 +4,7 @@ module port_d_tx (
 
   input  logic        cons_valid,
   input  logic        cons_slot,
+  output logic        cons_commit,
   output logic        cons_release,
 
   output logic        out_rd_en,
@@ -42,6 +43,9 @@ module port_d_tx (
   assign read_request = sending && read_count != 8'(SLOT_WORDS) && buffer_claimed < 3'd4;
   assign out_rd_en = read_request;
   assign out_rd_addr = slot_base + {1'b0, read_count};
+
+  // the segment is committed to the pins once byte 0 has moved
+  assign cons_commit = pd_valid && pd_ready && byte_count == 9'd1;
 
   // output byte register
   assign load_byte = sending && buffer_count != 3'd0 && (!pd_valid || pd_ready);

@@ -55,8 +55,13 @@ module rl_expand
   logic        is_mb_header;
   logic        is_segment_header;
   logic        is_abort;
+  logic        start_allowed;
+  logic        header_waits;
 
-  assign rd_en = rd_valid & (~word_valid | consume);
+  // a segment header stays in FIFO C until the segment can start at once, so a core reset while the previous
+  // segment completes leaves the next one whole in FIFO C
+  assign header_waits = (rd_data[15:12] == 4'b1011) & (word_valid | ~start_allowed);
+  assign rd_en = rd_valid & (~word_valid | consume) & ~header_waits;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -147,7 +152,6 @@ module rl_expand
   logic        op_go;
 
   logic        pipeline_empty;
-  logic        start_allowed;
   logic        slot_set;
   logic        slot_set_pending;
 

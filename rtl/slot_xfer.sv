@@ -13,6 +13,7 @@ module slot_xfer #(
   input  wire  cons_hold,
   output logic cons_valid,
   output logic cons_slot,
+  input  wire  cons_commit,
   input  wire  cons_release
 );
 
@@ -149,15 +150,16 @@ module slot_xfer #(
     end
   end
 
-  // with redo, a copy of done that a consumer reset leaves alone, so a release that the reset meets before it
-  // has crossed still withdraws the slot instead of handing it over again. Only the crossing reset clears it.
-  // It covers done, so it alone crosses.
+  // with redo, the consumer's commit withdraws the slot, and a consumer reset before it hands the slot over
+  // again. This copy of the commit is left alone by a consumer reset, so a commit that the reset meets before
+  // it has crossed still withdraws the slot. Only the crossing reset clears it. It covers done, so it alone
+  // crosses. A consumer that commits before its release keeps the slot held until the release.
   always_ff @(posedge cons_clk or negedge cons_keep_rst_n) begin
     if (!cons_keep_rst_n) begin
       done_kept <= 2'b00;
     end else begin
       for (int s = 0; s < 2; s++) begin
-        if (REDO_AFTER_CONSUMER_RESET && cons_valid && cons_release && cons_slot == s[0]) begin
+        if (REDO_AFTER_CONSUMER_RESET && cons_valid && cons_commit && cons_slot == s[0]) begin
           done_kept[s] <= 1'b1;
         end else if (!filled_cons[s]) begin
           done_kept[s] <= 1'b0;

@@ -173,8 +173,9 @@ built = "build/views/tap/*.svf"
 committed = "doc/pins.csv"
 built = "build/views/pins.csv"
 
-# the changed rules' outcomes of release 1.0, the output slot-order mutant, release 1.1's decoder and release 2.0's
-# pair-by-pair configuration and resets of one domain, each planted in a copy; the chip bench must fail on each
+# the changed rules' outcomes of release 1.0, the output slot-order mutant, release 1.1's decoder, release 2.0's
+# pair-by-pair configuration and resets of one domain, and release 2.1's reset losses, each planted in a copy; the
+# chip bench must fail on each
 [[fault]]
 patch = "tests/faults/io_enable_reset.patch"
 fails = "bench"
@@ -221,4 +222,16 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/err_toggle_io_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/expand_header_core_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/port_d_offer_io_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/port_c_queue_io_reset.patch"
 fails = "bench"

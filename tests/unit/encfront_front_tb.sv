@@ -89,6 +89,7 @@ module encfront_front_tb;
     .wr_en(fifo_wr_en),
     .wr_data(fifo_wr_data),
     .wr_full(fifo_wr_full),
+    .wr_room((fifo_write - fifo_read) <= 252),
     .parity_err(parity_err)
   );
 

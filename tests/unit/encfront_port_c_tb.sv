@@ -30,6 +30,7 @@ module encfront_port_c_tb;
     .wr_en(wr_en),
     .wr_data(wr_data),
     .wr_full(wr_full),
+    .wr_room(fifo_count <= DEPTH - 4),
     .parity_err(parity_err)
   );
 

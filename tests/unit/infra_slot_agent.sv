@@ -32,6 +32,7 @@ module infra_slot_agent #(
     .cons_hold(1'b0),
     .cons_valid(cons_valid),
     .cons_slot(cons_slot),
+    .cons_commit(cons_release),
     .cons_release(cons_release)
   );
 

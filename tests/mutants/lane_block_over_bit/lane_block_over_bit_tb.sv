@@ -247,6 +247,7 @@ module lane_block_over_bit_tb #(
     .cons_hold(1'b0),
     .cons_valid(cons_valid),
     .cons_slot(cons_slot),
+    .cons_commit(cons_release),
     .cons_release(cons_release)
   );
 

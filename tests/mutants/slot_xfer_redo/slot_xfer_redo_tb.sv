@@ -53,6 +53,7 @@ module slot_xfer_redo_tb;
     .cons_hold(1'b0),
     .cons_valid(cons_valid),
     .cons_slot(cons_slot),
+    .cons_commit(cons_release),
     .cons_release(cons_release)
   );
 
