@@ -926,8 +926,8 @@ slot as soon as it holds no other, so it finds both output slots committed only 
 (from reading ``slot_xfer``): one that keeps it from taking a slot across the second commit, or one that
 gives back a slot of which no byte had moved while the other is committed. Port D then takes the older
 slot first, so the segments leave in the order of their commits (reset table above). The chip bench
-reaches that case in ``test=io_reset``, which starts with one ``io_rst_n`` of 30 us while port D offers
-byte 0 of one slot and the other is committed, and then takes both segments whole and in order.
+reaches that case in ``test=io_reset``, which starts with one ``io_rst_n`` of 30 us while port D sends one
+slot, ten bytes taken, and the encoder commits into the slot that the reset frees.
 
 A reset of one domain alone loses no segment beyond those of the reset table above: a core reset at most
 the output segment being converted and the one being encoded, and repeats the input segment being decoded;

@@ -2,15 +2,14 @@
 # of its own that reuses the chip bench's drivers, monitors and scoreboard. Pinned to two cores.
 #   slot-order      the RTL: port D must send segment 1, then segment 2, then segment 3 after a long io_rst_n,
 #                   nothing lost, and the state must have been reached
-#   slot-order-bad  a copy of slot_xfer in which the output crossing (the instance without
-#                   REDO_AFTER_CONSUMER_RESET) takes slot 0 of two committed slots instead of the older one,
-#                   which must fail on port D; and the RTL with an io reset that ends before the commit, which
-#                   must fail the check that the state was reached
+#   slot-order-bad  a copy of slot_xfer in which both crossings take slot 0 of two committed slots instead of
+#                   the older one, which must fail on port D; and the RTL with an io reset that ends before the
+#                   commit, which must fail the check that the state was reached
 SLOT_ORDER := $(BUILD)/slot_order
 SLOT_ORDER_CPUS ?= 11-12
 SLOT_ORDER_SIM = taskset -c $(SLOT_ORDER_CPUS) $(SIMULATOR_RUN) --top slot_order_tb --seed 1
 SLOT_ORDER_PICK := assign take_slot = (slot_avail == 2'b11) ? older_cons : slot_avail[1];
-SLOT_ORDER_MUTANT := assign take_slot = (slot_avail == 2'b11) ? (REDO_AFTER_CONSUMER_RESET ? older_cons : 1'b0) : slot_avail[1];
+SLOT_ORDER_MUTANT := assign take_slot = (slot_avail == 2'b11) ? 1'b0 : slot_avail[1];
 
 .PHONY: slot-order slot-order-bad
 
@@ -23,7 +22,7 @@ slot-order:
 slot-order-bad:
 	rm -rf $(SLOT_ORDER)/bad; mkdir -p $(SLOT_ORDER)/bad
 	test "$$(grep -cF "$(SLOT_ORDER_PICK)" rtl/slot_xfer.sv)" = 1 || { echo "slot-order-bad: the slot choice line is not in rtl/slot_xfer.sv"; exit 1; }
-	sed 's/? older_cons : slot_avail\[1\];/? (REDO_AFTER_CONSUMER_RESET ? older_cons : 1'"'"'b0) : slot_avail[1];/' \
+	sed 's/? older_cons : slot_avail\[1\];/? 1'"'"'b0 : slot_avail[1];/' \
 	  rtl/slot_xfer.sv > $(SLOT_ORDER)/bad/slot_xfer.sv
 	test "$$(grep -cF "$(SLOT_ORDER_MUTANT)" $(SLOT_ORDER)/bad/slot_xfer.sv)" = 1 -a \
 	  "$$(diff rtl/slot_xfer.sv $(SLOT_ORDER)/bad/slot_xfer.sv | grep -c '^[<>]')" = 2 || \

@@ -8,11 +8,12 @@
 //
 //   1. pd_ready is held low from power-on, so port D takes segment 0 into slot 0 and offers its byte 0.
 //   2. Port C sends segments 0 to 3 of the tb_short case. The encoder commits segment 1 into slot 1,
-//      which becomes the older slot, and segment 2 waits for a free slot.
-//   3. io_rst_n is held low for RESET_US. Port D drops segment 0 and its slot returns to the encoder, which
+//      and segment 2 waits for a free slot.
+//   3. Ten bytes of segment 0 move, which commits slot 0 to the pins, so slot 1 becomes the older.
+//   4. io_rst_n is held low for RESET_US. Port D cuts segment 0 and its slot returns to the encoder, which
 //      is not reset and commits segment 2 into slot 0 while io_rst_n is still low, so both output slots
 //      are committed when the reset ends.
-//   4. Once the reset is over, port D must take slot 1 (the older) first: segment 1, then segment 2,
+//   5. Once the reset is over, port D must take slot 1 (the older) first: segment 1, then segment 2,
 //      then segment 3, and nothing else lost.
 //
 // The order and the losses are judged on the pins, by the port D scoreboard with no skip allowed after
@@ -340,6 +341,17 @@ module slot_order_tb;
     if (pd_valid !== 1'b1 || pd_sob !== 1'b1 || u_port_d.board.completed != 0 || u_port_d.position != 0)
       fail($sformatf("port D does not offer byte 0 of segment 0 before the reset (pd_valid %b pd_sob %b)",
                      pd_valid, pd_sob));
+    if (dut.u_core.u_seg_out_xfer.filled !== 2'b11 || dut.u_core.u_seg_out_xfer.older !== 1'b0)
+      fail($sformatf("with byte 0 offered the encoder shows committed slots %b, older %b; expected 11, older 0",
+                     dut.u_core.u_seg_out_xfer.filled, dut.u_core.u_seg_out_xfer.older));
+
+    // ten bytes of segment 0 move
+    u_port_d.hold_low = 1'b0;
+    while (u_port_d.position < 10)
+      @(posedge io_clk);
+    u_port_d.hold_low = 1'b1;
+    repeat (20)
+      @(posedge io_clk);
     if (dut.u_core.u_seg_out_xfer.filled !== 2'b10 || dut.u_core.u_seg_out_xfer.older !== 1'b1)
       fail($sformatf("before the reset the encoder shows committed slots %b, older %b; expected 10, older 1",
                      dut.u_core.u_seg_out_xfer.filled, dut.u_core.u_seg_out_xfer.older));
@@ -357,8 +369,8 @@ module slot_order_tb;
     io_rst_n = 1'b1;
     $display("%0t io_rst_n released", $realtime);
 
-    // segment 0 was offered and not taken when the reset began, and is lost with its slot (interface,
-    // io_rst_n during a port D transfer); from segment 1 on nothing may be lost or reordered
+    // segment 0 is cut, and its slot returns to the encoder (interface, io_rst_n during a port D transfer);
+    // from segment 1 on nothing may be lost or reordered
     u_port_d.board.skip_allowed = 1'b0;
     u_port_d.board.next_segment = 1;
     u_port_d.discarding = 1'b0;
