@@ -274,7 +274,8 @@ kept.
    * - ``core_rst_n`` alone
      - Nothing on ports A and D. Port B may carry the part of a segment, an abort word and then the same
        segment again in full; the format processor drops the part on the abort word as usual. Port C stays
-       in step: the chip keeps every word taken. The output segment being converted and the one being
+       in step: the chip keeps every word taken. The format processor goes on with the segment open on
+       port C; ``core_rst_n`` cuts no segment there. The output segment being converted and the one being
        encoded may be lost, at most two segments that were sent on port C before the reset and have not
        started on port D; the format processor sends them again if it still needs them. The error counters
        and the BIST result are cleared.

@@ -688,16 +688,16 @@ spill) are reached by ``test=core_reset_points`` in the probes bench (``make ben
        state.
      - slot order test, outside the chip bench (``make slot-order``, slot 1 the older; ``make
        slot-order-bad``)
-   * - Port C resumed in the middle of a segment after a reset or the BIST hold
-     - The format processor must not send the rest of a segment that ``core_rst_n``, ``io_rst_n`` or the
-       BIST hold cut on port C. If it does, the chip takes those words and discards every one of them up to
+   * - Port C resumed in the middle of a segment after ``io_rst_n`` or the BIST hold
+     - The format processor must not send the rest of a segment that ``io_rst_n`` or the BIST hold cut on
+       port C. If it does, the chip takes those words and discards every one of them up to
        the next segment header, which opens a segment as usual. The discarded words produce nothing on port
        D and count nothing, except a word with a parity error, which counts one in bits 7:0 of ERR_COUNT.
        What port C carries does not change an offer on port D: once ``pd_valid`` is high after the hold,
        ``pd_valid``, ``pd_data`` and ``pd_sob`` stay unchanged until the byte is taken, unless ``io_rst_n``
        or a new BIST hold withdraws the offer (Handshakes).
      - ``test=bist_cut`` (three holds that cut port C in the middle of a segment, port D stalled; ``make
-       bench-rules``); ``test=core_reset`` and ``test=io_reset`` (a segment cut by each reset and resumed)
+       bench-rules``); ``test=io_reset`` (a segment cut by the reset and resumed)
    * - Reset taking effect at the io_clk edge of a transfer
      - The resets are asserted asynchronously, so a transfer at the io_clk edge nearest the assertion may or
        may not happen. One that happens belongs to the stream before the reset: on port A it is lost with
