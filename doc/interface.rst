@@ -836,8 +836,8 @@ Test access port and BIST
    * - BIST_CTRL values 11 and 00; capture after a dropped update
      - 11 starts a run when none is in progress and stops a run in progress. 00 is sent and takes the
        handshake like any command, so the ten-cycle spacing applies, and does nothing in the core. The
-       capture shows the last command accepted into the handshake since ``jtag_trst_n`` (00 after a TAP
-       reset); a dropped update is not captured.
+       capture shows the last command accepted into the handshake since ``jtag_trst_n`` (00 after
+       ``jtag_trst_n``; Test-Logic-Reset reached with TMS keeps it); a dropped update is not captured.
      - ``test=iface``
    * - Two BIST_CTRL updates close together
      - Order free inside the window of Test access port, section Crossings to core_clk; defined outside
