@@ -102,10 +102,11 @@ both sides, so a run ends with the datapaths as after both pad resets.
 
 A reset of one domain alone is also captured and held until the other domain has acknowledged it through a
 synchronizer (``rst_ctrl``). The handshake keeps ``pc_ready`` low while the core is in reset, and keeps the
-error counters from counting events of the restart (Test access port, section Data registers). Until it
-ends, the decoder takes no input slot and the expansion reads no FIFO C word, so both start with the
-configuration that the core copy has taken again (Interface, section Configuration). A reset of the other
-domain changes ready and valid only on an edge of the port's own clock.
+error counters from counting events of the restart (Test access port, section Data registers). It ends
+within 20 io_clk cycles after the reset pin rises. Until it ends, the decoder takes no input slot and the
+expansion reads no FIFO C word, so both start with the configuration that the core copy has taken again
+(Interface, section Configuration). A reset of the other domain changes ready and valid only on an edge of
+the port's own clock.
 
 An io reset stops the clock of the io-side memory ports, which pass through the clock muxes. FIFO B's read
 side therefore frees an entry only when port B takes the word into its own two-word buffer, and after an
