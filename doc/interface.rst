@@ -774,7 +774,9 @@ Test access port and BIST
        coefficient beyond position 63), and one for each reserved word outside a segment; words that port
        C discards after a reset or a parity error count nothing. Bits 31:24: one for each dropped video
        block and one for a packet with N above 38; a block that ends the open segment and is itself dropped
-       counts two. Bits 23:16: exactly one for each block of a decoded segment that has not ended when the
+       counts two. A dropped video block counts when its ID bytes are taken, so one that ``io_rst_n`` then
+       cuts may have counted, and counts again when it is sent again. Bits 23:16: exactly one for each
+       block of a decoded segment that has not ended when the
        segment's bits run out (Run/level words, the third row of the corrupt bits table). The event is
        counted as the decoder writes the block's EOB word, and the pass that leaves the block unended adds
        nothing. Every such block counts, with no limit for a segment, so a dropout segment whose AC bits
