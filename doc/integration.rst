@@ -19,15 +19,17 @@ abstract model are marked *estimate*.
    * - Run
      - What was run
      - Figures taken from it
-   * - Sign-off
-     - The release run, ``make signoff`` from a clean checkout at commit 15f6db2 (run record Whole
-       sign-off run): the routed layout of commit 8a7a6b7, five modes at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
-       (1.32 V, -40 C) corners, its bench, power and IR drop.
-     - Die, power, IR drop, slack at the pins, bench rates, the gate-level BIST
+   * - Closing run
+     - Release 2.1's closing run, ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit
+       e4cba74 (run record Release 2.1 closing run): the routed layout of that commit, five modes at the
+       slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C) corners, its bench, power and
+       IR drop, and the chain flush and gate-level BIST on the routed netlist.
+     - Die, power, IR drop, port budgets and scan timing in sign-off, chain lengths, bench rates
    * - Views
-     - ``make views``, built by the same run (run record Hand-off views): timing models at the pads for each corner, written from
-       the routed layout with its metal fill, and the scan chain list.
-     - Port timing at the pads, chain list
+     - ``make views`` in release 1.1's closing run, ``make signoff`` at commit adf4d63 (run record Release
+       1.1 sign-off run): timing models at the pads for each corner, written from that routed layout with
+       its metal fill.
+     - Port timing at the pads, ``jtag_tdo`` hold margin
    * - Pin list
      - ``make pins``: ``scripts/pin_list.py`` reads the routed layout and writes ``doc/pins.csv``.
      - Pads, bond pad positions
@@ -46,19 +48,19 @@ Die, seal ring and bond pads
      - Value
      - Run
    * - Die
-     - 4,205.00 x 1,666.10 um (7,005,950 um2)
-     - Sign-off; the LEF abstract of Views gives the same
-   * - Core (rows)
-     - 3,464.64 x 922.32 um
-     - Sign-off
+     - 4,205.00 x 1,541.36 um (6,481,419 um2)
+     - Closing run (sign-off's goals)
+   * - Core
+     - 3,464.64 x 801.36 um (212 rows)
+     - Closing run (the frozen outline of Floorplan and power, section Core height)
    * - Bond pads
      - 90, 70 x 70 um on TopMetal2 (the kit's ``bondpad_70x70``), one in front of each pad cell, centres
-       105 um from the die edge
+       105.0 um from the die edge (105.36 um on the north edge)
      - Pin list
    * - Seal ring
      - The kit's seal ring around the die edge, added by ``make gds``, in the outer 140 um band that it
        shares with the bond pads (Floorplan and power, section Die width)
-     - Sign-off (DRC and LVS clean on the sealed, filled GDS)
+     - Closing run (DRC and LVS clean on the sealed, filled GDS)
 
 The LEF abstract has the 90 bond pads as its pins on TopMetal2 and blocks every other layer and the rest of
 TopMetal2. Bond pad centres are in ``doc/pins.csv`` in um from the die's lower-left corner.
@@ -88,25 +90,25 @@ is generated; do not edit it.
      - 6
      - Port B (``pb_ready``, ``pb_valid``, ``pb_par``, ``pb_data[0:15]``), then port C
        (``pc_data[15:0]``, ``pc_par``, ``pc_valid``, ``pc_ready``), west to east
-     - y 1,561.0; x 365.0 to 3,840.0, 80 um pitch
+     - y 1,436.0; x 365.0 to 3,840.0, 80 um pitch, 85 um beside a supply pad
    * - South
      - 33
      - 25
      - 8
      - Port A, ``core_clk``, ``io_clk``, ``test_mode``, ``scan_en``, port D, west to east
-     - y 105.0; x 374.0 to 3,831.0, 108 um pitch
+     - y 105.0; x 374.0 to 3,831.0, 108 or 109 um pitch
    * - East
      - 7
      - 5
      - 2
      - ``jtag_tck``, ``jtag_tms``, ``jtag_tdi``, ``jtag_tdo``, ``jtag_trst_n``, south to north
-     - x 4,100.0; y 393.0 to 1,273.0
+     - x 4,100.0; y 384.0 to 1,157.0, 128 or 129 um pitch
    * - West
      - 6
      - 2
      - 4
      - ``core_rst_n``, ``io_rst_n``, south to north
-     - x 105.0; y 406.0 to 1,261.0
+     - x 105.0; y 395.0 to 1,146.0, 150 or 151 um pitch
    * - All
      - 90
      - 70
@@ -170,8 +172,7 @@ that sign-off uses. VDD feeds the core cells and the seven macros (their VDDARRA
 the core ring and the TopMetal1 and TopMetal2 grid (Floorplan and power, section Power grid). IOVDD and
 IOVSS feed only the pad ring. These documents set no order for powering VDD and IOVDD. The timing models of
 Views map IOVDD to the pads' voltage of their corner, 3.0 V slow, 3.3 V typical and 3.6 V fast, and VDD to the
-core's; the release run's models still mapped IOVDD to the core voltage (run record Hand-off views). The
-board uses 3.3 V.
+core's. The board uses 3.3 V.
 
 Power and IR drop
 -----------------
@@ -184,25 +185,23 @@ Power and IR drop
      - Value
      - Run, conditions
    * - Power, sustained workload (estimate)
-     - 65.47 mW
-     - Sign-off: ``test=workload``, func mode, typical corner only, activity from a simulation without
+     - 54.57 mW
+     - Closing run: ``test=workload``, func mode, typical corner only, activity from a simulation without
        cell delays (no glitch power)
-   * - Of which: internal, switching, leakage
-     - 45.78, 19.68, 0.01 mW
-     - Sign-off, as above
-   * - Of which: clock, registers, logic, macros, pad cells
-     - 11.67, 28.89, 4.90, 7.00, 13.02 mW
-     - Sign-off, as above
-   * - VDD current, if all but the pad cells' share is drawn at 1.20 V (estimate)
-     - about 44 mA
-     - (65.47 - 13.02) mW / 1.20 V; sign-off does not split power by supply
+   * - Of which: internal, switching
+     - 37.88, 16.67 mW
+     - Closing run, as above
+   * - VDD current, if the whole power is drawn at 1.20 V (estimate)
+     - at most 46 mA
+     - 54.57 mW / 1.20 V; sign-off does not split power by supply, and the pad cells draw part of it from
+       IOVDD
    * - Static IR drop, VDD (estimate)
-     - 0.431% (5.18 mV), limit 1.6%
-     - Sign-off: at the workload's typical power, ideal supplies at the five VDD pads, the pads' own
+     - 0.127% (1.52 mV), limit 1.6%
+     - Closing run: at the workload's typical power, ideal supplies at the five VDD pads, the pads' own
        current left out
    * - Static IR drop, VSS (estimate)
-     - 0.313% (3.75 mV), limit 1.6%
-     - Sign-off, as above, at the five VSS pads
+     - 0.131% (1.57 mV), limit 1.6%
+     - Closing run, as above, at the five VSS pads
 
 The IR drop limit is 2% at 1.25 times the workload's power, so 1.6% at the workload's own power (Floorplan
 and power, section Power grid). IOVDD and IOVSS were not analysed.
@@ -347,14 +346,14 @@ for words in flight.
 Port timing at the pads
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The table is printed by ``python3 scripts/integration_timing.py`` from the three timing models of Views
-(``build/views/dvt_chip_*.lib``), as ``make signoff`` built them from the release 1.1 routed layout with its
-metal fill in the run at commit adf4d63 (run record Release 1.1 sign-off run); it is copied here unchanged.
-Each row is the worst pin of its group at 1.5 ns input transition and 10 pF. Setup and hold are the chip's
-requirements at its pads; clock-to-out is from the clock's edge at its pad, longest and shortest, with the
-5% derates of the board constraints. The budget is the Board timing table less the clock uncertainty. In
-that run each corner's model was checked against flat timing of the same parasitics at that corner: setup
-and hold of one pin of ports A and C, the longest and shortest clock-to-out of ports B and D and
+The table is printed by ``make integration-timing`` (``scripts/integration_timing.py``) from the three timing
+models of Views (``build/views/dvt_chip_*.lib``), as ``make signoff`` built them from the release 1.1 routed
+layout with its metal fill in the run at commit adf4d63 (run record Release 1.1 sign-off run); it is copied
+here unchanged. Each row is the worst pin of its group at 1.5 ns input transition and 10 pF. Setup and hold
+are the chip's requirements at its pads; clock-to-out is from the clock's edge at its pad, longest and
+shortest, with the 5% derates of the board constraints. The budget is the Board timing table less the clock
+uncertainty. In that run each corner's model was checked against flat timing of the same parasitics at that
+corner: setup and hold of one pin of ports A and C, the longest and shortest clock-to-out of ports B and D and
 ``jtag_tdo``, 18 of 18 within 0.02 ns at every corner.
 
 .. Generated by scripts/integration_timing.py; do not edit. Models:
@@ -488,18 +487,13 @@ and hold of one pin of ports A and C, the longest and shortest clock-to-out of p
      - at least 0.05 (0.05 - 0)
      - +2.72
 
-Sign-off's own timing at the pins (the sign-off run, func and jtag modes, parasitics without the fill),
-read once from its timing results for comparison: least slack +9.09 ns (port A setup, slow), +8.03 ns
-(port C setup, slow), +0.88 ns (input hold, slow), +2.84 ns (port B clock-to-out, slow), +3.18 ns (port D,
-slow), +2.46 ns (output hold, fast). The models agree with these within 0.06 ns on the inputs and on the
-shortest clock-to-out, within 0.09 ns at ``jtag_tdo``; their longest clock-to-out is 0.15 to 0.38 ns
-longer (``jtag_tdo`` the most), mostly from the fill's capacitance, which sign-off does not extract.
+Sign-off's own timing at the pins, which has no fill, met every budget of the Board timing table in every
+mode and corner in the closing run (49 of 49 items).
 
 ``jtag_tdo`` changes on the rising edge of jtag_tck, against the falling edge of IEEE 1149.1 (Clocks,
 resets and modes, section TDO edge). The next device in the chain samples it on its own rising edge, so its
 hold margin is the shortest clock-to-out at ``jtag_tdo`` less the jtag_tck skew between the two devices on
-the board: 2.69 ns at the fast corner in sign-off (jtag mode, hold slack +2.64 ns against 0 ns with
-0.05 ns uncertainty), 2.78 ns in the fast model with the fill. A device that needs more hold must take TDO
+the board: 2.77 ns at the fast corner in the table above. A device that needs more hold must take TDO
 on a falling edge or from a delayed TCK.
 
 Port loads
@@ -536,8 +530,8 @@ section Throughput). A DIF sequence of 150 blocks carries 27 video segments, so 
 
 Port A also pauses at each segment boundary, from the first byte of the fifth video block until a cycle
 after the segment's slot is committed, and whenever both input slots are full (Interface, section Where
-requests meet, Slots and FIFOs). In the sign-off bench the sustained workload took 2,078 core cycles an
-output segment, against 2,400.
+requests meet, Slots and FIFOs). In the sign-off bench of the closing run the sustained workload took
+2,240 core cycles an output segment, against 2,400.
 
 Port C content bound
 ~~~~~~~~~~~~~~~~~~~~
@@ -546,8 +540,8 @@ Port C carries each source chroma block twice, once for each output macroblock t
 load depends on the content. For the chip to hold 2,400 core cycles a segment, the format processor keeps
 each output segment to about 1,000 words, headers included, and sends them back to back while
 ``pc_ready`` is high. A denser segment is still converted exactly, at the rate of port C: the dense case of
-1,146 words takes 1,146 x 118 / 50 = 2,705 core cycles, and the sign-off bench (``test=dense``) measured
-2,705, or 5.39 times real time.
+1,146 words takes 1,146 x 118 / 50 = 2,705 core cycles, and the sign-off bench of the closing run
+(``test=dense``) measured 2,704, or 5.39 times real time.
 
 Port B with dense input
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -603,13 +597,14 @@ Scan
      - 0
      - Holds the unscanned TAP constant
 
-The chain list is ``build/views/dvt_chip_scan.txt`` (Views): the eight chains in shift order, traced on the
-hand-off netlist, with each element's clock and the setup above, and equal to the stitch's own list. The
-chains hold 923 or 924 flip-flops (7,388 in all) and 17 lockup latches, so one load takes 924 shift cycles,
-37 us at 25 MHz. Sign-off timed shift and capture at 40 ns with 10 ns tester budgets: setup +16.168 ns
-(slow), hold +0.059 ns (fast). The chain flush on the routed netlist shifts all eight chains (Test, section
-Gate-level simulations). No test patterns are generated here. While ``test_mode`` is high, ports A to D
-carry scan data and no transfers; after it, apply both datapath resets.
+The chain list is ``build/views/dvt_chip_scan.txt`` (``make views``): the eight chains in shift order, traced
+on the hand-off netlist, with each element's clock and the setup above, and equal to the stitch's own list. In
+the closing run the chains hold 765 or 766 flip-flops (6,123 in all) and a lockup latch wherever a chain
+changes clock tree, so one load takes 766 shift cycles, 31 us at 25 MHz. Sign-off timed shift and capture at
+40 ns with 10 ns tester budgets: setup +15.833 ns (slow), hold +0.075 ns (fast). The chain flush on the routed
+netlist shifts all eight chains (Test, section Gate-level simulations). No test patterns are generated here.
+While ``test_mode`` is high, ports A to D carry scan data and no transfers; after it, apply both datapath
+resets.
 
 Memory BIST
 ~~~~~~~~~~~
