@@ -694,16 +694,16 @@ spill) are reached by ``test=core_reset_points`` in the probes bench (``make ben
        state.
      - slot order test, outside the chip bench (``make slot-order``, slot 1 the older; ``make
        slot-order-bad``)
-   * - Port C resumed in the middle of a segment after a reset or the BIST hold
-     - The format processor must not send the rest of a segment that ``core_rst_n``, ``io_rst_n`` or the
-       BIST hold cut on port C. If it does, the chip takes those words and discards every one of them up to
+   * - Port C resumed in the middle of a segment after ``io_rst_n`` or the BIST hold
+     - The format processor must not send the rest of a segment that ``io_rst_n`` or the BIST hold cut on
+       port C. If it does, the chip takes those words and discards every one of them up to
        the next segment header, which opens a segment as usual. The discarded words produce nothing on port
        D and count nothing, except a word with a parity error, which counts one in bits 7:0 of ERR_COUNT.
        What port C carries does not change an offer on port D: once ``pd_valid`` is high after the hold,
        ``pd_valid``, ``pd_data`` and ``pd_sob`` stay unchanged until the byte is taken, unless ``io_rst_n``
        or a new BIST hold withdraws the offer (Handshakes).
      - ``test=bist_cut`` (three holds that cut port C in the middle of a segment, port D stalled; ``make
-       bench-rules``); ``test=core_reset`` and ``test=io_reset`` (a segment cut by each reset and resumed)
+       bench-rules``); ``test=io_reset`` (a segment cut by the reset and resumed)
    * - Reset taking effect at the io_clk edge of a transfer
      - The resets are asserted asynchronously, so a transfer at the io_clk edge nearest the assertion may or
        may not happen. One that happens belongs to the stream before the reset: on port A it is lost with
@@ -780,7 +780,9 @@ Test access port and BIST
        coefficient beyond position 63), and one for each reserved word outside a segment; words that port
        C discards after a reset or a parity error count nothing. Bits 31:24: one for each dropped video
        block and one for a packet with N above 38; a block that ends the open segment and is itself dropped
-       counts two. Bits 23:16: exactly one for each block of a decoded segment that has not ended when the
+       counts two. A dropped video block counts when its ID bytes are taken, so one that ``io_rst_n`` then
+       cuts may have counted, and counts again when it is sent again. Bits 23:16: exactly one for each
+       block of a decoded segment that has not ended when the
        segment's bits run out (Run/level words, the third row of the corrupt bits table). The event is
        counted as the decoder writes the block's EOB word, and the pass that leaves the block unended adds
        nothing. Every such block counts, with no limit for a segment, so a dropout segment whose AC bits
@@ -842,8 +844,8 @@ Test access port and BIST
    * - BIST_CTRL values 11 and 00; capture after a dropped update
      - 11 starts a run when none is in progress and stops a run in progress. 00 is sent and takes the
        handshake like any command, so the ten-cycle spacing applies, and does nothing in the core. The
-       capture shows the last command accepted into the handshake since ``jtag_trst_n`` (00 after a TAP
-       reset); a dropped update is not captured.
+       capture shows the last command accepted into the handshake since ``jtag_trst_n`` (00 after
+       ``jtag_trst_n``; Test-Logic-Reset reached with TMS keeps it); a dropped update is not captured.
      - ``test=iface``
    * - Two BIST_CTRL updates close together
      - Order free inside the window of Test access port, section Crossings to core_clk; defined outside
