@@ -41,11 +41,10 @@ STAGES := floorplan macros scan_swap pdn place_global scan_stitch place_detail
 
 all: pnr check-floorplan
 
-# what CI runs on every landing: the lock, the landing checks of the tree, the unit benches, the mutant kills,
-# the formal runs and the ECO scripts on a known change
+# what CI runs on every landing: the lock, the landing checks of the tree, the unit benches, the mutant kills
+# and the formal runs
 .PHONY: ci lock
-ci: lock ci-level bench-probes bench-probes-bad bench-probes-hold-mutant unit unit-bad mutant-kills formal formal-bad \
-    eco-patch-check
+ci: lock ci-level bench-probes bench-probes-bad bench-probes-hold-mutant unit unit-bad mutant-kills formal formal-bad
 
 lock:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock --out $(BUILD)/signoff/lock

@@ -39,3 +39,7 @@ they cannot read, and is part of ``make ci``.
 Release 1.2 was made this way on release 1.1's routed database (run record ``runs/eco_1_2.rst``). Release 1.1
 kept its changes as patches too, but was laid out again on release 1.0's floorplan (``runs/eco_1_1.rst``).
 Revision 2 is a new layout, and its tree holds release 1.2's RTL and bench changes as ordinary files.
+
+Release 2.2 is laid out again from synthesis and needs none of this stage, which stays in the tree outside
+make and CI. Its make include is ``eco/eco.mk``. It runs at commit ffa0110, whose Makefile reads that include
+from ``mk/`` and whose ``make ci`` runs ``make eco-patch-check``.

@@ -182,8 +182,9 @@ weaknesses in `runs/open.rst`.
 
 The test command is `make ci` (`.ci/run` calls it): the lock, the landing checks of the tree (model, bench,
 coverage and mutants, synthesis and placement, equivalence of the placed netlist, gate-level checks, the TAP
-sequences, the bench's rule checks), the unit benches, the mutant kills, the formal runs and the ECO scripts on a
-known change (`make eco-patch-check`). `make signoff` builds the chip from synthesis to the GDS and runs the
+sequences, the bench's rule checks), the unit benches, the mutant kills and the formal runs. The ECO stage of
+releases 1.1 and 1.2 (`eco/README.rst`) is not used by the present layout and stays in the tree outside make
+and CI; it runs at commit ffa0110. `make signoff` builds the chip from synthesis to the GDS and runs the
 project's own checks, the hand-off views and the whole sign-off (`signoff run signoff/dvt_chip.toml`);
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. They need the installed sign-off command `signoff`, the IHP
 SG13G2 kit at `$PDK_ROOT` and the OpenROAD flow's platform at `$FLOW_HOME`; `tools/README.rst` lists the
