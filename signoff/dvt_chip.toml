@@ -84,8 +84,8 @@ reason = "FIFO pointers in Gray code, one bit changes at a time"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_seg_in_xfer.filled", "u_core.u_seg_in_xfer.held", "u_core.u_seg_in_xfer.older", "u_core.u_seg_out_xfer.filled", "u_core.u_seg_out_xfer.held", "u_core.u_seg_out_xfer.older", "u_core.u_seg_in_xfer.done_kept", "u_core.u_seg_out_xfer.done"]
-reason = "segment slot hand-over flags, each held until the other side answers; the input slots send their kept release flags, which cover done"
+from = ["u_core.u_seg_in_xfer.filled", "u_core.u_seg_in_xfer.held", "u_core.u_seg_in_xfer.older", "u_core.u_seg_out_xfer.filled", "u_core.u_seg_out_xfer.held", "u_core.u_seg_out_xfer.older", "u_core.u_seg_in_xfer.done_kept", "u_core.u_seg_out_xfer.done_kept"]
+reason = "segment slot hand-over flags, each held until the other side answers; both hand-overs send their kept commit flags, which cover done"
 
 [[crossing]]
 scheme = "synchroniser"
