@@ -527,11 +527,44 @@ def errors(written):
     return encode_case("errors", [], written, values=values)
 
 
+def light(written):
+    """Segments of flat blocks alone, 86 words each."""
+    rng = random.Random(10)
+    words = []
+    for number in range(15):
+        mbs = []
+        for mb in range(5):
+            blocks = [flat(rng.randint(-200, 200), rng.choice([0, 1, 2])) for _ in range(8)]
+            mbs.append((rng.randint(9, 15), rng.randint(9, 15), 0, rng.randint(0, 1), blocks))
+        words += segment_words(number % 12, number, mbs)
+    return encode_case("light", words, written)
+
+
+def heavy(written):
+    """Segments of 700 to 900 words, short runs in every block."""
+    rng = random.Random(11)
+    words = []
+    for number in range(12):
+        while True:
+            mbs = []
+            for mb in range(5):
+                luma = [(rng.randint(-200, 200), 0, rng.choice([1, 2]),
+                         random_codes(rng, rng.randint(16, 26), 20, runs=(0, 0, 1))) for _ in range(4)]
+                chroma = [(rng.randint(-100, 100), 0, rng.choice([1, 2]),
+                           random_codes(rng, rng.randint(8, 16), 20, runs=(0, 0, 1))) for _ in range(4)]
+                mbs.append((rng.randint(8, 12), rng.randint(8, 12), 0, mb % 2, luma + chroma))
+            segment = segment_words(number % 12, number, mbs)
+            if 700 <= len(segment) <= 900:
+                break
+        words += segment
+    return encode_case("heavy", words, written)
+
+
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     written = []
     summary = {}
-    for case in (workload, dense, overflow, spill, nofit, mixed, class3, config, errors):
+    for case in (workload, dense, overflow, spill, nofit, mixed, class3, config, errors, light, heavy):
         summary[case.__name__] = case(written)
     for path in written:
         count = len(path.read_text().splitlines())
