@@ -643,8 +643,9 @@ spill) are reached by ``test=core_reset_points`` in the probes bench (``make ben
        encode pass has read its bank to the end and whose slot is not committed yet (the encoder placing
        its last spill words) is lost. At the pins at most two output segments are lost, the one being
        converted and the one being encoded, and every other one is sent once and whole.
-     - ``test=core_reset`` (port D stalled until port C is held off); ``test=core_reset_points`` (probes
-       bench, in the encoder's spill)
+     - ``test=core_reset`` (port D stalled until port C is held off, once with the next segment header
+       waiting, at most one segment lost; heavy traffic 200 ns before a segment is due on port D, at most
+       two); ``test=core_reset_points`` (probes bench, in the encoder's spill)
    * - ``core_rst_n`` while port D sends a segment, or with output slots committed
      - Port D and the committed output slots are not touched: the segment being sent is completed, and a
        committed slot is sent whole after it, in the order of their commits.
@@ -675,7 +676,8 @@ spill) are reached by ``test=core_reset_points`` in the probes bench (``make ben
        first writes an abort word into FIFO C, and the expansion drops the cut segment on it and counts
        nothing. A segment whose last word was taken two io_clk cycles or more before ``io_rst_n`` falls is
        encoded and sent on port D. One whose last word was taken later is the segment cut.
-     - ``test=io_reset`` (a segment cut on port C and resumed)
+     - ``test=io_reset`` (a segment cut on port C and resumed; resets 2.5, 3.5 and 8.5 io_clk cycles after a
+       segment's last word taken with FIFO C nearly full)
    * - ``io_rst_n`` with output segments in the core
      - The core is not reset. The segments being converted and encoded are committed as usual, also while
        ``io_rst_n`` is low, and port D sends them after the reset.
@@ -686,7 +688,9 @@ spill) are reached by ``test=core_reset_points`` in the probes bench (``make ben
        byte has moved is cut and is not sent again: its slot returns to the encoder, and port D's next byte
        is byte 0, with ``pd_sob`` high, of the next committed slot. A receiver counts a cut only by the
        bytes that it took. A committed slot that port D had not taken is kept and sent whole.
-     - ``test=io_reset`` (while port D sends)
+     - ``test=io_reset`` (while port D sends; resets of 5 and 60 ns while byte 0 is offered, resets 0, 1 and
+       2 io_clk cycles after byte 0 moved, and a sweep from 0.4 to 7.4 io_clk cycles before byte 0 is due on
+       an idle port D)
    * - ``io_rst_n`` while both output slots are committed
      - Port D takes the older first: when the reset ends with both output slots committed, port D sends the
        segment committed first, then the other, so the order of the segment headers on port C holds. An

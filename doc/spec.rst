@@ -262,3 +262,12 @@ segment arrives.
        port C with words before the first header, a parity error, a
        reserved word, a coefficient beyond position 63, a segment cut by the
        next header and an abort word; four segments survive
+   * - light
+     - ``light_pc.hex`` (1,290), ``light_pd_expected.hex`` (5,775)
+     - fifteen output segments of flat blocks, 86 words each, for port C
+       traffic that leaves a segment's last word at a nearly full FIFO C
+       and for paced port D segments
+   * - heavy
+     - ``heavy_pc.hex`` (9,019), ``heavy_pd_expected.hex`` (4,620)
+     - twelve output segments of 727 to 774 words with short runs in every
+       block, whose spill and conversion meet a core reset
