@@ -1,7 +1,7 @@
 Open items and known weaknesses
 ===============================
 
-These hold for revision 2.1 unless a line says otherwise. Each names the record or chapter with the detail.
+These hold for release 2.2 unless a line says otherwise. Each names the record or chapter with the detail.
 
 Open in sign-off
 ----------------
@@ -58,11 +58,32 @@ Weaknesses
   before its first offer, a last port C word in the three-word queue), the scoreboard lets that one segment
   go, and otherwise requires it. After a core reset it lets go any two output segments whose headers port C
   took and that had not started on port D, which is the pin-level rule; which two are the ones being
-  converted and encoded is not seen (run record Reset and configuration bench).
+  converted and encoded is not seen (run record Reset and configuration bench). The resets of these runs
+  keep release 2.1's allowances, which release 2.2 no longer needs on port D and port C, and the first core
+  reset with port D stalled still lets two segments go; only the runs added at the end of ``test=core_reset``
+  and ``test=io_reset`` hold release 2.2's rules (at most one segment with both output slots held, none for a
+  port D segment of which no byte moved, none for a port C segment whose last word came two io_clk cycles or
+  more before the reset).
+* The new reset runs place some resets from measured periods (the heavy traffic's next segment on port D,
+  the idle port D's due times), so a change of the core's timing can move them off the point they aim at;
+  their checks still hold the rules wherever the resets land. The sweep before byte 0 uses light segments,
+  whose timing varies by about three io_clk cycles, and the pins do not show which of its resets met a slot
+  that port D had already taken. With the mended port C a segment's last word never waits in port C's
+  queue, so ``test=io_reset`` checks the port C rule at its offsets but cannot show the wait that release 2.1
+  had.
+* That each word port C takes goes into FIFO C at the second io_clk edge after it is read from
+  ``port_c_rx`` and ``async_fifo`` (``pc_ready`` needs room for four words before the edge that decides it);
+  no assertion holds it.
+* A bench run that fails prints ``BENCH FAIL`` and still exits 0 in both simulators, since the fail routine
+  ends the run with ``$finish``; every make target and sign-off judge the runs by their ``BENCH`` lines.
+* Both slot hand-overs are now of the redo kind, so ``slot_xfer`` without ``REDO_AFTER_CONSUMER_RESET`` is
+  used only by unit benches (``slot_xfer_held`` among the mutant kills).
 * The datapath resets are asserted asynchronously, and the registers that a reset of one domain alone keeps
   (FIFO pointers, slot flags, the coefficient store's bank flags) take their next value from logic that the
   assertion clears. At the clock edge nearest the assertion such a register can go metastable. Neither the
-  benches nor the timing checks see this; the reset's assertion is not timed against those registers.
+  benches nor the timing checks see this; the reset's assertion is not timed against those registers. Port
+  D's commit flag is one of them: an ``io_rst_n`` that meets the edge at which byte 0 moves may leave the
+  receiver and the chip disagreeing on whether it moved.
 * Two resets that overlap by less than 5 ns are outside the specification and were not run: the crossing
   reset then may reach one side only.
 * The refit unit bench clears the coefficient store's bank flags with its own core reset, so the banks that
