@@ -90,7 +90,7 @@ BENCH_PROBES_BAD := \
   capture_age:bad_capture_age:which.no.core_clk.edge.of.the.12.TCK.before.it.held \
   decoder_count:bad_decoder_io:after.a.dropout.segment.decoded.under.io_rst_n \
   core_reset_points:bad_points:abort.words.after.a.core.reset.in.decoder.pass.1 \
-  core_reset_points:bad_reset_window:losses.allowed
+  core_reset:bad_reset_window:losses.allowed
 
 .PHONY: bench-probes bench-probes-bad
 
