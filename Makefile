@@ -450,11 +450,13 @@ OWN_FINAL := scan-flush-routed xcheck-routed gls-bist gls-bist-bad layout-metric
   tap tap-bad svf-player-bad pins pins-bad views-files integration-timing integration-timing-bad
 SIGNOFF_OUT ?= $(BUILD)/signoff/dvt_chip
 SIGNOFF_FLAGS ?=
+# fifteen fault builds side by side outgrow 48 GB
+SIGNOFF_JOBS ?= 8
 
 .PHONY: signoff scan-flush-routed xcheck-routed check-floorplan-routed
 signoff: gds
 	$(MAKE) -k $(OWN_FINAL); own=$$?; \
-	  $(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); verdict=$$?; \
+	  $(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); verdict=$$?; \
 	  $(MAKE) -k fill-margin worst-paths views-check views-bad; margin=$$?; \
 	  echo "signoff: own scripts exit $$own, sign-off exit $$verdict, fill margin, worst paths and views exit $$margin"; \
 	  test $$own -eq 0 -a $$verdict -eq 0 -a $$margin -eq 0

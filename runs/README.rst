@@ -178,6 +178,25 @@ capacity. Area is the standard cells and macros over the core.
      - 0 markers with the main, extra and density rules (4,028 s); LVS 27 of 27
      - 41,490 cells synthesized, 50,465 placed, 55.1%
      - SIGNOFF OPEN, 30 passed, only ``routing:top_layer`` open; run record Release 2.1 closing run
+   * - 7c7d39d (release 2.2, trial)
+     - ``make signoff`` from a clean checkout, stopped in its faults check to free memory
+     - +0.815 at global route
+     - 0
+     - +0.092 at global route (fast)
+     - not read
+     - 0 markers with the main, extra and density rules (7,656 s beside other runs)
+     - 41,135 cells synthesized, 55.1%
+     - crossings FAIL (the output hand-over's kept commit flags unlisted, mended by c3838da and then 23 of 23
+       on that layout); every other check up to faults passed; run record Release 2.2 closing run
+   * - cbcaef4 (release 2.2)
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout
+     - not read (sign-off killed for want of memory)
+     - 0
+     - not read
+     - not read
+     - not finished
+     - 41,135 cells synthesized, 55.1%
+     - no verdict: own checks exit 0, sign-off killed twice for want of memory (the second time in faults); run record Release 2.2 closing run
 
 Placed slack per mode at commit d7e78fb (``make report-modes``, ideal clocks, slow corner):
 

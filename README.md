@@ -62,6 +62,46 @@ routed database. The tree now holds one design, revision 2, whose RTL and bench 
 folded in as ordinary files. Revision 2 is laid out anew, and the ECO scripts stay as the flow's ECO stage for a
 later change (`eco/README.rst`).
 
+## Release 2.2
+
+Release 2.2 mends three losses of an output segment at a reset of one domain alone. Each lost a whole segment
+that the Interface chapter keeps, with nothing at the pins to mark it, so the format processor's pairing of port
+C and port D segments by their order slipped from then on. It keeps revision 2's frozen outline (die 4,205.00 x
+1,541.36 um, the same core height, pads, pin order and macro strips) and is laid out anew from synthesis.
+
+- Core reset: the expansion takes a segment header out of FIFO C only when it can start filling that segment, so
+  the segment behind the one that completes waits whole in FIFO C and is converted after the reset. A core reset
+  loses at most the segment being converted and the one being encoded, and one with both output slots held
+  (`rl_expand`). The header now waits two more core_clk cycles a segment: the sustained workload takes 2,242
+  core cycles a segment against 2,240, within the 2,400 of the specification.
+- io reset on port D: port D commits an output slot to the pins when byte 0 moves, and the slot stays the
+  encoder's until then. A segment of which no byte has moved when `io_rst_n` falls is sent whole after the
+  reset, also when its byte 0 was offered; one of which a byte has moved is cut and never sent again
+  (`slot_xfer`, `port_d_tx`).
+- io reset on port C: `pc_ready` is high only while FIFO C has room for four words, so no word that port C takes
+  waits in its queue, and a segment whose last word was taken two io_clk cycles or more before `io_rst_n` falls
+  is sent on port D (`port_c_rx`, `async_fifo`).
+- `test=core_reset` ends with two core resets (both output slots held with the next segment header waiting, at
+  most one segment lost; heavy traffic 200 ns before a segment is due on port D, at most two), and
+  `test=io_reset` with resets while port D offers byte 0, 0 to 2 io_clk cycles after byte 0 moved, a sweep
+  before byte 0 on an idle port D, and 2.5 to 8.5 io_clk cycles after a port C segment's last word. Each part
+  fails on release 2.1's RTL. Three new faults restore release 2.1's rules (`expand_header_core_reset`,
+  `port_d_offer_io_reset`, `port_c_queue_io_reset`), and the chip bench catches each. The sign-off bench keeps
+  its twelve runs, the most that sign-off takes.
+- The Interface rows on resets, Clocks, resets and modes, the Integration notes' reset table and Architecture
+  state the mended outcomes. The Integration notes give revision 2's outline and this release's closing run.
+- The ECO stage of releases 1.1 and 1.2 is outside make and CI (Building).
+
+Release 2.2 is not declared yet: its closing run did not finish. `make signoff SIGNOFF_FLAGS=--record` from a
+clean checkout of cbcaef4 built the layout and passed the project's own checks, and its sign-off was killed
+twice for want of memory, the second time in the faults check, whose fifteen simulator builds ran side by
+side. The trial run of 7c7d39d, whose routed layout is the same (its timing models have the same sha256),
+passed every sign-off check up to faults but crossings, with DRC clean with the main, extra and density rules,
+LVS 27 of 27, bench 17 of 17 and `routing:top_layer` open as before; crossings failed on the output hand-over's
+kept commit flags, which c3838da lists (23 of 23 on that layout). `make signoff` now passes `-j 8` to sign-off
+(`SIGNOFF_JOBS`) to keep the faults check within the machine's memory. The targets table gives release 2.1's
+closing run until release 2.2's finishes (run record `runs/signoff_2_2.rst`).
+
 ## Release 2.1
 
 Release 2.1 is a functional release on revision 2's frozen outline: die 4,205.00 x 1,541.36 um, the same core
@@ -166,10 +206,11 @@ record `runs/signoff_2_0.rst`). Revision 2 is therefore not signed off.
 
 ## Open
 
-`routing:top_layer` and `parasitics:fill` ('tool:' rows, tried again on release 2.1's closing layout; the chip is
-not signed off, and the release run fails on the first); the cell count (41,490 against about 31,000); the reset
+`routing:top_layer` and `parasitics:fill` ('tool:' rows, tried again on release 2.2's closing layout; the chip is
+not signed off, and the release run fails on the first); the cell count (41,135 against about 31,000); the reset
 runs' judgement from the pins, which cannot tell which two output segments a core reset loses
-(`runs/reset_bench.rst`); the rules that only the probes or `make bench-rules` hold (the 12-TCK capture age,
+(`runs/reset_bench.rst`), and the older reset runs' allowances, which still follow release 2.1's rules while the
+runs added in release 2.2 hold the new ones; the rules that only the probes or `make bench-rules` hold (the 12-TCK capture age,
 macro word ownership, `test_mode` at the ports, the 5 ns `core_rst_n` pulse); the probes' macro word check of
 `u_fifo_c` and the formal run `seg_out_read_enable`, listed misses; sign-off's count of mutant draw 3 in control
 logic on revision 2 (65%), whose survivors are answered outside the chip bench (`runs/mutants.rst`); the
