@@ -86,10 +86,12 @@ C and port D segments by their order slipped from then on. It keeps revision 2's
   `test=io_reset` with resets while port D offers byte 0, 0 to 2 io_clk cycles after byte 0 moved, a sweep
   before byte 0 on an idle port D, and 2.5 to 8.5 io_clk cycles after a port C segment's last word. Each part
   fails on release 2.1's RTL. Three new faults restore release 2.1's rules (`expand_header_core_reset`,
-  `port_d_offer_io_reset`, `port_c_queue_io_reset`), and the chip bench catches each. The sign-off bench keeps
-  its twelve runs, the most that sign-off takes.
+  `port_d_offer_io_reset`, `port_c_queue_io_reset`); `test=core_reset` or `test=io_reset` fails on each in the
+  simulator, and sign-off's faults check has not yet finished on them. The sign-off bench keeps its twelve runs,
+  the most that sign-off takes.
 - The Interface rows on resets, Clocks, resets and modes, the Integration notes' reset table and Architecture
-  state the mended outcomes. The Integration notes give revision 2's outline and this release's closing run.
+  state the mended outcomes. The Integration notes give revision 2's outline, release 2.1's closing-run figures
+  and the port timing of release 2.2's layout.
 - The ECO stage of releases 1.1 and 1.2 is outside make and CI (Building).
 
 Release 2.2 is not declared yet: its closing run did not finish. `make signoff SIGNOFF_FLAGS=--record` from a
