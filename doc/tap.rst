@@ -137,10 +137,10 @@ Crossings to core_clk
 ---------------------
 
 The status registers live on core_clk and are copied into the port by a free-running four-phase
-handshake, so the value captured in Capture-DR is at most about eight TCK cycles old. A BIST command is
-carried by a second four-phase handshake that takes about five TCK cycles. A BIST_CTRL update that arrives
-while the previous command is still in flight is dropped, so two updates must be at least ten TCK cycles
-apart. Both handshakes need core_clk to run.
+handshake, so the value captured in Capture-DR is at most 12 TCK cycles old (Interface, Where requests
+meet). A BIST command is carried by a second four-phase handshake that takes about five TCK cycles. A
+BIST_CTRL update that arrives while the previous command is still in flight is dropped, so two updates must
+be at least ten TCK cycles apart. Both handshakes need core_clk to run.
 
 Memory BIST
 -----------

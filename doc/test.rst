@@ -260,7 +260,7 @@ resets and modes).
        errors, 31:24 port A errors.
 
 The status registers are copied into the TAP by a free-running handshake, so a value captured in
-Capture-DR is a few TCK cycles old.
+Capture-DR is at most 12 TCK cycles old (Interface, Where requests meet).
 
 .. list-table:: BIST sequence
    :header-rows: 1
