@@ -29,7 +29,7 @@ the placement.
        columns from east to west, serpentine.
    * - Balance
      - Chain lengths differ by at most one flip-flop, which is within 1% for any chain of 100 flip-flops
-       or more. In release 2.1's closing run 6,123 scan flip-flops give chains of 765 and 766.
+       or more. In release 2.2's closing run 6,123 scan flip-flops give chains of 765 and 766.
    * - Clock trees
      - A flip-flop's tree is the set of clocks that reach its clock pin: core_clk, io_clk, or both for the
        pin registers behind ``clk_mux``. In each band the largest tree runs through the middle of the
@@ -294,7 +294,7 @@ flags a macro whose simulation model has been corrupted, in that macro's fail bi
    * - Simulation
      - State
    * - Chain flush through all eight chains (``make scan-flush``, ``scan-flush-routed``)
-     - Passes on the placed netlist and on the routed netlist (``build/route/route.v``; in release 2.1's
+     - Passes on the placed netlist and on the routed netlist (``build/route/route.v``; in release 2.2's
        closing run chains of 765 and 766 flops, both domain resets held high and the four memory clock muxes
        passing io_clk through 1,556 shifts). Fails on a copy of the placed netlist with one link of chain 3 cut
        (``make scan-flush-bad``).

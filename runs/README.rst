@@ -188,15 +188,27 @@ capacity. Area is the standard cells and macros over the core.
      - 41,135 cells synthesized, 55.1%
      - crossings FAIL (the output hand-over's kept commit flags unlisted, mended by c3838da and then 23 of 23
        on that layout); every other check up to faults passed; run record Release 2.2 closing run
-   * - cbcaef4 (release 2.2)
+   * - cbcaef4 (release 2.2, first closing run)
      - ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout
      - not read (sign-off killed for want of memory)
      - 0
      - not read
      - not read
      - not finished
-     - 41,135 cells synthesized, 55.1%
-     - no verdict: own checks exit 0, sign-off killed twice for want of memory (the second time in faults); run record Release 2.2 closing run
+     - 41,135 cells synthesized (synthesis's count), 55.1%
+     - no verdict: own checks exit 0, sign-off killed twice for want of memory (the second time in faults); its
+       layout serves the run of 2d1ec3e; run record Release 2.2 closing run
+   * - 2d1ec3e (release 2.2)
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout, on the layout stages of the cbcaef4 run
+       (equal inputs, none redone), sign-off ``-j 8``
+     - +0.707 (sign-off, slow, func, mbist, jtag)
+     - 0
+     - +0.069 (sign-off, fast); +0.150 slow
+     - not read
+     - 0 markers with the main, extra and density rules (7,598 s); LVS 27 of 27
+     - 41,108 cells synthesized, 50,256 placed, 55.1%
+     - SIGNOFF OPEN, 30 passed, only ``routing:top_layer`` open, faults 15 of 15; run record Release 2.2
+       closing run
 
 Placed slack per mode at commit d7e78fb (``make report-modes``, ideal clocks, slow corner):
 

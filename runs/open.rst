@@ -21,7 +21,7 @@ Open in sign-off
        closing layout (clean checkout of d3b167d, ``--only routing,parasitics``): it fails on the same 70 ports.
        Tried again in release 2.1's closing run (clean checkout of e4cba74): the same 70 ports, and no signal
        wire above Metal5 (``make check-floorplan-routed``). Tried again in release 2.2's closing run (clean
-       checkout of cbcaef4): in the trial run of 7c7d39d on the same layout, the same 70 ports (the closing run's sign-off did not finish). The chip is not signed off while this row is open.
+       checkout of 2d1ec3e): the same 70 ports. The chip is not signed off while this row is open.
    * - ``parasitics:fill`` (tool)
      - Sign-off's extraction leaves out the metal fill of the DEF it reads. ``make fill-timing`` times every
        mode at both corners with the fill grounded in the layout tool's extraction, and ``make fill-margin``
@@ -35,8 +35,8 @@ Open in sign-off
        their date lines, those of the same DEF with its FILLS section cut out. Tried again on release 2.1's closing
        layout (clean checkout of e4cba74, 596,857 fill boxes): the three SPEFs of its closing run equal, but for
        their date lines, those of ``--only parasitics`` on the same DEF with its FILLS section cut out, so the
-       row stands for the same fault. Tried again on release 2.2's closing layout (clean checkout of cbcaef4):
-       the three SPEFs of its closing run equal, but for their date lines, those of ``--only parasitics`` on the
+       row stands for the same fault. Tried again on release 2.2's closing layout (clean checkout of cbcaef4,
+       whose layout release 2.2's closing run of 2d1ec3e took unchanged): the three SPEFs of its parasitics check equal, but for their date lines, those of ``--only parasitics`` on the
        same DEF with its FILLS section (595,670 rectangles) cut out.
 
 Weaknesses
@@ -52,8 +52,8 @@ Weaknesses
   chip bench's corrupt segments do not reach the case; the unit runs ``decode_vld_unended_inside`` and
   ``decode_vld_unended_random`` do (Mutants, section Decoder fault on corrupt segments). For those releases
   it is read from their RTL and not run.
-* The cell count misses the plan of about 31,000: release 2.2 synthesizes to 41,135 cells, release 2.1 to
-  41,490, revision 2 to
+* The cell count misses the plan of about 31,000: release 2.2 synthesizes to 41,108 cells (sign-off's count; synthesis
+  counts 41,135), release 2.1 to 41,490, revision 2 to
   40,307 against release 1.2's 48,784 (run record Release 2.0 area and power, Architecture, section Size). The eight multipliers of
   the converter, the decoder's block table and the encoder's stream and spill arithmetic hold most of the
   rest.

@@ -1,21 +1,21 @@
 name,figure,value
-dvt_chip,bench_cycles_per_segment,2240
+dvt_chip,bench_cycles_per_segment,2242
 dvt_chip,bench_dense_cycles_per_segment,2704
-dvt_chip,bench_steady_end_ns,474663
-dvt_chip,bench_steady_start_ns,113943
-dvt_chip,cell_area_um2,833492
+dvt_chip,bench_steady_end_ns,475043
+dvt_chip,bench_steady_start_ns,114003
+dvt_chip,cell_area_um2,832737
 dvt_chip,core_area_um2,2.76333e+06
 dvt_chip,die_area_um2,6.48142e+06
-dvt_chip,excepted_endpoints,2204
+dvt_chip,excepted_endpoints,2146
 dvt_chip,exceptions,28
-dvt_chip,hold_slack_ns,0.075018
+dvt_chip,hold_slack_ns,0.069428
 dvt_chip,max_delays_ns,48.474
 dvt_chip,period_ns,8.474
-dvt_chip,power_mw,54.5651
-dvt_chip,setup_slack_ns,0.647165
-dvt_chip,synth_cells,41490
-dvt_chip,timed_endpoints,100923
-dvt_chip,wire_length_um,2.45397e+06
+dvt_chip,power_mw,54.0925
+dvt_chip,setup_slack_ns,0.707286
+dvt_chip,synth_cells,41108
+dvt_chip,timed_endpoints,100888
+dvt_chip,wire_length_um,2.4362e+06
 dvt_chip-eco,bench_cycles_per_segment,2078
 dvt_chip-eco,bench_dense_cycles_per_segment,2704
 dvt_chip-eco,bench_steady_end_ns,441003

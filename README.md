@@ -8,37 +8,37 @@ D sends the repacked 77-byte blocks. The specification is in `doc/` (start at `d
 
 ![routed layout](doc/layout.png)
 
-The routed layout of release 2.1 (`make picture` on the layout of the closing run of commit e4cba74): pad ring,
+The routed layout of release 2.2 (`make picture` on the layout of its closing run, commit 2d1ec3e): pad ring,
 the two macro strips, the cells and the signal wires, with the supply nets and the fill hidden.
 
 ## Targets and measured results
 
-Release 2.1. Unless a row says otherwise, figures come from the closing run, `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of commit e4cba74 (run record `runs/signoff_2_1.rst`). Release
-2.0's figures (commit e5b2366) are given for comparison.
+Release 2.2. Unless a row says otherwise, figures come from its closing run, `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of commit 2d1ec3e (run record `runs/signoff_2_2.rst`). Release
+2.1's figures (commit e4cba74) are given for comparison.
 
-| Target (specification) | Limit | Release 2.1 | Release 2.0 | Run |
+| Target (specification) | Limit | Release 2.2 | Release 2.1 | Run |
 |---|---|---|---|---|
-| Output segment rate, sustained workload | at most 2,400 core cycles | 2,240 | 2,240 | sign-off bench |
+| Output segment rate, sustained workload | at most 2,400 core cycles | 2,242 | 2,240 | sign-off bench |
 | Dense output segment (port C bound) | reported only | 2,704 | 2,704 | sign-off bench |
-| Setup, every mode, slow corner | met | +0.647 ns (func, mbist, jtag); +15.833 ns (shift, capture) | +0.460 ns | sign-off |
-| Hold, every mode, fast corner | met | +0.075 ns; +0.109 ns at the slow corner | +0.033 ns | sign-off |
-| Slack with the metal fill grounded | met | met: setup keeps +0.550 ns at the slow corner after the grounded fill's loss of 0.097 ns; the grounded fill costs hold nothing (+0.075 ns at the fast corner) | met | make fill-timing, fill-margin |
+| Setup, every mode, slow corner | met | +0.707 ns (func, mbist, jtag); +15.947 ns (shift, capture) | +0.647 ns; +15.833 ns | sign-off |
+| Hold, every mode, fast corner | met | +0.069 ns; +0.150 ns at the slow corner | +0.075 ns; +0.109 ns | sign-off |
+| Slack with the metal fill grounded | met | met: setup keeps +0.633 ns at the slow corner after the grounded fill's loss of 0.074 ns; hold keeps +0.045 ns at the fast corner after a loss of 0.024 ns | met | make fill-timing, fill-margin |
 | Port budgets at the pins | met | met (sdc 49 of 49) | met | sign-off |
-| Clock-domain crossings | every crossing listed and built | 23 of 23 | 22 of 22 | sign-off |
-| Cells | about 31,000 planned | **missed**: 41,490 synthesized; 50,465 placed | 40,307; 49,645 | sign-off |
-| Utilization | 52% | 55.1% | 54.7% | make layout-metrics |
+| Clock-domain crossings | every crossing listed and built | 23 of 23 | 23 of 23 | sign-off |
+| Cells | about 31,000 planned | **missed**: 41,108 synthesized; 50,256 placed | 41,490; 50,465 | sign-off |
+| Utilization | 52% | 55.1% | 55.1% | make layout-metrics |
 | Die | limit 6,481,500 um2 | 4,205.00 x 1,541.36 um, 6,481,419 um2 | the same | sign-off goals |
-| Hold buffers, chain balance, macro clock lead | 8%, 1%, derived range | 0.54% (403 cells); eight chains of 765 to 766, 0.13%; every macro clock pin inside | 0.58%; 757 to 758 | make layout-metrics |
+| Hold buffers, chain balance, macro clock lead | 8%, 1%, derived range | 0.51% (396 cells); eight chains of 765 to 766, 0.13%; every macro clock pin inside | 0.54%; 765 to 766 | make layout-metrics |
 | Router violations, antenna | none | 0 violations; none | none | sign-off |
-| Static IR drop | 1.6% | VDD 0.127% (1.52 mV), VSS 0.131% (1.57 mV) | VDD 0.350% (4.20 mV), VSS 0.249% (2.99 mV) | sign-off |
-| Power, sustained workload | reported | 54.57 mW | 54.07 mW | sign-off |
-| DRC (main, extra and density rules) | clean | clean: 0 markers (4,028 s) | clean | sign-off |
+| Static IR drop | 1.6% | VDD 0.129% (1.55 mV), VSS 0.128% (1.53 mV) | VDD 0.127%, VSS 0.131% | sign-off |
+| Power, sustained workload | reported | 54.09 mW | 54.57 mW | sign-off |
+| DRC (main, extra and density rules) | clean | clean: 0 markers (7,598 s) | clean | sign-off |
 | LVS | clean | clean, 27 of 27 | clean | sign-off |
-| Coverage | 90% of lines and branches | 98.8% of lines, 96.7% of branches | 98.9%, 96.8% | sign-off |
-| Mutants caught | 85% and 70% | 96.7% (29 of 30), 100% (20 of 20); other draws in `runs/mutants.rst` | 93%, 100% | sign-off |
+| Coverage | 90% of lines and branches | 98.8% of lines, 96.7% of branches | 98.8%, 96.7% | sign-off |
+| Mutants caught | 85% and 70% | 96.7% (29 of 30), 100% (20 of 20); other draws in `runs/mutants.rst` | 96.7%, 100% | sign-off |
 | Gate-level BIST, chain flush | pass, flags a bad macro | BIST 0x0006 on good models; each corrupted macro and each stuck write-mask bit flagged (0x0022, 0x1002); eight chains shift | pass | make gls-bist, scan-flush-routed |
-| Sign-off faults | caught | 12 of 12 | 4 of 4 | sign-off |
+| Sign-off faults | caught | 15 of 15 | 12 of 12 | sign-off |
 | Multiply-accumulate units | 8 | 8 | 8 | design |
 
 ## Releases
@@ -87,22 +87,34 @@ C and port D segments by their order slipped from then on. It keeps revision 2's
   before byte 0 on an idle port D, and 2.5 to 8.5 io_clk cycles after a port C segment's last word. Each part
   fails on release 2.1's RTL. Three new faults restore release 2.1's rules (`expand_header_core_reset`,
   `port_d_offer_io_reset`, `port_c_queue_io_reset`); `test=core_reset` or `test=io_reset` fails on each in the
-  simulator, and sign-off's faults check has not yet finished on them. The sign-off bench keeps its twelve runs,
-  the most that sign-off takes.
+  simulator and in sign-off's faults check (15 of 15). The sign-off bench keeps its twelve runs, the most that
+  sign-off takes.
 - The Interface rows on resets, Clocks, resets and modes, the Integration notes' reset table and Architecture
-  state the mended outcomes. The Integration notes give revision 2's outline, release 2.1's closing-run figures
-  and the port timing of release 2.2's layout.
+  state the mended outcomes. The Integration notes give revision 2's outline and the figures of release 2.2's
+  closing run.
 - The ECO stage of releases 1.1 and 1.2 is outside make and CI (Building).
 
-Release 2.2 is not declared yet: its closing run did not finish. `make signoff SIGNOFF_FLAGS=--record` from a
-clean checkout of cbcaef4 built the layout and passed the project's own checks, and its sign-off was killed
-twice for want of memory, the second time in the faults check, whose fifteen simulator builds ran side by
-side. The trial run of 7c7d39d, whose routed layout is the same (its timing models have the same sha256),
-passed every sign-off check up to faults but crossings, with DRC clean with the main, extra and density rules,
-LVS 27 of 27, bench 17 of 17 and `routing:top_layer` open as before; crossings failed on the output hand-over's
-kept commit flags, which c3838da lists (23 of 23 on that layout). `make signoff` now passes `-j 8` to sign-off
-(`SIGNOFF_JOBS`) to keep the faults check within the machine's memory. The targets table gives release 2.1's
-closing run until release 2.2's finishes (run record `runs/signoff_2_2.rst`).
+The closing run, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of 2d1ec3e, ended **SIGNOFF OPEN**:
+30 checks passed, crossings 23 of 23, faults 15 of 15, DRC clean with the main, extra and density rules
+(7,598 s) and LVS 27 of 27 among them, and only `routing:top_layer` is open on its 'tool:' row. The project's own
+checks, the fill margin, the worst paths and the views passed (exit 0), the views' timing models matching flat
+timing within 20 ps at each corner. The run took its layout stages from the build folder of an earlier
+`make signoff` from a clean checkout of cbcaef4, whose design, flow and constraints are those of 2d1ec3e: make
+compares each stage's inputs by content and redid none of them (run record `runs/signoff_2_2.rst`, which also
+says why that earlier run has no verdict of its own). Against release 2.1:
+
+| Figure | Release 2.1 | Release 2.2 |
+|---|---|---|
+| Setup slack, slow corner | +0.647 ns | +0.707 ns |
+| Hold slack, fast corner | +0.075 ns | +0.069 ns |
+| Cells, synthesized; placed | 41,490; 50,465 | 41,108; 50,256 |
+| Utilization | 55.1% | 55.1% |
+| Output segment, sustained workload | 2,240 core cycles | 2,242 core cycles |
+| Power, workload | 54.57 mW | 54.09 mW |
+| Static IR drop, VDD | 0.127% (1.52 mV) | 0.129% (1.55 mV) |
+| Static IR drop, VSS | 0.131% (1.57 mV) | 0.128% (1.53 mV) |
+
+RELEASE_RUN_TBD
 
 ## Release 2.1
 
@@ -209,7 +221,7 @@ record `runs/signoff_2_0.rst`). Revision 2 is therefore not signed off.
 ## Open
 
 `routing:top_layer` and `parasitics:fill` ('tool:' rows, tried again on release 2.2's closing layout; the chip is
-not signed off, and the release run fails on the first); the cell count (41,135 against about 31,000); the reset
+not signed off, and the release run fails on the first); the cell count (41,108 in sign-off's count against about 31,000); the reset
 runs' judgement from the pins, which cannot tell which two output segments a core reset loses
 (`runs/reset_bench.rst`), and the older reset runs' allowances, which still follow release 2.1's rules while the
 runs added in release 2.2 hold the new ones; the rules that only the probes or `make bench-rules` hold (the 12-TCK capture age,
