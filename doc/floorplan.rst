@@ -66,7 +66,7 @@ then written into ``CORE_HEIGHT``, so that later netlists keep the die. For revi
    * - Core
      - Die
      - Die area
-   * - 3,464.64 x 801.36 um (212 rows)
+   * - 3,464.64 x 801.36 um (room for 212 rows; the row grid places 211, 797.58 um)
      - 4,205.00 x 1,541.36 um
      - 6,481,419 um2, 7.5% less than release 1.2's 7,005,951 um2
 

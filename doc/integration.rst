@@ -51,8 +51,8 @@ Die, seal ring and bond pads
      - 4,205.00 x 1,541.36 um (6,481,419 um2)
      - Closing run (sign-off's goals)
    * - Core
-     - 3,464.64 x 801.36 um (212 rows)
-     - Closing run (the frozen outline of Floorplan and power, section Core height)
+     - 3,464.64 x 801.36 um; its 211 rows of 3.78 um fill 797.58 um of that height (2,763,328 um2)
+     - Closing run (floorplan stage; sign-off's core figures, which count the rows)
    * - Bond pads
      - 90, 70 x 70 um on TopMetal2 (the kit's ``bondpad_70x70``), one in front of each pad cell, centres
        105.0 um from the die edge (105.36 um on the north edge)
