@@ -135,8 +135,33 @@ corner's delivered model against the layout tool's flat timing of the filled par
 (sha256 as in the Integration notes); the port timing table that ``make integration-timing`` prints from them
 equals the one in the notes.
 
-The flow's routed timing was not compared with sign-off's in this run (``make route-stages``, as release 2.1's
-record did).
+The flow's routed timing (``make route-stages`` in the same clone after the run, on the layout tool's
+extraction as sign-off extracts) agrees with sign-off within 1 ps in every mode:
+
+.. list-table:: Worst slack (ns), flow's routed timing against sign-off
+   :header-rows: 1
+
+   * - Mode, corner
+     - Flow setup, hold
+     - Sign-off setup, hold
+   * - func and jtag, slow
+     - +0.707, +0.150
+     - +0.707, +0.150
+   * - func and jtag, fast
+     - +4.805, +0.070
+     - +4.805, +0.069
+   * - mbist, slow
+     - +0.707, +0.264
+     - +0.707, +0.264
+   * - mbist, fast
+     - +2.126, +0.070
+     - +2.126, +0.069
+   * - shift and capture, slow
+     - +15.947, +0.150
+     - +15.947, +0.150
+   * - shift and capture, fast
+     - +17.397, +0.070
+     - +17.397, +0.069
 
 Placement
 ---------
