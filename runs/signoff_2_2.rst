@@ -204,4 +204,9 @@ cut out. The row stands.
 Release run
 -----------
 
-RELEASE_RUN_TBD
+``signoff run signoff/dvt_chip.toml --release --out build/signoff/release -j 8`` was started once, in the clean
+clone of 2d1ec3e after its closing run, on that run's layout and with the figures that it had written to
+runs/signoff.csv (the file that this commit holds), signoff 1.6d. Every check that it had finished when the
+session's time ran out passed, but for ``routing`` (failed, since a release admits no pending row and
+``routing:top_layer`` stands on its 'tool:' row); its faults check and its record check had not finished, so it
+wrote no verdict. It has to be run again.

@@ -114,7 +114,10 @@ says why that earlier run has no verdict of its own). Against release 2.1:
 | Static IR drop, VDD | 0.127% (1.52 mV) | 0.129% (1.55 mV) |
 | Static IR drop, VSS | 0.131% (1.57 mV) | 0.128% (1.53 mV) |
 
-RELEASE_RUN_TBD
+`signoff run signoff/dvt_chip.toml --release` on that layout had not finished when this was written: every check
+that it had finished passed but `routing`, which a release fails while `routing:top_layer` is open, and its faults
+and record checks were still running. Release 2.2 is therefore not declared yet; the closing run's figures are in
+`runs/signoff.csv`, and the release run is to be run again (run record `runs/signoff_2_2.rst`).
 
 ## Release 2.1
 
