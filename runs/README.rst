@@ -209,6 +209,16 @@ capacity. Area is the standard cells and macros over the core.
      - 41,108 cells synthesized, 50,256 placed, 55.1%
      - SIGNOFF OPEN, 30 passed, only ``routing:top_layer`` open, faults 15 of 15; run record Release 2.2
        closing run
+   * - 461b634 (release 2.2, release run)
+     - ``signoff run signoff/dvt_chip.toml --release -j 8`` on the closing run's layout and recorded figures
+     - +0.707 (sign-off, slow, func, mbist, jtag)
+     - 0
+     - +0.069 (sign-off, fast); +0.150 slow
+     - not read
+     - drc 3 of 3 without the extra rules (3,063 s); LVS 27 of 27
+     - 41,108 cells synthesized, 50,256 placed, 55.1%
+     - SIGNOFF FAIL on ``routing`` alone, 31 passed, record 19 of 19, faults 15 of 15; run record Release 2.2
+       release run
 
 Placed slack per mode at commit d7e78fb (``make report-modes``, ideal clocks, slow corner):
 

@@ -204,9 +204,54 @@ cut out. The row stands.
 Release run
 -----------
 
-``signoff run signoff/dvt_chip.toml --release --out build/signoff/release -j 8`` was started once, in the clean
-clone of 2d1ec3e after its closing run, on that run's layout and with the figures that it had written to
-runs/signoff.csv (the file that this commit holds), signoff 1.6d. Every check that it had finished when the
-session's time ran out passed, but for ``routing`` (failed, since a release admits no pending row and
-``routing:top_layer`` stands on its 'tool:' row); its faults check and its record check had not finished, so it
-wrote no verdict. It has to be run again.
+A first ``signoff run signoff/dvt_chip.toml --release --out build/signoff/release -j 8``, in the clean clone of
+2d1ec3e after its closing run, had not finished its faults and record checks when that session's time ran out,
+and wrote no verdict; every check that it had finished passed but ``routing``.
+
+The same command ran again, alone on the machine, in the same clone, on the closing run's layout and with the
+figures that the closing run had written to runs/signoff.csv (the file that commit 461b634 holds), signoff
+1.6d, 143 minutes. It ended **SIGNOFF FAIL** with 31 checks passed, the lock and the record among them
+(record 19 of 19 figures equal), and ``routing`` failed, since a release admits no pending row and
+``routing:top_layer`` stands on its 'tool:' row:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  rebuilt      6 of 6 items passed, 0 s
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  size         2 of 2 items passed, 11 s
+   PASS  structure    7 of 7 items passed, 44 s
+   PASS  antenna      1 of 1 items passed, 109 s
+   PASS  placement    3 of 3 items passed, 110 s
+   PASS  crossings    23 of 23 items passed, 220 s
+   PASS  equiv        6 of 6 items passed, 1412 s
+   PASS  lvs          27 of 27 items passed, 3005 s
+   PASS  drc          3 of 3 items passed, 3063 s
+   PASS  parasitics   3 of 3 items passed, 3094 s
+   PASS  electrical   46 of 46 items passed, 3095 s
+   PASS  corners      21 of 21 items passed, 3099 s
+   PASS  slack        105 of 105 items passed, 3099 s
+   PASS  bench        17 of 17 items passed, 4708 s
+   PASS  clocks       46 of 46 items passed, 4996 s
+   PASS  constrained  40 of 40 items passed, 4996 s
+   PASS  exceptions   3 of 3 items passed, 4996 s
+   PASS  sdc          49 of 49 items passed, 4997 s
+   FAIL  routing      5 of 6 items passed, 5056 s
+           fail top_layer: 70 nets above Metal5: core_clk on TopMetal2 at 1886.000 105.000 um, [cut here]
+   PASS  grid         11 of 11 items passed, 5146 s
+   PASS  coverage     3 of 3 items passed, 5173 s
+   PASS  macros       19 of 19 items passed, 5220 s
+   PASS  rtl          7 of 7 items passed, 5222 s
+   PASS  gatesim      24 of 24 items passed, 5254 s
+   PASS  power        5 of 5 items passed, 5282 s
+   PASS  mutants      2 of 2 items passed, 5382 s
+   PASS  ir           2 of 2 items passed, 5406 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       15 of 15 items passed, 3185 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL dvt_chip (not signed off): 31 passed; failed: routing; not applicable: frozen, levels
+
+At a release the DRC leaves the kit's extra rules out; the closing run ran them on the same GDS and found no
+marker (7,598 s).

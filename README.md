@@ -56,6 +56,7 @@ release is declared on its commit with its verdicts; none is signed off while `r
 | 1.2 | b258d58 | `make signoff` | SIGNOFF OPEN, 30 passed, only `routing:top_layer` ('tool:') open (`runs/eco_1_2.rst`) | SIGNOFF FAIL on `record` alone: one figure (2,182 excepted endpoints) was recorded after the release commit; every figure equals the closing run's |
 | 2.0 | e5b2366 | `make signoff SIGNOFF_FLAGS=--record`, then `signoff run signoff/dvt_chip.toml --release` | SIGNOFF OPEN, 29 passed, only `routing:top_layer` ('tool:') open; the release run SIGNOFF FAIL on `routing` alone (`runs/signoff_2_0.rst`) | this release's own runs |
 | 2.1 | 7dfbe99 | `make signoff SIGNOFF_FLAGS=--record` (on e4cba74, whose design and flow 7dfbe99 holds unchanged, adding documents and the recorded figures), then `signoff run signoff/dvt_chip.toml --release` | SIGNOFF OPEN, 30 passed, only `routing:top_layer` ('tool:') open; the release run SIGNOFF FAIL on `routing` alone, 31 passed, record 19 of 19 (`runs/signoff_2_1.rst`) | this release's own runs |
+| 2.2 | 461b634 | `make signoff SIGNOFF_FLAGS=--record` (on 2d1ec3e, whose design and flow 461b634 holds unchanged, adding documents and the recorded figures), then `signoff run signoff/dvt_chip.toml --release` | SIGNOFF OPEN, 30 passed, only `routing:top_layer` ('tool:') open; the release run SIGNOFF FAIL on `routing` alone, 31 passed, record 19 of 19 (`runs/signoff_2_2.rst`) | this release's own runs |
 
 Release 1.1 was laid out again from patches on release 1.0's tree, and release 1.2 was an ECO on release 1.1's
 routed database. The tree now holds one design, revision 2, whose RTL and bench start as release 1.2's changes
@@ -114,10 +115,11 @@ says why that earlier run has no verdict of its own). Against release 2.1:
 | Static IR drop, VDD | 0.127% (1.52 mV) | 0.129% (1.55 mV) |
 | Static IR drop, VSS | 0.131% (1.57 mV) | 0.128% (1.53 mV) |
 
-`signoff run signoff/dvt_chip.toml --release` on that layout had not finished when this was written: every check
-that it had finished passed but `routing`, which a release fails while `routing:top_layer` is open, and its faults
-and record checks were still running. Release 2.2 is therefore not declared yet; the closing run's figures are in
-`runs/signoff.csv`, and the release run is to be run again (run record `runs/signoff_2_2.rst`).
+`signoff run signoff/dvt_chip.toml --release` on that layout gave **SIGNOFF FAIL**: 31 checks passed, the lock and
+the record (19 of 19) among them, and `routing` failed because a release admits no pending row
+(run record `runs/signoff_2_2.rst`). Release 2.2 is declared on commit 461b634, which holds 2d1ec3e's design and
+flow with the closing run's figures in `runs/signoff.csv`; the commits after it change documents only. It is
+not signed off while `routing:top_layer` is open.
 
 ## Release 2.1
 
